@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three
+passes that each looked for one kind of failure (ordinary operation, limits
+and mode changes, budgets) and reported only faults shown by a failing case.
+Cases 1 to 10 come from those passes. Cases 11 to 16 come from a second
+reading of the plan and held for it. Each case is covered by a testbench run
+(``+test=NAME``), a flow run or a check in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1 Signaling byte too small for the debounce rule
+     - One byte per channel leaves three bits beside ABCD and freeze. A rule
+       of the same new value in two multiframes needs the previous sample,
+       and ESF must also keep A, B and C until D arrives, 9 to 10 bits in
+       all.
+     - high
+     - Debounce in units (AB, CD, CAS nibble). A unit takes a new value when
+       it has differed from the state in two consecutive multiframes. Bit
+       [5] keeps the partial A or C and bits [7:6] are the units' flags.
+       Cases 13 and 14 remain.
+     - ``+test=signaling`` (one-multiframe glitch and persistent change for
+       SF, ESF and CAS)
+   * - 2 Port 0 of S0 and S1 overbooked
+     - A TS16 byte updated channels n and n+16 in two words, four port 0
+       cycles, so two E1 lanes took the whole port before any egress TS16
+       read. A broadcast source read every cycle blocked a waiting write for
+       up to 4,096 cycles.
+     - high
+     - Channels ts and ts+16 share an S word, so ingress needs at most half
+       of port 0. The update queue holds the worst backlog of 66 updates
+       (Specification, Signaling update queue). A port 1 read of a word being written takes the
+       written bytes by forwarding, so no writer waits.
+     - ``+test=signaling``, ``+test=contention`` (TS16 strobes on four
+       lanes with both sources in one S, broadcast), wrapper and queue
+       assertions
+   * - 3 Reset of one domain breaks the handshake
+     - ``rst_n`` alone after the core raised the acknowledge but before
+       ``mclk`` saw it made the core see the request again and run the
+       command twice. ``mrst_n`` one cycle after the request rose made the
+       core run an all-zero command from cleared held data.
+     - high
+     - The handshake state of both halves is reset while either reset is
+       asserted, and each reset is synchronized into the other domain. The
+       minimum length covers both synchronizers and one handshake
+       (Specification, Reset length). The held data is not reset (case 15).
+     - ``+test=reset`` (each reset alone in every cycle of a transfer, at
+       the minimum length, access in the first cycle after)
+   * - 4 Read page depended on arbitration
+     - Four strobes registered two cycles before the marker. Lane 0 was
+       issued before it and read the old page, lane 3 after it and read the
+       new one, while alone lane 3 read the old page.
+     - medium
+     - The read page is taken when the strobe is registered. A new-frame
+       ingress byte waits in a one-byte lane register until the last
+       old-page read has passed.
+     - ``+test=pageswap`` (bytes and strobes in every cycle around
+       ``fr_frame``, with and without contention)
+   * - 5 Receiver never resynchronizes
+     - A packet cut after its third byte made every later packet parse from
+       the wrong start, with nothing to recover from. The same happened after
+       ``mrst_n`` in mid-packet.
+     - medium
+     - A packet is a run of bytes with ``cfg_in_valid`` high, and valid low
+       ends it. Short, long and bad-CRC packets are dropped and counted.
+     - ``+test=config`` (truncated, over-long and bad-CRC packets followed
+       by good ones)
+   * - 6 Strobe-to-byte latency of 7 cycles
+     - An issue register before the CM latch and a compose register before
+       the pin register gave the byte in cycle n+7 for a strobe in cycle n.
+     - high
+     - The arbiter drives the CM address combinationally, the composed byte
+       is registered in the pin registers, and the profile table is
+       pre-selected a cycle ahead. Latency is counted on the lanes.
+     - ``+test=workload``, ``FIGURE strobe_latency_cycles`` against its
+       goal of 6
+   * - 7 Mid-multiframe commit mixes two sources
+     - An ESF destination at ``mfp`` 12 at the commit sent A and B from the
+       old source and C and D from the new one.
+     - medium
+     - An armed change applies at its destination's first strobe at the
+       start of a multiframe, or at the next boundary (case 11).
+     - ``+test=connect`` (destinations at different multiframe phases)
+   * - 8 Pending table too small for a tributary move
+     - A DS1 move is 24 changes, 48 both ways, and an E1 move up to 62. With
+       16 entries a move was split over several boundaries.
+     - medium
+     - 64 entries.
+     - ``+test=connect`` (a whole E1 moved both ways at one boundary)
+   * - 9 Four-high stacks can't meet 46% with routable channels
+     - At 1.85 mm height the five channels of a column were 37 um, with no
+       rows beside the read pins and ``dout1`` wires over 27.6 fF. With
+       60 um channels the utilization fell to 33 to 39% at 1.3:1.
+     - high
+     - Channels of at least 60 um on every pin edge, core edges included,
+       10 um halos and rows in the channels. Height from the stacks, width
+       from 46% but not below what the columns need, ratio recorded
+       (Specification, Outline). Below 0.659 mm2 of cells the channels bind
+       and the utilization shortfall is listed.
+     - floorplan check in CI, global route overflow, placed utilization in
+       runs/
+   * - 10 SRAM pin limits
+     - The 0.04 ns maximum transition on address and mask pins is missed
+       even by buf_16 driving one pin. A byte mux in mid-span put more than
+       27.6 fF on ``dout1``.
+     - medium
+     - Run-time copy of the macro's Liberty view without the 0.04 ns limit,
+       a maximum transition on those pins in the SDC, and one buffer for
+       each macro port beside its pins. All 32 bits are captured at the
+       pins and the byte is selected after.
+     - signoff electrical check
+   * - 11 Changes to a destination without multiframe alignment never apply
+     - A tributary strobed every frame with ``mfp`` 31 (an E1 without CAS)
+       got 64 armed changes. No strobe with ``mfp`` 0 came and the fallback
+       covered only destinations not strobed at all, so nothing drained, the
+       table stayed full and ``cfg_in_ready`` stayed low until ``rst_n``.
+     - high
+     - Fixed in the specification. An armed change applies at the first
+       strobe with ``mfp`` 0 or 31 and is forced at the next boundary
+       (Interface, Connection changes).
+     - ``+test=connect`` (destination strobed only with ``mfp`` 31)
+   * - 12 SRAM read data not checked at the capture edge
+     - The macro holds ``dout`` only until shortly after the next rising
+       edge. Within the 0.6 ns skew limit the capture register can sample
+       after the macro has started its next cycle. The falling-edge timing
+       arc, the skew check and RTL simulation all miss it.
+     - high
+     - A check after the clock tree at each corner, with OCV and
+       uncertainty, that macro clock arrival plus output hold plus minimum
+       data delay exceeds capture clock arrival plus register hold
+       (Specification, Clocking). The tree keeps the capture clock no later
+       than the macro's. Open, not built yet, because the clock tree comes
+       later.
+     - flow run after the clock tree, clock skew and latency script (open)
+   * - 13 Debounce takes a code never sent, or sent once
+     - On CAS, 0000 followed by 0001, 0111, 0001, 0001 takes 0111. ESF
+       updates AB and CD twelve frames apart and holds a mixed code in
+       between.
+     - medium
+     - None yet. A full candidate code needs 4 bits for CAS and 4 bits plus
+       3 partial bits for ESF, and the byte has 3 bits beside state and
+       freeze with the S macros full. Open, listed under Specification,
+       Known limitations.
+     - ``+test=signaling`` checks the rule as specified, these sequences
+       included
+   * - 14 Egress builds one robbed-bit code from two states
+     - An SF source's AB changes from 00 to 11 between the destination's
+       frames 6 and 12, and the destination receives 01 for a whole
+       multiframe, because A and B are read six frames apart.
+     - medium
+     - None yet. Reading the code once needs up to 3 x 4,096 bits kept for
+       each destination. Open, listed under Specification, Known
+       limitations.
+     - ``+test=signaling`` checks the rule as specified
+   * - 15 Management reset corrupts a command being sampled
+     - ``mrst_n`` falls just before the ``clk`` edge at which the core
+       samples the held command. The asynchronous reset has cleared some
+       bits and not others, and the running core stores a change with a
+       wrong source or destination. The response path has the same fault
+       under ``rst_n``.
+     - high
+     - Fixed. Held data is not reset, and each reset reaches the other
+       domain only through a synchronizer (Specification, Configuration and
+       resets).
+     - ``+test=reset``, signoff clock-domain crossing check
+   * - 16 A second change to an armed channel restores the old connection
+     - A change to B is armed and applied through the bypass. Before it
+       drains, a change to C replaces its entry and waits for the next
+       boundary, so B is lost and the channel carries the old source A
+       again until C applies.
+     - high
+     - Fixed. Only staged changes are replaced. A later change to an armed
+       or applied destination takes its own entry, armed at a boundary after
+       the first has drained (Interface, Connection changes).
+     - ``+test=connect``
+
+Found sound in the first review: the memory maps, the throughput, the
+half-cycle paths at the slow corner, the full-cycle paths across the die,
+the port budgets of both revisions, static IR drop and the pin counts per
+edge. The 3.5 ns insertion delay was judged tight but not shown to fail.

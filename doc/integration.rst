@@ -1,0 +1,245 @@
+Integration notes
+=================
+
+The tsi block is a flat hard block for the switch core of the cross-connect
+chip. Ingress pins are on the west edge, egress pins on the east edge, and
+configuration, frame markers, clocks, resets and scan on the south edge. It
+ships in two revisions from the same RTL. The base revision ``tsi`` keeps
+all egress lanes on the east edge. The ECO revision ``tsi_eco`` moves egress
+lanes 2 and 3 to the north edge for the chip floorplan that is awaiting
+approval. Ports and registers are specified in Interface, and the design in
+Specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - port
+     - period
+     - notes
+   * - ``clk``
+     - 12.86 ns (77.76 MHz)
+     - from the chip's SONET reference. Insertion delay inside the block at
+       most 3.5 ns and skew at most 0.6 ns, so that the framer and mapper
+       trees can be balanced against it. The figures reached at each corner
+       are recorded in runs/.
+   * - ``mclk``
+     - 20 ns (50 MHz)
+     - asynchronous to ``clk``
+   * - both, in shift
+     - 40 ns (25 MHz)
+     - ``scan_en`` and ``scan_mode`` high
+   * - ``rst_n``, ``mrst_n``
+     - asynchronous
+     - active low, asserted asynchronously and released through
+       synchronizers inside the block, so release needs no timing relation
+       to either clock. Each must be held low for the minimum length
+       derived in Specification, Reset length. Their effects are given in
+       Interface, Resets.
+
+Port timing
+-----------
+
+Budgets are external delays referred to the clock edge at the block's clock
+pin. Minimum delays are 0 ns, so hold at the input registers is met inside
+the block. Inputs are driven by sky130_fd_sc_hd__buf_4 and every output
+drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - share
+   * - ``ig<k>_*``
+     - clk
+     - 5.1 ns
+     -
+     - 40%
+   * - ``eg<k>_strobe``, ``eg<k>_ts``, ``eg<k>_mfp``
+     - clk
+     - 5.1 ns
+     -
+     - 40%
+   * - ``eg<k>_data``, ``eg<k>_valid``
+     - clk
+     -
+     - 5.1 ns
+     - 40%
+   * - ``fr_frame``, ``fr_mframe``
+     - clk
+     - 5.1 ns
+     -
+     - 40%
+   * - ``cfg_*``
+     - mclk
+     - 9.0 ns
+     - 9.0 ns
+     - 45%
+
+At an output the block's clock insertion delay adds directly to the clock
+to pin delay. The egress figures of both revisions are derived under ECO
+revision. A configuration output has 20 - 9.0 - 0.4 = 10.6 ns from the
+``mclk`` edge at the pin, insertion delay included, with 0.4 ns of setup
+uncertainty.
+
+ECO revision
+------------
+
+After netlist freeze the mapper block moves at the top level. Egress lanes
+2 and 3 move from the east edge to the north edge, the egress output delay
+becomes 7.0 ns (54%) and the ingress input delay 6.4 ns (50%). The other
+budgets stay as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - budget
+     - base
+     - ECO
+   * - egress output delay
+     - 5.1 ns
+     - 7.0 ns
+   * - clock edge to egress pin (12.86 ns less the output delay and 0.4 ns
+       uncertainty)
+     - 7.36 ns
+     - 5.46 ns
+   * - left for the output register and its route after 3.5 ns of
+       insertion delay
+     - 3.86 ns
+     - 1.96 ns
+   * - ingress input delay
+     - 5.1 ns
+     - 6.4 ns
+   * - ingress pin to input register, before setup and without the
+       register's own insertion delay
+     - 7.36 ns
+     - 6.06 ns
+
+The clock tree is frozen with its insertion delay and skew, so 1.96 ns must
+cover the output register's clock to output delay and the route to the new
+pin. The output registers of lanes 2 and 3 are placed in the north end of
+the east channel in both revisions, and the ingress input registers at the
+west pins. The registers suit pins at the east end of the north edge, and
+pins placed farther west lengthen the routes inside that budget.
+
+The macros, the outline, the clock tree and all other pins are frozen, and
+at most 3% of instances are added, resized or moved. There is no RTL change.
+The ECO is a script on the frozen routed database, proved equivalent to the
+frozen netlist, with its own sign-off configuration under the same limits.
+Both revisions are delivered with the same clock buffers.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - port
+     - function
+   * - ``scan_en``
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - test mode, bypasses the reset synchronizers so that ``rst_n`` and
+       ``mrst_n`` act directly
+   * - ``scan_in[7:0]``
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - chain outputs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 12.86 ns, ``mclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+Each of the eight chains stays within one clock domain, with one chain on
+``mclk`` and seven on ``clk``, so a tester pulses both clocks in shift. The
+domain and length of each chain are recorded in runs/ at scan insertion.
+Capture cycles run with ``scan_en`` low and ``scan_mode`` high at the shift
+rate. The SRAM macros are outside the chains and have no built-in self test.
+They are reached through the configuration reads (``CM_READ``,
+``SIG_READ``) and through the switched data.
+
+Management block
+----------------
+
+The management block has these duties.
+
+- Each packet is sent as one run of bytes and ended with ``cfg_in_valid``
+  low for at least one cycle (Interface, Configuration stream).
+- Each response is awaited before the next command. A dropped packet gets no
+  response, so a command is sent again when its response does not come, and
+  the drop counts are read with ``STATUS``.
+- Every profile that a tributary with reinsertion uses is written before a
+  channel with reinsertion enabled is connected. Profiles are not reset and
+  hold arbitrary values after power-up (Interface, Registers).
+- Connection-change boundaries are kept at least 24 frames apart, so that
+  every change waits for its destination's multiframe start (Interface,
+  Frames and pages).
+- After ``rst_n`` the lane modes, the tributary table and every connection
+  are written again once ``cfg_in_ready`` rises.
+- After ``mrst_n`` any connection whose command was in flight is read back
+  with ``CM_READ``, because that command may have been executed.
+
+Power
+-----
+
+The block's grid is fed at the ends of its met5 straps on the west and east
+edges. Its static IR drop limit of 3% per rail is measured from those
+points, so the chip grid's own drop up to them is budgeted at the chip
+level. The IR analysis assumes 4 mW for each of the ten SRAMs, and the
+standard-cell power comes from the activity of the workload run, recorded
+in runs/. Signals use met1 to met4 and met5 carries power only.
+
+Hand-off views
+--------------
+
+Each revision has its own set of views, built by the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - view
+     - content
+     - exists
+   * - SDC
+     - constraints for ``func`` and ``shift``, by clock and interface
+     - from the start
+   * - netlist
+     - Verilog netlist with scan chains and clock tree
+     - once the flow is complete (the synthesized netlist earlier)
+   * - LEF
+     - abstract with pins, obstructions and power pins
+     - once the flow is complete
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+     - once the flow is complete
+   * - SPEF
+     - extracted parasitics of the routed block
+     - once the flow is complete
+   * - GDS
+     - layout with fill
+     - once the flow is complete
+
+The state of each view and the run that built it are recorded in runs/.

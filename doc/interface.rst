@@ -1,0 +1,524 @@
+Interface
+=========
+
+The tsi block is a 4,096-channel DS0 time-slot interchange. It takes four
+ingress lanes from the framers and serves four egress lanes to the mappers on
+the core clock ``clk`` (77.76 MHz), and it is configured over a byte stream on
+the management clock ``mclk`` (50 MHz, asynchronous to ``clk``). This document
+gives what is seen at the ports and through the configuration registers, in
+enough detail to verify the block from it.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table, except the two
+resets. Every input is sampled at the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 12.86 ns
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``mclk``
+     - in
+     -
+     - management clock, 20 ns
+   * - ``mrst_n``
+     - in
+     - async
+     - management reset, active low
+   * - ``ig<k>_valid``
+     - in
+     - clk
+     - ingress lane k (0 to 3) presents a byte
+   * - ``ig<k>_data[7:0]``
+     - in
+     - clk
+     - the byte, as received from the line
+   * - ``ig<k>_ts[9:0]``
+     - in
+     - clk
+     - its timeslot within the lane
+   * - ``ig<k>_mfp[4:0]``
+     - in
+     - clk
+     - frame number within the tributary's multiframe, 31 for no alignment
+   * - ``eg<k>_strobe``
+     - in
+     - clk
+     - mapper of egress lane k requests a byte
+   * - ``eg<k>_ts[9:0]``
+     - in
+     - clk
+     - timeslot requested
+   * - ``eg<k>_mfp[4:0]``
+     - in
+     - clk
+     - frame number within the destination tributary's multiframe, 31 for none
+   * - ``eg<k>_data[7:0]``
+     - out
+     - clk
+     - the byte for the request, valid with ``eg<k>_valid``
+   * - ``eg<k>_valid``
+     - out
+     - clk
+     - one cycle for each accepted strobe
+   * - ``fr_frame``
+     - in
+     - clk
+     - first cycle of a 125 us frame
+   * - ``fr_mframe``
+     - in
+     - clk
+     - with ``fr_frame``, marks a connection-change boundary
+   * - ``cfg_in_data[7:0]``
+     - in
+     - mclk
+     - command stream byte
+   * - ``cfg_in_valid``
+     - in
+     - mclk
+     - command byte offered
+   * - ``cfg_in_ready``
+     - out
+     - mclk
+     - command byte accepted when high with ``cfg_in_valid``
+   * - ``cfg_out_data[7:0]``
+     - out
+     - mclk
+     - response stream byte
+   * - ``cfg_out_valid``
+     - out
+     - mclk
+     - response byte offered
+   * - ``cfg_out_ready``
+     - in
+     - mclk
+     - response byte taken when high with ``cfg_out_valid``
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     -
+     - test mode; 0 in functional operation
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - scan chain outputs
+
+Channels and tributaries
+------------------------
+
+A channel is ``{lane[1:0], ts[9:0]}``, a 12-bit number. Each lane is in DS1
+or E1 mode (register ``LANE_MODE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane mode
+     - tributaries
+     - tributary of timeslot ts
+     - channel within it
+   * - DS1
+     - 42 of 24 timeslots (ts 0 to 1,007)
+     - ts / 24
+     - ts mod 24
+   * - E1
+     - 32 of 32 timeslots
+     - ts[9:5]
+     - ts[4:0]
+
+Timeslots 1,008 to 1,023 of a DS1 lane belong to no tributary. They are
+switched like any other channel and carry no signaling.
+
+Each tributary has a signaling type and a translation profile (register
+``TRIB``). The type is honoured only where the lane mode allows it. Any other
+combination acts as ``none``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - code
+     - lane mode
+     - multiframe
+     - signaling frames (``mfp``)
+   * - none
+     - 0
+     - either
+     -
+     -
+   * - SF
+     - 1
+     - DS1
+     - 12 frames
+     - A in 5, B in 11
+   * - ESF
+     - 2
+     - DS1
+     - 24 frames
+     - A in 5, B in 11, C in 17, D in 23
+   * - CAS
+     - 3
+     - E1
+     - 16 frames
+     - timeslot 16 of frames 1 to 15
+
+``mfp`` counts from 0, so the frame that the standards number 6 is ``mfp`` 5.
+Any ``mfp`` of 31 means that the framer or mapper has no multiframe alignment
+for that tributary. Other values beyond the multiframe length are treated as
+31.
+
+Frames and pages
+----------------
+
+``fr_frame`` is high for one cycle every 9,720 cycles. That cycle is the first
+cycle of a new frame for ingress bytes and egress strobes alike. A byte that
+ingress lane k presents in frame f is delivered, for every request of its
+channel, to strobes presented in frame f+1. The switch delay is therefore one
+frame, whatever the position of the byte and the strobe within their frames.
+A strobe for a channel whose byte did not arrive in the previous frame gets
+the byte that was last stored for that channel in the same page, two frames
+earlier or more.
+
+``fr_mframe`` is read only in a cycle with ``fr_frame`` high. The two together
+mark a connection-change boundary. Boundaries at least 24 frames apart let
+every change wait for its destination's multiframe start. Closer boundaries
+are accepted, and a change can then apply at a boundary in the middle of its
+destination's multiframe.
+
+Ingress
+-------
+
+A framer presents a byte with ``ig<k>_valid`` high for one cycle, at most once
+in any 8 cycles on each lane. The byte is stored unchanged in the data buffer.
+Robbed bits are not cleared from it.
+
+Signaling is taken from the byte stream of each tributary of type SF, ESF or
+CAS and kept for each source channel as a signaling byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [3:0]
+     - debounced ABCD (A is bit 3); SF uses A and B, with C and D zero
+   * - [4]
+     - freeze
+   * - [5]
+     - partial: A (or C) from its frame until B (or D) arrives
+   * - [6]
+     - change flag of the AB unit, or of the CAS nibble
+   * - [7]
+     - change flag of the CD unit
+
+Signaling is debounced in units: AB and CD for SF and ESF, and the whole
+nibble for CAS. A unit is complete in the frame that carries its last bit.
+
+- SF and ESF: the least significant bit of the channel's byte in a signaling
+  frame is that frame's bit. A and C are held in the partial bit.
+- CAS: the byte of timeslot 16 in frame ``mfp`` = m (1 to 15) carries ABCD of
+  timeslot m in its upper nibble and of timeslot m+16 in its lower nibble.
+  Frame 0 carries the multiframe alignment word and is not read.
+
+When a unit completes with value v, and the state of that unit is s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - new state
+     - new flag
+   * - v = s
+     - s
+     - 0
+   * - v differs, flag 0
+     - s
+     - 1
+   * - v differs, flag 1
+     - v
+     - 0
+
+A single-multiframe difference therefore never reaches the debounced state,
+and A and B always change together.
+
+Signaling updates that fall in the initialization sweep after ``rst_n`` are
+discarded.
+
+A byte of a channel of a signaling tributary with ``mfp`` 31 sets the
+channel's freeze bit and clears its partial bit and both flags. While freeze is
+set the debounced state is held. The channel's next completed unit with a
+valid ``mfp`` clears freeze and is debounced from the cleared flags.
+
+Egress
+------
+
+A mapper strobes a timeslot with ``eg<k>_strobe`` high for one cycle, at most
+once in any 4 cycles on each lane. For every strobe accepted the block drives
+exactly one byte on ``eg<k>_data`` with ``eg<k>_valid`` high for one cycle.
+A strobe in cycle n gives its byte in cycle n+6 when no request of another
+lane is waiting or arrives in the same cycle. With several lanes strobing in one cycle, the lanes are served in
+round-robin order and the last byte is on its lane in cycle n+9. Bytes of one
+lane leave in the order of their strobes.
+
+The destination channel of a strobe is ``{k, eg<k>_ts}``. Its connection entry
+gives the byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [11:0]
+     - source channel
+   * - [13:12]
+     - law conversion: 0 transparent, 1 mu-law to A-law, 2 A-law to mu-law,
+       3 transparent
+   * - [14]
+     - signaling reinsertion enable
+   * - [15]
+     - idle: the byte is bits [7:0] of the entry, and the source is not read
+
+The byte is formed in this order:
+
+1. Idle entry: the idle byte. Otherwise the source channel's byte from the
+   previous frame, converted by the law field. The conversions are the code
+   conversion tables of ITU-T G.711, Tables 3 and 4, on the characters as
+   transmitted.
+2. Reinsertion, when bit [14] is set and the destination tributary is SF or
+   ESF, and ``mfp`` is one of its signaling frames: the least significant bit
+   is replaced by the bit of the translated code for that frame (A in 5, B in
+   11, C in 17, D in 23).
+3. Timeslot 16 of a CAS destination tributary is composed and not switched.
+   With ``mfp`` 0 it is the alignment byte 0x0B. With ``mfp`` m from 1 to 15
+   its upper nibble is the translated code of timeslot m of the same
+   tributary and its lower nibble that of timeslot m+16. A nibble whose
+   channel has bit [14] clear is the destination profile's conditioning code
+   for CAS. With ``mfp`` of 16 or more the byte is 0xFF.
+
+The translated code for a destination channel is looked up in the destination
+tributary's profile, in the table for the pair of source type and destination
+type, at the source channel's debounced ABCD. The source type is the type of
+the tributary of the source channel. An idle entry, or a source whose type is
+none, gives the profile's conditioning code for the destination type instead.
+
+After ``rst_n`` every strobe gets the idle code 0xFF until the second
+``fr_frame`` after the end of the initialization sweep. Strobes in that
+marker's cycle and later get switched bytes.
+
+Connection changes
+------------------
+
+Connection entries live in the connection memory. They are written only
+through the pending table, which holds up to 64 changes.
+
+1. ``CONNECT`` puts a change into the table as staged. A staged change to the
+   same destination is replaced. Otherwise a free entry is taken, and with
+   none free the command waits, with ``cfg_in_ready`` low, until one drains.
+2. At each boundary every staged change becomes armed, except one whose
+   destination still has an armed or applied change in the table. That one
+   stays staged until the next boundary.
+3. An armed change applies at its destination's first strobe with ``mfp`` 0
+   or 31. That strobe and every later one use the new entry.
+4. At the next boundary, an armed change that has not applied yet applies
+   there, before the staged changes are armed.
+5. An applied change is then written into the connection memory and its table
+   entry is freed.
+
+A change is never lost, never applies in the middle of its destination's
+multiframe unless the destination lost alignment, and changes to one
+destination apply in the order of their commands.
+
+A timeslot 16 strobe of a CAS destination uses the applied entries of
+timeslots m and m+16. It does not apply a change.
+
+Simultaneous requests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - ingress byte and egress strobe of the same channel in one cycle
+     - the strobe reads the previous frame's byte; the new byte is read in
+       the next frame
+   * - bytes and strobes in the cycle of ``fr_frame`` and the cycles around it
+     - the marker cycle belongs to the new frame for both; no byte of the new
+       frame is seen by a strobe of the old one
+   * - drain of an applied change and an egress read of the same connection
+     - the egress read gets the new entry, from the table or from the memory
+   * - ``CM_READ`` of a word being drained or read by egress
+     - the read-back returns the entry in memory before or after the drain;
+       the order is free, and egress is unaffected
+   * - signaling update and egress read of the same signaling word
+     - egress gets the state before or after the update; the order is free
+   * - signaling update and the second signaling read of a timeslot 16 strobe
+     - as above, for each of the two channels
+   * - second ``CONNECT`` to a staged destination
+     - the staged change is replaced
+   * - second ``CONNECT`` to an armed or applied destination
+     - a new staged change is added, armed at a boundary after the first
+       change has been written
+   * - ``CONNECT`` with the table full
+     - waits with ``cfg_in_ready`` low
+   * - configuration during either reset or the initialization sweep
+     - ``cfg_in_ready`` is low; no byte is accepted
+   * - register write and traffic using that register
+     - traffic sees the old or the new value from the cycle of the write;
+       the order is free
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through synchronizers.
+Each must be held low for at least 340 ns (17 ``mclk`` cycles, 27 ``clk``
+cycles), which the specification derives from the synchronizers and one full
+handshake. A domain leaves reset at the second rising edge of its clock at which
+its reset input is high, and its ports accept transfers from the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the pending table, lane modes and tributary table, and stops
+       egress output. Ingress bytes, strobes and markers are ignored while it
+       is low. After release the initialization sweep writes the idle entry
+       0x80FF into both halves of every connection word and clears every
+       signaling byte in 512 cycles. Strobes are served during the sweep,
+       with idle bytes. A command in flight is aborted in both directions,
+       and a response being sent is cut off. Profiles are not reset.
+   * - ``mrst_n``
+     - Clears the receiver, the transmitter and the error counters. A command
+       that the core has taken is executed whole and its response is
+       discarded. A command that it has not taken is lost. Switching is not
+       affected. The receiver starts at the next packet boundary.
+   * - both
+     - Both effects.
+
+``cfg_in_ready`` is low while either domain is in reset and during the sweep.
+No command is executed in part or twice.
+
+Configuration stream
+--------------------
+
+A packet is a run of bytes on ``cfg_in_data`` with ``cfg_in_valid`` held high.
+``cfg_in_ready`` may stall it. ``cfg_in_valid`` low for a cycle ends the
+packet, so two packets are separated by at least one cycle with
+``cfg_in_valid`` low. A packet is an opcode, its arguments and a CRC-16 (CCITT
+polynomial 0x1021, initial value 0xFFFF, no reflection and no final inversion)
+over the opcode and arguments, high byte first. Multi-byte fields are sent high
+byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - arguments
+     - response data
+   * - 0x01
+     - ``STATUS``
+     -
+     - bad-CRC count [15:8], length error count [7:0]
+   * - 0x02
+     - ``REG_WRITE``
+     - address (2), data (2)
+     - 0x0000
+   * - 0x03
+     - ``REG_READ``
+     - address (2)
+     - register value
+   * - 0x04
+     - ``CONNECT``
+     - channel (2), entry (2)
+     - 0x0000
+   * - 0x05
+     - ``CM_READ``
+     - channel (2)
+     - entry in the connection memory
+   * - 0x06
+     - ``SIG_READ``
+     - channel (2)
+     - signaling byte in [7:0]
+
+After a packet ends the receiver judges it:
+
+- Fewer than 3 bytes or more than 7: dropped, and the length error count is
+  incremented.
+- A CRC that does not match: dropped, and the bad-CRC count is incremented.
+- Otherwise a response is sent. Its status is 0x01 for an unknown opcode, 0x02
+  for a length that does not fit the opcode, 0x03 for an address or channel
+  out of range (channel bits [15:12] not zero, or an unused register address),
+  and 0x00 when the command was executed.
+
+Both counts saturate at 255 and are cleared by ``mrst_n`` only. ``STATUS`` is
+answered in the management domain and never waits for the core.
+
+A response is six bytes with ``cfg_out_valid`` held high: ``0x80`` ORed with
+the opcode, the status, the data (2) and the CRC-16 of the first four bytes.
+``cfg_out_ready`` may stall it. At most one command is outstanding.
+``cfg_in_ready`` is low from the end of a packet until its response has been
+handed to the transmitter, or for a dropped packet for at most 4 ``mclk``
+cycles.
+
+Registers
+---------
+
+Registers are 16 bits wide, at 16-bit addresses. Reserved bits read 0 and are
+ignored on write. An address not listed is out of range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - address
+     - access
+     - content
+   * - 0x0000 ``ID``
+     - R
+     - 0x7510
+   * - 0x0001 ``STATE``
+     - R
+     - [0] initialization sweep running; [1] idle output (after ``rst_n``,
+       before the second marker); [14:8] pending table entries in use
+   * - 0x0010 + k ``LANE_MODE``
+     - RW
+     - [0] 1 for E1, 0 for DS1; reset 0
+   * - 0x0100 + 64k + t ``TRIB``
+     - RW
+     - tributary t (0 to 41) of lane k: [1:0] type, [8:4] profile; reset 0
+   * - 0x1000 + 64p + 4n + q ``PROFILE``
+     - RW
+     - profile p, table n = 3 x source type + destination type (SF 0,
+       ESF 1, CAS 2), entries 4q to 4q+3 in nibbles [3:0] to [15:12]
+   * - 0x1000 + 64p + 36 ``COND``
+     - RW
+     - profile p's conditioning codes: [3:0] SF, [7:4] ESF, [11:8] CAS
+
+Profile numbers run from 0 to P-1, where P is the number of profiles built
+(16). A ``TRIB`` profile field of P or more is stored and acts as profile 0.
+Profiles are not reset. Software writes every profile that a tributary with
+reinsertion uses before it connects a channel with bit [14] set.

@@ -1,0 +1,656 @@
+Specification
+=============
+
+The tsi block is the switch core of a 168-DS1/128-E1 digital access
+cross-connect. It sits between the chip's framers and mappers and switches
+4,096 DS0 channels. Four ingress lanes write each 125 us frame into a data
+buffer, and four egress lanes are served one output channel per cycle of the
+77.76 MHz core clock ``clk``. On the way the block converts between mu-law and
+A-law, strips and debounces robbed-bit and TS16 signaling, translates
+signaling between SF, ESF and CAS codes through translation profiles, and
+reinserts it at the destination's multiframe phase. Connections, tributary
+types and profiles are written over a CRC-checked byte stream on the 50 MHz
+management clock ``mclk``. What is seen at the ports and registers is
+specified in Interface, and this document does not repeat it.
+
+The kit is sky130hd with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros from
+the sky130 SRAM macro library (512 words of 32 bits, one read-write port and
+one read port, byte write mask). The design is flat. The base revision is
+signed off as ``tsi`` and the ECO revision, built from the same RTL, as
+``tsi_eco``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - unit
+     - clock
+     - job
+   * - ``tsi_ingress_lane`` x4
+     - clk
+     - input registers at the pins, data write on D port 0, robbed-bit
+       extraction (SF, ESF) or TS16 nibble capture (CAS), one-byte hold
+       register for the page swap
+   * - ``tsi_sig_update`` x2
+     - clk
+     - update queue and debounce read-modify-write on S port 0 for two
+       lanes, second egress read, configuration read of signaling
+   * - ``tsi_egress_arb``
+     - clk
+     - one request register per lane, round-robin issue of one request a
+       cycle
+   * - ``tsi_egress_pipe``
+     - clk
+     - CM read, pending-entry bypass, data and signaling reads, bank mux,
+       law conversion, signaling translation and reinsertion, lane outputs
+   * - ``tsi_cm_stage``
+     - clk
+     - pending table of 64 connection changes, arming at the boundary,
+       drain into C port 0, CM read-back
+   * - ``tsi_profiles``
+     - clk
+     - translation profiles in flip-flops behind clock gates
+   * - ``tsi_trib_table``
+     - clk
+     - lane modes, each tributary's signaling type and profile
+   * - ``tsi_frame``
+     - clk
+     - frame and multiframe markers, page register, initialization sweep,
+       idle-output interval
+   * - ``tsi_cfg_rx``, ``tsi_cfg_tx``
+     - mclk
+     - packet framing, CRC-16 check and generation, error counters
+   * - ``tsi_cfg_cdc``
+     - both
+     - four-phase request and acknowledge with held data in each direction
+   * - ``tsi_cfg_core``
+     - clk
+     - command execution against registers, the pending table and memory
+       reads
+   * - ``tsi_sram``
+     - clk
+     - macro wrapper, 32-bit read capture, same-word forwarding or assertion
+   * - ``tsi_clock_gate``, ``tsi_sync``, ``tsi_reset_sync``
+     -
+     - wrappers of sdlclkp, the two-stage synchronizer and the reset
+       synchronizer
+
+A channel is ``{lane[1:0], ts[9:0]}``. The lane modes and tributary numbering
+are given in Interface, Channels and tributaries.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 24 16 28
+
+   * - macros
+     - content
+     - port 0 (read-write)
+     - port 1 (read)
+     - word address and byte
+   * - D0 to D3
+     - data buffer of ingress lane k, both pages
+     - ingress byte write, mask from ``ts[1:0]``
+     - egress data read
+     - ``{page, ts[9:2]}``, byte ``ts[1:0]``
+   * - C0 to C3
+     - connection memory of egress lane k
+     - init sweep, drain, CM read-back
+     - egress CM read
+     - ``{ts[9:5], ts[3:0]}``, entry ``ts[4]``
+   * - S0, S1
+     - signaling of ingress lanes 0 and 1, 2 and 3
+     - init sweep, second egress read, configuration read, update
+       read-modify-write
+     - egress signaling read
+     - ``{lane[0], ts[9:5], ts[3:1]}``, byte ``{ts[4], ts[0]}``
+
+Each map fills its macro exactly. A D macro holds two pages of 1,024 bytes,
+a C macro 1,024 entries of 16 bits and an S macro 2,048 signaling bytes. The
+entry and signaling byte formats are those of Interface, Egress and Ingress.
+
+Entries ``ts`` and ``ts+16`` share a C word, so one read gives both channels
+whose signaling one E1 TS16 byte carries. For a TS16 strobe the C address is
+``{ts[9:5], mfp[3:0]}``. The same pairing in S makes a CAS TS16 byte one
+read-modify-write with a two-byte mask.
+
+A macro latches its address at a rising edge and drives the read data after
+the following falling edge. The data is captured, all 32 bits, by flip-flops
+beside the macro's pins at the next rising edge, and bytes are selected after
+the capture. A port 1 read of the word that port 0 writes in the same cycle
+takes the written bytes from the write data at the capture, so no writer
+waits. C and S use this forwarding. D never meets it because of the page
+discipline below, and its wrapper asserts so in simulation.
+
+Egress pipeline
+---------------
+
+Cycle k is the clock period that begins at rising edge k. A strobe on its
+lane in cycle n is registered at edge n+1, and each row below is the edge
+that ends the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - edge
+     - step
+     - memory port
+   * - n+1
+     - strobe, ``ts``, ``mfp`` and read page registered at the pins into the
+       lane's request register
+     -
+   * - n+2
+     - arbiter picks one request combinationally and drives the CM address,
+       and the issued request is registered
+     - C port 1 latches
+   * - n+3
+     - CM word captured beside the macro (half-cycle path), and the compare
+       of the destination with the pending table, made in cycle n+2,
+       registered
+     - C capture
+   * - n+4
+     - entry selected from the pending table or the CM word, source address
+       latched, source tributary type looked up
+     - D port 1, S port 1, S port 0 (second read) latch
+   * - n+5
+     - D and S words captured (half-cycle path), and the 16-entry table for
+       the source and destination codes pre-selected from the destination's
+       profile
+     - D and S capture
+   * - n+6
+     - byte select and bank mux, law conversion, ABCD translation, robbed
+       bit or TS16 composition, registered in the pin registers
+     -
+
+The byte is on the lane in cycle n+6. A request waits in its lane register
+while the arbiter serves other lanes, at most one cycle for each of the
+other three, so the byte of any strobe is on its lane by cycle n+9. A mapper
+strobes a lane at most once in any 4 cycles, so the lane register is free
+again when the next strobe is registered.
+
+Law conversion is a combinational lookup in cycle n+6 of the code
+conversion tables of ITU-T G.711, Pulse code modulation (PCM) of voice
+frequencies, section 3.5 and Tables 3 and 4. The ABCD translation selects
+one of the 16 entries of the pre-selected table by the source's debounced
+state.
+
+An idle entry reads neither D nor S. For a CAS TS16 strobe D is not read and
+the two source channels of entries m and m+16 are read from S. Each is read
+on port 1 of its macro, or, when both lie in one macro and in different
+words, the second is read on port 0 of that macro. The second read has
+priority over the update engine, which then yields that cycle.
+
+The read page is the complement of the write page at the edge that
+registers the strobe, so a strobe's page never depends on arbitration. The
+last strobe of the old frame is registered one edge before the marker, and
+its D read is latched at most six edges after that. An ingress byte of the
+new frame is held in its lane's one-byte register until that read has been
+latched, so no read meets a write of the same word. A lane presents at most one byte in
+any 8 cycles, so one register is enough.
+
+Ingress and signaling
+---------------------
+
+Each lane registers its byte at the pins and writes it to its D macro at the
+write page. For a tributary of type SF or ESF the least significant bit of a
+byte in a signaling frame is extracted, and for CAS the TS16 byte of frames 1
+to 15 gives two nibbles. The frame positions are those of ITU-T G.704,
+Synchronous frame structures used at 1544, 6312, 2048, 8448 and 44 736 kbit/s
+hierarchical levels, section 3.1.3 (1544 kbit/s) and section 5.1.3
+(2048 kbit/s). Every such byte, and every byte of a signaling tributary with
+``mfp`` 31, becomes one update.
+
+The two lanes of an S macro feed one update engine. An update waits in the
+engine's queue, reads its S word on port 0, applies the debounce rule of
+Interface, Ingress, and writes the byte (two bytes for CAS) two cycles
+later. Port 0 is granted in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - priority
+     - user
+     - demand
+   * - 1
+     - initialization sweep
+     - 512 consecutive cycles after ``rst_n``
+   * - 2
+     - second egress read
+     - at most one a cycle, at most 128 a frame
+   * - 3
+     - configuration read (``SIG_READ``)
+     - one outstanding
+   * - 4
+     - update read, then write of an update already read
+     - two port 0 cycles for each update
+
+Updates from bytes that arrive while the sweep runs are discarded, because
+the sweep clears every signaling byte and queuing them would need the
+backlog derived under Sizes and margins. The data bytes are written as
+usual.
+
+Connection changes
+------------------
+
+Every change goes through the 64-entry pending table in ``tsi_cm_stage``,
+with the states and rules of Interface, Connection changes. Each entry holds
+the destination channel, the new entry and its state (free, staged, armed,
+applied).
+
+Every issued request compares its destination with all entries in cycle
+n+2. A hit on an applied entry, or on an armed entry when the strobe has
+``mfp`` 0 or 31, replaces the CM word's entry at edge n+4 through the bypass,
+and the armed entry becomes applied. A CAS TS16 strobe compares both
+entries m and m+16, uses applied entries only, and applies nothing. At a boundary the
+armed entries that have not applied are applied first, and then the staged
+entries are armed, except those whose destination still has an armed or
+applied entry. Applied entries drain into C port 0 and are freed. The bypass
+stays in force until the write is done, so an egress read of the same
+connection gets the new entry from the table or from the memory.
+
+Configuration and resets
+------------------------
+
+``tsi_cfg_rx`` frames packets and checks the CRC-16 (Interface, Configuration
+stream). A packet decodes to one command, which crosses to the core through
+``tsi_cfg_cdc`` with a four-phase request and acknowledge while its data is
+held steady. The response crosses back in the same way.
+
+Each reset is asserted asynchronously in its own domain and released through
+``tsi_reset_sync``. It reaches the other domain only through a two-stage
+synchronizer, in both assertion and release, so running logic never sees a
+reset edge between its clock edges. The reset clears the handshake state of
+both halves of ``tsi_cfg_cdc``. The held-data registers have no reset, and
+they are loaded only while no request is raised, so a command is taken whole
+or not at all. The effect of each reset is given in Interface, Resets, and
+the minimum length under Sizes and margins.
+
+Clocking
+--------
+
+One tree on ``clk`` reaches every flip-flop of the core domain and the 20
+SRAM clock pins. The root is at the die centre, fed from the ``clk`` pin at
+the south centre, and a trunk reaches the three macro columns. Insertion
+delay is at most 3.5 ns and skew at most 0.6 ns, both over every register
+and macro clock pin, at each corner and mode.
+
+Each macro clock pin is balanced with the capture registers of its read
+data. The SRAM clock arrival starts the half-cycle read path, and the
+capture must also meet hold against the macro's output hold after the next
+rising edge. The check is
+
+   t_macro,early + t_out,hold + t_data,min > t_capture,late + t_hold + 0.05 ns
+
+at each corner with 5% OCV, where t_macro and t_capture are the clock
+arrivals at the macro pin and at the capture register. The Liberty view of
+the macro states no output hold, so t_out,hold is taken as zero. The tree
+must then clock the capture registers slightly ahead of their macro, which
+the setup margin of the half-cycle path (Sizes and margins) can pay for. The
+check runs after the clock tree and is not built yet.
+
+``mclk`` has its own small tree over the management logic at the south
+centre. The two clocks meet only in ``tsi_cfg_cdc`` and in the reset
+synchronizers.
+
+Clock gates are sdlclkp cells behind ``tsi_clock_gate``. Their test enable is
+``scan_en``, so every gated flip-flop is clocked during shift.
+
+Scan
+----
+
+Full scan uses eight chains. Each chain stays within one clock domain. The
+``mclk`` domain forms one chain and the ``clk`` domain the other seven, of
+balanced length. No chain ends on the first stage of a synchronizer.
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched
+by location after global placement. ``scan_mode`` bypasses the reset
+synchronizers so that both resets are controlled from the pins in test. The
+macros are not scanned.
+
+Floorplan
+---------
+
+The macros stand in three columns that follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - content
+   * - west channel
+     - ingress lanes, input registers at the pins in lane order
+   * - west column
+     - D0 (south) to D3 (north), port 0 facing the ingress
+   * - centre column
+     - S0 and S1 at the north with the two update engines beside them, and
+       below them the profiles, tributary table, configuration and frame
+       logic
+   * - east column
+     - C0 (south) to C3 (north)
+   * - east channel
+     - arbiter, pending table, egress pipeline and output registers, with
+       lanes 2 and 3 in the north end
+
+In orientation N the macro has port 0 data and mask (``din0``, ``dout0``,
+``wmask0``) on its south edge, ``clk0`` and most of the port 0 address on the
+west edge, port 1 data and ``clk1`` on the north edge and most of the port 1
+address on the east edge. Each stack alternates N and FS from the south,
+so the read sides of two macros face one channel and the write sides the
+next. Every edge has pins, so every
+macro edge faces a channel of at least 60 um, the core edges included. The
+halo is 10 um on every side. Rows with taps run through the channels and
+hold the capture registers and one address buffer for each macro port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ingress lanes 0 (south) to 3
+     - 96
+   * - east
+     - egress lanes 0 and 1 in the south half, lanes 2 and 3 at the north
+       end
+     - 100
+   * - south
+     - frame markers, configuration, clocks, resets and scan, clocks at
+       the centre
+     - 44
+   * - north
+     - none in the base revision
+     - 0
+
+Pins are on met2 and met3. The output registers of egress lanes 2 and 3 are
+placed in the north end of the east channel and the ingress input registers
+at the west pins. The ECO revision moves lanes 2 and 3 to the north edge with
+the clock tree frozen, and these placements keep the moved paths short (see
+Integration notes, ECO revision).
+
+Signals route on met1 to met4. The macros obstruct met1 to met4 over their
+whole area, so every signal between columns runs in the channels. Macro
+placement, halos and channels are scripted by query and judged at global
+placement and global route.
+
+The address and mask pins of the macro carry a 0.04 ns maximum transition
+that no standard cell meets. The flow uses a run-time copy of the macro's
+Liberty view without that limit, the SDC sets a maximum transition on those
+pins instead, and each macro port's address is driven by its own buffer
+beside the pins.
+
+Power grid
+----------
+
+Standard-cell rows have met1 rails. Vertical met4 straps run over the
+channels and logic regions, and horizontal met5 straps cross the whole die,
+macros included. The macros' own rings are met4 and are tied to the met5
+straps above them. Power enters at the ends of the met5 straps on the west
+and east edges, as the chip grid will feed it, and these points are the
+sources of the IR analysis. The limit is a static drop of 3% per rail
+(48 mV at 1.60 V) with 4 mW per SRAM. The design is flat, so the whole 3% is
+the block's own, measured from those sources.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The macro is 683.1 x 416.54 um. With its 10 um halo it blocks
+703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2.
+
+The height is set by the four-high stacks, with a 60 um channel below,
+between and above the four macros of a column, halos included:
+
+   H = 4 x 416.54 + 5 x 60 = 1,966.16 um, rounded up to 723 rows of 2.72 um,
+   1,966.56 um.
+
+The port 0 sides of D0 and C0 face the south edge and those of D3, C3 and S1
+the north edge, so the core edges need the full 60 um too. With 30 um there
+the height would be 1,906 um.
+
+The width is the larger of the width that gives the starting utilization and
+the width the columns need:
+
+   W_util = (A_std / 0.46 + A_macro) / H
+
+   W_min = 3 x 683.1 + 4 x 60 = 2,289.3 um, rounded up to 4,977 sites of
+   0.46 um, 2,289.42 um
+
+where A_std is the standard-cell area after scan replacement, that is the
+synthesized area plus, for every flip-flop, the difference between its scan
+cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1). W_util reaches W_min at
+A_std = 0.659 mm2. Below that the channels bind, the utilization reached is
+below 46% and stands as a miss with its figure. The planning estimate of
+0.55 mm2 would give W_util = 2,169 um and 38% at W_min. An outline of 1.3:1
+would need A_std = 0.901 mm2, so the ratio will be nearer 1.16, and it is
+recorded as reached.
+
+A_std, the outline and the ratio are recorded in runs/ at the first
+synthesis.
+
+Channels
+~~~~~~~~
+
+A channel is measured between facing macro edges, or between a macro edge
+and the core boundary, and contains the halos. A 60 um channel between two
+macros keeps 40 um of placement, 14 rows, for the 64 capture registers and
+address buffers of the two facing ports. Each capture register stands in the
+row next to its ``dout`` pin, within the 27.6 fF load limit of the macro's
+Liberty view (an estimate, since the view is typical only). No signal
+crosses a macro, so the channels carry all traffic between columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 60 um channel
+     - layer
+     - pitch
+     - tracks
+   * - horizontal
+     - met3
+     - 0.68 um
+     - 88
+   * - horizontal
+     - met1
+     - 0.34 um
+     - 176, shared with the cells
+   * - vertical
+     - met2
+     - 0.46 um
+     - 130
+   * - vertical
+     - met4
+     - 0.92 um
+     - 65, less the power straps
+
+The width above W_min goes to the west and east channels in proportion to the
+cell area placed there. Global route overflow is the check on the channels.
+
+Signaling update queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The queue of one engine must hold every update that arrives while port 0 is
+taken by users of higher priority. The bounds, for one S macro, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - source
+     - bound
+   * - ingress updates
+     - a framer presents at most one byte per lane in any 8 cycles, and every
+       byte can be an update (all tributaries in a signaling frame, or
+       ``mfp`` 31), so two lanes give at most 2 x ceil(L/8) updates in L
+       cycles, each costing two port 0 cycles (50% of the port)
+   * - second egress reads
+     - at most one a cycle and 128 between two frame markers (one TS16
+       timeslot for each of the 4 x 32 E1 tributaries), all on one macro in
+       the worst case. Four mappers that strobe their 32 TS16 timeslots at
+       the 4-cycle minimum take port 0 for 128 consecutive cycles, and a
+       run at the end of one frame can meet a run at the start of the next.
+   * - configuration reads
+     - one outstanding, and a packet lasts at least 6 ``mclk`` cycles
+       (120 ns, 9.3 ``clk`` cycles), so at most one in any 9 cycles
+   * - initialization sweep
+     - 512 cycles, updates discarded
+
+The worst case is two runs of second reads on either side of a frame marker,
+256 consecutive cycles, followed by a waiting configuration read and the
+write of the update whose read came just before the runs. Port 0 is then
+closed to queued reads for 258 consecutive cycles. With the cycle before the
+runs the window is 259 cycles, in which at most 2 x ceil(259/8) = 66 updates
+arrive, and the count is the same for any window from 257 to 264 cycles.
+After the runs the port serves one update every two cycles against one
+arrival every four, less one configuration cycle in nine, so the queue
+drains within about 350 cycles and its peak is 66. Any other placement of
+the second reads leaves more free cycles in each window, and the next run
+can't come before the end of the following frame.
+
+The queue needs 66 entries. With the mappers' strobes at the same point of
+every frame the runs can't meet, and 2 x ceil(131/8) = 34 entries would do,
+but the interface rules don't promise that. If updates were queued during
+the sweep, 512 cycles of arrivals would add 2 x 512/8 = 128 entries, which
+is why they are discarded. A full queue that receives an update is an
+assertion failure.
+
+Reset length
+~~~~~~~~~~~~
+
+A reset must last long enough to pass both synchronizers and to let one full
+four-phase handshake of ``tsi_cfg_cdc`` unwind, so that neither half leaves
+reset with a transfer of the other still in flight. A two-stage synchronizer
+takes up to three periods of its clock, one to the first sampling edge and
+two stages. Each of the four transitions of the handshake crosses such a
+synchronizer and is counted in the slower clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - term
+     - periods
+     - ns
+   * - synchronizer into ``clk``
+     - 3 x 12.86
+     - 38.58
+   * - synchronizer into ``mclk``
+     - 3 x 20
+     - 60.00
+   * - handshake, four transitions in ``mclk``
+     - 4 x 3 x 20
+     - 240.00
+   * - total
+     -
+     - 338.58
+
+The minimum length of each reset is therefore 340 ns (17 ``mclk`` periods,
+26.4 ``clk`` periods), as Interface, Resets states. Reset tests use this
+length.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - figure
+     - value
+     - from
+   * - strobe to byte, no request waiting
+     - 6 cycles
+     - edges n+1 to n+6 of the pipeline table
+   * - strobe to byte, worst contention
+     - 9 cycles
+     - three other lanes served first, one cycle each
+   * - channels served in a frame
+     - 4,096 of 9,720 cycles
+     - one request issued a cycle, 42% of the issue slots used
+   * - frame length
+     - 9,720 cycles
+     - 77.76 MHz x 125 us
+
+Four lanes strobing at the 4-cycle minimum offer one request a cycle, which
+is the issue rate, so no lane waits for more than one round. The workload
+run reports the figures as ``FIGURE channels_per_frame`` and ``FIGURE
+strobe_latency_cycles``, and its results are recorded in runs/.
+
+Profiles
+~~~~~~~~
+
+A profile holds nine 16-entry tables of 4 bits, one for each pair of source
+and destination codes among SF, ESF and CAS, and a 4-bit conditioning code
+for each of the three destination codes.
+
+   9 x 16 x 4 + 3 x 4 = 588 flip-flops a profile, 9,408 for 16 profiles
+
+The accepted range of 8 to 24 profiles gives 4,704 to 14,112 flip-flops. The
+number built is set at the first synthesis so that the cell count comes
+nearest 38,000, and it is recorded in runs/.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The macro drives ``dout`` after the falling edge at its clock pin, and the
+capture register samples at the next rising edge, so the path has half a
+period. The figures of the macro come from its only Liberty view, typical
+process at 1.8 V and 25 C, with the 10% derate of the constraints, so the
+margin below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - term
+     - ns
+   * - half period
+     - 6.43
+   * - setup uncertainty
+     - -0.40
+   * - skew allowed between macro pin and capture register
+     - -0.60
+   * - falling edge to ``dout`` at 27.6 fF, 0.529 ns typical, derated
+     - -0.58
+   * - left for the wire, capture setup and OCV
+     - 4.85
+
+The margin depends on the macro's access time at the slow corner, which no
+view gives, on the skew between each macro clock pin and its capture
+registers, on the duty cycle at the macro pin, since the falling edge starts
+the path, and on the length of the ``dout`` wire. The timing after placement
+and after the clock tree is recorded in runs/.
+
+Known limitations
+-----------------
+
+Two faults of the signaling path are known and not fixed, because the
+storage that would fix them has no room in the macros. Both are kept in the
+design review.
+
+The debounce rule compares each completed unit with the debounced state
+only. A code that differs twice in a row is taken even when the two codes
+differ, so a sequence 0000, 0001, 0111, 0001, 0001 on a CAS channel takes
+0111 for two multiframes. An ESF change is taken in two units twelve frames
+apart, so for those frames the state mixes old AB with new CD or the
+reverse. A full candidate code needs 4 bits for CAS and 4 bits plus 3
+partial bits for ESF, against the 3 bits that the signaling byte has beside
+the state and freeze. That is up to 4 more bits for each of 4,096 channels,
+16,384 bits, the size of one more macro.
+
+Egress reads the signaling state once for each robbed-bit frame. An SF
+destination gets A and B six frames apart, and an ESF destination A to D
+over 18 frames, so a change at the source between those reads gives a code
+that was never sent, for one multiframe. Reading and translating the code
+once at the first signaling frame and keeping the remaining bits for each
+destination needs up to 3 x 4,096 bits.
