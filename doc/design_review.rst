@@ -36,7 +36,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
        up to 4,096 cycles.
      - high
      - Channels ts and ts+16 share an S word, so ingress needs at most half
-       of port 0. The update queue holds the worst backlog of 66 updates
+       of port 0. The update queue holds the worst backlog of 35 updates
        (Specification, Signaling update queue). A port 1 read of a word being written takes the
        written bytes by forwarding, so no writer waits.
      - ``+test=signaling``, ``+test=contention`` (TS16 strobes on four

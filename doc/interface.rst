@@ -258,10 +258,18 @@ When a unit completes with value v, and the state of that unit is s:
      - 0
 
 A single-multiframe difference therefore never reaches the debounced state,
-and A and B always change together.
+and A and B always change together. A completed unit also clears the partial bit. An SF
+completion clears C, D and flag [7] as well, and a CAS completion leaves
+bits [5] and [7] unchanged.
 
+An update is seen by egress and by ``SIG_READ`` at most 24 cycles after its
+byte while no timeslot 16 run holds the signaling memory, and at most 256
+cycles after it in the worst case (Specification, Signaling update queue).
 Signaling updates that fall in the initialization sweep after ``rst_n`` are
 discarded.
+
+If alignment returns in the frame of B (or D), the unit completes with A (or
+C) taken as 0, since the partial bit was cleared.
 
 A byte of a channel of a signaling tributary with ``mfp`` 31 sets the
 channel's freeze bit and clears its partial bit and both flags. While freeze is
@@ -272,7 +280,9 @@ Egress
 ------
 
 A mapper strobes a timeslot with ``eg<k>_strobe`` high for one cycle, at most
-once in any 4 cycles on each lane. For every strobe accepted the block drives
+once in any 4 cycles on each lane, and strobes each timeslot at most once in
+a frame. The four mappers together send at most 128 timeslot 16 strobes of
+CAS tributaries in any 9,720 cycles, as a fixed per-frame schedule does. For every strobe accepted the block drives
 exactly one byte on ``eg<k>_data`` with ``eg<k>_valid`` high for one cycle.
 A strobe in cycle n gives its byte in cycle n+6 when no request of another
 lane is waiting or arrives in the same cycle. With several lanes strobing in one cycle, the lanes are served in
@@ -340,15 +350,19 @@ through the pending table, which holds up to 64 changes.
    or 31. That strobe and every later one use the new entry.
 4. At the next boundary, an armed change that has not applied yet applies
    there, before the staged changes are armed.
-5. An applied change is then written into the connection memory and its table
-   entry is freed.
+5. An applied change is then written into the connection memory, at most
+   100 cycles after it applied, and its table entry is freed.
 
 A change is never lost, never applies in the middle of its destination's
 multiframe unless the destination lost alignment, and changes to one
 destination apply in the order of their commands.
 
 A timeslot 16 strobe of a CAS destination uses the applied entries of
-timeslots m and m+16. It does not apply a change.
+timeslots m and m+16. It does not apply a change. A destination without a
+signaling multiframe (type none, or DS1 timeslots 1,008 to 1,023) is
+strobed with ``mfp`` 31, so a change to it applies at its first strobe after
+the boundary. Strobes during the idle output after ``rst_n`` apply changes
+like any other strobe.
 
 Simultaneous requests
 ---------------------
@@ -472,7 +486,8 @@ After a packet ends the receiver judges it:
 - Otherwise a response is sent. Its status is 0x01 for an unknown opcode, 0x02
   for a length that does not fit the opcode, 0x03 for an address or channel
   out of range (channel bits [15:12] not zero, or an unused register address),
-  and 0x00 when the command was executed.
+  and 0x00 when the command was executed. The data of a response with a
+  status other than 0x00 is 0x0000.
 
 Both counts saturate at 255 and are cleared by ``mrst_n`` only. ``STATUS`` is
 answered in the management domain and never waits for the core.
@@ -488,7 +503,8 @@ Registers
 ---------
 
 Registers are 16 bits wide, at 16-bit addresses. Reserved bits read 0 and are
-ignored on write. An address not listed is out of range.
+ignored on write. A write to a read-only register is ignored and answered with
+status 0x00. An address not listed is out of range.
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +535,6 @@ ignored on write. An address not listed is out of range.
      - profile p's conditioning codes: [3:0] SF, [7:4] ESF, [11:8] CAS
 
 Profile numbers run from 0 to P-1, where P is the number of profiles built
-(16). A ``TRIB`` profile field of P or more is stored and acts as profile 0.
+(8). A ``TRIB`` profile field of P or more is stored and acts as profile 0.
 Profiles are not reset. Software writes every profile that a tributary with
 reinsertion uses before it connects a channel with bit [14] set.

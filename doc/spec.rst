@@ -494,35 +494,28 @@ taken by users of higher priority. The bounds, for one S macro, are:
        ``mfp`` 31), so two lanes give at most 2 x ceil(L/8) updates in L
        cycles, each costing two port 0 cycles (50% of the port)
    * - second egress reads
-     - at most one a cycle and 128 between two frame markers (one TS16
-       timeslot for each of the 4 x 32 E1 tributaries), all on one macro in
-       the worst case. Four mappers that strobe their 32 TS16 timeslots at
-       the 4-cycle minimum take port 0 for 128 consecutive cycles, and a
-       run at the end of one frame can meet a run at the start of the next.
+     - at most one a cycle, and at most 128 in any 9,720 cycles (one TS16
+       timeslot for each of the 4 x 32 E1 tributaries, each timeslot
+       strobed at most once in that window), all on one macro in the worst
+       case. Four mappers that strobe their 32 TS16 timeslots at the 4-cycle
+       minimum take port 0 for 128 consecutive cycles.
    * - configuration reads
      - one outstanding, and a packet lasts at least 6 ``mclk`` cycles
        (120 ns, 9.3 ``clk`` cycles), so at most one in any 9 cycles
    * - initialization sweep
      - 512 cycles, updates discarded
 
-The worst case is two runs of second reads on either side of a frame marker,
-256 consecutive cycles, followed by a waiting configuration read and the
-write of the update whose read came just before the runs. Port 0 is then
-closed to queued reads for 258 consecutive cycles. With the cycle before the
-runs the window is 259 cycles, in which at most 2 x ceil(259/8) = 66 updates
-arrive, and the count is the same for any window from 257 to 264 cycles.
-After the runs the port serves one update every two cycles against one
-arrival every four, less one configuration cycle in nine, so the queue
-drains within about 350 cycles and its peak is 66. Any other placement of
-the second reads leaves more free cycles in each window, and the next run
-can't come before the end of the following frame.
-
-The queue needs 66 entries. With the mappers' strobes at the same point of
-every frame the runs can't meet, and 2 x ceil(131/8) = 34 entries would do,
-but the interface rules don't promise that. If updates were queued during
-the sweep, 512 cycles of arrivals would add 2 x 512/8 = 128 entries, which
-is why they are discarded. A full queue that receives an update is an
-assertion failure.
+The worst case is one run of 128 second reads, followed by a waiting
+configuration read and the write of the update whose read came just before
+the run. Port 0 is then closed to queued reads for 130 consecutive cycles.
+With the cycle before the run the window is 131 cycles, in which at most
+2 x ceil(131/8) = 34 updates arrive, and one more can be waiting from
+before, so the queue needs 35 entries and has 36. After the run the port
+serves one update every two cycles against one arrival every four, less one
+configuration cycle in nine, so the queue drains within about 200 cycles,
+long before another run can start. If updates were queued during the sweep,
+512 cycles of arrivals would add 2 x 512/8 = 128 entries, which is why they
+are discarded. A full queue that receives an update is an assertion failure.
 
 Reset length
 ~~~~~~~~~~~~

@@ -1,0 +1,216 @@
+module tsi_ingress_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ig_valid,
+  input  logic [7:0]   ig_data,
+  input  logic [9:0]   ig_ts,
+  input  logic [4:0]   ig_mfp,
+  input  logic         page,
+  input  logic         frame_start,
+  input  logic [3:0]   lane_e1,
+  input  logic [511:0] trib_type,
+  output logic         d_en,
+  output logic [3:0]   d_mask,
+  output logic [8:0]   d_addr,
+  output logic [31:0]  d_wdata,
+  output logic         upd_valid,
+  output logic [8:0]   upd_addr,
+  output logic [1:0]   upd_sel,
+  output logic [2:0]   upd_op,
+  output logic [7:0]   upd_value
+);
+
+  import tsi_pkg::*;
+
+  // signaling update operations, shared with tsi_sig_update
+  localparam logic [2:0] UPD_FREEZE = 3'd0;
+  localparam logic [2:0] UPD_PARTIAL = 3'd1;
+  localparam logic [2:0] UPD_AB = 3'd2;
+  localparam logic [2:0] UPD_AB_SF = 3'd3;
+  localparam logic [2:0] UPD_CD = 3'd4;
+  localparam logic [2:0] UPD_CAS = 3'd5;
+
+  logic       byte_valid;
+  logic [7:0] byte_data;
+  logic [9:0] byte_ts;
+  logic [4:0] byte_mfp;
+
+  // pin registers
+  // The byte registers load only with valid, so they hold each byte for at
+  // least 8 cycles. They serve as the hold register around the page swap and
+  // feed the signaling stages below without another copy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_valid <= 1'b0;
+    end else begin
+      byte_valid <= ig_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ig_valid) begin
+      byte_data <= ig_data;
+      byte_ts <= ig_ts;
+      byte_mfp <= ig_mfp;
+    end
+  end
+
+  // page swap hold
+  // A strobe registered at the edge before the marker can be issued 3 cycles
+  // late and then latches its data address at the fifth edge after the marker
+  // edge. New-frame writes are held in the five cycles from frame_start, so
+  // the macro latches them at the sixth edge at the earliest.
+  logic [2:0] swap_count;
+  logic       swap_hold;
+  logic       write_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_count <= 3'd0;
+    end else if (frame_start) begin
+      swap_count <= 3'd4;
+    end else if (swap_count != 3'd0) begin
+      swap_count <= swap_count - 3'd1;
+    end
+  end
+
+  assign swap_hold = frame_start | (swap_count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= (byte_valid | write_pending) & swap_hold;
+    end
+  end
+
+  // data buffer write
+  assign d_en = (byte_valid | write_pending) & ~swap_hold;
+  assign d_addr = {page, byte_ts[9:2]};
+  assign d_wdata = {4{byte_data}};
+
+  always_comb begin
+    d_mask = 4'b0000;
+    d_mask[byte_ts[1:0]] = 1'b1;
+  end
+
+  held_byte_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(byte_valid && write_pending));
+  held_byte_in_frame : assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && write_pending));
+
+  // tributary
+  logic       trib_valid;
+  logic       trib_e1;
+  logic [5:0] trib_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trib_valid <= 1'b0;
+    end else begin
+      trib_valid <= byte_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_valid) begin
+      trib_e1 <= lane_e1[LANE];
+      trib_index <= trib_of(lane_e1[LANE], byte_ts);
+    end
+  end
+
+  byte_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(byte_valid && trib_valid));
+
+  // signaling type, honoured only where the lane mode allows it
+  logic [1:0] type_raw;
+  logic [1:0] sig_type;
+
+  assign type_raw = trib_type[128*LANE + 2*trib_index +: 2];
+
+  always_comb begin
+    sig_type = TYPE_NONE;
+    if (trib_e1 && type_raw == TYPE_CAS) begin
+      sig_type = TYPE_CAS;
+    end else if (!trib_e1 && trib_index != 6'd63 && (type_raw == TYPE_SF || type_raw == TYPE_ESF)) begin
+      sig_type = type_raw;
+    end
+  end
+
+  // update decode
+  logic       mfp_aligned;
+  logic       next_valid;
+  logic [8:0] next_addr;
+  logic [1:0] next_sel;
+  logic [2:0] next_op;
+  logic [7:0] next_value;
+
+  always_comb begin
+    case (sig_type)
+      TYPE_SF: mfp_aligned = byte_mfp < 5'd12;
+      TYPE_ESF: mfp_aligned = byte_mfp < 5'd24;
+      default: mfp_aligned = byte_mfp < 5'd16;
+    endcase
+  end
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_addr = {LANE[0], byte_ts[9:5], byte_ts[3:1]};
+    next_sel = {byte_ts[4], byte_ts[0]};
+    next_op = UPD_FREEZE;
+    next_value = {7'd0, byte_data[0]};
+    if (sig_type != TYPE_NONE) begin
+      if (!mfp_aligned) begin
+        next_valid = 1'b1;
+      end else if (sig_type == TYPE_CAS) begin
+        if (byte_ts[4:0] == 5'd16 && byte_mfp != 5'd0) begin
+          next_valid = 1'b1;
+          next_addr = {LANE[0], byte_ts[9:5], byte_mfp[3:1]};
+          next_sel = {1'b0, byte_mfp[0]};
+          next_op = UPD_CAS;
+          next_value = byte_data;
+        end
+      end else begin
+        case (byte_mfp)
+          5'd5: begin
+            next_valid = 1'b1;
+            next_op = UPD_PARTIAL;
+          end
+          5'd11: begin
+            next_valid = 1'b1;
+            next_op = (sig_type == TYPE_SF) ? UPD_AB_SF : UPD_AB;
+          end
+          5'd17: begin
+            next_valid = 1'b1;
+            next_op = UPD_PARTIAL;
+          end
+          5'd23: begin
+            next_valid = 1'b1;
+            next_op = UPD_CD;
+          end
+          default: begin
+            next_valid = 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // update request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= trib_valid & next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trib_valid) begin
+      upd_addr <= next_addr;
+      upd_sel <= next_sel;
+      upd_op <= next_op;
+      upd_value <= next_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,921 @@
+package tsi_model;
+
+  localparam int PROFILES = 8;
+  localparam int PENDING_ENTRIES = 64;
+  localparam int SWEEP_CYCLES = 512;
+
+  // the sweep end is only known to within a few cycles, so markers keep this far from it
+  localparam int SWEEP_MARGIN = 32;
+
+  // signaling updates pass a queue before they reach the memory, so egress and SIG_READ may
+  // see the state from before an update for this many cycles
+  localparam int SIGNALING_WINDOW = 24;
+
+  // an applied change is taken to be written into the connection memory within this time
+  localparam int DRAIN_WINDOW = 100;
+
+  localparam int TYPE_NONE = 0;
+  localparam int TYPE_SF = 1;
+  localparam int TYPE_ESF = 2;
+  localparam int TYPE_CAS = 3;
+
+  localparam int STAGED = 0;
+  localparam int ARMED = 1;
+  localparam int APPLIED = 2;
+
+  localparam int OUT_IDLE = 0;
+  localparam int OUT_SWITCHED = 1;
+  localparam int OUT_TS16_FIXED = 2;
+  localparam int OUT_TS16 = 3;
+
+  localparam int PACKET_LENGTH_ERROR = 0;
+  localparam int PACKET_CRC_ERROR = 1;
+  localparam int PACKET_RESPONSE = 2;
+
+  localparam int OP_STATUS = 1;
+  localparam int OP_REG_WRITE = 2;
+  localparam int OP_REG_READ = 3;
+  localparam int OP_CONNECT = 4;
+  localparam int OP_CM_READ = 5;
+  localparam int OP_SIG_READ = 6;
+
+  localparam int REG_NONE = -1;
+  localparam int REG_ID = 0;
+  localparam int REG_STATE = 1;
+  localparam int REG_LANE_MODE = 2;
+  localparam int REG_TRIB = 3;
+  localparam int REG_PROFILE = 4;
+  localparam int REG_COND = 5;
+
+  typedef logic [7:0] byte_queue[$];
+
+  typedef struct {
+    logic [15:0] value;
+    logic [15:0] mask;
+  } read_value_t;
+
+  typedef read_value_t read_queue[$];
+
+  typedef struct {
+    int dest;
+    logic [15:0] entry;
+    int state;
+    longint applied_at;
+  } change_t;
+
+  typedef struct {
+    int lane;
+    int ts;
+    int mfp;
+    longint cycle;
+    int kind;
+    logic [7:0] base;
+    bit base_known;
+    int reinsert_bit;
+    int dst_type;
+    int profile;
+    logic [15:0] entry;
+    logic [15:0] entry_low;
+    bit contended;
+  } strobe_t;
+
+  // ITU-T Recommendation G.711, section 3.5, Table 3: A-law decoder output value number (1 to 128)
+  // for each mu-law decoder output value number (0 to 127)
+  localparam int MU_TO_A_NUMBER [128] = '{
+    1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8,
+    9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24,
+    25, 27, 29, 31, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44,
+    46, 48, 49, 50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62,
+    64, 65, 66, 67, 68, 69, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79,
+    81, 82, 83, 84, 85, 86, 87, 88, 89, 90, 91, 92, 93, 94, 95, 96,
+    97, 98, 99, 100, 101, 102, 103, 104, 105, 106, 107, 108, 109, 110, 111, 112,
+    113, 114, 115, 116, 117, 118, 119, 120, 121, 122, 123, 124, 125, 126, 127, 128
+  };
+
+  // same Recommendation, Table 4: mu-law decoder output value number for each A-law decoder
+  // output value number, indexed by that number less one
+  localparam int A_TO_MU_NUMBER [128] = '{
+    1, 3, 5, 7, 9, 11, 13, 15, 16, 17, 18, 19, 20, 21, 22, 23,
+    24, 25, 26, 27, 28, 29, 30, 31, 32, 32, 33, 33, 34, 34, 35, 35,
+    36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 48, 49, 49,
+    50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63, 64, 64,
+    65, 66, 67, 68, 69, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79, 79,
+    80, 81, 82, 83, 84, 85, 86, 87, 88, 89, 90, 91, 92, 93, 94, 95,
+    96, 97, 98, 99, 100, 101, 102, 103, 104, 105, 106, 107, 108, 109, 110, 111,
+    112, 113, 114, 115, 116, 117, 118, 119, 120, 121, 122, 123, 124, 125, 126, 127
+  };
+
+  // characters as transmitted: mu-law has every magnitude bit inverted, A-law the even bits,
+  // and bit 7 is set for a positive value in both laws
+  function automatic logic [7:0] mu_to_a(input logic [7:0] code);
+    int number;
+    int a_number;
+    number = code[7] ? int'(code ^ 8'hFF) : int'(code ^ 8'h7F);
+    a_number = MU_TO_A_NUMBER[number];
+    return (code[7] ? 8'hD5 : 8'h55) ^ 8'(a_number - 1);
+  endfunction
+
+  function automatic logic [7:0] a_to_mu(input logic [7:0] code);
+    int index;
+    int mu_number;
+    index = int'((code ^ 8'h55) & 8'h7F);
+    mu_number = A_TO_MU_NUMBER[index];
+    return (code[7] ? 8'hFF : 8'h7F) ^ 8'(mu_number);
+  endfunction
+
+  function automatic logic [7:0] convert(input logic [7:0] code, input logic [1:0] law);
+    if (law == 2'd1)
+      return mu_to_a(code);
+    if (law == 2'd2)
+      return a_to_mu(code);
+    return code;
+  endfunction
+
+  // a conversion there and back through both tables changes only these value numbers, so a
+  // typing error in either table shows up here
+  function automatic bit g711_tables_consistent();
+    int changed_mu[$];
+    int changed_a[$];
+    int expected_mu[$];
+    int expected_a[$];
+    expected_mu = '{0, 2, 4, 6, 8, 10, 12, 14};
+    expected_a = '{26, 28, 30, 32, 45, 47, 63, 80};
+    for (int number = 0; number < 128; number++) begin
+      if (A_TO_MU_NUMBER[MU_TO_A_NUMBER[number] - 1] != number)
+        changed_mu.push_back(number);
+    end
+    for (int number = 1; number <= 128; number++) begin
+      if (MU_TO_A_NUMBER[A_TO_MU_NUMBER[number - 1]] != number)
+        changed_a.push_back(number);
+    end
+    if (changed_mu.size() != expected_mu.size() || changed_a.size() != expected_a.size())
+      return 0;
+    foreach (changed_mu[i])
+      if (changed_mu[i] != expected_mu[i])
+        return 0;
+    foreach (changed_a[i])
+      if (changed_a[i] != expected_a[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [15:0] crc16(input byte_queue bytes);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    foreach (bytes[i]) begin
+      crc = crc ^ {bytes[i], 8'h00};
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    end
+    return crc;
+  endfunction
+
+  function automatic byte_queue packet(input byte_queue payload);
+    byte_queue bytes;
+    logic [15:0] crc;
+    bytes = payload;
+    crc = crc16(payload);
+    bytes.push_back(crc[15:8]);
+    bytes.push_back(crc[7:0]);
+    return bytes;
+  endfunction
+
+  function automatic int decode_address(input logic [15:0] address, output int first, output int second);
+    int offset;
+    first = 0;
+    second = 0;
+    if (address == 16'h0000)
+      return REG_ID;
+    if (address == 16'h0001)
+      return REG_STATE;
+    if (address >= 16'h0010 && address <= 16'h0013) begin
+      first = int'(address) - 16'h10;
+      return REG_LANE_MODE;
+    end
+    if (address >= 16'h0100 && address <= 16'h01FF) begin
+      offset = int'(address) - 16'h100;
+      first = offset / 64;
+      second = offset % 64;
+      return second < 42 ? REG_TRIB : REG_NONE;
+    end
+    if (address >= 16'h1000 && address < 16'h1000 + 64 * PROFILES) begin
+      offset = int'(address) - 16'h1000;
+      first = offset / 64;
+      second = offset % 64;
+      if (second < 36)
+        return REG_PROFILE;
+      if (second == 36)
+        return REG_COND;
+    end
+    return REG_NONE;
+  endfunction
+
+  function automatic int multiframe_length(input int sig_type);
+    case (sig_type)
+      TYPE_SF: return 12;
+      TYPE_ESF: return 24;
+      TYPE_CAS: return 16;
+      default: return 32;
+    endcase
+  endfunction
+
+  function automatic int saturate(input int count);
+    return count >= 255 ? 255 : count + 1;
+  endfunction
+
+  class tsi_ref;
+    longint now;
+    string complaint;
+    int tally [string];
+
+    // core domain
+    bit core_up;
+    bit idle_out;
+    longint sweep_end;
+    int markers_after_sweep;
+    bit lane_e1 [4];
+    logic [15:0] trib [4][42];
+    logic [15:0] profile [PROFILES][37];
+    bit profile_known [PROFILES][37];
+    logic [7:0] page [2][4096];
+    bit page_known [2][4096];
+    int write_page;
+    logic [15:0] cm [4096];
+    logic [15:0] cm_previous [4096];
+    longint cm_changed_at [4096];
+    change_t changes[$];
+    logic [7:0] sig [4096];
+    bit partial_known [4096];
+    logic [7:0] sig_previous [4096];
+    bit partial_known_previous [4096];
+    longint sig_changed_at [4096];
+    logic [3:0] abcd_previous [4096];
+    longint abcd_changed_at [4096];
+
+    // a write cut by a reset, until a read shows whether it was executed
+    int unsure_address;
+    logic [15:0] unsure_values [2];
+
+    // management domain
+    int bad_crc_low;
+    int bad_crc_high;
+    int length_low;
+    int length_high;
+
+    function new();
+      now = 0;
+      complaint = "";
+      core_up = 0;
+      idle_out = 1;
+      sweep_end = 0;
+      markers_after_sweep = 0;
+      write_page = 0;
+      unsure_address = -1;
+      foreach (profile[p, r]) begin
+        profile[p][r] = 16'h0000;
+        profile_known[p][r] = 0;
+      end
+      foreach (page[p, c]) begin
+        page[p][c] = 8'h00;
+        page_known[p][c] = 0;
+      end
+      clear_core();
+      bad_crc_low = 0;
+      bad_crc_high = 0;
+      length_low = 0;
+      length_high = 0;
+    endfunction
+
+    function void count(input string what);
+      if (tally.exists(what))
+        tally[what]++;
+      else
+        tally[what] = 1;
+    endfunction
+
+    function void note(input string text);
+      if (complaint == "")
+        complaint = text;
+    endfunction
+
+    function void clear_core();
+      foreach (lane_e1[k])
+        lane_e1[k] = 0;
+      foreach (trib[k, t])
+        trib[k][t] = 16'h0000;
+      changes.delete();
+      for (int channel = 0; channel < 4096; channel++) begin
+        cm[channel] = 16'h80FF;
+        cm_previous[channel] = 16'h80FF;
+        cm_changed_at[channel] = -1000000;
+        sig[channel] = 8'h00;
+        partial_known[channel] = 1;
+        sig_previous[channel] = 8'h00;
+        partial_known_previous[channel] = 1;
+        sig_changed_at[channel] = -1000000;
+        abcd_previous[channel] = 4'h0;
+        abcd_changed_at[channel] = -1000000;
+      end
+    endfunction
+
+    // resets
+
+    function void core_reset();
+      core_up = 0;
+      idle_out = 1;
+      clear_core();
+      for (int channel = 0; channel < 4096; channel++) begin
+        page_known[0][channel] = 0;
+        page_known[1][channel] = 0;
+      end
+    endfunction
+
+    function void core_release(input longint exit_cycle);
+      core_up = 1;
+      sweep_end = exit_cycle + SWEEP_CYCLES;
+      markers_after_sweep = 0;
+    endfunction
+
+    function bit sweep_window();
+      return core_up && now >= sweep_end - SWEEP_MARGIN && now <= sweep_end + SWEEP_MARGIN;
+    endfunction
+
+    function bit sweep_surely_over();
+      return core_up && now > sweep_end + SWEEP_MARGIN;
+    endfunction
+
+    function void mgmt_reset();
+      bad_crc_low = 0;
+      bad_crc_high = 0;
+      length_low = 0;
+      length_high = 0;
+    endfunction
+
+    // a packet that a reset may have cut: it may have been counted as either error, or not at all
+    function void packet_maybe_counted();
+      bad_crc_high = saturate(bad_crc_high);
+      length_high = saturate(length_high);
+    endfunction
+
+    // tributaries
+
+    function int sig_type(input int channel);
+      int lane;
+      int ts;
+      int kind;
+      lane = channel / 1024;
+      ts = channel % 1024;
+      if (lane_e1[lane]) begin
+        kind = int'(trib[lane][ts / 32][1:0]);
+        return kind == TYPE_CAS ? TYPE_CAS : TYPE_NONE;
+      end
+      if (ts >= 1008)
+        return TYPE_NONE;
+      kind = int'(trib[lane][ts / 24][1:0]);
+      return (kind == TYPE_SF || kind == TYPE_ESF) ? kind : TYPE_NONE;
+    endfunction
+
+    function int profile_of(input int channel);
+      int lane;
+      int ts;
+      int number;
+      lane = channel / 1024;
+      ts = channel % 1024;
+      if (!lane_e1[lane] && ts >= 1008)
+        return 0;
+      number = int'(trib[lane][lane_e1[lane] ? ts / 32 : ts / 24][8:4]);
+      return number >= PROFILES ? 0 : number;
+    endfunction
+
+    function int normal_mfp(input int kind, input int mfp);
+      if (kind == TYPE_NONE)
+        return mfp;
+      return mfp < multiframe_length(kind) ? mfp : 31;
+    endfunction
+
+    // frames
+
+    function void marker(input bit mframe);
+      write_page = write_page ^ 1;
+      if (idle_out && core_up) begin
+        if (now > sweep_end + SWEEP_MARGIN) begin
+          markers_after_sweep++;
+          if (markers_after_sweep == 2)
+            idle_out = 0;
+        end else if (now >= sweep_end - SWEEP_MARGIN) begin
+          note("marker too close to the end of the sweep");
+        end
+      end
+      if (mframe) begin
+        if (idle_out)
+          note("boundary while the output is idle");
+        boundary();
+      end
+    endfunction
+
+    // ingress
+
+    function void set_sig(input int channel, input logic [7:0] value, input bit known);
+      if (value[3:0] != sig[channel][3:0]) begin
+        abcd_previous[channel] = sig[channel][3:0];
+        abcd_changed_at[channel] = now;
+      end
+      if (value != sig[channel] || known != partial_known[channel]) begin
+        sig_previous[channel] = sig[channel];
+        partial_known_previous[channel] = partial_known[channel];
+        sig_changed_at[channel] = now;
+      end
+      sig[channel] = value;
+      partial_known[channel] = known;
+    endfunction
+
+    // unit 0 is AB, 1 is CD, 2 the CAS nibble
+    function void unit_done(input int channel, input int kind, input int unit, input logic [3:0] value);
+      logic [7:0] state;
+      logic [3:0] held;
+      logic [3:0] unit_mask;
+      bit flag;
+      state = sig[channel];
+      if (state[4])
+        count("freeze cleared");
+      state[4] = 1'b0;
+      unit_mask = unit == 0 ? 4'b1100 : (unit == 1 ? 4'b0011 : 4'b1111);
+      held = state[3:0] & unit_mask;
+      flag = unit == 1 ? state[7] : state[6];
+      if ((value & unit_mask) == held) begin
+        flag = 0;
+      end else if (!flag) begin
+        count("unit flagged");
+        flag = 1;
+      end else begin
+        count("unit changed");
+        state[3:0] = (state[3:0] & ~unit_mask) | (value & unit_mask);
+        flag = 0;
+      end
+      if (unit == 1)
+        state[7] = flag;
+      else
+        state[6] = flag;
+      if (unit != 2)
+        state[5] = 1'b0;
+      if (kind == TYPE_SF) begin
+        state[1:0] = 2'b00;
+        state[7] = 1'b0;
+      end
+      set_sig(channel, state, 1'b1);
+    endfunction
+
+    function void ingress(input int lane, input int ts, input logic [7:0] data, input int mfp);
+      int channel;
+      int kind;
+      int frame;
+      int first;
+      logic [7:0] state;
+      channel = lane * 1024 + ts;
+      page[write_page][channel] = data;
+      page_known[write_page][channel] = 1;
+      kind = sig_type(channel);
+      if (kind == TYPE_NONE)
+        return;
+      frame = normal_mfp(kind, mfp);
+      state = sig[channel];
+      if (frame == 31) begin
+        count("freeze");
+        state[4] = 1'b1;
+        state[5] = 1'b0;
+        state[7:6] = 2'b00;
+        set_sig(channel, state, 1'b1);
+        return;
+      end
+      if (kind == TYPE_CAS) begin
+        if (ts % 32 == 16 && frame >= 1 && frame <= 15) begin
+          first = channel - 16;
+          unit_done(first + frame, kind, 2, data[7:4]);
+          unit_done(first + frame + 16, kind, 2, data[3:0]);
+        end
+        return;
+      end
+      if (frame == 5 || (frame == 17 && kind == TYPE_ESF)) begin
+        state[5] = data[0];
+        set_sig(channel, state, 1'b1);
+      end else if (frame == 11) begin
+        unit_done(channel, kind, 0, {state[5], data[0], 2'b00});
+      end else if (frame == 23 && kind == TYPE_ESF) begin
+        unit_done(channel, kind, 1, {2'b00, state[5], data[0]});
+      end
+    endfunction
+
+    // connection changes
+
+    function void apply_change(input int index);
+      int dest;
+      dest = changes[index].dest;
+      cm_previous[dest] = cm[dest];
+      cm_changed_at[dest] = now;
+      cm[dest] = changes[index].entry;
+      changes[index].state = APPLIED;
+      changes[index].applied_at = now;
+    endfunction
+
+    function void drain();
+      for (int index = changes.size() - 1; index >= 0; index--)
+        if (changes[index].state == APPLIED && now - changes[index].applied_at >= DRAIN_WINDOW)
+          changes.delete(index);
+    endfunction
+
+    function void boundary();
+      bit blocked;
+      foreach (changes[index])
+        if (changes[index].state == ARMED) begin
+          count("change forced at boundary");
+          apply_change(index);
+        end
+      drain();
+      foreach (changes[index]) begin
+        if (changes[index].state != STAGED)
+          continue;
+        blocked = 0;
+        foreach (changes[other]) begin
+          if (other != index && changes[other].dest == changes[index].dest && changes[other].state != STAGED) begin
+            blocked = 1;
+            if (changes[other].applied_at != now)
+              note($sformatf("change to channel %0d armed too close to its drain", changes[index].dest));
+          end
+        end
+        if (!blocked)
+          changes[index].state = ARMED;
+        else
+          count("change held staged");
+      end
+    endfunction
+
+    function void connect(input int dest, input logic [15:0] entry);
+      int busy;
+      drain();
+      foreach (changes[index]) begin
+        if (changes[index].dest == dest && changes[index].state == STAGED) begin
+          count("staged change replaced");
+          changes[index].entry = entry;
+          return;
+        end
+      end
+      busy = 0;
+      foreach (changes[index])
+        if (changes[index].state != APPLIED)
+          busy++;
+      if (busy >= PENDING_ENTRIES)
+        note("CONNECT answered while every pending entry was staged or armed");
+      if (busy == PENDING_ENTRIES - 1)
+        count("pending table filled");
+      changes.push_back('{dest: dest, entry: entry, state: STAGED, applied_at: 0});
+    endfunction
+
+    function int count_state(input int state);
+      int count;
+      count = 0;
+      foreach (changes[index])
+        if (changes[index].state == state)
+          count++;
+      return count;
+    endfunction
+
+    function bit has_change(input int dest);
+      foreach (changes[index])
+        if (changes[index].dest == dest)
+          return 1;
+      return 0;
+    endfunction
+
+    // egress
+
+    function void strobe(input int lane, input int ts, input int mfp, input bit contended, output strobe_t result);
+      int dest;
+      int kind;
+      int frame;
+      int first;
+      logic [15:0] entry;
+      dest = lane * 1024 + ts;
+      result.lane = lane;
+      result.ts = ts;
+      result.mfp = mfp;
+      result.cycle = now;
+      result.contended = contended;
+      result.reinsert_bit = -1;
+      result.base = 8'hFF;
+      result.base_known = 1;
+      result.entry = 16'h0000;
+      result.entry_low = 16'h0000;
+      result.dst_type = TYPE_NONE;
+      result.profile = 0;
+      if (idle_out) begin
+        count("idle output strobe");
+        result.kind = OUT_IDLE;
+        return;
+      end
+      kind = sig_type(dest);
+      frame = normal_mfp(kind, mfp);
+      result.dst_type = kind;
+      result.profile = profile_of(dest);
+      if (kind == TYPE_CAS && ts % 32 == 16) begin
+        if (frame == 0 || frame == 31) begin
+          result.kind = OUT_TS16_FIXED;
+          result.base = frame == 0 ? 8'h0B : 8'hFF;
+        end else begin
+          result.kind = OUT_TS16;
+          count("ts16 composed");
+          first = dest - 16;
+          result.entry = cm[first + frame];
+          result.entry_low = cm[first + frame + 16];
+        end
+        return;
+      end
+      if (frame == 0 || frame == 31)
+        foreach (changes[index])
+          if (changes[index].dest == dest && changes[index].state == ARMED) begin
+            count(frame == 0 ? "change applied at mfp 0" : "change applied at mfp 31");
+            apply_change(index);
+          end
+      entry = cm[dest];
+      result.kind = OUT_SWITCHED;
+      result.entry = entry;
+      if (entry[15]) begin
+        result.base = entry[7:0];
+      end else begin
+        result.base = convert(page[write_page ^ 1][entry[11:0]], entry[13:12]);
+        result.base_known = page_known[write_page ^ 1][entry[11:0]];
+        if (entry[13:12] == 2'd1 || entry[13:12] == 2'd2)
+          count("law converted");
+      end
+      if (entry[14] && (kind == TYPE_SF || kind == TYPE_ESF)) begin
+        if (frame == 5)
+          result.reinsert_bit = 3;
+        else if (frame == 11)
+          result.reinsert_bit = 2;
+        else if (frame == 17 && kind == TYPE_ESF)
+          result.reinsert_bit = 1;
+        else if (frame == 23 && kind == TYPE_ESF)
+          result.reinsert_bit = 0;
+        if (result.reinsert_bit >= 0)
+          count("robbed bit reinserted");
+      end
+    endfunction
+
+    // the ABCD codes that a destination may get from one connection entry
+    function void codes(input logic [15:0] entry, input int dst_type, input int profile_number, inout logic [3:0] found[$], inout bit any);
+      int src_type;
+      int table_number;
+      int register_number;
+      logic [3:0] states[$];
+      logic [15:0] value;
+      int source;
+      source = int'(entry[11:0]);
+      src_type = entry[15] ? TYPE_NONE : sig_type(source);
+      if (src_type == TYPE_NONE) begin
+        if (!profile_known[profile_number][36])
+          any = 1;
+        value = profile[profile_number][36] >> (4 * (dst_type - 1));
+        found.push_back(value[3:0]);
+        return;
+      end
+      states.push_back(sig[source][3:0]);
+      if (now - abcd_changed_at[source] <= SIGNALING_WINDOW)
+        states.push_back(abcd_previous[source]);
+      table_number = 3 * (src_type - 1) + (dst_type - 1);
+      foreach (states[i]) begin
+        register_number = 4 * table_number + int'(states[i]) / 4;
+        if (!profile_known[profile_number][register_number])
+          any = 1;
+        value = profile[profile_number][register_number] >> (4 * (int'(states[i]) % 4));
+        found.push_back(value[3:0]);
+      end
+    endfunction
+
+    function void cond_code(input int dst_type, input int profile_number, inout logic [3:0] found[$], inout bit any);
+      logic [15:0] value;
+      if (!profile_known[profile_number][36])
+        any = 1;
+      value = profile[profile_number][36] >> (4 * (dst_type - 1));
+      found.push_back(value[3:0]);
+    endfunction
+
+    // every byte that the strobe may get, evaluated when the byte is on the lane
+    function void expected(input strobe_t request, output byte_queue values, output bit any);
+      logic [3:0] found[$];
+      logic [3:0] found_low[$];
+      any = 0;
+      values.delete();
+      if (request.kind == OUT_IDLE || request.kind == OUT_TS16_FIXED) begin
+        values.push_back(request.base);
+        return;
+      end
+      if (request.kind == OUT_TS16) begin
+        if (request.entry[14])
+          codes(request.entry, TYPE_CAS, request.profile, found, any);
+        else
+          cond_code(TYPE_CAS, request.profile, found, any);
+        if (request.entry_low[14])
+          codes(request.entry_low, TYPE_CAS, request.profile, found_low, any);
+        else
+          cond_code(TYPE_CAS, request.profile, found_low, any);
+        foreach (found[i])
+          foreach (found_low[j])
+            values.push_back({found[i], found_low[j]});
+        return;
+      end
+      if (!request.base_known)
+        any = 1;
+      if (request.reinsert_bit < 0) begin
+        values.push_back(request.base);
+        return;
+      end
+      codes(request.entry, request.dst_type, request.profile, found, any);
+      foreach (found[i])
+        values.push_back({request.base[7:1], found[i][request.reinsert_bit]});
+    endfunction
+
+    // configuration
+
+    function int judge(input byte_queue bytes, output int opcode, output int status,
+                       output logic [15:0] first, output logic [15:0] second);
+      byte_queue payload;
+      int size;
+      int needed;
+      int kind;
+      int unused_first;
+      int unused_second;
+      size = bytes.size();
+      opcode = 0;
+      status = 0;
+      first = 16'h0000;
+      second = 16'h0000;
+      if (size < 3 || size > 7) begin
+        count("length error");
+        length_low = saturate(length_low);
+        length_high = saturate(length_high);
+        return PACKET_LENGTH_ERROR;
+      end
+      for (int i = 0; i < size - 2; i++)
+        payload.push_back(bytes[i]);
+      if (crc16(payload) != {bytes[size - 2], bytes[size - 1]}) begin
+        count("bad CRC");
+        bad_crc_low = saturate(bad_crc_low);
+        bad_crc_high = saturate(bad_crc_high);
+        return PACKET_CRC_ERROR;
+      end
+      opcode = int'(bytes[0]);
+      count($sformatf("opcode %0d", opcode));
+      case (opcode)
+        OP_STATUS: needed = 0;
+        OP_REG_WRITE: needed = 4;
+        OP_REG_READ: needed = 2;
+        OP_CONNECT: needed = 4;
+        OP_CM_READ: needed = 2;
+        OP_SIG_READ: needed = 2;
+        default: needed = -1;
+      endcase
+      if (needed < 0) begin
+        status = 1;
+        return PACKET_RESPONSE;
+      end
+      if (size - 3 != needed) begin
+        status = 2;
+        return PACKET_RESPONSE;
+      end
+      if (needed >= 2)
+        first = {bytes[1], bytes[2]};
+      if (needed >= 4)
+        second = {bytes[3], bytes[4]};
+      if (opcode == OP_REG_WRITE || opcode == OP_REG_READ) begin
+        kind = decode_address(first, unused_first, unused_second);
+        if (kind == REG_NONE)
+          status = 3;
+      end else if (opcode != OP_STATUS) begin
+        if (first[15:12] != 4'h0)
+          status = 3;
+      end
+      return PACKET_RESPONSE;
+    endfunction
+
+    function bit status_matches(input logic [15:0] data);
+      if (int'(data[15:8]) < bad_crc_low || int'(data[15:8]) > bad_crc_high)
+        return 0;
+      if (int'(data[7:0]) < length_low || int'(data[7:0]) > length_high)
+        return 0;
+      bad_crc_low = int'(data[15:8]);
+      bad_crc_high = bad_crc_low;
+      length_low = int'(data[7:0]);
+      length_high = length_low;
+      return 1;
+    endfunction
+
+    function void register_value(input logic [15:0] address, output logic [15:0] value, output bit known);
+      int first;
+      int second;
+      int kind;
+      kind = decode_address(address, first, second);
+      known = 1;
+      value = 16'h0000;
+      case (kind)
+        REG_ID: value = 16'h7510;
+        REG_LANE_MODE: value = {15'd0, lane_e1[first]};
+        REG_TRIB: value = trib[first][second];
+        REG_PROFILE: begin
+          value = profile[first][second];
+          known = profile_known[first][second];
+        end
+        REG_COND: begin
+          value = profile[first][36];
+          known = profile_known[first][36];
+        end
+        default: value = 16'h0000;
+      endcase
+    endfunction
+
+    function void write_register(input logic [15:0] address, input logic [15:0] data);
+      int first;
+      int second;
+      int kind;
+      kind = decode_address(address, first, second);
+      case (kind)
+        REG_LANE_MODE: lane_e1[first] = data[0];
+        REG_TRIB: trib[first][second] = data & 16'h01F3;
+        REG_PROFILE: begin
+          profile[first][second] = data;
+          profile_known[first][second] = 1;
+        end
+        REG_COND: begin
+          profile[first][36] = data & 16'h0FFF;
+          profile_known[first][36] = 1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // a REG_WRITE that a reset cut: a later read of the register settles it
+    function void write_unsure(input logic [15:0] address, input logic [15:0] data);
+      logic [15:0] old_value;
+      logic [15:0] new_value;
+      bit known;
+      register_value(address, old_value, known);
+      write_register(address, data);
+      register_value(address, new_value, known);
+      write_register(address, old_value);
+      unsure_address = int'(address);
+      unsure_values[0] = old_value;
+      unsure_values[1] = new_value;
+    endfunction
+
+    function void settle(input logic [15:0] address, input logic [15:0] value);
+      if (int'(address) == unsure_address) begin
+        write_register(address, value);
+        unsure_address = -1;
+      end
+    endfunction
+
+    // values that a read in flight may return, gathered once a cycle while it is outstanding
+    function void read_values(input int opcode, input logic [15:0] argument, inout read_queue found);
+      logic [15:0] value;
+      bit known;
+      int low;
+      int high;
+      int channel;
+      channel = int'(argument[11:0]);
+      case (opcode)
+        OP_REG_READ: begin
+          if (int'(argument) == unsure_address) begin
+            found.push_back('{value: unsure_values[0], mask: 16'hFFFF});
+            found.push_back('{value: unsure_values[1], mask: 16'hFFFF});
+          end else if (decode_address(argument, low, high) == REG_STATE) begin
+            low = count_state(STAGED) + count_state(ARMED);
+            high = low + count_state(APPLIED);
+            for (int count = low; count <= high; count++)
+              found.push_back('{value: {1'b0, 7'(count), 6'd0, idle_out, 1'b0}, mask: 16'hFFFF});
+          end else begin
+            register_value(argument, value, known);
+            found.push_back('{value: value, mask: known ? 16'hFFFF : 16'h0000});
+          end
+        end
+        OP_CM_READ: begin
+          found.push_back('{value: cm[channel], mask: 16'hFFFF});
+          if (now - cm_changed_at[channel] < DRAIN_WINDOW)
+            found.push_back('{value: cm_previous[channel], mask: 16'hFFFF});
+        end
+        OP_SIG_READ: begin
+          found.push_back('{value: {8'h00, sig[channel]}, mask: partial_known[channel] ? 16'hFFFF : 16'hFFDF});
+          if (now - sig_changed_at[channel] <= SIGNALING_WINDOW)
+            found.push_back('{value: {8'h00, sig_previous[channel]}, mask: partial_known_previous[channel] ? 16'hFFFF : 16'hFFDF});
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // a command's effect, taken when its response is seen
+    function void execute(input int opcode, input logic [15:0] first, input logic [15:0] second);
+      if (opcode == OP_REG_WRITE)
+        write_register(first, second);
+      else if (opcode == OP_CONNECT)
+        connect(int'(first[11:0]), second);
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2261 @@
+module tsi_tb;
+  import tsi_model::*;
+
+  localparam int CORE_DOWN = 0;
+  localparam int CORE_UP = 2;
+  localparam int MODE_RANDOM = 0;
+  localparam int MODE_PERIODIC = 1;
+  localparam int MODE_SCHEDULE = 2;
+  localparam int ERROR_LIMIT = 20;
+  localparam real RESET_NS = 340.0;
+
+  // run selection
+  string test;
+  int seed = 1;
+  real clk_period = 12.86;
+  real mclk_period = 20.0;
+  int watchdog_us = 1500;
+
+  logic clk;
+  logic mclk;
+  logic rst_n;
+  logic mrst_n;
+
+  logic ig_valid [4];
+  logic [7:0] ig_data [4];
+  logic [9:0] ig_ts [4];
+  logic [4:0] ig_mfp [4];
+  logic eg_strobe [4];
+  logic [9:0] eg_ts [4];
+  logic [4:0] eg_mfp [4];
+  wire [7:0] eg_data [4];
+  wire eg_valid [4];
+  logic fr_frame;
+  logic fr_mframe;
+  logic [7:0] cfg_in_data;
+  logic cfg_in_valid;
+  wire cfg_in_ready;
+  wire [7:0] cfg_out_data;
+  wire cfg_out_valid;
+  logic cfg_out_ready;
+  wire [7:0] scan_out;
+
+  tsi dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .mclk(mclk),
+    .mrst_n(mrst_n),
+    .ig0_valid(ig_valid[0]),
+    .ig0_data(ig_data[0]),
+    .ig0_ts(ig_ts[0]),
+    .ig0_mfp(ig_mfp[0]),
+    .ig1_valid(ig_valid[1]),
+    .ig1_data(ig_data[1]),
+    .ig1_ts(ig_ts[1]),
+    .ig1_mfp(ig_mfp[1]),
+    .ig2_valid(ig_valid[2]),
+    .ig2_data(ig_data[2]),
+    .ig2_ts(ig_ts[2]),
+    .ig2_mfp(ig_mfp[2]),
+    .ig3_valid(ig_valid[3]),
+    .ig3_data(ig_data[3]),
+    .ig3_ts(ig_ts[3]),
+    .ig3_mfp(ig_mfp[3]),
+    .eg0_strobe(eg_strobe[0]),
+    .eg0_ts(eg_ts[0]),
+    .eg0_mfp(eg_mfp[0]),
+    .eg0_data(eg_data[0]),
+    .eg0_valid(eg_valid[0]),
+    .eg1_strobe(eg_strobe[1]),
+    .eg1_ts(eg_ts[1]),
+    .eg1_mfp(eg_mfp[1]),
+    .eg1_data(eg_data[1]),
+    .eg1_valid(eg_valid[1]),
+    .eg2_strobe(eg_strobe[2]),
+    .eg2_ts(eg_ts[2]),
+    .eg2_mfp(eg_mfp[2]),
+    .eg2_data(eg_data[2]),
+    .eg2_valid(eg_valid[2]),
+    .eg3_strobe(eg_strobe[3]),
+    .eg3_ts(eg_ts[3]),
+    .eg3_mfp(eg_mfp[3]),
+    .eg3_data(eg_data[3]),
+    .eg3_valid(eg_valid[3]),
+    .fr_frame(fr_frame),
+    .fr_mframe(fr_mframe),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_ready(cfg_out_ready),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  tsi_ref model;
+  bit started = 0;
+  bit started_clocks = 0;
+  int errors = 0;
+  longint checked_bytes = 0;
+  longint checked_responses = 0;
+
+  // bench random source, kept in a class so that Verilator does not inline it into every caller
+  class random_source;
+    longint unsigned state;
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[31:0];
+    endfunction
+  endclass
+
+  random_source generator;
+
+  function automatic int unsigned random32();
+    return generator.next();
+  endfunction
+
+  function automatic int below(input int limit);
+    return limit <= 1 ? 0 : int'(random32() % limit);
+  endfunction
+
+  function automatic logic [7:0] random_byte();
+    return 8'(random32());
+  endfunction
+
+  function void fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+
+  initial begin
+    clk = 0;
+    wait (started_clocks);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    mclk = 0;
+    wait (started_clocks);
+    #(1.7 + 3.1 * (seed % 5));
+    forever #(mclk_period / 2.0) mclk = ~mclk;
+  end
+
+  // core domain state
+
+  longint cycle = 0;
+  int core_state = CORE_DOWN;
+  int core_high_edges = 0;
+  longint core_exit_cycle = 0;
+  longint core_down_since_mcycle = -1;
+
+  // traffic engine
+  bit traffic_on = 0;
+  bit markers_on = 0;
+  bit boundaries_on = 0;
+  int boundary_every = 1;
+  int frame_length = 300;
+  longint next_marker = 700;
+  int frame_no = 0;
+  int ig_set [4][$];
+  int eg_set [4][$];
+  int eg_base [4][$];
+  int ig_plan [4][$];
+  int eg_plan [4][$];
+  bit shuffle_plans = 0;
+  int ig_mode [4];
+  int ig_prob [4];
+  int ig_period [4];
+  int ig_offset [4];
+  int eg_mode [4];
+  int eg_prob [4];
+  int eg_period [4];
+  int eg_offset [4];
+  longint ig_last [4];
+  longint eg_last [4];
+  longint ig_seen [4];
+  longint eg_seen [4];
+  longint marker_seen = -1000;
+  int boundaries_seen = 0;
+  longint frame_start = 0;
+  int eg_offsets [4][$];
+  int eg_plan_offsets [4][$];
+  bit timeslot_rule = 0;
+  longint channel_strobed [4096];
+  longint ts16_strobes [$];
+
+  // lines as the framers and mappers see them
+  int line_type [4][42];
+  int ig_phase [4][42];
+  int eg_phase [4][42];
+  bit ig_lost [4][42];
+  int ig_force [4][42];
+  bit eg_lost [4][42];
+  int eg_force [4][42];
+  int script [4096];
+  logic [3:0] script_first [4096];
+  logic [3:0] script_second [4096];
+
+  // a forced access in the first cycle after rst_n ends
+  bit probe_core_first = 0;
+  int probe_channel = -1;
+  logic [7:0] probe_byte = 8'h00;
+  bit probe_done = 0;
+  int probe_checked = 0;
+
+  // egress scoreboard
+  typedef struct {
+    strobe_t request;
+    int frame;
+  } pending_t;
+
+  pending_t lane_queue [4][$];
+  longint last_strobe [4];
+  int max_latency = 0;
+  int measured_frame = -1;
+  int measured_good = 0;
+  int measured_total = 0;
+
+  // management domain state
+  longint mcycle = 0;
+  int mgmt_state = CORE_DOWN;
+  int mgmt_high_edges = 0;
+  bit in_taken = 0;
+  bit sender_busy = 0;
+  bit sender_abort = 0;
+  bit hold_through_reset = 0;
+  bit cut_by_mrst = 0;
+  longint void_until = -1;
+  logic [7:0] response [$];
+  bit out_waiting = 0;
+  logic [7:0] out_waiting_data = 8'h00;
+  int out_ready_prob = 256;
+  longint drop_end = 0;
+  bit drop_check = 0;
+  bit probe_mgmt_first = 0;
+  bit probe_mgmt_seen = 0;
+
+  class command;
+    byte_queue bytes;
+    bit sent;
+    int opcode;
+    int status;
+    logic [15:0] first;
+    logic [15:0] second;
+    read_queue candidates;
+    bit reads;
+    bit done;
+    bit voided;
+    logic [15:0] data;
+    int answer_status;
+  endclass
+
+  command outstanding [$];
+  command requests [$];
+  int connect_outstanding = 0;
+
+  // tributaries and lines
+
+  function automatic int trib_of(input int lane, input int ts);
+    if (model.lane_e1[lane])
+      return ts / 32;
+    return ts >= 1008 ? -1 : ts / 24;
+  endfunction
+
+  function automatic int line_length(input int kind);
+    if (kind == TYPE_SF)
+      return 12;
+    if (kind == TYPE_ESF)
+      return 24;
+    if (kind == TYPE_CAS)
+      return 16;
+    return 24;
+  endfunction
+
+  function automatic int ingress_mfp(input int lane, input int ts);
+    int t;
+    t = trib_of(lane, ts);
+    if (t < 0)
+      return 31;
+    if (ig_lost[lane][t])
+      return 31;
+    if (ig_force[lane][t] >= 0)
+      return ig_force[lane][t];
+    return (frame_no + ig_phase[lane][t]) % line_length(line_type[lane][t]);
+  endfunction
+
+  // a mapper gives no alignment for a tributary without signaling
+  function automatic int egress_mfp(input int lane, input int ts);
+    int t;
+    t = trib_of(lane, ts);
+    if (t < 0 || line_type[lane][t] == TYPE_NONE || eg_lost[lane][t])
+      return 31;
+    if (eg_force[lane][t] >= 0)
+      return eg_force[lane][t];
+    return (frame_no + eg_phase[lane][t]) % line_length(line_type[lane][t]);
+  endfunction
+
+  function automatic int multiframe_count(input int lane, input int t);
+    return (frame_no + ig_phase[lane][t]) / line_length(line_type[lane][t]);
+  endfunction
+
+  function automatic logic [3:0] line_abcd(input int channel);
+    int lane;
+    int t;
+    int count;
+    lane = channel / 1024;
+    t = trib_of(lane, channel % 1024);
+    count = t < 0 ? 0 : multiframe_count(lane, t);
+    case (script[channel])
+      1: return count < 2 ? script_first[channel] : script_second[channel];
+      2: return count == 3 ? script_second[channel] : script_first[channel];
+      3: return 4'((channel * 7 + count * 5) ^ (count * count));
+      4: return (count == 2 || count >= 4) ? script_second[channel] : script_first[channel];
+      default: return script_first[channel];
+    endcase
+  endfunction
+
+  function automatic logic [7:0] ingress_byte(input int lane, input int ts, input int mfp);
+    logic [7:0] data;
+    logic [3:0] value;
+    int t;
+    int kind;
+    int first;
+    data = random_byte();
+    t = trib_of(lane, ts);
+    if (t < 0)
+      return data;
+    kind = line_type[lane][t];
+    if (kind == TYPE_SF || kind == TYPE_ESF) begin
+      value = line_abcd(lane * 1024 + ts);
+      if (mfp == 5)
+        data[0] = value[3];
+      else if (mfp == 11)
+        data[0] = value[2];
+      else if (mfp == 17)
+        data[0] = value[1];
+      else if (mfp == 23)
+        data[0] = value[0];
+    end else if (kind == TYPE_CAS && ts % 32 == 16) begin
+      first = lane * 1024 + ts - 16;
+      if (mfp == 0)
+        data = 8'h0B;
+      else if (mfp < 16)
+        data = {line_abcd(first + mfp), line_abcd(first + mfp + 16)};
+    end
+    return data;
+  endfunction
+
+  function automatic void shuffle(inout int items[$]);
+    int other;
+    int keep;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = below(i + 1);
+      keep = items[i];
+      items[i] = items[other];
+      items[other] = keep;
+    end
+  endfunction
+
+  function automatic void plan_frame();
+    for (int k = 0; k < 4; k++) begin
+      ig_plan[k] = ig_set[k];
+      eg_plan[k] = eg_set[k];
+      eg_plan_offsets[k] = eg_offsets[k];
+      if (shuffle_plans && eg_mode[k] != MODE_SCHEDULE) begin
+        shuffle(ig_plan[k]);
+        shuffle(eg_plan[k]);
+      end
+    end
+  endfunction
+
+  // no boundary while a CONNECT is in flight, since its staging time is then unknown, unless
+  // the table is full and nothing can drain before the boundary
+  function automatic bit boundary_allowed();
+    if (!boundaries_on || model.idle_out || !model.core_up)
+      return 0;
+    if (boundary_every > 1 && frame_no % boundary_every != 0)
+      return 0;
+    foreach (model.changes[i])
+      if (model.changes[i].state == APPLIED && cycle - model.changes[i].applied_at < DRAIN_WINDOW + 4)
+        foreach (model.changes[j])
+          if (model.changes[j].state == STAGED && model.changes[j].dest == model.changes[i].dest)
+            return 0;
+    if (connect_outstanding > 0)
+      return model.count_state(STAGED) + model.count_state(ARMED) >= PENDING_ENTRIES && model.count_state(APPLIED) == 0;
+    return 1;
+  endfunction
+
+  // drivers, set up at the falling edge for the next rising edge
+
+  always @(negedge clk) begin : traffic_driver
+    longint next;
+    bit drive;
+    int ts;
+    int mfp;
+    next = cycle + 1;
+    fr_frame = 1'b0;
+    fr_mframe = random32() % 2 == 1;
+    for (int k = 0; k < 4; k++) begin
+      ig_valid[k] = 1'b0;
+      ig_data[k] = random_byte();
+      ig_ts[k] = 10'(random32());
+      ig_mfp[k] = 5'(random32());
+      eg_strobe[k] = 1'b0;
+      eg_ts[k] = 10'(random32());
+      eg_mfp[k] = 5'(random32());
+    end
+
+    // nothing is offered while rst_n is high but the domain is still in reset
+    drive = core_state == CORE_UP || !rst_n;
+
+    if (markers_on && next >= next_marker) begin
+      if (model.core_up && next >= model.sweep_end - SWEEP_MARGIN - 2 && next <= model.sweep_end + SWEEP_MARGIN + 2) begin
+        next_marker = model.sweep_end + SWEEP_MARGIN + 3;
+      end else if (drive) begin
+        fr_frame = 1'b1;
+        fr_mframe = boundary_allowed();
+        frame_start = next;
+        next_marker = next + frame_length;
+        frame_no++;
+        scenario_frame();
+        plan_frame();
+      end
+    end
+
+    if (probe_core_first && core_state == CORE_UP && rst_n && cycle == core_exit_cycle) begin
+      probe_core_first = 0;
+      probe_done = 1;
+      if (markers_on && next - marker_seen >= 100) begin
+        fr_frame = 1'b1;
+        fr_mframe = 1'b0;
+        frame_start = next;
+        next_marker = next + frame_length;
+        frame_no++;
+        scenario_frame();
+        plan_frame();
+      end
+      ig_valid[probe_channel / 1024] = 1'b1;
+      ig_ts[probe_channel / 1024] = 10'(probe_channel % 1024);
+      ig_mfp[probe_channel / 1024] = 5'(ingress_mfp(probe_channel / 1024, probe_channel % 1024));
+      ig_data[probe_channel / 1024] = probe_byte;
+      ig_last[probe_channel / 1024] = next;
+      for (int k = 0; k < 4; k++) begin
+        if (next - eg_last[k] >= 4) begin
+          eg_strobe[k] = 1'b1;
+          eg_ts[k] = 10'(below(1024));
+          eg_mfp[k] = 5'(egress_mfp(k, int'(eg_ts[k])));
+          eg_last[k] = next;
+        end
+      end
+    end else if (traffic_on && drive) begin
+      for (int k = 0; k < 4; k++) begin
+        if (ig_plan[k].size() > 0 && next - ig_last[k] >= 8 && !(probe_core_first && k == probe_channel / 1024)) begin
+          if (ig_mode[k] == MODE_PERIODIC ? (next - ig_offset[k]) % ig_period[k] == 0 : below(256) < ig_prob[k]) begin
+            ts = ig_plan[k].pop_front();
+            mfp = ingress_mfp(k, ts);
+            ig_valid[k] = 1'b1;
+            ig_ts[k] = 10'(ts);
+            ig_mfp[k] = 5'(mfp);
+            ig_data[k] = ingress_byte(k, ts, mfp);
+            ig_last[k] = next;
+          end
+        end
+        if (eg_plan[k].size() > 0 && next - eg_last[k] >= 4) begin
+          if (eg_mode[k] == MODE_SCHEDULE ? next - frame_start == longint'(eg_plan_offsets[k][0]) :
+              eg_mode[k] == MODE_PERIODIC ? (next - eg_offset[k]) % eg_period[k] == 0 : below(256) < eg_prob[k]) begin
+            ts = eg_plan[k].pop_front();
+            if (eg_mode[k] == MODE_SCHEDULE)
+              void'(eg_plan_offsets[k].pop_front());
+            eg_strobe[k] = 1'b1;
+            eg_ts[k] = 10'(ts);
+            eg_mfp[k] = 5'(egress_mfp(k, ts));
+            eg_last[k] = next;
+          end
+        end
+      end
+    end
+  end
+
+  // the model takes what the block takes, at the same edge
+
+  always @(posedge clk) begin : core_monitor
+    bit accepting;
+    bit strobing [4];
+    pending_t item;
+    byte_queue values;
+    bit any;
+    bit matched;
+    int latency;
+    cycle++;
+    model.now = cycle;
+    accepting = core_state == CORE_UP && rst_n;
+    if (!rst_n) begin
+      core_state = CORE_DOWN;
+      core_high_edges = 0;
+    end else if (core_state != CORE_UP) begin
+      core_high_edges++;
+      if (core_high_edges == 2) begin
+        core_state = CORE_UP;
+        core_exit_cycle = cycle;
+        model.core_release(cycle);
+      end
+    end
+
+    // interface rules of the framers, mappers and markers
+    for (int k = 0; k < 4; k++) begin
+      if (ig_valid[k]) begin
+        if (cycle - ig_seen[k] < 8)
+          fail($sformatf("bench broke the framer rule on lane %0d", k));
+        ig_seen[k] = cycle;
+      end
+      if (eg_strobe[k]) begin
+        if (cycle - eg_seen[k] < 4)
+          fail($sformatf("bench broke the mapper rule on lane %0d", k));
+        eg_seen[k] = cycle;
+      end
+    end
+    if (fr_frame) begin
+      if (cycle - marker_seen < 100)
+        fail("bench markers too close");
+      marker_seen = cycle;
+    end
+
+    if (accepting) begin
+      if (fr_frame)
+        model.marker(fr_mframe);
+      if (fr_frame && fr_mframe)
+        boundaries_seen++;
+      for (int k = 0; k < 4; k++)
+        if (ig_valid[k])
+          model.ingress(k, int'(ig_ts[k]), ig_data[k], int'(ig_mfp[k]));
+      for (int k = 0; k < 4; k++) begin
+        strobing[k] = eg_strobe[k];
+        if (strobing[k]) begin
+          last_strobe[k] = cycle;
+          if (timeslot_rule && cycle - channel_strobed[1024 * k + int'(eg_ts[k])] < 9720)
+            fail($sformatf("bench strobed lane %0d ts %0d twice in 9,720 cycles", k, eg_ts[k]));
+          channel_strobed[1024 * k + int'(eg_ts[k])] = cycle;
+          if (model.sig_type(1024 * k + int'(eg_ts[k])) == TYPE_CAS && eg_ts[k] % 32 == 16)
+            ts16_strobes.push_back(cycle);
+        end
+      end
+      while (ts16_strobes.size() > 0 && cycle - ts16_strobes[0] >= 9720)
+        void'(ts16_strobes.pop_front());
+      if (ts16_strobes.size() > 128)
+        fail("bench sent more than 128 timeslot 16 strobes in 9,720 cycles");
+      for (int k = 0; k < 4; k++) begin
+        if (strobing[k]) begin
+          any = 0;
+          for (int j = 0; j < 4; j++)
+            if (j != k && cycle - last_strobe[j] <= 3)
+              any = 1;
+          model.strobe(k, int'(eg_ts[k]), int'(eg_mfp[k]), any, item.request);
+          item.frame = frame_no;
+          lane_queue[k].push_back(item);
+        end
+      end
+    end
+
+    // bytes on the egress lanes
+    for (int k = 0; k < 4; k++) begin
+      if (eg_valid[k] !== 1'b0) begin
+        if (eg_valid[k] !== 1'b1) begin
+          fail($sformatf("eg%0d_valid unknown", k));
+        end else if (lane_queue[k].size() == 0) begin
+          fail($sformatf("eg%0d_valid with no strobe waiting", k));
+        end else begin
+          item = lane_queue[k].pop_front();
+          latency = int'(cycle - item.request.cycle);
+          if (latency < 6 || latency > 9)
+            fail($sformatf("lane %0d ts %0d: byte %0d cycles after its strobe", k, item.request.ts, latency));
+          if (!item.request.contended) begin
+            if (latency != 6)
+              fail($sformatf("lane %0d ts %0d: uncontended strobe answered after %0d cycles", k, item.request.ts, latency));
+            if (latency > max_latency)
+              max_latency = latency;
+          end
+          model.expected(item.request, values, any);
+          matched = any;
+          foreach (values[i])
+            if (values[i] === eg_data[k])
+              matched = 1;
+          checked_bytes++;
+          if (!matched) begin
+            fail($sformatf("lane %0d ts %0d mfp %0d strobed at %0d (kind %0d entry %h): byte %h, expected %p",
+                           k, item.request.ts, item.request.mfp, item.request.cycle, item.request.kind,
+                           item.request.entry, eg_data[k], values));
+          end
+          if (item.frame == measured_frame && !any && matched)
+            measured_good++;
+          if (item.request.kind == OUT_SWITCHED && !item.request.entry[15] && int'(item.request.entry[11:0]) == probe_channel && !any && matched)
+            probe_checked++;
+          if (item.frame == measured_frame)
+            measured_total++;
+        end
+      end
+      if (lane_queue[k].size() > 0 && cycle - lane_queue[k][0].request.cycle > 9) begin
+        fail($sformatf("lane %0d ts %0d: no byte for the strobe at %0d", k, lane_queue[k][0].request.ts, lane_queue[k][0].request.cycle));
+        void'(lane_queue[k].pop_front());
+      end
+    end
+
+    // values that reads in flight may return
+    foreach (outstanding[i]) begin
+      if (outstanding[i].reads)
+        gather(outstanding[i]);
+    end
+
+    if (model.complaint != "") begin
+      fail({"bench: ", model.complaint});
+      model.complaint = "";
+    end
+  end
+
+  function automatic void gather(command item);
+    read_queue found;
+    bit seen;
+    model.read_values(item.opcode, item.first, found);
+    foreach (found[i]) begin
+      seen = 0;
+      foreach (item.candidates[j])
+        if (item.candidates[j] == found[i])
+          seen = 1;
+      if (!seen)
+        item.candidates.push_back(found[i]);
+    end
+  endfunction
+
+  // management domain
+
+  always @(negedge mclk) begin : out_ready_driver
+    cfg_out_ready = below(256) < out_ready_prob;
+  end
+
+  always @(posedge mclk) begin : mgmt_monitor
+    bit up_before;
+    mcycle++;
+    up_before = mgmt_state == CORE_UP && mrst_n;
+    if (!mrst_n) begin
+      mgmt_state = CORE_DOWN;
+      mgmt_high_edges = 0;
+    end else if (mgmt_state != CORE_UP) begin
+      mgmt_high_edges++;
+      if (mgmt_high_edges == 2)
+        mgmt_state = CORE_UP;
+    end
+    if (core_state != CORE_UP || !rst_n) begin
+      if (core_down_since_mcycle < 0)
+        core_down_since_mcycle = mcycle;
+    end else begin
+      core_down_since_mcycle = -1;
+    end
+
+    in_taken = cfg_in_valid && cfg_in_ready;
+
+    // no transfer while either domain is in reset or the sweep runs
+    if (cfg_in_ready === 1'b1) begin
+      if (!up_before)
+        fail("cfg_in_ready high while mrst_n holds the management domain in reset");
+      else if (core_down_since_mcycle >= 0 && mcycle - core_down_since_mcycle > 3)
+        fail("cfg_in_ready high while the core domain is in reset");
+      else if (model.core_up && cycle < model.sweep_end - SWEEP_MARGIN)
+        fail("cfg_in_ready high during the initialization sweep");
+    end
+    if (!mrst_n && cfg_out_valid !== 1'b0)
+      fail("cfg_out_valid high during mrst_n");
+
+    if (probe_mgmt_first && up_before && !probe_mgmt_seen) begin
+      probe_mgmt_seen = 1;
+      if (!(cfg_in_valid && cfg_in_ready))
+        fail("no configuration byte taken in the first cycle after mrst_n ended");
+    end
+
+    // dropped packets hold cfg_in_ready low for at most 4 cycles
+    if (drop_check) begin
+      if (cfg_in_ready)
+        drop_check = 0;
+      else if (mcycle - drop_end >= 4 && up_before && core_down_since_mcycle < 0 && !(model.core_up && cycle < model.sweep_end + SWEEP_MARGIN)) begin
+        fail("cfg_in_ready low for more than 4 cycles after a dropped packet");
+        drop_check = 0;
+      end
+    end
+
+    // response stream
+    if (out_waiting && mcycle > void_until && up_before) begin
+      if (cfg_out_valid !== 1'b1 || cfg_out_data !== out_waiting_data)
+        fail("cfg_out_valid or cfg_out_data changed while cfg_out_ready was low");
+    end
+    if (mcycle <= void_until || !up_before) begin
+      response.delete();
+    end else if (cfg_out_valid === 1'b1) begin
+      if (cfg_out_ready) begin
+        response.push_back(cfg_out_data);
+        if (response.size() == 6) begin
+          take_response();
+          response.delete();
+        end
+      end
+    end else if (response.size() > 0) begin
+      fail("cfg_out_valid fell inside a response");
+      response.delete();
+    end
+    out_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready;
+    out_waiting_data = cfg_out_data;
+  end
+
+  function automatic void take_response();
+    command item;
+    byte_queue head;
+    logic [15:0] data;
+    bit matched;
+    checked_responses++;
+    for (int i = 0; i < 4; i++)
+      head.push_back(response[i]);
+    if (crc16(head) != {response[4], response[5]})
+      fail($sformatf("response %p has a bad CRC", response));
+    if (outstanding.size() == 0) begin
+      fail($sformatf("response %p with no command outstanding", response));
+      return;
+    end
+    item = outstanding.pop_front();
+    if (item.opcode == OP_CONNECT && connect_outstanding > 0)
+      connect_outstanding--;
+    data = {response[2], response[3]};
+    item.data = data;
+    item.answer_status = int'(response[1]);
+    item.done = 1;
+    if (response[0] != (8'h80 | 8'(item.opcode)))
+      fail($sformatf("response opcode %h for command %h", response[0], item.opcode));
+    if (int'(response[1]) != item.status) begin
+      fail($sformatf("command %h %h %h: status %h, expected %0d", item.opcode, item.first, item.second, response[1], item.status));
+      return;
+    end
+    if (response[1] != 8'h00) begin
+      if (data != 16'h0000)
+        fail($sformatf("command %h: error response carries data %h", item.opcode, data));
+      return;
+    end
+    case (item.opcode)
+      OP_STATUS: begin
+        if (!model.status_matches(data))
+          fail($sformatf("STATUS %h, expected bad CRC %0d..%0d and length %0d..%0d", data,
+                         model.bad_crc_low, model.bad_crc_high, model.length_low, model.length_high));
+      end
+      OP_REG_WRITE, OP_CONNECT: begin
+        if (data != 16'h0000)
+          fail($sformatf("command %h: data %h, expected 0", item.opcode, data));
+        model.execute(item.opcode, item.first, item.second);
+      end
+      default: begin
+        gather(item);
+        matched = 0;
+        foreach (item.candidates[i])
+          if ((data & item.candidates[i].mask) == (item.candidates[i].value & item.candidates[i].mask))
+            matched = 1;
+        if (!matched)
+          fail($sformatf("command %h %h: read %h, expected one of %p", item.opcode, item.first, data, item.candidates));
+        else if (item.opcode == OP_REG_READ)
+          model.settle(item.first, data);
+      end
+    endcase
+  endfunction
+
+  // configuration stream
+
+  task automatic send_bytes(input byte_queue bytes, output bit aborted);
+    int index;
+    aborted = 0;
+    sender_busy = 1;
+    index = 0;
+    while (index < bytes.size()) begin
+      cfg_in_valid = 1'b1;
+      cfg_in_data = bytes[index];
+      @(negedge mclk);
+      if (in_taken)
+        index++;
+      if (sender_abort && !hold_through_reset) begin
+        aborted = 1;
+        break;
+      end
+    end
+    cfg_in_valid = 1'b0;
+    cfg_in_data = random_byte();
+    sender_abort = 0;
+    sender_busy = 0;
+  endtask
+
+  task automatic issue(input byte_queue bytes, input command item);
+    bit aborted;
+    int kind;
+    cut_by_mrst = 0;
+    send_bytes(bytes, aborted);
+    if (aborted || cut_by_mrst) begin
+      item.voided = 1;
+      return;
+    end
+    kind = model.judge(bytes, item.opcode, item.status, item.first, item.second);
+    if (kind != PACKET_RESPONSE) begin
+      drop_end = mcycle;
+      drop_check = 1;
+      item.done = 1;
+      return;
+    end
+    item.reads = item.status == 0 && (item.opcode == OP_REG_READ || item.opcode == OP_CM_READ || item.opcode == OP_SIG_READ);
+    if (item.reads)
+      gather(item);
+    outstanding.push_back(item);
+    if (item.opcode == OP_CONNECT)
+      connect_outstanding++;
+  endtask
+
+  // one process sends every packet, so that the scenarios stay small
+  initial begin : command_server
+    command next;
+    forever begin
+      @(negedge mclk);
+      if (requests.size() > 0) begin
+        next = requests.pop_front();
+        issue(next.bytes, next);
+        next.sent = 1;
+      end
+    end
+  end
+
+  function automatic command post(input byte_queue bytes);
+    command item;
+    item = new();
+    item.bytes = bytes;
+    requests.push_back(item);
+    return item;
+  endfunction
+
+  // level 1 waits until the packet is sent, 2 until it is answered
+  task automatic await(input command item, input int level);
+    int waited;
+    waited = 0;
+    while (level >= 1 && !item.sent)
+      @(posedge mclk);
+    while (level >= 2 && !item.done && !item.voided) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("no response to command %h %h", item.opcode, item.first));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_idle_config();
+    int waited;
+    longint answered;
+    waited = 0;
+    answered = checked_responses;
+    while (requests.size() > 0 || outstanding.size() > 0 || sender_busy) begin
+      @(posedge mclk);
+      waited++;
+      if (checked_responses != answered) begin
+        answered = checked_responses;
+        waited = 0;
+      end
+      if (waited > 20000) begin
+        fail("configuration responses never came");
+        break;
+      end
+    end
+  endtask
+
+  function automatic byte_queue payload2(input int opcode, input logic [15:0] first);
+    byte_queue bytes;
+    bytes.push_back(8'(opcode));
+    bytes.push_back(first[15:8]);
+    bytes.push_back(first[7:0]);
+    return packet(bytes);
+  endfunction
+
+  function automatic byte_queue payload4(input int opcode, input logic [15:0] first, input logic [15:0] second);
+    byte_queue bytes;
+    bytes.push_back(8'(opcode));
+    bytes.push_back(first[15:8]);
+    bytes.push_back(first[7:0]);
+    bytes.push_back(second[15:8]);
+    bytes.push_back(second[7:0]);
+    return packet(bytes);
+  endfunction
+
+  function automatic void reg_write(input logic [15:0] address, input logic [15:0] data);
+    void'(post(payload4(OP_REG_WRITE, address, data)));
+  endfunction
+
+  task automatic reg_write_wait(input logic [15:0] address, input logic [15:0] data);
+    await(post(payload4(OP_REG_WRITE, address, data)), 2);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [15:0] data);
+    command item;
+    item = post(payload2(OP_REG_READ, address));
+    await(item, 2);
+    data = item.data;
+  endtask
+
+  function automatic void connect(input int dest, input logic [15:0] entry);
+    void'(post(payload4(OP_CONNECT, 16'(dest), entry)));
+  endfunction
+
+  task automatic connect_wait(input int dest, input logic [15:0] entry);
+    await(post(payload4(OP_CONNECT, 16'(dest), entry)), 2);
+  endtask
+
+  function automatic void read_async(input int opcode, input logic [15:0] argument);
+    void'(post(payload2(opcode, argument)));
+  endfunction
+
+  task automatic status_read();
+    byte_queue bytes;
+    bytes.push_back(8'(OP_STATUS));
+    await(post(packet(bytes)), 2);
+  endtask
+
+  // resets
+
+  function automatic void void_commands();
+    foreach (outstanding[i]) begin
+      if (outstanding[i].opcode == OP_REG_WRITE && outstanding[i].status == 0)
+        model.write_unsure(outstanding[i].first, outstanding[i].second);
+      if (outstanding[i].opcode == OP_CONNECT && outstanding[i].status == 0 && rst_n)
+        fail("bench: a CONNECT was cut by mrst_n");
+      outstanding[i].voided = 1;
+    end
+    outstanding.delete();
+    connect_outstanding = 0;
+  endfunction
+
+  function automatic void core_reset_begins();
+    model.core_reset();
+    for (int k = 0; k < 4; k++)
+      lane_queue[k].delete();
+    if (sender_busy && !hold_through_reset) begin
+      sender_abort = 1;
+      model.packet_maybe_counted();
+    end
+    void_commands();
+    void_until = mcycle + 4;
+    drop_check = 0;
+  endfunction
+
+  function automatic void mgmt_reset_begins();
+    model.mgmt_reset();
+    if (sender_busy)
+      cut_by_mrst = 1;
+    if (sender_busy && !hold_through_reset)
+      sender_abort = 1;
+    void_commands();
+    void_until = mcycle + 1;
+    drop_check = 0;
+  endfunction
+
+  // the chosen resets held low for the given time from now
+  task automatic pulse_resets(input bit core, input bit mgmt, input real length_ns, input real mgmt_delay_ns = 0.0);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_begins();
+    end
+    if (mgmt && mgmt_delay_ns == 0.0) begin
+      mrst_n = 1'b0;
+      mgmt_reset_begins();
+    end
+    if (mgmt && mgmt_delay_ns > 0.0) begin
+      #(mgmt_delay_ns);
+      mrst_n = 1'b0;
+      mgmt_reset_begins();
+      #(length_ns - mgmt_delay_ns);
+      rst_n = 1'b1;
+      #(mgmt_delay_ns);
+      mrst_n = 1'b1;
+    end else begin
+      #(length_ns);
+      if (core)
+        rst_n = 1'b1;
+      if (mgmt)
+        mrst_n = 1'b1;
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target;
+    target = frame_no + count;
+    while (frame_no < target)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    while (!(model.core_up && cycle > model.sweep_end + SWEEP_MARGIN))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_output_live();
+    while (model.idle_out || !model.core_up)
+      @(posedge clk);
+  endtask
+
+  // one reset of both domains at the start of every run
+  task automatic power_up();
+    rst_n = 1'b0;
+    mrst_n = 1'b0;
+    core_reset_begins();
+    mgmt_reset_begins();
+    #(RESET_NS + 60.0);
+    rst_n = 1'b1;
+    #(3.3);
+    mrst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // setup helpers
+
+  function automatic void set_lane(input int lane, input bit e1);
+    reg_write(16'h0010 + 16'(lane), {15'd0, e1});
+  endfunction
+
+  function automatic void set_trib(input int lane, input int t, input int kind, input int profile_number);
+    line_type[lane][t] = kind;
+    reg_write(16'h0100 + 16'(64 * lane + t), 16'(kind) | 16'(profile_number << 4));
+  endfunction
+
+  function automatic void write_profile(input int profile_number);
+    for (int r = 0; r < 36; r++)
+      reg_write(16'h1000 + 16'(64 * profile_number + r), 16'(random32()));
+    reg_write(16'h1000 + 16'(64 * profile_number + 36), 16'(random32()) & 16'h0FFF);
+  endfunction
+
+  function automatic void set_all_sets(input int count);
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+      for (int ts = 0; ts < count; ts++) begin
+        ig_set[k].push_back(ts);
+        eg_set[k].push_back(ts);
+      end
+    end
+  endfunction
+
+  function automatic void random_modes(input int ig_probability, input int eg_probability);
+    for (int k = 0; k < 4; k++) begin
+      ig_mode[k] = MODE_RANDOM;
+      eg_mode[k] = MODE_RANDOM;
+      ig_prob[k] = ig_probability;
+      eg_prob[k] = eg_probability;
+    end
+  endfunction
+
+  function automatic logic [15:0] random_entry(input int source);
+    logic [15:0] entry;
+    entry = {2'b00, 2'(below(4)), 12'(source)};
+    if (below(3) == 0)
+      entry[14] = 1'b1;
+    if (below(12) == 0)
+      entry = {1'b1, 1'(below(2)), 6'(below(64)), random_byte()};
+    return entry;
+  endfunction
+
+  // scenario hooks at every marker
+
+  function automatic void scenario_frame();
+    if (test == "contention")
+      contention_modes();
+    if (test == "signaling") begin
+      // loss of alignment on lane 2 tributary 0 (ESF) and lane 1 tributary 1 (CAS), regained at a multiframe start
+      if (frame_no == 60) begin
+        ig_lost[2][0] = 1;
+        ig_lost[1][1] = 1;
+      end
+      if (frame_no == 75) begin
+        ig_lost[2][0] = 0;
+        ig_phase[2][0] = (24 - frame_no % 24) % 24;
+        ig_lost[1][1] = 0;
+        ig_phase[1][1] = (16 - frame_no % 16) % 16;
+      end
+      // out-of-range mfp on lane 2 tributary 1 (SF)
+      if (frame_no == 40)
+        ig_force[2][1] = 14;
+      if (frame_no == 44) begin
+        ig_force[2][1] = -1;
+        ig_phase[2][1] = (12 - frame_no % 12) % 12;
+      end
+      // destination alignment lost for a while on lane 3 tributary 0 (CAS) and lane 2 tributary 2 (ESF)
+      eg_lost[3][0] = frame_no >= 90 && frame_no < 100;
+      eg_lost[2][2] = frame_no >= 30 && frame_no < 36;
+
+      // destination mfp beyond the multiframe, taken as no alignment
+      eg_force[0][2] = frame_no >= 50 && frame_no < 56 ? 14 : -1;
+      eg_force[1][2] = frame_no >= 60 && frame_no < 64 ? 20 : -1;
+    end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int dests[$];
+    int source;
+    int hub;
+    frame_length = 2000;
+    markers_on = 1;
+    boundaries_on = 1;
+    boundary_every = 1;
+    set_lane(2, 1);
+    set_lane(3, 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < (k < 2 ? 42 : 32); t++) begin
+        if (k < 2)
+          set_trib(k, t, below(8) == 0 ? TYPE_CAS : below(3), below(8) == 0 ? 16 + below(16) : below(6));
+        else
+          set_trib(k, t, below(8) == 0 ? 1 + below(2) : (below(2) == 0 ? TYPE_NONE : TYPE_CAS), below(6));
+        ig_phase[k][t] = below(24);
+        eg_phase[k][t] = below(24);
+      end
+    end
+    for (int p = 0; p < 6; p++)
+      write_profile(p);
+    for (int c = 0; c < 4096; c++) begin
+      script[c] = 0;
+      script_first[c] = 4'(random32());
+    end
+    wait_idle_config();
+
+    // connections, in batches that fit the pending table
+    for (int c = 0; c < 4096; c++)
+      dests.push_back(c);
+    shuffle(dests);
+    hub = below(4096);
+    for (int batch = 0; batch < 3; batch++) begin
+      wait_output_live();
+      for (int i = 0; i < 64; i++) begin
+        source = i % 8 == 0 ? hub : below(4096);
+        if (batch < 2 && i % 8 != 0)
+          source = 1024 * (i % 2) + 24 * ((batch * 64 + i) / 3 % 42) + below(24);
+        if (batch == 2 && i % 8 == 1)
+          source = 1024 * below(2) + 1008 + below(16);
+        connect(dests[batch * 64 + i], random_entry(source));
+      end
+      wait_idle_config();
+      wait_frames(2);
+    end
+
+    // sustained frames
+    wait_frames(1);
+    frame_length = 9720;
+    set_all_sets(1024);
+    shuffle_plans = 1;
+    random_modes(215, 48);
+    for (int k = 0; k < 4; k++) begin
+      shuffle(eg_set[k]);
+      eg_offsets[k].delete();
+      eg_offsets[k].push_back(below(8));
+      for (int i = 1; i < 1024; i++)
+        eg_offsets[k].push_back(eg_offsets[k][i - 1] + 4 + below(6));
+      eg_mode[k] = MODE_SCHEDULE;
+    end
+    timeslot_rule = 1;
+    traffic_on = 1;
+    wait_frames(1);
+    measured_frame = frame_no + 2;
+    for (int i = 0; i < 48; i++) begin
+      connect(dests[192 + i], random_entry(i % 3 == 0 ? hub : below(4096)));
+      wait_cycles(200);
+    end
+    wait_idle_config();
+    while (frame_no <= measured_frame)
+      @(posedge clk);
+    traffic_on = 0;
+    wait_cycles(40);
+    $display("FIGURE channels_per_frame %0d", measured_good);
+    $display("FIGURE strobe_latency_cycles %0d", max_latency);
+    if (measured_total != 4096)
+      fail($sformatf("%0d strobes in the measured frame, not 4096", measured_total));
+  endtask
+
+  task automatic wait_boundary();
+    int target;
+    target = boundaries_seen + 1;
+    while (boundaries_seen < target)
+      @(posedge clk);
+  endtask
+
+  function automatic void set_script(input int channel, input int kind);
+    script[channel] = kind;
+    script_first[channel] = 4'(random32());
+    script_second[channel] = script_first[channel] ^ 4'(1 + below(15));
+  endfunction
+
+  function automatic logic [15:0] signaling_entry(input int source);
+    return {2'b01, 2'(below(4)), 12'(source)};
+  endfunction
+
+  task automatic read_channels(input int opcode, input int channels[$]);
+    foreach (channels[i])
+      read_async(opcode, 16'(channels[i]));
+    wait_idle_config();
+  endtask
+
+  function automatic void random_phases();
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 42; t++) begin
+        ig_phase[k][t] = below(24);
+        eg_phase[k][t] = below(24);
+      end
+  endfunction
+
+  // lanes 0 and 2 are DS1 and lanes 1 and 3 E1, so that each S macro serves both kinds
+  task automatic run_signaling();
+    int sources[$];
+    int dests[$];
+    logic [15:0] entries[$];
+    frame_length = 200;
+    boundaries_on = 0;
+    random_phases();
+    set_lane(1, 1);
+    set_lane(3, 1);
+    set_trib(0, 0, TYPE_SF, 1);
+    set_trib(0, 1, TYPE_ESF, 2);
+    set_trib(0, 2, TYPE_SF, 1);
+    set_trib(0, 3, TYPE_ESF, 2);
+    set_trib(2, 0, TYPE_ESF, 1);
+    set_trib(2, 1, TYPE_SF, 2);
+    set_trib(2, 2, TYPE_ESF, 18);
+    set_trib(1, 0, TYPE_CAS, 1);
+    set_trib(1, 1, TYPE_CAS, 2);
+    set_trib(1, 2, TYPE_CAS, 0);
+    set_trib(3, 0, TYPE_CAS, 2);
+    for (int p = 0; p < 3; p++)
+      write_profile(p);
+    wait_idle_config();
+
+    // sources and their signaling scripts
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+    end
+    for (int ts = 0; ts < 8; ts++) begin
+      ig_set[0].push_back(ts);
+      ig_set[0].push_back(24 + ts);
+      ig_set[2].push_back(ts);
+      ig_set[2].push_back(24 + ts);
+      sources.push_back(ts);
+      sources.push_back(24 + ts);
+      sources.push_back(2048 + ts);
+      sources.push_back(2048 + 24 + ts);
+    end
+    ig_set[1] = '{16, 1, 2, 3, 4, 17, 18, 19, 20, 48, 33, 34, 35, 36, 49, 50, 51, 52};
+    ig_set[3] = '{900, 901, 902, 903};
+    for (int ts = 1; ts < 64; ts++)
+      if (ts % 16 != 0)
+        sources.push_back(1024 + ts);
+    foreach (sources[i])
+      set_script(sources[i], below(5));
+    sources.push_back(1024);
+    sources.push_back(1024 + 16);
+    sources.push_back(1024 + 32);
+    sources.push_back(1024 + 48);
+    shuffle_plans = 1;
+    random_modes(160, 128);
+    traffic_on = 1;
+
+    // destinations with reinsertion, across every pair of source and destination type
+    for (int i = 0; i < 8; i++) begin
+      dests.push_back(48 + i);
+      entries.push_back(signaling_entry(2048 + i));
+      dests.push_back(2048 + 48 + i);
+      entries.push_back(signaling_entry(24 + i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      dests.push_back(56 + i);
+      entries.push_back(signaling_entry(2048 + 28 + i));
+      dests.push_back(72 + i);
+      entries.push_back(signaling_entry(i));
+      dests.push_back(76 + i);
+      entries.push_back(signaling_entry(1024 + 1 + i));
+      dests.push_back(1024 + 65 + i);
+      entries.push_back(signaling_entry(4 + i));
+      dests.push_back(1024 + 81 + i);
+      entries.push_back(signaling_entry(2048 + 24 + i));
+      dests.push_back(3072 + 1 + i);
+      entries.push_back(signaling_entry(1024 + 17 + i));
+      dests.push_back(3072 + 17 + i);
+      entries.push_back(signaling_entry(2048 + 28 + i));
+      dests.push_back(3072 + 32 + i);
+      entries.push_back(signaling_entry(24 + i));
+    end
+    dests.push_back(1024 + 69);
+    entries.push_back(signaling_entry(1024 + 33));
+    dests.push_back(1024 + 70);
+    entries.push_back(16'hC0A5);
+    dests.push_back(1024 + 71);
+    entries.push_back(16'h0000);
+    dests.push_back(3072 + 5);
+    entries.push_back(signaling_entry(3072 + 900));
+    foreach (dests[i])
+      connect(dests[i], entries[i]);
+    wait_idle_config();
+    eg_set[0] = '{48, 49, 50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 72, 73, 74, 75, 76, 77, 78, 79};
+    eg_set[2] = '{48, 49, 50, 51, 52, 53, 54, 55};
+    eg_set[1] = '{80, 65, 66, 67, 68, 69, 70, 71, 81, 82, 83, 84};
+    eg_set[3] = '{16, 1, 2, 3, 4, 5, 17, 18, 19, 20, 32, 33, 34, 35};
+    boundaries_on = 1;
+    wait_boundary();
+    boundaries_on = 0;
+
+    // debounce runs over about seven ESF multiframes, with reads of every source on the way
+    while (frame_no < 180) begin
+      wait_frames(30);
+      read_channels(OP_SIG_READ, sources);
+    end
+  endtask
+
+  task automatic run_changes();
+    int dests[$];
+    int pool[$];
+    int second[$];
+    int unstrobed;
+    logic [15:0] value;
+    frame_length = 360;
+    boundaries_on = 1;
+    boundary_every = 12;
+    random_phases();
+    set_lane(2, 1);
+    set_lane(3, 1);
+    for (int t = 0; t < 10; t++) begin
+      set_trib(0, t, t % 2 == 0 ? TYPE_SF : TYPE_ESF, 0);
+      set_trib(1, t, t % 2 == 0 ? TYPE_ESF : TYPE_NONE, 1);
+    end
+    for (int t = 0; t < 8; t++) begin
+      set_trib(2, t, TYPE_CAS, 0);
+      set_trib(3, t, t == 5 ? TYPE_CAS : TYPE_NONE, 1);
+    end
+    write_profile(0);
+    write_profile(1);
+    wait_idle_config();
+
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+    end
+    for (int ts = 0; ts < 16; ts++) begin
+      ig_set[0].push_back(ts);
+      ig_set[1].push_back(ts);
+      pool.push_back(ts);
+      pool.push_back(1024 + ts);
+    end
+    for (int ts = 0; ts < 8; ts++) begin
+      ig_set[2].push_back(ts);
+      ig_set[3].push_back(ts);
+      pool.push_back(2048 + ts);
+      pool.push_back(3072 + ts);
+    end
+    for (int ts = 0; ts < 32; ts++) begin
+      ig_set[2].push_back(96 + ts);
+      ig_set[3].push_back(160 + ts);
+      eg_set[2].push_back(96 + ts);
+      eg_set[3].push_back(160 + ts);
+      set_script(2048 + 96 + ts, 3);
+      set_script(3072 + 160 + ts, 3);
+    end
+    foreach (pool[i])
+      set_script(pool[i], below(4));
+    for (int t = 2; t < 10; t++) begin
+      eg_set[0].push_back(24 * t + t % 4);
+      eg_set[0].push_back(24 * t + 10 + t % 3);
+      eg_set[1].push_back(24 * t + t % 5);
+      eg_set[1].push_back(24 * t + 12 + t % 4);
+    end
+    shuffle_plans = 1;
+    random_modes(200, 220);
+    traffic_on = 1;
+
+    // destinations at every multiframe phase
+    for (int k = 0; k < 2; k++)
+      foreach (eg_set[k][i])
+        connect(1024 * k + eg_set[k][i], random_entry(pool[below(pool.size())]));
+    wait_idle_config();
+    wait_boundary();
+    wait_frames(8);
+
+    // a second change to armed destinations, a replaced staged change, a destination
+    // strobed only with mfp 31 and one not strobed at all
+    for (int i = 0; i < 8; i++) begin
+      second.push_back(eg_set[0][i]);
+      connect(eg_set[0][i], random_entry(pool[below(pool.size())]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      connect(1024 + eg_set[1][i], random_entry(pool[below(pool.size())]));
+      connect(1024 + eg_set[1][i], random_entry(pool[below(pool.size())]));
+    end
+    reg_read(16'h0001, value);
+    eg_lost[1][eg_set[1][6] / 24] = 1;
+    connect(1024 + eg_set[1][6], random_entry(pool[below(pool.size())]));
+    unstrobed = eg_set[1][8];
+    eg_set[1].delete(8);
+    connect(1024 + unstrobed, random_entry(pool[below(pool.size())]));
+    wait_idle_config();
+    boundary_every = 3;
+    wait_boundary();
+    foreach (second[i])
+      connect(second[i], random_entry(pool[below(pool.size())]));
+    wait_idle_config();
+    reg_read(16'h0001, value);
+    wait_boundary();
+    wait_cycles(DRAIN_WINDOW);
+    reg_read(16'h0001, value);
+    read_channels(OP_CM_READ, second);
+    eg_set[1].push_back(unstrobed);
+    eg_lost[1][eg_set[1][6] / 24] = 0;
+    wait_boundary();
+    wait_cycles(DRAIN_WINDOW);
+    reg_read(16'h0001, value);
+    read_channels(OP_CM_READ, second);
+    wait_boundary();
+    boundary_every = 12;
+    read_channels(OP_CM_READ, second);
+    for (int k = 0; k < 2; k++)
+      foreach (eg_set[k][i])
+        read_async(OP_CM_READ, 16'(1024 * k + eg_set[k][i]));
+    wait_idle_config();
+
+    // an E1 moved both ways fills the table, and one more change waits for a free entry
+    boundaries_on = 0;
+    wait_cycles(DRAIN_WINDOW + 20);
+    for (int ts = 0; ts < 32; ts++) begin
+      connect_wait(2048 + 96 + ts, {2'b01, 2'(below(3)), 12'(3072 + 160 + ts)});
+      connect_wait(3072 + 160 + ts, {2'b01, 2'(below(3)), 12'(2048 + 96 + ts)});
+    end
+    reg_read(16'h0001, value);
+    connect(eg_set[0][12], random_entry(pool[below(pool.size())]));
+    boundaries_on = 1;
+    wait_idle_config();
+    wait_boundary();
+    wait_boundary();
+    wait_frames(4);
+    dests = '{2048 + 96, 2048 + 112, 2048 + 127, 3072 + 160, 3072 + 176, 3072 + 191};
+    read_channels(OP_CM_READ, dests);
+    reg_read(16'h0001, value);
+  endtask
+
+  function automatic void contention_modes();
+    int mode;
+    mode = (frame_no / 4) % 3;
+    frame_length = 280 + frame_no % 9;
+    for (int k = 0; k < 4; k++) begin
+      ig_mode[k] = mode == 2 ? MODE_RANDOM : MODE_PERIODIC;
+      eg_mode[k] = mode == 2 ? MODE_RANDOM : MODE_PERIODIC;
+      ig_offset[k] = mode == 0 ? 0 : 2 * k;
+      eg_offset[k] = mode == 0 ? 0 : k;
+      ig_prob[k] = 230;
+      eg_prob[k] = 200;
+    end
+    shuffle_plans = mode != 0;
+    for (int k = 0; k < 4; k++) begin
+      eg_set[k] = eg_base[k];
+      if (frame_no % 4 == 0) begin
+        eg_set[k].insert(10, 112);
+        eg_set[k].insert(10, 80);
+        eg_set[k].insert(10, 48);
+      end
+    end
+  endfunction
+
+  task automatic run_contention();
+    int sources[$];
+    int dests[$];
+    int source;
+    frame_length = 280;
+    boundaries_on = 1;
+    boundary_every = 1;
+    random_phases();
+    for (int k = 0; k < 4; k++) begin
+      set_lane(k, 1);
+      for (int t = 0; t < 4; t++)
+        set_trib(k, t, TYPE_CAS, (k + t) % 2);
+    end
+    write_profile(0);
+    write_profile(1);
+    wait_idle_config();
+
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k] = '{16, 48, 80, 112};
+      eg_set[k].delete();
+      for (int ts = 0; ts < 32; ts++) begin
+        if (ts != 16) begin
+          ig_set[k].push_back(ts);
+          set_script(1024 * k + ts, below(2) == 0 ? 3 : below(5));
+        end
+      end
+      for (int t = 1; t < 4; t++)
+        for (int ts = 1; ts < 32; ts++)
+          if (ts != 16)
+            set_script(1024 * k + 32 * t + ts, 3);
+      eg_base[k].delete();
+      for (int ts = 33; ts < 64; ts++)
+        if (ts != 48)
+          eg_base[k].push_back(ts);
+      for (int i = 0; i < 30; i++)
+        eg_base[k].push_back(eg_base[k][i]);
+    end
+    for (int i = 0; i < 12; i++)
+      sources.push_back(1024 * below(4) + 1 + below(31));
+    traffic_on = 1;
+
+    // timeslot m and m+16 of each destination take sources in one S word, in two words of one
+    // macro, or in both macros
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 1; m < 16; m++) begin
+        source = 1024 * (2 * below(2) + below(2)) + 1 + below(15);
+        dests.push_back(1024 * k + 32 + m);
+        dests.push_back(1024 * k + 48 + m);
+        sources.push_back(source);
+        case (below(3))
+          0: sources.push_back(source + 16);
+          1: sources.push_back((source ^ 1024) + 16);
+          default: sources.push_back((source ^ 2048) + 16);
+        endcase
+      end
+    end
+    for (int i = 0; i < dests.size(); i++) begin
+      if (i % 5 == 4)
+        source = sources[below(12)];
+      else
+        source = sources[12 + i];
+      connect(dests[i], {1'b0, 1'(below(4) != 0), 2'(below(4)), 12'(source)});
+      if (i % 60 == 59) begin
+        wait_idle_config();
+        wait_boundary();
+        wait_boundary();
+      end
+    end
+    wait_idle_config();
+    wait_boundary();
+    wait_boundary();
+    boundaries_on = 0;
+    while (frame_no < 110)
+      wait_frames(1);
+  endtask
+
+  // every register of every profile written and read back, then a destination with
+  // reinsertion in every DS1 tributary, each tributary on its own profile
+  task automatic run_profiles();
+    int sources[$];
+    int dests[$];
+    logic [15:0] entry;
+    frame_length = 240;
+    boundaries_on = 1;
+    boundary_every = 1;
+    random_phases();
+    set_lane(1, 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < (k == 1 ? 32 : 42); t++) begin
+        if (k == 1)
+          set_trib(k, t, below(3) == 0 ? TYPE_NONE : TYPE_CAS, t % 16);
+        else
+          set_trib(k, t, t % 3 == 2 ? below(4) : 1 + t % 3, t == 41 ? 16 + k : (t + k) % 16);
+      end
+    end
+    for (int p = 0; p < PROFILES; p++)
+      write_profile(p);
+    for (int p = 0; p < PROFILES; p++)
+      for (int r = 0; r < 37; r++)
+        read_async(OP_REG_READ, 16'h1000 + 16'(64 * p + r));
+    wait_idle_config();
+
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+      if (k == 1) begin
+        ig_set[k] = '{16, 48, 1, 2, 17, 18, 33, 34, 49, 50};
+        for (int ts = 1; ts < 64; ts++)
+          if (ts % 16 != 0)
+            set_script(1024 + ts, 3);
+        sources = '{1025, 1026, 1041, 1042, 1057, 1058, 1073, 1074};
+      end else begin
+        for (int ts = 0; ts < 8; ts++) begin
+          ig_set[k].push_back(ts);
+          ig_set[k].push_back(24 + ts);
+          set_script(1024 * k + ts, 3);
+          set_script(1024 * k + 24 + ts, 3);
+          sources.push_back(1024 * k + ts);
+          sources.push_back(1024 * k + 24 + ts);
+        end
+        for (int t = 0; t < 42; t++)
+          eg_set[k].push_back(24 * t + 12 + t % 12);
+      end
+    end
+    shuffle_plans = 1;
+    random_modes(180, 200);
+    traffic_on = 1;
+
+    for (int k = 0; k < 4; k++) begin
+      foreach (eg_set[k][i]) begin
+        case (below(6))
+          0: entry = {2'b11, 6'(below(64)), random_byte()};
+          1: entry = {2'b01, 2'(below(4)), 12'(1008 + below(16))};
+          default: entry = {2'b01, 2'(below(4)), 12'(sources[below(sources.size())])};
+        endcase
+        connect(1024 * k + eg_set[k][i], entry);
+      end
+      if (k != 1) begin
+        wait_idle_config();
+        wait_boundary();
+        wait_boundary();
+      end
+    end
+    wait_frames(26);
+    for (int k = 0; k < 4; k++) begin
+      read_async(OP_REG_READ, 16'h0010 + 16'(k));
+      for (int t = 0; t < 42; t++)
+        read_async(OP_REG_READ, 16'h0100 + 16'(64 * k + t));
+    end
+    wait_idle_config();
+  endtask
+
+  // every tributary of every lane CAS, and bursts of 128 timeslot 16 strobes whose two
+  // sources sit in one S macro, against timeslot 16 bytes and freeze updates of neighbouring
+  // channels on all lanes
+  task automatic run_burst();
+    int m;
+    int source;
+    frame_length = 400;
+    boundaries_on = 1;
+    boundary_every = 1;
+    for (int k = 0; k < 4; k++) begin
+      set_lane(k, 1);
+      for (int t = 0; t < 32; t++) begin
+        set_trib(k, t, TYPE_CAS, t % 2);
+        ig_phase[k][t] = 0;
+        eg_phase[k][t] = 5;
+      end
+    end
+    write_profile(0);
+    write_profile(1);
+    wait_idle_config();
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+      for (int i = 0; i < 16; i++) begin
+        ig_set[k].push_back(992 + 2 * i);
+        ig_set[k].push_back(993 + 2 * i);
+        ig_set[k].push_back(32 * i + 16);
+      end
+      ig_lost[k][31] = 1;
+      for (int ts = 0; ts < 1024; ts++)
+        if (ts % 32 != 16)
+          set_script(1024 * k + ts, 3);
+      for (int ts = 1; ts < 8; ts++)
+        eg_set[k].push_back(ts);
+    end
+    for (int k = 0; k < 4; k++) begin
+      ig_mode[k] = MODE_PERIODIC;
+      ig_offset[k] = 0;
+      eg_mode[k] = MODE_PERIODIC;
+      eg_offset[k] = 0;
+    end
+    shuffle_plans = 0;
+    traffic_on = 1;
+
+    // the timeslot 16 strobes of the burst frames have mfp 9, so entries 9 and 25 of every
+    // tributary get sources in one S macro, most of them in two words of it
+    m = 9;
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 32; t++) begin
+        source = 1024 * (2 * below(2)) + 32 * below(32) + 1 + below(15);
+        connect(1024 * k + 32 * t + m, {2'b01, 2'(below(4)), 12'(source)});
+        if (below(4) == 0)
+          source = source + 16;
+        else
+          source = (source ^ 1024) + 16;
+        connect(1024 * k + 32 * t + m + 16, {2'b01, 2'(below(4)), 12'(source)});
+      end
+      wait_idle_config();
+      wait_boundary();
+      wait_boundary();
+    end
+
+    // three bursts, 9,720 cycles apart
+    for (int burst = 0; burst < 3; burst++) begin
+      while ((frame_no + 1 + 5) % 16 != m)
+        wait_frames(1);
+      for (int k = 0; k < 4; k++)
+        for (int t = 0; t < 32; t++)
+          eg_set[k].insert(0, 32 * (31 - t) + 16);
+      wait_frames(1);
+      for (int i = 0; i < 24; i++)
+        read_async(OP_SIG_READ, 16'(1024 * below(4) + 32 * below(32) + 1 + below(31)));
+      for (int k = 0; k < 4; k++)
+        for (int t = 0; t < 32; t++)
+          void'(eg_set[k].pop_front());
+      if (burst < 2)
+        wait_cycles(9720);
+    end
+    wait_frames(2);
+  endtask
+
+  function automatic void send_raw(input byte_queue bytes);
+    void'(post(bytes));
+  endfunction
+
+  task automatic run_config();
+    logic [15:0] value;
+    byte_queue bytes;
+    logic [15:0] addresses[$];
+    set_all_sets(8);
+    traffic_on = 1;
+
+    // registers
+    reg_read(16'h0000, value);
+    reg_read(16'h0001, value);
+    for (int k = 0; k < 4; k++) begin
+      reg_write_wait(16'h0010 + 16'(k), 16'hFFFE);
+      reg_read(16'h0010 + 16'(k), value);
+      reg_write_wait(16'h0010 + 16'(k), 16'hFFFF);
+      reg_read(16'h0010 + 16'(k), value);
+      reg_write_wait(16'h0010 + 16'(k), 16'(k % 2));
+    end
+    for (int i = 0; i < 24; i++) begin
+      value = 16'h0100 + 16'(64 * below(4) + below(42));
+      reg_write_wait(value, 16'(random32()));
+      reg_read(value, value);
+    end
+    write_profile(3);
+    for (int r = 0; r < 37; r++)
+      read_async(OP_REG_READ, 16'h1000 + 16'(64 * 3 + r));
+    reg_write_wait(16'h1000 + 16'(64 * 15 + 36), 16'hFFFF);
+    reg_read(16'h1000 + 16'(64 * 15 + 36), value);
+    reg_write_wait(16'h0000, 16'h1234);
+    reg_read(16'h0000, value);
+    wait_idle_config();
+
+    // addresses out of range
+    addresses = '{16'h0002, 16'h000F, 16'h0014, 16'h00FF, 16'h0100 + 16'd42, 16'h0100 + 16'd63, 16'h0200, 16'h0FFF,
+                  16'h1000 + 16'd37, 16'h1000 + 16'd63, 16'h1400, 16'h8000, 16'hFFFF};
+    foreach (addresses[i]) begin
+      read_async(OP_REG_READ, addresses[i]);
+      reg_write(addresses[i], 16'h5A5A);
+    end
+    read_async(OP_CM_READ, 16'h1000);
+    read_async(OP_SIG_READ, 16'hF001);
+    connect(16'h2005, 16'h1234);
+    read_async(OP_CM_READ, 16'h0FFF);
+    read_async(OP_SIG_READ, 16'h0123);
+    wait_idle_config();
+
+    // unknown opcodes and lengths that do not fit the opcode
+    bytes = '{8'h00};
+    send_raw(packet(bytes));
+    bytes = '{8'h07, 8'h00, 8'h01};
+    send_raw(packet(bytes));
+    bytes = '{8'hFF, 8'h12, 8'h34, 8'h56, 8'h78};
+    send_raw(packet(bytes));
+    bytes = '{8'h81};
+    send_raw(packet(bytes));
+    bytes = '{8'h01, 8'h00};
+    send_raw(packet(bytes));
+    bytes = '{8'h02, 8'h10, 8'h00};
+    send_raw(packet(bytes));
+    bytes = '{8'h03, 8'h00, 8'h00, 8'h00};
+    send_raw(packet(bytes));
+    bytes = '{8'h04, 8'h00, 8'h05, 8'h80};
+    send_raw(packet(bytes));
+    bytes = '{8'h05, 8'h01};
+    send_raw(packet(bytes));
+    bytes = '{8'h06, 8'h00, 8'h01, 8'h00, 8'h00};
+    send_raw(packet(bytes));
+    bytes = '{8'h03};
+    send_raw(packet(bytes));
+    status_read();
+
+    // bad CRC at every length, and packets too short or too long
+    for (int size = 3; size <= 7; size++) begin
+      bytes = packet(payload4(OP_REG_WRITE, 16'h0011, 16'h0001)[0:size - 3]);
+      bytes[size - 1] = bytes[size - 1] ^ 8'(1 << below(8));
+      send_raw(bytes);
+    end
+    status_read();
+    for (int size = 1; size <= 12; size++) begin
+      if (size >= 3 && size <= 7)
+        continue;
+      bytes.delete();
+      for (int i = 0; i < size; i++)
+        bytes.push_back(random_byte());
+      send_raw(bytes);
+    end
+    bytes = payload4(OP_CONNECT, 16'h0001, 16'h0002);
+    bytes.push_back(8'h00);
+    send_raw(bytes);
+    status_read();
+
+    // both counts saturate at 255
+    for (int i = 0; i < 260; i++) begin
+      bytes = '{8'h01, 8'h00, 8'h00};
+      send_raw(bytes);
+      bytes = '{8'h01, 8'h00};
+      send_raw(bytes);
+    end
+    status_read();
+
+    // back-pressure on both streams
+    out_ready_prob = 40;
+    for (int i = 0; i < 40; i++)
+      read_async(i % 2 == 0 ? OP_CM_READ : OP_REG_READ, i % 2 == 0 ? 16'(below(4096)) : 16'h0010 + 16'(i % 4));
+    wait_idle_config();
+    out_ready_prob = 0;
+    fork
+      begin
+        for (int i = 0; i < 6; i++)
+          read_async(OP_REG_READ, 16'h0000);
+      end
+      begin
+        repeat (300) @(posedge mclk);
+        out_ready_prob = 128;
+      end
+    join
+    wait_idle_config();
+    out_ready_prob = 256;
+    reg_read(16'h0001, value);
+  endtask
+
+  // setup shared by the reset runs, so that a reset meets some state everywhere
+  task automatic reset_setup();
+    set_lane(2, 1);
+    for (int t = 0; t < 4; t++) begin
+      set_trib(0, t, TYPE_ESF, 0);
+      set_trib(2, t, TYPE_CAS, 0);
+    end
+    write_profile(0);
+    reg_write(16'h1000 + 16'(64 * 15), 16'h0000);
+    wait_idle_config();
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+      for (int ts = 0; ts < 24; ts++) begin
+        if (1024 * k + ts != probe_channel)
+          ig_set[k].push_back(ts);
+        eg_set[k].push_back(64 + ts);
+        set_script(1024 * k + ts, 3);
+      end
+    end
+    shuffle_plans = 1;
+    random_modes(160, 128);
+    traffic_on = 1;
+  endtask
+
+  task automatic reset_connect();
+    for (int k = 0; k < 4; k++)
+      for (int ts = 0; ts < 8; ts++)
+        connect(1024 * k + 64 + ts, random_entry(1024 * below(4) + below(24)));
+    connect(64 + 20, {4'h0, 12'(probe_channel)});
+    wait_idle_config();
+  endtask
+
+  task automatic after_core_reset();
+    logic [15:0] value;
+    wait_core_ready();
+    status_read();
+    reg_read(16'h0012, value);
+    reg_read(16'h0100, value);
+    reg_read(16'h1000, value);
+    read_async(OP_CM_READ, 16'(64 + 20));
+    read_async(OP_SIG_READ, 16'h0001);
+    reg_read(16'h0001, value);
+    wait_idle_config();
+    reset_setup_registers();
+    wait_output_live();
+    reset_connect();
+    wait_boundary();
+    wait_boundary();
+    wait_cycles(DRAIN_WINDOW);
+    for (int k = 0; k < 4; k++)
+      read_async(OP_CM_READ, 16'(1024 * k + 64 + below(8)));
+    read_async(OP_CM_READ, 16'(64 + 20));
+    reg_read(16'h0001, value);
+  endtask
+
+  // traffic pauses while the registers that it uses are written, since it may see either value
+  task automatic reset_setup_registers();
+    traffic_on = 0;
+    set_lane(2, 1);
+    for (int t = 0; t < 4; t++) begin
+      set_trib(0, t, TYPE_ESF, 0);
+      set_trib(2, t, TYPE_CAS, 0);
+    end
+    wait_idle_config();
+    traffic_on = 1;
+  endtask
+
+  // a reset at a random point inside a clock cycle
+  task automatic reset_soon(input bit core, input bit mgmt, input real mgmt_delay_ns = 0.0);
+    @(posedge clk);
+    #(1.0 + (clk_period - 2.0) * real'(below(1000)) / 1000.0);
+    pulse_resets(core, mgmt, RESET_NS, mgmt_delay_ns);
+  endtask
+
+  task automatic run_resets();
+    byte_queue bytes;
+    logic [15:0] value;
+    int kind;
+    frame_length = 300;
+    boundaries_on = 1;
+    boundary_every = 2;
+    random_phases();
+    probe_channel = 2;
+    probe_byte = 8'h3C;
+    reset_setup();
+    wait_output_live();
+    reset_connect();
+    for (int i = 0; i < 3; i++) begin
+      bytes = '{8'h01, 8'h00, 8'h00};
+      send_raw(bytes);
+    end
+    bytes = '{8'h01};
+    send_raw(bytes);
+    send_raw(bytes);
+    status_read();
+    wait_frames(6);
+
+    // rst_n alone in mid-traffic, with an access in the first cycle after it ends
+    probe_core_first = 1;
+    fork
+      reset_soon(1, 0);
+      begin
+        repeat (2) @(negedge mclk);
+        reg_write(16'h1000 + 16'(64 * 15 + 1), 16'h1111);
+      end
+    join
+    after_core_reset();
+    if (!probe_done)
+      fail("bench: the first-cycle access after rst_n was not made");
+    wait_frames(8);
+    if (probe_checked == 0)
+      fail("bench: the byte taken in the first cycle after rst_n was never read back");
+
+    // mrst_n alone, with a packet cut by it and a byte offered in the first cycle after it ends
+    hold_through_reset = 1;
+    fork
+      begin
+        bytes = payload4(OP_REG_WRITE, 16'h1000 + 16'(64 * 15 + 2), 16'h2222);
+        await(post(bytes), 1);
+      end
+      begin
+        repeat (3) @(posedge mclk);
+        #(3.0);
+        pulse_resets(0, 1, RESET_NS);
+      end
+    join
+    hold_through_reset = 0;
+    reg_read(16'h1000 + 16'(64 * 15 + 2), value);
+    status_read();
+    reg_write_wait(16'h1000 + 16'(64 * 15 + 2), 16'h0000);
+    fork
+      reset_soon(0, 1);
+      begin
+        @(negedge mclk);
+        read_async(OP_CM_READ, 16'(64 + 20));
+      end
+    join
+    probe_mgmt_first = 1;
+    probe_mgmt_seen = 0;
+    while (mgmt_state != CORE_UP)
+      @(posedge mclk);
+    status_read();
+    probe_mgmt_first = 0;
+    if (!probe_mgmt_seen)
+      fail("bench: the first-cycle access after mrst_n was not checked");
+    reg_read(16'h1000 + 16'(64 * 15 + 1), value);
+    wait_frames(4);
+
+    // both together, then one after the other
+    reset_soon(1, 1);
+    after_core_reset();
+    wait_frames(4);
+    reset_soon(1, 1, 60.0);
+    after_core_reset();
+    wait_frames(4);
+
+    // rst_n in each of the first cycles after a boundary that forces changes, while they drain
+    for (int delay = 1; delay <= 6; delay++) begin
+      for (int k = 0; k < 4; k++)
+        for (int ts = 0; ts < 8; ts++)
+          connect(1024 * k + 64 + ts, random_entry(1024 * below(4) + below(24)));
+      wait_idle_config();
+      wait_boundary();
+      wait_boundary();
+      wait_cycles(delay - 1);
+      reset_soon(1, 0);
+      after_core_reset();
+    end
+
+    // from random states: resets of every kind at random points of traffic and configuration
+    for (int i = 0; i < 6; i++) begin
+      kind = below(3);
+      fork
+        begin
+          wait_cycles(below(3000));
+          reset_soon(kind != 1, kind != 0);
+        end
+        begin
+          for (int j = 0; j < 12; j++) begin
+            read_async(OP_REG_READ, 16'h1000 + 16'(64 * 15 + below(37)));
+            reg_write(16'h1000 + 16'(64 * 15 + below(37)), 16'(random32()));
+          end
+        end
+      join
+      if (kind != 1) begin
+        after_core_reset();
+      end else begin
+        while (mgmt_state != CORE_UP)
+          @(posedge mclk);
+        status_read();
+      end
+      for (int r = 0; r < 37; r++)
+        read_async(OP_REG_READ, 16'h1000 + 16'(64 * 15 + r));
+      wait_idle_config();
+      wait_frames(3);
+    end
+  endtask
+
+  // resets of each kind in every core cycle of one configuration transfer
+  task automatic run_reset_transfer();
+    logic [15:0] value;
+    longint start;
+    longint span;
+    int kind;
+    frame_length = 300;
+    boundaries_on = 0;
+    random_phases();
+    probe_channel = -1;
+    reset_setup();
+    for (int r = 0; r < 8; r++)
+      reg_write_wait(16'h1000 + 16'(64 * 15 + r), 16'(r));
+
+    // the length of one transfer, from its first byte to its response
+    start = cycle;
+    reg_write_wait(16'h1000 + 16'(64 * 15), 16'h00AA);
+    span = cycle - start + 4;
+    $display("transfer span %0d core cycles", span);
+
+    for (int offset = 0; offset < span; offset++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        fork
+          begin
+            reg_write(16'h1000 + 16'(64 * 15 + offset % 8), 16'(random32()));
+          end
+          begin
+            @(negedge mclk);
+            wait_cycles(offset);
+            #(1.0 + (clk_period - 2.0) * real'(below(1000)) / 1000.0);
+            pulse_resets(kind != 1, kind != 0, RESET_NS);
+          end
+        join
+        while (mgmt_state != CORE_UP || core_state != CORE_UP)
+          @(posedge mclk);
+        if (kind != 1)
+          wait_core_ready();
+        reg_read(16'h1000 + 16'(64 * 15 + offset % 8), value);
+        status_read();
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    traffic_on = 0;
+    wait_cycles(20);
+    wait_idle_config();
+    for (int k = 0; k < 4; k++)
+      if (lane_queue[k].size() > 0)
+        fail($sformatf("lane %0d still waits for %0d bytes", k, lane_queue[k].size()));
+    $display("checked %0d bytes and %0d responses", checked_bytes, checked_responses);
+    foreach (model.tally[what])
+      $display("  %-28s %0d", what, model.tally[what]);
+    if (checked_bytes == 0 && test != "config")
+      fail("no byte was checked");
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin : workload_process
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : signaling_process
+    wait (started);
+    if (test == "signaling") begin
+      run_signaling();
+      finish_run();
+    end
+  end
+
+  initial begin : changes_process
+    wait (started);
+    if (test == "changes") begin
+      run_changes();
+      finish_run();
+    end
+  end
+
+  initial begin : contention_process
+    wait (started);
+    if (test == "contention") begin
+      run_contention();
+      finish_run();
+    end
+  end
+
+  initial begin : burst_process
+    wait (started);
+    if (test == "burst") begin
+      run_burst();
+      finish_run();
+    end
+  end
+
+  initial begin : profiles_process
+    wait (started);
+    if (test == "profiles") begin
+      run_profiles();
+      finish_run();
+    end
+  end
+
+  initial begin : config_process
+    wait (started);
+    if (test == "config") begin
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin : resets_process
+    wait (started);
+    if (test == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : reset_transfer_process
+    wait (started);
+    if (test == "reset_transfer") begin
+      run_reset_transfer();
+      finish_run();
+    end
+  end
+
+  initial begin : unknown_run
+    wait (started);
+    if (!(test inside {"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets", "reset_transfer"})) begin
+      fail({"unknown run ", test});
+      finish_run();
+    end
+  end
+
+  initial begin
+    string period_text;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    clk_period = 12.86;
+    if ($value$plusargs("period_ns=%s", period_text))
+      clk_period = period_text.atoreal();
+    mclk_period = 20.0;
+    started_clocks = 1;
+    generator = new();
+    generator.state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    void'(random32());
+    model = new();
+    if (!g711_tables_consistent())
+      fail("G.711 tables typed in the model are not consistent");
+    errors = 0;
+    cycle = 0;
+    mcycle = 0;
+    core_state = CORE_DOWN;
+    mgmt_state = CORE_DOWN;
+    core_down_since_mcycle = -1;
+    void_until = -1;
+    out_ready_prob = 256;
+    measured_frame = -1;
+    for (int k = 0; k < 4; k++) begin
+      ig_last[k] = -100;
+      eg_last[k] = -100;
+      ig_seen[k] = -100;
+      eg_seen[k] = -100;
+      last_strobe[k] = -100;
+      ig_mode[k] = MODE_RANDOM;
+      eg_mode[k] = MODE_RANDOM;
+      ig_prob[k] = 128;
+      eg_prob[k] = 64;
+      ig_period[k] = 8;
+      eg_period[k] = 4;
+      ig_offset[k] = 0;
+      eg_offset[k] = 0;
+      for (int t = 0; t < 42; t++) begin
+        line_type[k][t] = TYPE_NONE;
+        ig_force[k][t] = -1;
+        eg_force[k][t] = -1;
+        ig_phase[k][t] = 0;
+        eg_phase[k][t] = 0;
+        ig_lost[k][t] = 0;
+        eg_lost[k][t] = 0;
+      end
+    end
+    marker_seen = -1000;
+    for (int c = 0; c < 4096; c++) begin
+      channel_strobed[c] = -100000;
+      script[c] = 0;
+      script_first[c] = 4'h0;
+      script_second[c] = 4'h0;
+    end
+    frame_length = 300;
+    next_marker = 700;
+    markers_on = 1;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = 8'h00;
+    rst_n = 1'b0;
+    mrst_n = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      ig_valid[k] = 1'b0;
+      eg_strobe[k] = 1'b0;
+    end
+    fr_frame = 1'b0;
+    fr_mframe = 1'b0;
+    power_up();
+    started = 1;
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(real'(watchdog_us) * 1000.0);
+    $display("ERROR watchdog: the run did not finish in %0d us", watchdog_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
