@@ -586,11 +586,16 @@ A profile holds nine 16-entry tables of 4 bits, one for each pair of source
 and destination codes among SF, ESF and CAS, and a 4-bit conditioning code
 for each of the three destination codes.
 
-   9 x 16 x 4 + 3 x 4 = 588 flip-flops a profile, 9,408 for 16 profiles
+   9 x 16 x 4 + 3 x 4 = 588 flip-flops a profile, 5,880 for 10 profiles
 
-The accepted range of 8 to 24 profiles gives 4,704 to 14,112 flip-flops. The
-number built is set at the first synthesis so that the cell count comes
-nearest 38,000, and it is recorded in runs/.
+The accepted range of 8 to 24 profiles gives 4,704 to 14,112 flip-flops. Each
+profile also adds its share of the egress lookup and of the register
+read-back multiplexers, about 1,300 cells and 23,000 um2 after scan
+replacement in all. The number built is 10. It is the smallest number at
+which the starting utilization of 46%, rather than the channel widths, sets
+the outline (Outline), and so the one nearest the cell estimate of 38,000
+that meets the utilization target. The counts are in runs/synth-01.rst and
+runs/synth-02.rst.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,54 @@
+export DESIGN_NAME = tsi
+export DESIGN_NICKNAME = tsi
+export PLATFORM = sky130hd
+
+export TSI_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export TSI_FLOW = $(TSI_ROOT)/flow
+export TSI_VIEWS ?= $(TSI_ROOT)/build/flow/views
+export VERILOG_FILES = $(TSI_VERILOG_FILES)
+export SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc
+export NUM_CORES = 8
+
+# sram views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(TSI_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(TSI_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# corners
+# The SRAM has only a typical view, so it joins both corners with it.
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12860
+
+# floorplan
+# The outline is derived from the netlist in the floorplan hook.
+export PRE_FLOORPLAN_TCL = $(TSI_FLOW)/outline.tcl
+# Pins are placed by script, so the flow's own pin placer is skipped.
+export FOOTPRINT_TCL = $(TSI_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TSI_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TSI_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TSI_FLOW)/tapcell.tcl
+export PDN_TCL = $(TSI_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TSI_FLOW)/power_sources.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TSI_FLOW)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TSI_FLOW)/pre_detail_place.tcl
+
+# timing repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

@@ -1,0 +1,20 @@
+source [file join $::env(TSI_FLOW) halo_clear.tcl]
+source [file join $::env(TSI_FLOW) port_registers.tcl]
+source [file join $::env(TSI_FLOW) scan_stitch.tcl]
+
+# channel blockages
+# The partial blockages have kept global placement from flooding the
+# channels. Legalization takes them as hard blockages and fails on the
+# capture registers and address buffers there, so they go now.
+set block [ord::get_db_block]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "channel blockages: $removed removed"
+
+# supplies of the port buffers and repair buffers added since the grid
+global_connect
