@@ -22,24 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "mclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "mclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tsi_tb",
-    "files": ["tb/tsi_model.sv", "tb/tsi_tb.sv"],
+    "files": [
+      "tb/tsi_model.sv",
+      "tb/tsi_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 24,
+    "plusargs": [
+      "+test=workload",
+      "+test=signaling",
+      "+test=changes",
+      "+test=contention",
+      "+test=burst",
+      "+test=profiles",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_transfer",
+      "+test=changes +seed=2",
+      "+test=changes +seed=3",
+      "+test=contention +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tsi_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tsi_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tsi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

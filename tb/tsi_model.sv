@@ -1,6 +1,6 @@
 package tsi_model;
 
-  localparam int PROFILES = 8;
+  localparam int PROFILES = 10;
   localparam int PENDING_ENTRIES = 64;
   localparam int SWEEP_CYCLES = 512;
 
@@ -8,8 +8,10 @@ package tsi_model;
   localparam int SWEEP_MARGIN = 32;
 
   // signaling updates pass a queue before they reach the memory, so egress and SIG_READ may
-  // see the state from before an update for this many cycles
+  // see the state from before an update for this many cycles, or for the longer time while
+  // timeslot 16 strobes hold the memory
   localparam int SIGNALING_WINDOW = 24;
+  localparam int SIGNALING_WINDOW_TS16 = 256;
 
   // an applied change is taken to be written into the connection memory within this time
   localparam int DRAIN_WINDOW = 100;
@@ -225,6 +227,7 @@ package tsi_model;
 
   class tsi_ref;
     longint now;
+    longint last_ts16;
     string complaint;
     int tally [string];
 
@@ -264,6 +267,7 @@ package tsi_model;
 
     function new();
       now = 0;
+      last_ts16 = -1000000;
       complaint = "";
       core_up = 0;
       idle_out = 1;
@@ -291,6 +295,10 @@ package tsi_model;
         tally[what]++;
       else
         tally[what] = 1;
+    endfunction
+
+    function int window(input longint changed_at);
+      return last_ts16 >= changed_at - SIGNALING_WINDOW_TS16 ? SIGNALING_WINDOW_TS16 : SIGNALING_WINDOW;
     endfunction
 
     function void note(input string text);
@@ -406,11 +414,8 @@ package tsi_model;
           note("marker too close to the end of the sweep");
         end
       end
-      if (mframe) begin
-        if (idle_out)
-          note("boundary while the output is idle");
+      if (mframe)
         boundary();
-      end
     endfunction
 
     // ingress
@@ -607,13 +612,19 @@ package tsi_model;
       result.entry_low = 16'h0000;
       result.dst_type = TYPE_NONE;
       result.profile = 0;
+      kind = sig_type(dest);
+      frame = normal_mfp(kind, mfp);
+      if (!(kind == TYPE_CAS && ts % 32 == 16) && (frame == 0 || frame == 31))
+        foreach (changes[index])
+          if (changes[index].dest == dest && changes[index].state == ARMED) begin
+            count(frame == 0 ? "change applied at mfp 0" : "change applied at mfp 31");
+            apply_change(index);
+          end
       if (idle_out) begin
         count("idle output strobe");
         result.kind = OUT_IDLE;
         return;
       end
-      kind = sig_type(dest);
-      frame = normal_mfp(kind, mfp);
       result.dst_type = kind;
       result.profile = profile_of(dest);
       if (kind == TYPE_CAS && ts % 32 == 16) begin
@@ -622,6 +633,7 @@ package tsi_model;
           result.base = frame == 0 ? 8'h0B : 8'hFF;
         end else begin
           result.kind = OUT_TS16;
+          last_ts16 = now;
           count("ts16 composed");
           first = dest - 16;
           result.entry = cm[first + frame];
@@ -629,12 +641,6 @@ package tsi_model;
         end
         return;
       end
-      if (frame == 0 || frame == 31)
-        foreach (changes[index])
-          if (changes[index].dest == dest && changes[index].state == ARMED) begin
-            count(frame == 0 ? "change applied at mfp 0" : "change applied at mfp 31");
-            apply_change(index);
-          end
       entry = cm[dest];
       result.kind = OUT_SWITCHED;
       result.entry = entry;
@@ -678,7 +684,7 @@ package tsi_model;
         return;
       end
       states.push_back(sig[source][3:0]);
-      if (now - abcd_changed_at[source] <= SIGNALING_WINDOW)
+      if (now - abcd_changed_at[source] <= window(abcd_changed_at[source]))
         states.push_back(abcd_previous[source]);
       table_number = 3 * (src_type - 1) + (dst_type - 1);
       foreach (states[i]) begin
@@ -902,7 +908,7 @@ package tsi_model;
         end
         OP_SIG_READ: begin
           found.push_back('{value: {8'h00, sig[channel]}, mask: partial_known[channel] ? 16'hFFFF : 16'hFFDF});
-          if (now - sig_changed_at[channel] <= SIGNALING_WINDOW)
+          if (now - sig_changed_at[channel] <= window(sig_changed_at[channel]))
             found.push_back('{value: {8'h00, sig_previous[channel]}, mask: partial_known_previous[channel] ? 16'hFFFF : 16'hFFDF});
         end
         default: ;

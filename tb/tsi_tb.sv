@@ -191,7 +191,6 @@ module tsi_tb;
   longint frame_start = 0;
   int eg_offsets [4][$];
   int eg_plan_offsets [4][$];
-  bit timeslot_rule = 0;
   longint channel_strobed [4096];
   longint ts16_strobes [$];
 
@@ -236,6 +235,7 @@ module tsi_tb;
   bit sender_abort = 0;
   bit hold_through_reset = 0;
   bit cut_by_mrst = 0;
+  bit cut_by_core = 0;
   longint void_until = -1;
   logic [7:0] response [$];
   bit out_waiting = 0;
@@ -320,7 +320,7 @@ module tsi_tb;
     case (script[channel])
       1: return count < 2 ? script_first[channel] : script_second[channel];
       2: return count == 3 ? script_second[channel] : script_first[channel];
-      3: return 4'((channel * 7 + count * 5) ^ (count * count));
+      3: return 4'((channel * 7 + channel / 1024 * 5 + count * 5) ^ (count * count));
       4: return (count == 2 || count >= 4) ? script_second[channel] : script_first[channel];
       default: return script_first[channel];
     endcase
@@ -383,7 +383,7 @@ module tsi_tb;
   // no boundary while a CONNECT is in flight, since its staging time is then unknown, unless
   // the table is full and nothing can drain before the boundary
   function automatic bit boundary_allowed();
-    if (!boundaries_on || model.idle_out || !model.core_up)
+    if (!boundaries_on || !model.core_up)
       return 0;
     if (boundary_every > 1 && frame_no % boundary_every != 0)
       return 0;
@@ -454,7 +454,7 @@ module tsi_tb;
       for (int k = 0; k < 4; k++) begin
         if (next - eg_last[k] >= 4) begin
           eg_strobe[k] = 1'b1;
-          eg_ts[k] = 10'(below(1024));
+          eg_ts[k] = 10'(1020 + k);
           eg_mfp[k] = 5'(egress_mfp(k, int'(eg_ts[k])));
           eg_last[k] = next;
         end
@@ -544,9 +544,9 @@ module tsi_tb;
         strobing[k] = eg_strobe[k];
         if (strobing[k]) begin
           last_strobe[k] = cycle;
-          if (timeslot_rule && cycle - channel_strobed[1024 * k + int'(eg_ts[k])] < 9720)
-            fail($sformatf("bench strobed lane %0d ts %0d twice in 9,720 cycles", k, eg_ts[k]));
-          channel_strobed[1024 * k + int'(eg_ts[k])] = cycle;
+          if (channel_strobed[1024 * k + int'(eg_ts[k])] == longint'(frame_no))
+            fail($sformatf("bench strobed lane %0d ts %0d twice in one frame", k, eg_ts[k]));
+          channel_strobed[1024 * k + int'(eg_ts[k])] = frame_no;
           if (model.sig_type(1024 * k + int'(eg_ts[k])) == TYPE_CAS && eg_ts[k] % 32 == 16)
             ts16_strobes.push_back(cycle);
         end
@@ -774,6 +774,9 @@ module tsi_tb;
 
   // configuration stream
 
+  // a byte taken while rst_n is on its way into the management domain belongs to a command
+  // in flight, which rst_n aborts
+
   task automatic send_bytes(input byte_queue bytes, output bit aborted);
     int index;
     aborted = 0;
@@ -783,8 +786,11 @@ module tsi_tb;
       cfg_in_valid = 1'b1;
       cfg_in_data = bytes[index];
       @(negedge mclk);
-      if (in_taken)
+      if (in_taken) begin
         index++;
+        if (core_down_since_mcycle >= 0 || mcycle <= void_until)
+          cut_by_core = 1;
+      end
       if (sender_abort && !hold_through_reset) begin
         aborted = 1;
         break;
@@ -800,8 +806,11 @@ module tsi_tb;
     bit aborted;
     int kind;
     cut_by_mrst = 0;
+    cut_by_core = 0;
     send_bytes(bytes, aborted);
-    if (aborted || cut_by_mrst) begin
+    if (cut_by_core && !aborted)
+      model.packet_maybe_counted();
+    if (aborted || cut_by_mrst || cut_by_core) begin
       item.voided = 1;
       return;
     end
@@ -1078,15 +1087,18 @@ module tsi_tb;
   function automatic void scenario_frame();
     if (test == "contention")
       contention_modes();
+    if (test == "changes" && eg_set[0].size() > 0)
+      eg_set[0].push_back(eg_set[0].pop_front());
     if (test == "signaling") begin
-      // loss of alignment on lane 2 tributary 0 (ESF) and lane 1 tributary 1 (CAS), regained at a multiframe start
+      // loss of alignment on lane 2 tributary 0 (ESF, regained in the frame of B) and lane 1
+      // tributary 1 (CAS, regained at a multiframe start)
       if (frame_no == 60) begin
         ig_lost[2][0] = 1;
         ig_lost[1][1] = 1;
       end
       if (frame_no == 75) begin
         ig_lost[2][0] = 0;
-        ig_phase[2][0] = (24 - frame_no % 24) % 24;
+        ig_phase[2][0] = (24 + 11 - frame_no % 24) % 24;
         ig_lost[1][1] = 0;
         ig_phase[1][1] = (16 - frame_no % 16) % 16;
       end
@@ -1170,7 +1182,6 @@ module tsi_tb;
         eg_offsets[k].push_back(eg_offsets[k][i - 1] + 4 + below(6));
       eg_mode[k] = MODE_SCHEDULE;
     end
-    timeslot_rule = 1;
     traffic_on = 1;
     wait_frames(1);
     measured_frame = frame_no + 2;
@@ -1384,6 +1395,15 @@ module tsi_tb;
     end
     shuffle_plans = 1;
     random_modes(200, 220);
+
+    // lane 0 strobes one destination in each marker cycle, at mfp 0 of its tributary in the
+    // boundary frames, so that a change armed there applies in the same cycle
+    eg_mode[0] = MODE_SCHEDULE;
+    eg_offsets[0].delete();
+    for (int i = 0; i < 24; i++)
+      eg_offsets[0].push_back(6 * i);
+    for (int t = 0; t < 42; t++)
+      eg_phase[0][t] = 0;
     traffic_on = 1;
 
     // destinations at every multiframe phase
@@ -1457,7 +1477,7 @@ module tsi_tb;
   function automatic void contention_modes();
     int mode;
     mode = (frame_no / 4) % 3;
-    frame_length = 280 + frame_no % 9;
+    frame_length = 246 + frame_no % 9;
     for (int k = 0; k < 4; k++) begin
       ig_mode[k] = mode == 2 ? MODE_RANDOM : MODE_PERIODIC;
       eg_mode[k] = mode == 2 ? MODE_RANDOM : MODE_PERIODIC;
@@ -1481,7 +1501,7 @@ module tsi_tb;
     int sources[$];
     int dests[$];
     int source;
-    frame_length = 280;
+    frame_length = 250;
     boundaries_on = 1;
     boundary_every = 1;
     random_phases();
@@ -1508,11 +1528,9 @@ module tsi_tb;
           if (ts != 16)
             set_script(1024 * k + 32 * t + ts, 3);
       eg_base[k].delete();
-      for (int ts = 33; ts < 64; ts++)
-        if (ts != 48)
+      for (int ts = 33; ts < 96; ts++)
+        if (ts % 32 != 0 && ts % 32 != 16)
           eg_base[k].push_back(ts);
-      for (int i = 0; i < 30; i++)
-        eg_base[k].push_back(eg_base[k][i]);
     end
     for (int i = 0; i < 12; i++)
       sources.push_back(1024 * below(4) + 1 + below(31));
@@ -1521,10 +1539,10 @@ module tsi_tb;
     // timeslot m and m+16 of each destination take sources in one S word, in two words of one
     // macro, or in both macros
     for (int k = 0; k < 4; k++) begin
-      for (int m = 1; m < 16; m++) begin
+      for (int i = 0; i < 30; i++) begin
         source = 1024 * (2 * below(2) + below(2)) + 1 + below(15);
-        dests.push_back(1024 * k + 32 + m);
-        dests.push_back(1024 * k + 48 + m);
+        dests.push_back(1024 * k + 32 * (1 + i / 15) + 1 + i % 15);
+        dests.push_back(1024 * k + 32 * (1 + i / 15) + 17 + i % 15);
         sources.push_back(source);
         case (below(3))
           0: sources.push_back(source + 16);
@@ -1634,6 +1652,7 @@ module tsi_tb;
   // channels on all lanes
   task automatic run_burst();
     int m;
+    int updated;
     int source;
     frame_length = 400;
     boundaries_on = 1;
@@ -1674,16 +1693,17 @@ module tsi_tb;
     traffic_on = 1;
 
     // the timeslot 16 strobes of the burst frames have mfp 9, so entries 9 and 25 of every
-    // tributary get sources in one S macro, most of them in two words of it
+    // tributary get sources in two words of one S macro, in one word, or in both macros
     m = 9;
     for (int k = 0; k < 4; k++) begin
       for (int t = 0; t < 32; t++) begin
         source = 1024 * (2 * below(2)) + 32 * below(32) + 1 + below(15);
         connect(1024 * k + 32 * t + m, {2'b01, 2'(below(4)), 12'(source)});
-        if (below(4) == 0)
-          source = source + 16;
-        else
-          source = (source ^ 1024) + 16;
+        case (below(4))
+          0: source = source + 16;
+          1: source = (source ^ 2048) + 16;
+          default: source = (source ^ 1024) + 16;
+        endcase
         connect(1024 * k + 32 * t + m + 16, {2'b01, 2'(below(4)), 12'(source)});
       end
       wait_idle_config();
@@ -1691,7 +1711,8 @@ module tsi_tb;
       wait_boundary();
     end
 
-    // three bursts, 9,720 cycles apart
+    // three bursts, 9,720 cycles apart, with rst_n in the last one while the update queues
+    // are busy; every channel that it updated must then read back cleared
     for (int burst = 0; burst < 3; burst++) begin
       while ((frame_no + 1 + 5) % 16 != m)
         wait_frames(1);
@@ -1699,14 +1720,30 @@ module tsi_tb;
         for (int t = 0; t < 32; t++)
           eg_set[k].insert(0, 32 * (31 - t) + 16);
       wait_frames(1);
-      for (int i = 0; i < 24; i++)
-        read_async(OP_SIG_READ, 16'(1024 * below(4) + 32 * below(32) + 1 + below(31)));
+      if (burst < 2) begin
+        for (int i = 0; i < 24; i++)
+          read_async(OP_SIG_READ, 16'(1024 * below(4) + 32 * below(32) + 1 + below(31)));
+      end else begin
+        updated = frame_no % 16;
+        wait_cycles(60);
+        reset_soon(1, 0);
+      end
       for (int k = 0; k < 4; k++)
         for (int t = 0; t < 32; t++)
           void'(eg_set[k].pop_front());
       if (burst < 2)
         wait_cycles(9720);
     end
+    wait_core_ready();
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        read_async(OP_SIG_READ, 16'(1024 * k + 32 * t + updated));
+        read_async(OP_SIG_READ, 16'(1024 * k + 32 * t + 16 + updated));
+      end
+      for (int ts = 992; ts < 1000; ts++)
+        read_async(OP_SIG_READ, 16'(1024 * k + ts));
+    end
+    wait_idle_config();
     wait_frames(2);
   endtask
 
@@ -1739,14 +1776,15 @@ module tsi_tb;
     write_profile(3);
     for (int r = 0; r < 37; r++)
       read_async(OP_REG_READ, 16'h1000 + 16'(64 * 3 + r));
-    reg_write_wait(16'h1000 + 16'(64 * 15 + 36), 16'hFFFF);
-    reg_read(16'h1000 + 16'(64 * 15 + 36), value);
+    reg_write_wait(16'h1000 + 16'(64 * (PROFILES - 1) + 36), 16'hFFFF);
+    reg_read(16'h1000 + 16'(64 * (PROFILES - 1) + 36), value);
     reg_write_wait(16'h0000, 16'h1234);
     reg_read(16'h0000, value);
     wait_idle_config();
 
     // addresses out of range
     addresses = '{16'h0002, 16'h000F, 16'h0014, 16'h00FF, 16'h0100 + 16'd42, 16'h0100 + 16'd63, 16'h0200, 16'h0FFF,
+                  16'h1000 + 16'(64 * PROFILES), 16'h1000 + 16'(64 * PROFILES + 1),
                   16'h1000 + 16'd37, 16'h1000 + 16'd63, 16'h1400, 16'h8000, 16'hFFFF};
     foreach (addresses[i]) begin
       read_async(OP_REG_READ, addresses[i]);
@@ -1842,7 +1880,7 @@ module tsi_tb;
       set_trib(2, t, TYPE_CAS, 0);
     end
     write_profile(0);
-    reg_write(16'h1000 + 16'(64 * 15), 16'h0000);
+    reg_write(16'h1000 + 16'(64 * (PROFILES - 1)), 16'h0000);
     wait_idle_config();
     for (int k = 0; k < 4; k++) begin
       ig_set[k].delete();
@@ -1938,7 +1976,7 @@ module tsi_tb;
       reset_soon(1, 0);
       begin
         repeat (2) @(negedge mclk);
-        reg_write(16'h1000 + 16'(64 * 15 + 1), 16'h1111);
+        reg_write(16'h1000 + 16'(64 * (PROFILES - 1) + 1), 16'h1111);
       end
     join
     after_core_reset();
@@ -1952,7 +1990,7 @@ module tsi_tb;
     hold_through_reset = 1;
     fork
       begin
-        bytes = payload4(OP_REG_WRITE, 16'h1000 + 16'(64 * 15 + 2), 16'h2222);
+        bytes = payload4(OP_REG_WRITE, 16'h1000 + 16'(64 * (PROFILES - 1) + 2), 16'h2222);
         await(post(bytes), 1);
       end
       begin
@@ -1962,9 +2000,9 @@ module tsi_tb;
       end
     join
     hold_through_reset = 0;
-    reg_read(16'h1000 + 16'(64 * 15 + 2), value);
+    reg_read(16'h1000 + 16'(64 * (PROFILES - 1) + 2), value);
     status_read();
-    reg_write_wait(16'h1000 + 16'(64 * 15 + 2), 16'h0000);
+    reg_write_wait(16'h1000 + 16'(64 * (PROFILES - 1) + 2), 16'h0000);
     fork
       reset_soon(0, 1);
       begin
@@ -1980,7 +2018,7 @@ module tsi_tb;
     probe_mgmt_first = 0;
     if (!probe_mgmt_seen)
       fail("bench: the first-cycle access after mrst_n was not checked");
-    reg_read(16'h1000 + 16'(64 * 15 + 1), value);
+    reg_read(16'h1000 + 16'(64 * (PROFILES - 1) + 1), value);
     wait_frames(4);
 
     // both together, then one after the other
@@ -2014,8 +2052,8 @@ module tsi_tb;
         end
         begin
           for (int j = 0; j < 12; j++) begin
-            read_async(OP_REG_READ, 16'h1000 + 16'(64 * 15 + below(37)));
-            reg_write(16'h1000 + 16'(64 * 15 + below(37)), 16'(random32()));
+            read_async(OP_REG_READ, 16'h1000 + 16'(64 * (PROFILES - 1) + below(37)));
+            reg_write(16'h1000 + 16'(64 * (PROFILES - 1) + below(37)), 16'(random32()));
           end
         end
       join
@@ -2027,7 +2065,7 @@ module tsi_tb;
         status_read();
       end
       for (int r = 0; r < 37; r++)
-        read_async(OP_REG_READ, 16'h1000 + 16'(64 * 15 + r));
+        read_async(OP_REG_READ, 16'h1000 + 16'(64 * (PROFILES - 1) + r));
       wait_idle_config();
       wait_frames(3);
     end
@@ -2045,11 +2083,11 @@ module tsi_tb;
     probe_channel = -1;
     reset_setup();
     for (int r = 0; r < 8; r++)
-      reg_write_wait(16'h1000 + 16'(64 * 15 + r), 16'(r));
+      reg_write_wait(16'h1000 + 16'(64 * (PROFILES - 1) + r), 16'(r));
 
     // the length of one transfer, from its first byte to its response
     start = cycle;
-    reg_write_wait(16'h1000 + 16'(64 * 15), 16'h00AA);
+    reg_write_wait(16'h1000 + 16'(64 * (PROFILES - 1)), 16'h00AA);
     span = cycle - start + 4;
     $display("transfer span %0d core cycles", span);
 
@@ -2057,7 +2095,7 @@ module tsi_tb;
       for (kind = 0; kind < 3; kind++) begin
         fork
           begin
-            reg_write(16'h1000 + 16'(64 * 15 + offset % 8), 16'(random32()));
+            reg_write(16'h1000 + 16'(64 * (PROFILES - 1) + offset % 8), 16'(random32()));
           end
           begin
             @(negedge mclk);
@@ -2070,7 +2108,7 @@ module tsi_tb;
           @(posedge mclk);
         if (kind != 1)
           wait_core_ready();
-        reg_read(16'h1000 + 16'(64 * 15 + offset % 8), value);
+        reg_read(16'h1000 + 16'(64 * (PROFILES - 1) + offset % 8), value);
         status_read();
       end
     end

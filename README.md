@@ -1,0 +1,75 @@
+# tsi
+
+`tsi` is a 4,096-channel DS0 time-slot interchange with signaling conversion,
+the switch core of a 168-DS1/128-E1 digital access cross-connect. Four ingress
+lanes from the framers are written into a two-page data buffer, and four
+egress lanes to the mappers are served one output channel per cycle of the
+77.76 MHz core clock, with mu-law/A-law conversion and robbed-bit or TS16
+signaling translated between SF, ESF and CAS and reinserted at the
+destination's multiframe phase. It is built on sky130hd with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros and OpenROAD-flow-scripts with the
+project's own floorplan, grid, scan and placement hooks.
+
+![placed layout](doc/tsi_placed.png)
+
+The picture is the placed database of run `place-03` (macros blue,
+flip-flops and clock gates red, other cells green).
+
+## Targets and results
+
+Slow corner ss_100C_1v60 with 5% derates and 0.4 ns setup uncertainty. Clocks
+are ideal until the clock tree is built, and the SRAM figures rest on its
+typical-only view, so every timing figure here is an estimate before
+sign-off.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core period | 12.86 ns | setup WNS PLACE_WNS ns, TNS PLACE_TNS ns after detailed placement | place-03, COMMIT |
+| placement bar (5% of the period) | WNS at least -0.64 ns | PLACE_WNS ns | place-03, COMMIT |
+| channels per frame | 4,096 | 4,096 | bench `+test=workload`, COMMIT |
+| strobe to byte, no contention | at most 6 cycles | 6 | bench `+test=workload`, COMMIT |
+| starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan | synth-02, 7553078 |
+| outline | about 1.3:1 | core 2,301.84 x 1,988.32 um, 1.16:1 | synth-02, 7553078 |
+| cells | about 38,000 | 70,589 (10 profiles) | synth-02, 7553078 |
+| insertion delay, skew | 3.5 ns, 0.6 ns | not built yet | |
+| static IR drop | 3% per rail | not run yet | |
+| port budgets | 5.1 ns (40%), 9.0 ns (45% of mclk) | in the SDC; `signoff --early` passes | ci-early, COMMIT |
+
+## Closed and open
+
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`,
+`doc/integration.rst`) and review table (`doc/design_review.rst`); the
+reference model and the testbench; the full-size RTL; constraints for the
+modes `func` and `shift`; the flow through detailed placement.
+
+Open, each with its figure in `signoff/pending` where sign-off judges it:
+
+- The clock tree, routing, GDS, and every sign-off check that needs them
+  (slack with parasitics, clocks, power, IR drop, DRC, LVS, gate-level
+  simulation, equivalence, crossings on the final netlist).
+- The cell count is 1.86 times the estimate of about 38,000; see
+  `runs/synth-01.rst` and `runs/synth-02.rst`. The sign-off limit file plans
+  76,000 cells, twice the specification's estimate.
+- The debounce rule can take a code that the source sent in only one
+  multiframe, and egress can build one robbed-bit code from two states read
+  six frames apart (`doc/design_review.rst`, cases 13 and 14). Both need
+  storage that the signaling macros don't have.
+- The SRAM capture hold check (case 12) waits for the clock tree.
+
+## Use
+
+`signoff` (the installed sign-off command) is required; only its
+`SIGNOFF PASS` is sign-off. The flow needs OpenROAD-flow-scripts in
+`$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, Yosys, OpenROAD, Verilator and
+KLayout.
+
+| command | does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants; the flow through global placement with its checks; the floorplan check and its bad input; `signoff --early` |
+| `make bench` | lock, design and every bench run |
+| `make synth`, `floorplan`, `global-place`, `place` | the flow stages; each reruns when the content of its inputs changes |
+| `make place-timing` | slow-corner paths of the placed database |
+| `make picture` | the placement picture |
+
+Build results go to `build/`. Figures in this file come from the runs named
+in `runs/`.
