@@ -114,14 +114,19 @@ ci-function:
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/tsi.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early
 
-# the README's test command, run by CI
-CI_STEPS = ci-function ci-flow check-floorplan-bad ci-early
+# the README's test command, run by CI; the function checks run beside the flow
+CI_STEPS = ci-flow check-floorplan-bad ci-early
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory ci-function > build/signoff/ci-function.log 2>&1 & function=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	if wait $$function; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: ci-function failed"; fi; \
+	cat build/signoff/ci-function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -66,7 +66,7 @@
       "+test=reset_transfer",
       "+test=changes +seed=2",
       "+test=changes +seed=3",
-      "+test=contention +seed=2"
+      "+test=pending"
     ]
   },
   "spec": "doc/spec.rst",

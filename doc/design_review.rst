@@ -52,7 +52,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
        asserted, and each reset is synchronized into the other domain. The
        minimum length covers both synchronizers and one handshake
        (Specification, Reset length). The held data is not reset (case 15).
-     - ``+test=reset`` (each reset alone in every cycle of a transfer, at
+     - ``+test=reset_transfer`` and ``+test=resets`` (each reset alone in every cycle of a transfer, at
        the minimum length, access in the first cycle after)
    * - 4 Read page depended on arbitration
      - Four strobes registered two cycles before the marker. Lane 0 was
@@ -62,7 +62,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - The read page is taken when the strobe is registered. A new-frame
        ingress byte waits in a one-byte lane register until the last
        old-page read has passed.
-     - ``+test=pageswap`` (bytes and strobes in every cycle around
+     - ``+test=contention`` (bytes and strobes in every cycle around
        ``fr_frame``, with and without contention)
    * - 5 Receiver never resynchronizes
      - A packet cut after its third byte made every later packet parse from
@@ -88,13 +88,13 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - medium
      - An armed change applies at its destination's first strobe at the
        start of a multiframe, or at the next boundary (case 11).
-     - ``+test=connect`` (destinations at different multiframe phases)
+     - ``+test=changes`` (destinations at different multiframe phases)
    * - 8 Pending table too small for a tributary move
      - A DS1 move is 24 changes, 48 both ways, and an E1 move up to 62. With
        16 entries a move was split over several boundaries.
      - medium
      - 64 entries.
-     - ``+test=connect`` (a whole E1 moved both ways at one boundary)
+     - ``+test=changes`` (a whole E1 moved both ways at one boundary)
    * - 9 Four-high stacks can't meet 46% with routable channels
      - At 1.85 mm height the five channels of a column were 37 um, with no
        rows beside the read pins and ``dout1`` wires over 27.6 fF. With
@@ -126,7 +126,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - Fixed in the specification. An armed change applies at the first
        strobe with ``mfp`` 0 or 31 and is forced at the next boundary
        (Interface, Connection changes).
-     - ``+test=connect`` (destination strobed only with ``mfp`` 31)
+     - ``+test=changes`` (destination strobed only with ``mfp`` 31)
    * - 12 SRAM read data not checked at the capture edge
      - The macro holds ``dout`` only until shortly after the next rising
        edge. Within the 0.6 ns skew limit the capture register can sample
@@ -170,7 +170,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - Fixed. Held data is not reset, and each reset reaches the other
        domain only through a synchronizer (Specification, Configuration and
        resets).
-     - ``+test=reset``, signoff clock-domain crossing check
+     - ``+test=reset_transfer``, signoff clock-domain crossing check
    * - 16 A second change to an armed channel restores the old connection
      - A change to B is armed and applied through the bypass. Before it
        drains, a change to C replaces its entry and waits for the next
@@ -180,7 +180,7 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - Fixed. Only staged changes are replaced. A later change to an armed
        or applied destination takes its own entry, armed at a boundary after
        the first has drained (Interface, Connection changes).
-     - ``+test=connect``
+     - ``+test=changes``
 
 Found sound in the first review: the memory maps, the throughput, the
 half-cycle paths at the slow corner, the full-cycle paths across the die,

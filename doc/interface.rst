@@ -433,6 +433,9 @@ its reset input is high, and its ports accept transfers from the next cycle.
      - Both effects.
 
 ``cfg_in_ready`` is low while either domain is in reset and during the sweep.
+It falls with ``mrst_n`` and at most 3 ``mclk`` cycles after ``rst_n``, since
+``rst_n`` reaches the management domain through a synchronizer. Bytes taken
+in those cycles belong to a packet that is discarded.
 No command is executed in part or twice.
 
 Configuration stream
@@ -496,8 +499,9 @@ A response is six bytes with ``cfg_out_valid`` held high: ``0x80`` ORed with
 the opcode, the status, the data (2) and the CRC-16 of the first four bytes.
 ``cfg_out_ready`` may stall it. At most one command is outstanding.
 ``cfg_in_ready`` is low from the end of a packet until its response has been
-handed to the transmitter, or for a dropped packet for at most 4 ``mclk``
-cycles.
+handed to the transmitter. After a dropped packet it is high again by the
+fourth ``mclk`` edge after the first edge at which ``cfg_in_valid`` is seen
+low.
 
 Registers
 ---------

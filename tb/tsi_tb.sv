@@ -159,6 +159,7 @@ module tsi_tb;
   int core_high_edges = 0;
   longint core_exit_cycle = 0;
   longint core_down_since_mcycle = -1;
+  bit core_reset_acted = 0;
 
   // traffic engine
   bit traffic_on = 0;
@@ -264,6 +265,8 @@ module tsi_tb;
   command outstanding [$];
   command requests [$];
   int connect_outstanding = 0;
+  bit connect_cut_allowed = 0;
+  command connects_cut [$];
 
   // tributaries and lines
 
@@ -568,9 +571,9 @@ module tsi_tb;
       end
     end
 
-    // bytes on the egress lanes
+    // bytes on the egress lanes, judged once rst_n has acted at an edge
     for (int k = 0; k < 4; k++) begin
-      if (eg_valid[k] !== 1'b0) begin
+      if (eg_valid[k] !== 1'b0 && core_reset_acted) begin
         if (eg_valid[k] !== 1'b1) begin
           fail($sformatf("eg%0d_valid unknown", k));
         end else if (lane_queue[k].size() == 0) begin
@@ -621,6 +624,8 @@ module tsi_tb;
       fail({"bench: ", model.complaint});
       model.complaint = "";
     end
+    if (!rst_n)
+      core_reset_acted = 1;
   end
 
   function automatic void gather(command item);
@@ -942,8 +947,12 @@ module tsi_tb;
     foreach (outstanding[i]) begin
       if (outstanding[i].opcode == OP_REG_WRITE && outstanding[i].status == 0)
         model.write_unsure(outstanding[i].first, outstanding[i].second);
-      if (outstanding[i].opcode == OP_CONNECT && outstanding[i].status == 0 && rst_n)
-        fail("bench: a CONNECT was cut by mrst_n");
+      if (outstanding[i].opcode == OP_CONNECT && outstanding[i].status == 0 && rst_n) begin
+        if (connect_cut_allowed)
+          connects_cut.push_back(outstanding[i]);
+        else
+          fail("bench: a CONNECT was cut by mrst_n");
+      end
       outstanding[i].voided = 1;
     end
     outstanding.delete();
@@ -1472,6 +1481,175 @@ module tsi_tb;
     dests = '{2048 + 96, 2048 + 112, 2048 + 127, 3072 + 160, 3072 + 176, 3072 + 191};
     read_channels(OP_CM_READ, dests);
     reg_read(16'h0001, value);
+  endtask
+
+  // an empty table is filled in command order, so that the n-th change takes entry n. Its
+  // destination is lane 0 timeslot n ^ 16, strobed once a frame at a fixed offset with an ESF
+  // mfp that stays clear of 0, so that every armed change is forced at a boundary.
+  task automatic run_pending();
+    int order[$];
+    logic [15:0] entries[64];
+    logic [15:0] value;
+    command waiting;
+    command probe;
+    frame_length = 400;
+    boundaries_on = 0;
+    boundary_every = 1;
+    for (int t = 0; t < 3; t++)
+      set_trib(0, t, TYPE_ESF, 0);
+    wait_idle_config();
+
+    // sources on lanes 2 and 3, destinations on lane 0
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+    end
+    for (int ts = 0; ts < 32; ts++) begin
+      ig_set[2].push_back(ts);
+      ig_set[3].push_back(ts);
+    end
+    for (int k = 2; k < 4; k++) begin
+      ig_mode[k] = MODE_PERIODIC;
+      ig_period[k] = 8;
+      ig_offset[k] = k;
+    end
+
+    // entries 40 and 57 early in the frame, and entry 15 in the last cycle, where three younger
+    // strobes of the other lanes delay its compare past the boundary
+    order = '{40 ^ 16, 57 ^ 16, 0 ^ 16};
+    for (int i = 1; i < 64; i++)
+      if (!(i inside {15, 40, 57}))
+        order.push_back(i ^ 16);
+    order.push_back(15 ^ 16);
+    eg_set[0] = order;
+    eg_offsets[0].delete();
+    for (int i = 1; i < 64; i++)
+      eg_offsets[0].push_back(4 * i);
+    eg_offsets[0].push_back(frame_length - 1);
+    eg_mode[0] = MODE_SCHEDULE;
+    for (int k = 1; k < 4; k++) begin
+      eg_set[k] = '{100};
+      eg_offsets[k] = '{frame_length - 1};
+      eg_mode[k] = MODE_SCHEDULE;
+    end
+    for (int i = 0; i < 64; i++)
+      entries[i] = {2'b00, 2'(below(4)), 12'(2048 + 1024 * (i % 2) + below(32))};
+    wait_output_live();
+    wait_frames(1);
+    for (int t = 0; t < 3; t++)
+      eg_phase[0][t] = (24 + 1 - frame_no % 24) % 24;
+    traffic_on = 1;
+
+    // entries 0 to 20 armed, entry 21 held staged behind entry 0, entry 48 replaced
+    for (int i = 0; i < 21; i++)
+      connect(i ^ 16, entries[i]);
+    wait_idle_config();
+    boundaries_on = 1;
+    wait_boundary();
+    boundaries_on = 0;
+    connect(0 ^ 16, 16'h805A);
+    for (int i = 22; i < 63; i++) begin
+      connect(i ^ 16, entries[i]);
+      if (i == 48) begin
+        entries[i] = {2'b00, 2'(below(4)), 12'(3072 + below(32))};
+        connect(i ^ 16, entries[i]);
+      end
+    end
+    wait_idle_config();
+    reg_read(16'h0001, value);
+
+    // entry 15 forced at the second boundary, entries 40 and 57 at the third, entry 21 at the
+    // fourth
+    boundaries_on = 1;
+    wait_boundary();
+    wait_boundary();
+    wait_boundary();
+    boundaries_on = 0;
+    wait_frames(1);
+    wait_cycles(DRAIN_WINDOW);
+    reg_read(16'h0001, value);
+    read_channels(OP_CM_READ, '{0 ^ 16, 15 ^ 16, 40 ^ 16, 48 ^ 16, 57 ^ 16, 62 ^ 16});
+
+    // a full table holds a CONNECT in the core while mrst_n cuts it, and the next command
+    // must get its own response once the held change has been executed
+    for (int ts = 0; ts < 64; ts++)
+      connect(1024 + ts, {4'h0, 12'(2048 + ts % 32)});
+    wait_idle_config();
+    reg_read(16'h0001, value);
+    waiting = post(payload4(OP_CONNECT, 16'(1024 + 64), 16'h0805));
+    await(waiting, 1);
+    wait_cycles(200);
+    connect_cut_allowed = 1;
+    pulse_resets(0, 1, RESET_NS + 40.0);
+    connect_cut_allowed = 0;
+    if (connects_cut.size() != 1)
+      fail($sformatf("%0d CONNECT commands cut by mrst_n, expected 1", connects_cut.size()));
+    while (mgmt_state != CORE_UP)
+      @(posedge mclk);
+    repeat (4) @(posedge mclk);
+    probe = post(payload2(OP_REG_READ, 16'h0000));
+    boundaries_on = 1;
+    wait_boundary();
+    wait_boundary();
+    boundaries_on = 0;
+    foreach (connects_cut[i])
+      model.execute(OP_CONNECT, connects_cut[i].first, connects_cut[i].second);
+    connects_cut.delete();
+    await(probe, 2);
+    wait_idle_config();
+    wait_cycles(DRAIN_WINDOW);
+    reg_read(16'h0001, value);
+    boundaries_on = 1;
+    wait_boundary();
+    boundaries_on = 0;
+    wait_cycles(DRAIN_WINDOW);
+    read_channels(OP_CM_READ, '{1024, 1024 + 63, 1024 + 64});
+    queue_resets();
+  endtask
+
+  // SF tributaries of lane 1 in every multiframe phase keep the signaling queue busy, and
+  // rst_n is asserted at a different delay after an update's byte each time. The sweep must
+  // leave the channels of the updates cut there at 0. Every line sends ABCD 0xF, so that each
+  // unit that completes after the sweep would be seen.
+  task automatic queue_resets();
+    int recent[$];
+    int cut[$];
+    for (int t = 0; t < 12; t++)
+      ig_phase[1][t] = t;
+    ig_set[1].delete();
+    for (int t = 0; t < 12; t++)
+      for (int ts = 0; ts < 4; ts++) begin
+        ig_set[1].push_back(24 * t + ts);
+        script[1024 + 24 * t + ts] = 0;
+        script_first[1024 + 24 * t + ts] = 4'hF;
+      end
+    ig_mode[1] = MODE_PERIODIC;
+    ig_period[1] = 8;
+    ig_offset[1] = 1;
+    for (int trial = 0; trial < 24; trial++) begin
+      for (int t = 0; t < 12; t++)
+        set_trib(1, t, TYPE_SF, 0);
+      wait_idle_config();
+      wait_frames(1);
+      recent.delete();
+      do begin
+        @(posedge clk);
+        if (ig_valid[1] && ig_ts[1] < 10'd288)
+          recent.push_back(1024 + int'(ig_ts[1]));
+      end while (!(ig_valid[1] && ig_ts[1] < 10'd288 && (ig_mfp[1] == 5'd5 || ig_mfp[1] == 5'd11)));
+      repeat (trial % 12) begin
+        @(posedge clk);
+        if (ig_valid[1] && ig_ts[1] < 10'd288)
+          recent.push_back(1024 + int'(ig_ts[1]));
+      end
+      #(1.0);
+      pulse_resets(1, 0, RESET_NS);
+      cut.delete();
+      for (int i = recent.size() > 4 ? recent.size() - 4 : 0; i < recent.size(); i++)
+        cut.push_back(recent[i]);
+      wait_core_ready();
+      read_channels(OP_SIG_READ, cut);
+    end
   endtask
 
   function automatic void contention_modes();
@@ -2206,9 +2384,17 @@ module tsi_tb;
     end
   end
 
+  initial begin : pending_process
+    wait (started);
+    if (test == "pending") begin
+      run_pending();
+      finish_run();
+    end
+  end
+
   initial begin : unknown_run
     wait (started);
-    if (!(test inside {"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets", "reset_transfer"})) begin
+    if (!(test inside {"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets", "reset_transfer", "pending"})) begin
       fail({"unknown run ", test});
       finish_run();
     end

@@ -1,0 +1,7 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,note
+synth-01,before 08eae4c,synthesis,,,,,,794432,16 profiles; 91280 cells
+place-01,before 08eae4c,global placement,-4.28,-9701.48,,,,794432,16 profiles; detailed placement stopped on DPL-0036
+synth-02,7553078,synthesis,,,,,,609413,10 profiles; 70589 cells
+place-02,08eae4c,detailed placement,0.46,0,0.20,,,784000,8 profiles; utilization 42.9% failed the floorplan check
+place-03,7553078,global placement,-1.15,-5.58,,,,693120,10 profiles; after scan replacement
+place-03,7553078,detailed placement,0.40,0,,,,863534,10 profiles; ss_100C_1v60 ideal clocks; area with taps and repair buffers

@@ -24,16 +24,16 @@ sign-off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core period | 12.86 ns | setup WNS PLACE_WNS ns, TNS PLACE_TNS ns after detailed placement | place-03, COMMIT |
-| placement bar (5% of the period) | WNS at least -0.64 ns | PLACE_WNS ns | place-03, COMMIT |
-| channels per frame | 4,096 | 4,096 | bench `+test=workload`, COMMIT |
-| strobe to byte, no contention | at most 6 cycles | 6 | bench `+test=workload`, COMMIT |
+| core period | 12.86 ns | worst setup slack +0.40 ns, TNS 0, after detailed placement | place-03, 7553078 |
+| placement bar (5% of the period) | WNS at least -0.64 ns | met, +0.40 ns | place-03, 7553078 |
+| channels per frame | 4,096 | 4,096 | bench `+test=workload`, c3e8b83 |
+| strobe to byte, no contention | at most 6 cycles | 6 | bench `+test=workload`, c3e8b83 |
 | starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan | synth-02, 7553078 |
 | outline | about 1.3:1 | core 2,301.84 x 1,988.32 um, 1.16:1 | synth-02, 7553078 |
 | cells | about 38,000 | 70,589 (10 profiles) | synth-02, 7553078 |
 | insertion delay, skew | 3.5 ns, 0.6 ns | not built yet | |
 | static IR drop | 3% per rail | not run yet | |
-| port budgets | 5.1 ns (40%), 9.0 ns (45% of mclk) | in the SDC; `signoff --early` passes | ci-early, COMMIT |
+| port budgets | 5.1 ns (40%), 9.0 ns (45% of mclk) | in the SDC; `signoff --early` passes on the placed database | place-03, 7553078 |
 
 ## Closed and open
 
