@@ -103,8 +103,8 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - Channels of at least 60 um on every pin edge, core edges included,
        10 um halos and rows in the channels. Height from the stacks, width
        from 46% but not below what the columns need, ratio recorded
-       (Specification, Outline). Below 0.659 mm2 of cells the channels bind
-       and the utilization shortfall is listed.
+       (Specification, Outline). Below 0.684 mm2 of cells the channels
+       bind, so the number of profiles is chosen to stay above it.
      - floorplan check in CI, global route overflow, placed utilization in
        runs/
    * - 10 SRAM pin limits
@@ -149,8 +149,9 @@ reading of the plan and held for it. Each case is covered by a testbench run
        3 partial bits for ESF, and the byte has 3 bits beside state and
        freeze with the S macros full. Open, listed under Specification,
        Known limitations.
-     - ``+test=signaling`` checks the rule as specified, these sequences
-       included
+     - ``+test=signaling`` checks the rule as specified with random
+       signaling scripts; the sequences of this case are not yet a directed
+       test
    * - 14 Egress builds one robbed-bit code from two states
      - An SF source's AB changes from 00 to 11 between the destination's
        frames 6 and 12, and the destination receives 01 for a whole
@@ -159,7 +160,8 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - None yet. Reading the code once needs up to 3 x 4,096 bits kept for
        each destination. Open, listed under Specification, Known
        limitations.
-     - ``+test=signaling`` checks the rule as specified
+     - ``+test=signaling`` checks reinsertion as specified; a change
+       between a destination's A and B frames is not yet a directed test
    * - 15 Management reset corrupts a command being sampled
      - ``mrst_n`` falls just before the ``clk`` edge at which the core
        samples the held command. The asynchronous reset has cleared some

@@ -411,8 +411,13 @@ The macro is 683.1 x 416.54 um. With its 10 um halo it blocks
 The height is set by the four-high stacks, with a 60 um channel below,
 between and above the four macros of a column, halos included:
 
-   H = 4 x 416.54 + 5 x 60 = 1,966.16 um, rounded up to 723 rows of 2.72 um,
-   1,966.56 um.
+   H = 4 x 416.54 + 5 x 60 = 1,966.16 um
+
+Each SRAM's top edge also stands 0.8 um above a multiple of 6.9 um, where
+the macro's pins meet the routing grid cleanly, so the stack pitch rounds
+up from 476.54 um to 483.0 um and the channels between stacked macros are
+66.46 um. The core is then 1,988.32 um high (731 rows), with 61.82 um below
+the lowest macros and 60.96 um above the highest.
 
 The port 0 sides of D0 and C0 face the south edge and those of D3, C3 and S1
 the north edge, so the core edges need the full 60 um too. With 30 um there
@@ -423,20 +428,17 @@ the width the columns need:
 
    W_util = (A_std / 0.46 + A_macro) / H
 
-   W_min = 3 x 683.1 + 4 x 60 = 2,289.3 um, rounded up to 4,977 sites of
-   0.46 um, 2,289.42 um
+   W_min = 3 x 683.1 + 4 x 60 = 2,289.3 um, 2,291.1 um on the site grid
 
 where A_std is the standard-cell area after scan replacement, that is the
 synthesized area plus, for every flip-flop, the difference between its scan
-cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1). W_util reaches W_min at
-A_std = 0.659 mm2. Below that the channels bind, the utilization reached is
-below 46% and stands as a miss with its figure. The planning estimate of
-0.55 mm2 would give W_util = 2,169 um and 38% at W_min. An outline of 1.3:1
-would need A_std = 0.901 mm2, so the ratio will be nearer 1.16, and it is
-recorded as reached.
-
-A_std, the outline and the ratio are recorded in runs/ at the first
-synthesis.
+cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1). With H = 1,988.32 um,
+W_util reaches W_min at A_std = 0.684 mm2. Below that the channels bind and
+the utilization falls under 46%, which is why 10 profiles are built
+(Profiles). At 10 profiles A_std is 0.693 mm2, and the core is
+2,301.84 x 1,988.32 um, a ratio of 1.16 rather than the 1.3 of the first
+estimate, which assumed cells enough to widen the core further
+(runs/synth-02.rst).
 
 Channels
 ~~~~~~~~

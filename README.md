@@ -39,8 +39,10 @@ sign-off.
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`,
 `doc/integration.rst`) and review table (`doc/design_review.rst`); the
-reference model and the testbench; the full-size RTL; constraints for the
-modes `func` and `shift`; the flow through detailed placement.
+reference model and the testbench (twelve runs in about 20 s, 100% of lines
+and 99.3% of branches, mutants 27 of 30 and 19 of 20); the full-size RTL;
+constraints for the modes `func` and `shift`; the flow through detailed
+placement, which meets the period at the slow corner with ideal clocks.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
@@ -55,6 +57,14 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   six frames apart (`doc/design_review.rst`, cases 13 and 14). Both need
   storage that the signaling macros don't have.
 - The SRAM capture hold check (case 12) waits for the clock tree.
+- Three mutants survive: a TS16 second read taken through the other port of
+  the same macro (same data, one more port-0 cycle), a marker register
+  without reset that no output can see, and a CRC shift while
+  `cfg_out_valid` is low. The run that catches the pending-table mutants
+  (`+test=pending`) relies on the order in which the table takes entries,
+  so an RTL change there can leave it passing without catching them.
+- `make ci` takes about 35 minutes, most of it synthesis and global
+  placement, against an aim of 20.
 
 ## Use
 
