@@ -438,7 +438,7 @@ the utilization falls under 46%, which is why 10 profiles are built
 (Profiles). At 10 profiles A_std is 0.693 mm2, and the core is
 2,301.84 x 1,988.32 um, a ratio of 1.16 rather than the 1.3 of the first
 estimate, which assumed cells enough to widen the core further
-(runs/synth-02.rst).
+(run synth-02 in runs/).
 
 Channels
 ~~~~~~~~
@@ -596,8 +596,8 @@ read-back multiplexers, about 1,300 cells and 23,000 um2 after scan
 replacement in all. The number built is 10. It is the smallest number at
 which the starting utilization of 46%, rather than the channel widths, sets
 the outline (Outline), and so the one nearest the cell estimate of 38,000
-that meets the utilization target. The counts are in runs/synth-01.rst and
-runs/synth-02.rst.
+that meets the utilization target. The counts are in the run records
+synth-01 and synth-02.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~

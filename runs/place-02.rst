@@ -33,5 +33,5 @@ closest paths after detailed placement were ``u_arb/iss_trib`` to
 ``u_pipe/lookup_type`` (+0.46 ns) and the pending table's drain stage
 (+0.57 ns).
 
-The utilization miss led to 10 profiles (synth-02.rst), the smallest number
+The utilization miss led to 10 profiles (synth-02), the smallest number
 at which the 46% rule sets the outline.

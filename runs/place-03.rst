@@ -1,7 +1,7 @@
 place-03: 10 profiles, placed at the slow corner
 ================================================
 
-RTL with 10 profiles (70,589 cells, synth-02.rst) through synthesis,
+RTL with 10 profiles (70,589 cells, synth-02) through synthesis,
 floorplan, global placement, repair_design and detailed placement, all with
 the project's hooks. The 46% rule set the core at 2,301.84 x 1,988.32 um.
 

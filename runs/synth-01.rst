@@ -54,4 +54,4 @@ Three changes followed:
   outline. Each profile adds about 23,000 um2 after scan replacement.
 
 No function was cut and nothing was added to reach a size. The count at 10
-profiles is given in synth-02.rst.
+profiles is given in synth-02.

@@ -37,8 +37,8 @@ sign-off.
 
 ## Closed and open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`,
-`doc/integration.rst`) and review table (`doc/design_review.rst`); the
+Closed: the documents in doc/ (Specification, Interface, Integration notes
+and the Design review table); the
 reference model and the testbench (twelve runs in about 20 s, 100% of lines
 and 99.3% of branches, mutants 27 of 30 and 19 of 20); the full-size RTL;
 constraints for the modes `func` and `shift`; the flow through detailed
@@ -50,11 +50,11 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   (slack with parasitics, clocks, power, IR drop, DRC, LVS, gate-level
   simulation, equivalence, crossings on the final netlist).
 - The cell count is 1.86 times the estimate of about 38,000; see
-  `runs/synth-01.rst` and `runs/synth-02.rst`. The sign-off limit file plans
+  the synthesis records synth-01 and synth-02 in runs/. The sign-off limit file plans
   76,000 cells, twice the specification's estimate.
 - The debounce rule can take a code that the source sent in only one
   multiframe, and egress can build one robbed-bit code from two states read
-  six frames apart (`doc/design_review.rst`, cases 13 and 14). Both need
+  six frames apart (Design review, cases 13 and 14). Both need
   storage that the signaling macros don't have.
 - The SRAM capture hold check (case 12) waits for the clock tree.
 - Three mutants survive: a TS16 second read taken through the other port of
@@ -63,8 +63,6 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   `cfg_out_valid` is low. The run that catches the pending-table mutants
   (`+test=pending`) relies on the order in which the table takes entries,
   so an RTL change there can leave it passing without catching them.
-- `make ci` takes about 35 minutes, most of it synthesis and global
-  placement, against an aim of 20.
 
 ## Use
 
@@ -81,5 +79,7 @@ KLayout.
 | `make place-timing` | slow-corner paths of the placed database |
 | `make picture` | the placement picture |
 
-Build results go to `build/`. Figures in this file come from the runs named
+`make ci` took 18 minutes from a clean clone at d7f4f22, with the function
+checks (6 minutes, mutants included) beside synthesis, floorplan and global
+placement. Build results go to `build/`. Figures in this file come from the runs named
 in `runs/`.
