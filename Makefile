@@ -22,6 +22,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/geometry.t
   flow/power_sources.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/halo_clear.tcl flow/port_registers.tcl \
   flow/scan_stitch.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_LEGAL ?= 0
@@ -29,7 +30,8 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_SETTINGS=flow/config.mk CHECK_SDC=$(RESULTS)/2_floorplan.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
-.PHONY: all views synth floorplan global-place place place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all views synth floorplan global-place place cts clock-report clock-report-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
+  scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
@@ -52,7 +54,9 @@ $(STAMPS)/synth.sum: FORCE | views
 $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),placement)
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(PLACE_INPUTS),end)
+	$(call stamp,$(PLACE_INPUTS),clock tree)
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),routing)
 
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -72,6 +76,33 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# insertion delay and skew, one session for each corner
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_LIMITS ?= 3.5 0.6
+CLOCK_REPORT = $(REPORTS)/clock_report.txt
+clock-report:
+	@mkdir -p $(REPORTS)
+	@rm -f $(CLOCK_REPORT)
+	@failed=0; for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LIMITS="$(CLOCK_LIMITS)" TSI_ROOT=$(CURDIR) \
+	  CLOCK_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	    openroad -no_splash -no_init -exit scripts/clock_report.tcl 2>&1 | tee -a $(CLOCK_REPORT) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock report failed"; exit 1; fi
+
+# The report must fail on the placed database, which has no tree.
+clock-report-bad:
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/3_place.odb \
+	  CLOCK_REPORT=$(REPORTS)/clock_report_bad.txt > /dev/null 2>&1; then \
+	  echo "clock report passed a database without a tree"; exit 1; fi
+	@grep '^FAIL .*no tree' $(REPORTS)/clock_report_bad.txt
+	@echo "clock report failed on the placed database, as it must"
 
 TIMING_DB ?= $(RESULTS)/3_place.odb
 place-timing:
@@ -104,11 +135,101 @@ picture:
 	echo "read_db $(PICTURE_DB); write_def $(BUILD)/picture/layout.def" | openroad -no_splash -no_init -exit
 	PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/layout_picture.py
 
+# scan shift through every chain; SCAN_DB is a database or a netlist
+SCAN_DB ?= $(RESULTS)/3_place.odb
+SCAN_WORK ?= build/dft/scan-sim
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(SCAN_DB) $(SCAN_WORK)
+
+# The check must fail on three edited copies of the database. The trace
+# finds chain 3 cut in the middle and a flop of chain 2 moved to mclk, and
+# only the shift finds a scan enable of chain 5 held low.
+SCAN_BAD := build/dft/scan-sim-bad
+scan-sim-bad:
+	@mkdir -p $(SCAN_BAD)
+	SCAN_EDIT_IN=$(SCAN_DB) SCAN_EDIT_OUT=$(SCAN_BAD)/cut.odb openroad -no_splash -no_init -exit tests/cases/scan_shift/cut_chain.tcl > $(SCAN_BAD)/cut_edit.log 2>&1
+	SCAN_EDIT_IN=$(SCAN_DB) SCAN_EDIT_OUT=$(SCAN_BAD)/clock.odb openroad -no_splash -no_init -exit tests/cases/scan_shift/cross_clock.tcl > $(SCAN_BAD)/clock_edit.log 2>&1
+	SCAN_EDIT_IN=$(SCAN_DB) SCAN_EDIT_OUT=$(SCAN_BAD)/enable.odb openroad -no_splash -no_init -exit tests/cases/scan_shift/enable_low.tcl > $(SCAN_BAD)/enable_edit.log 2>&1
+	@if python3 scripts/scan_shift_sim.py $(SCAN_BAD)/cut.odb $(SCAN_BAD)/cut > $(SCAN_BAD)/cut.txt 2>&1; then \
+	  echo "scan_shift_sim passed a cut chain"; exit 1; fi
+	@grep '^FAIL chain 3: broken' $(SCAN_BAD)/cut.txt
+	@if python3 scripts/scan_shift_sim.py $(SCAN_BAD)/clock.odb $(SCAN_BAD)/clock > $(SCAN_BAD)/clock.txt 2>&1; then \
+	  echo "scan_shift_sim passed a chain across clocks"; exit 1; fi
+	@grep '^FAIL chain 2: clocked by clk, mclk' $(SCAN_BAD)/clock.txt
+	@if python3 scripts/scan_shift_sim.py $(SCAN_BAD)/enable.odb $(SCAN_BAD)/enable > $(SCAN_BAD)/enable.txt 2>&1; then \
+	  echo "scan_shift_sim passed a held scan enable"; exit 1; fi
+	@grep '^FAIL chain 5: .* bits differ' $(SCAN_BAD)/enable.txt
+	@test $$(grep -c '^PASS chain' $(SCAN_BAD)/enable.txt) -eq 7
+	@echo "scan_shift_sim failed on every bad input, as it must"
+
+# four-state run of the RTL, control outputs known after reset
+XCHECK_WORK ?= build/dft/xcheck
+xcheck:
+	python3 scripts/xcheck_sim.py $(XCHECK_WORK) $(RTL)
+
+# The check must fail on an RTL copy in which init_busy has lost its reset
+# value, and on a bench that never asserts the resets.
+XCHECK_BAD := build/dft/xcheck-bad
+xcheck-bad:
+	@rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/rtl
+	cp $(RTL) $(XCHECK_BAD)/rtl/
+	sed -f tests/cases/xcheck/init_busy_no_reset.sed rtl/tsi_frame.sv > $(XCHECK_BAD)/rtl/tsi_frame.sv
+	@! cmp -s rtl/tsi_frame.sv $(XCHECK_BAD)/rtl/tsi_frame.sv
+	@if python3 scripts/xcheck_sim.py $(XCHECK_BAD)/edited $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(RTL))) > $(XCHECK_BAD)/edited.txt 2>&1; then \
+	  echo "xcheck_sim passed an RTL without the init_busy reset"; exit 1; fi
+	@grep '^FAIL xcheck: cfg_in_ready is x' $(XCHECK_BAD)/edited.txt
+	@if python3 scripts/xcheck_sim.py $(XCHECK_BAD)/no-reset --reset-ns 0 $(RTL) > $(XCHECK_BAD)/no-reset.txt 2>&1; then \
+	  echo "xcheck_sim passed a bench without reset"; exit 1; fi
+	@grep '^FAIL xcheck: [0-9]* unknown' $(XCHECK_BAD)/no-reset.txt
+	@echo "xcheck_sim failed on both bad inputs, as it must"
+
 # function checks: the lock, design.json, every bench run and the mutants
 bench:
 	signoff run signoff/tsi.toml --only lock,design,bench --out build/signoff/bench
 ci-function:
 	signoff run signoff/tsi.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Signaling cases that the design is known to get wrong (Design review, cases 13 and 14).
+# Each run must fail on its own check and on nothing else. A run that passes means the
+# weakness is gone, and this listing and the documents must change.
+CASES := build/signaling-cases
+CASE_RUNS := debounce_glitch robbed_split
+CASE_MISS := never sent in two consecutive multiframes
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+.PHONY: signaling-cases
+signaling-cases:
+	@mkdir -p $(CASES)
+	@if [ -z "$(strip $(RTL))" ] || [ -z "$(strip $(BENCH_FILES))" ]; then echo "signaling-cases: design.json names no RTL or bench files"; exit 1; fi
+	@sed 's/VERBOSE = 1 ;/VERBOSE = 0 ;/' $(SRAM_MODEL) > $(CASES)/sram.v
+	@grep -q 'VERBOSE = 0 ;' $(CASES)/sram.v || { echo "signaling-cases: no SRAM model with VERBOSE 0"; exit 1; }
+	@if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 3 \
+	  --Mdir $(CASES)/obj -o bench -Irtl -Itb $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $(CASES)/sram.v $(RTL) $(BENCH_FILES) --top-module tsi_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  > $(CASES)/build.log 2>&1; then \
+	  grep -E '^%Error' $(CASES)/build.log | head -20; echo "signaling-cases: the bench did not build, see $(CASES)/build.log"; exit 1; fi
+	@failed=0; \
+	for run in $(CASE_RUNS); do \
+	  log=$(CASES)/$$run.log; \
+	  timeout 60 $(CASES)/obj/bench +test=$$run +period_ns=12.86 > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	  first=$$(grep -m1 '^ERROR cycle' $$log); \
+	  other=$$(grep -E '^ERROR|^%Error|Assertion failed' $$log | grep -vc '$(CASE_MISS)'); \
+	  if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then \
+	    echo "signaling-cases: $$run did not run to the end (exit $$status), see $$log"; failed=1; \
+	  elif [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "UNEXPECTED PASS $$run: the weakness no longer shows, see $$log"; failed=1; \
+	  elif [ -z "$$first" ] || [ $$other -ne 0 ]; then \
+	    echo "signaling-cases: $$run failed on something other than the known miss, see $$log"; failed=1; \
+	  else \
+	    echo "KNOWN MISS $$run: $$(sed -E 's/^ERROR cycle ([0-9]+): (.*)$$/\2, at cycle \1/' <<< "$$first")"; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # constraints and taps of the database after global placement
 ci-early: $(RESULTS)/3_3_place_gp.odb

@@ -149,9 +149,8 @@ reading of the plan and held for it. Each case is covered by a testbench run
        3 partial bits for ESF, and the byte has 3 bits beside state and
        freeze with the S macros full. Open, listed under Specification,
        Known limitations.
-     - ``+test=signaling`` checks the rule as specified with random
-       signaling scripts; the sequences of this case are not yet a directed
-       test
+     - ``+test=debounce_glitch`` (``make signaling-cases``) drives both
+       sequences and fails on them, a listed miss
    * - 14 Egress builds one robbed-bit code from two states
      - An SF source's AB changes from 00 to 11 between the destination's
        frames 6 and 12, and the destination receives 01 for a whole
@@ -160,8 +159,9 @@ reading of the plan and held for it. Each case is covered by a testbench run
      - None yet. Reading the code once needs up to 3 x 4,096 bits kept for
        each destination. Open, listed under Specification, Known
        limitations.
-     - ``+test=signaling`` checks reinsertion as specified; a change
-       between a destination's A and B frames is not yet a directed test
+     - ``+test=robbed_split`` (``make signaling-cases``) drives an SF
+       change between the destination's A and B frames and fails on it, a
+       listed miss
    * - 15 Management reset corrupts a command being sampled
      - ``mrst_n`` falls just before the ``clk`` edge at which the core
        samples the held command. The asynchronous reset has cleared some

@@ -52,3 +52,20 @@ export PRE_DETAIL_PLACE_TCL = $(TSI_FLOW)/pre_detail_place.tcl
 # timing repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# clock tree
+# The stamp of placement ends at the line above, so this section has no blank
+# line ahead of it.
+export PRE_CTS_TCL = $(TSI_FLOW)/pre_cts.tcl
+CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Leaves of up to 30 registers within 100 um took one level off the tree
+# against 20 within 60 um.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+  -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -apply_ndr none
+
+# timing after the tree
+# Port budgets follow the built tree, so the SDC is read again in the hook and
+# the flow's own repair inside the tree step is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TSI_FLOW)/post_cts.tcl
+export TSI_SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc

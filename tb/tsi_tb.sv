@@ -207,6 +207,19 @@ module tsi_tb;
   logic [3:0] script_first [4096];
   logic [3:0] script_second [4096];
 
+  // planned codes of the signaling case runs, index 0 sent before plan_base
+  logic [3:0] plan_codes [4096][$];
+  int plan_base [4096];
+  bit watched [4096] = '{default: 0};
+  bit steady_code [4096][16] = '{default: 0};
+  bit watching = 0;
+  logic [3:0] line_bits [4096];
+  int line_start [4096] = '{default: -1000000};
+  bit missed [4096] = '{default: 0};
+  logic [3:0] missed_code [4096];
+  longint missed_first [4096];
+  longint missed_last [4096];
+
   // a forced access in the first cycle after rst_n ends
   bit probe_core_first = 0;
   int probe_channel = -1;
@@ -313,6 +326,16 @@ module tsi_tb;
     return (frame_no + ig_phase[lane][t]) / line_length(line_type[lane][t]);
   endfunction
 
+  function automatic logic [3:0] planned_code(input int channel, input int count);
+    int index;
+    index = count - plan_base[channel] + 1;
+    if (index < 0)
+      index = 0;
+    if (index >= plan_codes[channel].size())
+      index = plan_codes[channel].size() - 1;
+    return plan_codes[channel][index];
+  endfunction
+
   function automatic logic [3:0] line_abcd(input int channel);
     int lane;
     int t;
@@ -325,6 +348,7 @@ module tsi_tb;
       2: return count == 3 ? script_second[channel] : script_first[channel];
       3: return 4'((channel * 7 + channel / 1024 * 5 + count * 5) ^ (count * count));
       4: return (count == 2 || count >= 4) ? script_second[channel] : script_first[channel];
+      5: return planned_code(channel, count);
       default: return script_first[channel];
     endcase
   endfunction
@@ -595,6 +619,8 @@ module tsi_tb;
             if (values[i] === eg_data[k])
               matched = 1;
           checked_bytes++;
+          if (watching)
+            check_line(item.request, item.frame, eg_data[k]);
           if (!matched) begin
             fail($sformatf("lane %0d ts %0d mfp %0d strobed at %0d (kind %0d entry %h): byte %h, expected %p",
                            k, item.request.ts, item.request.mfp, item.request.cycle, item.request.kind,
@@ -773,6 +799,8 @@ module tsi_tb;
           fail($sformatf("command %h %h: read %h, expected one of %p", item.opcode, item.first, data, item.candidates));
         else if (item.opcode == OP_REG_READ)
           model.settle(item.first, data);
+        if (watching && item.opcode == OP_SIG_READ)
+          check_state(int'(item.first[11:0]), data[3:0]);
       end
     endcase
   endfunction
@@ -2292,6 +2320,176 @@ module tsi_tb;
     end
   endtask
 
+  // signaling cases that the debounce rule and the robbed-bit reads get wrong
+
+  function automatic void set_plan(input int channel, input logic [3:0] codes[$]);
+    script[channel] = 5;
+    plan_codes[channel] = codes;
+    plan_base[channel] = 1 << 30;
+    watched[channel] = 1;
+    watching = 1;
+    steady_code[channel][codes[0]] = 1;
+    steady_code[channel][codes[codes.size() - 1]] = 1;
+    for (int i = 0; i + 1 < codes.size(); i++)
+      if (codes[i] == codes[i + 1])
+        steady_code[channel][codes[i]] = 1;
+  endfunction
+
+  function automatic void start_plan(input int channel);
+    int lane;
+    lane = channel / 1024;
+    plan_base[channel] = multiframe_count(lane, trib_of(lane, channel % 1024)) + 1;
+  endfunction
+
+  function automatic void note_miss(input int channel, input logic [3:0] code, input string text);
+    if (!missed[channel]) begin
+      missed[channel] = 1;
+      missed_code[channel] = code;
+      missed_first[channel] = cycle;
+      fail(text);
+    end
+    if (code == missed_code[channel])
+      missed_last[channel] = cycle;
+  endfunction
+
+  function automatic void check_state(input int channel, input logic [3:0] code);
+    if (watched[channel] && !steady_code[channel][code])
+      note_miss(channel, code, $sformatf("channel %0d: SIG_READ gives ABCD %b, never sent in two consecutive multiframes", channel, code));
+  endfunction
+
+  function automatic void check_nibble(input int dest, input logic [15:0] entry, input logic [3:0] code);
+    int source;
+    source = int'(entry[11:0]);
+    if (entry[15] || !entry[14] || !watched[source])
+      return;
+    if (!steady_code[source][code])
+      note_miss(dest, code, $sformatf("channel %0d: timeslot 16 carries ABCD %b of channel %0d, never sent in two consecutive multiframes",
+                                      dest, code, source));
+  endfunction
+
+  // the profiles are identities, so the line must show a code that the source sent steadily
+  function automatic void check_line(input strobe_t request, input int frame, input logic [7:0] data);
+    int dest;
+    int source;
+    int last;
+    dest = 1024 * request.lane + request.ts;
+    if (request.kind == OUT_TS16) begin
+      check_nibble(dest - 16 + request.mfp, request.entry, data[7:4]);
+      check_nibble(dest + request.mfp, request.entry_low, data[3:0]);
+      return;
+    end
+    if (request.kind != OUT_SWITCHED || request.reinsert_bit < 0 || request.entry[15] || !request.entry[14])
+      return;
+    source = int'(request.entry[11:0]);
+    if (!watched[source])
+      return;
+    if (request.reinsert_bit == 3) begin
+      line_bits[dest] = 4'b0000;
+      line_start[dest] = frame;
+    end
+    if (frame - line_start[dest] != 6 * (3 - request.reinsert_bit))
+      return;
+    line_bits[dest][request.reinsert_bit] = data[0];
+    last = request.dst_type == TYPE_SF ? 2 : 0;
+    if (request.reinsert_bit == last && !steady_code[source][line_bits[dest]]) begin
+      if (request.dst_type == TYPE_SF)
+        note_miss(dest, line_bits[dest], $sformatf("channel %0d: robbed bits of one multiframe give AB %b of channel %0d, never sent in two consecutive multiframes",
+                                                   dest, line_bits[dest][3:2], source));
+      else
+        note_miss(dest, line_bits[dest], $sformatf("channel %0d: robbed bits of one multiframe give ABCD %b of channel %0d, never sent in two consecutive multiframes",
+                                                   dest, line_bits[dest], source));
+    end
+  endfunction
+
+  function automatic void report_misses();
+    for (int c = 0; c < 4096; c++)
+      if (missed[c])
+        $display("channel %0d: ABCD %b seen from cycle %0d to cycle %0d", c, missed_code[c], missed_first[c], missed_last[c]);
+  endfunction
+
+  // profile 0 translates every code to itself
+  function automatic void identity_profile();
+    for (int r = 0; r < 36; r++)
+      reg_write(16'h1000 + 16'(r), {4'(4 * (r % 4) + 3), 4'(4 * (r % 4) + 2), 4'(4 * (r % 4) + 1), 4'(4 * (r % 4))});
+    reg_write(16'h1000 + 16'd36, 16'h0000);
+  endfunction
+
+  function automatic void periodic_modes();
+    for (int k = 0; k < 4; k++) begin
+      ig_set[k].delete();
+      eg_set[k].delete();
+      ig_mode[k] = MODE_PERIODIC;
+      eg_mode[k] = MODE_PERIODIC;
+    end
+  endfunction
+
+  task automatic connect_sources(input int dests[$], input int sources[$]);
+    foreach (dests[i])
+      connect(dests[i], {2'b01, 2'b00, 12'(sources[i])});
+    wait_idle_config();
+    boundaries_on = 1;
+    wait_boundary();
+    boundaries_on = 0;
+  endtask
+
+  task automatic poll_until(input int last_frame, input int sources[$]);
+    while (frame_no < last_frame)
+      read_channels(OP_SIG_READ, sources);
+    report_misses();
+  endtask
+
+  // CAS channel 1025 gets 0001, 0111, 0001, 0001 after 0000, ESF channel 27 goes from 0000 to 1111,
+  // and lane 3 timeslot 16 carries the code of channel 1025
+  task automatic run_debounce_glitch();
+    frame_length = 200;
+    boundaries_on = 0;
+    set_lane(1, 1);
+    set_lane(3, 1);
+    identity_profile();
+    set_trib(1, 0, TYPE_CAS, 0);
+    set_trib(3, 0, TYPE_CAS, 0);
+    set_trib(0, 1, TYPE_ESF, 0);
+    wait_idle_config();
+
+    set_plan(1024 + 1, '{4'b0000, 4'b0001, 4'b0111, 4'b0001, 4'b0001});
+    set_plan(27, '{4'b0000, 4'b1111});
+    periodic_modes();
+    ig_set[1] = '{16};
+    ig_set[0] = '{27};
+    eg_set[3] = '{1, 16};
+    traffic_on = 1;
+    connect_sources('{3072 + 1}, '{1024 + 1});
+    wait_frames(20);
+
+    start_plan(1024 + 1);
+    start_plan(27);
+    poll_until(frame_no + 16 * 6, '{1024 + 1, 27});
+  endtask
+
+  // SF channel 2 goes from 00 to 11, and its AB update falls three frames after the A frame of
+  // SF channel 2053, which reinserts it
+  task automatic run_robbed_split();
+    frame_length = 200;
+    boundaries_on = 0;
+    identity_profile();
+    set_trib(0, 0, TYPE_SF, 0);
+    set_trib(2, 0, TYPE_SF, 0);
+    wait_idle_config();
+
+    ig_phase[0][0] = 0;
+    eg_phase[2][0] = 9;
+    set_plan(2, '{4'b0000, 4'b1100});
+    periodic_modes();
+    ig_set[0] = '{2};
+    eg_set[2] = '{5};
+    traffic_on = 1;
+    connect_sources('{2048 + 5}, '{2});
+    wait_frames(14);
+
+    start_plan(2);
+    poll_until(frame_no + 12 * 4, '{2});
+  endtask
+
   task automatic finish_run();
     traffic_on = 0;
     wait_cycles(20);
@@ -2392,9 +2590,26 @@ module tsi_tb;
     end
   end
 
+  initial begin : debounce_glitch_process
+    wait (started);
+    if (test == "debounce_glitch") begin
+      run_debounce_glitch();
+      finish_run();
+    end
+  end
+
+  initial begin : robbed_split_process
+    wait (started);
+    if (test == "robbed_split") begin
+      run_robbed_split();
+      finish_run();
+    end
+  end
+
   initial begin : unknown_run
     wait (started);
-    if (!(test inside {"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets", "reset_transfer", "pending"})) begin
+    if (!(test inside {"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets", "reset_transfer", "pending",
+                       "debounce_glitch", "robbed_split"})) begin
       fail({"unknown run ", test});
       finish_run();
     end

@@ -46,7 +46,13 @@ placement, which meets the period at the slow corner with ideal clocks.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The clock tree, routing, GDS, and every sign-off check that needs them
+- The clock tree: a first run (cts-01) misses the insertion delay (5.20 ns
+  at ss against 3.5) and the skew (2.13 ns against 0.6), since the plan's
+  trunk and the buffered subtrees under the clock gates are not built yet.
+  The flow SDC also times `scan_en` and `scan_mode` against the functional
+  clock, which cts-01 shows as -10.72 ns of setup; with `scan_en` held the
+  slow-corner WNS after the tree is +0.10 ns.
+- Routing, GDS, and every sign-off check that needs them
   (slack with parasitics, clocks, power, IR drop, DRC, LVS, gate-level
   simulation, equivalence, crossings on the final netlist).
 - The cell count is 1.86 times the estimate of about 38,000; see
@@ -54,8 +60,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   76,000 cells, twice the specification's estimate.
 - The debounce rule can take a code that the source sent in only one
   multiframe, and egress can build one robbed-bit code from two states read
-  six frames apart (Design review, cases 13 and 14). Both need
-  storage that the signaling macros don't have.
+  six frames apart (Design review, cases 13 and 14). Both need storage that
+  the signaling macros don't have. `make signaling-cases` drives both
+  sequences and fails on them, and both stand in `signoff/pending`.
 - The SRAM capture hold check (case 12) waits for the clock tree.
 - Three mutants survive: a TS16 second read taken through the other port of
   the same macro (same data, one more port-0 cycle), a marker register
@@ -78,6 +85,10 @@ KLayout.
 | `make synth`, `floorplan`, `global-place`, `place` | the flow stages; each reruns when the content of its inputs changes |
 | `make place-timing` | slow-corner paths of the placed database |
 | `make picture` | the placement picture |
+| `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
+| `make scan-sim SCAN_DB=...` | traces the eight scan chains of a database and shifts a pattern through them in Icarus; `scan-sim-bad` shows it failing on a cut chain, a chain across clocks and a stuck enable |
+| `make cts`, `make clock-report CLOCK_DB=...` | the clock tree stage, and insertion delay and skew at each corner and mode against 3.5 and 0.6 ns; `clock-report-bad` shows it failing on a database without a tree |
+| `make xcheck` | four-state Icarus run of the RTL: no control output unknown after both resets; `xcheck-bad` shows it failing |
 
 `make ci` took 18 minutes from a clean clone at d7f4f22, with the function
 checks (6 minutes, mutants included) beside synthesis, floorplan and global
