@@ -5,4 +5,4 @@ synth-02,7553078,synthesis,,,,,,609413,10 profiles; 70589 cells
 place-02,08eae4c,detailed placement,0.46,0,0.20,,,784000,8 profiles; utilization 42.9% failed the floorplan check
 place-03,7553078,global placement,-1.15,-5.58,,,,693120,10 profiles; after scan replacement
 place-03,7553078,detailed placement,0.40,0,,,,863534,10 profiles; ss_100C_1v60 ideal clocks; area with taps and repair buffers
-cts-01,HEAD,clock tree,-10.72,-21454.85,0.047,,,,clk insertion 5.20 ns and skew 2.13 ns at ss (limits 3.5 and 0.6); setup set by scan_en in the flow SDC; +0.10 ns with scan_en held
+cts-01,e7ea91f,clock tree,-10.72,-21454.85,0.047,,,,clk insertion 5.20 ns and skew 2.13 ns at ss (limits 3.5 and 0.6); setup set by scan_en in the flow SDC; +0.10 ns with scan_en held
