@@ -12,7 +12,7 @@ project's own floorplan, grid, scan and placement hooks.
 
 ![placed layout](doc/tsi_placed.png)
 
-The picture is the placed database of run `place-03` (macros blue,
+The picture, made by `make picture`, is the placed database of run `place-03` (macros blue,
 flip-flops and clock gates red, other cells green).
 
 ## Targets and results
