@@ -23,6 +23,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/geometry.t
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/halo_clear.tcl flow/port_registers.tcl \
   flow/scan_stitch.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb
+FINISH_INPUTS = $(RESULTS)/5_route.odb
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_LEGAL ?= 0
@@ -30,7 +32,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_SETTINGS=flow/config.mk CHECK_SDC=$(RESULTS)/2_floorplan.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
-.PHONY: all views synth floorplan global-place place cts clock-report clock-report-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
+.PHONY: all views synth floorplan global-place place cts global-route route finish clock-report clock-report-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
   scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
@@ -57,6 +59,10 @@ $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS),clock tree)
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),routing)
+$(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),finishing)
+$(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS),end of settings)
 
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -81,6 +87,20 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+
+global-route: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds
 
 # insertion delay and skew, one session for each corner
 CLOCK_DB ?= $(RESULTS)/4_cts.odb

@@ -176,7 +176,9 @@ Each of the eight chains stays within one clock domain, with one chain on
 ``mclk`` and seven on ``clk``, so a tester pulses both clocks in shift. The
 domain and length of each chain are recorded in runs/ at scan insertion.
 Capture cycles run with ``scan_en`` low and ``scan_mode`` high at the shift
-rate. The SRAM macros are outside the chains and have no built-in self test.
+rate. The tester changes ``scan_en`` at most 16 ns after a clock edge (the
+shift budget of every port), so it has at least 24 ns to reach every flop
+before the next edge. The SRAM macros are outside the chains and have no built-in self test.
 They are reached through the configuration reads (``CM_READ``,
 ``SIG_READ``) and through the switched data.
 

@@ -69,3 +69,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_cluster
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSI_FLOW)/post_cts.tcl
 export TSI_SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc
+# routing
+# finishing
+# end of settings

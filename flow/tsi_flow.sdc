@@ -1,11 +1,20 @@
-# Functional constraints with scan_en and scan_mode left free, so that the
-# flow repairs hold on the shift paths too. Sign-off holds them by mode.
+# Functional constraints with scan_en left free, so that the flow repairs
+# hold on the shift paths too. Sign-off holds it by mode.
 set ::scan_free 1
 source [file join $::env(TSI_ROOT) constraints tsi_func.sdc]
 
 # test controls
-# Free here only, they get the lane budget so that the scan enable tree is
-# built and timed.
-set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -max 5.1 $test_controls
-set_input_delay {*}$core -min 0.0 $test_controls
+# scan_mode only selects the reset bypass and is held low, as in the
+# functional mode.
+set_case_analysis 0 [get_ports scan_mode]
+
+# scan_en stays free so that the flow repairs hold on the shift paths. It
+# changes only between shift and capture cycles, which the tester runs at
+# the 40 ns shift period with the shift budget of 16 ns, so setup from it
+# gets three core periods (38.58 ns). This holds only for the flow's single
+# set of clocks. Sign-off holds scan_en constant in both modes.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 16.0 $scan_enable
+set_input_delay {*}$core -min 0.0 $scan_enable
+set_multicycle_path -setup 3 -from $scan_enable
+set_multicycle_path -hold 2 -from $scan_enable
