@@ -318,7 +318,7 @@ is timed there. The flow has one set of clocks, at the functional periods,
 and leaves ``scan_en`` free so that hold is repaired on the shift paths. Its
 setup from ``scan_en`` is given three core periods (38.58 ns) after an input
 delay of 16 ns, which asks for 22.58 ns of the 24 ns that the shift clock
-leaves (Integration, Test). ``scan_mode`` is held low in the flow as in
+leaves (Integration, Scan). ``scan_mode`` is held low in the flow as in
 ``func``.
 
 Floorplan
