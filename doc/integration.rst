@@ -216,32 +216,67 @@ in runs/. Signals use met1 to met4 and met5 carries power only.
 Hand-off views
 --------------
 
-Each revision has its own set of views, built by the Makefile.
+``make handoff`` writes the views of the routed block into build/handoff/.
+They are taken from the flow's final database and GDS, which are rebuilt
+first when any of their inputs has changed. ``make signoff`` builds them
+too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-     - exists
-   * - SDC
-     - constraints for ``func`` and ``shift``, by clock and interface
-     - from the start
-   * - netlist
-     - Verilog netlist with scan chains and clock tree
-     - once the flow is complete (the synthesized netlist earlier)
-   * - LEF
-     - abstract with pins, obstructions and power pins
-     - once the flow is complete
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-     - once the flow is complete
-   * - SPEF
-     - extracted parasitics of the routed block
-     - once the flow is complete
-   * - GDS
-     - layout with fill
-     - once the flow is complete
+   * - ``tsi.gds``
+     - layout as streamed by the flow
+   * - ``tsi.lef``
+     - abstract from ``write_abstract_lef``, with every signal pin, the
+       ``VDD`` and ``VSS`` pins and an obstruction over each occupied layer
+   * - ``tsi.v``
+     - netlist with scan chains and clock tree, without taps, decaps and
+       fill
+   * - ``tsi_power.v``
+     - netlist of every cell with its supply connections
+   * - ``tsi_<corner>.spef``
+     - parasitics extracted from the routed database with the PDK's OpenRCX
+       rules
+   * - ``tsi_<corner>.lib``
+     - timing model of the ``func`` mode from ``write_timing_model``
+   * - ``tsi_func.sdc``, ``tsi_shift.sdc``
+     - constraints of each mode as read on the final database
 
-The state of each view and the run that built it are recorded in runs/.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - corner
+     - standard-cell Liberty
+     - extraction rules
+   * - ``ss_100C_1v60``
+     - sky130_fd_sc_hd__ss_100C_1v60
+     - max
+   * - ``tt_025C_1v80``
+     - sky130_fd_sc_hd__tt_025C_1v80
+     - nom
+   * - ``ff_n40C_1v95``
+     - sky130_fd_sc_hd__ff_n40C_1v95
+     - min
+
+Each corner is written in its own OpenROAD session. With several corners
+loaded, the fast model would take the slow corner's clock to output and hide
+hold misses at the top level. The timing models include the block's clock
+insertion delay. They are written without the SDC's driving cells, which
+``write_timing_model`` would add to every arc, so the top level times its
+own drivers. The SRAM macros have only a typical view, used at every corner,
+so arcs through a macro's read path are estimates at the slow and fast
+corners.
+
+The SDC files are written by ``write_sdc`` after the mode's constraints are
+read with the slow corner's parasitics. Their port delays count from a
+register clock pin near the mean clock arrival (``-reference_pin``), which
+exists only in the netlist, so they serve flat timing with ``tsi.v`` and the
+SPEF. With the Liberty model the top level applies its own budgets.
+
+The views were last built from the clock tree database, before routing. The
+LEF, both netlists and both SDC files were written. The SPEF, the Liberty
+models and the GDS need the routed database and were not built.

@@ -1,4 +1,4 @@
-include = "signoff/tsi.limits.toml"
+include = ["signoff/tsi.limits.toml", "signoff/tsi.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -47,8 +47,67 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# power over the sustained frames of the workload run
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# generated feed points
+[[rebuilt]]
+committed = "signoff/tsi.sources.toml"
+built = "build/flow/power/tsi.sources.toml"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched by the flow after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the two flops of u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+modes = ["func"]
+reason = "mrst_n asserts asynchronously and is released through the two flops of u_mrst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mrst_n"]
+modes = ["shift"]
+reason = "scan_mode passes both resets straight to the flops for the tester, which holds them inactive while it shifts"
+
+# each reset into the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.mgmt_live"]
+reason = "cleared by the management reset and synchronized into clk by u_mgmt_sync, so that a management reset alone closes the core half of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_open"]
+reason = "cleared by the core reset and during the initialization sweep, synchronized into mclk by u_open_sync, which has no reset so that the flag is valid in the first cycle after mrst_n"
+
+# configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop tsi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_rx.opcode", "u_cfg_rx.arg*"]
+to = ["u_cfg_cdc.c_cmd_op", "u_cfg_cdc.c_cmd_addr", "u_cfg_cdc.c_cmd_data"]
+reason = "the command is held on mclk while the request is high and is captured on clk only when the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.rsp_range", "u_cfg_core.rsp_data"]
+to = ["u_cfg_cdc.m_rsp_range", "u_cfg_cdc.m_rsp_data"]
+reason = "the response is held on clk while the acknowledge is high and is captured on mclk only when the synchronized acknowledge meets the request"

@@ -1220,6 +1220,7 @@ module tsi_tb;
       eg_mode[k] = MODE_SCHEDULE;
     end
     traffic_on = 1;
+    $display("FIGURE sustained_start_ns %0d", $time);
     wait_frames(1);
     measured_frame = frame_no + 2;
     for (int i = 0; i < 48; i++) begin
@@ -1230,6 +1231,7 @@ module tsi_tb;
     while (frame_no <= measured_frame)
       @(posedge clk);
     traffic_on = 0;
+    $display("FIGURE sustained_end_ns %0d", $time);
     wait_cycles(40);
     $display("FIGURE channels_per_frame %0d", measured_good);
     $display("FIGURE strobe_latency_cycles %0d", max_latency);
