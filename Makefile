@@ -32,7 +32,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_SETTINGS=flow/config.mk CHECK_SDC=$(RESULTS)/2_floorplan.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
-.PHONY: all views synth floorplan global-place place cts global-route route finish clock-report clock-report-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
+.PHONY: all views synth floorplan global-place place cts global-route route finish clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
   scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
@@ -102,27 +102,70 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 	$(ORFS) clean_finish
 	$(ORFS) do-finish do-gds
 
-# insertion delay and skew, one session for each corner
+# insertion delay, skew and clock slew, one session for each corner;
+# CLOCK_SPEF names the parasitics of a routed database, with CORNER standing
+# for the corner's Liberty name, else they are estimated
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 CLOCK_LIMITS ?= 3.5 0.6
 CLOCK_REPORT = $(REPORTS)/clock_report.txt
+CLOCK_ENV = CLOCK_DB=$(CLOCK_DB) TSI_ROOT=$(CURDIR) CLOCK_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+CORNER_NAME_slow = ss_100C_1v60
+CORNER_NAME_fast = ff_n40C_1v95
+CORNER_SPEF = CLOCK_SPEF=$$(echo '$(CLOCK_SPEF)' | sed "s/CORNER/$$name/")
 clock-report:
 	@mkdir -p $(REPORTS)
 	@rm -f $(CLOCK_REPORT)
 	@failed=0; for corner in slow fast; do \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_LIMITS="$(CLOCK_LIMITS)" TSI_ROOT=$(CURDIR) \
-	  CLOCK_SRAM_LIB=$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+	  name=$$([ $$corner = slow ] && echo $(CORNER_NAME_slow) || echo $(CORNER_NAME_fast)); \
+	  $(CLOCK_ENV) $(CORNER_SPEF) CLOCK_CORNER=$$corner CLOCK_LIMITS="$(CLOCK_LIMITS)" \
 	    openroad -no_splash -no_init -exit scripts/clock_report.tcl 2>&1 | tee -a $(CLOCK_REPORT) || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "clock report failed"; exit 1; fi
 
-# The report must fail on the placed database, which has no tree.
+# The report must fail on the placed database, which has no tree, and on a
+# copy of CLOCK_DB in which the clock buffer with the most sinks is a clkbuf_1.
+CLOCK_BAD := $(BUILD)/clock-report-bad
 clock-report-bad:
-	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/3_place.odb \
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(RESULTS)/3_place.odb CLOCK_SPEF= \
 	  CLOCK_REPORT=$(REPORTS)/clock_report_bad.txt > /dev/null 2>&1; then \
 	  echo "clock report passed a database without a tree"; exit 1; fi
 	@grep '^FAIL .*no tree' $(REPORTS)/clock_report_bad.txt
-	@echo "clock report failed on the placed database, as it must"
+	@mkdir -p $(CLOCK_BAD)
+	CLOCK_EDIT_IN=$(CLOCK_DB) CLOCK_EDIT_OUT=$(CLOCK_BAD)/weak_buffer.odb \
+	  openroad -no_splash -no_init -exit tests/cases/clock_report/weak_buffer.tcl > $(CLOCK_BAD)/weak_buffer_edit.log 2>&1
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_BAD)/weak_buffer.odb CLOCK_SPEF= \
+	  CLOCK_REPORT=$(CLOCK_BAD)/clock_report.txt > /dev/null 2>&1; then \
+	  echo "clock report passed a clkbuf_1 on a loaded clock net"; exit 1; fi
+	@net=$$(sed -n 's/^weak clock net //p' $(CLOCK_BAD)/weak_buffer_edit.log); \
+	  test -n "$$net" && grep '^FAIL .* clock slew ' $(CLOCK_BAD)/clock_report.txt | grep -F " on $$net"
+	@echo "clock report failed on both bad databases, as it must"
+
+# SRAM read capture hold, one session for each corner
+SRAM_HOLD_REPORT = $(REPORTS)/sram_hold.txt
+sram-hold:
+	@mkdir -p $(REPORTS)
+	@rm -f $(SRAM_HOLD_REPORT)
+	@failed=0; for corner in slow fast; do \
+	  name=$$([ $$corner = slow ] && echo $(CORNER_NAME_slow) || echo $(CORNER_NAME_fast)); \
+	  $(CLOCK_ENV) $(CORNER_SPEF) CLOCK_CORNER=$$corner \
+	    openroad -no_splash -no_init -exit scripts/sram_hold.tcl 2>&1 | tee -a $(SRAM_HOLD_REPORT) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "SRAM capture hold failed"; exit 1; fi
+
+# The check must fail on a copy of CLOCK_DB in which four delay cells stand
+# in front of the clock pin of one capture register.
+SRAM_HOLD_BAD := $(BUILD)/sram-hold-bad
+sram-hold-bad:
+	@mkdir -p $(SRAM_HOLD_BAD)
+	SRAM_EDIT_IN=$(CLOCK_DB) SRAM_EDIT_OUT=$(SRAM_HOLD_BAD)/late_capture.odb \
+	  openroad -no_splash -no_init -exit tests/cases/sram_hold/late_capture.tcl > $(SRAM_HOLD_BAD)/late_capture_edit.log 2>&1
+	@if $(MAKE) --no-print-directory sram-hold CLOCK_DB=$(SRAM_HOLD_BAD)/late_capture.odb CLOCK_SPEF= \
+	  SRAM_HOLD_REPORT=$(SRAM_HOLD_BAD)/sram_hold.txt > /dev/null 2>&1; then \
+	  echo "sram_hold passed a late capture clock"; exit 1; fi
+	@register=$$(sed -n 's/^late capture register //p' $(SRAM_HOLD_BAD)/late_capture_edit.log); \
+	  test -n "$$register" && grep '^FAIL ' $(SRAM_HOLD_BAD)/sram_hold.txt | grep -F " to $$register/D "
+	@echo "sram_hold failed on the late capture register, as it must"
 
 TIMING_DB ?= $(RESULTS)/3_place.odb
 place-timing:
@@ -320,10 +363,10 @@ $(POWER_SOURCES): $(RESULTS)/2_floorplan.odb
 
 # sign-off: the flow to GDS, the hand-off views, the sign-off command and the
 # project's own scripts. Every item runs, and one that fails fails the whole,
-# SIGNOFF OPEN included. sram-hold is the SRAM capture hold check, and its
-# item fails while the target does not exist.
+# SIGNOFF OPEN included.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(HANDOFF)/tsi_CORNER.spef
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_FLAGS ?=
 signoff-run:
@@ -351,9 +394,9 @@ signoff:
 	item signoff signoff-run; \
 	item scan-sim scan-sim SCAN_DB=$(FINAL_DB) SCAN_WORK=build/dft/scan-sim-final; \
 	item xcheck xcheck; \
-	item clock-report clock-report CLOCK_DB=$(FINAL_DB); \
+	item clock-report clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
 	item floorplan check-floorplan CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1; \
-	item sram-hold sram-hold CLOCK_DB=$(FINAL_DB); \
+	item sram-hold sram-hold CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
 	item signaling-cases signaling-cases; \
 	echo "signoff: $$passed passed, $$failed failed, logs in $(SIGNOFF_LOGS)"; \
 	test $$failed -eq 0

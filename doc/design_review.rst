@@ -137,9 +137,9 @@ reading of the plan and held for it. Each case is covered by a testbench run
        uncertainty, that macro clock arrival plus output hold plus minimum
        data delay exceeds capture clock arrival plus register hold
        (Specification, Clocking). The tree keeps the capture clock no later
-       than the macro's. Open, not built yet, because the clock tree comes
-       later.
-     - flow run after the clock tree, clock skew and latency script (open)
+       than the macro's.
+     - ``make sram-hold`` (scripts/sram_hold.tcl), on the final database in
+       ``make signoff``
    * - 13 Debounce takes a code never sent, or sent once
      - On CAS, 0000 followed by 0001, 0111, 0001, 0001 takes 0111. ESF
        updates AB and CD twelve frames apart and holds a mixed code in

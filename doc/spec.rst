@@ -289,11 +289,16 @@ rising edge. The check is
    t_macro,early + t_out,hold + t_data,min > t_capture,late + t_hold + 0.05 ns
 
 at each corner with 5% OCV, where t_macro and t_capture are the clock
-arrivals at the macro pin and at the capture register. The Liberty view of
-the macro states no output hold, so t_out,hold is taken as zero. The tree
+arrivals at the macro pin and at the capture register. The part of the two
+clock paths up to their last shared buffer is credited once, as clock
+reconvergence pessimism removal does on every other path. The Liberty view
+of the macro states no output hold, so t_out,hold is taken as zero. The tree
 must then clock the capture registers slightly ahead of their macro, which
-the setup margin of the half-cycle path (Sizes and margins) can pay for. The
-check runs after the clock tree and is not built yet.
+the setup margin of the half-cycle path (Sizes and margins) can pay for.
+``make sram-hold`` runs the check on a database with a clock tree, in both
+modes at the slow and fast corners. The timer's own hold check on these
+paths cannot stand in for it, because the Liberty view launches read data
+at the falling edge.
 
 ``mclk`` has its own small tree over the management logic at the south
 centre. The two clocks meet only in ``tsi_cfg_cdc`` and in the reset

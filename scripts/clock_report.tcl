@@ -12,8 +12,14 @@ if {![dict exists $corner_libs $corner]} {
 read_liberty $cell_libs/[dict get $corner_libs $corner]
 read_liberty $::env(CLOCK_SRAM_LIB)
 read_db $::env(CLOCK_DB)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 proc fail {message} {
   global failures
@@ -55,14 +61,86 @@ foreach port {clk mclk} {
   }
 }
 
+# The clock slew limit is caught from the SDC's own set_max_transition
+# calls as the file is read, so that the figure is kept in one place.
+trace add execution set_max_transition enter {apply {{command operation} {
+  lappend ::transition_limits [lrange $command 1 end]
+}}}
+
 foreach mode {func shift} {
   set ::clock_tree_built 1
   set ::scan_free 0
+  set ::transition_limits {}
   # The shift constraints are read over the functional ones. Each file sets
   # again everything that shapes a clock arrival (clocks, case analysis,
   # derates and the clock pin's driver).
   source $::env(TSI_ROOT)/constraints/tsi_$mode.sdc
   report_worst_slack -max -digits 3
+
+  # slew limit on clock paths
+  set slew_limit {}
+  foreach arguments $::transition_limits {
+    set value [lindex $arguments end-1]
+    set objects [lindex $arguments end]
+    if {[lsearch -exact $arguments -data_path] < 0
+        && ([lsearch -exact $arguments -clock_path] >= 0 || $objects eq [current_design])
+        && ($slew_limit eq "" || $value < $slew_limit)} {
+      set slew_limit $value
+    }
+  }
+
+  # every pin on a clock net
+  # The nets come from the timer's clock network, so clock gate outputs,
+  # muxes and the dummy loads of the tree are included.
+  set tree_pins {}
+  set missing 0
+  foreach db_net [sta::find_all_clk_nets] {
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "NULL" || $net eq ""} {
+      incr missing
+      continue
+    }
+    lappend tree_pins {*}[get_pins -of_objects $net]
+  }
+  if {$missing > 0} {
+    fail "$corner $mode: $missing clock nets not found in the timer"
+  }
+
+  # clock slew against the limit
+  set worst_slew {}
+  set over 0
+  set unreadable 0
+  foreach pin $tree_pins {
+    if {[catch {expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}} slew]
+        || $slew <= 0} {
+      incr unreadable
+      continue
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} {
+      incr over
+    }
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $pin]
+    }
+  }
+  if {$slew_limit eq ""} {
+    fail "$corner $mode: the SDC sets no maximum transition for clock paths"
+  } elseif {[llength $tree_pins] == 0 || $worst_slew eq ""} {
+    fail "$corner $mode: no clock tree pin with a slew"
+  } else {
+    lassign $worst_slew slew slew_pin
+    set slew_line [format "%s %s clock slew %.3f ns, limit %.2f, %d pins, %d over, worst %s on %s" \
+      $corner $mode $slew $slew_limit [llength $tree_pins] $over \
+      [get_full_name $slew_pin] [get_full_name [get_nets -of_objects $slew_pin]]]
+    if {$over > 0} {
+      fail $slew_line
+    } else {
+      puts "PASS $slew_line"
+    }
+  }
+  if {$unreadable > 0} {
+    fail "$corner $mode: no slew at $unreadable clock tree pins"
+  }
 
   set latest [dict create]
   set earliest [dict create]
