@@ -6,3 +6,5 @@ place-02,08eae4c,detailed placement,0.46,0,0.20,,,784000,8 profiles; utilization
 place-03,7553078,global placement,-1.15,-5.58,,,,693120,10 profiles; after scan replacement
 place-03,7553078,detailed placement,0.40,0,,,,863534,10 profiles; ss_100C_1v60 ideal clocks; area with taps and repair buffers
 cts-01,e7ea91f,clock tree,-10.72,-21454.85,0.047,,,,clk insertion 5.20 ns and skew 2.13 ns at ss (limits 3.5 and 0.6); setup set by scan_en in the flow SDC; +0.10 ns with scan_en held
+place-04,21c748d,detailed placement,-0.62,-1.24,,,,,flow SDC with a scan_en multicycle; ss_100C_1v60 ideal clocks; worst u_arb/iss_trib to u_pipe/lookup_type
+cts-02,75036fb,clock tree,-17.44,,0.048,,,,tree of cts-01 on place-04; scan_en to mclk flops under the crossing bound; clk insertion 4.66 ns and skew 1.60 ns at ss
