@@ -22,8 +22,9 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/geometry.t
   flow/power_sources.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/halo_clear.tcl flow/port_registers.tcl \
   flow/scan_stitch.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/geometry.tcl \
+  flow/tsi_flow.sdc constraints/tsi_func.sdc
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl
 FINISH_INPUTS = $(RESULTS)/5_route.odb
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb

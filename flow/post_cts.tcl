@@ -40,9 +40,20 @@ proc capture_registers {net} {
   return $registers
 }
 
+# a net behind a clock gate, through any buffers of the tree
 proc gated {net} {
-  set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]}]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match *__sdlclkp_* $master]} {
+      return 1
+    }
+    if {![string match *__clkbuf_* $master] && ![string match *__clkinv_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 proc nearest {insts x y} {
@@ -59,87 +70,33 @@ proc nearest {insts x y} {
   return $best
 }
 
-# buffer at the clock pin
-# The pin sits at the south centre, a millimetre from the root. Driven from
-# the port alone, that wire took 0.74 ns and gave the root a 0.96 ns slew.
 set block [ord::get_db_block]
-set port_net [$block findNet clk]
-set root_loads {}
-foreach iterm [$port_net getITerms] {
-  lappend root_loads $iterm
-}
-set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_pin_clk]
-set pin_net [odb::dbNet_create $block clknet_pin_clk]
-$pin_net setSigType CLOCK
-foreach iterm $root_loads {
-  $iterm disconnect
-  $iterm connect $pin_net
-}
-[$pin_buffer findITerm A] connect $port_net
-[$pin_buffer findITerm X] connect $pin_net
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$pin_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 20000}]
-$pin_buffer setPlacementStatus PLACED
-
-# clock gates onto the tree
-# Each gate takes the place of the leaf buffer that clocked most of its
-# registers. It joins that buffer's input net, and its registers go back
-# behind it, so that gated and free registers hang one stage below the same
-# level of the tree. Leaf buffers left without loads are removed.
-set emptied {}
-dict for {gate_name gated} $::gated_registers {
-  lassign $gated gated_net_name sinks
-  set gate [$block findInst $gate_name]
-  set gated_net [$block findNet $gated_net_name]
-  set votes [dict create]
-  set sink_iterms {}
-  foreach {sink_inst sink_pin} $sinks {
-    set iterm [[$block findInst $sink_inst] findITerm $sink_pin]
-    lappend sink_iterms $iterm
-    dict incr votes [[$iterm getNet] getName]
-  }
-  set leaf_net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set leaf_net [$block findNet $leaf_net_name]
-  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-  foreach iterm $sink_iterms {
-    set old_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $gated_net
-    lappend emptied $old_net
-  }
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      [$gate findITerm CLK] connect [$iterm getNet]
-    }
-  }
-  # Each gate drives up to 16 registers over some 200 um, which took the
-  # smallest gate 1.4 ns at the slow corner.
-  $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-}
-set removed 0
-foreach net [lsort -unique $emptied] {
-  set driver [$net getFirstOutput]
-  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    incr removed
-  }
-}
-puts "clock gates on the tree: [dict size $::gated_registers], leaf buffers removed: $removed"
-global_connect
-estimate_parasitics -placement
 
 # sram clock pins onto the tree
-# Each macro clock pin joins the leaf net of the latest of its capture
-# registers, so that no capture register is clocked after its macro. The
+# Each macro clock pin joins the free leaf within 300 um that is clocked
+# closest to 0.2 ns after the latest of its capture registers, an earlier leaf
+# counting three times as far, or else the latest register's own leaf. The
 # macro drives read data until shortly after the next rising edge, and its
-# Liberty view states no output hold. A port without readers joins the leaf
-# of the nearest register of its own wrapper. Gated leaves are never used,
-# since the macro must see every edge.
+# Liberty view states no output hold, so no capture register may be clocked
+# after its macro. The 0.2 ns covers the derates on the separate branches of
+# the macro and its registers. A port without readers joins the leaf of the
+# nearest register of its own wrapper. Gated leaves are never used, since the
+# macro must see every edge.
 set register_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] $pin
 }
+set leaves [dict create]
+dict for {iterm pin} $register_pins {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaves $net] || [gated $net] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  dict set leaves $net [list [get_property $pin arrival_max_rise] $x $y]
+}
+set reach [expr {300 * [$block getDbUnitsPerMicron]}]
+set delay 0.2
 foreach {inst_name pin_name root_name} $::detached_clock_pins {
   set inst [$block findInst $inst_name]
   if {![[$inst getMaster] isBlock]} {
@@ -167,6 +124,20 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
         set leaf [[clock_iterm $register] getNet]
       }
     }
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set target [expr {$latest + $delay}]
+    set best_score 1e12
+    dict for {net entry} $leaves {
+      lassign $entry arrival x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set score [expr {$arrival < $target ? 3 * ($target - $arrival) : $arrival - $target}]
+      if {$score < $best_score} {
+        set leaf $net
+        set best_score $score
+      }
+    }
     set reason "latest of [llength $registers] capture registers at [format %.3f $latest] ns"
   } else {
     set wrapper [lindex [split $inst_name /] 0]
@@ -190,14 +161,14 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
 # tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# hold repair with the tree
-# Setup is not repaired here. Under the flow constraints the scan enable, a
-# chain of some 28 buffers from placement, misses by up to 12 ns at about
-# 6,800 endpoints, and setup repair only spins on it.
+# repair with the tree
+# The clock gates moved beside their registers leave long enable nets, so
+# slew and capacitance are repaired ahead of timing.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_timing_helper -hold
+repair_design_helper
+repair_timing_helper
 
 # legalize the repair
 detailed_placement

@@ -1,0 +1,11 @@
+# A conb_1 that abuts some cells (o21ai_0, and3_1) breaks npc.2, so it keeps
+# one site free on each side through the legalization after repair.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# layer capacity
+# Set here rather than at the floorplan, since the placer reads them too and
+# would inflate the cells in the channels.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
