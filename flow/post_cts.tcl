@@ -79,9 +79,10 @@ set block [ord::get_db_block]
 # macro drives read data until shortly after the next rising edge, and its
 # Liberty view states no output hold, so no capture register may be clocked
 # after its macro. The 0.2 ns covers the derates on the separate branches of
-# the macro and its registers. A port without readers joins the leaf of the
-# nearest register of its own wrapper. Gated leaves are never used, since the
-# macro must see every edge.
+# the macro and its registers. Only leaves of the registers' own clock are
+# taken, since the mclk tree also reaches the south. A port without readers
+# joins the leaf of the nearest register of its own wrapper. Gated leaves are
+# never used, since the macro must see every edge.
 set register_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] $pin
@@ -93,7 +94,8 @@ dict for {iterm pin} $register_pins {
     continue
   }
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  dict set leaves $net [list [get_property $pin arrival_max_rise] $x $y]
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  dict set leaves $net [list [get_property $pin arrival_max_rise] $x $y $clocks]
 }
 set reach [expr {300 * [$block getDbUnitsPerMicron]}]
 set delay 0.2
@@ -118,18 +120,20 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
   if {[llength $registers] > 0} {
     set latest -1e9
     foreach register $registers {
-      set arrival [get_property [dict get $register_pins [clock_iterm $register]] arrival_max_rise]
+      set register_pin [dict get $register_pins [clock_iterm $register]]
+      set arrival [get_property $register_pin arrival_max_rise]
       if {$arrival > $latest} {
         set latest $arrival
         set leaf [[clock_iterm $register] getNet]
+        set macro_clocks [lsort [lmap clock [get_property $register_pin clocks] {get_name $clock}]]
       }
     }
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set target [expr {$latest + $delay}]
     set best_score 1e12
     dict for {net entry} $leaves {
-      lassign $entry arrival x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      lassign $entry arrival x y clocks
+      if {$clocks ne $macro_clocks || abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
         continue
       }
       set score [expr {$arrival < $target ? 3 * ($target - $arrival) : $arrival - $target}]
