@@ -8,3 +8,7 @@ place-03,7553078,detailed placement,0.40,0,,,,863534,10 profiles; ss_100C_1v60 i
 cts-01,e7ea91f,clock tree,-10.72,-21454.85,0.047,,,,clk insertion 5.20 ns and skew 2.13 ns at ss (limits 3.5 and 0.6); setup set by scan_en in the flow SDC; +0.10 ns with scan_en held
 place-04,21c748d,detailed placement,-0.62,-1.24,,,,,flow SDC with a scan_en multicycle; ss_100C_1v60 ideal clocks; worst u_arb/iss_trib to u_pipe/lookup_type
 cts-02,75036fb,clock tree,-17.44,,0.048,,,,tree of cts-01 on place-04; scan_en to mclk flops under the crossing bound; clk insertion 4.66 ns and skew 1.60 ns at ss
+place-05,7357cf8,detailed placement,-0.62,-1.24,,,,,place-04 again with scan_en bounded by set_max_delay; the database is identical to place-04
+cts-03,467d43d,clock tree,0.047,0,0.052,,,,plan's trunk; u_c0/clk0 on an mclk leaf (SRAM hold check: 32 bits reach no capture register)
+cts-04,007f634,clock tree,0.047,0,0.052,,,,clk insertion 4.10 ns and skew 1.13 ns at ss (1.84 and 0.57 at ff); clock slew 0.94 ns at u_c0/clk0; SRAM hold least +0.007 ns
+route-01,e7ea91f,global route,,,,216784,,,cts-01 database; layer adjustments 0.45/0.35/0.1/0.1; 162064 with 0.2 flat
