@@ -9,3 +9,17 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# congested first pass
+# The flow's incremental routes after the first one stop on congestion
+# (GRT-0116) unless they allow it too, so every call that ends a route gets
+# the flag that GLOBAL_ROUTE_ARGS gives the first.
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {[lsearch -exact $args -start_incremental] < 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
+  }
+}
