@@ -72,18 +72,22 @@ export TSI_SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc
 # routing
 # Layer capacities and conb_1 padding are set in the hooks, since the placer
 # would read them too. The hook after global route repairs antennas with a
-# margin, so the flow's own repair there is skipped.
+# margin, so the flow's own repair there is skipped. On the congested first
+# pass it only checks them (route-02).
 export PRE_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export TSI_ANTENNA_ROUNDS = 0
 # The channels overflow (runs/route-01.rst), so global route keeps its
 # congested result for detailed route, and the repair after it, which would
 # work on detoured wires, is skipped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
+# Detailed route of the overflowing first pass stops after its first
+# iteration, which connects every net, so that the pass reaches sign-off.
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_end_iter 4 -verbose 1 -drc_report_iter_step 1
+  -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # finishing
 # end of settings

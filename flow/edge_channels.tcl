@@ -1,0 +1,43 @@
+source [file join $::env(TSI_FLOW) geometry.tcl]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# density of the channel blockages between macros
+set density ""
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    set density [$blockage getMaxDensity]
+  }
+}
+if {$density eq ""} {
+  error "no channel blockage between macros to take the density from"
+}
+
+# edge channels
+# The channels between the outer SRAM edges and the core edge get the same
+# partial blockage as those between macros. Left open, they filled with the
+# profile and pending tables, whose wires then took the routing that every
+# channel has to carry.
+set halo [expr {round($tsi::halo * $micron)}]
+set limit [expr {round((2 * $tsi::channel + 2 * $tsi::halo) * $micron)}]
+set added 0
+foreach inst [tsi::srams $block] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set channels {}
+  if {$y0 - [$core yMin] < $limit} { lappend channels [list [$box xMin] [$core yMin] [$box xMax] $y0] }
+  if {[$core yMax] - $y1 < $limit} { lappend channels [list [$box xMin] $y1 [$box xMax] [$core yMax]] }
+  if {$x0 - [$core xMin] < $limit} { lappend channels [list [$core xMin] [$box yMin] $x0 [$box yMax]] }
+  if {[$core xMax] - $x1 < $limit} { lappend channels [list $x1 [$box yMin] [$core xMax] [$box yMax]] }
+  foreach channel $channels {
+    set blockage [odb::dbBlockage_create $block {*}$channel]
+    $blockage setMaxDensity $density
+    incr added
+  }
+}
+puts "edge channel blockages: $added at $density%"
