@@ -24,7 +24,8 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/halo_c
   flow/scan_stitch.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/geometry.tcl \
   flow/tsi_flow.sdc constraints/tsi_func.sdc
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/post_global_route.tcl
+DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl
 FINISH_INPUTS = $(RESULTS)/5_route.odb
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
@@ -61,7 +62,9 @@ $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),routing)
 $(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(ROUTE_INPUTS),finishing)
+	$(call stamp,$(ROUTE_INPUTS),detailed routing)
+$(STAMPS)/detail.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(DETAIL_INPUTS),finishing)
 $(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),end of settings)
 
@@ -95,7 +98,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/detail.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: $(RESULTS)/6_final.gds

@@ -83,11 +83,12 @@ export TSI_ANTENNA_ROUNDS = 0
 # work on detoured wires, is skipped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
+# detailed routing
+# The layers come from the database, which global route set to met1 to met4.
 # Detailed route of the overflowing first pass stops after its first
 # iteration, which connects every net, so that the pass reaches sign-off.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
+export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
+export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # finishing
 # end of settings
