@@ -34,7 +34,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_SETTINGS=flow/config.mk CHECK_SDC=$(RESULTS)/2_floorplan.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
-.PHONY: all views synth floorplan global-place place cts global-route route finish clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
+.PHONY: all views synth floorplan global-place place cts global-route route finish routed-picture clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
   scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
@@ -201,6 +201,12 @@ picture:
 	@mkdir -p $(BUILD)/picture
 	echo "read_db $(PICTURE_DB); write_def $(BUILD)/picture/layout.def" | openroad -no_splash -no_init -exit
 	PICTURE_DEF=$(BUILD)/picture/layout.def PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/layout_picture.py
+
+# routed layout picture from the GDS
+ROUTED_GDS ?= $(RESULTS)/6_final.gds
+ROUTED_PNG ?= doc/tsi_routed.png
+routed-picture:
+	PICTURE_GDS=$(ROUTED_GDS) PICTURE_PNG=$(ROUTED_PNG) klayout -zz -r flow/routed_picture.py
 
 # scan shift through every chain; SCAN_DB is a database or a netlist
 SCAN_DB ?= $(RESULTS)/3_place.odb

@@ -19,7 +19,14 @@ proc clock_buffer {name master input_net x y} {
   $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $buffer setPlacementStatus PLACED
   # The flow clones every clock inverter ahead of the tree builder, which
-  # breaks the trunk up, unless the inverter is marked dont_touch.
+  # breaks the trunk up, unless the inverter is marked dont_touch. The later
+  # global_connect passes over dont_touch cells, so the supplies are tied here.
+  foreach iterm [$buffer getITerms] {
+    switch [[$iterm getMTerm] getName] {
+      VPWR - VPB { $iterm connect [$block findNet VDD] }
+      VGND - VNB { $iterm connect [$block findNet VSS] }
+    }
+  }
   if {[string match *inv* [$master getName]]} {
     $buffer setDoNotTouch 1
   }

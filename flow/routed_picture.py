@@ -3,7 +3,9 @@ import pya
 
 view = pya.LayoutView()
 view.load_layout(os.environ["PICTURE_GDS"], True)
-view.max_hier()
+# top-level wiring only, with the cells as frames
+view.min_hier_levels = 0
+view.max_hier_levels = 1
 view.clear_layers()
 
 # signal layers by colour, power straps in outline only
@@ -27,5 +29,6 @@ for name, layer, datatype, colour in layers:
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-frame-color", "#c0c0c0")
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], 1200, 1040)
