@@ -12,3 +12,6 @@ place-05,7357cf8,detailed placement,-0.62,-1.24,,,,,place-04 again with scan_en 
 cts-03,467d43d,clock tree,0.047,0,0.052,,,,plan's trunk; u_c0/clk0 on an mclk leaf (SRAM hold check: 32 bits reach no capture register)
 cts-04,007f634,clock tree,0.047,0,0.052,,,,clk insertion 4.10 ns and skew 1.13 ns at ss (1.84 and 0.57 at ff); clock slew 0.94 ns at u_c0/clk0; SRAM hold least +0.007 ns
 route-01,e7ea91f,global route,,,,216784,,,cts-01 database; layer adjustments 0.45/0.35/0.1/0.1; 162064 with 0.2 flat
+route-02,caf3f6d,global route,,,,186695,,,cts-04 database; met1 113% met2 111%; antenna repair left out (1738 net violations)
+route-02,caf3f6d,detailed route,-1.53,-280.7,0.01,186695,587239,,two iterations; ss setup and worst hold (shift at ff) from signoff-01 with extracted parasitics
+signoff-01,caf3f6d,sign-off,-1.53,-280.7,0.01,186695,587239,,SIGNOFF FAIL; 19 checks pass; grid ir antenna routing electrical slack clocks rtl lvs drc open; IR 0.24% with the trunk supplies tied
