@@ -85,8 +85,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing
 # The layers come from the database, which global route set to met1 to met4.
-# Detailed route of the overflowing first pass stops after its first
-# iteration, which connects every net, so that the pass reaches sign-off.
+# Detailed route of the overflowing first pass stops after its second
+# iteration (the count starts at 0), so that the pass reaches sign-off.
 export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
