@@ -2,9 +2,9 @@ route-02: first pass through routing, congestion allowed
 ========================================================
 
 Global and detailed route of the cts-04 database (settings of commit
-caf3f6d), with signals on met1 to met4. route-01 had shown that no layer setting removes the overflow, so this
-pass keeps the congested global route and takes it through detailed route
-to reach sign-off.
+caf3f6d), with signals on met1 to met4. route-01 had shown that no layer
+setting removes the overflow, so this pass keeps the congested global route
+and takes it through detailed route to reach sign-off.
 
 Global route, layer adjustments 0.45, 0.35, 0.1 and 0.1, ten congestion
 iterations, 10 minutes for the stage::
@@ -38,5 +38,32 @@ Three faults of the flow settings showed on the way, each fixed:
 A settings comment edited while the chain ran made the next ``make`` see a
 changed stamp and run global route again (10 minutes lost).
 
-Detailed route made one iteration on 8 threads (``-droute_end_iter 1``);
-its figures follow.
+Detailed route ran on 8 threads with ``-droute_end_iter 1``, which ends
+after the second iteration (78 minutes, 6.9 GB at most)::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 793326.
+   Total wire length = 7254904 um.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 587239.
+   Total wire length = 7230807 um.
+   Total number of vias = 905320.
+
+The router detours over the SRAMs, whose obstructions cover met1 to met4,
+so most of the violations are shorts and spacing faults against the macros'
+own metal (``doc/tsi_routed.png``). Fill cells, the final report and the GDS
+followed in 10 minutes. The sign-off run on this layout is signoff-01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - global route
+     - 186,695 overflow, 9.44 m of wire
+   * - antenna check after global route
+     - 1,738 nets, 2,113 pins
+   * - detailed route, iteration 0 and 1
+     - 793,326 and 587,239 violations, 7.23 m of wire
+   * - antenna check after detailed route
+     - 1,436 nets, 1,676 pins
