@@ -79,11 +79,12 @@ set_false_path -hold -from [get_clocks mclk] -to [get_clocks clk]
 # In shift, scan_mode passes rst_n and mrst_n straight to the flops, and
 # the tester holds them inactive. Each gets a zero delay on its own domain's
 # clock so that every input is constrained, and the bound of one core
-# period keeps the functional reset tree. The bound ends at the flops' reset
-# pins, because on a path to an output it would leave less than nothing
-# after the 16 ns output budget (mrst_n to cfg_in_ready).
+# period keeps the functional reset tree. A path from a reset to an output
+# gets the shift period instead, since one core period would leave less than
+# nothing after the 16 ns output budget (mrst_n to cfg_in_ready).
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$management 0.0 [get_ports mrst_n]
-set_max_delay 12.86 -ignore_clock_latency -from [get_ports {rst_n mrst_n}] -to [all_registers -async_pins]
+set_max_delay 12.86 -ignore_clock_latency -from [get_ports {rst_n mrst_n}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n mrst_n}] -to [all_outputs]
 # The resets have no clock, so hold from the pins is void.
 set_false_path -hold -from [get_ports {rst_n mrst_n}]
