@@ -40,7 +40,15 @@ constraint fix below.
    * - lvs
      - fail: 424,767 faults at the SRAM edges and 1,529 shorts
    * - drc
-     - see below
+     - fail: 160,536 markers in 19 of the deck's rules (m1.2 spacing
+       65,111, m2.2 34,823, m1.7 31,752, m3.2 10,456); the GDS equals the
+       database (39 minutes)
+
+Verdict::
+
+   SIGNOFF FAIL tsi (not signed off): 20 passed; failed: rtl, grid, routing,
+   antenna, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+   levels, faults, record
 
 Tool lines::
 
@@ -65,8 +73,16 @@ Causes and what followed:
   drop 0.24% (4.36 mV) from the 146 met5 feed points of each rail, against
   3%.
 - The shift constraints bounded every path from the resets by one core
-  period, outputs included, where the 16 ns output budget left nothing. The
-  bound now ends at the reset pins (commit of the shift constraints).
+  period, outputs included, where the 16 ns output budget left nothing. A
+  first fix ended the bound at the reset pins; signoff-02 (every check but
+  drc, on the same layout) then passed the shift output but failed
+  ``constrained`` and ``sdc``, because ``mrst_n`` to ``cfg_in_ready`` became
+  a clocked path with a zero input delay and its hold cut, and ``make ci``
+  failed at ``signoff --early`` for the same reason. The bound of one core
+  period now covers every reset path again, and a path to an output gets
+  the 40 ns shift period. slack, sdc, constrained and exceptions were run
+  again on the same layout: all pass but the functional setup miss, and
+  ``runs/signoff.csv`` holds their renewed figures.
 - The ``rtl`` proof finds no partner for ``u_ig1.upd_addr[8]``,
   ``u_ig3.upd_addr[8]`` (constant) and ``cm_wr_ack`` (merged with the
   acknowledge state). Listing them under ``[[retimed]]`` on the cts-04

@@ -62,15 +62,17 @@ final netlist, the four-state run, insertion delay, skew and clock-path
 slew, SRAM capture hold, the floorplan and utilization check). In sign-off
 run signoff-01 these pass: lock, design, bench, coverage, mutants, gatesim,
 size, equiv, structure, crossings, placement, macros, parasitics, corners,
-constrained, exceptions, sdc, power, rebuilt.
+constrained, exceptions, sdc, power, rebuilt, goals (20 checks; verdict
+SIGNOFF FAIL).
 
 Open, each with its figure in `signoff/pending`:
 
 - Routing. The channels between the macros cannot carry the wiring at 46%
   utilization (route-01, congestion-01): global route ends with 186,695
   overflow (met1 113%, met2 111%), and detailed route, stopped after two
-  iterations, leaves 587,239 violations, so `routing`, `drc` and `lvs` fail
-  and the timing and electrical figures rest on detoured wires. Blockages
+  iterations, leaves 587,239 violations, so `routing`, `drc` (160,536
+  markers) and `lvs` fail and the timing and electrical figures rest on
+  detoured wires. Blockages
   over the edge channels halve the overflow at the same outline
   (`flow/edge_channels.tcl`, measured in congestion-01, not yet in the
   flow); with 20 um halos and 8 profiles it falls to 27,500. The floorplan
@@ -90,8 +92,9 @@ Open, each with its figure in `signoff/pending`:
   `ir`): the hook that made them left them off the supply nets. It is fixed
   in the flow (commit a08ad07); the routed database predates the fix.
 - In `shift`, the reset bound ran to the outputs and left -10.09 ns from
-  `mrst_n` to `cfg_in_ready`; the bound now ends at the reset pins, and
-  timing was run again on the same database (signoff-02).
+  `mrst_n` to `cfg_in_ready` in signoff-01; a path from a reset to an output
+  now gets the shift period, and the timing checks run again on the same
+  database pass but for the functional setup miss.
 - `make signoff` has run here item by item on the route-02 build, not yet
   in one pass from a clean checkout (about four hours).
 - The debounce and robbed-bit cases 13 and 14 of the Design review, listed
