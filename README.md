@@ -45,6 +45,7 @@ sign-off run signoff-01 on the routed database of commit caf3f6d (runs/).
 | outline | about 1.3:1, wider east-west | core 2,301.84 x 1,988.32 um, 1.16:1 | synth-02, 7553078 |
 | routing on met1 to met4 | no overflow before detailed route | 186,695 overflow at global route; 587,239 violations after two detailed iterations | route-02 |
 | static IR drop | 3% per rail | 0.24% (4.36 mV) from the met5 strap ends, on a copy of the routed database with the 14 trunk inverters' supplies tied; sign-off's own run could not count them | signoff-01, caf3f6d |
+| power on the sustained workload | (no target) | 139.9 mW at tt, SRAMs at 4 mW each | signoff-01, caf3f6d |
 | cells | about 38,000 | 70,589 (10 profiles) | synth-02, 7553078 |
 
 ## Closed and open
