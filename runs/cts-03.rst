@@ -11,7 +11,7 @@ under the taps. The 370 clock gates are sized to sdlclkp_4 and moved to the
 centroid of their flops, with a clkbuf_16 beside the 200 whose flops spread
 over more than 200 um. The trunk inverters are marked dont_touch, because
 the flow's ``repair_clock_inverters`` otherwise clones them ahead of the
-tree builder. Development ran on place-03 (helper databases, 12 trials), from
+tree builder. Development ran on place-03 (12 trials on copies of its database), from
 5.20/2.13 ns of cts-01 to 4.33/1.35 ns at ss.
 
 cts-03 (commit 467d43d) put ``u_c0/clk0`` on an ``mclk`` leaf: the hook took
