@@ -136,6 +136,6 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-`make ci` took 14 minutes from a clean clone at c3e8b83, with the function
+`make ci` took 12 minutes from a clean clone at bf42e7e, with the function
 checks beside synthesis, floorplan and global placement. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
