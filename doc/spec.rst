@@ -489,7 +489,12 @@ crosses a macro, so the channels carry all traffic between columns.
      - 65, less the power straps
 
 The width above W_min goes to the west and east channels in proportion to the
-cell area placed there. Global route overflow is the check on the channels.
+cell area placed there. Every channel, between two macros or between a macro
+and the core edge, carries a partial placement blockage of 30% density, so
+that it keeps room for its capture registers, address buffers and port
+registers but does not fill with the large tables, whose wires would take
+the tracks that the traffic between columns needs. Global route overflow is
+the check on the channels.
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~

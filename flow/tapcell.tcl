@@ -46,3 +46,5 @@ foreach a $boxes {
     }
   }
 }
+
+source [file join $::env(TSI_FLOW) edge_channels.tcl]
