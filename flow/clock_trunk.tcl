@@ -51,16 +51,79 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-proc centroid {iterms} {
+# entries are lists of an object and its x and y
+proc centre_of {entries} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  foreach entry $entries {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
   }
-  set count [llength $iterms]
+  set count [llength $entries]
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc located {iterms} {
+  lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }
+}
+
+# Splits a group along its longer side until no part weighs more than limit
+# or has a half-perimeter over span. An entry weighs 1 unless a fourth field
+# says otherwise. The cut falls in the widest gap of the middle half of the
+# weight, so that groups follow the channels between macros.
+proc split_group {entries limit span} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set weight 0
+  foreach entry $entries {
+    incr weight [expr {[llength $entry] > 3 ? [lindex $entry 3] : 1}]
+  }
+  set count [llength $entries]
+  if {$count < 2 || ($weight <= $limit && $dx + $dy <= $span)} {
+    return [list $entries]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $entries]
+  set cut 0
+  set widest -1
+  set sum 0
+  for {set index 1} {$index < $count} {incr index} {
+    set entry [lindex $sorted $index-1]
+    incr sum [expr {[llength $entry] > 3 ? [lindex $entry 3] : 1}]
+    if {4 * $sum < $weight || 4 * $sum > 3 * $weight} {
+      continue
+    }
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $entry $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  if {$cut == 0} {
+    set cut [expr {$count / 2}]
+  }
+  return [concat [split_group [lrange $sorted 0 $cut-1] $limit $span] \
+    [split_group [lrange $sorted $cut end] $limit $span]]
+}
+
+# Splits a group into exactly the given number of parts, a power of two.
+proc split_into {entries parts} {
+  if {$parts <= 1 || [llength $entries] < 2} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $entries]
+  set cut [expr {[llength $sorted] / 2}]
+  return [concat [split_into [lrange $sorted 0 $cut-1] [expr {$parts / 2}]] \
+    [split_into [lrange $sorted $cut end] [expr {$parts / 2}]]]
 }
 
 # macro columns
@@ -95,13 +158,15 @@ proc region {x} {
 }
 
 # clock gates beside their registers
-# Each gate moves to the centroid of the registers it clocks and is sized up
-# to drive them. A gate whose registers spread wider than it can drive within
-# the slew limit gets a buffer beside it for them.
-set gate_span 200
+# Each gate moves to the centroid of the registers it clocks and drives them
+# through leaf buffers of up to 24 registers within 300 um. The sdlclkp_4
+# alone reaches 150 ps of clock slew at the typical corner with about 45 fF,
+# which few of its 16-register words stay under. A gate whose registers need
+# more than one leaf drives a buffer beside it, which drives the leaves.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gates 0
-set buffered 0
+set gate_leaves 0
+set ::wide_gates {}
 foreach inst [$block getInsts] {
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     continue
@@ -117,24 +182,29 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst swapMaster $gate_master
-  lassign [clear_of_macros {*}[centroid $loads]] x y
+  set entries [located $loads]
+  lassign [clear_of_macros {*}[centre_of $entries]] x y
   $inst setLocation [expr {round($x - [$gate_master getWidth] / 2)}] [expr {round($y - [$gate_master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   incr gates
-  set box [$gated_net getTermBBox]
-  if {[$box dx] + [$box dy] <= $gate_span * $dbu} {
-    continue
-  }
   foreach iterm $loads {
     $iterm disconnect
   }
-  set net [clock_buffer gate_$gates clkbuf_16 $gated_net $x [expr {$y + [$gate_master getHeight]}]]
-  foreach iterm $loads {
-    $iterm connect $net
+  set leaves [split_group $entries 24 [expr {300 * $dbu}]]
+  if {[llength $leaves] > 1} {
+    set gated_net [clock_buffer gate_$gates clkbuf_16 $gated_net $x [expr {$y + [$gate_master getHeight]}]]
+    lappend ::wide_gates [$inst findITerm CLK]
   }
-  incr buffered
+  foreach leaf $leaves {
+    incr gate_leaves
+    lassign [clear_of_macros {*}[centre_of $leaf]] leaf_x leaf_y
+    set net [clock_buffer gate_leaf_$gate_leaves clkbuf_16 $gated_net $leaf_x $leaf_y]
+    foreach entry $leaf {
+      [lindex $entry 0] connect $net
+    }
+  }
 }
-puts "clock gates moved to their registers: $gates, with a buffer: $buffered"
+puts "clock gates moved to their registers: $gates, [llength $::wide_gates] of them with a buffer, $gate_leaves leaf buffers"
 
 # buffers at the clock pins
 # The pins sit on the south edge, a millimetre from the root. Driven from the
@@ -158,87 +228,233 @@ foreach {port master} {clk clkinv_16 mclk clkbuf_16} {
   dict set pin_loads $port $loads
 }
 # The tree builder moves the driver of each net it is given to the centre of
-# that net's sinks, so mclk gets a tap apart from its pin buffer.
-set management_net [clock_buffer tap_mclk clkbuf_16 [dict get $pin_nets mclk] {*}[centroid [dict get $pin_loads mclk]]]
-foreach iterm [dict get $pin_loads mclk] {
-  $iterm connect $management_net
+# that net's sinks, so mclk gets a tap apart from its pin buffer. Its leaves
+# are placed here as for clk, since the tree builder's own leaves of up to 15
+# registers spread over 800 um of wire (0.28 ns of slew at the typical corner).
+set management_entries [located [dict get $pin_loads mclk]]
+set management_net [clock_buffer tap_mclk clkbuf_16 [dict get $pin_nets mclk] {*}[centre_of $management_entries]]
+set management_leaves 0
+foreach leaf [split_group $management_entries 24 [expr {200 * $dbu}]] {
+  incr management_leaves
+  lassign [clear_of_macros {*}[centre_of $leaf]] leaf_x leaf_y
+  set net [clock_buffer leaf_mclk_$management_leaves clkbuf_16 $management_net $leaf_x $leaf_y]
+  foreach entry $leaf {
+    [lindex $entry 0] connect $net
+  }
 }
+puts "mclk leaves: $management_leaves"
 set sinks [dict get $pin_loads clk]
 set pin_net [dict get $pin_nets clk]
 
 # root at the die centre
 set die [$block getDieArea]
 lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]] root_x root_y
-set root_net [clock_buffer root clkinv_16 $pin_net $root_x $root_y]
 puts "root at [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] um"
 
-# taps of the trunk
-# The registers of each column are split into a south and a north half at the
-# root, and a half of more than 1,500 registers again at its median x, to keep
-# the tree built below each tap small. Gates get one tap in each column.
+# taps and leaves
+# Registers are grouped by column and by side of the root, each side cut into
+# parts of up to 1,000 registers within 1,500 um, and each part into taps of
+# up to 160 registers within 400 um. Every tap drives leaves of up to 20
+# registers within 120 um, which keeps the clock slew at the registers under
+# 150 ps at the typical corner. The leaves are placed here because the tree
+# builder put a root buffer beside every tap and one or two levels of
+# clkbuf_16 below it, 0.6 to 1.1 ns at the slow corner.
+# A gate weighs as much as eight registers when the parts are cut.
 set groups [dict create]
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] found x y
+foreach entry [located $sinks] {
+  lassign $entry iterm x y
   if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend groups "[region $x] gates" $iterm
-  } else {
-    dict lappend groups "[region $x] [expr {$y < $root_y ? "south" : "north"}]" $iterm
+    lappend entry 8
   }
-}
-foreach group [dict keys $groups] {
-  set loads [dict get $groups $group]
-  if {[lindex $group 1] eq "gates" || [llength $loads] <= 1500} {
-    continue
-  }
-  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
-  set middle [expr {[llength $ordered] / 2}]
-  dict set groups "$group west" [lmap entry [lrange $ordered 0 [expr {$middle - 1}]] {lindex $entry 0}]
-  dict set groups "$group east" [lmap entry [lrange $ordered $middle end] {lindex $entry 0}]
-  dict unset groups $group
+  dict lappend groups [list [region $x] [expr {$y < $root_y ? "south" : "north"}]] $entry
 }
 
-proc tap {name master input_net loads} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [clear_of_macros {*}[centroid $loads]] x y
-  set net [clock_buffer tap_$name $master $input_net $x $y]
-  foreach iterm $loads {
-    $iterm connect $net
-  }
-  puts [format "tap %s: %d sinks at %.1f %.1f um" $name [llength $loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  return [$net getName]
-}
-
-# The trunk is built of inverters, which are about twice as fast as buffers
-# on these wires: pin, root, column and tap. Most gates lie in the centre, and
-# their tap is a buffer on the root, one stage ahead of the register taps to
-# make up for the gate below it.
-set tap_nets {}
+# The trunk is built of inverters: pin, root, column, part, branch and tap.
+# An inverter drives one direction only where the wire is long, so the root
+# is one inverter for each column and the column one for each part, side by
+# side. The column inverters are clkinv_8, so that the root drives up to ten
+# of them. Gate taps are buffers on the part, one stage ahead of the register
+# taps to make up for the gate below them. A gate with a buffer of its own is
+# one stage later again, so its taps are buffers on the root, at the column.
+set tap_count 0
+set leaf_count 0
+set ::balanced {}
 foreach side {west centre east} {
-  set halves [lsort [lmap group [dict keys $groups "$side *"] {
-    if {[lindex $group 1] eq "gates"} continue
-    set group
-  }]]
-  set sum_x 0
-  foreach half $halves {
-    set sum_x [expr {$sum_x + [lindex [centroid [dict get $groups $half]] 0]}]
-  }
-  lassign [clear_of_macros [expr {$sum_x / [llength $halves]}] $root_y] column_x column_y
-  set column_net [clock_buffer column_$side clkinv_16 $root_net $column_x $column_y]
-  puts [format "column %s at %.1f %.1f um" $side [expr {$column_x / $dbu}] [expr {$column_y / $dbu}]]
-
-  if {[dict exists $groups "$side gates"]} {
-    set loads [dict get $groups "$side gates"]
-    if {$side eq "centre"} {
-      lappend tap_nets [tap ${side}_gates clkbuf_16 $root_net $loads]
-    } else {
-      lappend tap_nets [tap ${side}_gates clkinv_16 $column_net $loads]
+  set root_net [clock_buffer root_$side clkinv_16 $pin_net $root_x $root_y]
+  set column_x [lindex [centre_of [concat {*}[dict values [dict filter $groups key "$side *"]]]] 0]
+  lassign [clear_of_macros $column_x $root_y] column_x column_y
+  set wide {}
+  foreach entry [concat {*}[dict values [dict filter $groups key "$side *"]]] {
+    if {[lsearch -exact $::wide_gates [lindex $entry 0]] >= 0} {
+      lappend wide [lrange $entry 0 2]
     }
   }
-  foreach half $halves {
-    lappend tap_nets [tap [join $half _] clkinv_16 $column_net [dict get $groups $half]]
+  if {[llength $wide] > 0} {
+    foreach group [split_group $wide 8 [expr {800 * $dbu}]] {
+      incr tap_count
+      set net [clock_buffer tap_$tap_count clkbuf_16 $root_net $column_x $column_y]
+      foreach entry $group {
+        [lindex $entry 0] connect $net
+      }
+      lappend ::balanced clkbuf_tap_$tap_count
+      puts [format "tap %d: %d gates with a buffer, from the %s column" $tap_count [llength $group] $side]
+    }
+  }
+  foreach half {south north} {
+    if {![dict exists $groups [list $side $half]]} {
+      continue
+    }
+    set part_index 0
+    foreach part [split_group [dict get $groups [list $side $half]] 1000 [expr {1500 * $dbu}]] {
+      incr part_index
+      set name ${side}_${half}_$part_index
+      set registers {}
+      set gates {}
+      foreach entry $part {
+        set iterm [lindex $entry 0]
+        if {[lsearch -exact $::wide_gates $iterm] >= 0} {
+          continue
+        } elseif {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates $entry
+        } else {
+          lappend registers $entry
+        }
+      }
+      set register_taps {}
+      if {[llength $registers] > 0} {
+        foreach group [split_group $registers 160 [expr {400 * $dbu}]] {
+          lappend register_taps [list $group {*}[clear_of_macros {*}[centre_of $group]]]
+        }
+      }
+      set gate_taps {}
+      if {[llength $gates] > 0} {
+        foreach group [split_group $gates 128 [expr {400 * $dbu}]] {
+          lappend gate_taps [list $group {*}[clear_of_macros {*}[centre_of $group]]]
+        }
+      }
+      if {[llength $register_taps] + [llength $gate_taps] == 0} {
+        continue
+      }
+      set column_net [clock_buffer column_$name clkinv_8 $root_net $column_x $column_y]
+      lassign [clear_of_macros {*}[centre_of [concat $register_taps $gate_taps]]] part_x part_y
+      set part_net [clock_buffer part_$name clkinv_16 $column_net $part_x $part_y]
+
+      foreach member $gate_taps {
+        lassign $member group tap_x tap_y
+        incr tap_count
+        set net [clock_buffer tap_$tap_count clkbuf_16 $part_net $tap_x $tap_y]
+        foreach entry $group {
+          [lindex $entry 0] connect $net
+        }
+        lappend ::balanced clkbuf_tap_$tap_count
+      }
+
+      set branches 1
+      while {$branches < 4 && $branches * 4 < [llength $register_taps]} {
+        set branches [expr {$branches * 2}]
+      }
+      puts [format "part %s at %.1f %.1f um: %d registers, %d gates, %d branches, %d register taps, %d gate taps" \
+        $name [expr {$part_x / $dbu}] [expr {$part_y / $dbu}] [llength $registers] [llength $gates] \
+        $branches [llength $register_taps] [llength $gate_taps]]
+      if {[llength $register_taps] == 0} {
+        continue
+      }
+      set branch_index 0
+      foreach branch [split_into $register_taps $branches] {
+        incr branch_index
+        lassign [clear_of_macros {*}[centre_of $branch]] branch_x branch_y
+        set branch_net [clock_buffer branch_${name}_$branch_index clkinv_16 $part_net $branch_x $branch_y]
+        foreach member $branch {
+          lassign $member group tap_x tap_y
+          incr tap_count
+          set tap_net [clock_buffer tap_$tap_count clkinv_16 $branch_net $tap_x $tap_y]
+          foreach leaf [split_group $group 20 [expr {120 * $dbu}]] {
+            incr leaf_count
+            lassign [clear_of_macros {*}[centre_of $leaf]] leaf_x leaf_y
+            set net [clock_buffer leaf_$leaf_count clkbuf_16 $tap_net $leaf_x $leaf_y]
+            foreach entry $leaf {
+              [lindex $entry 0] connect $net
+            }
+          }
+          lappend ::balanced clkbuf_tap_$tap_count
+        }
+      }
+    }
   }
 }
+puts "clock taps: $tap_count, register leaves: $leaf_count"
 
-# trees below the taps, and the management clock's own
-lappend tap_nets [$management_net getName]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tap_nets]]
+# balance of the taps
+# Taps near their column are reached early. Each tap whose registers are
+# clocked on average earlier than the latest tap's average is slowed in steps
+# of about 0.125 ns at the slow corner, timed at placement parasitics: a
+# clkbuf_16 ahead of it for two steps, and a register tap taken down to
+# clkinv_8 for one. A delay cell of larger input would slow the stage above.
+proc tap_arrival {tap} {
+  set sum 0.0
+  set count 0
+  set inst [[ord::get_db_block] findInst $tap]
+  set output [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]
+  set nets [list [[$inst findITerm $output] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *__clkbuf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match *__sdlclkp_* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        set sum [expr {$sum + [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+# The clocks are propagated ahead of the parasitics, or the arrivals stay ideal.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach tap $::balanced {
+  dict set arrivals $tap [tap_arrival $tap]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+set delayed 0
+set halved 0
+dict for {tap arrival} $arrivals {
+  set steps [expr {round(($latest - $arrival) / 0.125)}]
+  set inst [$block findInst $tap]
+  if {$steps % 2 == 1 && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkinv_16"} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+    $inst setDoNotTouch 1
+    incr halved
+  }
+  if {$steps < 2} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $input disconnect
+  lassign [$inst getLocation] x y
+  for {set index 1} {$index <= $steps / 2} {incr index} {
+    set net [clock_buffer delay_${index}_[string range $tap 7 end] clkbuf_16 $net $x [expr {$y - $index * 2720}]]
+    incr delayed
+  }
+  $input connect $net
+  $inst setDoNotTouch $touch
+}
+unset_propagated_clock [all_clocks]
+puts [format "taps from %.3f to %.3f ns balanced with %d buffers, %d taps taken down to clkinv_8" \
+  $earliest $latest $delayed $halved]
+
+# the management clock's own tree
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$management_net getName]]]

@@ -57,8 +57,8 @@ export SETUP_SLACK_MARGIN = 0.0
 # line ahead of it.
 export PRE_CTS_TCL = $(TSI_FLOW)/pre_cts.tcl
 CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# Leaves of up to 30 registers within 100 um took one level off the tree
-# against 20 within 60 um.
+# The clock hooks place every clk buffer and the mclk leaves, so the tree
+# builder only joins the mclk leaves to their tap.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
   -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -apply_ndr none

@@ -73,16 +73,20 @@ proc nearest {insts x y} {
 set block [ord::get_db_block]
 
 # sram clock pins onto the tree
-# Each macro clock pin joins the free leaf within 300 um that is clocked
-# closest to 0.2 ns after the latest of its capture registers, an earlier leaf
-# counting three times as far, or else the latest register's own leaf. The
-# macro drives read data until shortly after the next rising edge, and its
-# Liberty view states no output hold, so no capture register may be clocked
-# after its macro. The 0.2 ns covers the derates on the separate branches of
-# the macro and its registers. Only leaves of the registers' own clock are
-# taken, since the mclk tree also reaches the south. A port without readers
-# joins the leaf of the nearest register of its own wrapper. Gated leaves are
-# never used, since the macro must see every edge.
+# Each macro clock pin is driven by a buffer of its own, so that the wire to
+# the macro stays within the clock slew bar of the typical corner. A read port's
+# buffer hangs behind the free leaf within 300 um that is clocked closest to
+# the latest of its capture registers (an earlier leaf counting three times as
+# far), or else behind the latest register's own leaf. The macro drives read
+# data until shortly after the next rising edge, and its Liberty view states
+# no output hold, so no capture register may be clocked after its macro. The
+# buffer puts the macro about 0.25 ns (slow) and 0.1 ns (fast) after the leaf,
+# which covers the derates on the separate branches. A port without readers
+# has no such bound, and its buffer is fed from the net ahead of the leaf
+# nearest to the pin, of the clock of its own wrapper's registers. A buffer
+# stands halfway between its leaf and the pin. Only leaves of the registers'
+# own clock are taken, since the mclk tree also reaches the south. Gated
+# leaves are never used, since the macro must see every edge.
 set register_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] $pin
@@ -98,7 +102,6 @@ dict for {iterm pin} $register_pins {
   dict set leaves $net [list [get_property $pin arrival_max_rise] $x $y $clocks]
 }
 set reach [expr {300 * [$block getDbUnitsPerMicron]}]
-set delay 0.2
 foreach {inst_name pin_name root_name} $::detached_clock_pins {
   set inst [$block findInst $inst_name]
   if {![[$inst getMaster] isBlock]} {
@@ -129,7 +132,7 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
       }
     }
     lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set target [expr {$latest + $delay}]
+    set target $latest
     set best_score 1e12
     dict for {net entry} $leaves {
       lassign $entry arrival x y clocks
@@ -156,11 +159,43 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
     }
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set leaf [[clock_iterm [nearest $own $pin_x $pin_y]] getNet]
-    set reason "no readers, nearest register of $wrapper"
+    set macro_clocks [lindex [dict get $leaves $leaf] 3]
+    set best_distance 1e12
+    dict for {net entry} $leaves {
+      lassign $entry arrival x y clocks
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$clocks eq $macro_clocks && $distance < $best_distance} {
+        set leaf $net
+        set best_distance $distance
+      }
+    }
+    set reason "no readers, clocked as $wrapper"
+    set leaf [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
   }
-  $clock_pin connect $leaf
-  puts "$inst_name/$pin_name on [$leaf getName] ($reason)"
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set name [string map {/ _} $inst_name]_$pin_name
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $net
+  foreach iterm [$buffer getITerms] {
+    switch [[$iterm getMTerm] getName] {
+      VPWR - VPB { $iterm connect [$block findNet VDD] }
+      VGND - VNB { $iterm connect [$block findNet VSS] }
+    }
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  $clock_pin connect $net
+  puts "$inst_name/$pin_name on a buffer on [$leaf getName] ($reason)"
 }
+
+# legalize the macro buffers
+detailed_placement
 
 # tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
