@@ -16,5 +16,7 @@ route-02,caf3f6d,global route,,,,186695,,,cts-04 database; met1 113% met2 111%; 
 route-02,caf3f6d,detailed route,-1.53,-280.7,0.01,186695,587239,,two iterations; ss setup and worst hold (shift at ff) from signoff-01 with extracted parasitics
 signoff-01,caf3f6d,sign-off,-1.53,-280.7,0.01,186695,587239,,SIGNOFF FAIL; 19 checks pass; grid ir antenna routing electrical slack clocks rtl lvs drc open; IR 0.24% with the trunk supplies tied
 route-03,31f2b2c,global route,,,,93574,,,make signoff from a clean checkout; edge channel blockages; met1 91% met2 92%; cts-04 tree (0.056 setup and 0.050 hold after its repair)
+route-03,31f2b2c,detailed route,-2.70,-304.6,-0.091,93574,373629,,two iterations; timing from signoff-02 with extracted parasitics
+signoff-02,31f2b2c,sign-off,-2.70,-304.6,-0.091,93574,75689,,make signoff from a clean checkout; SIGNOFF FAIL; 20 checks pass; grid and ir pass but kept stale pending rows; sram-hold -0.168 ns; clk 4.76/1.34 ns at ss
 cts-05,7191cb7,clock tree,-0.064,-0.064,0.037,,,,hooks place every clk buffer; route-03 placement; clk insertion 3.406 ns and skew 0.575 ns at ss (1.440 and 0.250 at ff); 0 clock pins over 150 ps at tt
 congestion-02,31f2b2c,global route,,,,73954,,,control at 46%; 40% gives 104037 and 30 um halos 48454 at i10; no outline reaches zero
