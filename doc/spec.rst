@@ -281,6 +281,17 @@ the south centre, and a trunk reaches the three macro columns. Insertion
 delay is at most 3.5 ns and skew at most 0.6 ns, both over every register
 and macro clock pin, at each corner and mode.
 
+The tree is built of inverters down to the taps: an inverter at the pin,
+one root inverter per column at the die centre, a column inverter for each
+part of up to 1,000 registers, a part inverter, up to four branch inverters
+and the taps. Below a tap, a clkbuf_16 leaf drives up to 20 registers within
+120 um, which keeps the clock-pin slew under 150 ps at the typical corner.
+Each clock gate stands at the centre of its registers and drives them
+through leaves of its own, and its tap sits one stage higher to make up for
+the gate. The taps are timed after placement and the early ones slowed in
+steps of about 0.125 ns at the slow corner. ``mclk`` has its own leaves
+joined by the tree builder.
+
 Each macro clock pin is balanced with the capture registers of its read
 data. The SRAM clock arrival starts the half-cycle read path, and the
 capture must also meet hold against the macro's output hold after the next

@@ -20,3 +20,6 @@ route-03,31f2b2c,detailed route,-2.70,-304.6,-0.091,93574,373629,,two iterations
 signoff-02,31f2b2c,sign-off,-2.70,-304.6,-0.091,93574,75689,,make signoff from a clean checkout; SIGNOFF FAIL; 20 checks pass; grid and ir pass but kept stale pending rows; sram-hold -0.168 ns; clk 4.76/1.34 ns at ss
 cts-05,7191cb7,clock tree,-0.064,-0.064,0.037,,,,hooks place every clk buffer; route-03 placement; clk insertion 3.406 ns and skew 0.575 ns at ss (1.440 and 0.250 at ff); 0 clock pins over 150 ps at tt
 congestion-02,31f2b2c,global route,,,,73954,,,control at 46%; 40% gives 104037 and 30 um halos 48454 at i10; no outline reaches zero
+route-04,7191cb7,global route,,,,102322,,,cts-05 tree on route-03's placement; met1 91% met2 92%
+route-04,7191cb7,detailed route,-3.10,-335.1,-0.153,102322,454506,,two iterations; timing from signoff-03 with extracted parasitics
+signoff-03,7191cb7,sign-off,-3.10,-335.1,-0.153,102322,87056,,SIGNOFF OPEN; 22 checks pass; clk 3.98/1.23 ns at ss after routing; 128 clock pins over 150 ps at tt; sram-hold -0.008 ns
