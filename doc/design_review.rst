@@ -106,10 +106,12 @@ reading of the plan and held for it. Each case is covered by a testbench run
        (Specification, Outline). Below 0.684 mm2 of cells the channels
        bind, so the number of profiles is chosen to stay above it. Open:
        at 46% the channels do not route (186,695 global route overflow in
-       route-02); edge channel blockages halve it, and 20 um halos with 8
-       profiles bring it to 27,500 (congestion-01).
-     - floorplan check in CI, global route overflow (route-01, route-02,
-       congestion-01), placed utilization in runs/
+       route-02). Edge channel blockages, now in the floorplan, halve it
+       (93,574 in route-03). Lower utilization makes it worse and wider
+       halos stop near 48,500 (congestion-02); the rest sits in the centre
+       tables.
+     - floorplan check in CI, global route overflow (route-01 to route-04,
+       congestion-01, congestion-02), placed utilization in runs/
    * - 10 SRAM pin limits
      - The 0.04 ns maximum transition on address and mask pins is missed
        even by buf_16 driving one pin. A byte mux in mid-span put more than

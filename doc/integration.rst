@@ -277,6 +277,6 @@ register clock pin near the mean clock arrival (``-reference_pin``), which
 exists only in the netlist, so they serve flat timing with ``tsi.v`` and the
 SPEF. With the Liberty model the top level applies its own budgets.
 
-The views were last built from the routed database of run route-02, whose
-routing is not clean (runs/, signoff-01), so they serve integration trials
+The views were last built from the routed database of run route-04, whose
+routing is not clean (runs/, signoff-03), so they serve integration trials
 only.

@@ -135,7 +135,6 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-`make ci` took 15 minutes from a clean clone at 5d0f842 (while a detailed
-route ran beside it), with the function checks beside synthesis, floorplan
+`make ci` took 13 minutes from a clean clone at 3e82f07, with the function checks beside synthesis, floorplan
 and global placement. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
