@@ -77,7 +77,9 @@ module tsi_cm_stage (
   logic [ENTRIES-1:0] forced;
   logic [ENTRIES-1:0] forced_epoch;
   logic [ENTRIES-1:0] blocked;
-  logic [5:0]  blocker [ENTRIES];
+  // Packed, because Yosys merged the 64 write ports of the unpacked array into two 192-bit
+  // words, whose register names no longer give the entry.
+  logic [ENTRIES-1:0][5:0] blocker;
   logic [11:0] dest [ENTRIES];
   logic [15:0] data [ENTRIES];
 

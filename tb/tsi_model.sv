@@ -271,6 +271,7 @@ package tsi_model;
     // a write cut by a reset, until a read shows whether it was executed
     int unsure_address;
     logic [15:0] unsure_values [2];
+    bit unsure_old_known;
 
     // management domain
     int bad_crc_low;
@@ -943,17 +944,28 @@ package tsi_model;
     endfunction
 
     // a REG_WRITE that a reset cut: a later read of the register settles it
+    // A profile word that was never written has no reset value, so its old value may be anything.
     function void write_unsure(input logic [15:0] address, input logic [15:0] data);
       logic [15:0] old_value;
       logic [15:0] new_value;
+      bit old_known;
       bit known;
-      register_value(address, old_value, known);
+      int first;
+      int second;
+      int kind;
+      register_value(address, old_value, old_known);
       write_register(address, data);
       register_value(address, new_value, known);
       write_register(address, old_value);
+      kind = decode_address(address, first, second);
+      if (!old_known && kind == REG_PROFILE)
+        profile_known[first][second] = 0;
+      if (!old_known && kind == REG_COND)
+        profile_known[first][36] = 0;
       unsure_address = int'(address);
       unsure_values[0] = old_value;
       unsure_values[1] = new_value;
+      unsure_old_known = old_known;
     endfunction
 
     function void settle(input logic [15:0] address, input logic [15:0] value);
@@ -974,7 +986,7 @@ package tsi_model;
       case (opcode)
         OP_REG_READ: begin
           if (int'(argument) == unsure_address) begin
-            found.push_back('{value: unsure_values[0], mask: 16'hFFFF});
+            found.push_back('{value: unsure_values[0], mask: unsure_old_known ? 16'hFFFF : 16'h0000});
             found.push_back('{value: unsure_values[1], mask: 16'hFFFF});
           end else if (decode_address(argument, low, high) == REG_STATE) begin
             low = count_state(STAGED) + count_state(ARMED);

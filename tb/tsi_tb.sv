@@ -29,8 +29,9 @@ module tsi_tb;
 
   logic clk;
   logic mclk;
-  logic rst_n;
-  logic mrst_n;
+  // high until the first reset, so that it starts with a falling edge from any start state
+  logic rst_n = 1'b1;
+  logic mrst_n = 1'b1;
 
   logic ig_valid [4];
   logic [7:0] ig_data [4];
