@@ -45,8 +45,8 @@ all: place
 define stamp
 	@mkdir -p $(STAMPS)
 	@if [ -z "$(strip $(RTL))" ]; then echo "no RTL: design.json has no files, or give RTL=..."; exit 1; fi
-	@{ sha256sum $(1); sed '/^# $(2)$$/,$$d' flow/config.mk | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); sed '/^# $(2)$$/,$$d' flow/config.mk | sha256sum; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 views: $(VIEWS)/$(SRAM).lef
@@ -402,52 +402,57 @@ $(POWER_SOURCES): $(RESULTS)/2_floorplan.odb
 
 # sign-off: the flow to GDS, the hand-off views, the sign-off command and the
 # project's own scripts. Every item runs, and one that fails fails the whole,
-# SIGNOFF OPEN included.
+# SIGNOFF OPEN included. Once the base is final, its items and the ECO's
+# run side by side.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 FINAL_DB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(HANDOFF)/tsi_CORNER.spef
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 signoff-run:
-	signoff run signoff/tsi.toml $(SIGNOFF_FLAGS) --out build/signoff/tsi
+	signoff run signoff/tsi.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tsi
 	@test "$$(python3 -c 'import json; print(json.load(open("build/signoff/tsi/report.json"))["verdict"])')" = PASS
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; failed=0; \
-	item() { \
+	@item() { \
 	  name=$$1; shift; log=$(SIGNOFF_LOGS)/$$name.log; \
-	  if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then \
-	    verdict=PASS; passed=$$((passed + 1)); \
-	  else \
-	    verdict=FAIL; failed=$$((failed + 1)); \
-	  fi; \
+	  if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  detail=$$(grep '^SIGNOFF ' $$log | tail -1); \
 	  [ -n "$$detail" ] || detail=$$(grep -m1 -E '^FAIL|No rule to make target' $$log); \
 	  [ -n "$$detail" ] || detail=$$(grep -v '^[[:space:]]*$$' $$log | tail -1); \
 	  echo "$$verdict $$name: $$detail"; \
 	}; \
-	item flow finish; \
-	item handoff handoff; \
-	item power-sources $(POWER_SOURCES); \
-	item signoff signoff-run; \
-	item scan-sim scan-sim SCAN_DB=$(FINAL_DB) SCAN_WORK=build/dft/scan-sim-final; \
-	item xcheck xcheck; \
-	item clock-report clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
-	item floorplan check-floorplan CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1; \
-	item sram-hold sram-hold CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
-	item signaling-cases signaling-cases; \
-	item eco eco; \
-	item eco-signoff eco-signoff-run; \
-	item eco-count eco-count; \
-	item eco-scan-sim scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=build/dft/scan-sim-eco; \
-	item eco-clock-report clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt; \
-	item eco-sram-hold sram-hold CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  SRAM_HOLD_REPORT=$(ECO_REPORTS)/sram_hold.txt; \
-	item handoff-eco handoff-eco; \
+	item flow finish > $(SIGNOFF_LOGS)/flow.verdict; \
+	{ \
+	  item handoff handoff; \
+	  item power-sources $(POWER_SOURCES); \
+	  item signoff signoff-run; \
+	  item scan-sim scan-sim SCAN_DB=$(FINAL_DB) SCAN_WORK=build/dft/scan-sim-final; \
+	  item xcheck xcheck; \
+	  item clock-report clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
+	  item floorplan check-floorplan CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1; \
+	  item sram-hold sram-hold CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF); \
+	  item signaling-cases signaling-cases; \
+	} > $(SIGNOFF_LOGS)/base.verdict & \
+	{ \
+	  item eco eco; \
+	  item eco-signoff eco-signoff-run; \
+	  item eco-count eco-count; \
+	  item eco-scan-sim scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=build/dft/scan-sim-eco; \
+	  item eco-clock-report clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt; \
+	  item eco-sram-hold sram-hold CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    SRAM_HOLD_REPORT=$(ECO_REPORTS)/sram_hold.txt; \
+	  item handoff-eco handoff-eco; \
+	} > $(SIGNOFF_LOGS)/eco.verdict & \
+	wait; \
+	cat $(SIGNOFF_LOGS)/flow.verdict $(SIGNOFF_LOGS)/base.verdict $(SIGNOFF_LOGS)/eco.verdict | tee $(SIGNOFF_LOGS)/verdicts.txt; \
+	passed=$$(grep -c '^PASS' $(SIGNOFF_LOGS)/verdicts.txt); \
+	failed=$$(grep -vc '^PASS' $(SIGNOFF_LOGS)/verdicts.txt); \
 	echo "signoff: $$passed passed, $$failed failed, logs in $(SIGNOFF_LOGS)"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq 17
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

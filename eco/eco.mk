@@ -13,7 +13,10 @@ ECO_THREADS ?= 4
 # empty: detailed route runs to the end; a number stops it after that
 # iteration; none keeps the global route of the changed nets, only to try
 # the script on a base whose route has violations
-ECO_DETAIL_ROUTE ?=
+# While the base's own detailed route stops after its second iteration
+# (flow/config.mk), the ECO's stops there too: run to the end, it works
+# through the base's violations (eco-01).
+ECO_DETAIL_ROUTE ?= 1
 
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) TSI_ROOT=$(CURDIR) \
@@ -63,5 +66,5 @@ handoff-eco: $(filter $(ECO_RESULTS)/6_final.gds,$(ECO_HANDOFF_GDS))
 	  HANDOFF_GDS=$(ECO_HANDOFF_GDS) HANDOFF_NAME=tsi_eco HANDOFF_SDC_PREFIX=tsi_eco
 
 eco-signoff-run:
-	signoff run signoff/tsi_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tsi_eco
+	signoff run signoff/tsi_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/tsi_eco
 	@test "$$(python3 -c 'import json; print(json.load(open("build/signoff/tsi_eco/report.json"))["verdict"])')" = PASS
