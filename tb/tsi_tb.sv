@@ -29,7 +29,7 @@ module tsi_tb;
 
   logic clk;
   logic mclk;
-  // high until the first reset, so that it starts with a falling edge from any start state
+  // high until the first reset, which comes after the first clock edges (power_up)
   logic rst_n = 1'b1;
   logic mrst_n = 1'b1;
 
@@ -110,6 +110,7 @@ module tsi_tb;
   tsi_ref model;
   bit started = 0;
   bit started_clocks = 0;
+  bit powered = 0;
   int errors = 0;
   longint checked_bytes = 0;
   longint checked_responses = 0;
@@ -456,247 +457,249 @@ module tsi_tb;
 
   // drivers, set up at the falling edge for the next rising edge
 
-  always @(negedge clk) begin : traffic_driver
-    longint next;
-    bit drive;
-    int ts;
-    int mfp;
-    next = cycle + 1;
-    fr_frame = 1'b0;
-    fr_mframe = random32() % 2 == 1;
-    for (int k = 0; k < 4; k++) begin
-      ig_valid[k] = 1'b0;
-      ig_data[k] = random_byte();
-      ig_ts[k] = 10'(random32());
-      ig_mfp[k] = 5'(random32());
-      eg_strobe[k] = 1'b0;
-      eg_ts[k] = 10'(random32());
-      eg_mfp[k] = 5'(random32());
-    end
-
-    // nothing is offered while rst_n is high but the domain is still in reset
-    drive = core_state == CORE_UP || !rst_n;
-
-    if (markers_on && next >= next_marker) begin
-      if (model.core_up && next >= model.sweep_end - SWEEP_MARGIN - 2 && next <= model.sweep_end + SWEEP_MARGIN + 2) begin
-        next_marker = model.sweep_end + SWEEP_MARGIN + 3;
-      end else if (drive) begin
-        fr_frame = 1'b1;
-        fr_mframe = boundary_allowed();
-        frame_start = next;
-        next_marker = next + frame_length;
-        frame_no++;
-        scenario_frame();
-        plan_frame();
-      end
-    end
-
-    if (probe_core_first && core_state == CORE_UP && rst_n && cycle == core_exit_cycle) begin
-      probe_core_first = 0;
-      probe_done = 1;
-      if (markers_on && next - marker_seen >= 100) begin
-        fr_frame = 1'b1;
-        fr_mframe = 1'b0;
-        frame_start = next;
-        next_marker = next + frame_length;
-        frame_no++;
-        scenario_frame();
-        plan_frame();
-      end
-      ig_valid[probe_channel / 1024] = 1'b1;
-      ig_ts[probe_channel / 1024] = 10'(probe_channel % 1024);
-      ig_mfp[probe_channel / 1024] = 5'(ingress_mfp(probe_channel / 1024, probe_channel % 1024));
-      ig_data[probe_channel / 1024] = probe_byte;
-      ig_last[probe_channel / 1024] = next;
+  always @(negedge clk)
+    if (powered) begin : traffic_driver
+      longint next;
+      bit drive;
+      int ts;
+      int mfp;
+      next = cycle + 1;
+      fr_frame = 1'b0;
+      fr_mframe = random32() % 2 == 1;
       for (int k = 0; k < 4; k++) begin
-        if (next - eg_last[k] >= 4) begin
-          eg_strobe[k] = 1'b1;
-          eg_ts[k] = 10'(1020 + k);
-          eg_mfp[k] = 5'(egress_mfp(k, int'(eg_ts[k])));
-          eg_last[k] = next;
+        ig_valid[k] = 1'b0;
+        ig_data[k] = random_byte();
+        ig_ts[k] = 10'(random32());
+        ig_mfp[k] = 5'(random32());
+        eg_strobe[k] = 1'b0;
+        eg_ts[k] = 10'(random32());
+        eg_mfp[k] = 5'(random32());
+      end
+
+      // nothing is offered while rst_n is high but the domain is still in reset
+      drive = core_state == CORE_UP || !rst_n;
+
+      if (markers_on && next >= next_marker) begin
+        if (model.core_up && next >= model.sweep_end - SWEEP_MARGIN - 2 && next <= model.sweep_end + SWEEP_MARGIN + 2) begin
+          next_marker = model.sweep_end + SWEEP_MARGIN + 3;
+        end else if (drive) begin
+          fr_frame = 1'b1;
+          fr_mframe = boundary_allowed();
+          frame_start = next;
+          next_marker = next + frame_length;
+          frame_no++;
+          scenario_frame();
+          plan_frame();
         end
       end
-    end else if (traffic_on && drive) begin
-      for (int k = 0; k < 4; k++) begin
-        if (shot_ts[k] >= 0 && next == shot_at[k]) begin
-          ts = shot_ts[k];
-          shot_ts[k] = -1;
-          mfp = ingress_mfp(k, ts);
-          ig_valid[k] = 1'b1;
-          ig_ts[k] = 10'(ts);
-          ig_mfp[k] = 5'(mfp);
-          ig_data[k] = ingress_byte(k, ts, mfp);
-          ig_last[k] = next;
-        end else if (ig_plan[k].size() > 0 && next - ig_last[k] >= 8 && !(probe_core_first && k == probe_channel / 1024)) begin
-          if (ig_mode[k] == MODE_PERIODIC ? (next - ig_offset[k]) % ig_period[k] == 0 : below(256) < ig_prob[k]) begin
-            ts = ig_plan[k].pop_front();
+
+      if (probe_core_first && core_state == CORE_UP && rst_n && cycle == core_exit_cycle) begin
+        probe_core_first = 0;
+        probe_done = 1;
+        if (markers_on && next - marker_seen >= 100) begin
+          fr_frame = 1'b1;
+          fr_mframe = 1'b0;
+          frame_start = next;
+          next_marker = next + frame_length;
+          frame_no++;
+          scenario_frame();
+          plan_frame();
+        end
+        ig_valid[probe_channel / 1024] = 1'b1;
+        ig_ts[probe_channel / 1024] = 10'(probe_channel % 1024);
+        ig_mfp[probe_channel / 1024] = 5'(ingress_mfp(probe_channel / 1024, probe_channel % 1024));
+        ig_data[probe_channel / 1024] = probe_byte;
+        ig_last[probe_channel / 1024] = next;
+        for (int k = 0; k < 4; k++) begin
+          if (next - eg_last[k] >= 4) begin
+            eg_strobe[k] = 1'b1;
+            eg_ts[k] = 10'(1020 + k);
+            eg_mfp[k] = 5'(egress_mfp(k, int'(eg_ts[k])));
+            eg_last[k] = next;
+          end
+        end
+      end else if (traffic_on && drive) begin
+        for (int k = 0; k < 4; k++) begin
+          if (shot_ts[k] >= 0 && next == shot_at[k]) begin
+            ts = shot_ts[k];
+            shot_ts[k] = -1;
             mfp = ingress_mfp(k, ts);
             ig_valid[k] = 1'b1;
             ig_ts[k] = 10'(ts);
             ig_mfp[k] = 5'(mfp);
             ig_data[k] = ingress_byte(k, ts, mfp);
             ig_last[k] = next;
+            end else if (ig_plan[k].size() > 0 && next - ig_last[k] >= 8 && !(probe_core_first && k == probe_channel / 1024)) begin
+            if (ig_mode[k] == MODE_PERIODIC ? (next - ig_offset[k]) % ig_period[k] == 0 : below(256) < ig_prob[k]) begin
+              ts = ig_plan[k].pop_front();
+              mfp = ingress_mfp(k, ts);
+              ig_valid[k] = 1'b1;
+              ig_ts[k] = 10'(ts);
+              ig_mfp[k] = 5'(mfp);
+              ig_data[k] = ingress_byte(k, ts, mfp);
+              ig_last[k] = next;
+            end
           end
-        end
-        if (eg_plan[k].size() > 0 && next - eg_last[k] >= 4) begin
-          if (eg_mode[k] == MODE_SCHEDULE ? next - frame_start == longint'(eg_plan_offsets[k][0]) :
-              eg_mode[k] == MODE_PERIODIC ? (next - eg_offset[k]) % eg_period[k] == 0 : below(256) < eg_prob[k]) begin
-            ts = eg_plan[k].pop_front();
-            if (eg_mode[k] == MODE_SCHEDULE)
-              void'(eg_plan_offsets[k].pop_front());
-            eg_strobe[k] = 1'b1;
-            eg_ts[k] = 10'(ts);
-            eg_mfp[k] = 5'(egress_mfp(k, ts));
-            eg_last[k] = next;
+          if (eg_plan[k].size() > 0 && next - eg_last[k] >= 4) begin
+            if (eg_mode[k] == MODE_SCHEDULE ? next - frame_start == longint'(eg_plan_offsets[k][0]) :
+                eg_mode[k] == MODE_PERIODIC ? (next - eg_offset[k]) % eg_period[k] == 0 : below(256) < eg_prob[k]) begin
+              ts = eg_plan[k].pop_front();
+              if (eg_mode[k] == MODE_SCHEDULE)
+                void'(eg_plan_offsets[k].pop_front());
+              eg_strobe[k] = 1'b1;
+              eg_ts[k] = 10'(ts);
+              eg_mfp[k] = 5'(egress_mfp(k, ts));
+              eg_last[k] = next;
+            end
           end
         end
       end
     end
-  end
 
   // the model takes what the block takes, at the same edge
 
-  always @(posedge clk) begin : core_monitor
-    bit accepting;
-    bit strobing [4];
-    pending_t item;
-    byte_queue values;
-    bit any;
-    bit matched;
-    int latency;
-    cycle++;
-    model.now = cycle;
-    accepting = core_state == CORE_UP && rst_n;
-    if (!rst_n) begin
-      core_state = CORE_DOWN;
-      core_high_edges = 0;
-    end else if (core_state != CORE_UP) begin
-      core_high_edges++;
-      if (core_high_edges == 2) begin
-        core_state = CORE_UP;
-        core_exit_cycle = cycle;
-        model.core_release(cycle);
+  always @(posedge clk)
+    if (powered) begin : core_monitor
+      bit accepting;
+      bit strobing [4];
+      pending_t item;
+      byte_queue values;
+      bit any;
+      bit matched;
+      int latency;
+      cycle++;
+      model.now = cycle;
+      accepting = core_state == CORE_UP && rst_n;
+      if (!rst_n) begin
+        core_state = CORE_DOWN;
+        core_high_edges = 0;
+      end else if (core_state != CORE_UP) begin
+        core_high_edges++;
+        if (core_high_edges == 2) begin
+          core_state = CORE_UP;
+          core_exit_cycle = cycle;
+          model.core_release(cycle);
+        end
       end
-    end
 
-    // interface rules of the framers, mappers and markers
-    for (int k = 0; k < 4; k++) begin
-      if (ig_valid[k]) begin
-        if (cycle - ig_seen[k] < 8)
-          fail($sformatf("bench broke the framer rule on lane %0d", k));
-        ig_seen[k] = cycle;
-      end
-      if (eg_strobe[k]) begin
-        if (cycle - eg_seen[k] < 4)
-          fail($sformatf("bench broke the mapper rule on lane %0d", k));
-        eg_seen[k] = cycle;
-      end
-    end
-    if (fr_frame) begin
-      if (cycle - marker_seen < 100)
-        fail("bench markers too close");
-      marker_seen = cycle;
-    end
-
-    if (accepting) begin
-      if (fr_frame)
-        model.marker(fr_mframe);
-      if (fr_frame && fr_mframe)
-        boundaries_seen++;
-      for (int k = 0; k < 4; k++)
-        if (ig_valid[k])
-          model.ingress(k, int'(ig_ts[k]), ig_data[k], int'(ig_mfp[k]));
+      // interface rules of the framers, mappers and markers
       for (int k = 0; k < 4; k++) begin
-        strobing[k] = eg_strobe[k];
-        if (strobing[k]) begin
-          last_strobe[k] = cycle;
-          if (channel_strobed[1024 * k + int'(eg_ts[k])] == longint'(frame_no))
-            fail($sformatf("bench strobed lane %0d ts %0d twice in one frame", k, eg_ts[k]));
-          channel_strobed[1024 * k + int'(eg_ts[k])] = frame_no;
-          if (model.sig_type(1024 * k + int'(eg_ts[k])) == TYPE_CAS && eg_ts[k] % 32 == 16)
-            ts16_strobes.push_back(cycle);
+        if (ig_valid[k]) begin
+          if (cycle - ig_seen[k] < 8)
+            fail($sformatf("bench broke the framer rule on lane %0d", k));
+          ig_seen[k] = cycle;
+        end
+        if (eg_strobe[k]) begin
+          if (cycle - eg_seen[k] < 4)
+            fail($sformatf("bench broke the mapper rule on lane %0d", k));
+          eg_seen[k] = cycle;
         end
       end
-      while (ts16_strobes.size() > 0 && cycle - ts16_strobes[0] >= 9720)
-        void'(ts16_strobes.pop_front());
-      if (ts16_strobes.size() > 128)
-        fail("bench sent more than 128 timeslot 16 strobes in 9,720 cycles");
+      if (fr_frame) begin
+        if (cycle - marker_seen < 100)
+          fail("bench markers too close");
+        marker_seen = cycle;
+      end
+
+      if (accepting) begin
+        if (fr_frame)
+          model.marker(fr_mframe);
+        if (fr_frame && fr_mframe)
+          boundaries_seen++;
+        for (int k = 0; k < 4; k++)
+          if (ig_valid[k])
+            model.ingress(k, int'(ig_ts[k]), ig_data[k], int'(ig_mfp[k]));
+        for (int k = 0; k < 4; k++) begin
+          strobing[k] = eg_strobe[k];
+          if (strobing[k]) begin
+            last_strobe[k] = cycle;
+            if (channel_strobed[1024 * k + int'(eg_ts[k])] == longint'(frame_no))
+              fail($sformatf("bench strobed lane %0d ts %0d twice in one frame", k, eg_ts[k]));
+            channel_strobed[1024 * k + int'(eg_ts[k])] = frame_no;
+            if (model.sig_type(1024 * k + int'(eg_ts[k])) == TYPE_CAS && eg_ts[k] % 32 == 16)
+              ts16_strobes.push_back(cycle);
+          end
+        end
+        while (ts16_strobes.size() > 0 && cycle - ts16_strobes[0] >= 9720)
+          void'(ts16_strobes.pop_front());
+        if (ts16_strobes.size() > 128)
+          fail("bench sent more than 128 timeslot 16 strobes in 9,720 cycles");
+        for (int k = 0; k < 4; k++) begin
+          if (strobing[k]) begin
+            any = 0;
+            for (int j = 0; j < 4; j++)
+              if (j != k && cycle - last_strobe[j] <= 3)
+                any = 1;
+            model.strobe(k, int'(eg_ts[k]), int'(eg_mfp[k]), any, item.request);
+            item.frame = frame_no;
+            lane_queue[k].push_back(item);
+          end
+        end
+      end
+
+      // bytes on the egress lanes, judged once rst_n has acted at an edge
       for (int k = 0; k < 4; k++) begin
-        if (strobing[k]) begin
-          any = 0;
-          for (int j = 0; j < 4; j++)
-            if (j != k && cycle - last_strobe[j] <= 3)
-              any = 1;
-          model.strobe(k, int'(eg_ts[k]), int'(eg_mfp[k]), any, item.request);
-          item.frame = frame_no;
-          lane_queue[k].push_back(item);
+        if (eg_valid[k] !== 1'b0 && core_reset_acted) begin
+          if (eg_valid[k] !== 1'b1) begin
+            fail($sformatf("eg%0d_valid unknown", k));
+          end else if (lane_queue[k].size() == 0) begin
+            fail($sformatf("eg%0d_valid with no strobe waiting", k));
+          end else begin
+            item = lane_queue[k].pop_front();
+            latency = int'(cycle - item.request.cycle);
+            if (latency < 6 || latency > 9)
+              fail($sformatf("lane %0d ts %0d: byte %0d cycles after its strobe", k, item.request.ts, latency));
+            if (!item.request.contended) begin
+              if (latency != 6)
+                fail($sformatf("lane %0d ts %0d: uncontended strobe answered after %0d cycles", k, item.request.ts, latency));
+              if (latency > max_latency)
+                max_latency = latency;
+            end
+            model.expected(item.request, values, any);
+            matched = any;
+            foreach (values[i])
+              if (values[i] === eg_data[k])
+                matched = 1;
+            checked_bytes++;
+            if (watching)
+              check_line(item.request, item.frame, eg_data[k]);
+            if (!matched) begin
+              fail($sformatf("lane %0d ts %0d mfp %0d strobed at %0d (kind %0d entry %h): byte %h, expected %p",
+                             k, item.request.ts, item.request.mfp, item.request.cycle, item.request.kind,
+                             item.request.entry, eg_data[k], values));
+            end
+            if (item.frame == measured_frame && !any && matched)
+              measured_good++;
+            if (item.request.kind == OUT_SWITCHED && !item.request.entry[15] && int'(item.request.entry[11:0]) == probe_channel && !any && matched)
+              probe_checked++;
+            if (item.frame == measured_frame)
+              measured_total++;
+          end
+        end
+        if (lane_queue[k].size() > 0 && cycle - lane_queue[k][0].request.cycle > 9) begin
+          fail($sformatf("lane %0d ts %0d: no byte for the strobe at %0d", k, lane_queue[k][0].request.ts, lane_queue[k][0].request.cycle));
+          void'(lane_queue[k].pop_front());
         end
       end
-    end
 
-    // bytes on the egress lanes, judged once rst_n has acted at an edge
-    for (int k = 0; k < 4; k++) begin
-      if (eg_valid[k] !== 1'b0 && core_reset_acted) begin
-        if (eg_valid[k] !== 1'b1) begin
-          fail($sformatf("eg%0d_valid unknown", k));
-        end else if (lane_queue[k].size() == 0) begin
-          fail($sformatf("eg%0d_valid with no strobe waiting", k));
-        end else begin
-          item = lane_queue[k].pop_front();
-          latency = int'(cycle - item.request.cycle);
-          if (latency < 6 || latency > 9)
-            fail($sformatf("lane %0d ts %0d: byte %0d cycles after its strobe", k, item.request.ts, latency));
-          if (!item.request.contended) begin
-            if (latency != 6)
-              fail($sformatf("lane %0d ts %0d: uncontended strobe answered after %0d cycles", k, item.request.ts, latency));
-            if (latency > max_latency)
-              max_latency = latency;
-          end
-          model.expected(item.request, values, any);
-          matched = any;
-          foreach (values[i])
-            if (values[i] === eg_data[k])
-              matched = 1;
-          checked_bytes++;
-          if (watching)
-            check_line(item.request, item.frame, eg_data[k]);
-          if (!matched) begin
-            fail($sformatf("lane %0d ts %0d mfp %0d strobed at %0d (kind %0d entry %h): byte %h, expected %p",
-                           k, item.request.ts, item.request.mfp, item.request.cycle, item.request.kind,
-                           item.request.entry, eg_data[k], values));
-          end
-          if (item.frame == measured_frame && !any && matched)
-            measured_good++;
-          if (item.request.kind == OUT_SWITCHED && !item.request.entry[15] && int'(item.request.entry[11:0]) == probe_channel && !any && matched)
-            probe_checked++;
-          if (item.frame == measured_frame)
-            measured_total++;
+      // values that reads in flight may return
+      foreach (outstanding[i]) begin
+        if (outstanding[i].reads)
+          gather(outstanding[i]);
+        if (outstanding[i].profile_read && !outstanding[i].late && !(i == 0 && response_cycle >= 0)
+            && cycle - outstanding[i].sent_cycle > FRAME_CYCLES) begin
+          outstanding[i].late = 1;
+          fail($sformatf("REG_READ %h not answered within one frame of its packet", outstanding[i].first));
         end
       end
-      if (lane_queue[k].size() > 0 && cycle - lane_queue[k][0].request.cycle > 9) begin
-        fail($sformatf("lane %0d ts %0d: no byte for the strobe at %0d", k, lane_queue[k][0].request.ts, lane_queue[k][0].request.cycle));
-        void'(lane_queue[k].pop_front());
-      end
-    end
 
-    // values that reads in flight may return
-    foreach (outstanding[i]) begin
-      if (outstanding[i].reads)
-        gather(outstanding[i]);
-      if (outstanding[i].profile_read && !outstanding[i].late && !(i == 0 && response_cycle >= 0)
-          && cycle - outstanding[i].sent_cycle > FRAME_CYCLES) begin
-        outstanding[i].late = 1;
-        fail($sformatf("REG_READ %h not answered within one frame of its packet", outstanding[i].first));
+      if (model.complaint != "") begin
+        fail({"bench: ", model.complaint});
+        model.complaint = "";
       end
+      if (!rst_n)
+        core_reset_acted = 1;
     end
-
-    if (model.complaint != "") begin
-      fail({"bench: ", model.complaint});
-      model.complaint = "";
-    end
-    if (!rst_n)
-      core_reset_acted = 1;
-  end
 
   function automatic void gather(command item);
     read_queue found;
@@ -714,86 +717,88 @@ module tsi_tb;
 
   // management domain
 
-  always @(negedge mclk) begin : out_ready_driver
-    cfg_out_ready = below(256) < out_ready_prob;
-  end
-
-  always @(posedge mclk) begin : mgmt_monitor
-    bit up_before;
-    mcycle++;
-    up_before = mgmt_state == CORE_UP && mrst_n;
-    if (!mrst_n) begin
-      mgmt_state = CORE_DOWN;
-      mgmt_high_edges = 0;
-    end else if (mgmt_state != CORE_UP) begin
-      mgmt_high_edges++;
-      if (mgmt_high_edges == 2)
-        mgmt_state = CORE_UP;
-    end
-    if (core_state != CORE_UP || !rst_n) begin
-      if (core_down_since_mcycle < 0)
-        core_down_since_mcycle = mcycle;
-    end else begin
-      core_down_since_mcycle = -1;
+  always @(negedge mclk)
+    if (powered) begin : out_ready_driver
+      cfg_out_ready = below(256) < out_ready_prob;
     end
 
-    in_taken = cfg_in_valid && cfg_in_ready;
-
-    // no transfer while either domain is in reset or the sweep runs
-    if (cfg_in_ready === 1'b1) begin
-      if (!up_before)
-        fail("cfg_in_ready high while mrst_n holds the management domain in reset");
-      else if (core_down_since_mcycle >= 0 && mcycle - core_down_since_mcycle > 3)
-        fail("cfg_in_ready high while the core domain is in reset");
-      else if (model.core_up && cycle < model.sweep_end - SWEEP_MARGIN)
-        fail("cfg_in_ready high during the initialization sweep");
-    end
-    if (!mrst_n && cfg_out_valid !== 1'b0)
-      fail("cfg_out_valid high during mrst_n");
-
-    if (probe_mgmt_first && up_before && !probe_mgmt_seen) begin
-      probe_mgmt_seen = 1;
-      if (!(cfg_in_valid && cfg_in_ready))
-        fail("no configuration byte taken in the first cycle after mrst_n ended");
-    end
-
-    // dropped packets hold cfg_in_ready low for at most 4 cycles
-    if (drop_check) begin
-      if (cfg_in_ready)
-        drop_check = 0;
-      else if (mcycle - drop_end >= 4 && up_before && core_down_since_mcycle < 0 && !(model.core_up && cycle < model.sweep_end + SWEEP_MARGIN)) begin
-        fail("cfg_in_ready low for more than 4 cycles after a dropped packet");
-        drop_check = 0;
+  always @(posedge mclk)
+    if (powered) begin : mgmt_monitor
+      bit up_before;
+      mcycle++;
+      up_before = mgmt_state == CORE_UP && mrst_n;
+      if (!mrst_n) begin
+        mgmt_state = CORE_DOWN;
+        mgmt_high_edges = 0;
+      end else if (mgmt_state != CORE_UP) begin
+        mgmt_high_edges++;
+        if (mgmt_high_edges == 2)
+          mgmt_state = CORE_UP;
       end
-    end
+      if (core_state != CORE_UP || !rst_n) begin
+        if (core_down_since_mcycle < 0)
+          core_down_since_mcycle = mcycle;
+      end else begin
+        core_down_since_mcycle = -1;
+      end
 
-    // response stream
-    if (out_waiting && mcycle > void_until && up_before) begin
-      if (cfg_out_valid !== 1'b1 || cfg_out_data !== out_waiting_data)
-        fail("cfg_out_valid or cfg_out_data changed while cfg_out_ready was low");
-    end
-    if (mcycle <= void_until || !up_before) begin
-      response.delete();
-      response_cycle = -1;
-    end else if (cfg_out_valid === 1'b1) begin
-      if (response.size() == 0 && response_cycle < 0)
-        response_cycle = cycle;
-      if (cfg_out_ready) begin
-        response.push_back(cfg_out_data);
-        if (response.size() == 6) begin
-          take_response();
-          response.delete();
-          response_cycle = -1;
+      in_taken = cfg_in_valid && cfg_in_ready;
+
+      // no transfer while either domain is in reset or the sweep runs
+      if (cfg_in_ready === 1'b1) begin
+        if (!up_before)
+          fail("cfg_in_ready high while mrst_n holds the management domain in reset");
+        else if (core_down_since_mcycle >= 0 && mcycle - core_down_since_mcycle > 3)
+          fail("cfg_in_ready high while the core domain is in reset");
+        else if (model.core_up && cycle < model.sweep_end - SWEEP_MARGIN)
+          fail("cfg_in_ready high during the initialization sweep");
+      end
+      if (!mrst_n && cfg_out_valid !== 1'b0)
+        fail("cfg_out_valid high during mrst_n");
+
+      if (probe_mgmt_first && up_before && !probe_mgmt_seen) begin
+        probe_mgmt_seen = 1;
+        if (!(cfg_in_valid && cfg_in_ready))
+          fail("no configuration byte taken in the first cycle after mrst_n ended");
+      end
+
+      // dropped packets hold cfg_in_ready low for at most 4 cycles
+      if (drop_check) begin
+        if (cfg_in_ready)
+          drop_check = 0;
+        else if (mcycle - drop_end >= 4 && up_before && core_down_since_mcycle < 0 && !(model.core_up && cycle < model.sweep_end + SWEEP_MARGIN)) begin
+          fail("cfg_in_ready low for more than 4 cycles after a dropped packet");
+          drop_check = 0;
         end
       end
-    end else if (response.size() > 0) begin
-      fail("cfg_out_valid fell inside a response");
-      response.delete();
-      response_cycle = -1;
+
+      // response stream
+      if (out_waiting && mcycle > void_until && up_before) begin
+        if (cfg_out_valid !== 1'b1 || cfg_out_data !== out_waiting_data)
+          fail("cfg_out_valid or cfg_out_data changed while cfg_out_ready was low");
+      end
+      if (mcycle <= void_until || !up_before) begin
+        response.delete();
+        response_cycle = -1;
+      end else if (cfg_out_valid === 1'b1) begin
+        if (response.size() == 0 && response_cycle < 0)
+          response_cycle = cycle;
+        if (cfg_out_ready) begin
+          response.push_back(cfg_out_data);
+          if (response.size() == 6) begin
+            take_response();
+            response.delete();
+            response_cycle = -1;
+          end
+        end
+      end else if (response.size() > 0) begin
+        fail("cfg_out_valid fell inside a response");
+        response.delete();
+        response_cycle = -1;
+      end
+      out_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready;
+      out_waiting_data = cfg_out_data;
     end
-    out_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready;
-    out_waiting_data = cfg_out_data;
-  end
 
   function automatic void take_response();
     command item;
@@ -1129,8 +1134,19 @@ module tsi_tb;
 
   // one reset of both domains at the start of every run
   task automatic power_up();
+    // The resets fall only after a few edges of each clock, when the synchronizer outputs are
+    // high. From a random start state an output may start low and never fall, and a flop on a
+    // gated clock then misses its asynchronous clear in simulation. The drivers, monitors and
+    // the design's assertions wait until then.
+    $assertoff;
+    repeat (3)
+      @(posedge mclk);
+    @(negedge clk);
+    #(clk_period / 4.0);
+    powered = 1;
     rst_n = 1'b0;
     mrst_n = 1'b0;
+    $asserton;
     core_reset_begins();
     mgmt_reset_begins();
     #(RESET_NS + 60.0);
@@ -3169,8 +3185,6 @@ module tsi_tb;
     markers_on = 1;
     cfg_in_valid = 1'b0;
     cfg_in_data = 8'h00;
-    rst_n = 1'b0;
-    mrst_n = 1'b0;
     for (int k = 0; k < 4; k++) begin
       ig_valid[k] = 1'b0;
       eg_strobe[k] = 1'b0;
