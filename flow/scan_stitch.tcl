@@ -145,3 +145,48 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 close $report
+
+# port buffers
+# A scan input without loads in the netlist gets no buffer from the flow, and
+# the stitch hands a scan output's port to the last flop's net. Each such
+# port gets a buffer of its own at its pin, so that no port meets a flop
+# directly.
+proc buffer_at {bterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  set suffix [string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] == 1 && [string match *buf* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set inst [buffer_at $bterm "${suffix}_port_buffer"]
+    set inner [odb::dbNet_create $block "${suffix}_buffered"]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  } else {
+    if {[llength $iterms] == 1 && [string match *buf* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set inst [buffer_at $bterm "${suffix}_port_buffer"]
+    set outer [odb::dbNet_create $block "${suffix}_port"]
+    $bterm disconnect
+    $bterm connect $outer
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $outer
+  }
+  incr buffered
+}
+puts "scan ports buffered: $buffered"
