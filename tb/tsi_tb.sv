@@ -1886,6 +1886,7 @@ module tsi_tb;
     wait_cycles(DRAIN_WINDOW);
     read_channels(OP_CM_READ, '{1024, 1024 + 63, 1024 + 64});
     connect_sweeps();
+    waits_across_halves();
     queue_resets();
   endtask
 
@@ -1979,6 +1980,64 @@ module tsi_tb;
     if (value[14:8] != 0)
       fail($sformatf("%0d pending entries left after every change drained", value[14:8]));
     read_channels(OP_CM_READ, '{dest});
+  endtask
+
+  // An empty table takes 64 changes in entries 0 to 63, to lane 1 timeslots 128 to 191. These
+  // have no signaling multiframe, so every strobe applies an armed change. Once a boundary has
+  // armed them, the lower half applies and drains, and a second change to each destination of
+  // the upper half then waits in entry n for entry n + 32. The upper half is not strobed while
+  // its changes must stay armed.
+  task automatic waits_across_halves();
+    int dests[$];
+    int offsets[$];
+    int previous_length;
+    logic [15:0] value;
+    previous_length = frame_length;
+    frame_length = 300;
+    for (int n = 0; n < 64; n++) begin
+      dests.push_back(128 + n);
+      offsets.push_back(8 + 4 * n);
+    end
+    eg_set[1] = dests;
+    eg_offsets[1] = offsets;
+    eg_mode[1] = MODE_SCHEDULE;
+
+    // staged changes leave every strobe on the old entry
+    foreach (dests[n])
+      connect(1024 + dests[n], {8'h80, 8'(n)});
+    wait_idle_config();
+    wait_frames(1);
+
+    // lower half applied and drained
+    eg_set[1] = dests[0:31];
+    eg_offsets[1] = offsets[0:31];
+    boundaries_on = 1;
+    wait_boundary();
+    boundaries_on = 0;
+    wait_frames(1);
+
+    // each change waits for the entry 32 above its own
+    for (int n = 32; n < 64; n++)
+      connect(1024 + dests[n], {8'h80, 8'(n + 64)});
+    wait_idle_config();
+    reg_read(16'h0001, value);
+
+    // upper half forced at the next boundary, lower half armed at the one after
+    eg_set[1] = dests;
+    eg_offsets[1] = offsets;
+    boundaries_on = 1;
+    wait_boundary();
+    wait_boundary();
+    boundaries_on = 0;
+    wait_frames(1);
+    wait_cycles(DRAIN_WINDOW);
+    reg_read(16'h0001, value);
+    if (value[14:8] != 0)
+      fail($sformatf("%0d pending entries left after the waiting changes drained", value[14:8]));
+    read_channels(OP_CM_READ, '{1024 + dests[0], 1024 + dests[31], 1024 + dests[32], 1024 + dests[63]});
+    eg_set[1].delete();
+    eg_offsets[1].delete();
+    frame_length = previous_length;
   endtask
 
   // SF tributaries of lane 1 in every multiframe phase keep the signaling queue busy, and
