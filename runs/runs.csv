@@ -29,3 +29,4 @@ route-05,ab2f96f,detailed route,-19.49,-1285.1,-3.566,95607,434083,,two iteratio
 congestion-03,88e71f8,global route,,,,41523,,,probe at 46% without pin access; 32679 with layer adjustment 0.2; 33190 at 42% (die 4.613 mm2)
 signoff-04,ab2f96f,sign-off,-21.01,,-3.887,95607,89318,762481,SIGNOFF FAIL (gatesim; ir on stale sources, passes after make power-sources); 20 checks pass; clk 7.97/4.95 ns at ss after routing; power 148.8 mW
 eco-01,ab2f96f,ECO,2.305,,0.947,,,,route-05 base; lanes 2 and 3 north; 29 added 23 resized 53 moved = 105 (0.16%) against 1953; slack of the moved paths only
+congestion-04,3e1388c,global placement,,,,24979,,632168,probe of the release run's placement (nets over 1000 pins left out); 36675 at density 0.70 without inflation; 34986 with gated storage words (597648 um2 after scan)
