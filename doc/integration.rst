@@ -56,9 +56,9 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
      - 2.76 um
 
 The base revision has no pins on the north edge. The ECO revision moves only
-the 50 pins of egress lanes 2 and 3. In the ECO trial on the database of
-run route-04 (die 2,312.88 x 1,999.2 um) they lie between x = 2,109.33 um
-(``eg2_data[0]``) and 2,252.85 um (``eg3_valid``), so the last pin is 60 um
+the 50 pins of egress lanes 2 and 3. In the release database (run
+signoff-05, die 2,305.06 x 1,944.8 um) they lie between x = 2,107.95 um
+(``eg2_data[0]``) and 2,251.47 um (``eg3_valid``), so the last pin is 54 um
 from the corner. The LEF of each revision gives the exact positions.
 
 Clocks and resets
@@ -97,11 +97,12 @@ The framer and mapper trees are balanced against the insertion delay of
 register or macro clock pin. The figure to balance against is the one that
 ``make clock-report`` gives on the release database with its extracted
 parasitics, at the slow and fast corners. Both revisions have the same
-clock buffers, so one figure serves both. The latest measured figures are
-those of run route-04, 3.98 ns at ss and 1.52 ns at ff, with 1.23 ns of skew
-at ss, and the ECO trial on that database gives the same within 1 ps. They
-are over the 3.5 ns and 0.6 ns limits because that layout does not route
-cleanly, so they serve integration trials only.
+clock buffers, so one figure serves both. The release database (run
+signoff-05) gives 7.39 ns at ss and 2.53 ns at ff, with 4.21 ns of skew at
+ss, against 3.53 ns and 0.66 ns before routing. They are over the 3.5 ns and
+0.6 ns limits because that layout does not route cleanly (the profiles'
+clock-gate leaves detour through the overfull centre slot), so they serve
+integration trials only.
 
 Port timing
 -----------
@@ -281,8 +282,8 @@ Power
 The block's grid is fed at the ends of its met5 straps on the west and east
 edges, and is the same in both revisions. The horizontal met5 straps cross
 the whole die and alternate between ``VDD`` and ``VSS`` every 13.6 um, so
-each rail has a strap every 27.2 um (73 straps of each rail on the die of
-run route-04). In the LEF each strap, 1.6 um wide, is a shape of its rail's
+each rail has a strap every 27.2 um (71 straps of each rail on the release
+die). In the LEF each strap, 1.6 um wide, is a shape of its rail's
 pin. The chip grid must connect to both ends of every strap. The feed points
 are listed for sign-off by ``make power-sources`` from the floorplan. The
 block's static IR drop limit of 3% per rail (48 mV at 1.60 V) is measured
@@ -363,6 +364,6 @@ register clock pin near the mean clock arrival (``-reference_pin``), which
 exists only in the netlist, so they serve flat timing with the revision's
 netlist and SPEF. With the Liberty model the top level applies its own budgets.
 
-The views were last built from the routed database of run route-04, and the
-ECO views from a trial of the ECO script on that database. Its routing is
-not clean (runs/, signoff-03), so both sets serve integration trials only.
+The views of both revisions were built by ``make signoff`` from a clean
+checkout (run signoff-05, release 1.0). Their routing is not clean (runs/,
+route-06), so both sets serve integration trials only.

@@ -504,7 +504,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "port registers" [expr {$port_registers > 0 && !$far}] \
-  [format "%d of %d within %.0f um of their pin, worst %.1f um (%s)" [expr {$port_registers - $far}] $port_registers $port_limit $worst $worst_name]
+  [format "%d of %d within %.0f um of their pin, worst %.1f um (%s)" [expr {$port_registers - $far}] $port_registers $port_limit $worst $worst_name] port_registers
 
 # routing layers: signal pins and wires up to met4, met5 only for supplies
 set tech [[ord::get_db] getTech]
