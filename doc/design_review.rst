@@ -205,7 +205,7 @@ demand. Each case is covered by a testbench run
        routable outline instead.
      - floorplan check (channel widths, centre slot density, capture and
        port registers); global route overflow of each attempt, runs
-       route-05 and route-06
+       congestion-03, congestion-04, route-05 and route-06
    * - R2 A several-cycle pending-table search acts on a stale table
      - A ``CONNECT`` to X finds X's armed change and decides to wait; during
        the search X applies, drains and is freed, and the new change waits

@@ -30,3 +30,7 @@ congestion-03,88e71f8,global route,,,,41523,,,probe at 46% without pin access; 3
 signoff-04,ab2f96f,sign-off,-21.01,,-3.887,95607,89318,762481,SIGNOFF FAIL (gatesim; ir on stale sources, passes after make power-sources); 20 checks pass; clk 7.97/4.95 ns at ss after routing; power 148.8 mW
 eco-01,ab2f96f,ECO,2.305,,0.947,,,,route-05 base; lanes 2 and 3 north; 29 added 23 resized 53 moved = 105 (0.16%) against 1953; slack of the moved paths only
 congestion-04,3e1388c,global placement,,,,24979,,632168,probe of the release run's placement (nets over 1000 pins left out); 36675 at density 0.70 without inflation; 34986 with gated storage words (597648 um2 after scan)
+route-06,3e1388c,global route,-1.336,-6.03,0.005,65618,,632168,release run; after the tree with placement parasitics; clk 3.525/0.657 ns at ss before routing; met2 at 96%
+route-06,3e1388c,detailed route,,,,65618,269087,,two iterations (317836 after the first)
+signoff-05,3e1388c,sign-off,-43.16,,-3.175,65618,62384,746046,release run of make signoff from a clean checkout; tsi SIGNOFF FAIL only on stale gatesim/rtl rows (removed); 21 checks pass; clk 7.39/4.21 ns at ss after routing; power 148.2 mW
+eco-02,3e1388c,ECO,1.047,,0.981,,66468,746312,release run; 25 added 20 resized 56 moved = 101 (0.16%) against 1946; tsi_eco SIGNOFF FAIL with every miss listed; slack of the moved paths, design -43.13/-3.11 ns
