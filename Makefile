@@ -407,6 +407,8 @@ $(POWER_SOURCES): $(RESULTS)/2_floorplan.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 FINAL_DB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(HANDOFF)/tsi_CORNER.spef
+# the ECO's clock figures read its hand-off SPEF of each corner too, as the base's do
+ECO_FINAL_SPEF = build/handoff-eco/tsi_eco_CORNER.spef
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
@@ -441,11 +443,11 @@ signoff:
 	  item eco-signoff eco-signoff-run; \
 	  item eco-count eco-count; \
 	  item eco-scan-sim scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=build/dft/scan-sim-eco; \
-	  item eco-clock-report clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt; \
-	  item eco-sram-hold sram-hold CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    SRAM_HOLD_REPORT=$(ECO_REPORTS)/sram_hold.txt; \
 	  item handoff-eco handoff-eco; \
+	  item eco-clock-report clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_FINAL_SPEF) \
+	    CLOCK_REPORT=$(ECO_REPORTS)/clock_report.txt; \
+	  item eco-sram-hold sram-hold CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_FINAL_SPEF) \
+	    SRAM_HOLD_REPORT=$(ECO_REPORTS)/sram_hold.txt; \
 	} > $(SIGNOFF_LOGS)/eco.verdict & \
 	wait; \
 	cat $(SIGNOFF_LOGS)/flow.verdict $(SIGNOFF_LOGS)/base.verdict $(SIGNOFF_LOGS)/eco.verdict | tee $(SIGNOFF_LOGS)/verdicts.txt; \

@@ -55,3 +55,8 @@ cause was not diagnosed. The ECO's
 clock report read the flow's single SPEF (7.03 ns insertion, 3.99 ns skew
 at ss) while the base's read the hand-off SPEF by corner (7.39 and 4.21),
 so the two differ although the tree is the same.
+Read after the run with the revision's own hand-off SPEF of each corner,
+``make clock-report`` gives 7.391 ns insertion and 4.210 ns skew at ss and
+2.525 and 1.307 ns at ff, and ``make sram-hold`` -0.337 ns at ss, the
+base's figures to the picosecond; ``make signoff`` reads them that way since
+the release.

@@ -49,10 +49,10 @@ run's record.
 | port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC; `sdc` and `constrained` pass | signoff-05, 3e1388c |
 | channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-05 |
 | strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-05 |
-| insertion delay | at most 3.5 ns at each corner | 7.39 ns at ss after routing (3.525 before), 2.53 ns at ff | the base's tree (`frozen`); 7.03 ns at ss, 2.91 ns at ff on the flow's SPEF | `make clock-report`, signoff-05 |
-| skew | at most 0.6 ns at each corner | 4.21 ns at ss, 1.31 ns at ff after routing (0.657 and 0.273 before) | 3.99 ns at ss on the flow's SPEF | `make clock-report`, signoff-05 |
+| insertion delay | at most 3.5 ns at each corner | 7.39 ns at ss after routing (3.525 before), 2.53 ns at ff | the base's tree (`frozen`); 7.03 ns at ss, 2.91 ns at ff on the flow's SPEF in the run; 7.39 and 2.53 ns, the base's figures, on its hand-off SPEF (after the run) | `make clock-report`, signoff-05 |
+| skew | at most 0.6 ns at each corner | 4.21 ns at ss, 1.31 ns at ff after routing (0.657 and 0.273 before) | 3.99 ns at ss on the flow's SPEF in the run; 4.21 ns at ss and 1.31 ns at ff on its hand-off SPEF (after the run) | `make clock-report`, signoff-05 |
 | clock-path slew (SDC 0.75 ns) | every tree pin | 2.79 ns at ss on 37 pins, 1.15 ns at ff on 2 (0.53 ns before routing) | 2.59 ns at ss on 35 pins, 1.45 ns at ff on 6 | `make clock-report`, signoff-05 |
-| SRAM capture hold | margin at least 0 at each corner | -0.337 ns at ss and -0.177 ns at ff on u_d2 and u_d3 port 1; 48 of 64 port checks pass | -0.331 ns at ss on u_d2 and u_d3 port 1 | `make sram-hold`, signoff-05 |
+| SRAM capture hold | margin at least 0 at each corner | -0.337 ns at ss and -0.177 ns at ff on u_d2 and u_d3 port 1; 48 of 64 port checks pass | -0.331 ns at ss on u_d2 and u_d3 port 1 on the flow's SPEF; the base's figures on its hand-off SPEF (after the run) | `make sram-hold`, signoff-05 |
 | ECO size | at most 3% of the base's instances added, resized or moved | | 101 instances (25 added, 20 resized, 56 moved), 0.16% against the limit of 1,946 | `make eco-count`, signoff-05 |
 | ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-05 |
 | starting utilization | 46% of the area free of macros and halos | 46.2% at the floorplan | same outline | route-06, 3e1388c |
@@ -138,7 +138,7 @@ Open, each with its figure in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0". Its figures come from `make signoff`
+Release 1.0 is commit e787396. Its figures come from `make signoff`
 from a clean checkout of 3e1388c (run signoff-05), which built both
 revisions to GDS and hand-off views in 3 hours 11 minutes. Between 3e1388c
 and the release commit the RTL, constraints and flow settings are
@@ -150,6 +150,12 @@ key for the port registers, and the scan port buffers of commit 824ea24,
 which the release run did not have. The function checks were run again at
 the release commit (lock, design, bench, mutants, coverage and gatesim on
 the release run's netlists): lock, design and bench (16 of 16 items) pass, coverage 99.8% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 (survivors 11, 13 and 93), and gatesim passes all 24 runs on both netlists.
+
+After the release, `make signoff` reads the ECO revision's clock report and
+SRAM capture hold from its hand-off SPEF of each corner, as the base's are
+read, instead of the flow's single SPEF; run that way on the release
+database after the run, they equal the base's figures, as the frozen tree
+requires.
 
 ## RTL freeze
 
