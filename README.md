@@ -165,9 +165,11 @@ overflow in the centre tables (runs synth-03, congestion-03): the tributary
 table's read ports and copies, the profile read through the egress lookup,
 the pending table's several-cycle search and 8 profiles, then the profile
 read from the lookup's registers (commit 8dde30b) and the pending table's
-blocker indices as a packed array (commit 47d4010, names only). It is not
-frozen again: routing has not closed, and the runs name the next change, a
-centre netlist with less wiring per unit of area.
+blocker indices as a packed array (commit 47d4010, names only). The RTL is
+frozen again at release 1.0: its netlist is the one that both revisions
+share and that the ECO is proved against. Routing did not close with it;
+the runs name what a later revision would change (a centre netlist with
+less wiring per unit of cell area, congestion-04).
 
 ## Use
 
