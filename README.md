@@ -195,6 +195,6 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-`make ci` took 11 minutes from a clean clone at 4c09d44, with the function checks beside synthesis, floorplan
+`make ci` took 11 minutes from a clean clone at 8829b88, with the function checks beside synthesis, floorplan
 and global placement. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
