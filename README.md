@@ -141,13 +141,15 @@ Open, each with its figure in `signoff/pending`:
 Release 1.0 is commit e787396. Its figures come from `make signoff`
 from a clean checkout of 3e1388c (run signoff-05), which built both
 revisions to GDS and hand-off views in 3 hours 11 minutes. Between 3e1388c
-and the release commit the RTL, constraints and flow settings are
-unchanged; the commits add the run's records and documents, two bench
+and the release commit the RTL, constraints, flow settings and every flow
+hook but one are unchanged. The commits add the run's records and
+documents, two bench
 changes (the first reset after a few clock edges, so that every run passes
 from random start states; a pending-table sequence that catches two more
 mutants), the route probe's handling of very large nets, a floorplan-check
-key for the port registers, and the scan port buffers of commit 824ea24,
-which the release run did not have. The function checks were run again at
+key for the port registers, and the one hook change, the scan port
+buffers of commit 824ea24 (flow/scan_stitch.tcl), which the release run did
+not have. The function checks were run again at
 the release commit (lock, design, bench, mutants, coverage and gatesim on
 the release run's netlists): lock, design and bench (16 of 16 items) pass, coverage 99.8% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 (survivors 11, 13 and 93), and gatesim passes all 24 runs on both netlists.
 
