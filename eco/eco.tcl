@@ -97,23 +97,18 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
 # pins of lanes 2 and 3 on the north edge
-# In lane order from the west, with a gap of four pitches between the
-# lanes, and the east end as far from the corner as the north end of the
-# east edge was. Layer, size and pitch are those of the south edge.
+# In lane order from the west, at the north end of the east channel of the
+# north row, which the base keeps wide enough for them. Every second met2
+# track holds a pin, and the last stands one pitch from the die corner.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
-set pitch 2.76
+set pitch $tsi::eco_pin_pitch
 set moved_ports [concat [ports eg2_*] [ports eg3_*]]
-set core_y0 [expr {[[$block getCoreArea] yMin] / double($micron)}]
-set north_end [expr {[lindex [tsi::stack_rows $core_y0 [tsi::scale $block]] 3] + $tsi::sram_height}]
-set x [expr {$die_width - ($die_height - $north_end) - ([llength $moved_ports] + 2) * $pitch}]
-foreach lane {2 3} {
-  foreach name [ports eg${lane}_*] {
-    place_pin -pin_name $name -layer met2 -location [list $x $die_height] -pin_size {0.3 0.8} -force_to_die_boundary
-    set x [expr {$x + $pitch}]
-  }
-  set x [expr {$x + 3 * $pitch}]
+set x [expr {$die_width - [llength $moved_ports] * $pitch}]
+foreach name $moved_ports {
+  place_pin -pin_name $name -layer met2 -location [list $x $die_height] -pin_size {0.3 0.8} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
 }
 
 # port buffers beside their pins

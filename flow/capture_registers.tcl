@@ -41,11 +41,9 @@ foreach macro [tsi::srams $block] {
     if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} continue
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $halo - $row}]
-    } else {
-      set y [expr {[$box yMax] + $halo}]
-    }
+    set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set side [lindex [lsort -stride 2 -index 1 -real $distances] 0]
     set group {}
     foreach load [loads [$iterm getNet]] {
       if {[sequential $load]} {
@@ -61,7 +59,13 @@ foreach macro [tsi::srams $block] {
     }
     foreach inst $group {
       if {[$inst isFixed]} continue
-      $inst setLocation $x $y
+      set width [[$inst getMaster] getWidth]
+      switch $side {
+        west { $inst setLocation [expr {[$box xMin] - $halo - $width}] $y }
+        east { $inst setLocation [expr {[$box xMax] + $halo}] $y }
+        south { $inst setLocation $x [expr {[$box yMin] - $halo - $row}] }
+        north { $inst setLocation $x [expr {[$box yMax] + $halo}] }
+      }
       incr moved
     }
   }

@@ -126,26 +126,24 @@ proc split_into {entries parts} {
     [split_into [lrange $sorted $cut end] [expr {$parts / 2}]]]
 }
 
-# macro columns
+# macro boxes and band regions
+# The trunk runs along the band from the root at its centre. The core is cut
+# into three regions of equal width, each fed by a trunk inverter at its
+# registers' centroid on the band's centre line, and branches reach up and
+# down the channels from there.
 set halo [expr {round($tsi::halo * $dbu)}]
 set ::macro_boxes {}
-set columns {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
   lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  dict set columns [$box xMin] [$box xMax]
 }
-set columns [lsort -integer -stride 2 -index 0 $columns]
-if {[llength $columns] != 6} {
-  error "expected three macro columns, found [expr {[llength $columns] / 2}]"
-}
-set ::west_boundary [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
-set ::east_boundary [expr {([lindex $columns 3] + [lindex $columns 4]) / 2}]
-puts "column boundaries at [expr {$::west_boundary / $dbu}] and [expr {$::east_boundary / $dbu}] um"
+set third [expr {([$core xMax] - [$core xMin]) / 3}]
+set ::west_boundary [expr {[$core xMin] + $third}]
+set ::east_boundary [expr {[$core xMax] - $third}]
+lassign [tsi::band $block] band_y0 band_y1
+set band_centre [expr {round(($band_y0 + $band_y1) / 2.0 * $dbu)}]
+puts "region boundaries at [expr {$::west_boundary / $dbu}] and [expr {$::east_boundary / $dbu}] um, band centre at [expr {$band_centre / $dbu}] um"
 
 proc region {x} {
   global west_boundary east_boundary
@@ -207,7 +205,7 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their registers: $gates, [llength $::wide_gates] of them with a buffer, $gate_leaves leaf buffers"
 
 # buffers at the clock pins
-# The pins sit on the south edge, a millimetre from the root. Driven from the
+# The pins sit on the south edge, a millimetre from the root in the band. Driven from the
 # port alone, that wire gave the root a 0.96 ns slew. The clk pin gets an
 # inverter, the first of the trunk.
 set inset [expr {20 * $dbu}]
@@ -246,13 +244,13 @@ puts "mclk leaves: $management_leaves"
 set sinks [dict get $pin_loads clk]
 set pin_net [dict get $pin_nets clk]
 
-# root at the die centre
+# root at the centre of the band
 set die [$block getDieArea]
-lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]] root_x root_y
+lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2}] $band_centre] root_x root_y
 puts "root at [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] um"
 
 # taps and leaves
-# Registers are grouped by column and by side of the root, each side cut into
+# Registers are grouped by region and by side of the band's centre line, each side cut into
 # parts of up to 1,000 registers within 1,500 um, and each part into taps of
 # up to 160 registers within 400 um. Every tap drives leaves of up to 20
 # registers within 120 um, which keeps the clock slew at the registers under
@@ -269,20 +267,20 @@ foreach entry [located $sinks] {
   dict lappend groups [list [region $x] [expr {$y < $root_y ? "south" : "north"}]] $entry
 }
 
-# The trunk is built of inverters: pin, root, column, part, branch and tap.
+# The trunk is built of inverters: pin, root, region, part, branch and tap.
 # An inverter drives one direction only where the wire is long, so the root
-# is one inverter for each column and the column one for each part, side by
-# side. The column inverters are clkinv_8, so that the root drives up to ten
+# is one inverter for each region and the region one for each part, side by
+# side. The region inverters are clkinv_8, so that the root drives up to ten
 # of them. Gate taps are buffers on the part, one stage ahead of the register
 # taps to make up for the gate below them. A gate with a buffer of its own is
-# one stage later again, so its taps are buffers on the root, at the column.
+# one stage later again, so its taps are buffers on the root, at the region.
 set tap_count 0
 set leaf_count 0
 set ::balanced {}
 foreach side {west centre east} {
   set root_net [clock_buffer root_$side clkinv_16 $pin_net $root_x $root_y]
-  set column_x [lindex [centre_of [concat {*}[dict values [dict filter $groups key "$side *"]]]] 0]
-  lassign [clear_of_macros $column_x $root_y] column_x column_y
+  set trunk_x [lindex [centre_of [concat {*}[dict values [dict filter $groups key "$side *"]]]] 0]
+  lassign [clear_of_macros $trunk_x $root_y] trunk_x trunk_y
   set wide {}
   foreach entry [concat {*}[dict values [dict filter $groups key "$side *"]]] {
     if {[lsearch -exact $::wide_gates [lindex $entry 0]] >= 0} {
@@ -292,12 +290,12 @@ foreach side {west centre east} {
   if {[llength $wide] > 0} {
     foreach group [split_group $wide 8 [expr {800 * $dbu}]] {
       incr tap_count
-      set net [clock_buffer tap_$tap_count clkbuf_16 $root_net $column_x $column_y]
+      set net [clock_buffer tap_$tap_count clkbuf_16 $root_net $trunk_x $trunk_y]
       foreach entry $group {
         [lindex $entry 0] connect $net
       }
       lappend ::balanced clkbuf_tap_$tap_count
-      puts [format "tap %d: %d gates with a buffer, from the %s column" $tap_count [llength $group] $side]
+      puts [format "tap %d: %d gates with a buffer, from the %s region" $tap_count [llength $group] $side]
     }
   }
   foreach half {south north} {
@@ -335,9 +333,9 @@ foreach side {west centre east} {
       if {[llength $register_taps] + [llength $gate_taps] == 0} {
         continue
       }
-      set column_net [clock_buffer column_$name clkinv_8 $root_net $column_x $column_y]
+      set trunk_net [clock_buffer trunk_$name clkinv_8 $root_net $trunk_x $trunk_y]
       lassign [clear_of_macros {*}[centre_of [concat $register_taps $gate_taps]]] part_x part_y
-      set part_net [clock_buffer part_$name clkinv_16 $column_net $part_x $part_y]
+      set part_net [clock_buffer part_$name clkinv_16 $trunk_net $part_x $part_y]
 
       foreach member $gate_taps {
         lassign $member group tap_x tap_y
@@ -385,7 +383,7 @@ foreach side {west centre east} {
 puts "clock taps: $tap_count, register leaves: $leaf_count"
 
 # balance of the taps
-# Taps near their column are reached early. Each tap whose registers are
+# Taps near their region inverter are reached early. Each tap whose registers are
 # clocked on average earlier than the latest tap's average is slowed in steps
 # of about 0.125 ns at the slow corner, timed at placement parasitics: a
 # clkbuf_16 ahead of it for two steps, and a register tap taken down to

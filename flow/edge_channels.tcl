@@ -22,6 +22,7 @@ if {$density eq ""} {
 # channel has to carry.
 set halo [expr {round($tsi::halo * $micron)}]
 set limit [expr {round($tsi::channel_limit * $micron)}]
+set row [expr {round($tsi::row_height * $micron)}]
 set added 0
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
@@ -35,6 +36,8 @@ foreach inst [tsi::srams $block] {
   if {$x0 - [$core xMin] < $limit} { lappend channels [list [$core xMin] [$box yMin] $x0 [$box yMax]] }
   if {[$core xMax] - $x1 < $limit} { lappend channels [list $x1 [$box yMin] [$core xMax] [$box yMax]] }
   foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x1 - $x0 < $row || $y1 - $y0 < $row} continue
     set blockage [odb::dbBlockage_create $block {*}$channel]
     $blockage setMaxDensity $density
     incr added

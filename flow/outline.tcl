@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
+# The flow removes dead logic after this hook, among it the port 0 capture
+# of the data buffer macros, whose dout0 is unread. Removed first, it counts
+# neither in the cell area nor in the channel demand.
+eliminate_dead_logic
+
 # cell area after scan replacement
 set cell_area 0.0
 set scan_growth 0.0
@@ -21,39 +26,22 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {$cell_area + $scan_growth}]
 
-# channel share from the utilization target
-# The free area shrinks as the share of demand per channel grows, so the
-# share that gives the target utilization is found by bisection.
-set macros [llength [tsi::srams $block]]
-set keepout [expr {$macros * ($tsi::sram_width + 2 * $tsi::halo) * ($tsi::sram_height + 2 * $tsi::halo)}]
-proc free_area {scale keepout} {
-  set width [tsi::core_width $tsi::margin_x $scale]
-  set height [tsi::core_height $tsi::margin_y $scale]
-  return [expr {$width * $height - $keepout}]
+# width from the channels
+# Both rows hold five turned macros and six channels. Each channel gets a
+# track for every net along it, and the wider row sets the core width.
+set demand [tsi::channel_demand $block]
+set core_width [tsi::core_width $block]
+
+# height from the utilization target
+set keepout 0.0
+foreach inst [tsi::srams $block] {
+  set master [$inst getMaster]
+  set keepout [expr {$keepout + ([$master getWidth] / double($micron) + 2 * $tsi::halo) * ([$master getHeight] / double($micron) + 2 * $tsi::halo)}]
 }
-set low 0.05
-set high 4.0
-while {$high - $low > 1e-5} {
-  set scale [expr {($low + $high) / 2.0}]
-  if {$scan_area / [free_area $scale $keepout] > $tsi::target_utilization} {
-    set low $scale
-  } else {
-    set high $scale
-  }
-}
-# the core grows in steps of the stack and site grids, so the nearer of the
-# two ends is taken
-set scale $high
-if {abs($scan_area / [free_area $low $keepout] - $tsi::target_utilization) < abs($scan_area / [free_area $high $keepout] - $tsi::target_utilization)} {
-  set scale $low
-}
-tsi::set_scale $block $scale
-set core_width [tsi::core_width $tsi::margin_x $scale]
-set core_height [tsi::core_height $tsi::margin_y $scale]
-set free [free_area $scale $keepout]
+set core_height [expr {($keepout + $scan_area / $tsi::target_utilization) / $core_width}]
+set core_height [expr {round($core_height / $tsi::row_height) * $tsi::row_height}]
+set free [expr {$core_width * $core_height - $keepout}]
 set utilization [expr {100.0 * $scan_area / $free}]
-set row_widths [tsi::channel_widths $tsi::row_demand $tsi::row_tracks $scale]
-set column_widths [tsi::channel_widths $tsi::column_demand $tsi::column_tracks $scale]
 
 set die_width [expr {$core_width + 2 * $tsi::margin_x}]
 set die_height [expr {$core_height + 2 * $tsi::margin_y}]
@@ -61,22 +49,31 @@ set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $tsi::margin_x $tsi::margin_y \
   [expr {$tsi::margin_x + $core_width}] [expr {$tsi::margin_y + $core_height}]]
 
+# band between the rows
+set tall 0.0
+foreach inst [tsi::srams $block] {
+  set master [$inst getMaster]
+  lassign [tsi::turned_size $master [tsi::orientation $master south]] width height
+  set tall [expr {max($tall, $height / double($micron))}]
+}
+set band [expr {$core_height - 2 * ($tall + 2 * $tsi::halo)}]
+
 set report [open [file join $::env(REPORTS_DIR) outline.txt] w]
 foreach {label value} [list \
   "synthesized cell area um2" [format %.0f $cell_area] \
   "flops with a scan twin" $flops \
   "scan replacement growth um2" [format %.0f $scan_growth] \
   "cell area after scan um2" [format %.0f $scan_area] \
-  "macros" $macros \
   "macro and halo area um2" [format %.0f $keepout] \
-  "channel share of demand" [format %.4f $scale] \
-  "row channels um" [join [lmap w $row_widths { format %.1f $w }] " "] \
-  "column channels um" [join [lmap w $column_widths { format %.1f $w }] " "] \
+  "south row channel nets" [dict get $demand south] \
+  "north row channel nets" [dict get $demand north] \
   "core width um" [format %.2f $core_width] \
   "core height um" [format %.2f $core_height] \
+  "band height um" [format %.1f $band] \
   "aspect ratio" [format %.3f [expr {$core_width / $core_height}]] \
   "utilization of free area pct" [format %.1f $utilization] \
   "die area" $::env(DIE_AREA) \
+  "die area um2" [format %.0f [expr {$die_width * $die_height}]] \
   "core area" $::env(CORE_AREA)] {
   puts $report [format "%-32s %s" $label $value]
   puts [format "outline: %-32s %s" $label $value]

@@ -1,6 +1,8 @@
-source [file join $::env(TSI_FLOW) halo_clear.tcl]
 source [file join $::env(TSI_FLOW) port_registers.tcl]
 source [file join $::env(TSI_FLOW) capture_registers.tcl]
+# Port registers of the south pins land in the halos of the macros beside
+# their channel, so the halos are cleared after the moves.
+source [file join $::env(TSI_FLOW) halo_clear.tcl]
 source [file join $::env(TSI_FLOW) scan_stitch.tcl]
 
 # channel blockages

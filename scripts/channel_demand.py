@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
-"""Nets along each channel at its middle, from global route guides.
+"""Nets along each channel of the two macro rows, from global route guides.
 
 usage: channel_demand.py GUIDES MACROS
 
 GUIDES is the file that write_guides gives, MACROS the macro and core boxes
-that scripts/channel_demand.tcl writes. Prints the demand and the width it
-needs at the track densities of flow/geometry.tcl, per channel and cut.
+that scripts/channel_demand.tcl writes. For each of the six channels of each
+row it counts the nets whose north-south guides cross the channel at its
+middle and at its mouth on the band, and gives the width that the larger
+count needs at the track density of flow/geometry.tcl.
 """
 import collections
 import sys
 
-ROW_TRACKS = 2.94
 COLUMN_TRACKS = 2.39
-EAST_WEST = {"met1", "met3"}
 NORTH_SOUTH = {"met2", "met4"}
 
 
@@ -34,27 +34,27 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     core, macros = boxes(sys.argv[2])
-    columns = sorted({(m[0], m[2]) for m in macros})
-    rows = sorted({(m[1], m[3]) for m in macros})
-    if len(columns) != 3 or len(rows) != 4:
-        sys.exit("channel_demand: expected three columns and four rows of macros")
-    ys = [core[1]] + [y for row in rows for y in row] + [core[3]]
-    xs = [core[0]] + [x for column in columns for x in column] + [core[2]]
-    row_channels = [(ys[2 * i], ys[2 * i + 1]) for i in range(5)]
-    column_channels = [(xs[2 * i], xs[2 * i + 1]) for i in range(4)]
+    middle_y = (core[1] + core[3]) // 2
+    rows = {"south": sorted(m for m in macros if m[3] < middle_y),
+            "north": sorted(m for m in macros if m[1] > middle_y)}
+    if len(rows["south"]) != 5 or len(rows["north"]) != 5:
+        sys.exit("channel_demand: expected two rows of five macros")
 
-    # a cut across each row channel at the middle of each column, and
-    # across each column channel at the middle of each macro row
+    # two cuts across each channel: its middle and its mouth on the band
     cuts = []
-    for c, (x0, x1) in enumerate(columns):
-        for r, (y0, y1) in enumerate(row_channels):
-            cuts.append(("row", r, c, (x0 + x1) // 2, y0, y1))
-    for c, (x0, x1) in enumerate(column_channels):
-        for r, (y0, y1) in enumerate(rows):
-            cuts.append(("column", c, r, (y0 + y1) // 2, x0, x1))
+    for row, members in rows.items():
+        y0 = max(m[1] for m in members)
+        y1 = min(m[3] for m in members)
+        mouth = y1 - 1000 if row == "south" else y0 + 1000
+        xs = [core[0]] + [x for m in members for x in (m[0], m[2])] + [core[2]]
+        for channel in range(6):
+            low, high = xs[2 * channel], xs[2 * channel + 1]
+            cuts.append((row, channel, low, high, (y0 + y1) // 2, mouth))
 
-    crossing = collections.defaultdict(set)
+    middle = collections.defaultdict(set)
+    mouth = collections.defaultdict(set)
     net = None
+    guides = 0
     for line in open(sys.argv[1]):
         fields = line.split()
         if not fields or fields[0] in ("(", ")"):
@@ -62,22 +62,25 @@ def main():
         if len(fields) == 1:
             net = fields[0]
             continue
+        guides += 1
         x0, y0, x1, y1 = map(int, fields[:4])
-        layer = fields[4]
-        for index, (kind, channel, position, middle, low, high) in enumerate(cuts):
-            if kind == "row" and layer in EAST_WEST and x0 < middle < x1 and y1 > low and y0 < high:
-                crossing[index].add(net)
-            if kind == "column" and layer in NORTH_SOUTH and y0 < middle < y1 and x1 > low and x0 < high:
-                crossing[index].add(net)
-    if not crossing:
+        if fields[4] not in NORTH_SOUTH:
+            continue
+        for index, (row, channel, low, high, cut_middle, cut_mouth) in enumerate(cuts):
+            if x1 <= low or x0 >= high:
+                continue
+            if y0 < cut_middle < y1:
+                middle[index].add(net)
+            if y0 < cut_mouth < y1:
+                mouth[index].add(net)
+    if not guides or not (middle or mouth):
         sys.exit("channel_demand: no guide crosses any channel")
 
-    print(f"{'channel':<10} {'at':<10} {'width um':>9} {'nets':>6} {'needs um':>9}")
-    for index, (kind, channel, position, middle, low, high) in enumerate(cuts):
-        tracks = ROW_TRACKS if kind == "row" else COLUMN_TRACKS
-        at = f"column {position}" if kind == "row" else f"row {position}"
-        nets = len(crossing[index])
-        print(f"{kind} {channel:<6} {at:<10} {(high - low) / 1000:9.2f} {nets:6d} {nets / tracks:9.1f}")
+    print(f"{'row':<6} {'channel':>7} {'width um':>9} {'middle':>7} {'mouth':>6} {'needs um':>9}")
+    for index, (row, channel, low, high, cut_middle, cut_mouth) in enumerate(cuts):
+        nets = max(len(middle[index]), len(mouth[index]))
+        print(f"{row:<6} {channel:7d} {(high - low) / 1000:9.2f} {len(middle[index]):7d} "
+              f"{len(mouth[index]):6d} {nets / COLUMN_TRACKS:9.1f}")
 
 
 main()

@@ -84,7 +84,8 @@ min = 4096
 figure = "bench_strobe_latency_cycles"
 max = 6
 
-# outline at the 46% starting utilization of the frozen netlist (core 2,301.84 x 1,988.32 um)
+# outline at the 46% starting utilization of the netlist frozen at release 1.0
+# (0.632 mm2 after scan replacement, core 4.44 mm2), with about 1% for row and site snapping
 [[goal]]
 figure = "die_area_um2"
-max = 4624000
+max = 4530000
