@@ -195,27 +195,41 @@ check-floorplan:
 	$(CHECK_ENV) CHECK_PENDING=signoff/pending openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
 
 # The check must fail on these settings, which let signals route on met5,
-# and on a placed copy with a moved SRAM, a capture register and a port
-# register 200 um from their pins and an overfull centre slot, each for its
-# own reason. The other centre slot, filled to 50%, must pass.
+# and on a placed copy with one fault for each floorplan verdict. The copy
+# must fail every verdict listed in misplaced.fails, with exactly one
+# capture register and one port register away from its pin, and no verdict
+# beyond those unless the unchanged database fails it too (the settings run
+# reads that database).
 CHECK_BAD := $(BUILD)/check-floorplan-bad
+CHECK_CASES := tests/cases/check_floorplan
 check-floorplan-bad:
 	@mkdir -p $(CHECK_BAD)
-	@if $(CHECK_ENV) CHECK_SETTINGS=tests/cases/check_floorplan/met5_signals.mk \
-	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_bad.txt 2>&1; then \
+	@if $(CHECK_ENV) CHECK_SETTINGS=$(CHECK_CASES)/met5_signals.mk \
+	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_BAD)/met5_signals.txt 2>&1; then \
 	  echo "check_floorplan passed a bad input"; exit 1; fi
-	@grep '^FAIL settings MAX_ROUTING_LAYER' $(REPORTS)/check_floorplan_bad.txt
+	@grep '^FAIL settings MAX_ROUTING_LAYER:' $(CHECK_BAD)/met5_signals.txt
+	@grep '^PASS settings MIN_ROUTING_LAYER:' $(CHECK_BAD)/met5_signals.txt
 	FAULT_INPUT=$(CHECK_DB) FAULT_OUTPUT=$(CHECK_BAD)/misplaced.odb \
-	  openroad -no_splash -no_init -exit tests/cases/check_floorplan/misplaced.tcl > $(CHECK_BAD)/misplaced.log 2>&1
+	  openroad -no_splash -no_init -exit $(CHECK_CASES)/misplaced.tcl > $(CHECK_BAD)/misplaced.log 2>&1
 	@if $(CHECK_ENV) CHECK_PLACED=$(CHECK_BAD)/misplaced.odb \
 	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_BAD)/misplaced.txt 2>&1; then \
 	  echo "check_floorplan passed a misplaced database"; exit 1; fi
-	@grep '^FAIL channel u_d0 to u_d1:' $(CHECK_BAD)/misplaced.txt
-	@grep '^FAIL channel u_d1 to u_d2:' $(CHECK_BAD)/misplaced.txt
-	@grep '^PASS centre slot 0 density' $(CHECK_BAD)/misplaced.txt
-	@grep '^FAIL centre slot 1 density' $(CHECK_BAD)/misplaced.txt
+	@while read -r name; do \
+	  grep -F "FAIL $$name:" $(CHECK_BAD)/misplaced.txt || { echo "no failure of $$name on the misplaced copy"; exit 1; }; \
+	done < $(CHECK_CASES)/misplaced.fails
 	@awk '/^FAIL capture registers:/ { print; found = $$4 == $$6 - 1 } END { exit !found }' $(CHECK_BAD)/misplaced.txt
 	@awk '/^FAIL port registers:/ { print; found = $$4 == $$6 - 1 } END { exit !found }' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS macro order north:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS orientation u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS macro pins u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS channel south 1:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS halo rows:' $(CHECK_BAD)/misplaced.txt
+	@grep '^FAIL ' $(CHECK_BAD)/met5_signals.txt | cut -d: -f1 | sed 's/^FAIL //' | \
+	  cat - $(CHECK_CASES)/misplaced.fails | sort -u > $(CHECK_BAD)/allowed.txt
+	@grep '^FAIL ' $(CHECK_BAD)/misplaced.txt | cut -d: -f1 | sed 's/^FAIL //' | sort -u | \
+	  comm -23 - $(CHECK_BAD)/allowed.txt > $(CHECK_BAD)/unexpected.txt
+	@if [ -s $(CHECK_BAD)/unexpected.txt ]; then \
+	  echo "the misplaced copy fails beyond its faults:"; cat $(CHECK_BAD)/unexpected.txt; exit 1; fi
 	@echo "check_floorplan failed on the bad inputs, as it must"
 
 # placement picture for the documents; PICTURE_DB names the database

@@ -1,17 +1,8 @@
-# inputs, as 'make check-floorplan' sets them
-#   CHECK_FLOORPLAN  floorplan database, after scan replacement
-#   CHECK_PLACED     database after global placement, chains stitched
-#   CHECK_NETLIST    hierarchical netlist from synthesis
-#   CHECK_SETTINGS   flow settings (config.mk)
-#   CHECK_SDC        constraints of the placed database
-#   CHECK_LIBS       Liberty files
-#   CHECK_LEGAL      1 when CHECK_PLACED is legalized (detailed placement)
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow geometry.tcl]
 source [file join $root flow synchronizers.tcl]
 
 set utilization_tolerance 1.5
-set top_tolerance 0.3
 set passed 0
 set failed 0
 
@@ -129,110 +120,122 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 
-# macros: count, slot, orientation, status
-set boxes {}
-set slots {}
-set srams [tsi::srams $block]
-verdict "macro count" [expr {[llength $srams] == 10}] "[llength $srams] of $tsi::sram"
-foreach inst $srams {
-  set box [$inst getBBox]
-  lassign [tsi::slot [$inst getName]] column position
-  dict set slots $column $position [list [microns [$box xMin]] [microns [$box yMin]]]
-  lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$inst getName]]
-  set wanted [expr {$position % 2 ? "MX" : "R0"}]
-  verdict "orientation [$inst getName]" [expr {[$inst getOrient] eq $wanted}] "[$inst getOrient] at stack position $position, wanted $wanted"
-  verdict "status [$inst getName]" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
-  set top [expr {fmod([microns [$box yMax]] - $tsi::top_offset, $tsi::top_grid)}]
-  set top [expr {min($top, $tsi::top_grid - $top)}]
-  verdict "top edge [$inst getName]" [expr {$top <= $top_tolerance}] \
-    [format "%.2f um from %.1f um above a multiple of %.1f um" $top $tsi::top_offset $tsi::top_grid]
+# macro count
+# Every later step needs all ten macros in their slots, so a wrong count
+# ends the check.
+if {[catch {tsi::srams $block} srams]} {
+  verdict "macro count" 0 $srams
+  puts "$passed passed, $failed failed, $known listed misses"
+  exit 1
+}
+verdict "macro count" 1 "[llength $srams] of $tsi::sram"
+
+# side of an instance box that a point lies nearest to
+proc nearest_side {box x y} {
+  set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -stride 2 -index 1 -real $distances] 0]
 }
 
-# columns west to east and stacks south to north
-set order_ok 1
-foreach column {0 1 2} {
-  set positions [lsort -integer [dict keys [dict get $slots $column]]]
-  foreach position $positions {
-    lassign [dict get $slots $column $position] x y
-    if {[info exists last_y] && $y <= $last_y} { set order_ok 0 }
-    set last_y $y
-    if {$column > 0} {
-      foreach {other_position place} [dict get $slots [expr {$column - 1}]] {
-        if {[lindex $place 0] >= $x} { set order_ok 0 }
-      }
+# macros in their rows
+set boxes {}
+set row_of {}
+dict for {row slots} $tsi::rows {
+  set placed {}
+  foreach slot $slots {
+    set inst [tsi::slot_instance $block $slot]
+    dict set row_of [$inst getName] $row
+    lappend placed [list [$inst getName] [microns [[$inst getBBox] xMin]]]
+  }
+  set order [lmap entry [lsort -real -index 1 $placed] { lindex [split [lindex $entry 0] /] 0 }]
+  set wanted [lmap slot $slots { string cat u_ $slot }]
+  verdict "macro order $row" [expr {$order eq $wanted}] "west to east $order, wanted $wanted"
+}
+
+foreach inst $srams {
+  set name [$inst getName]
+  set row [dict get $row_of $name]
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $name]
+
+  verdict "status $name" [expr {[$inst getPlacementStatus] eq "FIRM"}] [$inst getPlacementStatus]
+
+  set wanted [tsi::orientation $master $row]
+  verdict "orientation $name" [expr {[$inst getOrient] eq $wanted}] "[$inst getOrient] in the $row row, wanted $wanted"
+
+  # pin sides as placed
+  set band_side [expr {$row eq "south" ? "north" : "south"}]
+  set sides {}
+  set wrong {}
+  foreach {pin wanted_sides} [list csb1 $band_side csb0 $row {din0[0]} {west east} {dout1[0]} {west east}] {
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    set side [expr {$found ? [nearest_side $box $x $y] : "unplaced"}]
+    lappend sides "$pin $side"
+    if {$side ni $wanted_sides} {
+      lappend wrong $pin
     }
   }
-  unset -nocomplain last_y
+  verdict "macro pins $name" [expr {![llength $wrong]}] \
+    "[join $sides {, }]; port 1 control wanted on the band side ($band_side), port 0 control on the die side ($row), data on the channel sides"
+
+  # edges: inside the core, die-facing edge on the halo
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set gap [expr {$row eq "south" ? [microns [$box yMin]] - [lindex $core_box 1] : [lindex $core_box 3] - [microns [$box yMax]]}]
+  set edge_ok [expr {$gap >= $tsi::halo - 0.005 && $gap <= $tsi::halo + $tsi::met3_pitch + 0.005}]
+  verdict "macro edges $name" [expr {$inside && $edge_ok}] \
+    [format "%s the core, %s edge %.2f um from the core edge, wanted %.2f to %.2f" [expr {$inside ? "inside" : "outside"}] \
+      $row $gap $tsi::halo [expr {$tsi::halo + $tsi::met3_pitch}]]
 }
-verdict "macro columns" [expr {$order_ok && [dict keys [dict get $slots 1]] ne "" && [lsort [dict keys [dict get $slots 1]]] eq {2 3}}] \
-  "data west, signaling north in the centre, connection east, each stack south to north"
 
 # channel widths
-# Each channel is held to its derived width, which it may exceed by one
-# snapping step. That is 6.9 um below a stack position, since the SRAM top
-# edge snaps up to its grid, a row at the north edge, where the core height
-# snaps up to whole rows, and a site between columns.
-set scale [tsi::scale $block]
-set row_widths [tsi::channel_widths $tsi::row_demand $tsi::row_tracks $scale]
-set column_widths [tsi::channel_widths $tsi::column_demand $tsi::column_tracks $scale]
-set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-set grid {}
-foreach box $boxes {
-  dict set grid {*}[tsi::slot [lindex $box 4]] $box
-}
-proc short_name {name} {
-  return [lindex [split $name /] 0]
-}
-set measured {}
-foreach a $boxes {
-  lassign $a ax0 ay0 ax1 ay1 name
-  lassign [tsi::slot $name] column position
-  set gaps [list west [expr {$ax0 - [lindex $core_box 0]}] east [expr {[lindex $core_box 2] - $ax1}] \
-                 south [expr {$ay0 - [lindex $core_box 1]}] north [expr {[lindex $core_box 3] - $ay1}]]
-  foreach b $boxes {
-    lassign $b bx0 by0 bx1 by1
-    if {$b eq $a} continue
-    set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-    if {$overlap_y > 0 && $bx0 >= $ax1} { dict set gaps east [expr {min([dict get $gaps east], $bx0 - $ax1)}] }
-    if {$overlap_y > 0 && $bx1 <= $ax0} { dict set gaps west [expr {min([dict get $gaps west], $ax0 - $bx1)}] }
-    if {$overlap_x > 0 && $by0 >= $ay1} { dict set gaps north [expr {min([dict get $gaps north], $by0 - $ay1)}] }
-    if {$overlap_x > 0 && $by1 <= $ay0} { dict set gaps south [expr {min([dict get $gaps south], $ay0 - $by1)}] }
+# Six channels per row, west to east, between the macro boxes and the core
+# edges. Each is held to its share of the row's width left by the macros,
+# in proportion to the nets along it. The shares fill the row, so the snap
+# of a macro to the site grid widens one channel and narrows the next: a
+# channel may come out up to one site narrower or two sites wider.
+set demand [tsi::channel_demand $block]
+set narrower $tsi::site_width
+set wider [expr {2 * $tsi::site_width}]
+set channel_edges {}
+dict for {row slots} $tsi::rows {
+  set row_boxes [lsort -real -index 0 [lmap box $boxes {
+    if {[dict get $row_of [lindex $box 4]] ne $row} continue
+    set box
+  }]]
+  set edges [list [list [lindex $core_box 0] "core"]]
+  set macros 0.0
+  foreach box $row_boxes {
+    lassign $box x0 y0 x1 y1 name
+    lappend edges [list $x0 [lindex [split $name /] 0]] [list $x1 [lindex [split $name /] 0]]
+    set macros [expr {$macros + $x1 - $x0}]
   }
+  lappend edges [list [lindex $core_box 2] "core"]
+  set derived [tsi::channel_widths [dict get $demand $row] [expr {[lindex $core_box 2] - [lindex $core_box 0] - $macros}]]
+  for {set index 0} {$index < 6} {incr index} {
+    lassign [lindex $edges [expr {2 * $index}]] west west_name
+    lassign [lindex $edges [expr {2 * $index + 1}]] east east_name
+    set width [expr {$east - $west}]
+    set wanted [lindex $derived $index]
+    dict set channel_edges $row $index [list $west $east]
+    verdict "channel $row $index" [expr {$width >= $wanted - $narrower - 0.005 && $width <= $wanted + $wider + 0.005}] \
+      [format "%.2f um from %s to %s, derived %.2f for %d nets, held to %.2f to %.2f" $width $west_name $east_name $wanted \
+        [lindex [dict get $demand $row] $index] [expr {$wanted - $narrower}] [expr {$wanted + $wider}]]
+  }
+}
 
-  # each side faces a neighbour in its column or row, or the core edge
-  foreach {side kind index neighbour_column neighbour_position} [list \
-      south row $position $column [expr {$position - 1}] \
-      north row [expr {$position + 1}] $column [expr {$position + 1}] \
-      west column $column [expr {$column - 1}] $position \
-      east column [expr {$column + 1}] [expr {$column + 1}] $position] {
-    set outside [expr {$neighbour_column < 0 || $neighbour_column > 2 || $neighbour_position < 0 || $neighbour_position > 3}]
-    if {$outside} {
-      set other core
-    } elseif {[dict exists $grid $neighbour_column $neighbour_position]} {
-      set other [short_name [lindex [dict get $grid $neighbour_column $neighbour_position] 4]]
-    } else {
-      continue
-    }
-    set pair [expr {$side in {south west} ? [list $other [short_name $name]] : [list [short_name $name] $other]}]
-    dict set measured "$kind [join $pair { to }]" [list $kind $index [dict get $gaps $side]]
-  }
-}
-set snap_tolerance 0.01
-foreach channel [lsort -dictionary [dict keys $measured]] {
-  lassign [dict get $measured $channel] kind index width
-  if {$kind eq "column"} {
-    set derived [lindex $column_widths $index]
-    set step $tsi::site_width
-  } else {
-    set derived [lindex $row_widths $index]
-    set step [expr {$index == 4 ? $tsi::row_height : $tsi::top_grid}]
-  }
-  set ok [expr {$width >= $derived - $snap_tolerance && $width <= $derived + $step + $snap_tolerance}]
-  verdict "channel [lrange $channel 1 end]" $ok [format "%.2f um, derived %.2f up to %.2f" $width $derived [expr {$derived + $step}]]
-}
-verdict "channels measured" [expr {[dict size $measured] == 24}] "[dict size $measured] of 24, 12 between rows and 12 between columns"
+# ECO reserve
+# The north row's east channel carries the nets of egress lanes 2 and 3 once
+# the ECO revision moves their pins to the north edge, on top of its own.
+lassign [dict get $channel_edges north 5] west east
+set pins [lindex [tsi::pin_demand $block north] 5]
+set reserve [llength [tsi::ports $block $tsi::eco_ports]]
+set tracks [expr {($east - $west) * $tsi::column_tracks}]
+verdict "eco reserve" [expr {$tracks >= $pins + $reserve}] \
+  [format "%.1f tracks in the north row's east channel (%.2f um), wanted %d for %d pins and %d ECO nets" \
+    $tracks [expr {$east - $west}] [expr {$pins + $reserve}] $pins $reserve]
 
 # halos: no row and no standard cell inside an SRAM's 10 um halo
 # Global placement is not legal yet, so there only a cell's centre counts.
@@ -276,58 +279,68 @@ foreach inst [$block getInsts] {
 }
 verdict halos [expr {!$intruders}] "$intruders cells [expr {$legal ? {} : {with their centre }}]inside a ${tsi::halo} um halo"
 
-# centre slots
-# The two logic slots of the centre column run between its edges, from the
-# core bottom up to the halo of S0, and part at the middle of the channel
-# between stack positions 0 and 1. Row area under a partial blockage counts
-# at its allowed density.
-set density_limit 60.0
-lassign [dict get $grid 1 2] slot_x0 signaling_y0 slot_x1
-set lower [lindex [dict get $grid 0 0] 3]
-set upper [lindex [dict get $grid 0 1] 1]
-set slot_edges [list [lindex $core_box 1] [expr {($lower + $upper) / 2}] [expr {$signaling_y0 - $tsi::halo}]]
+# placed density
+# Standard cells without taps whose centre lies in a region, over the row
+# area there. The band runs across the core between the two rows' halos.
+proc area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+}
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
-proc area {box} {
-  lassign $box x0 y0 x1 y1
-  return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
-}
 set row_boxes [lmap row [$block getRows] {
   set box [$row getBBox]
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }]
-set blockage_boxes [lmap blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$blockage getMaxDensity]
-}]
-foreach slot {0 1} {
-  set region [list $slot_x0 [lindex $slot_edges $slot] $slot_x1 [lindex $slot_edges $slot+1]]
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  lappend cells [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    [expr {[microns [$box getDX]] * [microns [$box getDY]]}]]
+}
+proc density {region} {
+  global row_boxes cells
   set row_area 0.0
   foreach row $row_boxes {
-    set inside [overlap $row $region]
-    set row_area [expr {$row_area + [area $inside]}]
-    foreach blockage $blockage_boxes {
-      set blocked [area [overlap $blockage $inside]]
-      set row_area [expr {$row_area - $blocked * (100.0 - [lindex $blockage 4]) / 100.0}]
-    }
+    set row_area [expr {$row_area + [area [overlap $row $region]]}]
   }
   set cell_area 0.0
   lassign $region x0 y0 x1 y1
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach cell $cells {
+    lassign $cell x y size
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+      set cell_area [expr {$cell_area + $size}]
     }
   }
-  set density [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]
-  verdict "centre slot $slot density" [expr {$row_area > 0 && $density <= $density_limit}] \
-    [format "%.1f%% (%.0f of %.0f um2 of rows), limit %.0f%%" $density $cell_area $row_area $density_limit] centre_density
+  return [list $cell_area $row_area [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]]
+}
+
+set band_limit 60.0
+lassign [tsi::band $block] band_y0 band_y1
+lassign [density [list [lindex $core_box 0] $band_y0 [lindex $core_box 2] $band_y1]] cell_area row_area band_density
+verdict "band density" [expr {$row_area > 0 && $band_density <= $band_limit}] \
+  [format "%.1f%% (%.0f of %.0f um2 of rows from %.2f to %.2f um), limit %.0f%%" \
+    $band_density $cell_area $row_area $band_y0 $band_y1 $band_limit] band_density
+
+# channel density, for information
+foreach row {south north} {
+  set span [expr {$row eq "south" ? [list [lindex $core_box 1] $band_y0] : [list $band_y1 [lindex $core_box 3]]}]
+  set figures {}
+  set total_cells 0.0
+  set total_rows 0.0
+  dict for {index edges} [dict get $channel_edges $row] {
+    lassign [density [list [lindex $edges 0] [lindex $span 0] [lindex $edges 1] [lindex $span 1]]] cell_area row_area figure
+    lappend figures [format %.1f%% $figure]
+    set total_cells [expr {$total_cells + $cell_area}]
+    set total_rows [expr {$total_rows + $row_area}]
+  }
+  puts [format "channel density %s row: %s west to east, %.1f%% over all (%.0f of %.0f um2 of rows)" \
+    $row [join $figures " "] [expr {$total_rows > 0 ? 100.0 * $total_cells / $total_rows : 0.0}] $total_cells $total_rows]
 }
 
 # capture registers beside their dout pins
@@ -335,7 +348,8 @@ foreach slot {0 1} {
 # of a sedfxtp_1 D pin, 25.86 fF is left for the wire, or 150 um at the
 # 0.172 fF/um of met1 in the platform's setRC.tcl (met2 has 0.136 fF/um).
 # The distance runs from the pin to the flop's centre in x and y, so a route
-# with detours has less room than it shows.
+# with detours has less room than it shows. A register counts when it loads
+# the dout net, or a gate or buffer on it that feeds it alone.
 set capture_limit 150.0
 proc buffer_output {inst} {
   if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} [[$inst getMaster] getName]]} {
@@ -345,6 +359,23 @@ proc buffer_output {inst} {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
   return ""
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc input_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
 proc flop_centre {inst} {
   set box [$inst getBBox]
@@ -361,16 +392,22 @@ foreach macro $srams {
     set pin_x [microns $pin_x]
     set pin_y [microns $pin_y]
     set flops {}
-    foreach load [[$pin getNet] getITerms] {
+    foreach load [input_loads [$pin getNet]] {
       set inst [$load getInst]
-      if {$inst eq $macro || ![$load isInputSignal]} continue
-      set buffered [buffer_output $inst]
-      if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+      if {$inst eq $macro} continue
+      if {[[$inst getMaster] isSequential]} {
         lappend flops $inst
-      } elseif {$buffered ne "" && $buffered ne "NULL"} {
-        foreach next [$buffered getITerms] {
-          if {[[[$next getInst] getMaster] isSequential] && [[$next getMTerm] getName] eq "D"} {
-            lappend flops [$next getInst]
+        continue
+      }
+      set net [output_net $inst]
+      if {$net eq "NULL"} continue
+      set next [input_loads $net]
+      if {[llength $next] == 1 && [[[[lindex $next 0] getInst] getMaster] isSequential]} {
+        lappend flops [[lindex $next 0] getInst]
+      } elseif {[buffer_output $inst] ne ""} {
+        foreach entry $next {
+          if {[[[$entry getInst] getMaster] isSequential] && [[$entry getMTerm] getName] eq "D"} {
+            lappend flops [$entry getInst]
           }
         }
       }
@@ -393,58 +430,77 @@ foreach macro $srams {
 verdict "capture registers" [expr {$captures > 0 && !$far}] \
   [format "%d of %d within %.0f um of their dout pin, worst %.1f um (%s)" [expr {$captures - $far}] $captures $capture_limit $worst $worst_name]
 
-# pins by edge
+# pins
 proc pin_place {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 proc edge_of {name} {
-  global die
+  global die micron
   lassign [pin_place $name] x y
-  if {$x <= [$die xMin] + 1000} { return west }
-  if {$x >= [$die xMax] - 1000} { return east }
-  if {$y <= [$die yMin] + 1000} { return south }
-  if {$y >= [$die yMax] - 1000} { return north }
+  if {$x <= [microns [$die xMin]] + 1.0} { return west }
+  if {$x >= [microns [$die xMax]] - 1.0} { return east }
+  if {$y <= [microns [$die yMin]] + 1.0} { return south }
+  if {$y >= [microns [$die yMax]] - 1.0} { return north }
   return inside
 }
-set wrong {}
+
+# ingress on the west edge of the band, egress on its east edge
 set lanes {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set edge [edge_of $name]
-  if {[regexp {^ig([0-3])_} $name -> lane]} {
-    set wanted west
-    dict lappend lanes ig$lane [lindex [pin_place $name] 1]
-  } elseif {[regexp {^eg([0-3])_} $name -> lane]} {
-    set wanted east
-    dict lappend lanes eg$lane [lindex [pin_place $name] 1]
-  } else {
-    set wanted south
+foreach {kind edge} {ig west eg east} {
+  set wrong {}
+  foreach lane {0 1 2 3} {
+    foreach name [tsi::ports $block ${kind}${lane}_*] {
+      lassign [pin_place $name] x y
+      dict lappend lanes $kind$lane $y
+      if {[edge_of $name] ne $edge || $y < $band_y0 || $y > $band_y1} {
+        lappend wrong [format "%s on %s at %.2f um" $name [edge_of $name] $y]
+      }
+    }
   }
-  if {$edge ne $wanted} { lappend wrong "$name on $edge" }
+  verdict "[expr {$kind eq "ig" ? "ingress" : "egress"}] pins" [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : [format "%s edge, within the band from %.2f to %.2f um" $edge $band_y0 $band_y1]}]
 }
-verdict "pin edges" [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : "ingress west, egress east, the rest south"}]
-set order_ok 1
-foreach kind {ig eg} {
-  for {set lane 1} {$lane < 4} {incr lane} {
-    set below [tcl::mathfunc::max {*}[dict get $lanes $kind[expr {$lane - 1}]]]
-    set above [tcl::mathfunc::min {*}[dict get $lanes $kind$lane]]
-    if {$below >= $above} { set order_ok 0 }
+set order {}
+for {set lane 1} {$lane < 4} {incr lane} {
+  set below [tcl::mathfunc::max {*}[dict get $lanes ig[expr {$lane - 1}]]]
+  set above [tcl::mathfunc::min {*}[dict get $lanes ig$lane]]
+  if {$below >= $above} {
+    lappend order "lane [expr {$lane - 1}] up to [format %.2f $below] um, lane $lane from [format %.2f $above] um"
   }
 }
-verdict "pin lane order" $order_ok "lane 0 south, lanes in order up each edge"
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set split_ok [expr {[tcl::mathfunc::max {*}[dict get $lanes eg1]] < $middle &&
-  [tcl::mathfunc::min {*}[concat [dict get $lanes eg2] [dict get $lanes eg3]]] > [lindex [lsort -real [lmap b $boxes { lindex $b 1 }]] end] * $micron}]
-verdict "egress lane halves" $split_ok "lanes 0 and 1 in the south half, lanes 2 and 3 beside the northmost SRAM row"
-set centre_ok 1
-foreach name {clk rst_n mclk mrst_n scan_en scan_mode} {
-  lassign [pin_place $name] x y
-  if {abs($x - ([$die xMin] + [$die xMax]) / 2) > [$die dx] / 10} { set centre_ok 0 }
+verdict "ingress lane order" [expr {![llength $order]}] \
+  [expr {[llength $order] ? [join $order ", "] : "lanes 0 to 3 from south to north"}]
+set lower [tcl::mathfunc::max {*}[dict get $lanes eg0] {*}[dict get $lanes eg1]]
+set upper [tcl::mathfunc::min {*}[dict get $lanes eg2] {*}[dict get $lanes eg3]]
+verdict "egress lane halves" [expr {$lower < $upper}] \
+  [format "lanes 0 and 1 up to %.2f um, lanes 2 and 3 from %.2f um" $lower $upper]
+
+# south pins in the channels with a D port 0 edge
+# The channel runs between the south row's macro edges, as measured above.
+foreach channel [tsi::d_port0_channels $block] group [tsi::south_pin_groups $block] {
+  lassign [dict get $channel_edges south $channel] west east
+  set label [expr {"clk" in $group ? "clock" : "management"}]
+  set wrong {}
+  set names {}
+  foreach pattern $group {
+    if {[catch {tsi::ports $block [list $pattern]} found]} {
+      lappend wrong "no port $pattern"
+      continue
+    }
+    lappend names {*}$found
+  }
+  foreach name $names {
+    lassign [pin_place $name] x y
+    if {[edge_of $name] ne "south" || $x < $west || $x > $east} {
+      lappend wrong [format "%s on %s at %.2f um" $name [edge_of $name] $x]
+    }
+  }
+  verdict "south pins $label group" [expr {[llength $names] && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : \
+      [format "%d pins on the south edge in channel %d from %.2f to %.2f um" [llength $names] $channel $west $east]}]
 }
-verdict "clock and test pins" $centre_ok "within a tenth of the width of the south centre"
 
 # port registers beside their pins
 # A register counts when only buffers stand between it and a data port.
@@ -463,8 +519,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [pin_place $name] pin_x pin_y
-  set pin_x [microns $pin_x]
-  set pin_y [microns $pin_y]
   set registers {}
   set nets [list [$bterm getNet]]
   while {[llength $nets]} {
