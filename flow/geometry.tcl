@@ -24,6 +24,15 @@ namespace eval tsi {
   variable met3_pitch 0.68
   variable met3_offset 0.34
 
+  # Every channel keeps rows at least this wide beside its halos, for a
+  # capture register (sedfxtp_1, 13.34 um) and a tap.
+  variable row_room 14.0
+
+  # met5 straps of the core grid, a power and a ground strap side by side
+  # at each step
+  variable met5_width 1.6
+  variable met5_pitch 27.2
+
   # south pins, in two groups at the south ends of the channels that hold a
   # D port 0 edge; the group with the clock goes to the channel nearer the
   # die centre
@@ -149,14 +158,10 @@ namespace eval tsi {
     return $names
   }
 
-  # centre of a pin in the turned macro's frame, in database units
-  proc turned_pin {mterm orientation} {
-    set master [$mterm getMaster]
+  # a point of the master in the turned macro's frame, in database units
+  proc turned_point {master x y orientation} {
     set width [$master getWidth]
     set height [$master getHeight]
-    set box [$mterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     switch $orientation {
       R0 { return [list $x $y] }
       R90 { return [list [expr {$height - $y}] $x] }
@@ -164,6 +169,41 @@ namespace eval tsi {
       R270 { return [list $y [expr {$width - $x}]] }
     }
     error "no turn $orientation"
+  }
+
+  # centre of a pin in the turned macro's frame, in database units
+  proc turned_pin {mterm orientation} {
+    set box [$mterm getBBox]
+    return [turned_point [$mterm getMaster] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0}] $orientation]
+  }
+
+  # Centre heights in um of the northernmost met4 bar of each supply pin in
+  # the turned macro. Turned, the bars run east-west beside the met5 straps
+  # and meet one only where the strap lies over them.
+  proc supply_bars {master orientation} {
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set bars {}
+    foreach name {vccd1 vssd1} {
+      set top ""
+      foreach mpin [[$master findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "met4"} continue
+          lassign [turned_point $master [$box xMin] [$box yMin] $orientation] x0 y0
+          lassign [turned_point $master [$box xMax] [$box yMax] $orientation] x1 y1
+          if {abs($x1 - $x0) < abs($y1 - $y0)} continue
+          set centre [expr {($y0 + $y1) / 2.0 / $micron}]
+          if {$top eq "" || $centre > $top} {
+            set top $centre
+          }
+        }
+      }
+      if {$top eq ""} {
+        error "[$master getName] has no east-west met4 bar on $name when turned $orientation"
+      }
+      lappend bars $top
+    }
+    return $bars
   }
 
   # Nets along each of a row's six channels (west edge, four between
@@ -223,6 +263,19 @@ namespace eval tsi {
     set moved [llength [ports $block $eco_ports]]
     set span [expr {($moved + 1) * $eco_pin_pitch - $margin_x}]
     lset north 5 [expr {max([lindex $north 5] + $moved, int(ceil($span * $column_tracks)))}]
+
+    # room for a row of capture registers beside the halos
+    variable row_room
+    variable halo
+    foreach row {south north} {
+      set demand [set $row]
+      foreach channel {0 1 2 3 4 5} {
+        set halos [expr {$channel == 0 || $channel == 5 ? 1 : 2}]
+        set room [expr {int(ceil(($row_room + $halos * $halo) * $column_tracks))}]
+        lset demand $channel [expr {max([lindex $demand $channel], $room)}]
+      }
+      set $row $demand
+    }
     return [dict create south $south north $north]
   }
 
@@ -297,8 +350,6 @@ namespace eval tsi {
     variable rows
     variable halo
     variable site_width
-    variable met3_pitch
-    variable met3_offset
     set micron [$block getDbUnitsPerMicron]
     set demands [channel_demand $block]
     set places {}
@@ -321,21 +372,48 @@ namespace eval tsi {
         lassign $size width height orientation master
         set exact [expr {$exact + $channel}]
         set x [snap_down $exact $site_width]
-        # data pin offset from the turned macro's bottom edge
-        set pin [$master findMTerm {dout1[0]}]
-        set pin_y [expr {[lindex [turned_pin $pin $orientation] 1] / double($micron)}]
-        if {$row eq "south"} {
-          set y [expr {$core_y0 + $halo}]
-          set y [expr {[snap_up [expr {$y + $pin_y - $met3_offset}] $met3_pitch] + $met3_offset - $pin_y}]
-        } else {
-          set y [expr {$core_y1 - $halo - $height}]
-          set y [expr {[snap_down [expr {$y + $pin_y - $met3_offset}] $met3_pitch] + $met3_offset - $pin_y}]
-        }
+        set y [row_y $row $master $orientation $core_y0 $core_y1]
         lappend places [list $slot [format %.3f $x] [format %.3f $y] $orientation]
         set exact [expr {$exact + $width}]
       }
     }
     return $places
+  }
+
+  # Bottom edge of a row in um. The south row stands a halo above the core
+  # edge with the data pins on met3 tracks, and the north row a whole number
+  # of met5 pitches above it, the highest that leaves a halo below the core
+  # edge, so that the straps over both rows meet the supply bars alike.
+  proc row_y {row master orientation core_y0 core_y1} {
+    variable halo
+    variable met3_pitch
+    variable met3_offset
+    variable met5_pitch
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set pin_y [expr {[lindex [turned_pin [$master findMTerm {dout1[0]}] $orientation] 1] / double($micron)}]
+    set height [expr {[lindex [turned_size $master $orientation] 1] / double($micron)}]
+    set south [expr {[snap_up [expr {$core_y0 + $halo + $pin_y - $met3_offset}] $met3_pitch] + $met3_offset - $pin_y}]
+    if {$row eq "south"} {
+      return $south
+    }
+    set steps [expr {floor(($core_y1 - $halo - $height - $south) / $met5_pitch + 1e-9)}]
+    return [expr {$south + $steps * $met5_pitch}]
+  }
+
+  # core height nearest to a wanted one at which the north row stands a halo
+  # below the core edge
+  proc fitted_height {block wanted core_y0} {
+    variable halo
+    variable met5_pitch
+    variable row_height
+    variable rows
+    set micron [$block getDbUnitsPerMicron]
+    set master [[slot_instance $block [lindex [dict get $rows south] 0]] getMaster]
+    set orientation [orientation $master south]
+    set height [expr {[lindex [turned_size $master $orientation] 1] / double($micron)}]
+    set south [row_y south $master $orientation $core_y0 [expr {$core_y0 + $wanted}]]
+    set steps [expr {round(($core_y0 + $wanted - $halo - $height - $south) / $met5_pitch)}]
+    return [snap_up [expr {$south + $steps * $met5_pitch + $height + $halo - $core_y0}] $row_height]
   }
 
   # band between the two rows' halos, from the placed macros

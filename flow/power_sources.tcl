@@ -1,3 +1,5 @@
+source [file join $::env(TSI_FLOW) geometry.tcl]
+
 # feed points
 # The chip grid feeds the block at the west and east ends of its met5
 # straps. The points are written in the form that sign-off's power.sources
@@ -23,3 +25,29 @@ foreach name {VDD VSS} {
   puts "power sources: [llength $points] feed points on $name"
 }
 close $report
+
+# every macro's northern supply bars under a strap of their net
+set unfed {}
+foreach inst [tsi::srams $block] {
+  set box [$inst getBBox]
+  set y [expr {[$box yMin] / double($micron)}]
+  foreach name {VDD VSS} bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] {
+    set bar [expr {round(($y + $bar) * $micron)}]
+    set found 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
+        if {[$wire yMin] <= $bar && [$wire yMax] >= $bar && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      lappend unfed "[$inst getName] $name"
+    }
+  }
+}
+if {[llength $unfed]} {
+  error "no met5 strap over the supply bar of [join $unfed {, }]"
+}
+puts "power sources: every macro's supply bars lie under a met5 strap of their net"
