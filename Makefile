@@ -36,7 +36,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
 .PHONY: all views synth floorplan global-place place cts global-route detail-route route route-probe finish routed-picture clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
-  scan-sim scan-sim-bad xcheck xcheck-bad
+  sram-pins scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
@@ -53,6 +53,10 @@ views: $(VIEWS)/$(SRAM).lef
 $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: flow/sram_views.tcl
 	tclsh flow/sram_views.tcl $(VIEWS)
 	touch $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+# pin table of the macro for the specification, committed with its generator
+sram-pins: views
+	SRAM_PINS_LEF=$(VIEWS)/$(SRAM).lef openroad -no_splash -no_init -exit scripts/sram_pins.tcl
 
 $(STAMPS)/synth.sum: FORCE | views
 	$(call stamp,$(SYNTH_INPUTS),floorplan)
