@@ -335,16 +335,23 @@ Clocking
 --------
 
 One tree on ``clk`` reaches every flip-flop of the core domain and the 20
-SRAM clock pins. The root is at the die centre, fed from the ``clk`` pin at
-the south centre, and a trunk reaches the three macro columns. Insertion
-delay is at most 3.5 ns and skew at most 0.6 ns, both over every register
-and macro clock pin, at each corner and mode.
+SRAM clock pins. The root is at the centre of the band, fed from the ``clk``
+pin in south-row channel 2 through an inverter 20 um inside the core edge.
+A trunk runs east and west along the band's centre line, and branches go up
+and down the channels to the capture registers and the SRAM clock pins.
+Insertion delay is at most 3.5 ns and skew at most 0.6 ns, both over every
+register and macro clock pin, at each corner and mode.
 
 The tree is built of inverters down to the taps: an inverter at the pin,
-one root inverter per column at the die centre, a column inverter for each
-part of up to 1,000 registers, a part inverter, up to four branch inverters
-and the taps. Below a tap, a clkbuf_16 leaf drives up to 20 registers within
-120 um, which keeps the clock-pin slew under 150 ps at the typical corner.
+three root inverters at the root, a trunk inverter for each part, a part
+inverter, up to four branch inverters and the taps. The core is cut into
+three regions of equal width, each fed by its own root inverter, and the
+registers of a region on each side of the band's centre line are cut into
+parts of up to 1,000 registers within 1,500 um. The trunk inverters of a
+region stand together on the band's centre line, at the mean x of the
+region's registers. Below a tap, a clkbuf_16 leaf drives up to 20 registers
+within 120 um, which keeps the clock-pin slew under 150 ps at the typical
+corner.
 Each clock gate stands at the centre of its registers and drives them
 through leaves of its own, and its tap sits one stage higher to make up for
 the gate. The taps are timed after placement and the early ones slowed in
@@ -378,9 +385,9 @@ modes at the slow and fast corners. The timer's own hold check on these
 paths cannot stand in for it, because the Liberty view launches read data
 at the falling edge.
 
-``mclk`` has its own small tree over the management logic at the south
-centre. The two clocks meet only in ``tsi_cfg_cdc`` and in the reset
-synchronizers.
+``mclk`` enters with the configuration pins in south-row channel 1 and has
+its own small tree over the management logic. The two clocks meet only in
+``tsi_cfg_cdc`` and in the reset synchronizers.
 
 Clock gates are sdlclkp cells behind ``tsi_clock_gate``. Their test enable is
 ``scan_en``, so every gated flip-flop is clocked during shift.
@@ -407,70 +414,142 @@ leaves (Integration, Scan). ``scan_mode`` is held low in the flow as in
 Floorplan
 ---------
 
-The macros stand in three columns that follow the data flow.
+The ten macros stand in two rows of five along the south and north edges of
+the core, turned a quarter turn, and the logic fills one band between the
+rows across the whole width. Turned, a macro is 416.54 um wide and 683.1 um
+tall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 84
 
    * - region
-     - content
-   * - west channel
-     - ingress lanes, input registers at the pins in lane order
-   * - west column
-     - D0 (south) to D3 (north), port 0 facing the ingress
-   * - centre column
-     - S0 and S1 at the north with the two update engines beside them, and
-       below them the profiles, tributary table, configuration and frame
-       logic
-   * - east column
-     - C0 (south) to C3 (north)
-   * - east channel
-     - arbiter, pending table, egress pipeline and output registers, with
-       lanes 2 and 3 in the north end
+     - content, west to east
+   * - north row
+     - D2, D3, S1, C2, C3, turned R270
+   * - band
+     - ingress lanes at the west pins, data-buffer write and read logic
+       beside the D channels, signaling update beside S0 and S1, profiles
+       and tributary table near the centre, pending table, arbiter and
+       egress pipeline toward the east, output registers at the east pins
+   * - south row
+     - D0, D1, S0, C0, C1, turned R90
 
-In orientation N the macro has port 0 data and mask (``din0``, ``dout0``,
-``wmask0``) on its south edge, ``clk0`` and most of the port 0 address on the
-west edge, port 1 data and ``clk1`` on the north edge and most of the port 1
-address on the east edge. Each stack alternates N and FS from the south,
-so the read sides of two macros face one channel and the write sides the
-next. Every edge has pins, so every macro edge faces a channel, the core
-edges included, whose width follows from the nets along it (Sizes and
-margins, Channels). The halo is 10 um on every side. Rows with taps run through the channels and
-hold the capture registers and one address buffer for each macro port.
+Each row follows the data flow, with the data buffer at the west beside the
+ingress pins, signaling in the middle and the connection memory at the east
+beside the egress pins. The macros of lanes 0 and 1 are in the south row and
+those of lanes 2 and 3 in the north row. The band is not fenced. Its row of
+the table shows where the placer is expected to put the logic by its
+connections, and only the capture and port registers are placed by script
+(below).
+
+A row's orientation is found by query from the side of ``csb1`` in the
+macro's LEF, so that the port 1 control edge faces the band. In the LEF (R0)
+the port 0 data and mask pins are on the south edge, the port 1 data pins on
+the north edge, ``csb1`` and ``addr1[6:2]`` on the east edge and the rest of
+port 0's control on the west edge. R90 turns the east edge to the north in
+the south row and R270 turns it to the south in the north row. The two data
+edges then face the channels between macros, and the port 0 control edge
+faces the die edge. Each row keeps one orientation, so every channel between
+two macros holds the port 0 data edge of one and the port 1 data edge of the
+other.
+
+Port 1 carries the timed egress reads, the C read latched at n+2 and the D
+and S reads at n+4 (Egress pipeline), whose addresses start in the band.
+Every port 1 control pin lies on the band edge or near it. ``csb1`` and
+``addr1[6:2]`` are on that edge, ``clk1`` and ``addr1[1:0]`` on the port 1
+data edge within 91 um of it, and ``addr1[8:7]`` on the port 0 data edge
+within 67 um of it.
+
+Port 0 keeps ``csb0``, ``clk0``, ``web0`` and ``addr0[8:2]`` on the die edge,
+within 185 um of its corner with the port 0 data channel, and ``addr0[1:0]``
+on that channel's side within 86 um of the corner. Its address and clock
+reach it along that channel from the band. Port 0 carries the ingress writes,
+the update read-modify-writes, the drains, the initialization sweep and the
+configuration reads, none of which is on the strobe-to-byte path. It also
+carries one timed read, the second source of an E1 CAS timeslot 16 byte on S
+port 0, latched at n+4 and captured at n+5. Its address runs along the port 0
+channel of S0 or S1 to the die edge, and its data returns through a
+half-cycle capture clocked at the die edge. That read is budgeted at the
+slow corner with OCV like the port 1 reads, and ``clk0`` of S0 and S1 is
+balanced with its ``dout0`` capture registers.
+
+The table lists every signal pin of the macro as ``make sram-pins`` reads it
+from the LEF. Offsets run along each LEF edge from its west or south end.
+
+.. include:: sram_pins.rst
+
+The block's pins are placed by edge as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 12 58 14 16
 
    * - edge
      - pins
      - count
+     - layer, pitch
    * - west
-     - ingress lanes 0 (south) to 3
+     - ingress lanes 0 (south) to 3 on the band's west edge, each lane
+       centred in its quarter of the band
      - 96
+     - met3, 2.72 um
    * - east
-     - egress lanes 0 and 1 in the south half, lanes 2 and 3 at the north
-       end
+     - egress lanes on the band's east edge, lanes 3 and 2 at the north
+       end, lanes 1 and 0 below them, four pitches between lanes
      - 100
+     - met3, 2.72 um
    * - south
-     - frame markers, configuration, clocks, resets and scan, clocks at
-       the centre
+     - two groups of 22 at the south ends of south-row channels 1 and 2
+       (the port 0 edges of D0 and D1). Configuration, ``mclk`` and
+       ``mrst_n`` enter in channel 1, and ``clk``, ``rst_n``, scan and
+       frame markers in channel 2, the one nearer the centre.
      - 44
+     - met2, 1.38 um
    * - north
-     - none in the base revision
+     - none in the base revision. The ECO revision puts the 50 pins of
+       egress lanes 2 and 3 at the north end of the north row's east
+       channel.
      - 0
+     - met2, 0.92 um
 
-Pins are on met2 and met3. The output registers of egress lanes 2 and 3 are
-placed in the north end of the east channel and the ingress input registers
-at the west pins. The ECO revision moves lanes 2 and 3 to the north edge with
-the clock tree frozen, and these placements keep the moved paths short (see
-Integration notes, ECO revision).
+A D macro's ``dout0`` is never read, so the channels that hold a D port 0
+edge carry fewer nets than the others, and the south pins enter there. The
+channels are numbered 0 to 5 from the west in each row (Sizes and margins,
+Channels).
+
+Rows with taps run through the channels and stop at the 10 um halo of
+every macro. Each macro and its halo is also a placement blockage,
+since global placement reads blockages rather than rows. Each of the twelve
+channels carries a partial blockage of 30% density during global placement,
+so that it keeps room for its capture registers, address buffers and port
+registers but does not fill with the tables, whose wires would take the
+tracks that the macro pins need. The partial blockages are removed after
+global placement, because legalization would take them as hard blockages.
+
+After global placement every register that captures an SRAM read, directly
+or behind the one forwarding gate that feeds it alone, is moved with that
+gate beside its ``dout`` pin, just outside the halo. Each capture register
+must stand within 150 um of its pin, which keeps the pin's load under the
+27.56 fF limit of the macro's Liberty view (an estimate, since the view is
+typical only): 0.172 fF/um of met1 and 1.7 fF for the flip-flop's input.
+Every register that a data port drives, or that drives a data port, through
+buffers only, is moved to the core edge beside its pin, 2 um inside it.
+Clock, reset and scan ports are left out. The floorplan check holds the
+ingress, egress and frame-marker registers within 30 um of their pins.
+Detailed placement legalizes both kinds.
+
+The output registers of egress lanes 2 and 3 therefore stand at the north
+end of the band's east edge in both revisions, and the ingress input
+registers at the west pins. The ECO revision moves lanes 2 and 3 to the
+north edge with the clock tree frozen, and these placements leave the moved
+paths about 0.7 to 0.9 mm of wire (Integration notes, ECO revision).
 
 Signals route on met1 to met4. The macros obstruct met1 to met4 over their
-whole area, so every signal between columns runs in the channels. Macro
-placement, halos and channels are scripted by query and judged at global
-placement and global route.
+whole area, so every net to a macro's data edge runs along its channel and
+every net between the rows runs through the band. Macro placement, pins,
+halos and channels are scripted by query and judged at global placement and
+global route.
 
 The address and mask pins of the macro carry a 0.04 ns maximum transition
 that no standard cell meets. The flow uses a run-time copy of the macro's
@@ -482,7 +561,7 @@ Power grid
 ----------
 
 Standard-cell rows have met1 rails. Vertical met4 straps run over the
-channels and logic regions, and horizontal met5 straps cross the whole die,
+band and the channels, and horizontal met5 straps cross the whole die,
 macros included. The macros' own rings are met4 and are tied to the met5
 straps above them. Power enters at the ends of the met5 straps on the west
 and east edges, as the chip grid will feed it, and these points are the
@@ -497,104 +576,221 @@ Outline
 ~~~~~~~
 
 The macro is 683.1 x 416.54 um. With its 10 um halo it blocks
-703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2. The three
-columns with their halos need 2,109.3 x 1,746.2 um, and the channels between
-and around them take what the starting utilization leaves:
+703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2. The core
+area follows from the starting utilization:
 
    A_core = A_macro + A_std / 0.46
 
 where A_std is the standard-cell area after scan replacement, that is the
 synthesized area plus, for every flip-flop, the difference between its scan
-cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1).
+cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1). The flow removes dead
+logic before the outline is derived, among it the ``dout0`` capture of the D
+macros, so it counts neither in A_std nor in the channels.
 
-Each channel gets a width in proportion to the nets that run along it,
-divided by the routing tracks per um in its direction (Channels). The outline
-hook finds the one share of that demand, common to all nine channels, at
-which the core holds 46%, with each SRAM's top edge 0.8 um above a multiple
-of 6.9 um, where the macro's pins meet the routing grid cleanly, and the
-columns on the site grid. The share is kept in the block, so that every later
-step places the macros, pins and blockages from it.
+The width comes from the channels. Each row holds five turned macros,
+2,082.70 um, and six channels, and every channel gets one north-south track
+for each net along it (Channels). A row therefore needs
 
-At 8 profiles (run synth-03) A_std is 0.626 mm2, the share is 0.927 and the
-core is 2,290.80 x 1,933.92 um, a ratio of 1.18, with a die area of
-4.477 mm2.
+   W_row = 5 x 416.54 um + N_row / 2.39 um
+
+where N_row is the number of nets along its six channels. The wider row sets
+the core width, rounded up to the 0.46 um site. The height is A_core divided
+by that width, rounded to the 2.72 um row, and the band is what the two rows
+leave between their halos:
+
+   H_band = H_core - 2 x (683.1 um + 2 x 10 um)
+
+In each row the width that the macros leave is shared out among its six
+channels in proportion to their nets, so the channels of the narrower row
+come out a little wider than their tracks need. Each macro's lower-left
+corner is snapped down to the site grid in x. In y its die-facing edge
+stands one halo from the core edge, moved by up to 0.68 um so that its data
+pins, met4 pins on 0.68 um steps, meet the met3 tracks.
+
+The figures below are those of the floorplan of commit e995d72 on the
+synth-03 netlist (8 profiles), from the flow's outline report and its macro
+placement. That run stopped at the power grid, which found no shapes for the
+north row's macros (PDN-0233).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - synthesized cell area
+     - 543,676 um2
+   * - flip-flops with a scan twin
+     - 13,002
+   * - growth at scan replacement
+     - 81,354 um2
+   * - A_std
+     - 625,031 um2
+   * - A_macro
+     - 3,069,313 um2
+   * - N_row, south and north
+     - 549 and 569 nets
+   * - W_row, south and north
+     - 2,312.41 and 2,320.78 um
+   * - core width
+     - 2,321.16 um
+   * - core height
+     - 1,906.72 um (701 rows)
+   * - ratio
+     - 1.217
+   * - utilization of the area free of macros and halos
+     - 46.1%
+   * - band, derived
+     - 500.5 um
+   * - band between the placed halos
+     - 499.8 um, from y = 708.89 to 1,208.71 um
+   * - core box
+     - (5.52, 5.44) to (2,326.68, 1,912.16) um
+   * - die
+     - 2,332.20 x 1,917.60 um, 4.472 mm2
 
 Channels
 ~~~~~~~~
 
 A channel is measured between facing macro edges, or between a macro edge
-and the core boundary, and contains the halos. Signals route on met1 to met4
-and the macros block all four layers, so every net between columns runs in
-the channels. The tracks per um of channel width after the layer adjustments
-of global route are:
+and the core edge, and contains the halos. Each row has six, numbered 0 to 5
+from the west: the west edge, four between macros and the east edge. The
+macros block met1 to met4, so every net to a macro's data edge runs along
+its channel. After the layer adjustments of global route a channel offers
+2.39 north-south tracks per um of width (met2 at 0.46 um pitch and 65%, met4
+at 0.92 um pitch and 90%).
+
+The nets along each channel are counted by query on the netlist after dead
+logic is removed. They are the connected pins on the two macro edges that
+face the channel, and the die-edge control pins of the macro whose port 0
+data edge it holds, since those lie in that half of the die edge. Pins on
+the band edge are not counted. The edges carry these connected pins:
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 50 20
 
-   * - direction
-     - layers
-     - tracks per um
-   * - east-west (row channels)
-     - met1 0.34 um at 55%, met3 0.68 um at 90%
-     - 2.94
-   * - north-south (column channels)
-     - met2 0.46 um at 65%, met4 0.92 um at 90%
-     - 2.39
-
-The demand of a channel is the number of nets that cross a cut through its
-middle, read from the global route guides by ``make route-probe``
-(scripts/channel_demand.py), at each column for a row channel and at each
-macro row for a column channel, taking the largest. The table in
-flow/geometry.tcl comes from the global route of route-04, the last routed
-layout before the tables were restructured, and is read again on each new
-route.
+   * - edge
+     - pins
+     - nets
+   * - port 0, C and S
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]`` and
+       the 10 control pins from the die edge
+     - 82
+   * - port 0, D
+     - as above without ``dout0``, which is never read
+     - 50
+   * - port 1, C and D
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - 35
+   * - port 1, S
+     - as above, with only the 16 ``dout1`` bits that have loads
+     - 19
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 22 20 28 10 10
 
    * - channel
-     - demand, nets
-     - width at share 0.927, um
-   * - south edge
-     - 162
-     - 51.1
-   * - read, positions 0 and 1
-     - 177
-     - 55.8
-   * - write, positions 1 and 2
-     - 165
-     - 52.0
-   * - read, positions 2 and 3
-     - 158
-     - 49.8
-   * - north edge
-     - 150
-     - 47.3
-   * - west edge
-     - 154
-     - 59.8
-   * - data to centre
-     - 166
-     - 64.4
-   * - centre to connection
-     - 147
-     - 57.0
-   * - east edge
-     - 154
-     - 59.8
+     - between
+     - macro edges, nets
+     - added
+     - nets
+     - width, um
+   * - south 0
+     - core edge, D0
+     - D0 port 1, 35
+     -
+     - 35
+     - 15.18
+   * - south 1
+     - D0, D1
+     - D0 port 0 and D1 port 1, 85
+     - 22 south pins (configuration)
+     - 107
+     - 46.22
+   * - south 2
+     - D1, S0
+     - D1 port 0 and S0 port 1, 69
+     - 22 south pins (clock)
+     - 91
+     - 39.78
+   * - south 3
+     - S0, C0
+     - S0 port 0 and C0 port 1, 117
+     -
+     - 117
+     - 50.82
+   * - south 4
+     - C0, C1
+     - C0 port 0 and C1 port 1, 117
+     -
+     - 117
+     - 50.82
+   * - south 5
+     - C1, core edge
+     - C1 port 0, 82
+     -
+     - 82
+     - 35.64
+   * - north 0
+     - core edge, D2
+     - D2 port 0, 50
+     -
+     - 50
+     - 20.70
+   * - north 1
+     - D2, D3
+     - D2 port 1 and D3 port 0, 85
+     -
+     - 85
+     - 35.64
+   * - north 2
+     - D3, S1
+     - D3 port 1 and S1 port 0, 117
+     -
+     - 117
+     - 48.98
+   * - north 3
+     - S1, C2
+     - S1 port 1 and C2 port 0, 101
+     -
+     - 101
+     - 42.54
+   * - north 4
+     - C2, C3
+     - C2 port 1 and C3 port 0, 117
+     -
+     - 117
+     - 48.98
+   * - north 5
+     - C3, core edge
+     - C3 port 1, 35
+     - ECO reserve, 50 nets and the pin row
+     - 99
+     - 41.62
 
-A read channel between two macros holds the 64 capture registers and the
-port 1 address buffers of both, and a write channel the port 0 address and
-data buffers. Each capture register is placed beside its ``dout`` pin, within
-150 um, which keeps the pin's load under the 27.56 fF limit of the macro's
-Liberty view (an estimate, since the view is typical only): 0.172 fF/um of
-met1 and 1.7 fF for the flip-flop's input. Every channel carries a partial
-placement blockage of 30% density, so that it keeps room for its capture
-registers, address buffers and port registers but does not fill with the
-tables, whose wires would take the tracks that the traffic between columns
-needs. The tables sit in the two centre slots below S0. Global route overflow
-is the check on the channels, and the floorplan check measures each channel
-against its derived width and the placed density of the centre slots.
+The widths are those of the current floorplan, between the placed macro
+edges. The floorplan check holds each channel to its share of the row
+within one site narrower and two sites wider, since the snap of a macro to
+the site grid widens one channel and narrows the next.
+
+North-row channel 5 is kept for the 50 nets of egress lanes 2 and 3, which
+the ECO revision moves to the north edge. Their pins stand in one row at the
+channel's north end on 0.92 um centres, two met2 tracks, with the last pin
+one pitch from the die's north-east corner. The channel and the 5.52 um die
+margin beside it must then be 51 x 0.92 = 46.92 um wide, which is 41.40 um
+of channel or 99 tracks. That is more than the 85 nets of its own pins and
+the moved lanes, so the pin row sets the channel's demand.
+
+``make route-probe`` measures the channels on a global route of the placed
+database before the clock tree. scripts/channel_demand.py counts the nets
+whose north-south guides (met2 and met4) cross each channel at two cuts, one
+through its middle and one at its mouth on the band, 1 um inside the macros'
+band-side edges, and gives the larger count with the width it needs at 2.39
+tracks per um. Nets of more than 1,000 pins, which the flow buffers later,
+are left out. The counts are compared with the derived widths above, and
+global route overflow remains the check on the channels.
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~
