@@ -13,6 +13,15 @@ Specification.
 Pins
 ----
 
+The die of the current floorplan is 2,332.20 x 1,917.60 um, with the core
+inset 5.52 um on the west and east edges and 5.44 um on the south and north
+edges. The macros stand in a south and a north row, and the logic with every
+lane's registers lies in the band between them, from y = 708.89 to 1,208.71
+um. The positions below are those of the floorplan of commit e995d72 on the
+synth-03 netlist. The release 1.0 views were built on the earlier floorplan
+of three macro columns, with a die of 2,305.06 x 1,944.8 um, and their pins
+lie elsewhere.
+
 Pins on the west and east edges are on met3 (0.8 x 0.3 um), and pins on the
 south and north edges on met2 (0.3 x 0.8 um). Within a lane the pins run
 from the south (or from the west on the north edge) in the order
@@ -29,37 +38,46 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
      - pitch
    * - west
      - ``ig0_*`` to ``ig3_*``, 96 pins
-     - each lane centred on its data SRAM, D0 (lane 0) at the south to D3
+     - on the band's west edge, lane 0 at the south, each lane centred in
+       its quarter of the band, y = 740.18 to 1,177.42 um
      - 2.72 um
    * - east
      - ``eg0_*``, ``eg1_*``, 50 pins
-     - each lane centred on its connection SRAM, C0 and C1
+     - below lanes 2 and 3, lane 1 above lane 0 with four pitches between
+       them, y = 909.50 to 1,050.94 um
      - 2.72 um
    * - east, base only
      - ``eg2_*``, ``eg3_*``, 50 pins
-     - north end, lane 3 above lane 2 with four pitches between them, the
-       top pin of lane 3 level with the top of C3
+     - north end of the band's east edge, lane 3 above lane 2 with four
+       pitches between them and between lanes 2 and 1, the top pin of
+       lane 3 two pitches below the band's north edge, y = 1,061.82 to
+       1,203.26 um
      - 2.72 um
    * - north, ECO only
      - ``eg2_*``, ``eg3_*``, 50 pins
-     - east end, lane 2 then lane 3 from the west with four pitches between
-       them, the last pin of lane 3 as far from the north-east corner as
-       the top pin of lane 3 is from it in the base revision
-     - 2.76 um
+     - east end, lane 2 then lane 3 from the west in one row, the last pin
+       one pitch from the north-east corner, x = 2,286.2 to 2,331.3 um
+       before the pins are snapped to the met2 tracks
+     - 0.92 um
    * - south
-     - configuration, clocks, resets, scan and frame markers, 44 pins
-     - centred on the die, from the west: ``cfg_in_data[7:0]``,
-       ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_out_data[7:0]``,
-       ``cfg_out_valid``, ``cfg_out_ready``, ``mclk``, ``mrst_n``, ``clk``,
+     - configuration, ``mclk`` and ``mrst_n``, 22 pins
+     - centred between the macros D0 and D1, from the west:
+       ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
+       ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
+       ``mclk``, ``mrst_n``, each bus from bit 0, x = 445.97 to 474.95 um
+     - 1.38 um
+   * - south
+     - clock, reset, scan and frame markers, 22 pins
+     - centred between the macros D1 and S0, from the west: ``clk``,
        ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``, each bus from bit 0
-     - 2.76 um
+       ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``, each bus from bit 0,
+       x = 905.51 to 934.49 um
+     - 1.38 um
 
 The base revision has no pins on the north edge. The ECO revision moves only
-the 50 pins of egress lanes 2 and 3. In the release database (run
-signoff-05, die 2,305.06 x 1,944.8 um) they lie between x = 2,107.95 um
-(``eg2_data[0]``) and 2,251.47 um (``eg3_valid``), so the last pin is 54 um
-from the corner. The LEF of each revision gives the exact positions.
+the 50 pins of egress lanes 2 and 3, to the north end of the channel between
+the macro C3 and the east edge, which the base revision keeps free for their
+nets. The LEF of each revision gives the exact positions.
 
 Clocks and resets
 -----------------
@@ -96,12 +114,12 @@ The framer and mapper trees are balanced against the insertion delay of
 ``clk`` inside the block, the latest arrival from the ``clk`` pin at any
 register or macro clock pin. The figure to balance against is the one that
 ``make clock-report`` gives on the release database with its extracted
-parasitics, at the slow and fast corners. Both revisions have the same
-clock buffers, so one figure serves both. The release database (run
-signoff-05) gives 7.39 ns at ss and 2.53 ns at ff, with 4.21 ns of skew at
-ss, against 3.53 ns and 0.66 ns before routing. They are over the 3.5 ns and
-0.6 ns limits because that layout does not route cleanly (the profiles'
-clock-gate leaves detour through the overfull centre slot), so they serve
+parasitics, at the slow and fast corners. Both revisions have the same clock
+buffers, so one figure serves both. The release database (run signoff-05)
+gives 7.39 ns at ss and 2.53 ns at ff, with 4.21 ns of skew at ss, against
+3.53 ns and 0.66 ns before routing. They are over the 3.5 ns and 0.6 ns
+limits because that layout does not route cleanly (the profiles' clock-gate
+leaves detour through the overfull centre of that floorplan), so they serve
 integration trials only.
 
 Port timing
@@ -198,10 +216,11 @@ budgets stay as above.
 
 The clock tree is frozen with its insertion delay and skew, so 1.96 ns must
 cover the output register's clock to output delay and the route to the new
-pin. The output registers of lanes 2 and 3 are placed in the north end of
-the east channel in both revisions, and the ingress input registers at the
-west pins. The registers suit pins at the east end of the north edge, and
-pins placed farther west lengthen the routes inside that budget.
+pin. The output registers of lanes 2 and 3 are placed at the north end of
+the band's east edge in both revisions, about 0.7 to 0.9 mm of wire from
+their north-edge pins, and the ingress input registers at the west pins. The
+registers suit pins at the east end of the north edge, and pins placed
+farther west lengthen the routes inside that budget.
 
 The macros, the outline, the clock tree and all other pins are frozen, and
 at most 3% of instances are added, resized or moved. There is no RTL change.
