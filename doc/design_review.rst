@@ -242,8 +242,62 @@ demand. Each case is covered by a testbench run
        table).
      - ``+test=workload`` (``strobe_latency_cycles`` 6),
        ``+test=contention`` (timeslot 16 with both sources in one S)
+   * - R5 Port 1's timed pins may not all face the band
+     - Port 1 has 43 pins and port 0 80, so the edge counts put some port 1
+       pins on port 0's side. If ``clk1`` or an address pin of C0 lay at the
+       die edge, the n+2 read and its half-cycle capture would span two
+       clock branches.
+     - medium
+     - Every pin's side and offset is read from the LEF by query
+       (scripts/sram_pins.tcl, Specification, Floorplan), and each row is
+       turned so that the edge of ``csb1`` faces the band. ``clk1`` lies on
+       the port 1 data edge 29 um from the band corner and ``addr1[1:0]``
+       within 91 um of it, ``addr1[8:7]`` on the port 0 data edge.
+     - floorplan check (macro orientation, pin sides by query, capture
+       registers beside their pins); ``make sram-hold`` on every port;
+       placement timing of the n+2 and n+4 paths
+   * - R6 S port 0 carries a timed egress read
+     - The second source of an E1 CAS timeslot 16 byte is read on S port 0
+       at n+4. With port 0's control at the die edge, the address from C3's
+       capture registers runs 2.3 to 3.2 mm, and its data returns through a
+       half-cycle capture clocked at the die edge.
+     - medium
+     - S port 0's address and capture are timed at the slow corner with
+       OCV like the port 1 reads, the clock buffer of ``clk0`` on S0 and S1
+       hangs behind a leaf chosen against its ``dout0`` capture registers,
+       as for every read port, and the longest full-cycle wires are stated
+       as about 3.5 mm.
+     - placement and sign-off timing of the S port 0 read paths;
+       ``make sram-hold`` on S0 and S1 port 0; ``+test=contention``
+       (timeslot 16 with both sources in one S)
+   * - R7 A central south channel runs out of tracks
+     - A central channel with a port 0 edge of S0 or C0 (72 pins), a port 1
+       edge (35), a port 0 control group (10), 22 south pins and the clock
+       feed needs about 140 tracks against about 126 at 53 um.
+     - low to medium
+     - The south pins enter in two groups through the two channels that
+       hold a D port 0 edge, whose ``dout0`` is unused, and each channel's
+       width counts its pins, its share of the south pins and one row of
+       capture registers (Specification, Channels).
+     - floorplan check (pin sides, channel widths against their derived
+       widths); global route overflow of the band, runs congestion-05 and
+       route-07
+   * - R8 The floorplan comparison would not isolate the floorplan
+     - The revision also registers the profile select a cycle earlier.
+       Synthesized first, it changes the netlist, and the band's global
+       route figure no longer compares with the three-column grid's.
+     - low
+     - The band and the grid are compared on the netlist of release 1.0
+       (synth-03), and the RTL change follows on the chosen floorplan only.
+     - run congestion-05 (both floorplans on one netlist, overflow,
+       wirelength and density)
 
 Found sound in the first review: the memory maps, the throughput, the
 half-cycle paths at the slow corner, the full-cycle paths across the die,
 the port budgets of both revisions, static IR drop and the pin counts per
 edge. The 3.5 ns insertion delay was judged tight but not shown to fail.
+
+Found sound in the review of the band floorplan: the band's size (about
+445 um and 1.07 mm2 at a 1.3 ratio), the ECO's 7.0 ns outputs with the lane
+2 and 3 registers in the band, the 6.4 ns inputs and the strips along the
+die edges.

@@ -25,8 +25,14 @@ namespace eval tsi {
   variable met3_offset 0.34
 
   # Every channel keeps rows at least this wide beside its halos, for a
-  # capture register (sedfxtp_1, 13.34 um) and a tap.
-  variable row_room 14.0
+  # capture register (sedfxtp_1, 13.34 um) between the taps at both ends of
+  # a row and the site snapping: at 14 um detailed placement failed on four.
+  variable row_room 16.0
+
+  # The channels of the south pin groups hold the groups' first registers,
+  # two a row (sedfxtp_4, 14.72 um, the widest after repair, and two taps),
+  # so that 22 of them stand within eleven rows of their pins.
+  variable pin_row_room [expr {2 * 14.72 + 2 * 0.46}]
 
   # met5 straps of the core grid, a power and a ground strap side by side
   # at each step
@@ -264,14 +270,17 @@ namespace eval tsi {
     set span [expr {($moved + 1) * $eco_pin_pitch - $margin_x}]
     lset north 5 [expr {max([lindex $north 5] + $moved, int(ceil($span * $column_tracks)))}]
 
-    # room for a row of capture registers beside the halos
+    # room for a row of capture registers beside the halos, or for the
+    # pin groups' registers
     variable row_room
+    variable pin_row_room
     variable halo
     foreach row {south north} {
       set demand [set $row]
       foreach channel {0 1 2 3 4 5} {
         set halos [expr {$channel == 0 || $channel == 5 ? 1 : 2}]
-        set room [expr {int(ceil(($row_room + $halos * $halo) * $column_tracks))}]
+        set rows_wide [expr {$row eq "south" && $channel in $d_port0 ? $pin_row_room : $row_room}]
+        set room [expr {int(ceil(($rows_wide + $halos * $halo) * $column_tracks))}]
         lset demand $channel [expr {max([lindex $demand $channel], $room)}]
       }
       set $row $demand

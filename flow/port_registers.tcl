@@ -75,6 +75,65 @@ proc port_registers {bterm direction} {
   return $registers
 }
 
+# Before detailed placement each register goes onto the free sites nearest
+# its pin and is made FIRM: legalization after timing repair had moved them
+# up to 45.7 um from their pins in the crowded edge rows.
+set legal [expr {[info exists ::env(TSI_PORT_REGISTERS_LEGAL)] && $::env(TSI_PORT_REGISTERS_LEGAL)}]
+if {$legal} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [$row_height dy]
+  # occupied stretches of each row, from the fixed cells (taps)
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_site {x y width} {
+  upvar rows rows taken taken row_height row_height
+  set best ""
+  set best_distance 1e18
+  foreach row $rows {
+    lassign $row row_y row_x0 row_x1 site
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > 24 * $row_height || $dy >= $best_distance} continue
+    set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        if {$candidate < $row_x0 || $candidate + $width > $row_x1} continue
+        set clear 1
+        if {[dict exists $taken $row_y]} {
+          foreach stretch [dict get $taken $row_y] {
+            lassign $stretch x0 x1
+            if {$candidate < $x1 && $candidate + $width > $x0} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          set distance [expr {$dy + abs($candidate - $x)}]
+          if {$distance < $best_distance} {
+            set best [list $candidate $row_y]
+            set best_distance $distance
+          }
+          break
+        }
+      }
+      if {$best ne "" && $step * $site > $best_distance} break
+    }
+  }
+  return $best
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -86,8 +145,25 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach inst [port_registers $bterm $direction] {
-    $inst setLocation {*}[beside [get_ports $name] $inst]
+    lassign [beside [get_ports $name] $inst] x y
+    if {$legal} {
+      set width [[$inst getMaster] getWidth]
+      set place [free_site $x $y $width]
+      if {$place eq ""} {
+        # left to detailed placement, and counted by the floorplan check
+        puts "port registers: no free sites for [$inst getName] within 24 rows of $name"
+        $inst setLocation $x $y
+        incr moved
+        continue
+      }
+      lassign $place x y
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+    }
+    $inst setLocation $x $y
+    if {$legal} {
+      $inst setPlacementStatus FIRM
+    }
     incr moved
   }
 }
-puts "port registers: $moved moved beside their pins"
+puts "port registers: $moved moved beside their pins[expr {$legal ? ", on free sites and FIRM" : ""}]"
