@@ -562,13 +562,13 @@ reinsertion uses before it connects a channel with bit [14] set.
 Register reads are answered in a fixed time, except reads of ``PROFILE`` and
 ``COND``. Such a read shares the profile lookup of the egress and waits for a
 cycle in which the egress request at the lookup uses no profile data. That is
-a cycle with no request, or with one whose destination is neither in a
-signaling frame of an SF or ESF tributary (``mfp`` 5, 11, 17 or 23) nor
-timeslot 16 of a CAS tributary with ``mfp`` 1 to 15. Because a frame has at
-most 4,096 strobes, at least 5,624 of its 9,720 cycles qualify, and the wait
-is at most 8,192 ``clk`` cycles (Specification, Profiles). The word is
-selected one ``clk`` cycle after the read takes the lookup. The first byte of
-the response is therefore offered within one frame (9,720 ``clk`` cycles) of
-the last byte of the packet, provided ``cfg_out_ready`` has not held back an
-earlier response. With no egress traffic the response comes one ``clk``
-cycle later than that of a ``TRIB`` read.
+a cycle with no request, or with one whose ``mfp`` is none of 5, 11, 17 and
+23 (the signaling frames of SF and ESF, counted for every tributary type) and
+which is not timeslot 16 of a CAS tributary with ``mfp`` 1 to 15. Because a
+frame has at most 4,096 strobes, at least 5,624 of its 9,720 cycles qualify,
+and the wait is at most 8,192 ``clk`` cycles (Specification, Profiles). The
+word is selected two ``clk`` cycles after the read takes the lookup. The
+first byte of the response is therefore offered within one frame (9,720
+``clk`` cycles) of the last byte of the packet, provided ``cfg_out_ready``
+has not held back an earlier response. With no egress traffic the response
+comes two ``clk`` cycles later than that of a ``TRIB`` read.

@@ -153,7 +153,7 @@ that ends the step.
    * - n+3
      - CM word captured beside the macro (half-cycle path), and the compare
        of the destination with the pending table, made in cycle n+2,
-       registered
+       registered, with the profile lookup's select
      - C capture
    * - n+4
      - entry selected from the pending table or the CM word, source address
@@ -715,44 +715,50 @@ estimate of 38,000: the restructured netlist has 56,101 cells at 8 profiles
 (run synth-03), of which the profiles are 13,135. The outline follows from
 the cell area at any count (Outline), so the count is not chosen to fill it.
 
-The egress lookup is the only multiplexer over the profile bits. At edge n+4
-it registers the three tables that the stage-1 request's destination profile
-and type select, and all three conditioning codes of that profile, of which
-the egress takes the code of its destination type. A register read of a
-profile is a request held in ``tsi_cfg_core`` until ``tsi_profiles``
-acknowledges it, as a CM read is. The read takes the lookup only in a cycle
-in which ``tsi_egress_pipe`` reports from its registered stage-1 fields that
-the request uses no profile data (``lookup_free``): there is no request, or
-the destination is neither in an SF or ESF signaling frame nor a CAS
-timeslot 16 with ``mfp`` 1 to 15. The connection entry is not yet read in
-that cycle, so a timeslot 16 byte whose channels have signaling disabled
-still counts as busy, because it carries the destination profile's
-conditioning code.
+The egress lookup is the only multiplexer over the profile bits. Its
+select, a profile number and a destination code, is registered in
+``tsi_profiles`` at edge n+3 from the tributary table's entry for the issued
+request. At edge n+4 the lookup registers the three tables that the select
+picks and all three conditioning codes of that profile, of which the egress
+takes the code of its destination type. The select therefore starts at
+flip-flops, and no path runs from the stage-1 fields into the profile
+multiplexer.
 
-In the cycle that the read takes the lookup, the profile comes from the read
-address and the destination code from the word's table (word 4n + q with
-n = 3 x source code + destination code). The lookup registers then hold the
-requested word among the 12 words of that destination code, and ``COND``
-among the 12 conditioning bits. In the next cycle the word is selected from
-those registers and registered in ``prof_rdata`` together with the
-acknowledge, and the response is registered one cycle later. No path runs
-from ``lookup_free`` through the word selection.
+A register read of a profile is a request held in ``tsi_cfg_core`` until
+``tsi_profiles`` acknowledges it, as a CM read is. The read takes the lookup
+in place of the issued request only when ``tsi_egress_pipe`` reports from
+the issued request's registered fields that the request uses no profile
+data (``lookup_free``): no request is issued, or its ``mfp`` is none of 5,
+11, 17 and 23 and it is not a CAS timeslot 16 with ``mfp`` 1 to 15. The
+destination type is read from the tributary table only at edge n+3, so every
+request in a robbed-bit frame counts as busy, whatever its type. The
+connection entry is not read yet either, so a timeslot 16 byte whose
+channels have signaling disabled still counts as busy, because it carries
+the destination profile's conditioning code.
 
-The registers filled by a read are used at the next edge only by the
-request that was in stage 1 when the read took the lookup, because every
-request registers its table and conditioning code at edge n+5, one cycle
-after its own lookup. That request was found free from the same registered
-fields that later decide whether its byte uses the table or the code, so it
-discards what the read left there, and every other request finds its own
-lookup.
+When the read takes the lookup, the select registers the profile from the
+read address and the destination code from the word's table (word 4n + q
+with n = 3 x source code + destination code). One cycle later the lookup
+registers hold the requested word among the 12 words of that destination
+code, and ``COND`` among the 12 conditioning bits. In the cycle after that
+the word is selected from those registers and registered in ``prof_rdata``
+together with the acknowledge, and the response is registered one cycle
+later.
+
+The registers filled by a read are used only by the request that was issued
+when the read took the lookup, because every request registers its table
+and conditioning code at edge n+5, one cycle after its own lookup. That
+request was found free from its ``mfp`` and timeslot 16 flag, which decide,
+with its type, whether its byte uses the table or the code. It discards what
+the read left there, and every other request finds its own lookup.
 
 A frame has at most 4,096 strobes, so at least 9,720 - 4,096 = 5,624 of its
 cycles are free. A run of busy cycles is fed by the strobes of an interval
 only a few cycles longer than the run. That interval cannot contain a whole
 frame, which adds 9,720 cycles but at most 4,096 requests, so it lies within
 two adjacent frames and the run is at most 8,192 cycles long. A profile read
-therefore waits at most 8,192 cycles for the lookup, takes one more cycle
-for the word selection, and is answered within one frame. The
+therefore waits at most 8,192 cycles for the lookup, takes two more cycles
+for the lookup and the word selection, and is answered within one frame. The
 testbench asserts this bound on every profile read, and its profiles run
 reads profiles back to back while the four lanes keep the lookup busy.
 

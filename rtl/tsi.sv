@@ -71,7 +71,6 @@ module tsi (
   logic [5:0] copy_trib;
   logic [1:0] copy_type;
   logic [1:0] dest_type;
-  logic [4:0] dest_profile;
   logic [15:0] src_entry;
   logic [3:0] src_type;
   logic [4:0] lookup_profile;
@@ -394,25 +393,26 @@ module tsi (
   // tributary table and translation profiles
 
   tsi_trib_table u_trib_table (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .reg_wr       (reg_wr),
-    .reg_rd       (reg_rd),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .trib_hit     (trib_hit),
-    .trib_rdata   (trib_rdata),
-    .lane_e1      (lane_e1),
-    .copy_wr      (copy_wr),
-    .copy_trib    (copy_trib),
-    .copy_type    (copy_type),
-    .dest_lane    (iss_lane),
-    .dest_trib    (iss_trib),
-    .dest_type    (dest_type),
-    .dest_profile (dest_profile),
-    .src_entry    (src_entry),
-    .src_type     (src_type)
+    .clk            (clk),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .reg_wr         (reg_wr),
+    .reg_rd         (reg_rd),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .trib_hit       (trib_hit),
+    .trib_rdata     (trib_rdata),
+    .lane_e1        (lane_e1),
+    .copy_wr        (copy_wr),
+    .copy_trib      (copy_trib),
+    .copy_type      (copy_type),
+    .dest_lane      (iss_lane),
+    .dest_trib      (iss_trib),
+    .dest_type      (dest_type),
+    .lookup_type    (lookup_type),
+    .lookup_profile (lookup_profile),
+    .src_entry      (src_entry),
+    .src_type       (src_type)
   );
 
   tsi_profiles #(
@@ -514,7 +514,6 @@ module tsi (
     .iss_ts16       (iss_ts16),
     .lane_e1        (lane_e1),
     .dest_type      (dest_type),
-    .dest_profile   (dest_profile),
     .src_entry      (src_entry),
     .src_trib_type  (src_type),
     .byp_hit        (byp_hit),
@@ -534,8 +533,6 @@ module tsi (
     .s2_addr        (s2_addr),
     .s_p0_rdata     (s_p0_rdata),
     .lookup_free    (lookup_free),
-    .lookup_profile (lookup_profile),
-    .lookup_type    (lookup_type),
     .lookup_tables  (lookup_tables),
     .lookup_cond    (lookup_cond),
     .eg_data        (eg_data),

@@ -10,7 +10,6 @@ module tsi_egress_pipe (
   input  logic          iss_ts16,
   input  logic [3:0]    lane_e1,
   input  logic [1:0]    dest_type,
-  input  logic [4:0]    dest_profile,
   output logic [15:0]   src_entry,
   input  logic [3:0]    src_trib_type,
   input  logic [1:0]    byp_hit,
@@ -30,8 +29,6 @@ module tsi_egress_pipe (
   output logic [17:0]   s2_addr,
   input  logic [63:0]   s_p0_rdata,
   output logic          lookup_free,
-  output logic [4:0]    lookup_profile,
-  output logic [1:0]    lookup_type,
   input  logic [191:0]  lookup_tables,
   input  logic [3:0]    lookup_cond,
   output logic [31:0]   eg_data,
@@ -156,6 +153,17 @@ module tsi_egress_pipe (
     a_to_mu = {plain[7], ~a_to_mu_number(plain[6:0])};
   endfunction
 
+  // Profile lookup free for a register read. It is decided from the issued request, a cycle
+  // before stage 1, so that tsi_profiles can register its select. The destination type is not
+  // known yet, so every request in a robbed-bit frame counts as busy, and so does a timeslot 16
+  // byte with signaling disabled, which takes the conditioning code.
+  logic issue_robbed;
+  logic issue_nibbles;
+
+  assign issue_robbed = (iss_mfp == 5'd5) || (iss_mfp == 5'd11) || (iss_mfp == 5'd17) || (iss_mfp == 5'd23);
+  assign issue_nibbles = iss_ts16 && (iss_mfp != 5'd0) && (iss_mfp < 5'd16);
+  assign lookup_free = !iss_valid || !(issue_robbed || issue_nibbles);
+
   // stage 1: destination tributary, CM read under way
   logic         s1_valid;
   logic [1:0]   s1_lane;
@@ -165,7 +173,6 @@ module tsi_egress_pipe (
   logic         s1_idle;
   logic         s1_ts16;
   logic [1:0]   s1_dtype;
-  logic [4:0]   s1_dprof;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -183,12 +190,8 @@ module tsi_egress_pipe (
     s1_ts16 <= iss_ts16;
   end
 
-  // destination type and profile, registered in the tributary table
+  // destination type, registered in the tributary table
   assign s1_dtype = dest_type;
-  assign s1_dprof = dest_profile;
-
-  assign lookup_profile = s1_dprof;
-  assign lookup_type = s1_dtype;
 
   // stage 2: bypass, source addresses
   logic [31:0]  cm_word;
@@ -258,11 +261,6 @@ module tsi_egress_pipe (
     s_shared_word = need_s[0] && (slot[0][11] == slot[1][11]) && (s_addr[0] == s_addr[1]);
     s_second_port = need_s[0] && need_s[1] && (slot[0][11] == slot[1][11]) && (s_addr[0] != s_addr[1]);
   end
-
-  // The profile lookup is free for a register read unless this request reinserts robbed
-  // bits or composes timeslot 16 nibbles. The CM entry is not known yet, so a destination
-  // with signaling disabled still counts, because it takes the conditioning code.
-  assign lookup_free = !s1_valid || !(reinsert || (s1_ts16 && nibbles));
 
   // D port 1 of the source lane
   always_comb begin

@@ -77,27 +77,31 @@ module tsi_profiles #(
   end
 
   // A register read borrows the egress lookup in a cycle whose request uses no profile
-  // data, and holds its request until then. The lookup then registers the three tables
-  // of the read word's destination code, and the word is picked from those registers
-  // in the next cycle, so no path runs from lookup_free through the word selection.
-  logic         read_take;
-  logic         read_select;
-  logic [4:0]   selected_profile;
-  logic [4:0]   profile_index;
-  logic [3:0]   read_table;
-  logic [1:0]   read_source;
-  logic [1:0]   read_dest;
-  logic [1:0]   lookup_dest;
-  logic [1:0]   dest_code;
-  logic [15:0]  profile_words [TABLE_WORDS];
-  logic [11:0]  profile_cond;
-  logic [191:0] tables_next;
-  logic [11:0]  held_cond;
-  logic [1:0]   held_dest;
-  logic [15:0]  read_value;
+  // data, and holds its request until then. The read and the lookup's profile and
+  // destination code are registered from the issue cycle, so the select over the profile
+  // words starts at flip-flops. The lookup then registers the three tables of the read
+  // word's destination code, and the word is picked from those registers in the next cycle.
+  localparam int INDEX_BITS = $clog2(PROFILES);
 
-  assign read_take = prof_rd_req && lookup_free && !read_select && !prof_rd_ack;
-  assign selected_profile = read_take ? reg_addr[10:6] : lookup_profile;
+  logic                  read_take;
+  logic                  read_lookup;
+  logic                  read_select;
+  logic [INDEX_BITS-1:0] read_profile;
+  logic [INDEX_BITS-1:0] issue_profile;
+  logic [INDEX_BITS-1:0] selected_profile;
+  logic [3:0]            read_table;
+  logic [1:0]            read_source;
+  logic [1:0]            read_dest;
+  logic [1:0]            lookup_dest;
+  logic [1:0]            dest_code;
+  logic [15:0]           profile_words [TABLE_WORDS];
+  logic [11:0]           profile_cond;
+  logic [191:0]          tables_next;
+  logic [11:0]           held_cond;
+  logic [1:0]            held_dest;
+  logic [15:0]           read_value;
+
+  assign read_take = prof_rd_req && lookup_free && !read_lookup && !read_select && !prof_rd_ack;
 
   // source and destination codes of the read word
   assign read_table = reg_addr[5:2];
@@ -115,18 +119,25 @@ module tsi_profiles #(
     endcase
   end
 
+  // a profile number beyond the built profiles acts as profile 0
+  assign read_profile = reg_addr[6 +: INDEX_BITS];
+  assign issue_profile = (lookup_profile < 5'(PROFILES)) ? lookup_profile[INDEX_BITS-1:0] : '0;
   assign lookup_dest = (lookup_type == 2'd0) ? 2'd0 : lookup_type - 2'd1;
-  assign dest_code = read_take ? read_dest : lookup_dest;
+
+  // lookup select
+  always_ff @(posedge clk) begin
+    selected_profile <= read_take ? read_profile : issue_profile;
+    dest_code <= read_take ? read_dest : lookup_dest;
+  end
 
   // egress lookup: the three source tables and the conditioning codes of one profile
   always_comb begin
-    profile_index = (selected_profile < 5'(PROFILES)) ? selected_profile : 5'd0;
     for (int w = 0; w < TABLE_WORDS; w++) begin
       profile_words[w] = '0;
     end
     profile_cond = '0;
     for (int p = 0; p < PROFILES; p++) begin
-      if (profile_index == 5'(p)) begin
+      if (selected_profile == INDEX_BITS'(p)) begin
         for (int w = 0; w < TABLE_WORDS; w++) begin
           profile_words[w] = table_word[p][w];
         end
@@ -169,11 +180,13 @@ module tsi_profiles #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_lookup <= 1'b0;
       read_select <= 1'b0;
       prof_rd_ack <= 1'b0;
       prof_rdata <= '0;
     end else begin
-      read_select <= read_take;
+      read_lookup <= read_take;
+      read_select <= read_lookup;
       prof_rd_ack <= read_select;
       if (read_select)
         prof_rdata <= read_value;

@@ -15,7 +15,8 @@ module tsi_trib_table (
   input  logic [1:0]  dest_lane,
   input  logic [5:0]  dest_trib,
   output logic [1:0]  dest_type,
-  output logic [4:0]  dest_profile,
+  output logic [1:0]  lookup_type,
+  output logic [4:0]  lookup_profile,
   input  logic [15:0] src_entry,
   output logic [3:0]  src_type
 );
@@ -106,10 +107,13 @@ module tsi_trib_table (
       trib_rdata <= {7'd0, profile_field[lane][trib], 2'd0, type_field[lane][trib]};
   end
 
-  // destination port, registered
+  // Destination port. The type is registered here for the egress pipeline, and tsi_profiles
+  // registers the type and profile behind its own select between egress and register read.
+  assign lookup_type = honoured(lane_e1[dest_lane], type_field[dest_lane][dest_trib]);
+  assign lookup_profile = profile_field[dest_lane][dest_trib];
+
   always_ff @(posedge clk) begin
-    dest_type <= honoured(lane_e1[dest_lane], type_field[dest_lane][dest_trib]);
-    dest_profile <= profile_field[dest_lane][dest_trib];
+    dest_type <= lookup_type;
   end
 
   // source ports, index registered
