@@ -1886,7 +1886,8 @@ module tsi_tb;
     wait_cycles(DRAIN_WINDOW);
     read_channels(OP_CM_READ, '{1024, 1024 + 63, 1024 + 64});
     connect_sweeps();
-    waits_across_halves();
+    waits_across_halves(0, 1);
+    waits_across_halves(32, 0);
     queue_resets();
   endtask
 
@@ -1984,16 +1985,25 @@ module tsi_tb;
 
   // An empty table takes 64 changes in entries 0 to 63, to lane 1 timeslots 128 to 191. These
   // have no signaling multiframe, so every strobe applies an armed change. Once a boundary has
-  // armed them, the lower half applies and drains, and a second change to each destination of
-  // the upper half then waits in entry n for entry n + 32. The upper half is not strobed while
-  // its changes must stay armed.
-  task automatic waits_across_halves();
+  // armed them, the half from entry first applies and drains, and a second change to each
+  // destination of the other half then waits in entry n ^ 32 for entry n. The blockers whose
+  // low five index bits have the given parity apply and drain before the next boundary. Each
+  // other waiting change has then seen the drain of every entry whose index differs from its
+  // blocker's in one bit, and must stay staged at that boundary. A blocker is not strobed
+  // while its change must stay armed.
+  task automatic waits_across_halves(input int first, input int parity);
     int dests[$];
     int offsets[$];
+    int early[$];
+    int early_offsets[$];
+    int blockers;
+    int base;
     int previous_length;
     logic [15:0] value;
     previous_length = frame_length;
     frame_length = 300;
+    blockers = first ^ 32;
+    base = 4 * first;
     for (int n = 0; n < 64; n++) begin
       dests.push_back(128 + n);
       offsets.push_back(8 + 4 * n);
@@ -2004,29 +2014,46 @@ module tsi_tb;
 
     // staged changes leave every strobe on the old entry
     foreach (dests[n])
-      connect(1024 + dests[n], {8'h80, 8'(n)});
+      connect(1024 + dests[n], {8'h80, 8'(base + n)});
     wait_idle_config();
     wait_frames(1);
 
-    // lower half applied and drained
-    eg_set[1] = dests[0:31];
-    eg_offsets[1] = offsets[0:31];
+    // one half applied and drained
+    eg_set[1] = dests[first:first + 31];
+    eg_offsets[1] = offsets[first:first + 31];
     boundaries_on = 1;
     wait_boundary();
     boundaries_on = 0;
     wait_frames(1);
 
-    // each change waits for the entry 32 above its own
-    for (int n = 32; n < 64; n++)
-      connect(1024 + dests[n], {8'h80, 8'(n + 64)});
+    // each change waits for the entry 32 away from its own
+    for (int n = blockers; n < blockers + 32; n++)
+      connect(1024 + dests[n], {8'h80, 8'(base + 64 + n)});
     wait_idle_config();
     reg_read(16'h0001, value);
 
-    // upper half forced at the next boundary, lower half armed at the one after
+    // blockers of one parity applied and drained
+    for (int n = blockers; n < blockers + 32; n++)
+      if ($countones(n % 32) % 2 == parity) begin
+        early.push_back(dests[n]);
+        early_offsets.push_back(8 + 4 * early.size());
+      end
+    eg_set[1] = early;
+    eg_offsets[1] = early_offsets;
+    wait_frames(2);
+
+    // the other blockers forced at the next boundary, their waiting changes armed at the one
+    // after
     eg_set[1] = dests;
     eg_offsets[1] = offsets;
     boundaries_on = 1;
     wait_boundary();
+    boundaries_on = 0;
+    wait_frames(1);
+    reg_read(16'h0001, value);
+    if (value[14:8] != 7'(32 - early.size()))
+      fail($sformatf("%0d pending entries after the boundary, expected the %0d changes still waiting", value[14:8], 32 - early.size()));
+    boundaries_on = 1;
     wait_boundary();
     boundaries_on = 0;
     wait_frames(1);
