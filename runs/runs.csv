@@ -34,3 +34,6 @@ route-06,3e1388c,global route,-1.336,-6.03,0.005,65618,,632168,release run; afte
 route-06,3e1388c,detailed route,,,,65618,269087,,two iterations (317836 after the first)
 signoff-05,3e1388c,sign-off,-43.16,,-3.175,65618,62384,746046,release run of make signoff from a clean checkout; tsi SIGNOFF FAIL only on stale gatesim/rtl rows (removed); 21 checks pass; clk 7.39/4.21 ns at ss after routing; power 148.2 mW
 eco-02,3e1388c,ECO,1.047,,0.981,,66468,746312,release run; 25 added 20 resized 56 moved = 101 (0.16%) against 1946; tsi_eco SIGNOFF FAIL with every miss listed; slack of the moved paths, design -43.13/-3.11 ns
+congestion-05,18dd827,global placement,,,,44045,,625031,band attempt 1 on the release 1.0 netlist: routability step packed the west band to 85-93%; probe; HPWL 3079 mm
+congestion-05,18dd827,global placement,,,,29033,,625031,band attempt 2: even density 0.58 with layer capacities at placement (probe; 31205 without routability step; 30888 held to 0.62)
+congestion-05,2a52f09,global route,0.067,,0.051,35625,,625031,band attempt 2 in the flow after the tree (placement parasitics); grid route-06 65618; wire 7333 mm against 7673; clk 3.296/0.627 ns at ss before routing
