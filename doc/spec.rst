@@ -560,10 +560,13 @@ beside the pins.
 Power grid
 ----------
 
-Standard-cell rows have met1 rails. Vertical met4 straps run over the
-band and the channels, and horizontal met5 straps cross the whole die,
-macros included. The macros' own rings are met4 and are tied to the met5
-straps above them. Power enters at the ends of the met5 straps on the west
+Standard-cell rows have met1 rails. Vertical met4 straps (1.6 um at
+27.14 um) run over the band and the channels, and horizontal met5 straps
+cross the whole die, macros included, a power and a ground strap 3.4 um
+apart every 27.2 um. Turned, each macro's met4 supply bars run east-west,
+so the rows stand on the met5 pitch and a strap pair lies over every
+macro's northern pair of bars, tied to them by via4. The power grid hook
+checks that every macro's bars lie under a strap of their net. Power enters at the ends of the met5 straps on the west
 and east edges, as the chip grid will feed it, and these points are the
 sources of the IR analysis. The limit is a static drop of 3% per rail
 (48 mV at 1.60 V) with 4 mW per SRAM. The design is flat, so the whole 3% is
@@ -594,23 +597,29 @@ for each net along it (Channels). A row therefore needs
    W_row = 5 x 416.54 um + N_row / 2.39 um
 
 where N_row is the number of nets along its six channels. The wider row sets
-the core width, rounded up to the 0.46 um site. The height is A_core divided
-by that width, rounded to the 2.72 um row, and the band is what the two rows
+the core width, rounded up to the 0.46 um site. In each row the width that
+the macros leave is shared out among its six channels in proportion to
+their nets, so the channels of the narrower row come out a little wider
+than their tracks need. Each macro's lower-left corner is snapped down to
+the site grid in x.
+
+The height is A_core divided by that width, moved to the nearest height at
+which both rows meet the power grid. Turned, a macro's met4 supply bars run
+east-west, beside the met5 straps rather than across them, so a strap meets
+a bar only where it lies over it. The south row's die-facing edge stands one
+halo from the core edge, moved by up to 0.68 um so that its data pins, met4
+pins on 0.68 um steps, meet the met3 tracks. The north row stands a whole
+number of met5 pitches (27.2 um) above it, and the grid sets a power strap
+and a ground strap 3.4 um apart over each macro's northern pair of bars
+(Power grid). The height is then rounded up to the 2.72 um row, and the
+utilization moves by up to about 1% from 46%. The band is what the two rows
 leave between their halos:
 
-   H_band = H_core - 2 x (683.1 um + 2 x 10 um)
+   H_band = H_core - 2 x (683.1 um + 2 x 10 um) - (snapping)
 
-In each row the width that the macros leave is shared out among its six
-channels in proportion to their nets, so the channels of the narrower row
-come out a little wider than their tracks need. Each macro's lower-left
-corner is snapped down to the site grid in x. In y its die-facing edge
-stands one halo from the core edge, moved by up to 0.68 um so that its data
-pins, met4 pins on 0.68 um steps, meet the met3 tracks.
-
-The figures below are those of the floorplan of commit e995d72 on the
-synth-03 netlist (8 profiles), from the flow's outline report and its macro
-placement. That run stopped at the power grid, which found no shapes for the
-north row's macros (PDN-0233).
+The figures below are those of the floorplan of run route-07 on the netlist
+of commit 61cfdfd (8 profiles, the profile select registered a cycle
+earlier), from the flow's outline report and its macro placement.
 
 .. list-table::
    :header-rows: 1
@@ -619,35 +628,33 @@ north row's macros (PDN-0233).
    * - figure
      - value
    * - synthesized cell area
-     - 543,676 um2
+     - 541,330 um2
    * - flip-flops with a scan twin
-     - 13,002
+     - 13,003
    * - growth at scan replacement
-     - 81,354 um2
+     - 81,361 um2
    * - A_std
-     - 625,031 um2
+     - 622,691 um2
    * - A_macro
      - 3,069,313 um2
    * - N_row, south and north
-     - 549 and 569 nets
+     - 621 and 584 nets
    * - W_row, south and north
-     - 2,312.41 and 2,320.78 um
+     - 2,342.53 and 2,327.05 um
    * - core width
-     - 2,321.16 um
+     - 2,342.78 um
    * - core height
-     - 1,906.72 um (701 rows)
+     - 1,901.28 um (699 rows), against 1,887.9 um from A_core alone
    * - ratio
-     - 1.217
+     - 1.232
    * - utilization of the area free of macros and halos
-     - 46.1%
-   * - band, derived
-     - 500.5 um
+     - 45.0%
    * - band between the placed halos
-     - 499.8 um, from y = 708.89 to 1,208.71 um
+     - 493.7 um, from y = 708.89 to 1,202.59 um
    * - core box
-     - (5.52, 5.44) to (2,326.68, 1,912.16) um
+     - (5.52, 5.44) to (2,348.30, 1,906.72) um
    * - die
-     - 2,332.20 x 1,917.60 um, 4.472 mm2
+     - 2,353.82 x 1,912.16 um, 4.501 mm2
 
 Channels
 ~~~~~~~~
@@ -687,6 +694,16 @@ the band edge are not counted. The edges carry these connected pins:
      - as above, with only the 16 ``dout1`` bits that have loads
      - 19
 
+Two kinds of room are added. Every channel keeps at least 16 um of rows
+beside its halos, for a capture register (sedfxtp_1, 13.34 um) between the
+taps at both ends of a row and the snapping to sites; with 5 um of rows
+detailed placement found no place for 23 capture registers of D0, and with
+14 um for four. The two channels of the south pin groups hold the groups'
+first registers two to a row (sedfxtp_4, 14.72 um, the widest after
+repair, and two taps, 30.36 um of rows), so that 22 registers stand within
+eleven rows of their pins. Each kind of room is counted as the nets that
+its width would carry, and a channel takes the larger of that and its nets.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 22 20 28 10 10
@@ -695,82 +712,82 @@ the band edge are not counted. The edges carry these connected pins:
      - between
      - macro edges, nets
      - added
-     - nets
+     - demand
      - width, um
    * - south 0
      - core edge, D0
      - D0 port 1, 35
-     -
-     - 35
-     - 15.18
+     - 16 um of rows
+     - 63
+     - 26.22
    * - south 1
      - D0, D1
      - D0 port 0 and D1 port 1, 85
-     - 22 south pins (configuration)
-     - 107
-     - 46.22
+     - 22 south pins (configuration), their registers' rows
+     - 121
+     - 50.82
    * - south 2
      - D1, S0
      - D1 port 0 and S0 port 1, 69
-     - 22 south pins (clock)
-     - 91
-     - 39.78
+     - 22 south pins (clock), their registers' rows
+     - 121
+     - 50.36
    * - south 3
      - S0, C0
      - S0 port 0 and C0 port 1, 117
      -
      - 117
-     - 50.82
+     - 48.98
    * - south 4
      - C0, C1
      - C0 port 0 and C1 port 1, 117
      -
      - 117
-     - 50.82
+     - 48.98
    * - south 5
      - C1, core edge
      - C1 port 0, 82
      -
      - 82
-     - 35.64
+     - 34.72
    * - north 0
      - core edge, D2
      - D2 port 0, 50
-     -
-     - 50
-     - 20.70
+     - 16 um of rows
+     - 63
+     - 27.60
    * - north 1
      - D2, D3
      - D2 port 1 and D3 port 0, 85
-     -
-     - 85
-     - 35.64
+     - 16 um of rows
+     - 87
+     - 38.86
    * - north 2
      - D3, S1
      - D3 port 1 and S1 port 0, 117
      -
      - 117
-     - 48.98
+     - 52.20
    * - north 3
      - S1, C2
      - S1 port 1 and C2 port 0, 101
      -
      - 101
-     - 42.54
+     - 44.84
    * - north 4
      - C2, C3
      - C2 port 1 and C3 port 0, 117
      -
      - 117
-     - 48.98
+     - 52.20
    * - north 5
      - C3, core edge
      - C3 port 1, 35
      - ECO reserve, 50 nets and the pin row
      - 99
-     - 41.62
+     - 44.38
 
-The widths are those of the current floorplan, between the placed macro
+The widths are those of route-07's floorplan, between the placed macro
 edges. The floorplan check holds each channel to its share of the row
 within one site narrower and two sites wider, since the snap of a macro to
 the site grid widens one channel and narrows the next.
