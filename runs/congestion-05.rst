@@ -176,3 +176,41 @@ on its guides) is at or above their widths::
    north        3     42.54      67     90      37.7
    north        4     48.98      89    107      44.8
    north        5     41.62      80    122      51.0
+
+Band, attempt 3: channels from the measured cut demand
+------------------------------------------------------
+
+Cause: the channels were sized to their pins alone and carried 98 to 122
+nets at their mouths in the flow's route, up to a quarter more than their
+tracks. Fix: each channel at least as wide as that measured demand, with
+the ECO reserve on top in the north row's east channel, the table of the
+channel table above in flow/geometry.tcl. It was run on the netlist of
+route-07, after the RTL change, so it compares with route-07 and not with
+synth-03.
+The channels grew by 15 um in all, and the core height, which moves to the
+nearest step at which the north row meets the met5 straps, went down a step
+with the wider core::
+
+   outline: south row channel nets           63 121 121 121 119 94
+   outline: north row channel nets           63 87 117 101 117 172
+   outline: core width um                    2357.96
+   outline: core height um                   1874.08
+   outline: band height um                   467.9
+   outline: utilization of free area pct     46.1
+
+The flow's global route after the tree counted 42,386 with 7,370 mm of
+wire, against 37,005 for route-07's floorplan on the same netlist (band
+495.1 um, 45.0%). What the channels gained, the band lost: 27 um of its
+height, about 80 horizontal tracks across it. The flow keeps route-07's
+floorplan.
+
+Routing therefore stays a missed target after three attempts at the band,
+with its best figure 35,625 (attempt 2, synth-03) and 37,005 on the current
+netlist (route-07). The causes that the maps name: the pending table's own
+nets fill the band's horizontal tracks where it stands, two thirds of the
+reported overflow are nets laid across the macros because the channels and
+the band around them are full, and under the 46% rule and the locked die
+area of 4.53 mm2 the band cannot grow by more than about 30 um (the locked
+area allows 1.4% more die). The next change is to the pending table's
+netlist, whose egress compare and entry multiplexers make the band's
+densest wiring.

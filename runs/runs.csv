@@ -37,3 +37,4 @@ eco-02,3e1388c,ECO,1.047,,0.981,,66468,746312,release run; 25 added 20 resized 5
 congestion-05,18dd827,global placement,,,,44045,,625031,band attempt 1 on the release 1.0 netlist: routability step packed the west band to 85-93%; probe; HPWL 3079 mm
 congestion-05,18dd827,global placement,,,,29033,,625031,band attempt 2: even density 0.58 with layer capacities at placement (probe; 31205 without routability step; 30888 held to 0.62)
 congestion-05,2a52f09,global route,0.067,,0.051,35625,,625031,band attempt 2 in the flow after the tree (placement parasitics); grid route-06 65618; wire 7333 mm against 7673; clk 3.296/0.627 ns at ss before routing
+congestion-05,61cfdfd + channel table,global route,,,,42386,,622691,band attempt 3: channels from the measured cut demand; band 467.9 um against 495.1; worse than route-07's 37005
