@@ -201,8 +201,12 @@ with the wider core::
 The flow's global route after the tree counted 42,386 with 7,370 mm of
 wire, against 37,005 for route-07's floorplan on the same netlist (band
 495.1 um, 45.0%). What the channels gained, the band lost: 27 um of its
-height, about 80 horizontal tracks across it. The flow keeps route-07's
-floorplan.
+height, about 80 horizontal tracks across it. And the wider channels did not
+end up with spare tracks: their measured demand grew with them (south 3,
+49.4 um wide before, needs 50.6; now 52.2 wide, needs 55.2; north 5 now
+72.4 wide, needs 77.4), since global route laid into them the detours that
+the band could not carry. The channels' overflow was the band's. The flow
+keeps route-07's floorplan.
 
 Routing therefore stays a missed target after three attempts at the band,
 with its best figure 35,625 (attempt 2, synth-03) and 37,005 on the current
