@@ -47,7 +47,7 @@ foreach line [split [string trim $text] \n] {
   }
 }
 
-# macros: inside the core, on the manufacturing grid, N or FS, apart
+# macros: inside the core, on the manufacturing grid, turned for their row, apart
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set boxes {}
@@ -61,8 +61,10 @@ foreach inst [tsi::srams $block] {
   if {$x % $grid || $y % $grid} {
     fail "macro $name is off the manufacturing grid"
   }
-  if {[$inst getOrient] ni {R0 MX}} {
-    fail "macro $name has orientation [$inst getOrient]"
+  set row [expr {[tsi::slot $name] in [dict get $tsi::rows south] ? "south" : "north"}]
+  set wanted [tsi::orientation [$inst getMaster] $row]
+  if {[$inst getOrient] ne $wanted} {
+    fail "macro $name has orientation [$inst getOrient], wanted $wanted for the $row row"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     fail "macro $name is not fixed ([$inst getPlacementStatus])"

@@ -26,6 +26,41 @@ foreach name {VDD VSS} {
 }
 close $report
 
+# vias from the straps onto the macros' supply bars
+# pdngen sets vias where two layers cross, and the turned macros' met4 bars
+# run beside the met5 straps over them, so it set none there (PSM-0038 on
+# every bar). Each bar gets a row of the grid's own met4 to met5 via along
+# its overlap with the strap, one every 10 um.
+set via ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [[[$wire getBlockVia] getTopLayer] getName] eq "met5"} {
+      set via [$wire getBlockVia]
+    }
+  }
+}
+if {$via eq ""} {
+  error "the grid has no met4 to met5 via to copy"
+}
+set via_box [$via getBBox]
+set via_step [expr {10 * $micron}]
+set added 0
+foreach inst [tsi::srams $block] {
+  set box [$inst getBBox]
+  set y [expr {[$box yMin] / double($micron)}]
+  foreach name {VDD VSS} bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] {
+    set centre [expr {round(($y + $bar) * $micron)}]
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set x [expr {[$box xMin] + 5 * $micron}]
+    while {$x < [$box xMax] - 5 * $micron} {
+      odb::dbSBox_create $swire $via $x $centre STRIPE
+      incr added
+      set x [expr {$x + $via_step}]
+    }
+  }
+}
+puts "power sources: $added vias onto the macros' supply bars"
+
 # every macro's northern supply bars under a strap of their net
 set unfed {}
 foreach inst [tsi::srams $block] {
