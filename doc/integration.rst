@@ -13,12 +13,11 @@ Specification.
 Pins
 ----
 
-The die of the current floorplan is 2,332.20 x 1,917.60 um, with the core
+The die of the current floorplan is 2,353.82 x 1,912.16 um, with the core
 inset 5.52 um on the west and east edges and 5.44 um on the south and north
 edges. The macros stand in a south and a north row, and the logic with every
-lane's registers lies in the band between them, from y = 708.89 to 1,208.71
-um. The positions below are those of the floorplan of commit e995d72 on the
-synth-03 netlist. The release 1.0 views were built on the earlier floorplan
+lane's registers lies in the band between them, from y = 708.89 to 1,202.59
+um. The positions below are those of the floorplan of run route-07. The release 1.0 views were built on the earlier floorplan
 of three macro columns, with a die of 2,305.06 x 1,944.8 um, and their pins
 lie elsewhere.
 
@@ -39,24 +38,24 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
    * - west
      - ``ig0_*`` to ``ig3_*``, 96 pins
      - on the band's west edge, lane 0 at the south, each lane centred in
-       its quarter of the band, y = 740.18 to 1,177.42 um
+       its quarter of the band, y = 739.32 to 1,172.16 um
      - 2.72 um
    * - east
      - ``eg0_*``, ``eg1_*``, 50 pins
      - below lanes 2 and 3, lane 1 above lane 0 with four pitches between
-       them, y = 909.50 to 1,050.94 um
+       them, y = 903.39 to 1,044.83 um
      - 2.72 um
    * - east, base only
      - ``eg2_*``, ``eg3_*``, 50 pins
      - north end of the band's east edge, lane 3 above lane 2 with four
        pitches between them and between lanes 2 and 1, the top pin of
-       lane 3 two pitches below the band's north edge, y = 1,061.82 to
-       1,203.26 um
+       lane 3 two pitches below the band's north edge, y = 1,055.71 to
+       1,197.15 um
      - 2.72 um
    * - north, ECO only
      - ``eg2_*``, ``eg3_*``, 50 pins
      - east end, lane 2 then lane 3 from the west in one row, the last pin
-       one pitch from the north-east corner, x = 2,286.2 to 2,331.3 um
+       one pitch from the north-east corner, x = 2,307.8 to 2,352.9 um
        before the pins are snapped to the met2 tracks
      - 0.92 um
    * - south
@@ -64,14 +63,14 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
      - centred between the macros D0 and D1, from the west:
        ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
        ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
-       ``mclk``, ``mrst_n``, each bus from bit 0, x = 445.97 to 474.95 um
+       ``mclk``, ``mrst_n``, each bus from bit 0, x = 459.20 to 488.18 um
      - 1.38 um
    * - south
      - clock, reset, scan and frame markers, 22 pins
      - centred between the macros D1 and S0, from the west: ``clk``,
        ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``, each bus from bit 0,
-       x = 905.51 to 934.49 um
+       x = 926.33 to 955.31 um
      - 1.38 um
 
 The base revision has no pins on the north edge. The ECO revision moves only
