@@ -83,7 +83,7 @@ if {$legal} {
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing]]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
   }
   set rows [lsort -integer -index 0 $rows]
   set row_height [[lindex [$block getRows] 0] getBBox]
@@ -102,7 +102,7 @@ proc free_site {x y width} {
   set best ""
   set best_distance 1e18
   foreach row $rows {
-    lassign $row row_y row_x0 row_x1 site
+    lassign $row row_y row_x0 row_x1 site orient
     set dy [expr {abs($row_y - $y)}]
     if {$dy > 24 * $row_height || $dy >= $best_distance} continue
     set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
@@ -122,7 +122,7 @@ proc free_site {x y width} {
         if {$clear} {
           set distance [expr {$dy + abs($candidate - $x)}]
           if {$distance < $best_distance} {
-            set best [list $candidate $row_y]
+            set best [list $candidate $row_y $orient]
             set best_distance $distance
           }
           break
@@ -156,8 +156,10 @@ foreach bterm [$block getBTerms] {
         incr moved
         continue
       }
-      lassign $place x y
+      # the row's orientation, or the cell's rails face the wrong supplies
+      lassign $place x y orient
       dict lappend taken $y [list $x [expr {$x + $width}]]
+      $inst setOrient $orient
     }
     $inst setLocation $x $y
     if {$legal} {
