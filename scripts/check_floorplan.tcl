@@ -231,14 +231,16 @@ dict for {row slots} $tsi::rows {
 
 # ECO reserve
 # The north row's east channel carries the nets of egress lanes 2 and 3 once
-# the ECO revision moves their pins to the north edge, on top of its own.
+# the ECO revision moves their pins to the north edge, on top of its own,
+# and holds the row of those pins at its north end with the die margin.
 lassign [dict get $channel_edges north 5] west east
 set pins [lindex [tsi::pin_demand $block north] 5]
 set reserve [llength [tsi::ports $block $tsi::eco_ports]]
 set tracks [expr {($east - $west) * $tsi::column_tracks}]
-verdict "eco reserve" [expr {$tracks >= $pins + $reserve}] \
-  [format "%.1f tracks in the north row's east channel (%.2f um), wanted %d for %d pins and %d ECO nets" \
-    $tracks [expr {$east - $west}] [expr {$pins + $reserve}] $pins $reserve]
+set pin_row [expr {($reserve + 1) * $tsi::eco_pin_pitch - $tsi::margin_x}]
+verdict "eco reserve" [expr {$tracks >= $pins + $reserve && $east - $west >= $pin_row - 0.005}] \
+  [format "%.1f tracks in the north row's east channel (%.2f um), wanted %d for %d pins and %d ECO nets, and %.2f um for the row of their pins" \
+    $tracks [expr {$east - $west}] [expr {$pins + $reserve}] $pins $reserve $pin_row]
 
 # halos: no row and no standard cell inside an SRAM's 10 um halo
 # Global placement is not legal yet, so there only a cell's centre counts.
