@@ -210,6 +210,13 @@ proc changed {start} {
 }
 
 proc legalize {unlocked} {
+  # A FIRM port register that the repair resized has grown over its
+  # neighbours, so changed cells may move whatever their status.
+  foreach inst $unlocked {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $unlocked} {
