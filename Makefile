@@ -35,7 +35,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_SETTINGS=flow/config.mk CHECK_SDC=$(RESULTS)/2_floorplan.sdc \
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
-.PHONY: all views synth floorplan global-place place cts global-route detail-route route route-probe finish routed-picture clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
+.PHONY: long-paths all views synth floorplan global-place place cts global-route detail-route route route-probe finish routed-picture clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
   sram-pins scan-sim scan-sim-bad xcheck xcheck-bad
 all: place
 
@@ -189,6 +189,12 @@ place-timing:
 	$(ORFS) TIMING_DB=$(CURDIR)/$(TIMING_DB) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl 2>&1 | tee $(REPORTS)/place_timing.txt
 
 # ci: through global placement, then the flow checks and the floorplan check
+# the band's longest full-cycle wires at the slow corner (TIMING_DB, default
+# the database after the tree)
+long-paths:
+	$(ORFS) TIMING_DB=$(CURDIR)/$(LONG_PATHS_DB) run RUN_SCRIPT=$(CURDIR)/flow/long_paths.tcl 2>&1 | tee $(REPORTS)/long_paths.txt
+LONG_PATHS_DB ?= $(RESULTS)/4_cts.odb
+
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory -k flow-checks check-floorplan
 
