@@ -25,7 +25,8 @@ proc macro_bars {inst} {
   return [lmap bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] { expr {$y + $bar} }]
 }
 lassign [macro_bars [lindex [tsi::srams $block] 0]] power_bar ground_bar
-set offset [expr {fmod($power_bar - $tsi::met5_width / 2 - $core_y0, $tsi::met5_pitch)}]
+# pdngen measures a strap's offset to its centre line
+set offset [expr {fmod($power_bar - $core_y0, $tsi::met5_pitch)}]
 set spacing [expr {$ground_bar - $power_bar - $tsi::met5_width}]
 if {$spacing < $tsi::met5_width} {
   error "the supply bars are [expr {$ground_bar - $power_bar}] um apart, too close for two met5 straps"

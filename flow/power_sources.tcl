@@ -61,7 +61,9 @@ foreach inst [tsi::srams $block] {
 }
 puts "power sources: $added vias onto the macros' supply bars"
 
-# every macro's northern supply bars under a strap of their net
+# every macro's northern supply bars under a strap of their net, which
+# covers the vias' met5 whole
+set half [expr {[$via_box getDY] / 2}]
 set unfed {}
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
@@ -72,7 +74,7 @@ foreach inst [tsi::srams $block] {
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
         if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
-        if {[$wire yMin] <= $bar && [$wire yMax] >= $bar && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
+        if {[$wire yMin] <= $bar - $half && [$wire yMax] >= $bar + $half && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
           set found 1
         }
       }
