@@ -203,9 +203,10 @@ demand. Each case is covered by a testbench run
        Sizes and margins), and capture registers are placed beside their
        ``dout`` pins. Three attempts that fail to route set the narrowest
        routable outline instead.
-     - floorplan check (channel widths, centre slot density, capture and
-       port registers); global route overflow of each attempt, runs
-       congestion-03, congestion-04, route-05 and route-06
+     - floorplan check (utilization, channel widths, band density, capture
+       and port registers); global route overflow of each attempt, runs
+       congestion-03, congestion-04, route-05, route-06 and, for the band
+       that replaced the three columns, congestion-05 and route-07
    * - R2 A several-cycle pending-table search acts on a stale table
      - A ``CONNECT`` to X finds X's armed change and decides to wait; during
        the search X applies, drains and is freed, and the new change waits

@@ -38,3 +38,6 @@ congestion-05,18dd827,global placement,,,,44045,,625031,band attempt 1 on the re
 congestion-05,18dd827,global placement,,,,29033,,625031,band attempt 2: even density 0.58 with layer capacities at placement (probe; 31205 without routability step; 30888 held to 0.62)
 congestion-05,2a52f09,global route,0.067,,0.051,35625,,625031,band attempt 2 in the flow after the tree (placement parasitics); grid route-06 65618; wire 7333 mm against 7673; clk 3.296/0.627 ns at ss before routing
 congestion-05,61cfdfd + channel table,global route,,,,42386,,622691,band attempt 3: channels from the measured cut demand; band 467.9 um against 495.1; worse than route-07's 37005
+route-07,dd2d075,global route,0.097,0.0,0.049,37333,,622691,band floorplan with the RTL of 61cfdfd; after the tree with placement parasitics; clk 3.332/0.590 ns at ss before routing; met2 at 92%
+route-07,dd2d075,detailed route,,,,37333,87922,,two iterations (131236 after the first)
+signoff-06,dd2d075,sign-off,-5.33,,-0.876,37333,39296,742486,make signoff in route-07's build; tsi SIGNOFF FAIL: 21 pass; ir and rebuilt on the stale feed-point file (ir 1.65% on the regenerated one); clk 4.728/1.745 ns at ss after routing; power 145.7 mW
