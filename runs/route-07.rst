@@ -11,7 +11,7 @@ congested result, detailed route stops after its second iteration, and the
 repair stage after routing, the antenna repair and the clock trunk's
 routing rule stay off, since each waits for a route without overflow.
 
-Synthesis: 57,849 cells at 8 profiles (synth-03: 57,980), 541,330 um2
+Synthesis: 57,839 cells and the ten macros at 8 profiles (synth-03: 57,980), 541,330 um2
 after dead logic is removed, 622,691 um2 after scan replacement.
 
 Floorplan (``outline.txt``)::
