@@ -2,8 +2,11 @@ signoff-06: sign-off of the band floorplan
 ==========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on route-07's build (flow of
-commit dd2d075, not a clean checkout), with the base's items and the ECO
-chain side by side. It renewed runs/signoff.csv for both revisions.
+commit dd2d075, not a clean checkout) from the checkout at de6f769, whose
+base flow equals dd2d075's and which adds the ECO's legalization fix, the
+floorplan check's pin-row verdict and ``make long-paths``. The base's items
+and the ECO chain ran side by side in 63 minutes. It renewed
+runs/signoff.csv for both revisions.
 
 Base revision ``tsi``::
 

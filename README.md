@@ -42,8 +42,10 @@ Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
 is the sign-off timing itself. Every figure comes from route-07 and its sign-off run signoff-06 (flow
-of commit dd2d075, `make signoff SIGNOFF_FLAGS=--record` in a working
-build) unless the run column names another. runs/ has each run's record.
+of commit dd2d075; `make signoff SIGNOFF_FLAGS=--record` in that working
+build from the checkout at de6f769, which adds the ECO's legalization fix,
+the floorplan check's pin-row verdict and `make long-paths`) unless the run
+column names another. runs/ has each run's record.
 
 | target | specification | `tsi` | `tsi_eco` | run, commit |
 |---|---|---|---|---|
