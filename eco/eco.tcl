@@ -81,10 +81,14 @@ proc report_lanes {label} {
 # Fill is taken out here and put back at the end. Every other instance
 # is recorded with its cell and place, so that the changes can be listed.
 remove_fillers
-set start {}
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
 }
+set start [snapshot]
 estimate_parasitics -placement
 report_lanes before
 
@@ -242,15 +246,15 @@ step "[llength $unlocked] instances legalized"
 # ECO_DETAIL_ROUTE is empty for a full detailed route, a number to stop
 # it after that iteration, or "none" to keep the global route alone
 # (only to try the script on a base whose route has violations).
-proc reroute {start moved_ports} {
+proc reroute {since ports} {
   set block [ord::get_db_block]
   set nets {}
-  foreach inst [changed $start] {
+  foreach inst [changed $since] {
     foreach net [signal_nets $inst] {
       dict set nets [$net getName] $net
     }
   }
-  foreach name $moved_ports {
+  foreach name $ports {
     set net [[$block findBTerm $name] getNet]
     dict set nets [$net getName] $net
   }
@@ -301,34 +305,43 @@ proc reroute {start moved_ports} {
   step "detailed route of [dict size $nets] nets"
 }
 
-proc parasitics {} {
+# Extraction rewrites every wire in path order and drops the detailed
+# router's minimum-area patches (4,175 met3 violations in eco-03), so it
+# runs in a process of its own on a written copy of the routed database.
+proc parasitics {label} {
   if {$::env(ECO_DETAIL_ROUTE) eq "none"} {
     estimate_parasitics -global_routing
     return
   }
-  set spef $::env(ECO_REPORTS)/eco_routed.spef
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  write_spef $spef
+  set db $::env(ECO_RESULTS)/eco_$label.odb
+  set spef $::env(ECO_REPORTS)/eco_$label.spef
+  write_db $db
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -threads $::env(ECO_THREADS) -exit \
+    [file join $::env(TSI_ROOT) eco extract.tcl] >@ stdout 2>@ stderr
   read_spef $spef
+  step "parasitics of $db extracted"
 }
 
-define_process_corner -ext_model_index 0 X
 reroute $start $moved_ports
-parasitics
+parasitics routed
 report_lanes routed
 
 # post-route repair
 # Hold, slew and capacitance on the routed wires, within the same free
-# paths. A change needs a second incremental route.
-set before [llength [changed $start]]
+# paths. Only the cells that this repair changes are legalized and only
+# their nets routed again. Routing every ECO net once more here took the
+# lane 2 outputs from +1.60 to -1.14 ns (eco-03).
+set routed [snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.05 -skip_last_gasp
-set repaired [expr {[llength [changed $start]] - $before}]
+set repaired [llength [changed $routed]]
 if {$repaired > 0} {
-  legalize [changed $start]
-  reroute $start $moved_ports
-  parasitics
+  legalize [changed $routed]
+  reroute $routed {}
+  parasitics repaired
   report_lanes repaired
 } else {
   global_route -end_incremental -allow_congestion
