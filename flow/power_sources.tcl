@@ -26,65 +26,39 @@ foreach name {VDD VSS} {
 }
 close $report
 
-# vias from the straps onto the macros' supply bars
-# pdngen sets vias where two layers cross, and the turned macros' met4 bars
-# run beside the met5 straps over them, so it set none there (PSM-0038 on
-# every bar). Each bar gets a row of the grid's own met4 to met5 via along
-# its overlap with the strap, one every 10 um.
-set via ""
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach wire [$swire getWires] {
-    if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [[[$wire getBlockVia] getTopLayer] getName] eq "met5"} {
-      set via [$wire getBlockVia]
-    }
-  }
-}
-if {$via eq ""} {
-  error "the grid has no met4 to met5 via to copy"
-}
-set via_box [$via getBBox]
-set via_step [expr {10 * $micron}]
-set added 0
-foreach inst [tsi::srams $block] {
-  set box [$inst getBBox]
-  set y [expr {[$box yMin] / double($micron)}]
-  foreach name {VDD VSS} bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] {
-    set centre [expr {round(($y + $bar) * $micron)}]
-    set swire [lindex [[$block findNet $name] getSWires] 0]
-    set x [expr {[$box xMin] + 5 * $micron}]
-    while {$x < [$box xMax] - 5 * $micron} {
-      odb::dbSBox_create $swire $via $x $centre STRIPE
-      incr added
-      set x [expr {$x + $via_step}]
-    }
-  }
-}
-puts "power sources: $added vias onto the macros' supply bars"
-
-# every macro's northern supply bars under a strap of their net, which
-# covers the vias' met5 whole
-set half [expr {[$via_box getDY] / 2}]
+# vias onto the macros' supply bars
+# The strap pair lies along the turned macros' northern met4 bars, and
+# pdngen sets one via array over each overlap. A bar with vias over less
+# than half its macro's width would leave the macro fed through its other
+# bars alone (PSM-0038 on every bar of route-07, whose straps lay beside them).
 set unfed {}
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
   set y [expr {[$box yMin] / double($micron)}]
   foreach name {VDD VSS} bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] {
-    set bar [expr {round(($y + $bar) * $micron)}]
-    set found 0
+    set centre [expr {round(($y + $bar) * $micron)}]
+    set covered 0
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5"} continue
-        if {[$wire yMin] <= $bar - $half && [$wire yMax] >= $bar + $half && [$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax]} {
-          set found 1
+        if {![$wire isVia] || [$wire yMin] > $centre || [$wire yMax] < $centre} continue
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getTopLayer] getName] ne "met5"} continue
+        set left [expr {max([$wire xMin], [$box xMin])}]
+        set right [expr {min([$wire xMax], [$box xMax])}]
+        if {$right > $left} {
+          incr covered [expr {$right - $left}]
         }
       }
     }
-    if {!$found} {
-      lappend unfed "[$inst getName] $name"
+    if {$covered < [$box getDX] / 2} {
+      lappend unfed "[$inst getName] $name ([format %.1f [expr {$covered / double($micron)}]] um)"
     }
   }
 }
 if {[llength $unfed]} {
-  error "no met5 strap over the supply bar of [join $unfed {, }]"
+  error "too few met5 vias on the supply bar of [join $unfed {, }]"
 }
-puts "power sources: every macro's supply bars lie under a met5 strap of their net"
+puts "power sources: every macro's supply bars carry met5 vias over at least half their width"

@@ -41,3 +41,8 @@ congestion-05,61cfdfd + channel table,global route,,,,42386,,622691,band attempt
 route-07,dd2d075,global route,0.097,0.0,0.049,37333,,622691,band floorplan with the RTL of 61cfdfd; after the tree with placement parasitics; clk 3.332/0.590 ns at ss before routing; met2 at 92%
 route-07,dd2d075,detailed route,,,,37333,87922,,two iterations (131236 after the first)
 signoff-06,dd2d075,sign-off,-5.33,,-0.876,37333,39296,742486,make signoff in route-07's build; tsi SIGNOFF FAIL: 21 pass; ir and rebuilt on the stale feed-point file (ir 1.65% on the regenerated one); clk 4.728/1.745 ns at ss after routing; power 145.7 mW
+eco-04,9c9d4f7,eco script,,,,,,,route-07's base: extraction in a process of its own keeps 9875 patch rectangles (eco-03: 0); post-route repair reroutes 47 nets; moved lanes +1.601/+0.502 ns at ss
+route-08,a3a6b6a,global route,-3.62,-2141.55,,37333,,622691,band floorplan with straps on the supply bars; global route parasitics (route-07 identical: 37333 overflow and 7364 mm)
+route-08,a3a6b6a,detailed route,,,,37333,88018,,two iterations (131167 after the first)
+signoff-07,a3a6b6a,sign-off,-5.37,,-0.889,37333,40471,742486,make signoff from a clean checkout with --record; tsi SIGNOFF OPEN 22 pass; 2440 via4 markers of the supply-bar via copies; IR 1.58%; clk 4.753/1.758 ns at ss after routing
+eco-05,9c9d4f7,eco,-5.51,,-0.929,,43971,743726,in signoff-07; 186 instances (0.29%); moved lanes +1.46 ns at ss; no minimum-area violation; tsi_eco SIGNOFF OPEN 23 pass

@@ -22,15 +22,17 @@ tree overflows by 35,625 in the band against 65,618 in the grid. It still
 overflows, so routing stands as a target missed after three attempts at the
 band, with its best figure and cause below. The profile lookup's select was
 then registered a cycle earlier, and the RTL is frozen again. `make
-signoff` of route-07 (commit dd2d075, run signoff-06, in a working build,
-not from a clean checkout) gives `SIGNOFF FAIL` for `tsi`, whose two
-unlisted failures came from a stale feed-point file that is regenerated
-since, and `SIGNOFF OPEN` for `tsi_eco`; every other miss is listed in
-`signoff/pending`. Release 1.1 is not cut.
+signoff` from a clean checkout of a3a6b6a (run signoff-07, base route-08,
+ECO eco-05) gives `SIGNOFF OPEN` for both `tsi` and `tsi_eco`: every miss
+is listed in `signoff/pending`, and neither revision is signed off. This
+commit records that run's figures in runs/signoff.csv and is the candidate
+for release 1.1, whose own `make signoff` from a clean checkout must give
+them again with `record` passing.
 
 ![routed layout](doc/tsi_routed.png)
 
-The picture, made by `make routed-picture` from the GDS of route-07, shows
+The picture, made by `make routed-picture` from the GDS of route-07 (whose
+placement and global route route-08 repeats exactly), shows
 the top-level wiring (met1 magenta, met2 green, met3 blue, met4 orange) and
 the cells as frames: the two macro rows, the band between them, filled
 with wiring, and the channels. The wires drawn across the SRAMs are
@@ -41,34 +43,33 @@ detailed route's detours over blocked area, each a routing violation.
 Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
-is the sign-off timing itself. Every figure comes from route-07 and its sign-off run signoff-06 (flow
-of commit dd2d075; `make signoff SIGNOFF_FLAGS=--record` in that working
-build from the checkout at de6f769, which adds the ECO's legalization fix,
-the floorplan check's pin-row verdict and `make long-paths`) unless the run
-column names another. runs/ has each run's record.
+is the sign-off timing itself. Every figure comes from route-08 and its
+sign-off run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of a3a6b6a; eco/ was brought to 9c9d4f7 before its stage began)
+unless the run column names another. runs/ has each run's record.
 
 | target | specification | `tsi` | `tsi_eco` | run, commit |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: 21 checks pass; open: routing, antenna, drc, lvs, slack, clocks, electrical; failed: `ir` and `rebuilt` on the grid's stale feed-point file, which was regenerated after the run (`ir` then passes, below) | `SIGNOFF OPEN`: 24 checks pass, `frozen` 7 of 7, `equiv` and `rtl` among them; every failed check (routing, antenna, drc, lvs, slack, clocks, electrical) is listed | signoff-06, dd2d075 |
-| core period 12.86 ns, setup | slack at least 0 at ss | -5.33 ns at ss, 3,078 of 32,221 endpoints (`u_frame/init_busy` to a C forwarding register on detoured wires); +2.95 ns at tt, +4.11 ns at ff; +0.097 ns after the tree with placement parasitics (route-06: -43.16 ns) | -5.50 ns at ss on the base's path; the moved lane 2 outputs miss the 7.0 ns budget by 2.01 ns at ss (`eg2_data[5]`, 3 of 54 output endpoints), after the ECO's post-route repair (+1.60 ns before it, the script's own report) | signoff-06, dd2d075 |
-| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.876 ns at ss, -0.480 ns at ff (pending table blocker scan paths); no repair after routing (route-06: -3.17, -1.07 ns) | -0.823 ns at ss, -0.418 ns at ff (the base's paths) | signoff-06, dd2d075 |
-| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-06, dd2d075 |
-| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-06 |
-| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-06 |
-| insertion delay | at most 3.5 ns at each corner | 4.728 ns at ss after routing (3.332 before), 1.833 ns at ff | the base's tree (`frozen`); 4.738 and 1.836 ns on its hand-off SPEF | `make clock-report`, signoff-06 |
-| skew | at most 0.6 ns at each corner | 1.745 ns at ss, 0.693 ns at ff after routing (0.590 and 0.302 before) | 1.754 and 0.696 ns | `make clock-report`, signoff-06 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 1.352 ns at ss on 9 pins of the east trunk, 0.709 ns at ff; clock pins 126.55 ps at tt (limit 150) | 1.358 ns at ss on 9 pins | `make clock-report`, signoff-06 |
-| SRAM capture hold | margin at least 0 at each corner | -0.006 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing | -0.010 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-06 |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 22 checks pass; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | `SIGNOFF OPEN`: 23 checks pass, `frozen` 7 of 7, `equiv` and `rtl` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | signoff-07, a3a6b6a |
+| core period 12.86 ns, setup | slack at least 0 at ss | -5.37 ns at ss, 3,081 of 32,221 endpoints (`u_frame/init_busy` to a C forwarding register on detoured wires); +2.95 ns at tt, +4.11 ns at ff; +0.097 ns after the tree with placement parasitics (route-07; route-06: -43.16 ns) | -5.51 ns at ss on the base's path; the moved lanes meet the 7.0 ns budget, +1.46 ns at ss (`eg2_data[4]`) | signoff-07, a3a6b6a |
+| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.889 ns at ss, -0.483 ns at ff (pending table blocker scan paths); no repair after routing (route-06: -3.17, -1.07 ns) | -0.929 ns at ss, -0.496 ns at ff (the base's paths) | signoff-07, a3a6b6a |
+| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-07, a3a6b6a |
+| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-07 |
+| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-07 |
+| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.765 and 1.842 ns on its hand-off SPEF | `make clock-report`, signoff-07 |
+| skew | at most 0.6 ns at each corner | 1.758 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.769 and 0.701 ns | `make clock-report`, signoff-07 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.366 ns at ss on 9 pins | `make clock-report`, signoff-07 |
+| SRAM capture hold | margin at least 0 at each corner | -0.009 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.013 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-07 |
 | longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns; S port 0's timed read address +1.84 ns | same placement | `make long-paths`, route-07 |
-| ECO size | at most 3% of the base's instances added, resized or moved | | 184 instances (71 added, 51 resized, 62 moved), 0.28% against the limit of 1,945 | `make eco-count`, signoff-06 |
-| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-06 |
-| starting utilization | 46% of the area free of macros and halos | 45.0% at the floorplan (the core height moves to the north row's met5 step) | same outline | route-07, dd2d075 |
-| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,901.28 um, 1.23:1, die 4,500,880 um2 | same | route-07, dd2d075 |
-| routing on met1 to met4 | no overflow before detailed route | 37,333 at global route after the tree (route-06's grid: 65,618); 87,922 violations after two iterations of detailed route | the base's route with the moved lanes | route-07; congestion-05 |
+| ECO size | at most 3% of the base's instances added, resized or moved | | 186 instances (73 added, 51 resized, 62 moved), 0.29% against the limit of 1,945 | `make eco-count`, signoff-07 |
+| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-07 |
+| starting utilization | 46% of the area free of macros and halos | 45.0% at the floorplan (the core height moves to the north row's met5 step) | same outline | route-08, a3a6b6a |
+| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,901.28 um, 1.23:1, die 4,500,880 um2 | same | route-08, a3a6b6a |
+| routing on met1 to met4 | no overflow before detailed route | 37,333 at global route after the tree (route-06's grid: 65,618); 88,018 violations after two iterations of detailed route | the base's route with the moved lanes | route-08; congestion-05 |
 | band density | at most about 60% placed | 56.5% after global placement, 57.5% after detailed placement | same placement | `make check-floorplan`, route-07 |
-| static IR drop | 3% per rail | 1.65% (29.7 mV) on VSS, 1.53% on VDD from the met5 strap ends, run after signoff-06 with the regenerated feed points | 1.65% in its own run |  `signoff run --only ir`, dd2d075 |
-| power on the sustained workload | (no target) | 145.7 mW at tt, SRAMs at 4 mW each | 146.5 mW at tt | signoff-06, dd2d075 |
-| cells | about 38,000 | 57,839 after synthesis (54,271 logic cells), 64,827 placed | same netlist | signoff-06, dd2d075 |
+| static IR drop | 3% per rail | 1.58% (28.5 mV) on VSS, 1.47% on VDD from the met5 strap ends | 1.58% | signoff-07, a3a6b6a |
+| power on the sustained workload | (no target) | 145.7 mW at tt, SRAMs at 4 mW each | 146.6 mW at tt | signoff-07, a3a6b6a |
+| cells | about 38,000 | 57,839 after synthesis (54,271 logic cells), 64,827 placed | same netlist | signoff-07, a3a6b6a |
 
 ## Floorplan revision
 
@@ -119,7 +120,11 @@ clock tree rooted at the band's centre with a trunk along it, inside 3.5 ns
 and 0.6 ns at both corners before routing, with SRAM capture hold passing on
 all 64 ports there; the longest full-cycle wires positive at placement
 (`make long-paths`); the flow through every stage to GDS; the ECO script
-on the band's base; `make signoff` for both revisions; the project's checks
+on the band's base, with its extraction in a process of its own so that
+the router's minimum-area patches stay, and its post-route repair
+rerouting only the nets it changes (eco-04: the cause of eco-03's 4,175
+met3 minimum-area violations and of its lane 2 miss; eco-05: none left,
+the moved lanes at +1.46 ns); `make signoff` for both revisions; the project's checks
 (scan shift through all eight chains, the four-state run, insertion delay,
 skew and clock-path slew, SRAM capture hold, the floorplan check with every
 verdict shown failing on a bad copy).
@@ -128,24 +133,20 @@ Open, each with its figure in `signoff/pending`:
 
 - Routing, a target missed after three attempts at the band (congestion-05)
   and three at the grid before it: 37,333 overflow at global route after
-  the tree in route-07 (35,625 on the release 1.0 netlist, against the
-  grid's 65,618), 87,922 violations after two iterations of detailed
-  route. Everything that rests on the routed wires follows: DRC (39,296
-  markers), LVS (38,969 SRAM-edge faults, 1,948 shorts), antennas (1,072
-  nets), slew and capacitance (6,667 and 113 pins at ss, the pending
-  table's nets), setup at ss (-5.33 ns), hold (-0.876 ns at ss), the clock
-  tree after routing (4.728 ns insertion, 1.745 ns skew, 1.352 ns slew on 9
-  pins at ss), port skew (0.967 ns at ss) and one SRAM capture hold
-  (-0.006 ns at ff).
-- 820 m5.1 and 410 m5.2 DRC markers in route-07 come from the vias onto
-  the macros' supply bars, which were set 0.8 um off their straps
-  (pdngen centres a strap on its offset). The grid hook is fixed after the
-  run and its check now wants the strap to cover each via; not rerun.
-- The ECO revision (eco-03): the moved lane 2 outputs miss the 7.0 ns
-  budget by 2.01 ns at ss after the ECO's post-route repair (+1.60 ns
-  before it), and its detailed route leaves 4,175 met3 minimum-area
-  violations around the rerouted nets, as in eco-02; neither cause was
-  found in this run.
+  the tree in route-08 (35,625 on the release 1.0 netlist, against the
+  grid's 65,618), 88,018 violations after two iterations of detailed
+  route. Everything that rests on the routed wires follows: DRC (40,471
+  markers), LVS (38,969 SRAM-edge faults, 1,952 shorts), antennas (1,073
+  nets), slew and capacitance (6,743 and 113 pins at ss, the pending
+  table's nets), setup at ss (-5.37 ns), hold (-0.889 ns at ss), the clock
+  tree after routing (4.753 ns insertion, 1.758 ns skew, 1.358 ns slew on 9
+  pins at ss), port skew (0.973 ns at ss) and one SRAM capture hold
+  (-0.009 ns at ff).
+- 1,620 via4.1_b and 820 via4.2 DRC markers in route-08: with the straps
+  now on the macros' supply bars, pdngen sets its own via arrays there and
+  the grid hook's via copies overlapped them. The copies are removed in
+  this commit and the hook checks pdngen's vias instead (shown failing on
+  route-07's floorplan); the flow through GDS with it is the release run.
 - The repair stage after routing, the antenna repair and the clock trunk's
   routing rule are written and held back until global route has no
   overflow (route-05 showed each of them stopping or restarting on a
@@ -161,7 +162,10 @@ Open, each with its figure in `signoff/pending`:
   the clock ratio); the CRC shift constant changes only `cfg_out_data` while
   `cfg_out_valid` is low, which the Interface leaves free. The bench's timed
   signaling read depends on a measured 10-cycle lead.
-- Release 1.1 is not cut (below).
+- flow/route_repair.tcl extracts parasitics in its own session and then
+  writes its database, the order that dropped every minimum-area patch of
+  the ECO's database (eco-04). The stage is switched off and was not
+  changed.
 
 
 ## RTL freeze
@@ -181,13 +185,14 @@ by another entry's drain. Strobe-to-byte latency stays 6 cycles. The RTL is
 frozen again at commit 61cfdfd (57,839 cells and the ten macros at 8 profiles); both revisions
 share its netlist, and the ECO is proved against it.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit e787396, built from a clean checkout of 3e1388c (run
 signoff-05) on the three-column grid; it stays buildable from its commit.
-Release 1.1 is not cut yet: its figures must come from `make signoff` of
-the release commit itself from a clean checkout, with `record` passing,
-which was not run in this revision.
+Release 1.1 is the band floorplan with every miss listed. Its figures must
+come from `make signoff` of the release commit itself from a clean
+checkout, with `record` passing against the figures of signoff-07 in
+runs/signoff.csv.
 
 ## Use
 
