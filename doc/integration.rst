@@ -17,9 +17,10 @@ The die of the current floorplan is 2,353.82 x 1,912.16 um, with the core
 inset 5.52 um on the west and east edges and 5.44 um on the south and north
 edges. The macros stand in a south and a north row, and the logic with every
 lane's registers lies in the band between them, from y = 708.89 to 1,202.59
-um. The positions below are those of the floorplan of run route-07. The release 1.0 views were built on the earlier floorplan
-of three macro columns, with a die of 2,305.06 x 1,944.8 um, and their pins
-lie elsewhere.
+um. The positions below are those of the floorplan of runs route-07 and
+route-08, which release 1.1 is built on. The release 1.0 views were built
+on the earlier floorplan of three macro columns, with a die of 2,305.06 x
+1,944.8 um, and their pins lie elsewhere.
 
 Pins on the west and east edges are on met3 (0.8 x 0.3 um), and pins on the
 south and north edges on met2 (0.3 x 0.8 um). Within a lane the pins run

@@ -565,8 +565,9 @@ Standard-cell rows have met1 rails. Vertical met4 straps (1.6 um at
 cross the whole die, macros included, a power and a ground strap 3.4 um
 apart every 27.2 um. Turned, each macro's met4 supply bars run east-west,
 so the rows stand on the met5 pitch and a strap pair lies over every
-macro's northern pair of bars, tied to them by via4. The power grid hook
-checks that every macro's bars lie under a strap of their net. Power enters at the ends of the met5 straps on the west
+macro's northern pair of bars. The grid generator ties each bar to its
+strap with one via4 array along the overlap, and the power grid hook checks
+that these vias cover at least half of every bar. Power enters at the ends of the met5 straps on the west
 and east edges, as the chip grid will feed it, and these points are the
 sources of the IR analysis. The limit is a static drop of 3% per rail
 (48 mV at 1.60 V) with 4 mW per SRAM. The design is flat, so the whole 3% is
