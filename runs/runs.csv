@@ -46,3 +46,6 @@ route-08,a3a6b6a,global route,-3.62,-2141.55,,37333,,622691,band floorplan with 
 route-08,a3a6b6a,detailed route,,,,37333,88018,,two iterations (131167 after the first)
 signoff-07,a3a6b6a,sign-off,-5.37,,-0.889,37333,40471,742486,make signoff from a clean checkout with --record; tsi SIGNOFF OPEN 22 pass; 2440 via4 markers of the supply-bar via copies; IR 1.58%; clk 4.753/1.758 ns at ss after routing
 eco-05,9c9d4f7,eco,-5.51,,-0.929,,43971,743726,in signoff-07; 186 instances (0.29%); moved lanes +1.46 ns at ss; no minimum-area violation; tsi_eco SIGNOFF OPEN 23 pass
+route-09,f9992d8,detailed route,,,,37333,88105,,release 1.1; global route as route-08; two iterations (131124 after the first)
+signoff-08,f9992d8,sign-off,-5.37,,-0.889,37333,38031,742486,release 1.1: make signoff from a clean checkout; tsi SIGNOFF OPEN 23 pass with record; no DRC marker on the power grid; IR 1.59%; clk 4.753/1.757 ns at ss after routing
+eco-06,f9992d8,eco,-5.54,,-0.934,,40739,743721,in signoff-08; 185 instances (0.29%); moved lanes +1.43 ns at ss; tsi_eco SIGNOFF OPEN 24 pass with record

@@ -21,18 +21,16 @@ of release 1.0 after both were placed and routed globally on the release
 tree overflows by 35,625 in the band against 65,618 in the grid. It still
 overflows, so routing stands as a target missed after three attempts at the
 band, with its best figure and cause below. The profile lookup's select was
-then registered a cycle earlier, and the RTL is frozen again. `make
-signoff` from a clean checkout of a3a6b6a (run signoff-07, base route-08,
-ECO eco-05) gives `SIGNOFF OPEN` for both `tsi` and `tsi_eco`: every miss
-is listed in `signoff/pending`, and neither revision is signed off. This
-commit records that run's figures in runs/signoff.csv and is the candidate
-for release 1.1, whose own `make signoff` from a clean checkout must give
-them again with `record` passing.
+then registered a cycle earlier, and the RTL is frozen again. Release 1.1
+is commit f9992d8. Its own `make signoff` from a clean checkout (run
+signoff-08, base route-09, ECO eco-06) gives `SIGNOFF OPEN` for both `tsi`
+and `tsi_eco` with `record` passing against runs/signoff.csv: every miss is
+listed in `signoff/pending`, and neither revision is signed off.
 
 ![routed layout](doc/tsi_routed.png)
 
-The picture, made by `make routed-picture` from the GDS of route-07 (whose
-placement and global route route-08 repeats exactly), shows
+The picture, made by `make routed-picture` from the GDS of route-09
+(release 1.1), shows
 the top-level wiring (met1 magenta, met2 green, met3 blue, met4 orange) and
 the cells as frames: the two macro rows, the band between them, filled
 with wiring, and the channels. The wires drawn across the SRAMs are
@@ -43,33 +41,33 @@ detailed route's detours over blocked area, each a routing violation.
 Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
-is the sign-off timing itself. Every figure comes from route-08 and its
-sign-off run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of a3a6b6a; eco/ was brought to 9c9d4f7 before its stage began)
-unless the run column names another. runs/ has each run's record.
+is the sign-off timing itself. Every figure comes from release 1.1's
+`make signoff` from a clean checkout of f9992d8 (run signoff-08, base
+route-09, ECO eco-06) unless the run column names another. runs/ has each
+run's record.
 
 | target | specification | `tsi` | `tsi_eco` | run, commit |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 22 checks pass; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | `SIGNOFF OPEN`: 23 checks pass, `frozen` 7 of 7, `equiv` and `rtl` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | signoff-07, a3a6b6a |
-| core period 12.86 ns, setup | slack at least 0 at ss | -5.37 ns at ss, 3,081 of 32,221 endpoints (`u_frame/init_busy` to a C forwarding register on detoured wires); +2.95 ns at tt, +4.11 ns at ff; +0.097 ns after the tree with placement parasitics (route-07; route-06: -43.16 ns) | -5.51 ns at ss on the base's path; the moved lanes meet the 7.0 ns budget, +1.46 ns at ss (`eg2_data[4]`) | signoff-07, a3a6b6a |
-| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.889 ns at ss, -0.483 ns at ff (pending table blocker scan paths); no repair after routing (route-06: -3.17, -1.07 ns) | -0.929 ns at ss, -0.496 ns at ff (the base's paths) | signoff-07, a3a6b6a |
-| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-07, a3a6b6a |
-| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-07 |
-| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-07 |
-| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.765 and 1.842 ns on its hand-off SPEF | `make clock-report`, signoff-07 |
-| skew | at most 0.6 ns at each corner | 1.758 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.769 and 0.701 ns | `make clock-report`, signoff-07 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.366 ns at ss on 9 pins | `make clock-report`, signoff-07 |
-| SRAM capture hold | margin at least 0 at each corner | -0.009 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.013 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-07 |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 23 checks pass, `record` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | `SIGNOFF OPEN`: 24 checks pass, `frozen` 7 of 7, `equiv`, `rtl` and `record` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | signoff-08, f9992d8 |
+| core period 12.86 ns, setup | slack at least 0 at ss | -5.37 ns at ss, 3,081 of 32,221 endpoints (`u_frame/init_busy` to a C forwarding register on detoured wires); +2.95 ns at tt, +4.11 ns at ff; +0.097 ns after the tree with placement parasitics (route-07; route-06: -43.16 ns) | -5.54 ns at ss on the base's path; the moved lanes meet the 7.0 ns budget, +1.43 ns at ss (`eg2_data[2]`) | signoff-08, f9992d8 |
+| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.889 ns at ss, -0.483 ns at ff (pending table blocker scan paths); no repair after routing (route-06: -3.17, -1.07 ns) | -0.934 ns at ss, -0.498 ns at ff (the base's paths) | signoff-08, f9992d8 |
+| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-08, f9992d8 |
+| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-08 |
+| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-08 |
+| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.765 and 1.842 ns on its hand-off SPEF | `make clock-report`, signoff-08 |
+| skew | at most 0.6 ns at each corner | 1.757 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.769 and 0.701 ns | `make clock-report`, signoff-08 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.366 ns at ss on 9 pins | `make clock-report`, signoff-08 |
+| SRAM capture hold | margin at least 0 at each corner | -0.008 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.013 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-08 |
 | longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns; S port 0's timed read address +1.84 ns | same placement | `make long-paths`, route-07 |
-| ECO size | at most 3% of the base's instances added, resized or moved | | 186 instances (73 added, 51 resized, 62 moved), 0.29% against the limit of 1,945 | `make eco-count`, signoff-07 |
-| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-07 |
-| starting utilization | 46% of the area free of macros and halos | 45.0% at the floorplan (the core height moves to the north row's met5 step) | same outline | route-08, a3a6b6a |
-| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,901.28 um, 1.23:1, die 4,500,880 um2 | same | route-08, a3a6b6a |
-| routing on met1 to met4 | no overflow before detailed route | 37,333 at global route after the tree (route-06's grid: 65,618); 88,018 violations after two iterations of detailed route | the base's route with the moved lanes | route-08; congestion-05 |
+| ECO size | at most 3% of the base's instances added, resized or moved | | 185 instances (72 added, 51 resized, 62 moved), 0.29% against the limit of 1,945 | `make eco-count`, signoff-08 |
+| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-08 |
+| starting utilization | 46% of the area free of macros and halos | 45.0% at the floorplan (the core height moves to the north row's met5 step) | same outline | route-09, f9992d8 |
+| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,901.28 um, 1.23:1, die 4,500,880 um2 | same | route-09, f9992d8 |
+| routing on met1 to met4 | no overflow before detailed route | 37,333 at global route after the tree (route-06's grid: 65,618); 88,105 violations after two iterations of detailed route | the base's route with the moved lanes | route-09; congestion-05 |
 | band density | at most about 60% placed | 56.5% after global placement, 57.5% after detailed placement | same placement | `make check-floorplan`, route-07 |
-| static IR drop | 3% per rail | 1.58% (28.5 mV) on VSS, 1.47% on VDD from the met5 strap ends | 1.58% | signoff-07, a3a6b6a |
-| power on the sustained workload | (no target) | 145.7 mW at tt, SRAMs at 4 mW each | 146.6 mW at tt | signoff-07, a3a6b6a |
-| cells | about 38,000 | 57,839 after synthesis (54,271 logic cells), 64,827 placed | same netlist | signoff-07, a3a6b6a |
+| static IR drop | 3% per rail | 1.59% (28.7 mV) on VSS, 1.42% on VDD from the met5 strap ends | 1.59% | signoff-08, f9992d8 |
+| power on the sustained workload | (no target) | 145.7 mW at tt, SRAMs at 4 mW each | 146.6 mW at tt | signoff-08, f9992d8 |
+| cells | about 38,000 | 57,839 after synthesis (54,271 logic cells), 64,827 placed | same netlist | signoff-08, f9992d8 |
 
 ## Floorplan revision
 
@@ -123,8 +121,8 @@ all 64 ports there; the longest full-cycle wires positive at placement
 on the band's base, with its extraction in a process of its own so that
 the router's minimum-area patches stay, and its post-route repair
 rerouting only the nets it changes (eco-04: the cause of eco-03's 4,175
-met3 minimum-area violations and of its lane 2 miss; eco-05: none left,
-the moved lanes at +1.46 ns); `make signoff` for both revisions; the project's checks
+met3 minimum-area violations and of its lane 2 miss; eco-05 and eco-06:
+none left, the moved lanes at +1.46 and +1.43 ns); `make signoff` for both revisions; the project's checks
 (scan shift through all eight chains, the four-state run, insertion delay,
 skew and clock-path slew, SRAM capture hold, the floorplan check with every
 verdict shown failing on a bad copy).
@@ -133,20 +131,15 @@ Open, each with its figure in `signoff/pending`:
 
 - Routing, a target missed after three attempts at the band (congestion-05)
   and three at the grid before it: 37,333 overflow at global route after
-  the tree in route-08 (35,625 on the release 1.0 netlist, against the
-  grid's 65,618), 88,018 violations after two iterations of detailed
-  route. Everything that rests on the routed wires follows: DRC (40,471
-  markers), LVS (38,969 SRAM-edge faults, 1,952 shorts), antennas (1,073
-  nets), slew and capacitance (6,743 and 113 pins at ss, the pending
-  table's nets), setup at ss (-5.37 ns), hold (-0.889 ns at ss), the clock
-  tree after routing (4.753 ns insertion, 1.758 ns skew, 1.358 ns slew on 9
-  pins at ss), port skew (0.973 ns at ss) and one SRAM capture hold
-  (-0.009 ns at ff).
-- 1,620 via4.1_b and 820 via4.2 DRC markers in route-08: with the straps
-  now on the macros' supply bars, pdngen sets its own via arrays there and
-  the grid hook's via copies overlapped them. The copies are removed in
-  this commit and the hook checks pdngen's vias instead (shown failing on
-  route-07's floorplan); the flow through GDS with it is the release run.
+  the tree in route-09 (35,625 on the release 1.0 netlist, against the
+  grid's 65,618), 88,105 violations after two iterations of detailed
+  route. Everything that rests on the routed wires follows: DRC (38,031
+  markers, none on the power grid), LVS (38,969 SRAM-edge faults, 1,946
+  shorts), antennas (1,079 nets), slew and capacitance (6,734 and 113 pins
+  at ss, the pending table's nets), setup at ss (-5.37 ns), hold (-0.889
+  ns at ss), the clock tree after routing (4.753 ns insertion, 1.757 ns
+  skew, 1.358 ns slew on 9 pins at ss), port skew (0.973 ns at ss) and one
+  SRAM capture hold (-0.008 ns at ff).
 - The repair stage after routing, the antenna repair and the clock trunk's
   routing rule are written and held back until global route has no
   overflow (route-05 showed each of them stopping or restarting on a
@@ -189,10 +182,11 @@ share its netlist, and the ECO is proved against it.
 
 Release 1.0 is commit e787396, built from a clean checkout of 3e1388c (run
 signoff-05) on the three-column grid; it stays buildable from its commit.
-Release 1.1 is the band floorplan with every miss listed. Its figures must
-come from `make signoff` of the release commit itself from a clean
-checkout, with `record` passing against the figures of signoff-07 in
-runs/signoff.csv.
+Release 1.1 is commit f9992d8, the band floorplan with every miss listed.
+Its own `make signoff` from a clean checkout is run signoff-08, whose
+`record` check passes against the figures of signoff-07 in
+runs/signoff.csv; the tables above come from it. The commits after it
+change documents, records and the wording of signoff/pending only.
 
 ## Use
 
@@ -219,6 +213,8 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-`make ci` took 10 minutes 34 seconds from a clean clone at a6016dc (4 passed, 0 failed), with the function checks beside synthesis, floorplan
+`make ci` took 12 minutes 4 seconds from a clean clone of f9992d8 with an
+empty HOME (4 passed, 0 failed), beside the placement of the release run,
+with the function checks beside synthesis, floorplan
 and global placement. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
