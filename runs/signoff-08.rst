@@ -4,7 +4,14 @@ signoff-08: release 1.1 from a clean checkout
 ``make signoff`` ran in a clean clone of f9992d8, the release commit, with
 runs/signoff.csv holding signoff-07's figures. Its base flow is route-09
 and its ECO eco-06. The flow took 99 minutes and the base's items and the
-ECO chain side by side about 95 more. The machine also ran the continuous
+ECO chain side by side 84 more. The make target's own summary is the same
+as signoff-07's::
+
+   signoff: 11 passed, 6 failed, logs in build/signoff/logs
+
+The six failed items are the two sign-off runs (``SIGNOFF OPEN``), the
+clock reports and the SRAM capture hold checks of both revisions, each
+with its row in signoff/pending. The machine also ran the continuous
 integration of the same commit during its placement.
 
 Base revision ``tsi``::
@@ -34,7 +41,9 @@ as listed. ``make clock-report`` on the hand-off SPEF::
    FAIL fast func clk skew 0.696 ns, limit 0.60, earliest u_trib_table/g_lane[2].g_trib[12].entry_q[5]$_DFF_PN0_/CLK at 1.141
 
 ``make sram-hold`` passes 62 of 64 port checks, S0 and S1 port 0 among
-them; u_c0 port 1 misses by 0.008 ns at ff.
+them; u_c0 port 1 misses by 0.008 ns at ff. On the ECO's hand-off SPEF
+the tree gives 4.761 ns and 1.765 ns at ss, and u_c0 port 1 misses by
+0.010 ns at ff.
 
 ECO revision ``tsi_eco`` (eco-06)::
 

@@ -54,10 +54,10 @@ run's record.
 | port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-08, f9992d8 |
 | channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-08 |
 | strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-08 |
-| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.765 and 1.842 ns on its hand-off SPEF | `make clock-report`, signoff-08 |
-| skew | at most 0.6 ns at each corner | 1.757 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.769 and 0.701 ns | `make clock-report`, signoff-08 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.366 ns at ss on 9 pins | `make clock-report`, signoff-08 |
-| SRAM capture hold | margin at least 0 at each corner | -0.008 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.013 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-08 |
+| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.761 and 1.840 ns on its hand-off SPEF | `make clock-report`, signoff-08 |
+| skew | at most 0.6 ns at each corner | 1.757 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.765 and 0.699 ns | `make clock-report`, signoff-08 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.365 ns at ss on 9 pins | `make clock-report`, signoff-08 |
+| SRAM capture hold | margin at least 0 at each corner | -0.008 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.010 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-08 |
 | longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns; S port 0's timed read address +1.84 ns | same placement | `make long-paths`, route-07 |
 | ECO size | at most 3% of the base's instances added, resized or moved | | 185 instances (72 added, 51 resized, 62 moved), 0.29% against the limit of 1,945 | `make eco-count`, signoff-08 |
 | ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-08 |
