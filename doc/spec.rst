@@ -361,10 +361,13 @@ joined by the tree builder.
 The trunk and tap nets, from the pin to the leaves, have a routing rule of
 double width and double spacing on met3 and met4 (flow/clock_routing.tcl),
 so that routing adds little to the insertion delay the tree is built for.
-The rule is applied only to a global route without overflow. On a
-congested route the router takes the rule off the clock nets a few at a
-time and starts its congestion iterations again for each round, so the
-flow holds it back (setting TSI_CLOCK_RULE) while the overflow lasts.
+The rule is set before the global route after the tree, so that its
+overflow counts their width, and detailed route routes these nets alone
+before any signal net. The full route then keeps their wires through its
+first three iterations, which only add the missing nets. On a congested
+route the global router takes the rule off the clock nets a few at a time
+and starts its congestion iterations again for each round, so the flow
+holds it back while the overflow lasts (TSI_CONGESTED_ROUTE).
 
 Each macro clock pin is balanced with the capture registers of its read
 data. The SRAM clock arrival starts the half-cycle read path, and the

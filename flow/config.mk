@@ -78,46 +78,72 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSI_FLOW)/post_cts.tcl
 export TSI_SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc
 # routing
+# TSI_CONGESTED_ROUTE holds the stages after global route to what an
+# overflowing route allows, and is set to 0 once global route ends without
+# overflow. At 0 global route stops on any overflow, the clock trunk and tap
+# nets take their routing rule and are routed first, antennas are repaired
+# after global and detailed route, detailed route runs until it converges,
+# and the routed database is repaired ahead of the fill.
+export TSI_CONGESTED_ROUTE = 1
 # Layer capacities and conb_1 padding are set in the hooks, since the placer
 # would read them too. The hook after global route repairs antennas with a
 # margin, so the flow's own repair there is skipped.
 export PRE_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export TSI_ANTENNA_ROUNDS = 5
+# The trunk and tap rule of flow/clock_routing.tcl is set before this route,
+# so that its overflow counts their width.
+export TSI_CLOCK_RULE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+ifeq ($(TSI_CONGESTED_ROUTE),1)
 # On the overflowing route the reroute after the diodes does not end in
 # reasonable time (over 30 minutes in route-02, over 20 after 4,800 diodes
 # in route-05), so the hook only checks the antennas.
-export SKIP_ANTENNA_REPAIR = 1
 export TSI_ANTENNA_ROUNDS = 0
-# The trunk and tap rule of flow/clock_routing.tcl waits for a route without
-# overflow: on a congested route global route takes it off the clock nets a
-# few at a time and starts its iterations again for each round (GRT-0273,
+# On a congested route global route takes the trunk rule off the clock nets
+# a few at a time and starts its iterations again for each round (GRT-0273,
 # route-05).
 export TSI_CLOCK_RULE = 0
-# Global route still overflows (runs/route-05.rst), so it keeps its
-# congested result for detailed route. Without -allow_congestion the route
-# stops here, as it must once the overflow is gone.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Global route keeps its congested result for detailed route (route-05).
+export GLOBAL_ROUTE_ARGS += -allow_congestion
+endif
 # Timing is repaired once, on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 # detailed routing
 # The layers come from the database, which global route set to met1 to met4.
+# The hook routes the clock trunk and tap nets alone ahead of the signals and
+# prints the iterations and time of each detailed route. With no
+# -droute_end_iter the router stops once an iteration ends without a
+# violation, or after its own limit of 64 iterations.
 export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
+# Diodes for what the repair after global route left, each round followed
+# by an incremental detailed route in the same session.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+ifeq ($(TSI_CONGESTED_ROUTE),1)
 # On the overflowing route detailed route stops after its second iteration
-# (the count starts at 0), so that the pass reaches sign-off.
+# (the count starts at 0), so that the pass reaches sign-off, and each
+# antenna round would cost another pass.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+endif
 # repair after routing
-# Hold, slew, capacitance and antennas are repaired on the routed database
-# ahead of the fill, and only the changed nets are routed again.
+# Hold in both modes, slew, capacitance and antennas are repaired on the
+# routed database ahead of the fill, only the changed nets are routed again,
+# and the stage saves its own database (flow/route_repair.tcl).
 export PRE_FILLCELL_TCL = $(TSI_FLOW)/route_repair.tcl
-# Off for now: on route-05 the incremental global route stopped on a buffer
-# that the repair had added (GRT-0029), a probe cell that the flow's cell
-# restrictions keep out elsewhere. The stage now sets them again, and is
-# switched on once that is shown on a routed database.
+export TSI_ROUTE_REPAIR = 1
+ifeq ($(TSI_CONGESTED_ROUTE),1)
+# On a congested route the stage's incremental detailed route works through
+# every violation of the base, a full pass (route-05).
 export TSI_ROUTE_REPAIR = 0
+endif
 export TSI_DONT_USE = $(DONT_USE_CELLS)
 export TSI_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export TSI_DETAILED_ROUTE_ARGS = $(DETAILED_ROUTE_ARGS)
 export TSI_HOLD_MARGIN = 0.05
+export TSI_REPAIR_ANTENNA_ROUNDS = 3
 # finishing
 # end of settings
