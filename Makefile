@@ -26,7 +26,8 @@ CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/p
   flow/tsi_flow.sdc constraints/tsi_func.sdc
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/route_layers.tcl flow/clock_routing.tcl flow/post_global_route.tcl
 DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl
-REPAIR_INPUTS = $(RESULTS)/5_2_route.odb flow/route_repair.tcl flow/route_layers.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
+REPAIR_INPUTS = $(RESULTS)/5_2_route.odb flow/route_repair.tcl flow/route_layers.tcl flow/extract.tcl flow/wire_patches.tcl \
+  flow/route_timing.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc constraints/tsi_shift.sdc
 FINISH_INPUTS = $(RESULTS)/5_route.odb
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
@@ -109,7 +110,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/detail.sum
 	$(ORFS) do-5_2_route
 
 # repair on the routed database (flow/route_repair.tcl, saved as
-# 5_3_0_repair.odb), then the fill
+# 5_3_0_repair.odb), then the fill (5_3_fillcell.odb, copied to 5_route.odb)
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.sum
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

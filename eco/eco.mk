@@ -27,7 +27,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # the base flow finishes first when the base is its own final database
 ECO_BASE_BUILD = $(if $(filter $(RESULTS)/6_final.odb,$(ECO_BASE_DB)),$(RESULTS)/6_final.gds)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_BUILD) $(ECO_BASE_DB) eco/eco.tcl eco/extract.tcl constraints/tsi_eco_func.sdc constraints/tsi_func.sdc | views
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_BUILD) $(ECO_BASE_DB) eco/eco.tcl flow/extract.tcl flow/wire_patches.tcl constraints/tsi_eco_func.sdc constraints/tsi_func.sdc | views
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_DETAIL_ROUTE="$(ECO_DETAIL_ROUTE)" TSI_ROOT=$(CURDIR) TSI_VIEWS=$(CURDIR)/$(VIEWS) \

@@ -319,7 +319,7 @@ proc parasitics {label} {
   set ::env(EXTRACT_DB) $db
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_splash -no_init -threads $::env(ECO_THREADS) -exit \
-    [file join $::env(TSI_ROOT) eco extract.tcl] >@ stdout 2>@ stderr
+    [file join $::env(TSI_ROOT) flow extract.tcl] >@ stdout 2>@ stderr
   read_spef $spef
   step "parasitics of $db extracted"
 }

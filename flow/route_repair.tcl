@@ -1,29 +1,73 @@
 # repair after detailed route
-# Runs ahead of the fill on the routed database. Timing is read with
-# parasitics extracted from the routed wires. Slew, capacitance and hold are
-# repaired, the new and resized cells are legalized with every other cell
-# locked, and only their nets lose their wires and are routed again. The
-# clock nets and the macros keep their cells and wires. Antennas get their
-# diodes after global route only: a second detailed route after diodes placed
-# here could not read the wires of the first (DRT-1010, tried on route-04).
+# Runs ahead of the fill on the routed database. Slew, capacitance and hold
+# are repaired with the flow's constraints, which leave scan_en free so that
+# the shift paths are repaired too. The new and resized cells are legalized
+# with every other cell locked, only their nets lose their wires and are
+# routed again, and antennas that the new wires break get diodes. The clock
+# nets and the macros keep their cells and wires.
 if {!$::env(TSI_ROUTE_REPAIR)} {
   return
 }
-set_propagated_clock [all_clocks]
-source [file join $::env(TSI_FLOW) tsi_flow.sdc]
 set block [ord::get_db_block]
+set ::started [clock seconds]
+source [file join $::env(TSI_FLOW) wire_patches.tcl]
 
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+proc step {text} {
+  puts "route repair: [expr {[clock seconds] - $::started}] s: $text"
+}
+
+# Extraction drops the detailed router's minimum-area patches from the wires
+# it reads (eco-04), so it runs in a process of its own on the written
+# database, and this session reads back only the SPEF. No database is
+# written here after an extraction.
+proc parasitics {name} {
+  set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/$name.odb
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    [file join $::env(TSI_FLOW) extract.tcl] >@ stdout 2>@ stderr
+  read_spef $::env(EXTRACT_SPEF)
+  step "parasitics of $name.odb read"
+}
+
+# Sign-off times each mode at each corner in a session of its own, and so
+# do these reports, on the database and SPEF of the name given.
+proc mode_timing {name label} {
+  set jobs {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set log $::env(LOG_DIR)/5_3_timing_${label}_${mode}_$corner.log
+      set command [list env ROUTE_TIMING_DB=$::env(RESULTS_DIR)/$name.odb ROUTE_TIMING_SPEF=$::env(RESULTS_DIR)/$name.spef \
+        ROUTE_TIMING_MODE=$mode ROUTE_TIMING_CORNER=$corner ROUTE_TIMING_LABEL=$label \
+        openroad -no_splash -no_init -threads 1 -exit [file join $::env(TSI_FLOW) route_timing.tcl]]
+      lappend jobs [open "|$command 2>@1" r] $log
+    }
+  }
+  foreach {channel log} $jobs {
+    set text [read $channel]
+    set file [open $log w]
+    puts -nonewline $file $text
+    close $file
+    if {[catch {close $channel} message]} {
+      error "timing report failed, see $log: $message"
+    }
+    set lines [regexp -all -inline -line {^route timing .*$} $text]
+    if {[llength $lines] != 1} {
+      error "no timing figures in $log"
+    }
+    puts [lindex $lines 0]
+  }
 }
 
 proc summary {label} {
-  puts [format "route repair %s: setup %.3f ns, hold %.3f ns" $label [worst_slack -max] [worst_slack -min]]
+  puts [format "route repair %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $label \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+proc patches {label} {
+  lassign [wire_patches] rectangles nets
+  puts "route repair $label: $rectangles patch rectangles on $nets nets"
 }
 
 # instances that are new or have another cell or place than at the start
@@ -45,12 +89,18 @@ foreach inst [$block getInsts] {
 }
 
 # before
-extract 5_3_0_route
+# Port budgets follow the mean clock arrival, so the constraints are read
+# again once the parasitics are in.
+patches "after detailed route"
+parasitics 5_2_route
+set ::clock_tree_built 1
+source $::env(TSI_SDC_FILE)
 summary "after detailed route"
+mode_timing 5_2_route routed
 
 # repair
-# New buffers take their wire parasitics from the global route, which the
-# incremental route keeps for every net.
+# New nets have no extracted wires, so the resizer estimates them from wire
+# load models (EST-0027).
 # The flow clears the cell restrictions in this step, and without them the
 # resizer took a probe_p_8 as a buffer, whose output global route cannot
 # reach (GRT-0029 in route-05).
@@ -59,9 +109,19 @@ source [file join $::env(TSI_FLOW) route_layers.tcl]
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $::env(TSI_HOLD_MARGIN) -skip_last_gasp
+step "repaired"
 
 # legalize the changed cells only
+# A FIRM port register that the repair resized has grown over its
+# neighbours, so it may move too and is FIRM again afterwards.
 set changes [changed $start]
+set firm {}
+foreach inst $changes {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changes} {
@@ -74,7 +134,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
+puts "route repair: [llength $firm] FIRM port registers among the changed cells"
 
 # route the nets of the changed cells again
 set nets [dict create]
@@ -93,18 +157,31 @@ dict for {name net} $nets {
 }
 puts "route repair: [llength [changed $start]] cells changed, [dict size $nets] nets routed again"
 
-# global route takes its pin access from detailed route
-pin_access
-if {[lsearch -exact $::env(TSI_GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
-  global_route -end_incremental -allow_congestion
-} else {
-  global_route -end_incremental
-}
+# Pin access is not run again ahead of this route: with new access points
+# on every instance, the incremental global route took every net as changed
+# and removed the wires of 63,897 nets (route-10), so that detailed route
+# started over.
+set congestion [lsearch -inline -exact $::env(TSI_GLOBAL_ROUTE_ARGS) -allow_congestion]
+global_route -end_incremental {*}$congestion
 set route_arguments [list {*}$::env(TSI_DETAILED_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
 detailed_route {*}$route_arguments
-check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+step "changed nets routed"
+
+# antennas
+# Rerouted long nets can break the rule again. Diodes go beside the gates,
+# and each round routes their nets again in this session.
+set round 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log] > 0 && $round < $::env(TSI_REPAIR_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas {*}$congestion
+  detailed_route {*}$route_arguments
+  step "antenna round $round"
+}
 
 # after
-extract 5_3_0_repair
-summary "after repair"
+patches "after repair"
 orfs_write_db $::env(RESULTS_DIR)/5_3_0_repair.odb
+parasitics 5_3_0_repair
+source $::env(TSI_SDC_FILE)
+summary "after repair"
+mode_timing 5_3_0_repair repaired
