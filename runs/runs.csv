@@ -49,3 +49,4 @@ eco-05,9c9d4f7,eco,-5.51,,-0.929,,43971,743726,in signoff-07; 186 instances (0.2
 route-09,f9992d8,detailed route,,,,37333,88105,,release 1.1; global route as route-08; two iterations (131124 after the first)
 signoff-08,f9992d8,sign-off,-5.37,,-0.889,37333,38031,742486,release 1.1: make signoff from a clean checkout; tsi SIGNOFF OPEN 23 pass with record; no DRC marker on the power grid; IR 1.59%; clk 4.753/1.757 ns at ss after routing
 eco-06,f9992d8,eco,-5.54,,-0.934,,40739,743721,in signoff-08; 185 instances (0.29%); moved lanes +1.43 ns at ss; tsi_eco SIGNOFF OPEN 24 pass with record
+route-10,e7bb46e,repair after routing,-3.209,-3630.07,-0.106,37333,329351,,route-09 global route with the trunk rule set on it; trunk route 491 nets 65 iterations 122 violations; detailed route two iterations (148225 after the first); repair with its route stopped after iteration 0 and one antenna round; 11417 patch rectangles kept (9709 before)
