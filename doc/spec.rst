@@ -518,11 +518,13 @@ The trunk and tap nets, from the pin to the leaves, have a routing rule of
 double width and double spacing on met3 and met4 (flow/clock_routing.tcl),
 so that routing adds little to the insertion delay the tree is built for.
 The rule is set before the global route after the tree (TSI_CLOCK_RULE),
-so that the route's overflow counts its width. While the route overflows,
-the router takes the rule off the congested clock nets a round at a time
-(GRT-0273) and starts its thirty congestion iterations again after each
-round, so the overflow of such a route is read with the rule held back
-(runs grid-01 and route-05).
+so that the route's overflow counts its width, and detailed route routes
+these nets alone before any signal net; the full route then keeps their
+wires through its first three iterations, which only add the missing nets.
+While the route overflows, the router takes the rule off the congested
+clock nets a round at a time (GRT-0273) and starts its thirty congestion
+iterations again after each round, so the overflow of such a route is read
+with the rule held back (runs grid-01 and route-05).
 
 Each macro clock pin is balanced with the capture registers of its read
 data. The SRAM clock arrival starts the half-cycle read path, and the

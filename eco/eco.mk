@@ -14,9 +14,10 @@ ECO_THREADS ?= 4
 # iteration; none keeps the global route of the changed nets, only to try
 # the script on a base whose route has violations
 # While the base's own detailed route stops after its second iteration
-# (flow/config.mk), the ECO's stops there too: run to the end, it works
-# through the base's violations (eco-01).
-ECO_DETAIL_ROUTE ?= 1
+# (TSI_CONGESTED_ROUTE in flow/config.mk), the ECO's stops there too: run to
+# the end, it works through the base's violations (eco-01).
+TSI_CONGESTED_ROUTE := $(shell sed -n 's/^export TSI_CONGESTED_ROUTE = //p' flow/config.mk)
+ECO_DETAIL_ROUTE ?= $(if $(filter 1,$(TSI_CONGESTED_ROUTE)),1)
 
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_BUILD) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) TSI_ROOT=$(CURDIR) \
@@ -27,7 +28,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # the base flow finishes first when the base is its own final database
 ECO_BASE_BUILD = $(if $(filter $(RESULTS)/6_final.odb,$(ECO_BASE_DB)),$(RESULTS)/6_final.gds)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_BUILD) $(ECO_BASE_DB) eco/eco.tcl eco/extract.tcl constraints/tsi_eco_func.sdc constraints/tsi_func.sdc | views
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_BUILD) $(ECO_BASE_DB) eco/eco.tcl flow/extract.tcl flow/wire_patches.tcl constraints/tsi_eco_func.sdc constraints/tsi_func.sdc | views
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_DETAIL_ROUTE="$(ECO_DETAIL_ROUTE)" TSI_ROOT=$(CURDIR) TSI_VIEWS=$(CURDIR)/$(VIEWS) \
