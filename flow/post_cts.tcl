@@ -195,8 +195,6 @@ foreach {inst_name pin_name root_name} $::detached_clock_pins {
 }
 
 # legalize the macro buffers
-source [file join $::env(TSI_FLOW) off_macros.tcl]
-tsi_off_macros
 detailed_placement
 
 # tree before repair
@@ -212,7 +210,6 @@ repair_design_helper
 repair_timing_helper
 
 # legalize the repair
-tsi_off_macros
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
