@@ -101,12 +101,12 @@ ifeq ($(TSI_CONGESTED_ROUTE),1)
 # reasonable time (over 30 minutes in route-02, over 20 after 4,800 diodes
 # in route-05), so the hook only checks the antennas.
 export TSI_ANTENNA_ROUNDS = 0
-# The trunk and tap rule stays on here too, so that the overflow counts
-# their width. While the route overflows, global route takes the rule off
-# the congested clock nets a round at a time and starts its iterations
-# again (GRT-0273): in grid-01 it took it off 104 of the 548 nets in eight
-# rounds over two hours and was stopped. Such a route is read with
-# TSI_CLOCK_RULE=0 on the command line.
+# While the route overflows, global route takes the trunk rule off the
+# congested clock nets a round at a time and starts its iterations again
+# (GRT-0273): in grid-01 it took it off 104 of the 548 nets in eight rounds
+# over two hours and was stopped. On such a route the rule is held back, and
+# review case R11 stays open.
+export TSI_CLOCK_RULE = 0
 # Global route keeps its congested result for detailed route (route-05).
 export GLOBAL_ROUTE_ARGS += -allow_congestion
 endif
