@@ -327,8 +327,12 @@ demand. Each case is covered by a testbench run
      - medium
      - The rule is set before the global route after the tree, and overflow
        is judged on that route.
-     - the flow's global route after the tree with the rule in place, its
-       overflow in the run record
+     - open: the flow's global route after the tree with the rule in
+       place never ended while the route overflowed, since the router takes
+       the rule off the congested clock nets round by round (GRT-0273;
+       grid-01 was stopped after two hours), so the flow holds the rule back
+       on a congested route and overflow is read without it (route-11,
+       route-14)
    * - R12 A management reset does not abort a command the core has taken
      - ``mrst_n`` falls while a register read waits up to a frame for the
        lookup, or a ``CONNECT`` waits on a full table; after release a new

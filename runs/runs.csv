@@ -59,3 +59,4 @@ route-11,0f3edbc,global route,,,,17787,,535336,grouped table with the grid and o
 route-12,9c4b819,global route,,,,42407,,535336,band cells moved to the channel mouths before each legalization: placed HPWL 3208 to 3333 mm and legalization put 965 back; reverted
 route-13,00ecab8 + channel blockages at 10%,global route,,,,18119,,535336,412 band cells in the channels after global placement (route-11: 1657); overflow 17787 to 18119; not kept
 route-14,8fa8c03,global route,,,,18284,,535336,repair buffers and cells over the macros moved to the channel beside or the band above by their nets before each legalization (786 + 281 cells); nets across a macro of their row 248 to 185; overflow 17787 to 18284 (over the macros 14152 to 13864; band 1802 to 2091); reverted
+outline-01,06da316 + 40% rule,global route,,,,4032,,,probe: outline rule at 40% (band 554.9 um against 470.6; die 4641733 um2 over the limit); capacity 995936 to 1128140; overflow 17787 to 4032 (over the macros 3128); not a design change
