@@ -60,3 +60,6 @@ route-12,9c4b819,global route,,,,42407,,535336,band cells moved to the channel m
 route-13,00ecab8 + channel blockages at 10%,global route,,,,18119,,535336,412 band cells in the channels after global placement (route-11: 1657); overflow 17787 to 18119; not kept
 route-14,8fa8c03,global route,,,,18284,,535336,repair buffers and cells over the macros moved to the channel beside or the band above by their nets before each legalization (786 + 281 cells); nets across a macro of their row 248 to 185; overflow 17787 to 18284 (over the macros 14152 to 13864; band 1802 to 2091); reverted
 outline-01,06da316 + 40% rule,global route,,,,4032,,,probe: outline rule at 40% (band 554.9 um against 470.6; die 4641733 um2 over the limit); capacity 995936 to 1128140; overflow 17787 to 4032 (over the macros 3128); not a design change
+route-15,06da316,detailed route,,,,17787,47665,,release 1.2 base in signoff-09; placement and global route as route-11; two iterations (77047 after the first) in 1407 s
+signoff-09,f77fdac,sign-off,-4.80,,-0.637,17787,19247,725827,release 1.2: flow from a clean checkout of 06da316 with --record; sign-off items again at f77fdac after the feed points were regenerated; tsi SIGNOFF OPEN 23 pass with record; IR 1.477% VDD 1.465% VSS; clk 5.183/1.613 ns at ss after routing; SRAM hold 64 of 64
+eco-07,f77fdac,eco,-4.81,,-0.636,,20520,726883,in signoff-09; 163 instances (0.24%); moved lanes +0.341 ns in the ECO's timing; tsi_eco SIGNOFF OPEN 24 pass with record

@@ -13,73 +13,79 @@ two revisions from one RTL: `tsi`, with egress lanes 2 and 3 on the east
 edge and 5.1 ns port budgets, and `tsi_eco`, an ECO of its routed database
 with those lanes on the north edge and budgets of 7.0 ns out and 6.4 ns in.
 
-**Not signed off.** The block now has the band floorplan of the
-Specification: the SRAMs in two turned rows along the south and north edges
-and the logic in one band between them. It replaced the three-column grid
-of release 1.0 after both were placed and routed globally on the release
-1.0 netlist (run congestion-05): the flow's global route after the clock
-tree overflows by 35,625 in the band against 65,618 in the grid. It still
-overflows, so routing stands as a target missed after three attempts at the
-band, with its best figure and cause below. The profile lookup's select was
-then registered a cycle earlier, and the RTL is frozen again. Release 1.1
-is commit f9992d8. Its own `make signoff` from a clean checkout (run
-signoff-08, base route-09, ECO eco-06) gives `SIGNOFF OPEN` for both `tsi`
-and `tsi_eco` with `record` passing against runs/signoff.csv: every miss is
-listed in `signoff/pending`, and neither revision is signed off.
+**Not signed off.** Release 1.2 is commit f77fdac: the third revision,
+released as the best layout with every miss listed, since global route
+still overflows after the rebuilt pending table, the power grid from the
+IR budget, the 46.0% outline and the three attempts at named causes that
+followed them. Its `make signoff` (run signoff-09, base route-15, ECO
+eco-07) gives `SIGNOFF OPEN` for both `tsi` and `tsi_eco` with `record`
+passing against runs/signoff.csv: every miss is listed in
+`signoff/pending`, and neither revision is signed off. The flow ran from a
+clean checkout of 06da316; its sign-off items were then run again in that
+checkout at f77fdac, which changes only files that no flow stage reads (the
+regenerated feed points of signoff/tsi.sources.toml, the renewed
+runs/signoff.csv, signoff/pending and records), so no stage was rebuilt. A
+`make signoff` from a clean checkout of f77fdac itself has not been run.
 
-The third revision, on main after release 1.1, rebuilds the pending table
-for wiring, derives the met4 straps from the IR budget and starts the
-floorplan at 46.0% (Specification, Connection changes, Power grid, Sizes
-and margins). Together they take the flow's global route after the tree
-from 37,333 to 17,787 overflow (run route-11, commit 0f3edbc, with the
-clock trunk's rule held back), and the band itself is nearly clear. The
-rest lies over the macros, on nets of band cells that placement left in
-the channels; two attempts at that cause (route-12, route-13) did not
-improve it and were not kept. Detailed route has not been run on this revision, so no
-sign-off run exists for it and the tables below stay release 1.1's except
-where a row names a later run.
+The block has the band floorplan of the Specification: the SRAMs in two
+turned rows along the south and north edges and the logic in one band
+between them (run congestion-05 chose it over the three-column grid of
+release 1.0). The third revision rebuilt the pending table for wiring,
+derived the met4 straps from the IR budget and starts the floorplan at
+46.0% (Specification, Connection changes, Power grid, Sizes and margins).
+Together they take the flow's global route after the tree from 37,333 to
+17,787 overflow and detailed route's violations after its two iterations
+from 88,105 to 47,665 (release 1.1 against release 1.2). The rest lies over
+the macros, where nets spill from a band and channels that are short of
+tracks: three attempts at causes read from the overflow map (route-12,
+route-13, route-14) each missed and were not kept, and a probe with the
+band 84 um taller, over the die limit, still overflowed by 4,032
+(outline-01). With met1 to met4 blocked over the macros, which take 64%
+of the die, and met5 for power only, the specified outline does not give
+the tracks; that is a change for the specification (below, Open).
 
 ![routed layout](doc/tsi_routed.png)
 
-The picture, made by `make routed-picture` from the GDS of route-09
-(release 1.1), shows
-the top-level wiring (met1 magenta, met2 green, met3 blue, met4 orange) and
-the cells as frames: the two macro rows, the band between them, filled
-with wiring, and the channels. The wires drawn across the SRAMs are
-detailed route's detours over blocked area, each a routing violation.
+The picture, made by `make routed-picture` from the GDS of signoff-09
+(release 1.2), shows the top-level wiring (met1 magenta, met2 green, met3
+blue, met4 orange) and the cells as frames: the two macro rows, the band
+between them, filled with wiring, and the channels. The wires drawn across
+the SRAMs are detailed route's detours over blocked area, each a routing
+violation.
 
 ## Targets and results
 
 Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
-is the sign-off timing itself. Every figure comes from release 1.1's
-`make signoff` from a clean checkout of f9992d8 (run signoff-08, base
-route-09, ECO eco-06) unless the run column names another. runs/ has each
-run's record.
+is the sign-off timing itself. Every figure comes from release 1.2's
+`make signoff` (run signoff-09, base route-15, ECO eco-07; flow from a
+clean checkout of 06da316, sign-off items at f77fdac) unless the run column
+names another; release 1.1's figure (signoff-08, f9992d8) follows in
+brackets where it differs. runs/ has each run's record.
 
 | target | specification | `tsi` | `tsi_eco` | run, commit |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 23 checks pass, `record` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | `SIGNOFF OPEN`: 24 checks pass, `frozen` 7 of 7, `equiv`, `rtl` and `record` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed | signoff-08, f9992d8 |
-| core period 12.86 ns, setup | slack at least 0 at ss | -5.37 ns at ss, 3,081 of 32,221 endpoints (`u_frame/init_busy` to a C forwarding register on detoured wires); +2.95 ns at tt, +4.11 ns at ff; +0.097 ns after the tree with placement parasitics (route-07; route-06: -43.16 ns) | -5.54 ns at ss on the base's path; the moved lanes meet the 7.0 ns budget, +1.43 ns at ss (`eg2_data[2]`) | signoff-08, f9992d8 |
-| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.889 ns at ss, -0.483 ns at ff (pending table blocker scan paths); no repair after routing (route-06: -3.17, -1.07 ns) | -0.934 ns at ss, -0.498 ns at ff (the base's paths) | signoff-08, f9992d8 |
-| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-08, f9992d8 |
-| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-08 |
-| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-08 |
-| insertion delay | at most 3.5 ns at each corner | 4.753 ns at ss after routing (3.332 before, route-07), 1.838 ns at ff | the base's tree (`frozen`); 4.761 and 1.840 ns on its hand-off SPEF | `make clock-report`, signoff-08 |
-| skew | at most 0.6 ns at each corner | 1.757 ns at ss, 0.696 ns at ff after routing (0.590 and 0.302 before, route-07) | 1.765 and 0.699 ns | `make clock-report`, signoff-08 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 1.358 ns at ss on 9 pins of the east trunk, 0.712 ns at ff; clock pins 126.67 ps at tt (limit 150) | 1.365 ns at ss on 9 pins | `make clock-report`, signoff-08 |
-| SRAM capture hold | margin at least 0 at each corner | -0.008 ns at ff on u_c0 port 1; 62 of 64 port checks pass, S port 0 of both S macros included; all 64 before routing (route-07) | -0.010 ns at ff on u_c0 port 1 on its hand-off SPEF; 62 of 64 pass | `make sram-hold`, signoff-08 |
-| longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns; S port 0's timed read address +1.84 ns | same placement | `make long-paths`, route-07 |
-| ECO size | at most 3% of the base's instances added, resized or moved | | 185 instances (72 added, 51 resized, 62 moved), 0.29% against the limit of 1,945 | `make eco-count`, signoff-08 |
-| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-08 |
-| starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan (release 1.1: 45.0%, with the core height moved to the north row's met5 step) | same outline | route-11, 0f3edbc |
-| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,876.80 um, 1.25:1, die 4,443,259 um2 on the rebuilt netlist (release 1.1: 1,901.28 um tall, 1.23:1, 4,500,880 um2) | same | route-11, 0f3edbc |
-| routing on met1 to met4 | no overflow before detailed route | 17,787 at global route after the tree with the rebuilt table, the grid from the IR budget and the 46.0% outline, met2 at 82.9%, clock trunk rule held back (release 1.1: 37,333, met2 at 91.9%; the grid alone on release 1.1's netlist: 27,684 in grid-01); 88,105 violations after two iterations of detailed route in route-09 | the base's route with the moved lanes | route-11, 0f3edbc; grid-01; route-09 |
-| band density | at most about 60% placed | 56.5% after global placement, 57.5% after detailed placement | same placement | `make check-floorplan`, route-07 |
-| static IR drop | 3% per rail | 1.59% (28.7 mV) on VSS, 1.42% on VDD from the met5 strap ends; the grid of grid-01: 1.47% on VSS and 1.48% on VDD by `analyze_power_grid` on its database after the tree, since sign-off's check needs the routed one | 1.59% | signoff-08, f9992d8; grid-01 |
-| power on the sustained workload | (no target) | 145.7 mW at tt, SRAMs at 4 mW each | 146.6 mW at tt | signoff-08, f9992d8 |
-| cells | about 38,000 | 57,839 after synthesis (54,271 logic cells), 64,827 placed | same netlist | signoff-08, f9992d8 |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 23 checks pass, `record`, `ir` and `rebuilt` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed (release 1.1: `SIGNOFF OPEN`, the same seven open) | `SIGNOFF OPEN`: 24 checks pass, `frozen` 7 of 7, `equiv`, `rtl` and `record` among them; open: the same seven, each listed | signoff-09, f77fdac |
+| core period 12.86 ns, setup | slack at least 0 at ss | -4.80 ns at ss, 424 of 30,213 endpoints (`u_pipe/s3_d_byte[1]` to `u_pipe/eg_data[0]` on detoured wires); +2.99 ns at tt, +3.91 ns at ff; shift +1.14 ns at ss (-5.37, +2.95, +4.11 ns) | -4.81 ns at ss on the base's path; the moved lanes meet their budgets (the ECO's own timing after its repair: worst +0.341 ns, `eg2_mfp[0]` to `u_arb/req_mfp[2][0]`), and every output passes at ss, worst +1.18 ns (`cfg_out_data[2]`) | signoff-09, f77fdac |
+| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -0.637 ns at ss, -0.364 ns at ff (signaling queue scan paths); no repair after routing (-0.889, -0.483 ns) | -0.636 ns at ss, -0.364 ns at ff (the base's paths) | signoff-09, f77fdac |
+| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-09, f77fdac |
+| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-09 |
+| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-09 |
+| insertion delay | at most 3.5 ns at each corner | clk 5.183 ns at ss after routing (latest `u_d0/u_macro/clk1`), 2.019 ns at ff; mclk 3.862 ns at ss (4.753, 1.838 ns) | the base's tree (`frozen`) | `make clock-report` on the hand-off SPEF, signoff-09 |
+| skew | at most 0.6 ns at each corner | clk 1.613 ns at ss, 0.624 ns at ff; mclk 1.643 ns at ss, 0.552 ns at ff (1.757, 0.696 ns) | the base's tree | `make clock-report`, signoff-09 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 2.314 ns at ss on 24 pins (an mclk leaf on a detoured wire), 1.116 ns at ff on 13; clock pins 180.63 ps at tt against 150 (1.358 ns at ss on 9 pins; 126.67 ps) | 2.314 ns at ss on 25 pins | `make clock-report`, signoff-09 |
+| SRAM capture hold | margin at least 0 at each corner | all 64 port checks pass at both corners and modes, worst +0.008 ns at ff (`u_d2` port 1) (62 of 64, -0.008 ns) | all 64 pass on its hand-off SPEF | `make sram-hold`, signoff-09 |
+| longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns on release 1.1's placement; not rerun on the third revision | same placement | `make long-paths`, route-07 |
+| ECO size | at most 3% of the base's instances added, resized or moved | | 163 instances, 0.24% against the limit of 2,017 (185, 0.29%) | `make eco-count`, signoff-09 |
+| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-09 |
+| starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan (45.0%) | same outline | signoff-09 (route-11) |
+| outline | about 1.3:1, wider east-west; die under 4,530,000 um2 | core 2,342.78 x 1,876.80 um, 1.25:1, die 4,443,259 um2 (1,901.28 um tall, 1.23:1, 4,500,880 um2) | same | signoff-09 |
+| routing on met1 to met4 | no overflow before detailed route | 17,787 at global route after the tree, met2 at 82.9%, clock trunk rule held back; detailed route stopped after two iterations with 47,665 violations (77,047 after the first, 24 minutes); sign-off reads 28,717 rule violations and 9,875 shorts (37,333 and met2 at 91.9%; 88,105; 34,767 and 18,444) | 29,014 rule violations and 10,267 shorts | signoff-09 (route-15, as route-11) |
+| band density | at most about 60% placed | 57.4% after detailed placement | same placement | `make check-floorplan`, signoff-09 |
+| static IR drop | 3% per rail | 1.477% (26.6 mV) on VDD and 1.465% on VSS from the 138 met5 strap ends, worst at `u_s1` (1.42% and 1.59%), with the met4 pairs from the IR budget (Specification, Power grid) | 1.477% and 1.465% | signoff-09, f77fdac |
+| power on the sustained workload | (no target) | 135.3 mW at tt, SRAMs at 4 mW each (145.7 mW) | 136.1 mW at tt | signoff-09, f77fdac |
+| cells | about 38,000 | 60,162 after synthesis (57,262 logic cells), 67,227 placed (57,839 and 64,827) | same netlist; 67,277 placed | signoff-09, f77fdac |
 
 ## Floorplan revision
 
@@ -109,12 +115,23 @@ Three attempts at the band each changed a named cause (congestion-05): the
 placement settings of the grid packed the west band to 93% (probe 44,045);
 an even density gave 29,033 to 31,205 and, in the flow, 35,625; channels
 widened to their measured demand took 27 um of the band's height and gave
-42,386 against 37,005 on the same netlist. Two thirds of the remaining
-overflow lie over the SRAMs, nets laid across a macro because the band and
-channels around it are full, and the pending table's own nets fill the
-band's horizontal tracks where it stands. Under the 46% rule and the locked
-die area the band cannot grow by more than about 30 um; the next change is
-to the pending table's netlist.
+42,386 against 37,005 on the same netlist. The third revision then changed
+the pending table's netlist, the grid and the outline (route-11: 17,787),
+and three more attempts followed, each at a cause read from the overflow
+map, none kept:
+
+| run | named cause, change | global route after the tree |
+|---|---|---|
+| route-11 | the rebuilt table, the grid from the IR budget, the 46.0% outline | 17,787 (release 1.1: 37,333) |
+| route-12 | band cells in the channels: moved to the channel mouths before each legalization | 42,407, reverted |
+| route-13 | the same cause: channel blockages at 10% in place of 30% | 18,119 |
+| route-14 | repair buffers over the macros legalized into the channels on both sides by turns: moved to the channel or band nearer their nets | 18,284, reverted |
+| outline-01 | probe, not a change: the band 84 um taller (40%, die over its limit) | 4,032 |
+
+Each attempt moved the overflow between regions but not its total: the
+router spills over the macros wherever the band and channels are full.
+Under the 46% rule and the die limit the band can grow by about 37 um at
+most, well short of the 84 um that still overflowed in outline-01.
 
 ## Closed and open
 
@@ -125,52 +142,58 @@ and the run or test that covers each); the reference model and the
 testbench (fourteen runs in twelve entries, among them `mreset_abort` for
 a management reset during a waiting command and `boundary_lanes` for all
 four lanes strobing around a boundary; 100% of lines and 99.3% of
-branches, mutants 28 of 30 and 18 of 20 in control logic at 88dbef3,
-coverage in CI); the RTL with the pending table rebuilt for wiring, frozen
-again (below); the band
-floorplan by query (macro turns from the pin sides, channels from their
-pins, the south pin groups in the D port 0 channels, the ECO channel, rows
-with their own met5 strap pairs and vias over the supply bars, met4 pairs
-from the IR budget, the outline at 46.0%); placement
-at an even density with the port registers FIRM beside their pins; the
-clock tree rooted at the band's centre with a trunk along it, inside 3.5 ns
-and 0.6 ns at both corners before routing, with SRAM capture hold passing on
-all 64 ports there; the longest full-cycle wires positive at placement
-(`make long-paths`); the flow through every stage to GDS; the ECO script
-on the band's base, with its extraction in a process of its own so that
-the router's minimum-area patches stay, and its post-route repair
-rerouting only the nets it changes (eco-04: the cause of eco-03's 4,175
-met3 minimum-area violations and of its lane 2 miss; eco-05 and eco-06:
-none left, the moved lanes at +1.46 and +1.43 ns); `make signoff` for both revisions; the project's checks
-(scan shift through all eight chains, the four-state run, insertion delay,
-skew and clock-path slew, SRAM capture hold, the floorplan check with every
-verdict shown failing on a bad copy).
+branches, mutants 28 of 30 and 18 of 20 in control logic, in signoff-09
+and in CI); the RTL with the pending table rebuilt for wiring, frozen
+again (below); the band floorplan by query (macro turns from the pin
+sides, channels from their pins, the south pin groups in the D port 0
+channels, the ECO channel, rows with their own met5 strap pairs and vias
+over the supply bars, met4 pairs from the IR budget, the outline at
+46.0%); placement at an even density with the port registers FIRM beside
+their pins; the clock tree rooted at the band's centre with a trunk along
+it, inside 3.5 ns and 0.6 ns at both corners before routing; SRAM capture
+hold on all 64 ports after routing; the flow through every stage to GDS;
+the ECO script on the band's base, with its extraction in a process of its
+own so that the router's minimum-area patches stay (eco-04), 163
+instances (0.24%), `frozen`, `equiv` and `rtl` passing; `make signoff`
+for both revisions; the project's checks (scan shift through all eight
+chains, the four-state run, insertion delay, skew and clock-path slew,
+SRAM capture hold, the floorplan check with every verdict shown failing on
+a bad copy).
 
 Open, each with its figure in `signoff/pending`:
 
-- Routing: global route after the tree still overflows, by 17,787 on the
-  third revision (route-11; release 1.1: 37,333 in route-09, the grid alone
-  27,684 in grid-01), 80% of it over the macros on nets that leave the
-  channels (the band holds 1,802). The attempt at that cause (route-12,
-  band cells moved out of the channels before legalization) gave 42,407
-  and was reverted, and channel blockages at 10% in place of 30%
-  (route-13) gave 18,119 and were not kept, so two attempts of the three
-  allowed are spent. Release
-  1.1's detailed route stopped after two iterations with 88,105
-  violations. Everything that rests on release 1.1's routed wires follows: DRC (38,031
-  markers, none on the power grid), LVS (38,969 SRAM-edge faults, 1,946
-  shorts), antennas (1,079 nets), slew and capacitance (6,734 and 113 pins
-  at ss, the pending table's nets), setup at ss (-5.37 ns), hold (-0.889
-  ns at ss), the clock tree after routing (4.753 ns insertion, 1.757 ns
-  skew, 1.358 ns slew on 9 pins at ss), port skew (0.973 ns at ss) and one
-  SRAM capture hold (-0.008 ns at ff).
-- The repair stage after routing and the antenna repair are written and
-  held back until global route has no overflow (route-05 showed each of
-  them stopping or restarting on a congested route). The clock trunk's rule
-  is set before the global route after the tree, where the router takes it
-  off the congested clock nets round by round and did not end (grid-01: 104
-  of 548 nets in eight rounds, stopped after two hours), so a congested
-  route's overflow is read with the rule held back.
+- Routing: global route after the tree still overflows, by 17,787 in
+  release 1.2 (37,333 in release 1.1), 80% of it over the macros. The
+  three attempts after the table, the grid and the outline (route-12,
+  route-13, route-14) are spent, and the probe outline-01 shows that
+  even a band 84 um taller than the die limit allows still overflows
+  (4,032). Detailed route is stopped after two iterations, with 47,665
+  violations. Everything that rests on the detoured wires follows: DRC
+  (19,247 markers), LVS (19,343 SRAM-edge faults, 2,411 shorts), antennas
+  (1,038 nets), slew and capacitance (5,333 and 36 pins at ss), setup at
+  ss (-4.80 ns), hold (-0.637 ns at ss, -0.364 ns at ff, with no repair
+  after routing), the clock tree after routing (5.183 ns insertion, 1.613
+  ns skew and 2.314 ns slew at ss), port skew (0.604 ns on clk and 1.076
+  ns on mclk at ss) and clock pin slew at tt (180.63 ps). The ECO
+  revision carries the base's misses, and its moved `eg2_mfp[0]` input
+  has 7.68 ns of slew at ss on a detoured wire from the north edge.
+- What would close routing is the specification's to choose: the macros
+  and their halos take 3.07 mm2 of the 4.44 mm2 die and block met1 to
+  met4, and met5 carries power only, so every signal runs in the band, the
+  channels and the strips. A signal layer over the macros, fewer or
+  smaller macros or a larger die each change a requirement.
+- Review case R11: the clock trunk's rule is held back on a congested
+  route, since global route takes it off the congested clock nets round
+  by round for hours (GRT-0273, grid-01), so the overflow is read without
+  the rule's width.
+- The routing stages for a route without overflow are written behind one
+  switch (TSI_CONGESTED_ROUTE in flow/config.mk): the trunk and taps
+  routed first, detailed route to convergence, antenna repair after global
+  and detailed route, and a repair stage on the routed database that
+  extracts in its own process so that the router's patches stay. They
+  were tried on a copy of release 1.1's congested route (route-10) and
+  are held back while the route overflows, so none of them has run on a
+  route without overflow.
 - The pending table in eight groups costs 3,800 cells more than the flat
   rebuild (each group's gathers map to two-input NAND trees), and the
   strips that the Specification first gave the groups are not set, since
@@ -178,22 +201,20 @@ Open, each with its figure in `signoff/pending`:
   (GPL-0304, run table-01).
 - The debounce and robbed-bit cases 13 and 14 of the Design review, listed
   as before (`make signaling-cases`).
-- The cell count is 1.5 times the estimate of about 38,000 at the smallest
+- The cell count is 1.6 times the estimate of about 38,000 at the smallest
   accepted number of profiles. The sign-off limit file plans 76,000 cells.
-- Mutants that survive (CI at 88dbef3: 28 of 30 and 18 of 20 in control
-  logic): the `mframe_q` reset and the `acknowledge_seen` term of the
-  crossing change nothing at the ports (shown by proof and by the clock
-  ratio); the CRC shift constant changes only `cfg_out_data` while
-  `cfg_out_valid` is low, which the Interface leaves free; the clear of a
-  group's forced flag on a write of a free entry (survivor 111) is not seen
-  at the ports by reasoning, because every way into the applied state writes
-  the flag again, and no test catches it. The bench's timed
-  signaling read depends on a measured 10-cycle lead.
-- flow/route_repair.tcl extracts parasitics in its own session and then
-  writes its database, the order that dropped every minimum-area patch of
-  the ECO's database (eco-04). The stage is switched off and was not
-  changed.
-
+- Mutants that survive (28 of 30 and 18 of 20 in control logic): the
+  `mframe_q` reset and the `acknowledge_seen` term of the crossing change
+  nothing at the ports (shown by proof and by the clock ratio); the CRC
+  shift constant changes only `cfg_out_data` while `cfg_out_valid` is
+  low, which the Interface leaves free; the clear of a group's forced flag
+  on a write of a free entry (survivor 111) is not seen at the ports by
+  reasoning, because every way into the applied state writes the flag
+  again, and no test catches it. The bench's timed signaling read depends
+  on a measured 10-cycle lead.
+- The bench runs take 41 to 49 s in all on this machine, over the 40 s
+  guideline. The longest full-cycle wires (`make long-paths`) were last
+  read on release 1.1's placement (route-07).
 
 ## RTL freeze
 
@@ -233,13 +254,18 @@ synthesis); the netlist of release 1.1 stays buildable from f9992d8.
 
 Release 1.0 is commit e787396, built from a clean checkout of 3e1388c (run
 signoff-05) on the three-column grid; it stays buildable from its commit.
-Release 1.1 is commit f9992d8, the band floorplan with every miss listed.
-Its own `make signoff` from a clean checkout is run signoff-08, whose
-`record` check passes against the figures of signoff-07 in
-runs/signoff.csv; the tables above come from it. The commits after it
-change documents, records and the wording of signoff/pending, and then the
-power grid, the outline and the clock rule setting (grid-01), on which no
-sign-off has run yet.
+Release 1.1 is commit f9992d8, the band floorplan with every miss listed;
+its own `make signoff` from a clean checkout is run signoff-08, and it
+stays buildable from its commit.
+Release 1.2 is commit f77fdac, the third revision with every miss listed.
+Its flow ran in `make signoff` from a clean checkout of 06da316 with
+`SIGNOFF_FLAGS=--record` (run signoff-09), whose sign-off runs renewed
+runs/signoff.csv; the committed feed points of signoff/tsi.sources.toml
+were found stale there (sign-off's `ir` found no wire under release 1.1's
+north-row strap ends, and `rebuilt` failed), so they were regenerated and
+committed, and `make signoff` ran again in that checkout at f77fdac, which
+rebuilt no stage and gave the verdicts and `record` above. The tables
+above come from it.
 
 ## Use
 
@@ -266,8 +292,5 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-`make ci` took 16 minutes from a clean clone of 88dbef3 with an empty HOME
-(4 passed, 0 failed), beside a placement run; the commits after it change
-records and documents and revert a hook that runs after global placement,
-which CI does not reach. Build results go to
+{CI} Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
