@@ -1073,6 +1073,10 @@ own figures of signoff-08.
      - 12.6 mV (0.70%)
      - 28.7 mV (1.59%)
 
+Sign-off's own check on the routed database of release 1.2 (signoff-09)
+gives 26.6 mV (1.477%) on VDD and 26.4 mV (1.465%) on VSS, worst at the
+same u_s1 pins.
+
 Both rails stay under the 2.0% that the margin allows. The worst point of
 each rail is at the supply pins of the north row's centre macro, whose
 strap carries the five macros' current of the row.

@@ -138,7 +138,7 @@ most, well short of the 84 um that still overflowed in outline-01.
 Closed: the documents in doc/ (Specification with the band floorplan, its
 sizes and channels and the SRAM pin table read from the LEF, Interface,
 Integration notes, Design review with the findings R1 to R13 and T1 to T5
-and the run or test that covers each); the reference model and the
+and the run or test that covers each, R11 left open); the reference model and the
 testbench (fourteen runs in twelve entries, among them `mreset_abort` for
 a management reset during a waiting command and `boundary_lanes` for all
 four lanes strobing around a boundary; 100% of lines and 99.3% of
@@ -212,8 +212,9 @@ Open, each with its figure in `signoff/pending`:
   reasoning, because every way into the applied state writes the flag
   again, and no test catches it. The bench's timed signaling read depends
   on a measured 10-cycle lead.
-- The bench runs take 41 to 49 s in all on this machine, over the 40 s
-  guideline. The longest full-cycle wires (`make long-paths`) were last
+- The bench runs took 41 to 49 s in all when timed alone on this machine
+  (design.json declares 49 s), over the 40 s guideline; signoff-09 read
+  33.8 s of RTL simulation. The longest full-cycle wires (`make long-paths`) were last
   read on release 1.1's placement (route-07).
 
 ## RTL freeze
@@ -292,5 +293,7 @@ Icarus Verilog and KLayout.
 | `make signaling-cases` | the two directed runs of the open signaling cases, which must fail as listed |
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
-{CI} Build results go to
+`make ci` took 9 minutes from a clean clone of 6b7d07f with an empty HOME
+(4 passed, 0 failed); the commits after it change the README and the
+Specification's IR paragraph only. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
