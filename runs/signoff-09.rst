@@ -88,6 +88,16 @@ Scan shift through the eight chains, the four-state run and the floorplan
 check (81 verdicts, band density 57.4%) pass; the signaling cases fail as
 listed.
 
+``make long-paths`` on the same build's database after the tree (slow
+corner, OCV, placement parasitics), run after the second pass::
+
+   C capture to D port 1 address            slack   5.180 ns  u_c2/p1_rdata[9]$_DFFE_PP_/Q to u_d2/u_macro/addr1[7]
+   C capture to S port 1 address            slack   5.252 ns  u_c2/p1_rdata[31]$_DFFE_PP_/Q to u_s1/u_macro/addr1[8]
+   C capture to S port 0 address            slack   3.267 ns  u_c2/p1_rdata[31]$_DFFE_PP_/Q to u_s1/u_macro/addr0[0]
+   D capture to egress registers            slack   1.499 ns  u_d1/p1_rdata[14]$_DFFE_PP_/Q to u_pipe/eg_data[18]$_DFFE_PN0P_/D
+   S capture to egress registers            slack   1.386 ns  u_s1/p0_rdata[0]$_DFFE_PP_/Q to u_pipe/eg_data[3]$_DFFE_PN0P_/D
+   S port 0 read to its capture             slack   4.360 ns  u_s1/u_macro/dout0[31] to u_s1/p0_rdata[31]$_DFFE_PP_/D
+
 ECO revision ``tsi_eco`` (eco-07)::
 
    SIGNOFF OPEN tsi_eco (not signed off): 24 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, levels, faults

@@ -76,7 +76,7 @@ brackets where it differs. runs/ has each run's record.
 | skew | at most 0.6 ns at each corner | clk 1.613 ns at ss, 0.624 ns at ff; mclk 1.643 ns at ss, 0.552 ns at ff (1.757, 0.696 ns) | the base's tree | `make clock-report`, signoff-09 |
 | clock-path slew (SDC 0.75 ns) | every tree pin | 2.314 ns at ss on 24 pins (an mclk leaf on a detoured wire), 1.116 ns at ff on 13; clock pins 180.63 ps at tt against 150 (1.358 ns at ss on 9 pins; 126.67 ps) | 2.314 ns at ss on 25 pins | `make clock-report`, signoff-09 |
 | SRAM capture hold | margin at least 0 at each corner | all 64 port checks pass at both corners and modes, worst +0.008 ns at ff (`u_d2` port 1) (62 of 64, -0.008 ns) | all 64 pass on its hand-off SPEF | `make sram-hold`, signoff-09 |
-| longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.22 ns (D capture to the egress registers) to +4.62 ns on release 1.1's placement; not rerun on the third revision | same placement | `make long-paths`, route-07 |
+| longest full-cycle wires | slack at least 0 at ss with OCV at placement | +1.39 ns (S capture to the egress registers) to +5.25 ns; the S port 0 address +3.27 ns; D capture to the egress registers +1.50 ns (release 1.1: +1.22 to +4.62 ns) | same placement | `make long-paths` on signoff-09's database after the tree |
 | ECO size | at most 3% of the base's instances added, resized or moved | | 163 instances, 0.24% against the limit of 2,017 (185, 0.29%) | `make eco-count`, signoff-09 |
 | ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-09 |
 | starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan (45.0%) | same outline | signoff-09 (route-11) |
@@ -214,8 +214,7 @@ Open, each with its figure in `signoff/pending`:
   on a measured 10-cycle lead.
 - The bench runs took 41 to 49 s in all when timed alone on this machine
   (design.json declares 49 s), over the 40 s guideline; signoff-09 read
-  33.8 s of RTL simulation. The longest full-cycle wires (`make long-paths`) were last
-  read on release 1.1's placement (route-07).
+  33.8 s of RTL simulation.
 
 ## RTL freeze
 
