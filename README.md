@@ -293,6 +293,6 @@ Icarus Verilog and KLayout.
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
 `make ci` took 9 minutes from a clean clone of 6b7d07f with an empty HOME
-(4 passed, 0 failed); the commits after it change the README and the
-Specification's IR paragraph only. Build results go to
+(4 passed, 0 failed); the commits after it change the README, the
+records and the Specification's IR paragraph only. Build results go to
 `build/`. Figures in this file come from the runs named in `runs/`.
