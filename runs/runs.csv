@@ -63,3 +63,4 @@ outline-01,06da316 + 40% rule,global route,,,,4032,,,probe: outline rule at 40% 
 route-15,06da316,detailed route,,,,17787,47665,,release 1.2 base in signoff-09; placement and global route as route-11; two iterations (77047 after the first) in 1407 s
 signoff-09,f77fdac,sign-off,-4.80,,-0.637,17787,19247,725827,release 1.2: flow from a clean checkout of 06da316 with --record; sign-off items again at f77fdac after the feed points were regenerated; tsi SIGNOFF OPEN 23 pass with record; IR 1.477% VDD 1.465% VSS; clk 5.183/1.613 ns at ss after routing; SRAM hold 64 of 64
 eco-07,f77fdac,eco,-4.81,,-0.636,,20520,726883,in signoff-09; 163 instances (0.24%); moved lanes +0.341 ns in the ECO's timing; tsi_eco SIGNOFF OPEN 24 pass with record
+signoff-10,f77fdac,sign-off,-4.80,,-0.637,17787,19247,725827,release 1.2 own make signoff from a clean checkout; same layout and verdicts as signoff-09; tsi SIGNOFF OPEN 23 pass and tsi_eco SIGNOFF OPEN 24 pass with record

@@ -164,3 +164,16 @@ GDS and kept 9,887 of the router's 9,894 patch rectangles.
    * - cells after synthesis, placed
      - 57,839, 64,827
      - 60,162, 67,227
+
+signoff-10: release 1.2 from a clean checkout
+---------------------------------------------
+
+``make signoff`` then ran in a clean clone of f77fdac itself (flow 17:08
+to 18:05, items to 18:56). Global route ended at 17,787 and detailed route
+at 47,665 violations after two iterations, as in signoff-09, and the
+summary was the same::
+
+   signoff: 13 passed, 4 failed, logs in build/signoff/logs
+
+with ``SIGNOFF OPEN`` for ``tsi`` (23 passed) and ``tsi_eco`` (24 passed),
+``record``, ``ir`` and ``rebuilt`` passing in both.

@@ -24,8 +24,10 @@ passing against runs/signoff.csv: every miss is listed in
 clean checkout of 06da316; its sign-off items were then run again in that
 checkout at f77fdac, which changes only files that no flow stage reads (the
 regenerated feed points of signoff/tsi.sources.toml, the renewed
-runs/signoff.csv, signoff/pending and records), so no stage was rebuilt. A
-`make signoff` from a clean checkout of f77fdac itself has not been run.
+runs/signoff.csv, signoff/pending and records), so no stage was rebuilt.
+`make signoff` from a clean checkout of f77fdac itself (run signoff-10)
+then gave the same layout (17,787 overflow, 47,665 violations) and the
+same verdicts, with `record` passing for both revisions.
 
 The block has the band floorplan of the Specification: the SRAMs in two
 turned rows along the south and north edges and the logic in one band
@@ -265,7 +267,9 @@ were found stale there (sign-off's `ir` found no wire under release 1.1's
 north-row strap ends, and `rebuilt` failed), so they were regenerated and
 committed, and `make signoff` ran again in that checkout at f77fdac, which
 rebuilt no stage and gave the verdicts and `record` above. The tables
-above come from it.
+above come from it. Release 1.2's own `make signoff` from a clean checkout
+of f77fdac is run signoff-10: the same 13 passed and 4 failed items, both
+revisions `SIGNOFF OPEN` with `record` passing.
 
 ## Use
 
