@@ -37,7 +37,7 @@ CHECK_ENV = CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(CHECK_DB) 
   CHECK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib"
 
 .PHONY: long-paths all views synth floorplan global-place place cts global-route detail-route route route-probe finish routed-picture clock-report clock-report-bad sram-hold sram-hold-bad place-timing picture bench ci ci-function ci-early ci-flow flow-checks check-floorplan check-floorplan-bad clean-flow FORCE \
-  sram-pins scan-sim scan-sim-bad xcheck xcheck-bad
+  sram-pins scan-sim scan-sim-bad xcheck xcheck-bad overflow-map unit-stats
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
@@ -190,7 +190,7 @@ place-timing:
 	$(ORFS) TIMING_DB=$(CURDIR)/$(TIMING_DB) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl 2>&1 | tee $(REPORTS)/place_timing.txt
 
 # ci: through global placement, then the flow checks and the floorplan check
-# the band's longest full-cycle wires at the slow corner (TIMING_DB, default
+# the longest full-cycle wires at the slow corner (TIMING_DB, default
 # the database after the tree)
 long-paths:
 	$(ORFS) TIMING_DB=$(CURDIR)/$(LONG_PATHS_DB) run RUN_SCRIPT=$(CURDIR)/flow/long_paths.tcl 2>&1 | tee $(REPORTS)/long_paths.txt
@@ -206,11 +206,12 @@ check-floorplan:
 	$(CHECK_ENV) CHECK_PENDING=signoff/pending openroad -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
 
 # The check must fail on these settings, which let signals route on met5,
-# and on a placed copy with one fault for each floorplan verdict. The copy
-# must fail every verdict listed in misplaced.fails, with exactly one
-# capture register and one port register away from its pin, and no verdict
-# beyond those unless the unchanged database fails it too (the settings run
-# reads that database).
+# and on a placed copy with one fault for each floorplan verdict, read with
+# a floorplan copy whose core is too narrow for the ratio. The copies must
+# fail every verdict listed in misplaced.fails, with exactly one capture
+# register and one port register away from its pin and one row and one
+# cell in a halo, and no verdict beyond those unless the unchanged database
+# fails it too (the settings run reads that database).
 CHECK_BAD := $(BUILD)/check-floorplan-bad
 CHECK_CASES := tests/cases/check_floorplan
 check-floorplan-bad:
@@ -222,7 +223,9 @@ check-floorplan-bad:
 	@grep '^PASS settings MIN_ROUTING_LAYER:' $(CHECK_BAD)/met5_signals.txt
 	FAULT_INPUT=$(CHECK_DB) FAULT_OUTPUT=$(CHECK_BAD)/misplaced.odb \
 	  openroad -no_splash -no_init -exit $(CHECK_CASES)/misplaced.tcl > $(CHECK_BAD)/misplaced.log 2>&1
-	@if $(CHECK_ENV) CHECK_PLACED=$(CHECK_BAD)/misplaced.odb \
+	FAULT_INPUT=$(RESULTS)/2_floorplan.odb FAULT_OUTPUT=$(CHECK_BAD)/narrow.odb FAULT_OUTLINE=1 \
+	  openroad -no_splash -no_init -exit $(CHECK_CASES)/misplaced.tcl > $(CHECK_BAD)/narrow.log 2>&1
+	@if $(CHECK_ENV) CHECK_FLOORPLAN=$(CHECK_BAD)/narrow.odb CHECK_PLACED=$(CHECK_BAD)/misplaced.odb \
 	  openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_BAD)/misplaced.txt 2>&1; then \
 	  echo "check_floorplan passed a misplaced database"; exit 1; fi
 	@while read -r name; do \
@@ -230,11 +233,14 @@ check-floorplan-bad:
 	done < $(CHECK_CASES)/misplaced.fails
 	@awk '/^FAIL capture registers:/ { print; found = $$4 == $$6 - 1 } END { exit !found }' $(CHECK_BAD)/misplaced.txt
 	@awk '/^FAIL port registers:/ { print; found = $$4 == $$6 - 1 } END { exit !found }' $(CHECK_BAD)/misplaced.txt
-	@grep '^PASS macro order north:' $(CHECK_BAD)/misplaced.txt
+	@grep '^FAIL halo rows: 1 rows ' $(CHECK_BAD)/misplaced.txt
+	@grep '^FAIL halos: 1 cells ' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS utilization:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS place u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
 	@grep '^PASS orientation u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
 	@grep '^PASS macro pins u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
-	@grep '^PASS channel south 1:' $(CHECK_BAD)/misplaced.txt
-	@grep '^PASS halo rows:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS gap height west 2:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS strip height s1:' $(CHECK_BAD)/misplaced.txt
 	@grep '^FAIL ' $(CHECK_BAD)/met5_signals.txt | cut -d: -f1 | sed 's/^FAIL //' | \
 	  cat - $(CHECK_CASES)/misplaced.fails | sort -u > $(CHECK_BAD)/allowed.txt
 	@grep '^FAIL ' $(CHECK_BAD)/misplaced.txt | cut -d: -f1 | sed 's/^FAIL //' | sort -u | \
@@ -494,5 +500,19 @@ route-probe:
 	  openroad -no_splash -no_init -threads 8 -exit scripts/route_probe.tcl > $(PROBE_DIR)/probe.log 2>&1
 	@grep -E 'GRT-0096|Total|overflow' $(PROBE_DIR)/probe.log | tail -12
 	python3 scripts/channel_demand.py $(PROBE_DIR)/route.guide $(PROBE_DIR)/macros.txt | tee $(PROBE_DIR)/demand.txt
+
+# global route overflow by region of the ring (OVERFLOW_DB, default the
+# global route after the tree, and its congestion report)
+OVERFLOW_DB ?= $(RESULTS)/5_1_grt.odb
+OVERFLOW_REPORT ?= $(REPORTS)/congestion.rpt
+overflow-map:
+	REGIONS_DB=$(OVERFLOW_DB) REGIONS_FILE=$(REPORTS)/regions.txt openroad -no_splash -no_init -exit scripts/regions.tcl > $(LOGS)/regions.log 2>&1
+	python3 scripts/overflow_regions.py $(OVERFLOW_REPORT) $(REPORTS)/regions.txt | tee $(REPORTS)/overflow_regions.txt
+
+# cells, flip-flops and wirelength by unit, and the densest cuts (UNIT_DB,
+# default global placement)
+UNIT_DB ?= $(RESULTS)/3_3_place_gp.odb
+unit-stats:
+	UNIT_DB=$(UNIT_DB) openroad -no_splash -no_init -exit scripts/unit_stats.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/unit_stats.txt
 
 include eco/eco.mk

@@ -13,14 +13,17 @@ Specification.
 Pins
 ----
 
-The die of the current floorplan is 2,353.82 x 1,912.16 um, with the core
+The die of the ring floorplan is 2,311.04 x 1,923.04 um, with the core
 inset 5.52 um on the west and east edges and 5.44 um on the south and north
-edges. The macros stand in a south and a north row, and the logic with every
-lane's registers lies in the band between them, from y = 708.89 to 1,202.59
-um. The positions below are those of the floorplan of runs route-07 and
-route-08, which release 1.1 is built on. The release 1.0 views were built
-on the earlier floorplan of three macro columns, with a die of 2,305.06 x
-1,944.8 um, and their pins lie elsewhere.
+edges. The data buffer macros stand in a stack along the west edge and the
+connection memory macros in a stack along the east edge, and each lane's
+pins enter through a gap of its stack, between two macros or between a
+macro and the core edge. S0 and S1 stand at the south and north centres,
+and the south pins enter through the two legs of core rows between S0 and
+the stacks. The
+positions below are those of the floorplan of the ring (run route-16). The
+views of releases 1.0 to 1.2 were built on earlier floorplans, three macro
+columns and then two macro rows, and their pins lie elsewhere.
 
 Pins on the west and east edges are on met3 (0.8 x 0.3 um), and pins on the
 south and north edges on met2 (0.3 x 0.8 um). Within a lane the pins run
@@ -38,46 +41,50 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
      - pitch
    * - west
      - ``ig0_*`` to ``ig3_*``, 96 pins
-     - on the band's west edge, lane 0 at the south, each lane centred in
-       its quarter of the band, y = 739.32 to 1,172.16 um
-     - 2.72 um
+     - each lane centred on its gap of the west stack. Lane 0 at the south
+       die edge, y = 7.82 to 39.10 um. Lane 1 between D0 and D1,
+       y = 479.74 to 511.02 um. Lane 2 between D2 and D3, y = 1,409.98 to
+       1,441.26 um. Lane 3 at the north die edge, y = 1,883.26 to
+       1,914.54 um.
+     - 1.36 um
    * - east
      - ``eg0_*``, ``eg1_*``, 50 pins
-     - below lanes 2 and 3, lane 1 above lane 0 with four pitches between
-       them, y = 903.39 to 1,044.83 um
-     - 2.72 um
+     - each lane centred on its gap of the east stack. Lane 0 at the south
+       die edge, y = 7.14 to 39.78 um. Lane 1 between C0 and C1,
+       y = 479.06 to 511.70 um.
+     - 1.36 um
    * - east, base only
      - ``eg2_*``, ``eg3_*``, 50 pins
-     - north end of the band's east edge, lane 3 above lane 2 with four
-       pitches between them and between lanes 2 and 1, the top pin of
-       lane 3 two pitches below the band's north edge, y = 1,055.71 to
-       1,197.15 um
-     - 2.72 um
+     - lane 2 between C2 and C3, y = 1,407.94 to 1,440.58 um. Lane 3 at
+       the north die edge, y = 1,882.58 to 1,915.22 um.
+     - 1.36 um
    * - north, ECO only
      - ``eg2_*``, ``eg3_*``, 50 pins
-     - east end, lane 2 then lane 3 from the west in one row, the last pin
-       one pitch from the north-east corner, x = 2,307.8 to 2,352.9 um
-       before the pins are snapped to the met2 tracks
+     - lane 2 then lane 3 from the west in one row, centred on the
+       north-east leg between S1 and the east stack, x = 1,532.03 to
+       1,577.11 um as the ECO script computes them on the floorplan of
+       route-16
      - 0.92 um
    * - south
-     - configuration, ``mclk`` and ``mrst_n``, 22 pins
-     - centred between the macros D0 and D1, from the west:
-       ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
-       ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
-       ``mclk``, ``mrst_n``, each bus from bit 0, x = 459.20 to 488.18 um
+     - clock, reset, scan and frame markers, 22 pins
+     - centred on the south-west leg between the west stack and S0, from
+       the west: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``,
+       each bus from bit 0, x = 741.75 to 770.73 um
      - 1.38 um
    * - south
-     - clock, reset, scan and frame markers, 22 pins
-     - centred between the macros D1 and S0, from the west: ``clk``,
-       ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``, each bus from bit 0,
-       x = 926.33 to 955.31 um
+     - configuration, ``mclk`` and ``mrst_n``, 22 pins
+     - centred on the south-east leg between S0 and the east stack, from
+       the west: ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
+       ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
+       ``mclk``, ``mrst_n``, each bus from bit 0, x = 1,540.31 to
+       1,569.29 um
      - 1.38 um
 
 The base revision has no pins on the north edge. The ECO revision moves only
-the 50 pins of egress lanes 2 and 3, to the north end of the channel between
-the macro C3 and the east edge, which the base revision keeps free for their
-nets. The LEF of each revision gives the exact positions.
+the 50 pins of egress lanes 2 and 3, to the north edge over the north-east
+leg, where the base revision places no pin and keeps the tracks free for
+their nets. The LEF of each revision gives the exact positions.
 
 Clocks and resets
 -----------------
@@ -216,11 +223,11 @@ budgets stay as above.
 
 The clock tree is frozen with its insertion delay and skew, so 1.96 ns must
 cover the output register's clock to output delay and the route to the new
-pin. The output registers of lanes 2 and 3 are placed at the north end of
-the band's east edge in both revisions, about 0.7 to 0.9 mm of wire from
-their north-edge pins, and the ingress input registers at the west pins. The
-registers suit pins at the east end of the north edge, and pins placed
-farther west lengthen the routes inside that budget.
+pin. The output registers of lanes 2 and 3 are placed beside their east
+pins, at the east die edge in the two northern gaps of the east stack, in
+both revisions, and the ingress input registers at the west pins. The moved
+wires run west along those gaps to the north-east leg and north through it
+to the pins. Their length is to be measured on the ring's routed database.
 
 The macros, the outline, the clock tree and all other pins are frozen, and
 at most 3% of instances are added, resized or moved. There is no RTL change.

@@ -491,21 +491,28 @@ Clocking
 --------
 
 One tree on ``clk`` reaches every flip-flop of the core domain and the 20
-SRAM clock pins. The root is at the centre of the band, fed from the ``clk``
-pin in south-row channel 2 through an inverter 20 um inside the core edge.
-A trunk runs east and west along the band's centre line, and branches go up
-and down the channels to the capture registers and the SRAM clock pins.
-Insertion delay is at most 3.5 ns and skew at most 0.6 ns, both over every
-register and macro clock pin, at each corner and mode.
+SRAM clock pins. The root is at the centre of the core region, on the die's
+north-south centre line midway between the halos of S0 and S1 (1,155.52,
+961.52 um on the floorplan of route-16). It is fed from the ``clk`` pin in
+the south-west leg through an inverter 20 um inside the core edge. A trunk
+runs east and west along the core region's centre line, and branches go up
+and down from it, through the legs and along the gaps of the stacks, to the
+capture registers and the SRAM clock pins. The farthest clock pins, ``clk0``
+of D0, C0 and C3 at the die edge, are about 2.0 mm from the root by
+Manhattan distance. The tree hook is flow/clock_trunk.tcl. Insertion delay
+is at most 3.5 ns and skew at most 0.6 ns, both over every register and
+macro clock pin, at each corner and mode.
 
 The tree is built of inverters down to the taps: an inverter at the pin,
 three root inverters at the root, a trunk inverter for each part, a part
 inverter, up to four branch inverters and the taps. The core is cut into
-three regions of equal width, each fed by its own root inverter, and the
-registers of a region on each side of the band's centre line are cut into
-parts of up to 1,000 registers within 1,500 um. The trunk inverters of a
-region stand together on the band's centre line, at the mean x of the
-region's registers. Below a tap, a clkbuf_16 leaf drives up to 20 registers
+three regions of equal width, which hold roughly the west stack, the core
+region with its legs and strips, and the east stack, each fed by its own
+root inverter.
+The registers of a region on each side of the core region's centre line are
+cut into parts of up to 1,000 registers within 1,500 um. The trunk
+inverters of a region stand together on the core region's centre line, at
+the mean x of the region's registers. Below a tap, a clkbuf_16 leaf drives up to 20 registers
 within 120 um, which keeps the clock-pin slew under 150 ps at the typical
 corner.
 Each clock gate stands at the centre of its registers and drives them
@@ -545,7 +552,7 @@ modes at the slow and fast corners. The timer's own hold check on these
 paths cannot stand in for it, because the Liberty view launches read data
 at the falling edge.
 
-``mclk`` enters with the configuration pins in south-row channel 1 and has
+``mclk`` enters with the configuration pins in the south-east leg and has
 its own small tree over the management logic. The two clocks meet only in
 ``tsi_cfg_cdc`` and in the reset synchronizers.
 
@@ -574,68 +581,168 @@ leaves (Integration, Scan). ``scan_mode`` is held low in the flow as in
 Floorplan
 ---------
 
-The ten macros stand in two rows of five along the south and north edges of
-the core, turned a quarter turn, and the logic fills one band between the
-rows across the whole width. Turned, a macro is 416.54 um wide and 683.1 um
-tall.
+The ten macros stand unturned, 683.1 um wide and 416.54 um tall, in a ring
+around the logic. The data buffer macros form a stack along the west edge
+and the connection memory macros a stack along the east edge, each macro
+beside the pins of its own lane. S0 stands against the south edge and S1
+against the north edge, centred between the stacks. The logic fills the core
+region between the stacks and between S0 and S1, and four legs of core rows
+join it to the south and north edges beside S0 and S1.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - region
-     - content, west to east
-   * - north row
-     - D2, D3, S1, C2, C3, turned R270
-   * - band
-     - ingress lanes at the west pins, data-buffer write and read logic
-       beside the D channels, signaling update beside S0 and S1, profiles
-       and tributary table near the centre, pending table, arbiter and
-       egress pipeline toward the east, output registers at the east pins
-   * - south row
-     - D0, D1, S0, C0, C1, turned R90
+     - content
+   * - west stack
+     - D0 to D3 from south to north, each beside the pins of its ingress
+       lane
+   * - east stack
+     - C0 to C3 from south to north, each beside the pins of its egress
+       lane, so that lanes 2 and 3 are at the north end
+   * - south centre
+     - S0, one strip above the south core edge
+   * - north centre
+     - S1, one strip below the north core edge
+   * - core region
+     - ingress logic, data-buffer writes and signaling capture toward the
+       west stack, signaling update beside S0 and S1, profiles and
+       tributary table near the centre, pending table, arbiter and egress
+       pipeline toward the east stack
+   * - legs
+     - core rows between a stack and S0 or S1, from the core region to the
+       south or north core edge
 
-Each row follows the data flow, with the data buffer at the west beside the
-ingress pins, signaling in the middle and the connection memory at the east
-beside the egress pins. The macros of lanes 0 and 1 are in the south row and
-those of lanes 2 and 3 in the north row. The band is not fenced. Its row of
-the table shows where the placer is expected to put the logic by its
-connections, and only the capture and port registers are placed by script
-(below).
+The data flow crosses the core region once, from the ingress pins and the D
+stack at the west to the C stack and the egress pins at the east. The core
+region is not fenced. Its row of the table shows where the placer is
+expected to put the logic by its connections, and only the capture and port
+registers are placed by script (below).
 
-A row's orientation is found by query from the side of ``csb1`` in the
-macro's LEF, so that the port 1 control edge faces the band. In the LEF (R0)
-the port 0 data and mask pins are on the south edge, the port 1 data pins on
-the north edge, ``csb1`` and ``addr1[6:2]`` on the east edge and the rest of
-port 0's control on the west edge. R90 turns the east edge to the north in
-the south row and R270 turns it to the south in the north row. The two data
-edges then face the channels between macros, and the port 0 control edge
-faces the die edge. Each row keeps one orientation, so every channel between
-two macros holds the port 0 data edge of one and the port 1 data edge of the
-other.
+The spaces between the macros and the core edges have their own names in
+this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - space
+     - between
+     - content
+   * - gap
+     - two macros of a stack, or a stack's end macro and the south or north
+       core edge. Each stack has five, numbered 0 to 4 from the south.
+     - the nets of the data edges that face it, rows for capture registers,
+       and in gaps 0, 1, 3 and 4 the pins and first registers of one lane
+   * - S strip
+     - S0 or S1 and the south or north core edge
+     - the nets of the macro's die-facing data edge and rows for their
+       capture registers
+   * - vertical strip
+     - a stack and the west or east core edge
+     - the 10 um halo alone, without rows, with the port 0 control nets of
+       the stack's macros
+   * - leg
+     - a stack and S0 or S1, from the core region to the south or north
+       core edge
+     - core rows, the short-edge pins of S0 or S1, the south pins in the
+       south legs, and the moved pins of the ECO revision in the north-east
+       leg
+
+The orientations are found by query from the macro's LEF, and only the four
+that keep the macro unturned are used. In the LEF (R0) the port 0 data and
+mask pins are on the south edge, the port 1 data pins on the north edge,
+``csb1`` and ``addr1[6:2]`` on the east edge and the rest of port 0's
+control on the west edge.
+
+A stack's base orientation turns the port 1 control edge, found from the
+side of ``csb1``, toward the core region. That is R0 in the west stack and
+MY in the east stack. The two data edges then face the gaps below and above
+the macro, and the port 0 control edge faces the die edge. Each macro of a
+stack keeps the base orientation or is flipped about the x axis (MX in the
+west, R180 in the east), and the stack takes the flips that give the least
+total gap height, with ties going to fewer flips (Sizes and margins, Gaps
+and strips). The west stack has no flips. The east stack flips C2 and C3, so
+that the port 1 edges of C1 and C2 share the middle gap.
+
+S0 and S1 face the core region with their port 0 data edge (``din0``,
+``dout0``), which has 72 connected pins, and the die edge with their port 1
+data edge, which has 19. The timed read of S port 0 then has its address
+and its capture registers in the core region (below), and the port 1
+capture registers stand in the strip's rows. S0 is therefore MX and S1 R0.
+Their short edges face the legs, with port 0's control on the west and port
+1's on the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - macros
+     - orientation
+     - south edge
+     - north edge
+     - west edge
+     - east edge
+   * - D0 to D3
+     - R0
+     - port 0 data, gap
+     - port 1 data, gap
+     - port 0 control, die edge
+     - port 1 control, core region
+   * - C0, C1
+     - MY
+     - port 0 data, gap
+     - port 1 data, gap
+     - port 1 control, core region
+     - port 0 control, die edge
+   * - C2, C3
+     - R180
+     - port 1 data, gap
+     - port 0 data, gap
+     - port 1 control, core region
+     - port 0 control, die edge
+   * - S0
+     - MX
+     - port 1 data, strip
+     - port 0 data, core region
+     - port 0 control, leg
+     - port 1 control, leg
+   * - S1
+     - R0
+     - port 0 data, core region
+     - port 1 data, strip
+     - port 0 control, leg
+     - port 1 control, leg
 
 Port 1 carries the timed egress reads, the C read latched at n+2 and the D
-and S reads at n+4 (Egress pipeline), whose addresses start in the band.
-Every port 1 control pin lies on the band edge or near it. ``csb1`` and
-``addr1[6:2]`` are on that edge, ``clk1`` and ``addr1[1:0]`` on the port 1
-data edge within 91 um of it, and ``addr1[8:7]`` on the port 0 data edge
-within 67 um of it.
+and S reads at n+4 (Egress pipeline), whose addresses start in the core
+region. In a stack every port 1 control pin lies on the core-facing edge or
+near it. ``csb1`` and ``addr1[6:2]`` are on that edge, ``clk1`` and
+``addr1[1:0]`` on the port 1 data edge within 91 um of it, and
+``addr1[8:7]`` on the port 0 data edge within 67 um of it. In S0 and S1 the
+same pins lie at the east end, beside the south-east or north-east leg.
 
-Port 0 keeps ``csb0``, ``clk0``, ``web0`` and ``addr0[8:2]`` on the die edge,
-within 185 um of its corner with the port 0 data channel, and ``addr0[1:0]``
-on that channel's side within 86 um of the corner. Its address and clock
-reach it along that channel from the band. Port 0 carries the ingress writes,
-the update read-modify-writes, the drains, the initialization sweep and the
-configuration reads, none of which is on the strobe-to-byte path. It also
-carries one timed read, the second source of an E1 CAS timeslot 16 byte on S
-port 0, latched at n+4 and captured at n+5. Its address runs along the port 0
-channel of S0 or S1 to the die edge, and its data returns through a
-half-cycle capture clocked at the die edge. That read is budgeted at the
-slow corner with OCV like the port 1 reads, and ``clk0`` of S0 and S1 is
-balanced with its ``dout0`` capture registers.
+Port 0 keeps ``csb0``, ``clk0``, ``web0`` and ``addr0[8:2]`` on its control
+edge, within 185 um of the corner with the port 0 data edge, and
+``addr0[1:0]`` on the data edge within 86 um of that corner. In a stack the
+control edge faces the die edge, and its 10 nets run through the vertical
+strip to the gap of the port 0 data edge and along that gap to the core
+region. Port 0 carries the ingress writes, the update read-modify-writes,
+the drains, the initialization sweep and the configuration reads, none of
+which is on the strobe-to-byte path. It also carries one timed read, the
+second source of an E1 CAS timeslot 16 byte on S port 0, latched at n+4 and
+captured at n+5. Its address reaches S0 or S1 at the corner of the core
+region and the west leg, and its data is captured in the core region beside
+the port 0 data edge. That read is budgeted at the slow corner with OCV like
+the port 1 reads, and ``clk0`` of S0 and S1 is balanced with its ``dout0``
+capture registers.
 
 The table lists every signal pin of the macro as ``make sram-pins`` reads it
 from the LEF. Offsets run along each LEF edge from its west or south end.
+Its columns for the turned south and north rows belong to the band
+floorplan of release 1.2 and do not apply to the ring, whose sides are given
+above.
 
 .. include:: sram_pins.rst
 
@@ -650,42 +757,45 @@ The block's pins are placed by edge as follows.
      - count
      - layer, pitch
    * - west
-     - ingress lanes 0 (south) to 3 on the band's west edge, each lane
-       centred in its quarter of the band
+     - ingress lanes, each centred on the rows of its own gap of the west
+       stack. Lane 0 enters through gap 0 at the south die edge, lane 1
+       through gap 1, lane 2 through gap 3 and lane 3 through gap 4 at the
+       north die edge.
      - 96
-     - met3, 2.72 um
+     - met3, 1.36 um
    * - east
-     - egress lanes on the band's east edge, lanes 3 and 2 at the north
-       end, lanes 1 and 0 below them, four pitches between lanes
+     - egress lanes in the same gaps of the east stack, lanes 2 and 3 at
+       the north end
      - 100
-     - met3, 2.72 um
+     - met3, 1.36 um
    * - south
-     - two groups of 22 at the south ends of south-row channels 1 and 2
-       (the port 0 edges of D0 and D1). Configuration, ``mclk`` and
-       ``mrst_n`` enter in channel 1, and ``clk``, ``rst_n``, scan and
-       frame markers in channel 2, the one nearer the centre.
+     - two groups of 22, each centred on the rows of a south leg beside S0.
+       ``clk``, ``rst_n``, scan and frame markers enter in the south-west
+       leg, and configuration, ``mclk`` and ``mrst_n`` in the south-east
+       leg.
      - 44
      - met2, 1.38 um
    * - north
      - none in the base revision. The ECO revision puts the 50 pins of
-       egress lanes 2 and 3 at the north end of the north row's east
-       channel.
+       egress lanes 2 and 3 in one row centred on the rows of the
+       north-east leg beside S1, whose tracks the base keeps free.
      - 0
      - met2, 0.92 um
 
-A D macro's ``dout0`` is never read, so the channels that hold a D port 0
-edge carry fewer nets than the others, and the south pins enter there. The
-channels are numbered 0 to 5 from the west in each row (Sizes and margins,
-Channels).
+The middle gap of each stack, gap 2, holds no lane. The positions and the
+room that each gap and leg keeps for its pins are derived under Sizes and
+margins, Pins.
 
-Rows with taps run through the channels and stop at the 10 um halo of
-every macro. Each macro and its halo is also a placement blockage,
-since global placement reads blockages rather than rows. Each of the twelve
-channels carries a partial blockage of 30% density during global placement,
-so that it keeps room for its capture registers, address buffers and port
-registers but does not fill with the tables, whose wires would take the
-tracks that the macro pins need. The partial blockages are removed after
-global placement, because legalization would take them as hard blockages.
+Rows with taps fill the core and stop at the 10 um halo of every macro, so
+the vertical strips have no rows. Each macro and its halo is also a
+placement blockage, since global placement reads blockages rather than
+rows. Each of the ten gaps and the two S strips carries a partial blockage
+of 30% density during global placement, so that it keeps room for its
+capture registers, address buffers and lane registers but does not fill
+with the tables, whose wires would take the tracks that the macro pins
+need. The legs and the core region stay open. The partial blockages are
+removed after global placement, because legalization would take them as
+hard blockages.
 
 After global placement every register that captures an SRAM read, directly
 or behind the one forwarding gate that feeds it alone, is moved with that
@@ -699,17 +809,19 @@ Clock, reset and scan ports are left out. The floorplan check holds the
 ingress, egress and frame-marker registers within 30 um of their pins.
 Detailed placement legalizes both kinds.
 
-The output registers of egress lanes 2 and 3 therefore stand at the north
-end of the band's east edge in both revisions, and the ingress input
-registers at the west pins. The ECO revision moves lanes 2 and 3 to the
-north edge with the clock tree frozen, and these placements leave the moved
-paths about 0.7 to 0.9 mm of wire (Integration notes, ECO revision).
+The output registers of egress lanes 2 and 3 therefore stand at the east
+die edge in gaps 3 and 4 of the east stack in both revisions, and the
+ingress input registers at the west pins. The ECO revision moves lanes 2 and
+3 to the north edge with the clock tree frozen. Their new wires run west
+along those two gaps to the north-east leg and north through it to the
+pins, and their length is to be measured on the ring's routed database
+(Integration notes, ECO revision).
 
 Signals route on met1 to met4. The macros obstruct met1 to met4 over their
-whole area, so every net to a macro's data edge runs along its channel and
-every net between the rows runs through the band. Macro placement, pins,
-halos and channels are scripted by query and judged at global placement and
-global route.
+whole area, so every net to a macro's data edge runs along its gap, and
+every net between the stacks and the centre macros runs through the core
+region and the legs. Macro placement, pins, halos, gaps and strips are
+scripted by query and judged at global placement and global route.
 
 The address and mask pins of the macro carry a 0.04 ns maximum transition
 that no standard cell meets. The flow uses a run-time copy of the macro's
@@ -722,18 +834,24 @@ Power grid
 
 Standard-cell rows have met1 rails. Vertical met4 straps stand in pairs, a
 power strap and a ground strap 1.42 um wide and two met4 tracks apart. Each
-channel holds a pair at the centre of its rows, and pairs cross the band at
-a pitch of 470 um. Every rail is tied to each strap of its net that crosses
-it by a via stack with two cuts on each of via, via2 and via3. Horizontal
-met5 straps cross the whole die, macros included, a power and a ground strap
-3.4 um apart every 27.2 um. Turned, each macro's met4 supply bars run
-east-west, so each row of macros has its own set of met5 pairs, offset to
-lie over the northern pair of bars of its macros. The south set ends at the
-band's centre line and the north set starts at least half a pitch above
-the south set's last pair. The grid generator ties each bar to its strap
-with one via4 array along the overlap, and the power grid hook checks that
-these vias cover at least half of every bar. The sizes are derived under
-Sizes and margins, Power grid.
+column of rows holds a pair at the centre of its rows. The pair of a stack
+column runs through every gap of the stack between the macros' halos, and
+the pair of a leg column runs through both legs of its side and the core
+region between them. Between the two leg pairs the core region holds pairs
+at even steps of no more than 470 um, and each S strip holds one of them or
+gets a pair of its own. Every rail is tied to each strap of its net that
+crosses it by a via stack with two cuts on each of via, via2 and via3.
+
+Horizontal met5 straps 1.6 um wide cross the whole die, macros included,
+with a power strap and a ground strap 13.6 um apart, so that each rail has
+a strap every 27.2 um. Unturned, each macro's met4 supply bars run
+north-south along its west and east edges. Every met5 strap therefore
+crosses every bar of its net in every macro and orientation, and one set of
+straps serves the whole die without an offset for any macro. The grid
+generator ties each bar with a via4 array at each crossing, and the power
+sources hook checks that every bar has these vias at half or more of the
+straps of its net that cross the macro. The sizes are derived under Sizes
+and margins, Power grid.
 
 Power enters at the ends of the met5 straps on the west and east edges, as
 the chip grid will feed it, and these points are the sources of the IR
@@ -747,9 +865,9 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The macro is 683.1 x 416.54 um. With its 10 um halo it blocks
-703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2. The core
-area follows from the starting utilization:
+The macro is 683.1 x 416.54 um and stands unturned. With its 10 um halo it
+blocks 703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2. The
+core area follows from the starting utilization:
 
    A_core = A_macro + A_std / 0.46
 
@@ -757,34 +875,33 @@ where A_std is the standard-cell area after scan replacement, that is the
 synthesized area plus, for every flip-flop, the difference between its scan
 cell and itself (6.26 um2 from dfxtp_1 to sdfxtp_1). The flow removes dead
 logic before the outline is derived, among it the ``dout0`` capture of the D
-macros, so it counts neither in A_std nor in the channels.
+macros, so it counts neither in A_std nor in the gaps.
 
-The width comes from the channels. Each row holds five turned macros,
-2,082.70 um, and six channels, and every channel gets one north-south track
-for each net along it (Channels). A row therefore needs
+The height comes from the stacks. A stack holds four macros, 1,666.16 um,
+and five gaps, each as tall as its nets or its rows need (Gaps and strips).
+Each macro's lower halo edge is snapped up to a 2.72 um row boundary, so a
+stack is as tall as its macros, its gaps and that snapping. The taller
+stack, the east one, sets the core height, a whole number of rows. The
+other stack shares its spare height out among its gaps in whole rows, the
+middle gap first, so that every macro stays on the row grid.
 
-   W_row = 5 x 416.54 um + N_row / 2.39 um
+The width is A_core divided by that height, rounded to the nearest 0.46 um
+site, so the utilization stays within about 0.1% of 46%. The west stack
+stands a halo inside the west core edge and the east stack a halo inside
+the east core edge, each snapped inward to the site grid. S0 and S1 are
+centred between the west and east core edges, snapped down to the site
+grid, with an S strip between each of them and its core edge. The core
+region and the legs are what the macros leave between their halos:
 
-where N_row is the number of nets along its six channels. The wider row sets
-the core width, rounded up to the 0.46 um site. In each row the width that
-the macros leave is shared out among its six channels in proportion to
-their nets, so the channels of the narrower row come out a little wider
-than their tracks need. Each macro's lower-left corner is snapped down to
-the site grid in x.
+   W_region = W_core - 2 x 703.1 um
 
-The height is A_core divided by that width, rounded to the nearest 2.72 um
-row, so the utilization stays within about 0.1% of 46%. Each row's
-die-facing edge stands one halo from its core edge, moved inward by up to
-0.68 um so that its data pins, met4 pins on 0.68 um steps, meet the met3
-tracks. The rows need no common step of the power grid, since each row has
-its own set of met5 straps over its macros' supply bars (Power grid). The
-band is what the two rows leave between their halos:
+   H_region = H_core - 2 x (H_strip + 416.54 um + 10 um)
 
-   H_band = H_core - 2 x (683.1 um + 2 x 10 um) - (snapping)
+   W_leg = (W_region - 703.1 um) / 2
 
-The figures below are those of the floorplan of run grid-01 on the netlist
-of commit 61cfdfd (8 profiles, the profile select registered a cycle
-earlier), from the flow's outline report and its macro placement.
+The figures below are those of the floorplan of the ring, run route-16, on
+the netlist of the RTL frozen at commit d898374, from the flow's outline
+report and its macro placement.
 
 .. list-table::
    :header-rows: 1
@@ -793,50 +910,74 @@ earlier), from the flow's outline report and its macro placement.
    * - figure
      - value
    * - synthesized cell area
-     - 541,330 um2
+     - 529,425 um2
    * - flip-flops with a scan twin
-     - 13,003
+     - 13,061
    * - growth at scan replacement
-     - 81,361 um2
+     - 81,723 um2
    * - A_std
-     - 622,691 um2
+     - 611,149 um2
    * - A_macro
      - 3,069,313 um2
-   * - N_row, south and north
-     - 621 and 584 nets
-   * - W_row, south and north
-     - 2,342.53 and 2,327.05 um
-   * - core width
-     - 2,342.78 um
+   * - west stack, gaps and height
+     - 232.40 um, 1,898.56 um (698 rows)
+   * - east stack, gaps and height
+     - 243.34 um, 1,912.16 um (703 rows)
    * - core height
-     - 1,887.68 um (694 rows), against 1,887.9 um from A_core alone
+     - 1,912.16 um, from the east stack
+   * - core width
+     - 2,300.00 um (5,000 sites), against 2,299.96 um from A_core
    * - ratio
-     - 1.241
+     - 1.203
    * - utilization of the area free of macros and halos
      - 46.0%
-   * - band between the placed halos
-     - 480.8 um, from y = 708.89 to 1,189.67 um
+   * - S strips
+     - 26.32 um each
+   * - core region between the halos
+     - 893.80 x 1,006.44 um, 0.900 mm2
+   * - legs between the halos
+     - 95.35 um wide (95.00 and 95.46 um as placed), 452.86 um from the
+       core edge to the core region
    * - core box
-     - (5.52, 5.44) to (2,348.30, 1,893.12) um
+     - (5.52, 5.44) to (2,305.52, 1,917.60) um
    * - die
-     - 2,353.82 x 1,898.56 um, 4.469 mm2
+     - 2,311.04 x 1,923.04 um, 4.444 mm2
 
-Channels
-~~~~~~~~
+The target outline is about 1.3:1, and the floorplan keeps the ratio at
+least 1.2. A ratio of 1.3 cannot be reached with the 46% rule, because the
+east stack's gaps set the height. At the same core area a ratio of 1.3
+gives a core 1,839.3 um tall, which leaves 173.1 um for the five gaps beside
+a stack's 1,666.16 um of macros, while the east stack's gaps need 243.34 um,
+and 224.09 um even without the lane rows. The lane registers could instead
+stand in the rows of a vertical strip widened to hold them, with their pins
+anywhere along the die edge. The gaps would still carry the lane nets, so
+the east stack would shrink only to 224.09 um of gaps and the core height
+by about 19 um. The ratio would then be about 1.23 at the same area, and at
+most about 1.25 with the widened strips' rows added to it. That arrangement
+is not used.
 
-A channel is measured between facing macro edges, or between a macro edge
-and the core edge, and contains the halos. Each row has six, numbered 0 to 5
-from the west: the west edge, four between macros and the east edge. The
-macros block met1 to met4, so every net to a macro's data edge runs along
-its channel. After the layer adjustments of global route a channel offers
-2.39 north-south tracks per um of width (met2 at 0.46 um pitch and 65%, met4
-at 0.92 um pitch and 90%).
+Gaps and strips
+~~~~~~~~~~~~~~~
 
-The nets along each channel are counted by query on the netlist after dead
-logic is removed. They are the connected pins on the two macro edges that
-face the channel, and the die-edge control pins of the macro whose port 0
-data edge it holds, since those lie in that half of the die edge. Pins on
-the band edge are not counted. The edges carry these connected pins:
+A gap is measured between facing macro edges, or between a macro edge and
+the core edge, and contains the halos. The macros block met1 to met4, so
+every net to a macro's data edge runs along its gap to the core region.
+After the layer adjustments of global route a gap offers 2.94 east-west
+tracks per um of height. met1, at 0.34 um pitch, keeps 55% of its tracks
+after the adjustment of 0.45, and met3, at 0.68 um pitch, keeps 90%. The
+legs and the vertical strips offer 2.39 north-south tracks per um of width
+(met2 at 0.46 um pitch and 65%, met4 at 0.92 um pitch and 90%).
+
+The nets of each gap are counted by query on the netlist after dead logic
+is removed. They are the connected pins on the two macro data edges that
+face the gap, and the die-side control pins of each macro, which are
+counted to the gap at their nearer end. That is always the gap of the
+macro's port 0 data edge. The lane pins that enter through the gap are
+added, and in the east gaps of lanes 2 and 3 the lane's 25 nets are added
+once more, because the ECO revision runs a new wire from each frozen output
+register along the same gap to the north-east leg while the base
+revision's nets stay. Pins on the core-facing edge enter the core region
+directly and are not counted. The edges carry these connected pins:
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +986,7 @@ the band edge are not counted. The edges carry these connected pins:
    * - edge
      - pins
      - nets
-   * - port 0, C and S
+   * - port 0, C
      - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]`` and
        the 10 control pins from the die edge
      - 82
@@ -859,141 +1000,293 @@ the band edge are not counted. The edges carry these connected pins:
      - as above, with only the 16 ``dout1`` bits that have loads
      - 19
 
-Two kinds of room are added. Every channel keeps at least 16 um of rows
-beside its halos, for a capture register (sedfxtp_1, 13.34 um) between the
-taps at both ends of a row and the snapping to sites; with 5 um of rows
-detailed placement found no place for 23 capture registers of D0, and with
-14 um for four. The two channels of the south pin groups hold the groups'
-first registers two to a row (sedfxtp_4, 14.72 um, the widest after
-repair, and two taps, 30.36 um of rows), so that 22 registers stand within
-eleven rows of their pins. Each kind of room is counted as the nets that
-its width would carry, and a channel takes the larger of that and its nets.
+The port 0 edge of S0 and S1 has 72 connected pins and faces the core
+region, so it is not counted in any gap or strip.
+
+Every gap keeps rows beside its halos. A gap that holds a lane's pins holds
+the lane's first registers two to a row, within 30 um of pins two met3
+tracks apart, so it needs one row for every two pins, rounded up. That is
+12 rows (32.64 um) for the 24 pins of an ingress lane and 13 rows
+(35.36 um) for the 25 pins of an egress lane. Every other gap keeps 16 um
+of rows, six rows or 16.32 um, for a capture register (sedfxtp_1,
+13.34 um) between the taps at both ends of a row and the snapping to sites.
+In the band floorplan 5 um of rows left 23 capture registers of D0 without
+a place, and 14 um left four. Each macro's lower halo edge stands on a row
+boundary, and a macro with its halos is 436.54 um, 160.49 rows, so its upper
+halo edge cuts a row and the gap above it loses 1.38 um. A gap's height is
+the larger of its nets at 2.94 tracks per um and its halos, rows and that
+cut. The tables give each gap of the floorplan of route-16, with its height
+between the macro edges or the core edge.
+
+.. list-table:: West stack, R0 throughout
+   :header-rows: 1
+   :widths: 8 16 32 11 11 11 11
+
+   * - gap
+     - between
+     - nets
+     - tracks, um
+     - rows, um
+     - halos and cut, um
+     - height, um
+   * - 0
+     - core edge, D0
+     - D0 port 0 50, lane 0 24, total 74
+     - 25.17
+     - 32.64
+     - 10.00
+     - 42.64
+   * - 1
+     - D0, D1
+     - D0 port 1 35, D1 port 0 50, lane 1 24, total 109
+     - 37.07
+     - 32.64
+     - 21.38
+     - 54.02
+   * - 2
+     - D1, D2
+     - D1 port 1 35, D2 port 0 50, total 85
+     - 28.91
+     - 16.32
+     - 21.38
+     - 37.70
+   * - 3
+     - D2, D3
+     - D2 port 1 35, D3 port 0 50, lane 2 24, total 109
+     - 37.07
+     - 32.64
+     - 21.38
+     - 54.02
+   * - 4
+     - D3, core edge
+     - D3 port 1 35, lane 3 24, total 59
+     - 20.07
+     - 32.64
+     - 11.38
+     - 44.02
+   * - all
+     -
+     -
+     -
+     -
+     -
+     - 232.40
+
+.. list-table:: East stack, C0 and C1 in MY, C2 and C3 in R180
+   :header-rows: 1
+   :widths: 8 16 32 11 11 11 11
+
+   * - gap
+     - between
+     - nets
+     - tracks, um
+     - rows, um
+     - halos and cut, um
+     - height, um
+   * - 0
+     - core edge, C0
+     - C0 port 0 82, lane 0 25, total 107
+     - 36.39
+     - 35.36
+     - 10.00
+     - 45.36
+   * - 1
+     - C0, C1
+     - C0 port 1 35, C1 port 0 82, lane 1 25, total 142
+     - 48.30
+     - 35.36
+     - 21.38
+     - 56.74
+   * - 2
+     - C1, C2
+     - C1 port 1 35, C2 port 1 35, total 70
+     - 23.81
+     - 16.32
+     - 21.38
+     - 37.70
+   * - 3
+     - C2, C3
+     - C2 port 0 82, C3 port 1 35, lane 2 25, ECO 25, total 167
+     - 56.80
+     - 35.36
+     - 21.38
+     - 56.80
+   * - 4
+     - C3, core edge
+     - C3 port 0 82, lane 3 25, ECO 25, total 132
+     - 44.90
+     - 35.36
+     - 11.38
+     - 46.74
+   * - all
+     -
+     -
+     -
+     -
+     -
+     - 243.34
+
+Only gap 3 of the east stack is set by its tracks, and every other gap by
+its rows. The flips of each stack are chosen among all 16. In the west
+stack every gap is set by its rows, so every choice gives 232.40 um and the
+stack keeps R0 throughout. In the east stack a port 0 edge in the middle
+gap, which has no lane rows, raises that gap to its track height, so the
+least total pairs the port 1 edges of C1 and C2 there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 20 28 10 10
+   :widths: 34 12 34 20
 
-   * - channel
-     - between
-     - macro edges, nets
-     - added
-     - demand
-     - width, um
-   * - south 0
-     - core edge, D0
-     - D0 port 1, 35
-     - 16 um of rows
-     - 63
-     - 26.22
-   * - south 1
-     - D0, D1
-     - D0 port 0 and D1 port 1, 85
-     - 22 south pins (configuration), their registers' rows
-     - 121
-     - 50.82
-   * - south 2
-     - D1, S0
-     - D1 port 0 and S0 port 1, 69
-     - 22 south pins (clock), their registers' rows
-     - 121
-     - 50.36
-   * - south 3
-     - S0, C0
-     - S0 port 0 and C0 port 1, 117
-     -
-     - 117
-     - 48.98
-   * - south 4
-     - C0, C1
-     - C0 port 0 and C1 port 1, 117
-     -
-     - 117
-     - 48.98
-   * - south 5
-     - C1, core edge
-     - C1 port 0, 82
-     -
-     - 82
-     - 34.72
-   * - north 0
-     - core edge, D2
-     - D2 port 0, 50
-     - 16 um of rows
-     - 63
-     - 27.60
-   * - north 1
-     - D2, D3
-     - D2 port 1 and D3 port 0, 85
-     - 16 um of rows
-     - 87
-     - 38.86
-   * - north 2
-     - D3, S1
-     - D3 port 1 and S1 port 0, 117
-     -
-     - 117
-     - 52.20
-   * - north 3
-     - S1, C2
-     - S1 port 1 and C2 port 0, 101
-     -
-     - 101
-     - 44.84
-   * - north 4
-     - C2, C3
-     - C2 port 1 and C3 port 0, 117
-     -
-     - 117
-     - 52.20
-   * - north 5
-     - C3, core edge
-     - C3 port 1, 35
-     - ECO reserve, 50 nets and the pin row
-     - 99
-     - 44.38
+   * - C0 to C3
+     - flips
+     - nets, gaps 0 to 4
+     - gaps, um
+   * - MY MY MY MY
+     - 0
+     - 107, 142, 117, 167, 85
+     - 245.44
+   * - MY MY MY R180
+     - 1
+     - 107, 142, 117, 120, 132
+     - 245.38
+   * - MY MY R180 R180
+     - 2
+     - 107, 142, 70, 167, 132
+     - 243.34
+   * - R180 MY R180 MY
+     - 2
+     - 60, 189, 70, 214, 85
+     - 266.87
 
-The widths are those of the floorplans of route-07 and grid-01, which have
-the same core width, between the placed macro edges. The floorplan check holds each channel to its share of the row
-within one site narrower and two sites wider, since the snap of a macro to
-the site grid widens one channel and narrows the next.
+With its macros the east stack needs 1,909.50 um, and the snap of C3's
+lower halo edge to a row boundary adds 2.66 um, so it is 1,912.16 um tall
+and sets the core height. The west stack needs 1,898.56 um and shares its
+13.60 um of spare, five rows, out among its five gaps, one row each.
 
-North-row channel 5 is kept for the 50 nets of egress lanes 2 and 3, which
-the ECO revision moves to the north edge. Their pins stand in one row at the
-channel's north end on 0.92 um centres, two met2 tracks, with the last pin
-one pitch from the die's north-east corner. The channel and the 5.52 um die
-margin beside it must then be 51 x 0.92 = 46.92 um wide, which is 41.40 um
-of channel or 99 tracks. That is more than the 85 nets of its own pins and
-the moved lanes, so the pin row sets the channel's demand.
+An S strip holds the nets of its macro's port 1 data edge, 19, which need
+6.46 um of tracks. That is less than its 16 um of capture rows, which are
+snapped to 16.32 um, so with the halo the strip is 26.32 um tall. The short
+edges of S0 and S1 face the legs, so none of their control pins is counted
+to the strip. The strip's 16 capture registers stand within 150 um of their
+``dout1`` pins, and its nets reach the core region through the legs.
 
-``make route-probe`` measures the channels on a global route of the placed
-database before the clock tree. scripts/channel_demand.py counts the nets
-whose north-south guides (met2 and met4) cross each channel at two cuts, one
-through its middle and one at its mouth on the band, 1 um inside the macros'
-band-side edges, and gives the larger count with the width it needs at 2.39
-tracks per um. Nets of more than 1,000 pins, which the flow buffers later,
-are left out. The counts are compared with the derived widths above, and
-global route overflow remains the check on the channels.
+The vertical strip between a stack and the die edge is the macros' 10 um
+halo alone, 10.12 um wide after the snap of the macros to the site grid,
+and has no rows. It carries the 10 port 0 control nets of each macro from
+the die-facing edge to the gap of its port 0 data edge on about 24
+north-south tracks, and at any cut it holds the nets of one macro only.
+
+The legs are core rows, about 95 um wide and 453 um from the core edge to
+the core region, each with about 227 north-south tracks. A west leg carries
+the 10 port 0 control nets of S0 or S1 and an east leg its 6 port 1 control
+nets (``csb1``, ``addr1[6:2]``). Both carry the nets of the S strip on
+their side and the pins that enter through them (Pins).
+
+The floorplan check holds each gap and each S strip to its derived height
+and rows. Global route overflow, read by layer and by region (core region,
+legs, gaps, strips and over the macros), is the check on their tracks.
+
+Pins
+~~~~
+
+Lane pins stand on met3 at 1.36 um, two met3 tracks, so that two pins fall
+on each 2.72 um row beside the registers they feed or are fed by. A lane's
+24 or 25 pins take 31.28 or 32.64 um and are centred on the space of its
+gap between the halos, or between a halo and the core edge. The rows of a
+gap above a macro start at the row boundary above the cut row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - lane
+     - gap
+     - space, y in um
+     - pins, y in um
+   * - ingress 0
+     - west 0
+     - 5.44 to 40.80
+     - 7.82 to 39.10
+   * - ingress 1
+     - west 1
+     - 477.34 to 514.08
+     - 479.74 to 511.02
+   * - ingress 2
+     - west 3
+     - 1,407.58 to 1,444.32
+     - 1,409.98 to 1,441.26
+   * - ingress 3
+     - west 4
+     - 1,880.86 to 1,917.60
+     - 1,883.26 to 1,914.54
+   * - egress 0
+     - east 0
+     - 5.44 to 40.80
+     - 7.14 to 39.78
+   * - egress 1
+     - east 1
+     - 477.34 to 514.08
+     - 479.06 to 511.70
+   * - egress 2
+     - east 3
+     - 1,404.86 to 1,444.32
+     - 1,407.94 to 1,440.58
+   * - egress 3
+     - east 4
+     - 1,880.86 to 1,917.60
+     - 1,882.58 to 1,915.22
+
+The 44 south pins stand on met2 at 1.38 um, three met2 tracks, in two groups
+of 22 that take 28.98 um each. Each group is centred on the rows of a south
+leg, and the registers at its pins stand in the leg's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - leg
+     - pins
+     - rows, x in um
+     - pins, x in um
+   * - south-west
+     - ``clk``, ``rst_n``, scan, ``fr_frame``, ``fr_mframe``
+     - 708.74 to 803.74
+     - 741.75 to 770.73
+   * - south-east
+     - configuration, ``mclk``, ``mrst_n``
+     - 1,506.84 to 1,602.30
+     - 1,540.31 to 1,569.29
+
+The ECO revision puts the 50 pins of egress lanes 2 and 3 on the north edge
+in one row on met2 at 0.92 um, two met2 tracks, centred on the rows of the
+north-east leg (1,506.84 to 1,602.30 um). They take 45.08 um, from
+x = 1,532.03 to 1,577.11 um. The base revision places no pin on the north
+edge, so these tracks stay free, and the 25 moved wires of each lane are
+counted in gaps 3 and 4 of the east stack (Gaps and strips). The floorplan
+check holds the north-east leg wide enough for this row with a pitch to
+spare at each end, and the base revision's north edge free of pins.
 
 Power grid
 ~~~~~~~~~~
 
-The limit is a static drop of 3% of the supply on each rail, which sign-off
-measures at the typical corner (54 mV at 1.80 V). A third of it is kept as
-margin, so that the drop stays within the limit with the block's power half
-as large again as the workload run gives: the grid is sized for at most
-2.0% (36 mV) on each rail at the present power. VDD and VSS have the same
-straps and ties, so one derivation serves both, with the larger of their
-measured figures.
+The limit is a static drop of 3% of the supply on each rail, with 4 mW for
+each SRAM, which sign-off measures at the typical corner (54 mV at
+1.80 V). A third of it is kept as margin, so that the drop stays within the
+limit with the block's power half as large again as the workload run gives:
+the grid is sized for at most 2.0% (36 mV) on each rail at the present
+power. VDD and VSS have the same straps and ties, so one derivation serves
+both.
 
 A cell's current runs along its met1 rail to the nearest tie, up the via
 stack into a met4 strap, along the strap to a met5 strap and along that to
 the die edge. The met4 pitch sets only the first part, from the cell to the
-met5 strap. The rest was measured on the grid of signoff-08, whose ties
-stood 27.14 um apart, so that the first part there was under 0.5 mV: the
-worst band cell saw 8.9 mV on VSS and 8.5 mV on VDD. That leaves 27.1 mV
-for the path from a band cell to its met5 strap. With ties P apart on a
-rail that carries a current i per um, the worst point lies midway between
-two ties, and its drop is
+met5 strap. The rest was measured on the band's grid of signoff-08, whose
+ties stood 27.14 um apart, so that the first part there was under 0.5 mV:
+the worst band cell saw 8.9 mV on VSS and 8.5 mV on VDD. The ring keeps the
+met5 step of each rail, the strap widths and the ties, so that figure is
+taken for the ring as well. That leaves 27.1 mV for the path from a cell to
+its met5 strap. With ties P apart on a rail that carries a current i per
+um, the worst point lies midway between two ties, and its drop is
 
    dV = i x P x (r x P / 8 + R_t)
 
@@ -1019,67 +1312,70 @@ two ties, and its drop is
        1.80 V, each rail feeding the two rows beside it, taken as if every
        rail carried it along its whole length
 
-A drop of 27.1 mV gives P = 474 um, and the band pitch is 470 um. The band
-pairs start half a pitch from the core's west edge, and a band pair that
-would stand in a channel of either row is left out, because that channel's
-own pair ties the band's rails there. On the floorplan of grid-01 five band
-pairs stand between the channel pairs, so the ties on a band rail are at
-most 248 um apart, for which the same bound gives 9.6 mV.
-
-A channel's rows are separate met1 segments that end at the halos, so every
-channel holds a pair at the centre of its rows, whatever the band pitch,
-and its rows are tied there. A pair runs the whole core height between the
-macros, so a pair set for a south-row channel that lies within the rows of
-the north-row channel above it serves that channel too. On the floorplan of
-grid-01 six pairs serve the twelve channels. The channel pairs also join
-the met5 straps over each row's supply bars to the straps over the band,
-which is where the macros' current spreads.
-
-The strap width is the narrowest on which the grid generator fits a via4
-cut with met5's enclosure inside the crossing, 0.8 + 2 x 0.31 = 1.42 um. Each
-strap is centred between two met4 tracks and takes two of them, and the two
-straps of a pair stand two tracks apart (0.42 um spacing), so a pair takes
-four met4 tracks. Each tie has two cuts across, so its met2 pads are
-0.73 um wide and take two met2 tracks under each strap. In the band the
-straps cover 0.6% of the width, against 12% with the platform's 1.6 um
-straps every 13.57 um. The channel pairs take four met4 tracks and four
-met2 tracks of their channels, which the channel demand does not count
-(Channels), as the platform's straps in the channels were not counted
-before.
-
-The grid is checked for connection (``check_power_grid``, every shape of
-each net joined) in the flow's checks, and for the vias on the supply bars
-in the grid hook. Sign-off's own check reads the routed database. On the
-database of grid-01 after the clock tree, ``analyze_power_grid`` with the
-same feed points, resistances and per-instance power as sign-off (the
-workload of signoff-08, 146.7 mW with 4 mW added to each SRAM) gives the
-drops below. The same analysis on release 1.1's database gives sign-off's
-own figures of signoff-08.
+A drop of 27.1 mV gives P = 474 um, and the core pitch is 470 um. On the
+floorplan of route-16 the leg pairs stand 798.56 um apart, so one core pair
+stands midway between them, and it runs through both S strips.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 16 26 40 18
 
-   * - rail
-     - worst point
-     - band
-     - grid of release 1.1
-   * - VDD
-     - 26.6 mV (1.48%), u_s1 pins
-     - 12.4 mV (0.69%)
-     - 25.6 mV (1.42%)
-   * - VSS
-     - 26.4 mV (1.47%), u_s1 pins
-     - 12.6 mV (0.70%)
-     - 28.7 mV (1.59%)
+   * - pair
+     - VDD and VSS strap, x in um
+     - runs through
+     - step to the next, um
+   * - west stack
+     - 356.04, 357.88
+     - the five gaps of the west stack
+     - 399.28
+   * - west legs
+     - 755.32, 757.16
+     - south-west leg, core region, north-west leg
+     - 398.36
+   * - core
+     - 1,153.68, 1,155.52
+     - south strip, core region, north strip
+     - 400.20
+   * - east legs
+     - 1,553.88, 1,555.72
+     - south-east leg, core region, north-east leg
+     - 399.28
+   * - east stack
+     - 1,953.16, 1,955.00
+     - the five gaps of the east stack
+     -
 
-Sign-off's own check on the routed database of release 1.2 (signoff-09)
-gives 26.6 mV (1.477%) on VDD and 26.4 mV (1.465%) on VSS, worst at the
-same u_s1 pins.
+The rows of a gap or a strip run on at the same height through the legs or
+the core region, and the rows at the height of a gap cross the whole core.
+A rail is therefore tied at most 400.20 um apart, for which the bound gives
+20.5 mV. The rows of each gap end at the die-side core edge about 352 um
+outside the stack's pair. Such a dead end of length L drops as much as the
+middle of a span 2L long, and at 705 um the bound gives 53.7 mV, twice what
+is left for it. The bound takes the band's densest current along the whole
+rail. The gaps are held to 30% density in global placement and hold mainly
+capture, address and lane registers, and the dead end stays within 27.1 mV
+up to 1.28 uA/um, half that current. The IR analysis of the ring's routed
+database decides whether it does.
 
-Both rails stay under the 2.0% that the margin allows. The worst point of
-each rail is at the supply pins of the north row's centre macro, whose
-strap carries the five macros' current of the row.
+The strap width is the narrowest on which the grid generator fits a via4
+cut with met5's enclosure inside the crossing, 0.8 + 2 x 0.31 = 1.42 um.
+Each strap is centred between two met4 tracks and takes two of them, and the
+two straps of a pair stand two tracks apart (0.42 um spacing), so a pair
+takes four met4 tracks. Each tie has two cuts across, so its met2 pads are
+0.73 um wide and take two met2 tracks under each strap. The five pairs take
+20 of the core's 2,500 met4 tracks, 0.8%. The stack pairs cross every gap
+north-south, and the gap demand, which counts east-west tracks, does not
+count their ties.
+
+The grid is checked for connection (``check_power_grid``, every shape of
+each net joined) in the flow's checks, and for the vias on the supply bars
+in the power sources hook. On the floorplan of route-16 that hook found
+every one of the 40 supply bars with a via4 array at half or more of the
+straps of its net across the macro, and wrote 142 feed points on VDD and
+140 on VSS. Sign-off's own check reads the routed database. No IR analysis
+of the ring has been run, since no routed database of it exists yet. The
+band of release 1.2 gave 26.6 mV (1.477%) on VDD and 26.4 mV (1.465%) on
+VSS in sign-off (signoff-09).
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -101,15 +101,19 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
 # pins of lanes 2 and 3 on the north edge
-# In lane order from the west, at the north end of the east channel of the
-# north row, which the base keeps wide enough for them. Every second met2
-# track holds a pin, and the last stands one pitch from the die corner.
+# In lane order from the west, centred on the rows of the north-east leg
+# between S1's halo and the east stack's, whose tracks the base keeps free.
+# Every second met2 track holds a pin.
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
 set pitch $tsi::eco_pin_pitch
 set moved_ports [concat [ports eg2_*] [ports eg3_*]]
-set x [expr {$die_width - [llength $moved_ports] * $pitch}]
+lassign [dict get [tsi::regions $block] legs ne] leg_x0 - leg_x1 -
+set centre [expr {($leg_x0 + $leg_x1) / 2.0}]
+set x [expr {$centre - ([llength $moved_ports] - 1) * $pitch / 2.0}]
+if {$x - $pitch < $leg_x0 + $tsi::halo} {
+  error "[llength $moved_ports] pins do not fit the rows of the north-east leg from $leg_x0 to $leg_x1 um"
+}
 foreach name $moved_ports {
   place_pin -pin_name $name -layer met2 -location [list $x $die_height] -pin_size {0.3 0.8} -force_to_die_boundary
   set x [expr {$x + $pitch}]

@@ -61,10 +61,10 @@ foreach inst [tsi::srams $block] {
   if {$x % $grid || $y % $grid} {
     fail "macro $name is off the manufacturing grid"
   }
-  set row [expr {[tsi::slot $name] in [dict get $tsi::rows south] ? "south" : "north"}]
-  set wanted [tsi::orientation [$inst getMaster] $row]
+  set slot [tsi::slot $name]
+  set wanted [tsi::wanted_orientation $block $slot]
   if {[$inst getOrient] ne $wanted} {
-    fail "macro $name has orientation [$inst getOrient], wanted $wanted for the $row row"
+    fail "macro $name has orientation [$inst getOrient], wanted $wanted in the [tsi::stack_of $slot] of the ring"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     fail "macro $name is not fixed ([$inst getPlacementStatus])"

@@ -126,11 +126,13 @@ proc split_into {entries parts} {
     [split_into [lrange $sorted $cut end] [expr {$parts / 2}]]]
 }
 
-# macro boxes and band regions
-# The trunk runs along the band from the root at its centre. The core is cut
-# into three regions of equal width, each fed by a trunk inverter at its
-# registers' centroid on the band's centre line, and branches reach up and
-# down the channels from there.
+# macro boxes and regions
+# The root stands at the centre of the core region, between the stacks and
+# between S0 and S1. The die is cut into three regions of equal width (the
+# west stack with its gaps, the core with the legs and strips, the east
+# stack with its gaps), each fed by a trunk inverter at its registers'
+# centroid on the core region's centre line, and branches reach up and down
+# from there, into the gaps along the stacks.
 set halo [expr {round($tsi::halo * $dbu)}]
 set ::macro_boxes {}
 foreach inst [tsi::srams $block] {
@@ -141,9 +143,9 @@ foreach inst [tsi::srams $block] {
 set third [expr {([$core xMax] - [$core xMin]) / 3}]
 set ::west_boundary [expr {[$core xMin] + $third}]
 set ::east_boundary [expr {[$core xMax] - $third}]
-lassign [tsi::band $block] band_y0 band_y1
-set band_centre [expr {round(($band_y0 + $band_y1) / 2.0 * $dbu)}]
-puts "region boundaries at [expr {$::west_boundary / $dbu}] and [expr {$::east_boundary / $dbu}] um, band centre at [expr {$band_centre / $dbu}] um"
+lassign [tsi::core_span $block] core_y0 core_y1
+set centre_line [expr {round(($core_y0 + $core_y1) / 2.0 * $dbu)}]
+puts "region boundaries at [expr {$::west_boundary / $dbu}] and [expr {$::east_boundary / $dbu}] um, core region centre line at [expr {$centre_line / $dbu}] um"
 
 proc region {x} {
   global west_boundary east_boundary
@@ -205,7 +207,7 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their registers: $gates, [llength $::wide_gates] of them with a buffer, $gate_leaves leaf buffers"
 
 # buffers at the clock pins
-# The pins sit on the south edge, a millimetre from the root in the band. Driven from the
+# The pins sit on the south edge in the south legs, about a millimetre from the root. Driven from the
 # port alone, that wire gave the root a 0.96 ns slew. The clk pin gets an
 # inverter, the first of the trunk.
 set inset [expr {20 * $dbu}]
@@ -244,13 +246,13 @@ puts "mclk leaves: $management_leaves"
 set sinks [dict get $pin_loads clk]
 set pin_net [dict get $pin_nets clk]
 
-# root at the centre of the band
+# root at the centre of the core region
 set die [$block getDieArea]
-lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2}] $band_centre] root_x root_y
+lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2}] $centre_line] root_x root_y
 puts "root at [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] um"
 
 # taps and leaves
-# Registers are grouped by region and by side of the band's centre line, each side cut into
+# Registers are grouped by region and by side of the core region's centre line, each side cut into
 # parts of up to 1,000 registers within 1,500 um, and each part into taps of
 # up to 160 registers within 400 um. Every tap drives leaves of up to 20
 # registers within 120 um, which keeps the clock slew at the registers under

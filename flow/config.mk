@@ -47,10 +47,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
-# The band holds the cells at about 53% of its rows after scan replacement.
+# The core region and the legs hold most cells, at about 53% of their rows
+# after scan replacement; the gaps and strips are partly blocked.
 # Placement reads the layer capacities of global route, and its routability
-# step may inflate cells up to a density of 0.70 only: left free, it packed
-# the west half of the band to 90% and left the east half at 40%.
+# step may inflate cells up to a density of 0.70 only: left free in the band
+# floorplan, it packed the west half of the band to 90% and left the east
+# half at 40%.
 export PLACE_DENSITY = 0.58
 export PRE_GLOBAL_PLACE_TCL = $(TSI_FLOW)/pre_global_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.70

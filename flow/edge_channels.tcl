@@ -15,11 +15,12 @@ if {$density eq ""} {
   error "no channel blockage between macros to take the density from"
 }
 
-# edge channels
-# The channels between the outer SRAM edges and the core edge get the same
-# partial blockage as those between macros. Left open, they filled with the
-# profile and pending tables, whose wires then took the routing that every
-# channel has to carry.
+# edge gaps and strips
+# The gaps between the stacks' outer macros and the core edge, and the
+# strips between S0 or S1 and the core edge, get the same partial blockage
+# as the gaps between macros. Left open in the band floorplan, such
+# channels filled with the profile and pending tables, whose wires then
+# took the routing that every channel has to carry.
 set halo [expr {round($tsi::halo * $micron)}]
 set limit [expr {round($tsi::channel_limit * $micron)}]
 set row [expr {round($tsi::row_height * $micron)}]

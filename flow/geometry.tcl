@@ -7,56 +7,61 @@ namespace eval tsi {
   variable site_width 0.46
   variable row_height 2.72
 
-  # gaps between a macro and its neighbour or the core edge up to this width
-  # are channels; the band is wider
+  # a space up to this height between a macro and the macro above it or
+  # the core edge is a gap or a strip, which gets a partial blockage
   variable channel_limit 200.0
 
-  # macro rows, west to east
-  variable rows {south {d0 d1 s0 c0 c1} north {d2 d3 s1 c2 c3}}
+  # Ring floorplan: D0 to D3 stacked south to north along the west edge,
+  # C0 to C3 along the east edge, S0 at the south centre and S1 at the north
+  # centre, the logic in the core between them. The macros stand unturned.
+  variable west_stack {d0 d1 d2 d3}
+  variable east_stack {c0 c1 c2 c3}
 
-  # Vertical tracks per um after the layer adjustments of global route:
-  # met2 (0.46 um pitch at 65%) and met4 (0.92 um at 90%).
+  # Horizontal tracks per um after the layer adjustments of global route:
+  # met1 (0.34 um pitch at 55%) and met3 (0.68 um at 90%). The gaps of the
+  # stacks run east-west and are measured with these.
+  variable row_tracks 2.94
+  # Vertical tracks per um: met2 (0.46 um pitch at 65%) and met4 (0.92 um
+  # at 90%), for the legs.
   variable column_tracks 2.39
 
-  # The data pins lie on met4 on 0.68 um steps. Turned, they face the
-  # channels and are reached by met3, so each macro's bottom edge is set to
-  # put them on the met3 tracks.
-  variable met3_pitch 0.68
-  variable met3_offset 0.34
+  # Lane pins stand on met3 two tracks apart, two to a 2.72 um row, and
+  # each lane's pins enter through one gap of its stack, given here by lane
+  # (gaps are counted from the south die edge, 0 to 4). Lane k stands beside
+  # its own macro; lanes 2 and 3 of the egress are at the north end.
+  variable lane_pin_pitch 1.36
+  variable lane_gaps {0 1 3 4}
+  # A lane's first registers stand within this distance of their pins.
+  variable lane_reach 30.0
 
-  # Every channel keeps rows at least this wide beside its halos, for a
-  # capture register (sedfxtp_1, 13.34 um) between the taps at both ends of
-  # a row and the site snapping: at 14 um detailed placement failed on four.
+  # Every gap and strip keeps rows at least this tall beside its halos, for
+  # a row of capture registers (sedfxtp_1, 13.34 um wide, between taps):
+  # six rows.
   variable row_room 16.0
 
-  # The channels of the south pin groups hold the groups' first registers,
-  # two a row (sedfxtp_4, 14.72 um, the widest after repair, and two taps),
-  # so that 22 of them stand within eleven rows of their pins.
-  variable pin_row_room [expr {2 * 14.72 + 2 * 0.46}]
-
-  # met5 straps of the core grid, a power and a ground strap side by side
-  # at each step
+  # met5 straps of the core grid, a power and a ground strap at each step
   variable met5_width 1.6
   variable met5_pitch 27.2
 
   # met4 straps: the narrowest on which a via4 cut fits with the met5
-  # enclosure inside the crossing (0.8 + 2 x 0.31 um), the band's pitch
+  # enclosure inside the crossing (0.8 + 2 x 0.31 um), the core's pitch
   # from the IR budget, and two via cuts across each tie of a rail to a
   # strap
   variable met4_width 1.42
-  variable band_pitch 470.0
+  variable core_pitch 470.0
   variable tie_cuts 2
 
-  # south pins, in two groups at the south ends of the channels that hold a
-  # D port 0 edge; the group with the clock goes to the channel nearer the
-  # die centre
+  # south pins, one group in each south leg beside S0: the clock group in
+  # the south-west leg, the management group in the south-east leg
   variable clock_group {clk rst_n scan_en scan_mode scan_in* scan_out* fr_frame fr_mframe}
   variable management_group {cfg_in_data* cfg_in_valid cfg_in_ready cfg_out_data* cfg_out_valid cfg_out_ready mclk mrst_n}
+  variable south_pitch 1.38
 
-  # nets kept free in the north row's east channel for the egress lanes that
-  # the ECO revision moves to the north edge, and the pitch of their pins
-  # there, two met2 tracks
+  # egress lanes that the ECO revision moves to the north edge, into the
+  # north-east leg, whose tracks the base keeps free; every second met2
+  # track holds a pin there
   variable eco_ports {eg2_* eg3_*}
+  variable eco_lanes {2 3}
   variable eco_pin_pitch 0.92
 
   proc snap_up {value step} {
@@ -67,8 +72,17 @@ namespace eval tsi {
     return [expr {floor($value / $step + 1e-9) * $step}]
   }
 
+  # The macros and each stack's orientations are looked up many times in
+  # one session, and each lookup walks every instance, so both are kept.
+  variable found_srams [dict create]
+  variable found_orientations [dict create]
+
   proc srams {block} {
     variable sram
+    variable found_srams
+    if {[dict exists $found_srams $block]} {
+      return [dict get $found_srams $block]
+    }
     set found {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $sram} {
@@ -78,6 +92,7 @@ namespace eval tsi {
     if {[llength $found] != 10} {
       error "expected 10 instances of $sram, found [llength $found]"
     }
+    dict set found_srams $block $found
     return $found
   }
 
@@ -124,37 +139,6 @@ namespace eval tsi {
     }
   }
 
-  # counterclockwise quarter turns
-  variable sides {east north west south}
-
-  proc turn {from to} {
-    variable sides
-    set steps [expr {([lsearch $sides $to] - [lsearch $sides $from] + 4) % 4}]
-    return [lindex {R0 R90 R180 R270} $steps]
-  }
-
-  proc turned {side orientation} {
-    variable sides
-    set steps [lsearch {R0 R90 R180 R270} $orientation]
-    return [lindex $sides [expr {([lsearch $sides $side] + $steps) % 4}]]
-  }
-
-  # Each row turns its macros so that the port 1 control edge (csb1) faces
-  # the band, the edge that the timed reads start from.
-  proc orientation {master row} {
-    set side [pin_side [$master findMTerm csb1]]
-    return [turn $side [expr {$row eq "south" ? "north" : "south"}]]
-  }
-
-  proc turned_size {master orientation} {
-    set width [$master getWidth]
-    set height [$master getHeight]
-    if {$orientation in {R90 R270}} {
-      return [list $height $width]
-    }
-    return [list $width $height]
-  }
-
   proc ports {block patterns} {
     set names {}
     foreach pattern $patterns {
@@ -172,263 +156,412 @@ namespace eval tsi {
     return $names
   }
 
-  # a point of the master in the turned macro's frame, in database units
-  proc turned_point {master x y orientation} {
+  # The four orientations that keep a macro unturned, and the side that a
+  # side of the master faces under each
+  proc oriented_side {side orientation} {
+    switch $orientation {
+      R0 { return $side }
+      MX { return [dict get {north south south north east east west west} $side] }
+      MY { return [dict get {north north south south east west west east} $side] }
+      R180 { return [dict get {north south south north east west west east} $side] }
+    }
+    error "orientation $orientation keeps no macro unturned"
+  }
+
+  # the orientation flipped about the x axis
+  proc flipped {orientation} {
+    return [dict get {R0 MX MX R0 MY R180 R180 MY} $orientation]
+  }
+
+  # a point of the master in the oriented macro's frame, in database units
+  proc oriented_point {master x y orientation} {
     set width [$master getWidth]
     set height [$master getHeight]
     switch $orientation {
       R0 { return [list $x $y] }
-      R90 { return [list [expr {$height - $y}] $x] }
+      MX { return [list $x [expr {$height - $y}]] }
+      MY { return [list [expr {$width - $x}] $y] }
       R180 { return [list [expr {$width - $x}] [expr {$height - $y}]] }
-      R270 { return [list $y [expr {$width - $x}]] }
     }
-    error "no turn $orientation"
+    error "orientation $orientation keeps no macro unturned"
   }
 
-  # centre of a pin in the turned macro's frame, in database units
-  proc turned_pin {mterm orientation} {
+  # centre of a pin in the oriented macro's frame, in database units
+  proc oriented_pin {mterm orientation} {
     set box [$mterm getBBox]
-    return [turned_point [$mterm getMaster] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+    return [oriented_point [$mterm getMaster] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0}] $orientation]
   }
 
-  # Centre heights in um of the northernmost met4 bar of each supply pin in
-  # the turned macro. Turned, the bars run east-west beside the met5 straps
-  # and meet one only where the strap lies over them.
-  proc supply_bars {master orientation} {
-    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set bars {}
-    foreach name {vccd1 vssd1} {
-      set top ""
-      foreach mpin [[$master findMTerm $name] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[[$box getTechLayer] getName] ne "met4"} continue
-          lassign [turned_point $master [$box xMin] [$box yMin] $orientation] x0 y0
-          lassign [turned_point $master [$box xMax] [$box yMax] $orientation] x1 y1
-          if {abs($x1 - $x0) < abs($y1 - $y0)} continue
-          set centre [expr {($y0 + $y1) / 2.0 / $micron}]
-          if {$top eq "" || $centre > $top} {
-            set top $centre
-          }
-        }
-      }
-      if {$top eq ""} {
-        error "[$master getName] has no east-west met4 bar on $name when turned $orientation"
-      }
-      lappend bars $top
-    }
-    return $bars
+  # west, east or centre
+  proc stack_of {slot} {
+    variable west_stack
+    variable east_stack
+    if {$slot in $west_stack} { return west }
+    if {$slot in $east_stack} { return east }
+    return centre
   }
 
-  # Nets along each of a row's six channels (west edge, four between
-  # macros, east edge): the connected pins on the macro sides that face the
-  # channel, and the connected die-side pins, which are reached through the
-  # channel at the nearer end of their side. Band-side pins are left out.
-  proc pin_demand {block row} {
-    variable rows
-    set demand {0 0 0 0 0 0}
-    set die_side $row
-    set index 0
-    foreach slot [dict get $rows $row] {
-      set inst [slot_instance $block $slot]
-      set master [$inst getMaster]
-      set orientation [orientation $master $row]
-      lassign [turned_size $master $orientation] width height
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        set mterm [$iterm getMTerm]
-        set side [turned [pin_side $mterm] $orientation]
-        if {$side eq $die_side} {
-          lassign [turned_pin $mterm $orientation] x y
-          set side [expr {$x < $width / 2.0 ? "west" : "east"}]
-        }
-        if {$side eq "west"} {
-          lset demand $index [expr {[lindex $demand $index] + 1}]
-        } elseif {$side eq "east"} {
-          lset demand [expr {$index + 1}] [expr {[lindex $demand [expr {$index + 1}]] + 1}]
-        }
+  # A stack's base orientation turns the port 1 control edge (csb1), where
+  # the timed reads start, toward the core: east in the west stack, west in
+  # the east stack.
+  proc stack_base {master stack} {
+    set core_side [expr {$stack eq "west" ? "east" : "west"}]
+    foreach orientation {R0 MY} {
+      if {[oriented_side [pin_side [$master findMTerm csb1]] $orientation] eq $core_side} {
+        return $orientation
       }
-      incr index
     }
-    return $demand
+    error "no unturned orientation puts csb1 of [$master getName] on the $core_side side"
   }
 
-  # Channel demand of both rows, with the south pins and the ECO reserve.
-  proc channel_demand {block} {
-    variable clock_group
-    variable management_group
-    variable eco_ports
-    set south [pin_demand $block south]
-    set north [pin_demand $block north]
-    set d_port0 [d_port0_channels $block]
-    if {[llength $d_port0] != 2} {
-      error "expected two south-row channels with a D port 0 edge, found $d_port0"
+  # A centre macro faces the core with its port 0 data edge (din0, dout0):
+  # the S read that the egress registers and the C capture's addresses time
+  # is on port 0 (S capture to egress, C capture to S port 0 address), and
+  # its capture registers then stand in the core. The port 1 edge faces the
+  # die edge, with its capture registers in the strip's rows.
+  proc centre_orientation {master slot} {
+    set core_side [expr {$slot eq "s0" ? "north" : "south"}]
+    foreach orientation {R0 MX} {
+      if {[oriented_side [pin_side [$master findMTerm {din0[0]}]] $orientation] eq $core_side} {
+        return $orientation
+      }
     }
-    foreach channel $d_port0 group [south_pin_groups $block] {
-      lset south $channel [expr {[lindex $south $channel] + [llength [ports $block $group]]}]
-    }
-    # The moved pins stand at the channel's north end, so the channel and the
-    # die margin beside it are at least as wide as their row.
-    variable eco_pin_pitch
-    variable column_tracks
-    variable margin_x
-    set moved [llength [ports $block $eco_ports]]
-    set span [expr {($moved + 1) * $eco_pin_pitch - $margin_x}]
-    lset north 5 [expr {max([lindex $north 5] + $moved, int(ceil($span * $column_tracks)))}]
+    error "no unturned orientation puts din0 of [$master getName] on the $core_side side"
+  }
 
-    # room for a row of capture registers beside the halos, or for the
-    # pin groups' registers
+  # Signal nets on a macro's edges in one orientation: its connected pins on
+  # the south and north edges, and those on the die-facing control edge
+  # counted to the edge at the nearer end (a vertical strip carries them
+  # there). Pins on the core-facing edge enter the core directly.
+  proc edge_nets {inst orientation die_side} {
+    set master [$inst getMaster]
+    set height [$master getHeight]
+    set nets [dict create south 0 north 0]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      set mterm [$iterm getMTerm]
+      set side [oriented_side [pin_side $mterm] $orientation]
+      if {$side eq $die_side} {
+        lassign [oriented_pin $mterm $orientation] x y
+        set side [expr {$y < $height / 2.0 ? "south" : "north"}]
+      }
+      if {$side in {south north}} {
+        dict incr nets $side
+      }
+    }
+    return $nets
+  }
+
+  # gap of a stack that holds a lane's pins, or -1
+  proc lane_in_gap {gap} {
+    variable lane_gaps
+    return [lsearch $lane_gaps $gap]
+  }
+
+  # Needs of a stack's five gaps, south to north, for the given
+  # orientations of its macros: for each gap its nets, the rows it needs
+  # beside its halos in um, and its height between macro edges (or between
+  # a macro edge and the core edge) in um. A gap's nets are the edge nets
+  # of the macros on both sides, the lane pins that enter through it, and
+  # in the east stack the ECO's moved wires of lanes 2 and 3, which run
+  # along the same gap to the north-east leg while the base's nets stay.
+  # Its height is the larger of its nets at the horizontal tracks per um
+  # and its halos with its rows. A gap above a macro also loses the part of
+  # a row that the macro's upper halo edge cuts off, since its lower halo
+  # edge stands on a row boundary.
+  proc gap_needs {block stack orientations} {
+    variable west_stack
+    variable east_stack
+    variable row_tracks
     variable row_room
-    variable pin_row_room
+    variable row_height
     variable halo
-    foreach row {south north} {
-      set demand [set $row]
-      foreach channel {0 1 2 3 4 5} {
-        set halos [expr {$channel == 0 || $channel == 5 ? 1 : 2}]
-        set rows_wide [expr {$row eq "south" && $channel in $d_port0 ? $pin_row_room : $row_room}]
-        set room [expr {int(ceil(($rows_wide + $halos * $halo) * $column_tracks))}]
-        lset demand $channel [expr {max([lindex $demand $channel], $room)}]
-      }
-      set $row $demand
+    variable eco_lanes
+    set slots [set ${stack}_stack]
+    set die_side $stack
+    set edges {}
+    foreach slot $slots orientation $orientations {
+      lappend edges [edge_nets [slot_instance $block $slot] $orientation $die_side]
     }
-    return [dict create south $south north $north]
+    set prefix [expr {$stack eq "west" ? "ig" : "eg"}]
+    set tall [expr {[[[slot_instance $block [lindex $slots 0]] getMaster] getHeight] / double([$block getDbUnitsPerMicron]) + 2 * $halo}]
+    set cut [expr {[snap_up $tall $row_height] - $tall}]
+    set needs {}
+    for {set gap 0} {$gap < 5} {incr gap} {
+      set nets 0
+      if {$gap > 0} {
+        incr nets [dict get [lindex $edges [expr {$gap - 1}]] north]
+      }
+      if {$gap < 4} {
+        incr nets [dict get [lindex $edges $gap] south]
+      }
+      set lane [lane_in_gap $gap]
+      set rows [snap_up $row_room $row_height]
+      if {$lane >= 0} {
+        set pins [llength [ports $block ${prefix}${lane}_*]]
+        incr nets $pins
+        if {$stack eq "east" && $lane in $eco_lanes} {
+          incr nets $pins
+        }
+        set rows [expr {ceil($pins / 2.0) * $row_height}]
+      }
+      set halos [expr {$gap == 0 || $gap == 4 ? 1 : 2}]
+      set room [expr {$halos * $halo + $rows + ($gap > 0 ? $cut : 0)}]
+      lappend needs [list $nets $rows [expr {max($nets / $row_tracks, $room)}]]
+    }
+    return $needs
   }
 
-  # south-row channels that hold the din0 edge of a D macro, west to east
-  proc d_port0_channels {block} {
-    variable rows
-    set channels {}
-    set index 0
-    foreach slot [dict get $rows south] {
-      if {[string match d* $slot]} {
-        set master [[slot_instance $block $slot] getMaster]
-        set side [turned [pin_side [$master findMTerm {din0[0]}]] [orientation $master south]]
-        switch $side {
-          west { lappend channels $index }
-          east { lappend channels [expr {$index + 1}] }
+  proc total_height {needs} {
+    set sum 0.0
+    foreach need $needs {
+      set sum [expr {$sum + [lindex $need 2]}]
+    }
+    return $sum
+  }
+
+  # Orientations of a stack's macros, south to north: each macro keeps the
+  # base orientation or is flipped about the x axis, whichever pairing of
+  # data edges in the gaps gives the least total gap height (ties: fewer
+  # flips, then the southern macros unflipped).
+  proc stack_orientations {block stack} {
+    variable west_stack
+    variable east_stack
+    variable found_orientations
+    if {[dict exists $found_orientations $block $stack]} {
+      return [dict get $found_orientations $block $stack]
+    }
+    set slots [set ${stack}_stack]
+    set base [stack_base [[slot_instance $block [lindex $slots 0]] getMaster] $stack]
+    set best ""
+    for {set code 0} {$code < 16} {incr code} {
+      set orientations {}
+      set flips 0
+      for {set index 0} {$index < 4} {incr index} {
+        if {($code >> $index) & 1} {
+          lappend orientations [flipped $base]
+          incr flips
+        } else {
+          lappend orientations $base
         }
       }
-      incr index
+      set height [total_height [gap_needs $block $stack $orientations]]
+      set key [list [format %.3f $height] $flips]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] - 1e-6 ||
+          (abs([lindex $key 0] - [lindex $best 0]) < 1e-6 && $flips < [lindex $best 1])} {
+        set best [list {*}$key $orientations]
+      }
     }
-    return [lsort -integer -unique $channels]
+    dict set found_orientations $block $stack [lindex $best 2]
+    return [lindex $best 2]
   }
 
-  # the two south pin groups in the order of d_port0_channels: the clock
-  # group goes to the channel nearer the middle of the row
-  proc south_pin_groups {block} {
-    variable clock_group
-    variable management_group
-    set channels [d_port0_channels $block]
-    if {abs([lindex $channels 0] - 2.5) < abs([lindex $channels 1] - 2.5)} {
-      return [list $clock_group $management_group]
-    }
-    return [list $management_group $clock_group]
+  # Height in um of the strip between a centre macro and the die edge: the
+  # larger of its die-facing data edge's nets at the horizontal tracks per
+  # um and its halo with a capture row, the rows snapped to whole rows.
+  proc strip_height {block slot} {
+    variable row_tracks
+    variable row_room
+    variable row_height
+    variable halo
+    set inst [slot_instance $block $slot]
+    set orientation [centre_orientation [$inst getMaster] $slot]
+    set die_side [expr {$slot eq "s0" ? "south" : "north"}]
+    # its short edges face the legs, so no pin is counted to the strip from them
+    set nets [dict get [edge_nets $inst $orientation none] $die_side]
+    set rows [snap_up [expr {max($row_room, $nets / $row_tracks - $halo)}] $row_height]
+    return [list $nets [expr {$rows + $halo}]]
   }
 
-  # Channel widths of one row, between macro edges. Every channel gets its
-  # nets in tracks, and a row narrower than the core shares the rest out in
-  # proportion.
-  proc channel_widths {demand width_left} {
-    set total 0
-    foreach nets $demand {
-      incr total $nets
-    }
-    return [lmap nets $demand { expr {$width_left * $nets / double($total)} }]
-  }
-
-  # narrowest core width that gives every channel of both rows its demand
-  proc core_width {block} {
-    variable rows
-    variable column_tracks
-    variable site_width
+  # Macro offsets of a stack from the core's south edge in um, south to
+  # north, and the height that the stack needs. Each macro's lower halo edge
+  # is snapped up to a row boundary. Given the core height, a stack that
+  # needs less shares the spare out in whole rows among its gaps, the middle
+  # gap first, so that every macro stays on the row grid.
+  proc stack_layout {block stack {core_height ""}} {
+    variable halo
+    variable row_height
+    set slots [set ::tsi::${stack}_stack]
+    set needs [gap_needs $block $stack [stack_orientations $block $stack]]
     set micron [$block getDbUnitsPerMicron]
-    set widest 0.0
-    dict for {row demand} [channel_demand $block] {
-      set macros 0.0
-      foreach slot [dict get $rows $row] {
-        set master [[slot_instance $block $slot] getMaster]
-        set macros [expr {$macros + [lindex [turned_size $master [orientation $master $row]] 0] / double($micron)}]
+    set extra {0 0 0 0 0}
+    for {set pass 0} {$pass < 2} {incr pass} {
+      set y 0.0
+      set offsets {}
+      foreach slot $slots need [lrange $needs 0 3] more [lrange $extra 0 3] {
+        set y [expr {$y + [lindex $need 2]}]
+        set y [expr {[snap_up [expr {$y - $halo}] $row_height] + $halo + $more * $row_height}]
+        lappend offsets $y
+        set y [expr {$y + [[[slot_instance $block $slot] getMaster] getHeight] / double($micron)}]
       }
-      set nets 0
-      foreach count $demand {
-        incr nets $count
+      set needed [expr {$y + [lindex $needs 4 2]}]
+      if {$core_height eq "" || $pass == 1} break
+      set rows [expr {int(floor(($core_height - $needed) / $row_height + 1e-9))}]
+      foreach gap {2 1 3 0 4} {
+        set share [expr {$rows / 5 + ([lsearch {2 1 3 0 4} $gap] < $rows % 5 ? 1 : 0)}]
+        lset extra $gap $share
       }
-      set widest [expr {max($widest, $macros + $nets / $column_tracks)}]
     }
-    return [snap_up $widest $site_width]
+    return [list $offsets $needed]
+  }
+
+  # Core height in um: the taller stack's layout, snapped to whole rows.
+  proc core_height {block} {
+    variable row_height
+    set tallest 0.0
+    foreach stack {west east} {
+      set tallest [expr {max($tallest, [lindex [stack_layout $block $stack] 1])}]
+    }
+    return [snap_up $tallest $row_height]
   }
 
   # Macro places: a list of slot, x, y and orientation in um, from the core
-  # box. Each macro's lower-left corner is snapped to the site grid in x and
-  # to the met3 tracks of its data pins in y.
+  # box. Stacks stand a halo inside the west and east core edges, laid out
+  # by stack_layout. Centre macros are centred between the core's west and
+  # east edges, a strip inside the south and north core edges.
   proc macro_places {block core_x0 core_y0 core_x1 core_y1} {
-    variable rows
     variable halo
     variable site_width
     set micron [$block getDbUnitsPerMicron]
-    set demands [channel_demand $block]
     set places {}
-    foreach row {south north} {
-      set slots [dict get $rows $row]
-      set sizes {}
-      set macros 0.0
-      foreach slot $slots {
+    foreach stack {west east} {
+      set slots [set ::tsi::${stack}_stack]
+      set orientations [stack_orientations $block $stack]
+      lassign [stack_layout $block $stack [expr {$core_y1 - $core_y0}]] offsets needed
+      if {$needed > $core_y1 - $core_y0 + 1e-6} {
+        error [format "the %s stack needs %.2f um, the core is %.2f um tall" $stack $needed [expr {$core_y1 - $core_y0}]]
+      }
+      foreach slot $slots orientation $orientations offset $offsets {
         set master [[slot_instance $block $slot] getMaster]
-        set orientation [orientation $master $row]
-        lassign [turned_size $master $orientation] width height
-        lappend sizes [list [expr {$width / double($micron)}] [expr {$height / double($micron)}] $orientation $master]
-        set macros [expr {$macros + $width / double($micron)}]
+        set width [expr {[$master getWidth] / double($micron)}]
+        if {$stack eq "west"} {
+          set x [snap_up [expr {$core_x0 + $halo}] $site_width]
+        } else {
+          set x [snap_down [expr {$core_x1 - $halo - $width}] $site_width]
+        }
+        lappend places [list $slot [format %.3f $x] [format %.3f [expr {$core_y0 + $offset}]] $orientation]
       }
-      set widths [channel_widths [dict get $demands $row] [expr {$core_x1 - $core_x0 - $macros}]]
-      # Each macro goes to its exact place snapped down to a site, so that the
-      # snapping does not add up along the row.
-      set exact $core_x0
-      foreach slot $slots size $sizes channel [lrange $widths 0 4] {
-        lassign $size width height orientation master
-        set exact [expr {$exact + $channel}]
-        set x [snap_down $exact $site_width]
-        set y [row_y $row $master $orientation $core_y0 $core_y1]
-        lappend places [list $slot [format %.3f $x] [format %.3f $y] $orientation]
-        set exact [expr {$exact + $width}]
+    }
+    foreach slot {s0 s1} {
+      set master [[slot_instance $block $slot] getMaster]
+      set width [expr {[$master getWidth] / double($micron)}]
+      set height [expr {[$master getHeight] / double($micron)}]
+      set x [snap_down [expr {($core_x0 + $core_x1 - $width) / 2.0}] $site_width]
+      set strip [lindex [strip_height $block $slot] 1]
+      if {$slot eq "s0"} {
+        set y [expr {$core_y0 + $strip}]
+      } else {
+        set y [expr {$core_y1 - $strip - $height}]
       }
+      lappend places [list $slot [format %.3f $x] [format %.3f $y] [centre_orientation $master $slot]]
     }
     return $places
   }
 
-  # Bottom edge of a row in um, with the data pins on met3 tracks. The south
-  # row stands a halo above the core's south edge and the north row a halo
-  # below its north edge, each moved inward to the nearest track.
-  proc row_y {row master orientation core_y0 core_y1} {
-    variable halo
-    variable met3_pitch
-    variable met3_offset
-    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set pin_y [expr {[lindex [turned_pin [$master findMTerm {dout1[0]}] $orientation] 1] / double($micron)}]
-    set height [expr {[lindex [turned_size $master $orientation] 1] / double($micron)}]
-    if {$row eq "south"} {
-      return [expr {[snap_up [expr {$core_y0 + $halo + $pin_y - $met3_offset}] $met3_pitch] + $met3_offset - $pin_y}]
+  # wanted orientation of a placed macro
+  proc wanted_orientation {block slot} {
+    set stack [stack_of $slot]
+    if {$stack eq "centre"} {
+      return [centre_orientation [[slot_instance $block $slot] getMaster] $slot]
     }
-    return [expr {[snap_down [expr {$core_y1 - $halo - $height + $pin_y - $met3_offset}] $met3_pitch] + $met3_offset - $pin_y}]
+    return [lindex [stack_orientations $block $stack] [lsearch [set ::tsi::${stack}_stack] $slot]]
   }
 
-  # band between the two rows' halos, from the placed macros
-  proc band {block} {
-    variable halo
+  # box of a placed macro in um
+  proc macro_box {block slot} {
     set micron [$block getDbUnitsPerMicron]
-    set south 0
-    set north ""
-    foreach inst [srams $block] {
-      set box [$inst getBBox]
-      set row [expr {[slot [$inst getName]] in [dict get $::tsi::rows south] ? "south" : "north"}]
-      if {$row eq "south"} {
-        set south [expr {max($south, [$box yMax])}]
-      } elseif {$north eq "" || [$box yMin] < $north} {
-        set north [$box yMin]
+    set box [[slot_instance $block $slot] getBBox]
+    return [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+      [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+  }
+
+  # Regions of the placed ring in um, each a box x0 y0 x1 y1 between macro
+  # edges (halos included):
+  #   core: between the stacks and between S0 and S1
+  #   legs sw se nw ne: beside S0 and S1, between a stack and a centre macro
+  #   strips south north: between a centre macro and the core edge, as wide
+  #     as the macro
+  #   gaps west east: five each, south to north, as wide as the stack
+  #   columns west east: between a stack and the core edge
+  proc regions {block} {
+    variable west_stack
+    variable east_stack
+    set core [$block getCoreArea]
+    set micron [$block getDbUnitsPerMicron]
+    set cx0 [expr {[$core xMin] / double($micron)}]
+    set cy0 [expr {[$core yMin] / double($micron)}]
+    set cx1 [expr {[$core xMax] / double($micron)}]
+    set cy1 [expr {[$core yMax] / double($micron)}]
+    lassign [macro_box $block s0] s0x0 s0y0 s0x1 s0y1
+    lassign [macro_box $block s1] s1x0 s1y0 s1x1 s1y1
+    set wx0 1e9; set wx1 -1e9; set ex0 1e9; set ex1 -1e9
+    foreach stack {west east} {
+      set edges [list $cy0]
+      foreach slot [set ${stack}_stack] {
+        lassign [macro_box $block $slot] x0 y0 x1 y1
+        lappend edges $y0 $y1
+        if {$stack eq "west"} {
+          set wx0 [expr {min($wx0, $x0)}]; set wx1 [expr {max($wx1, $x1)}]
+        } else {
+          set ex0 [expr {min($ex0, $x0)}]; set ex1 [expr {max($ex1, $x1)}]
+        }
       }
+      lappend edges $cy1
+      set gaps {}
+      foreach {south north} $edges {
+        lappend gaps [list $south $north]
+      }
+      dict set gap_spans $stack $gaps
     }
-    return [list [expr {$south / double($micron) + $halo}] [expr {$north / double($micron) - $halo}]]
+    set regions [dict create]
+    dict set regions core [list $wx1 $s0y1 $ex0 $s1y0]
+    dict set regions legs sw [list $wx1 $cy0 $s0x0 $s0y1]
+    dict set regions legs se [list $s0x1 $cy0 $ex0 $s0y1]
+    dict set regions legs nw [list $wx1 $s1y0 $s1x0 $cy1]
+    dict set regions legs ne [list $s1x1 $s1y0 $ex0 $cy1]
+    dict set regions strips south [list $s0x0 $cy0 $s0x1 $s0y0]
+    dict set regions strips north [list $s1x0 $s1y1 $s1x1 $cy1]
+    dict set regions gaps west [lmap span [dict get $gap_spans west] { list $wx0 [lindex $span 0] $wx1 [lindex $span 1] }]
+    dict set regions gaps east [lmap span [dict get $gap_spans east] { list $ex0 [lindex $span 0] $ex1 [lindex $span 1] }]
+    dict set regions columns west [list $cx0 $cy0 $wx0 $cy1]
+    dict set regions columns east [list $ex1 $cy0 $cx1 $cy1]
+    return $regions
+  }
+
+  # the core region's south and north edges in um, between the centre
+  # macros' halos
+  proc core_span {block} {
+    variable halo
+    lassign [dict get [regions $block] core] x0 y0 x1 y1
+    return [list [expr {$y0 + $halo}] [expr {$y1 - $halo}]]
+  }
+
+  # Centre heights in um of the met4 supply bars of each net in the
+  # oriented macro, as x positions: unturned, the bars run north-south
+  # along the macro's west and east edges, and the met5 straps cross them.
+  proc supply_bars {master orientation} {
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set bars [dict create]
+    foreach name {vccd1 vssd1} {
+      set found {}
+      foreach mpin [[$master findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "met4"} continue
+          if {[$box getDX] > [$box getDY]} continue
+          lassign [oriented_point $master [$box xMin] [$box yMin] $orientation] x0 y0
+          lassign [oriented_point $master [$box xMax] [$box yMax] $orientation] x1 y1
+          lappend found [expr {($x0 + $x1) / 2.0 / $micron}]
+        }
+      }
+      if {![llength $found]} {
+        error "[$master getName] has no north-south met4 bar on $name"
+      }
+      dict set bars $name [lsort -real $found]
+    }
+    return $bars
   }
 }
 

@@ -1,4 +1,4 @@
-# run by 'make long-paths' on the database in TIMING_DB: the band's longest
+# run by 'make long-paths' on the database in TIMING_DB: the longest
 # full-cycle wires, at the slow corner with the functional constraints
 # (OCV and uncertainty in), clocks propagated and placement parasitics
 source $::env(SCRIPTS_DIR)/load.tcl

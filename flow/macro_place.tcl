@@ -5,10 +5,10 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # macros
-# Two rows of five, turned so that the port 1 control edge faces the band.
-# They are placed exactly, since snapping moves the data pins off the met3
-# tracks. place_macro judges a turned macro by its unturned box and refuses
-# the last of a row (MPL-0034), so the database is set directly.
+# D0 to D3 stacked along the west edge, C0 to C3 along the east edge, S0
+# and S1 at the south and north centres, unturned, each in the orientation
+# that flow/geometry.tcl derives. They are placed exactly, since the gaps
+# and strips are derived to the row, and the database is set directly.
 set places [tsi::macro_places $block [expr {[$core xMin] / double($micron)}] [expr {[$core yMin] / double($micron)}] \
   [expr {[$core xMax] / double($micron)}] [expr {[$core yMax] / double($micron)}]]
 foreach place $places {
@@ -23,5 +23,7 @@ foreach place $places {
   }
   puts "macro $slot at $x $y $orientation"
 }
-lassign [tsi::band $block] band_y0 band_y1
-puts [format "band from %.2f to %.2f um, %.1f um tall" $band_y0 $band_y1 [expr {$band_y1 - $band_y0}]]
+foreach name {core} {
+  lassign [dict get [tsi::regions $block] $name] x0 y0 x1 y1
+  puts [format "core region from %.2f %.2f to %.2f %.2f um, %.1f x %.1f um" $x0 $y0 $x1 $y1 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}

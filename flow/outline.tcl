@@ -26,20 +26,20 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {$cell_area + $scan_growth}]
 
-# width from the channels
-# Both rows hold five turned macros and six channels. Each channel gets a
-# track for every net along it, and the wider row sets the core width.
-set demand [tsi::channel_demand $block]
-set core_width [tsi::core_width $block]
+# height from the east stack
+# Each stack's five gaps take the larger of their track demand and their
+# rows (flow/geometry.tcl), and the taller stack with its four macros sets
+# the core height.
+set core_height [tsi::core_height $block]
 
-# height from the utilization target
+# width from the utilization target
 set keepout 0.0
 foreach inst [tsi::srams $block] {
   set master [$inst getMaster]
   set keepout [expr {$keepout + ([$master getWidth] / double($micron) + 2 * $tsi::halo) * ([$master getHeight] / double($micron) + 2 * $tsi::halo)}]
 }
-set wanted [expr {($keepout + $scan_area / $tsi::target_utilization) / $core_width}]
-set core_height [expr {round($wanted / $tsi::row_height) * $tsi::row_height}]
+set wanted [expr {($keepout + $scan_area / $tsi::target_utilization) / $core_height}]
+set core_width [expr {round($wanted / $tsi::site_width) * $tsi::site_width}]
 set free [expr {$core_width * $core_height - $keepout}]
 set utilization [expr {100.0 * $scan_area / $free}]
 
@@ -49,14 +49,27 @@ set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $tsi::margin_x $tsi::margin_y \
   [expr {$tsi::margin_x + $core_width}] [expr {$tsi::margin_y + $core_height}]]
 
-# band between the rows
-set tall 0.0
-foreach inst [tsi::srams $block] {
-  set master [$inst getMaster]
-  lassign [tsi::turned_size $master [tsi::orientation $master south]] width height
-  set tall [expr {max($tall, $height / double($micron))}]
+# gaps, strips and the core region between the macros
+set figures {}
+foreach stack {west east} {
+  set orientations [tsi::stack_orientations $block $stack]
+  set needs [tsi::gap_needs $block $stack $orientations]
+  lappend figures "$stack stack orientations" $orientations
+  lappend figures "$stack gap nets" [lmap need $needs {lindex $need 0}]
+  lappend figures "$stack gap rows um" [lmap need $needs {format %.2f [lindex $need 1]}]
+  lappend figures "$stack gap heights um" [lmap need $needs {format %.2f [lindex $need 2]}]
+  lappend figures "$stack stack height um" [format %.2f [lindex [tsi::stack_layout $block $stack] 1]]
 }
-set band [expr {$core_height - 2 * ($tall + 2 * $tsi::halo)}]
+set centre_width [expr {[[[tsi::slot_instance $block s0] getMaster] getWidth] / double($micron)}]
+set centre_height [expr {[[[tsi::slot_instance $block s0] getMaster] getHeight] / double($micron)}]
+set stack_width [expr {[[[tsi::slot_instance $block d0] getMaster] getWidth] / double($micron)}]
+foreach slot {s0 s1} {
+  lassign [tsi::strip_height $block $slot] nets strip
+  lappend figures "$slot strip nets and height um" [list $nets [format %.2f $strip]]
+}
+set core_region_width [expr {$core_width - 2 * ($stack_width + 2 * $tsi::halo)}]
+set core_region_height [expr {$core_height - 2 * ([lindex [tsi::strip_height $block s0] 1] + $centre_height + $tsi::halo)}]
+set leg_width [expr {($core_region_width - $centre_width - 2 * $tsi::halo) / 2.0}]
 
 set report [open [file join $::env(REPORTS_DIR) outline.txt] w]
 foreach {label value} [list \
@@ -65,17 +78,18 @@ foreach {label value} [list \
   "scan replacement growth um2" [format %.0f $scan_growth] \
   "cell area after scan um2" [format %.0f $scan_area] \
   "macro and halo area um2" [format %.0f $keepout] \
-  "south row channel nets" [dict get $demand south] \
-  "north row channel nets" [dict get $demand north] \
+  {*}$figures \
   "core width um" [format %.2f $core_width] \
   "core height um" [format %.2f $core_height] \
-  "band height um" [format %.1f $band] \
+  "core region width um" [format %.2f $core_region_width] \
+  "core region height um" [format %.2f $core_region_height] \
+  "leg width um" [format %.2f $leg_width] \
   "aspect ratio" [format %.3f [expr {$core_width / $core_height}]] \
   "utilization of free area pct" [format %.1f $utilization] \
   "die area" $::env(DIE_AREA) \
   "die area um2" [format %.0f [expr {$die_width * $die_height}]] \
   "core area" $::env(CORE_AREA)] {
-  puts $report [format "%-32s %s" $label $value]
-  puts [format "outline: %-32s %s" $label $value]
+  puts $report [format "%-36s %s" $label $value]
+  puts [format "outline: %-36s %s" $label $value]
 }
 close $report

@@ -6,26 +6,18 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {[$die xMax] / double($micron)}]
 set die_height [expr {[$die yMax] / double($micron)}]
-set places [tsi::macro_places $block [expr {[$core xMin] / double($micron)}] [expr {[$core yMin] / double($micron)}] \
-  [expr {[$core xMax] / double($micron)}] [expr {[$core yMax] / double($micron)}]]
-set lane_pitch 2.72
+set core_x0 [expr {[$core xMin] / double($micron)}]
+set core_y0 [expr {[$core yMin] / double($micron)}]
+set core_x1 [expr {[$core xMax] / double($micron)}]
+set core_y1 [expr {[$core yMax] / double($micron)}]
 
-# band and south-row macro edges from the macro places
-set band_y0 0.0
-set band_y1 $die_height
-set south_edges {}
-foreach place $places {
+# Pins are placed ahead of the macros, so the macro boxes come from the
+# places that macro placement will take.
+set boxes [dict create]
+foreach place [tsi::macro_places $block $core_x0 $core_y0 $core_x1 $core_y1] {
   lassign $place slot x y orientation
   set master [[tsi::slot_instance $block $slot] getMaster]
-  lassign [tsi::turned_size $master $orientation] width height
-  set width [expr {$width / double($micron)}]
-  set height [expr {$height / double($micron)}]
-  if {$slot in [dict get $tsi::rows south]} {
-    set band_y0 [expr {max($band_y0, $y + $height + $tsi::halo)}]
-    lappend south_edges $x [expr {$x + $width}]
-  } else {
-    set band_y1 [expr {min($band_y1, $y - $tsi::halo)}]
-  }
+  dict set boxes $slot [list $x $y [expr {$x + [$master getWidth] / double($micron)}] [expr {$y + [$master getHeight] / double($micron)}]]
 }
 
 # a group of pins on one edge, centred on a point along it
@@ -37,45 +29,54 @@ proc place_group {names edge centre pitch} {
       west { place_pin -pin_name $name -layer met3 -location [list 0 $start] -pin_size {0.8 0.3} -force_to_die_boundary }
       east { place_pin -pin_name $name -layer met3 -location [list $die_width $start] -pin_size {0.8 0.3} -force_to_die_boundary }
       south { place_pin -pin_name $name -layer met2 -location [list $start 0] -pin_size {0.3 0.8} -force_to_die_boundary }
-      north { place_pin -pin_name $name -layer met2 -location [list $start $die_height] -pin_size {0.3 0.8} -force_to_die_boundary }
     }
     set start [expr {$start + $pitch}]
   }
 }
 
-# ingress lanes on the west edge of the band, lane 0 at the south
-set band_height [expr {$band_y1 - $band_y0}]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set centre [expr {$band_y0 + ($lane + 0.5) * $band_height / 4.0}]
-  place_group [tsi::ports $block ig${lane}_*] west $centre $lane_pitch
+# rows of a stack's gap in um, between the halos or a halo and the core edge
+proc gap_rows {stack gap} {
+  upvar boxes boxes core_y0 core_y0 core_y1 core_y1
+  set slots [set ::tsi::${stack}_stack]
+  set south [expr {$gap == 0 ? $core_y0 : [lindex [dict get $boxes [lindex $slots [expr {$gap - 1}]]] 3] + $tsi::halo}]
+  set north [expr {$gap == 4 ? $core_y1 : [lindex [dict get $boxes [lindex $slots $gap]] 1] - $tsi::halo}]
+  return [list $south $north]
 }
 
-# egress lanes on the east edge of the band
-# Lanes 2 and 3 sit at the north end, where their registers stay when the
-# ECO revision moves their pins to the north edge.
-set north_end [expr {$band_y1 - 2 * $lane_pitch}]
-foreach lane {3 2 1 0} {
-  set names [tsi::ports $block eg${lane}_*]
-  set span [expr {([llength $names] - 1) * $lane_pitch}]
-  place_group $names east [expr {$north_end - $span / 2.0}] $lane_pitch
-  set north_end [expr {$north_end - $span - 4 * $lane_pitch}]
+# lanes
+# Each lane's pins enter through its own gap of its stack, on met3 two
+# tracks apart, centred on the gap's rows: ingress on the west edge,
+# egress on the east edge, lane 0 at the south die edge and lane 3 at the
+# north die edge.
+foreach stack {west east} prefix {ig eg} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set gap [lindex $tsi::lane_gaps $lane]
+    lassign [gap_rows $stack $gap] south north
+    set names [tsi::ports $block ${prefix}${lane}_*]
+    if {([llength $names] - 1) * $tsi::lane_pin_pitch > $north - $south} {
+      error "[llength $names] pins of ${prefix}${lane} do not fit the [format %.2f [expr {$north - $south}]] um of rows of $stack gap $gap"
+    }
+    place_group $names $stack [expr {($south + $north) / 2.0}] $tsi::lane_pin_pitch
+    puts [format "lane pins: %d of %s in %s gap %d from %.2f to %.2f um" [llength $names] ${prefix}${lane} $stack $gap $south $north]
+  }
 }
 
 # south pins
-# The two groups enter at the south ends of the channels that hold a D port
-# 0 edge, whose unused dout0 pins leave the tracks free.
-set south_pitch 1.38
-set channels [tsi::d_port0_channels $block]
-set edges [concat [expr {[$core xMin] / double($micron)}] [lsort -real $south_edges] [expr {[$core xMax] / double($micron)}]]
-foreach channel $channels group [tsi::south_pin_groups $block] {
-  set west [lindex $edges [expr {2 * $channel}]]
-  set east [lindex $edges [expr {2 * $channel + 1}]]
+# One group in each south leg, centred on the leg's rows between the west
+# or east stack's halo and S0's halo.
+set west_stack_east [lindex [dict get $boxes d0] 2]
+set east_stack_west [lindex [dict get $boxes c0] 0]
+lassign [dict get $boxes s0] s0_x0 s0_y0 s0_x1 s0_y1
+set legs [list [list [expr {$west_stack_east + $tsi::halo}] [expr {$s0_x0 - $tsi::halo}]] \
+  [list [expr {$s0_x1 + $tsi::halo}] [expr {$east_stack_west - $tsi::halo}]]]
+foreach leg $legs group [list $tsi::clock_group $tsi::management_group] label {south-west south-east} {
+  lassign $leg west east
   set names [tsi::ports $block $group]
-  if {([llength $names] - 1) * $south_pitch > $east - $west} {
-    error "[llength $names] south pins do not fit the [format %.1f [expr {$east - $west}]] um channel at $west um"
+  if {([llength $names] - 1) * $tsi::south_pitch > $east - $west} {
+    error "[llength $names] south pins do not fit the [format %.1f [expr {$east - $west}]] um of the $label leg's rows"
   }
-  place_group $names south [expr {($west + $east) / 2.0}] $south_pitch
-  puts [format "south pins: %d in the channel from %.2f to %.2f um" [llength $names] $west $east]
+  place_group $names south [expr {($west + $east) / 2.0}] $tsi::south_pitch
+  puts [format "south pins: %d in the %s leg from %.2f to %.2f um" [llength $names] $label $west $east]
 }
 
 set missing {}

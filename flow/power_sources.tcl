@@ -27,38 +27,50 @@ foreach name {VDD VSS} {
 close $report
 
 # vias onto the macros' supply bars
-# The strap pair lies along the turned macros' northern met4 bars, and
-# pdngen sets one via array over each overlap. A bar with vias over less
-# than half its macro's width would leave the macro fed through its other
-# bars alone (PSM-0038 on every bar of route-07, whose straps lay beside them).
+# Unturned, the macros' met4 bars run north-south and every met5 strap of
+# their net crosses them, where pdngen sets a via array. A bar with fewer
+# vias than half the straps of its net that cross it would leave the macro
+# fed through its other bars alone (PSM-0038 on every bar of route-07, in
+# the band floorplan, whose straps lay beside the bars).
 set unfed {}
+set crossed 0
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
-  set y [expr {[$box yMin] / double($micron)}]
-  foreach name {VDD VSS} bar [tsi::supply_bars [$inst getMaster] [$inst getOrient]] {
-    set centre [expr {round(($y + $bar) * $micron)}]
-    set covered 0
+  set x0 [expr {[$box xMin] / double($micron)}]
+  foreach name {VDD VSS} pin {vccd1 vssd1} {
+    set straps 0
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
-        if {![$wire isVia] || [$wire yMin] > $centre || [$wire yMax] < $centre} continue
-        set via [$wire getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$wire getTechVia]
-        }
-        if {[[$via getTopLayer] getName] ne "met5"} continue
-        set left [expr {max([$wire xMin], [$box xMin])}]
-        set right [expr {min([$wire xMax], [$box xMax])}]
-        if {$right > $left} {
-          incr covered [expr {$right - $left}]
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5" || [$wire getDX] < [$wire getDY]} continue
+        if {[$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+          incr straps
         }
       }
     }
-    if {$covered < [$box getDX] / 2} {
-      lappend unfed "[$inst getName] $name ([format %.1f [expr {$covered / double($micron)}]] um)"
+    foreach bar [dict get [tsi::supply_bars [$inst getMaster] [$inst getOrient]] $pin] {
+      set centre [expr {round(($x0 + $bar) * $micron)}]
+      set vias 0
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] || [$wire xMin] > $centre || [$wire xMax] < $centre} continue
+          if {[$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} continue
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          if {[[$via getTopLayer] getName] eq "met5"} {
+            incr vias
+          }
+        }
+      }
+      incr crossed
+      if {$straps == 0 || 2 * $vias < $straps} {
+        lappend unfed "[$inst getName] $name bar at [format %.2f $bar] um ($vias vias, $straps straps)"
+      }
     }
   }
 }
 if {[llength $unfed]} {
-  error "too few met5 vias on the supply bar of [join $unfed {, }]"
+  error "too few met5 vias on the supply bars of [join $unfed {, }]"
 }
-puts "power sources: every macro's supply bars carry met5 vias over at least half their width"
+puts "power sources: each of $crossed macro supply bars carries a met5 via at half or more of the straps of its net across the macro"

@@ -19,10 +19,11 @@ foreach inst [tsi::srams $block] {
     [expr {[$box xMax] / double($micron) + $tsi::halo}] [expr {[$box yMax] / double($micron) + $tsi::halo}]]
 }
 
-# channel blockages
-# The placer floods the channels between SRAMs with logic, and global
-# routing overflows at their mouths. A partial blockage leaves room for the
-# capture registers and address buffers only.
+# gap blockages
+# The placer floods the gaps between a stack's macros with logic, and
+# global routing overflows at their mouths. A partial blockage leaves room
+# for the capture registers, address buffers and lane registers only. The
+# legs beside S0 and S1 are core, and stay open.
 set boxes {}
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
@@ -36,13 +37,8 @@ foreach a $boxes {
     lassign $b bx0 by0 bx1 by1
     set x0 [expr {max($ax0, $bx0)}]
     set x1 [expr {min($ax1, $bx1)}]
-    set y0 [expr {max($ay0, $by0)}]
-    set y1 [expr {min($ay1, $by1)}]
     if {$by0 > $ay1 && $by0 - $ay1 < $limit && $x1 > $x0} {
       create_blockage -region [list $x0 [expr {$ay1 + $tsi::halo}] $x1 [expr {$by0 - $tsi::halo}]] -max_density 30
-    }
-    if {$bx0 > $ax1 && $bx0 - $ax1 < $limit && $y1 > $y0} {
-      create_blockage -region [list [expr {$ax1 + $tsi::halo}] $y0 [expr {$bx0 - $tsi::halo}] $y1] -max_density 30
     }
   }
 }

@@ -69,10 +69,12 @@ foreach path [list $::env(CHECK_FLOORPLAN) $::env(CHECK_PLACED) $::env(CHECK_NET
   }
 }
 
-# utilization at the floorplan
-# Standard cells after scan replacement, without taps, over the core less
-# every SRAM with its halo. It reads another database, so a child session
-# of this script measures it.
+# outline at the floorplan
+# Utilization counts standard cells after scan replacement, without taps,
+# over the core less every SRAM with its halo. It reads another database,
+# so a child session of this script measures it, and the core's ratio with
+# it.
+set ratio_limit 1.2
 if {[info exists ::env(CHECK_PART)]} {
   read_db $::env(CHECK_FLOORPLAN)
   set block [ord::get_db_block]
@@ -94,20 +96,27 @@ if {[info exists ::env(CHECK_PART)]} {
   set target [expr {100.0 * $tsi::target_utilization}]
   verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
     [format "%.1f%% of the free core area, target %.0f%% +- %.1f" $utilization $target $utilization_tolerance]
+  set width [microns [$core dx]]
+  set height [microns [$core dy]]
+  verdict ratio [expr {$width / $height >= $ratio_limit}] \
+    [format "core %.2f x %.2f um, width over height %.3f, at least %.2f" $width $height [expr {$width / $height}] $ratio_limit]
   exit 0
 }
-set ::env(CHECK_PART) utilization
+set ::env(CHECK_PART) outline
 catch {exec openroad -no_splash -no_init -exit [info script] 2>@1} output
 unset ::env(CHECK_PART)
-set measured 0
+set measured {}
 foreach line [split $output \n] {
-  if {[regexp {^(PASS|FAIL) (utilization.*)$} $line -> word rest]} {
-    verdict [lindex [split $rest :] 0] [expr {$word eq "PASS"}] [string trim [join [lrange [split $rest :] 1 end] :]]
-    set measured 1
+  if {[regexp {^(PASS|FAIL) ((utilization|ratio):.*)$} $line -> word rest]} {
+    set name [lindex [split $rest :] 0]
+    verdict $name [expr {$word eq "PASS"}] [string trim [join [lrange [split $rest :] 1 end] :]]
+    lappend measured $name
   }
 }
-if {!$measured} {
-  verdict utilization 0 "the floorplan session gave no figure: [lindex [split [string trim $output] \n] end]"
+foreach name {utilization ratio} {
+  if {$name ni $measured} {
+    verdict $name 0 "the floorplan session gave no figure: [lindex [split [string trim $output] \n] end]"
+  }
 }
 
 # placed design
@@ -139,38 +148,63 @@ proc nearest_side {box x y} {
   return [lindex [lsort -stride 2 -index 1 -real $distances] 0]
 }
 
-# macros in their rows
-set boxes {}
-set row_of {}
-dict for {row slots} $tsi::rows {
-  set placed {}
-  foreach slot $slots {
-    set inst [tsi::slot_instance $block $slot]
-    dict set row_of [$inst getName] $row
-    lappend placed [list [$inst getName] [microns [[$inst getBBox] xMin]]]
+# macros at their places
+# The flow sets each macro exactly where tsi::macro_places derives it from
+# the core box, so a place is held to the database unit.
+set derived {}
+if {[catch {tsi::macro_places $block {*}$core_box} places]} {
+  set place_problem $places
+} else {
+  foreach place $places {
+    dict set derived [lindex $place 0] [lrange $place 1 2]
   }
-  set order [lmap entry [lsort -real -index 1 $placed] { lindex [split [lindex $entry 0] /] 0 }]
-  set wanted [lmap slot $slots { string cat u_ $slot }]
-  verdict "macro order $row" [expr {$order eq $wanted}] "west to east $order, wanted $wanted"
 }
 
-foreach inst $srams {
+# A stack's orientations take 16 trials each, so they are derived once
+# here, as tsi::wanted_orientation derives them.
+foreach stack {west east} {
+  set stack_orientations($stack) [tsi::stack_orientations $block $stack]
+}
+set boxes {}
+foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1}] {
+  set inst [tsi::slot_instance $block $slot]
   set name [$inst getName]
-  set row [dict get $row_of $name]
-  set master [$inst getMaster]
   set box [$inst getBBox]
+  set stack [tsi::stack_of $slot]
   lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $name]
 
   verdict "status $name" [expr {[$inst getPlacementStatus] eq "FIRM"}] [$inst getPlacementStatus]
 
-  set wanted [tsi::orientation $master $row]
-  verdict "orientation $name" [expr {[$inst getOrient] eq $wanted}] "[$inst getOrient] in the $row row, wanted $wanted"
+  if {[dict exists $derived $slot]} {
+    lassign [dict get $derived $slot] x y
+    verdict "place $name" [expr {[$box xMin] == round($x * $micron) && [$box yMin] == round($y * $micron)}] \
+      [format "at %.3f %.3f um, derived %.3f %.3f from the core box" [microns [$box xMin]] [microns [$box yMin]] $x $y]
+  } else {
+    verdict "place $name" 0 "no derived place: $place_problem"
+  }
+
+  if {$stack eq "centre"} {
+    set wanted [tsi::wanted_orientation $block $slot]
+  } else {
+    set wanted [lindex $stack_orientations($stack) [lsearch [set tsi::${stack}_stack] $slot]]
+  }
+  set where [expr {$stack eq "centre" ? "the $slot slot" : "the $stack stack"}]
+  verdict "orientation $name" [expr {[$inst getOrient] eq $wanted}] "[$inst getOrient] in $where, wanted $wanted"
 
   # pin sides as placed
-  set band_side [expr {$row eq "south" ? "north" : "south"}]
+  if {$stack eq "centre"} {
+    set core_side [expr {$slot eq "s0" ? "north" : "south"}]
+    set die_side [expr {$slot eq "s0" ? "south" : "north"}]
+    set rules [list {din0[0]} $core_side {dout1[0]} $die_side csb0 {west east} csb1 {west east}]
+    set wording "port 0 data wanted on the core side ($core_side), port 1 data on the die side ($die_side), control on the legs' sides"
+  } else {
+    set core_side [expr {$stack eq "west" ? "east" : "west"}]
+    set rules [list csb1 $core_side csb0 $stack {din0[0]} {south north} {dout1[0]} {south north}]
+    set wording "port 1 control wanted on the core side ($core_side), port 0 control on the die side ($stack), data on the gap sides"
+  }
   set sides {}
   set wrong {}
-  foreach {pin wanted_sides} [list csb1 $band_side csb0 $row {din0[0]} {west east} {dout1[0]} {west east}] {
+  foreach {pin wanted_sides} $rules {
     lassign [[$inst findITerm $pin] getAvgXY] found x y
     set side [expr {$found ? [nearest_side $box $x $y] : "unplaced"}]
     lappend sides "$pin $side"
@@ -178,68 +212,115 @@ foreach inst $srams {
       lappend wrong $pin
     }
   }
-  verdict "macro pins $name" [expr {![llength $wrong]}] \
-    "[join $sides {, }]; port 1 control wanted on the band side ($band_side), port 0 control on the die side ($row), data on the channel sides"
-
-  # edges: inside the core, die-facing edge on the halo
-  # Each row moves inward to put its data pins on a met3 track.
-  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  set gap [expr {$row eq "south" ? [microns [$box yMin]] - [lindex $core_box 1] : [lindex $core_box 3] - [microns [$box yMax]]}]
-  set slack $tsi::met3_pitch
-  set edge_ok [expr {$gap >= $tsi::halo - 0.005 && $gap <= $tsi::halo + $slack + 0.005}]
-  verdict "macro edges $name" [expr {$inside && $edge_ok}] \
-    [format "%s the core, %s edge %.2f um from the core edge, wanted %.2f to %.2f" [expr {$inside ? "inside" : "outside"}] \
-      $row $gap $tsi::halo [expr {$tsi::halo + $slack}]]
+  verdict "macro pins $name" [expr {![llength $wrong]}] "[join $sides {, }]; $wording"
 }
 
-# channel widths
-# Six channels per row, west to east, between the macro boxes and the core
-# edges. Each is held to its share of the row's width left by the macros,
-# in proportion to the nets along it. The shares fill the row, so the snap
-# of a macro to the site grid widens one channel and narrows the next: a
-# channel may come out up to one site narrower or two sites wider.
-set demand [tsi::channel_demand $block]
-set narrower $tsi::site_width
-set wider [expr {2 * $tsi::site_width}]
-set channel_edges {}
-dict for {row slots} $tsi::rows {
-  set row_boxes [lsort -real -index 0 [lmap box $boxes {
-    if {[dict get $row_of [lindex $box 4]] ne $row} continue
-    set box
-  }]]
-  set edges [list [list [lindex $core_box 0] "core"]]
-  set macros 0.0
-  foreach box $row_boxes {
-    lassign $box x0 y0 x1 y1 name
-    lappend edges [list $x0 [lindex [split $name /] 0]] [list $x1 [lindex [split $name /] 0]]
-    set macros [expr {$macros + $x1 - $x0}]
+# rows that run across a box, each row position counted once
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}]
+proc full_rows {x0 y0 x1 y1} {
+  global row_boxes
+  set levels {}
+  foreach row $row_boxes {
+    lassign $row row_x0 row_y0 row_x1 row_y1
+    if {$row_y0 < $y0 - 0.001 || $row_y1 > $y1 + 0.001} continue
+    set length [expr {min($row_x1, $x1) - max($row_x0, $x0)}]
+    if {$length > 0} {
+      dict set levels $row_y0 [expr {[dict exists $levels $row_y0] ? [dict get $levels $row_y0] + $length : $length}]
+    }
   }
-  lappend edges [list [lindex $core_box 2] "core"]
-  set derived [tsi::channel_widths [dict get $demand $row] [expr {[lindex $core_box 2] - [lindex $core_box 0] - $macros}]]
-  for {set index 0} {$index < 6} {incr index} {
-    lassign [lindex $edges [expr {2 * $index}]] west west_name
-    lassign [lindex $edges [expr {2 * $index + 1}]] east east_name
-    set width [expr {$east - $west}]
-    set wanted [lindex $derived $index]
-    dict set channel_edges $row $index [list $west $east]
-    verdict "channel $row $index" [expr {$width >= $wanted - $narrower - 0.005 && $width <= $wanted + $wider + 0.005}] \
-      [format "%.2f um from %s to %s, derived %.2f for %d nets, held to %.2f to %.2f" $width $west_name $east_name $wanted \
-        [lindex [dict get $demand $row] $index] [expr {$wanted - $narrower}] [expr {$wanted + $wider}]]
+  set count 0
+  dict for {y length} $levels {
+    if {$length >= $x1 - $x0 - $tsi::site_width} {
+      incr count
+    }
   }
+  return $count
+}
+
+# gaps
+# A stack's five gaps, south to north, lie between its macro boxes and the
+# core's south and north edges. Each is held to the height that
+# tsi::gap_needs derives for the stack's derived orientations, and its rows
+# between the halos (a halo and the core edge in the outer gaps) to the
+# rows derived for its capture or lane registers.
+set regions [tsi::regions $block]
+set gap_rows {}
+foreach stack {west east} {
+  set needs [tsi::gap_needs $block $stack $stack_orientations($stack)]
+  foreach gap {0 1 2 3 4} need $needs span [dict get $regions gaps $stack] {
+    lassign $span x0 south x1 north
+    lassign $need nets rows height
+    verdict "gap height $stack $gap" [expr {$north - $south >= $height - 0.005}] \
+      [format "%.2f um from %.2f to %.2f, derived %.2f for %d nets and %.2f um of rows" \
+        [expr {$north - $south}] $south $north $height $nets $rows]
+    set low [expr {$gap == 0 ? $south : $south + $tsi::halo}]
+    set high [expr {$gap == 4 ? $north : $north - $tsi::halo}]
+    dict set gap_rows $stack $gap [list $x0 $low $x1 $high]
+    set count [full_rows $x0 $low $x1 $high]
+    verdict "gap rows $stack $gap" [expr {$count * $tsi::row_height >= $rows - 0.005}] \
+      [format "%d rows (%.2f um) across the stack from %.2f to %.2f um, derived %.2f um" \
+        $count [expr {$count * $tsi::row_height}] $low $high $rows]
+  }
+}
+
+# strips
+# S0 and S1 stand off the south and north core edges by the strip height
+# that tsi::strip_height derives, and the strip keeps rows for a row of
+# capture registers beside the halo.
+set strip_rows {}
+foreach slot {s0 s1} strip {south north} {
+  lassign [dict get $regions strips $strip] x0 y0 x1 y1
+  lassign [tsi::strip_height $block $slot] nets wanted
+  verdict "strip height $slot" [expr {$y1 - $y0 >= $wanted - 0.005}] \
+    [format "%.2f um from %.2f to %.2f, derived %.2f for %d nets" [expr {$y1 - $y0}] $y0 $y1 $wanted $nets]
+  set low [expr {$strip eq "south" ? $y0 : $y0 + $tsi::halo}]
+  set high [expr {$strip eq "south" ? $y1 - $tsi::halo : $y1}]
+  dict set strip_rows $strip [list $x0 $low $x1 $high]
+  set count [full_rows $x0 $low $x1 $high]
+  verdict "strip rows $slot" [expr {$count * $tsi::row_height >= $tsi::row_room - 0.005}] \
+    [format "%d rows (%.2f um) across the macro from %.2f to %.2f um, at least %.2f um" \
+      $count [expr {$count * $tsi::row_height}] $low $high $tsi::row_room]
+}
+
+# pins
+proc pin_place {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc edge_of {name} {
+  global die micron
+  lassign [pin_place $name] x y
+  if {$x <= [microns [$die xMin]] + 1.0} { return west }
+  if {$x >= [microns [$die xMax]] - 1.0} { return east }
+  if {$y <= [microns [$die yMin]] + 1.0} { return south }
+  if {$y >= [microns [$die yMax]] - 1.0} { return north }
+  return inside
 }
 
 # ECO reserve
-# The north row's east channel carries the nets of egress lanes 2 and 3 once
-# the ECO revision moves their pins to the north edge, on top of its own,
-# and holds the row of those pins at its north end with the die margin.
-lassign [dict get $channel_edges north 5] west east
-set pins [lindex [tsi::pin_demand $block north] 5]
-set reserve [llength [tsi::ports $block $tsi::eco_ports]]
-set tracks [expr {($east - $west) * $tsi::column_tracks}]
-set pin_row [expr {($reserve + 1) * $tsi::eco_pin_pitch - $tsi::margin_x}]
-verdict "eco reserve" [expr {$tracks >= $pins + $reserve && $east - $west >= $pin_row - 0.005}] \
-  [format "%.1f tracks in the north row's east channel (%.2f um), wanted %d for %d pins and %d ECO nets, and %.2f um for the row of their pins" \
-    $tracks [expr {$east - $west}] [expr {$pins + $reserve}] $pins $reserve $pin_row]
+# The ECO revision moves the pins of egress lanes 2 and 3 to the north edge,
+# into the rows of the north-east leg, one every eco_pin_pitch with a pitch
+# to spare at each end. The base keeps that edge free.
+lassign [dict get $regions legs ne] x0 - x1 -
+set west [expr {$x0 + $tsi::halo}]
+set east [expr {$x1 - $tsi::halo}]
+set moved [llength [tsi::ports $block $tsi::eco_ports]]
+set wanted [expr {($moved + 1) * $tsi::eco_pin_pitch}]
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+  if {[edge_of [$bterm getName]] eq "north"} {
+    lappend north_pins [$bterm getName]
+  }
+}
+verdict "eco reserve" [expr {$east - $west >= $wanted - 0.005 && ![llength $north_pins]}] \
+  [format "north-east leg %.2f um wide from %.2f to %.2f, wanted %.2f for %d moved pins, %d base pins on the north edge%s" \
+    [expr {$east - $west}] $west $east $wanted $moved [llength $north_pins] \
+    [expr {[llength $north_pins] ? " ([join [lrange $north_pins 0 4] {, }])" : ""}]]
 
 # halos: no row and no standard cell inside an SRAM's 10 um halo
 # Global placement is not legal yet, so there only a cell's centre counts.
@@ -285,7 +366,8 @@ verdict halos [expr {!$intruders}] "$intruders cells [expr {$legal ? {} : {with 
 
 # placed density
 # Standard cells without taps whose centre lies in a region, over the row
-# area there. The band runs across the core between the two rows' halos.
+# area there. The core region between the halos is held to a limit, and
+# the legs, gaps and strips are reported.
 proc area {box} {
   lassign $box x0 y0 x1 y1
   return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
@@ -295,10 +377,6 @@ proc overlap {a b} {
   lassign $b bx0 by0 bx1 by1
   return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
-set row_boxes [lmap row [$block getRows] {
-  set box [$row getBBox]
-  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}]
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -324,28 +402,37 @@ proc density {region} {
   return [list $cell_area $row_area [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]]
 }
 
-set band_limit 60.0
-lassign [tsi::band $block] band_y0 band_y1
-lassign [density [list [lindex $core_box 0] $band_y0 [lindex $core_box 2] $band_y1]] cell_area row_area band_density
-verdict "band density" [expr {$row_area > 0 && $band_density <= $band_limit}] \
-  [format "%.1f%% (%.0f of %.0f um2 of rows from %.2f to %.2f um), limit %.0f%%" \
-    $band_density $cell_area $row_area $band_y0 $band_y1 $band_limit] band_density
+set core_limit 60.0
+lassign [dict get $regions core] x0 y0 x1 y1
+set core_region [list [expr {$x0 + $tsi::halo}] [expr {$y0 + $tsi::halo}] [expr {$x1 - $tsi::halo}] [expr {$y1 - $tsi::halo}]]
+lassign [density $core_region] cell_area row_area core_density
+verdict "core density" [expr {$row_area > 0 && $core_density <= $core_limit}] \
+  [format "%.1f%% (%.0f of %.0f um2 of rows from %.2f %.2f to %.2f %.2f um), limit %.0f%%" \
+    $core_density $cell_area $row_area {*}$core_region $core_limit] core_density
 
-# channel density, for information
-foreach row {south north} {
-  set span [expr {$row eq "south" ? [list [lindex $core_box 1] $band_y0] : [list $band_y1 [lindex $core_box 3]]}]
-  set figures {}
+# other regions, for information
+proc figures {regions} {
+  set parts {}
   set total_cells 0.0
   set total_rows 0.0
-  dict for {index edges} [dict get $channel_edges $row] {
-    lassign [density [list [lindex $edges 0] [lindex $span 0] [lindex $edges 1] [lindex $span 1]]] cell_area row_area figure
-    lappend figures [format %.1f%% $figure]
+  foreach region $regions {
+    lassign [density $region] cell_area row_area figure
+    lappend parts [format %.1f%% $figure]
     set total_cells [expr {$total_cells + $cell_area}]
     set total_rows [expr {$total_rows + $row_area}]
   }
-  puts [format "channel density %s row: %s west to east, %.1f%% over all (%.0f of %.0f um2 of rows)" \
-    $row [join $figures " "] [expr {$total_rows > 0 ? 100.0 * $total_cells / $total_rows : 0.0}] $total_cells $total_rows]
+  return [format "%s, %.1f%% over all (%.0f of %.0f um2 of rows)" [join $parts " "] \
+    [expr {$total_rows > 0 ? 100.0 * $total_cells / $total_rows : 0.0}] $total_cells $total_rows]
 }
+set legs [lmap leg {sw se nw ne} {
+  lassign [dict get $regions legs $leg] x0 y0 x1 y1
+  list [expr {$x0 + $tsi::halo}] $y0 [expr {$x1 - $tsi::halo}] $y1
+}]
+puts "density legs: [figures $legs] for sw se nw ne"
+foreach stack {west east} {
+  puts "density $stack gaps: [figures [dict values [dict get $gap_rows $stack]]] from south to north"
+}
+puts "density strips: [figures [dict values $strip_rows]] for south north"
 
 # capture registers beside their dout pins
 # A dout pin may drive 27.56 fF (Liberty view of the SRAM). Less the 1.70 fF
@@ -434,58 +521,48 @@ foreach macro $srams {
 verdict "capture registers" [expr {$captures > 0 && !$far}] \
   [format "%d of %d within %.0f um of their dout pin, worst %.1f um (%s)" [expr {$captures - $far}] $captures $capture_limit $worst $worst_name]
 
-# pins
-proc pin_place {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-proc edge_of {name} {
-  global die micron
-  lassign [pin_place $name] x y
-  if {$x <= [microns [$die xMin]] + 1.0} { return west }
-  if {$x >= [microns [$die xMax]] - 1.0} { return east }
-  if {$y <= [microns [$die yMin]] + 1.0} { return south }
-  if {$y >= [microns [$die yMax]] - 1.0} { return north }
-  return inside
-}
-
-# ingress on the west edge of the band, egress on its east edge
-set lanes {}
-foreach {kind edge} {ig west eg east} {
+# lane pins
+# Each lane's pins stand on its stack's die edge, inside the rows of the
+# gap that lane_gaps gives the lane, and the lanes follow from south to
+# north.
+foreach kind {ig eg} stack {west east} label {ingress egress} {
   set wrong {}
+  set spans {}
   foreach lane {0 1 2 3} {
+    set gap [lindex $tsi::lane_gaps $lane]
+    lassign [dict get $gap_rows $stack $gap] - low - high
+    set ys {}
     foreach name [tsi::ports $block ${kind}${lane}_*] {
       lassign [pin_place $name] x y
-      dict lappend lanes $kind$lane $y
-      if {[edge_of $name] ne $edge || $y < $band_y0 || $y > $band_y1} {
-        lappend wrong [format "%s on %s at %.2f um" $name [edge_of $name] $y]
+      lappend ys $y
+      if {[edge_of $name] ne $stack || $y < $low - 0.005 || $y > $high + 0.005} {
+        lappend wrong [format "%s on %s at %.2f um, gap %d rows from %.2f to %.2f" $name [edge_of $name] $y $gap $low $high]
       }
     }
+    lappend spans [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   }
-  verdict "[expr {$kind eq "ig" ? "ingress" : "egress"}] pins" [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : [format "%s edge, within the band from %.2f to %.2f um" $edge $band_y0 $band_y1]}]
-}
-set order {}
-for {set lane 1} {$lane < 4} {incr lane} {
-  set below [tcl::mathfunc::max {*}[dict get $lanes ig[expr {$lane - 1}]]]
-  set above [tcl::mathfunc::min {*}[dict get $lanes ig$lane]]
-  if {$below >= $above} {
-    lappend order "lane [expr {$lane - 1}] up to [format %.2f $below] um, lane $lane from [format %.2f $above] um"
+  verdict "$label pins" [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "every lane on the $stack edge inside the rows of its gap ($tsi::lane_gaps)"}]
+  set order {}
+  set layout {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lassign [lindex $spans $lane] low high
+    lappend layout [format "lane %d %.2f to %.2f" $lane $low $high]
+    if {$lane > 0 && [lindex $spans [expr {$lane - 1}] 1] >= $low} {
+      lappend order [format "lane %d up to %.2f um, lane %d from %.2f um" [expr {$lane - 1}] [lindex $spans [expr {$lane - 1}] 1] $lane $low]
+    }
   }
+  verdict "$label lane order" [expr {![llength $order]}] \
+    [expr {[llength $order] ? [join $order ", "] : "[join $layout {, }] um from south to north"}]
 }
-verdict "ingress lane order" [expr {![llength $order]}] \
-  [expr {[llength $order] ? [join $order ", "] : "lanes 0 to 3 from south to north"}]
-set lower [tcl::mathfunc::max {*}[dict get $lanes eg0] {*}[dict get $lanes eg1]]
-set upper [tcl::mathfunc::min {*}[dict get $lanes eg2] {*}[dict get $lanes eg3]]
-verdict "egress lane halves" [expr {$lower < $upper}] \
-  [format "lanes 0 and 1 up to %.2f um, lanes 2 and 3 from %.2f um" $lower $upper]
 
-# south pins in the channels with a D port 0 edge
-# The channel runs between the south row's macro edges, as measured above.
-foreach channel [tsi::d_port0_channels $block] group [tsi::south_pin_groups $block] {
-  lassign [dict get $channel_edges south $channel] west east
-  set label [expr {"clk" in $group ? "clock" : "management"}]
+# south pins in the south legs
+# The clock group stands in the rows of the south-west leg, the management
+# group in those of the south-east leg, between the halos.
+foreach leg {sw se} group [list $tsi::clock_group $tsi::management_group] label {clock management} wording {south-west south-east} {
+  lassign [dict get $regions legs $leg] x0 - x1 -
+  set west [expr {$x0 + $tsi::halo}]
+  set east [expr {$x1 - $tsi::halo}]
   set wrong {}
   set names {}
   foreach pattern $group {
@@ -503,7 +580,7 @@ foreach channel [tsi::d_port0_channels $block] group [tsi::south_pin_groups $blo
   }
   verdict "south pins $label group" [expr {[llength $names] && ![llength $wrong]}] \
     [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : \
-      [format "%d pins on the south edge in channel %d from %.2f to %.2f um" [llength $names] $channel $west $east]}]
+      [format "%d pins on the south edge in the %s leg's rows from %.2f to %.2f um" [llength $names] $wording $west $east]}]
 }
 
 # port registers beside their pins

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Global route overflow by region of the floorplan.
+"""Global route overflow by region of the ring floorplan.
 
-usage: overflow_regions.py CONGESTION MACROS
+usage: overflow_regions.py CONGESTION REGIONS
 
 CONGESTION is the congestion report that global route writes (one marker a
-congested gcell), MACROS the macro and core boxes that
-scripts/channel_demand.tcl writes. Each marker counts for the region that
-holds its centre: over a macro, a channel between the macros of a row, the
-band between the rows, or the strip between a row and the core edge. The
-router writes at most 20,000 markers, so the totals can fall short of the
-overflow in its log; the count of markers read is printed to show it.
+congested gcell), REGIONS the boxes that scripts/regions.tcl writes. Each
+marker counts for the region that holds its centre: over a macro first, then
+the core region, a leg, a gap of a stack, a strip under or over a centre
+macro, or a column between a stack and the die edge. A marker outside every
+region (in the die margin) counts as "margin". The router writes at most
+20,000 markers, so the totals can fall short of the overflow in its log; the
+count of markers read is printed to show it.
 """
 import collections
 import re
@@ -18,43 +19,40 @@ import sys
 MARKER = re.compile(r"violation type: (\w+) congestion")
 COMMENT = re.compile(r"capacity:(\d+) usage:(\d+) overflow:(\d+)")
 BOX = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
-MICRON = 1000
+ORDER = ("over macros", "core", "legs", "gaps", "strips", "columns", "margin")
 
 
-def boxes(path):
-    macros = []
-    core = None
-    for line in open(path):
+def read_regions(path):
+    regions = []
+    for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if fields[0] == "core":
-            core = [int(v) / MICRON for v in fields[1:5]]
-        else:
-            macros.append([int(v) / MICRON for v in fields[1:5]])
-    if core is None or len(macros) != 10:
-        sys.exit(f"overflow_regions: {path} must hold the core and ten macros")
-    return core, macros
+        if not fields:
+            continue
+        if len(fields) != 6:
+            sys.exit(f"overflow_regions: {path}:{number}: unparsed line: {line.strip()}")
+        kind, name = fields[0], fields[1]
+        box = [float(v) for v in fields[2:6]]
+        regions.append(("over macros" if kind == "macro" else kind, name, box))
+    kinds = collections.Counter(kind for kind, _, _ in regions)
+    if kinds["over macros"] != 10 or kinds["core"] != 1 or kinds["legs"] != 4 or kinds["gaps"] != 10:
+        sys.exit(f"overflow_regions: {path} must hold ten macros, the core, four legs and ten gaps")
+    return regions
 
 
-def region(x, y, core, macros, middle_y):
-    for box in macros:
-        if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
-            return "over macros"
-    south = [m for m in macros if m[3] < middle_y]
-    north = [m for m in macros if m[1] > middle_y]
-    if max(m[3] for m in south) < y < min(m[1] for m in north):
-        return "band"
-    for row in (south, north):
-        if min(m[1] for m in row) <= y <= max(m[3] for m in row):
-            return "channels"
-    return "die-edge strips"
+def region(x, y, regions):
+    for kind in ORDER[:-1]:
+        for name, box in ((n, b) for k, n, b in regions if k == kind):
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                return kind, name
+    return "margin", "margin"
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    core, macros = boxes(sys.argv[2])
-    middle_y = (core[1] + core[3]) / 2
+    regions = read_regions(sys.argv[2])
     totals = collections.defaultdict(lambda: [0, 0, 0])
+    parts = collections.defaultdict(lambda: [0, 0, 0])
     direction = None
     overflow = None
     markers = 0
@@ -73,22 +71,28 @@ def main():
             if direction is None or overflow is None:
                 sys.exit(f"overflow_regions: unparsed marker before: {line.strip()}")
             x0, y0, x1, y1 = map(float, found.groups())
-            name = region((x0 + x1) / 2, (y0 + y1) / 2, core, macros, middle_y)
+            kind, name = region((x0 + x1) / 2, (y0 + y1) / 2, regions)
             index = 0 if direction == "Horizontal" else 1
-            totals[name][index] += overflow
-            totals[name][2] += 1
+            for table, key in ((totals, kind), (parts, f"{kind} {name}")):
+                table[key][index] += overflow
+                table[key][2] += 1
             markers += 1
             direction = None
     if markers == 0:
         sys.exit("overflow_regions: no congestion marker in the report")
     print(f"{'region':18} {'horizontal':>10} {'vertical':>10} {'gcells':>8}")
     whole = [0, 0, 0]
-    for name in ("band", "channels", "die-edge strips", "over macros"):
+    for name in ORDER:
         h, v, n = totals[name]
         whole = [whole[0] + h, whole[1] + v, whole[2] + n]
         print(f"{name:18} {h:10d} {v:10d} {n:8d}")
     print(f"{'total':18} {whole[0]:10d} {whole[1]:10d} {whole[2]:8d}")
     print(f"markers read: {markers}")
+    print()
+    print(f"{'part':18} {'horizontal':>10} {'vertical':>10} {'gcells':>8}")
+    for key in sorted(parts, key=lambda k: -(parts[k][0] + parts[k][1]))[:15]:
+        h, v, n = parts[key]
+        print(f"{key:18} {h:10d} {v:10d} {n:8d}")
 
 
 if __name__ == "__main__":

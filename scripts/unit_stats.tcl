@@ -1,4 +1,5 @@
-# cells, flip-flops and half-perimeter wirelength of each top-level unit
+# cells, flip-flops and half-perimeter wirelength of each top-level unit,
+# and the densest cuts across the core
 # UNIT_DB names a placed database. A net counts for the unit of its driver.
 source [file join [file dirname [info script]] .. flow geometry.tcl]
 read_db $::env(UNIT_DB)
@@ -75,36 +76,81 @@ foreach unit [lsort [dict keys $cells]] {
 }
 puts [format "%-14s %8d %8d %12.1f" total $total_cells $total_flops $total_wire]
 
-# nets across the band
-# A net crosses the band at x when its pins lie on both sides of x and its
-# box overlaps the band. Cuts are 25 um apart over the core.
-lassign [tsi::band $block] band_y0 band_y1
+# densest cuts
+# A net crosses a vertical cut at x when its pins lie on both sides of x,
+# and a horizontal cut likewise in y. Cuts are 25 um apart over the core.
+# The tracks across a cut are those of its length outside the macros (met1
+# to met4 are blocked over them), at the tracks per um after the layer
+# adjustments of global route: horizontal tracks cross a vertical cut.
 set core [$block getCoreArea]
-set cut_x0 [expr {[$core xMin] / double($micron)}]
-set cut_x1 [expr {[$core xMax] / double($micron)}]
-set densest_x ""
-set densest 0
-set cut_units [dict create]
-for {set x [expr {$cut_x0 + 25.0}]} {$x < $cut_x1} {set x [expr {$x + 25.0}]} {
-  set count 0
-  set units [dict create]
-  foreach span $spans {
-    lassign $span unit x0 y0 x1 y1
-    if {$x0 < $x && $x < $x1 && $y1 > $band_y0 && $y0 < $band_y1} {
-      incr count
-      dict incr units $unit
+set core_box [list [expr {[$core xMin] / double($micron)}] [expr {[$core yMin] / double($micron)}] \
+  [expr {[$core xMax] / double($micron)}] [expr {[$core yMax] / double($micron)}]]
+set macro_boxes {}
+foreach inst [tsi::srams $block] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+    [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+}
+
+proc open_length {axis position core_box macro_boxes} {
+  lassign $core_box cx0 cy0 cx1 cy1
+  if {$axis eq "x"} {
+    set length [expr {$cy1 - $cy0}]
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $position && $position < $x1} {
+        set length [expr {$length - ($y1 - $y0)}]
+      }
+    }
+  } else {
+    set length [expr {$cx1 - $cx0}]
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $position && $position < $y1} {
+        set length [expr {$length - ($x1 - $x0)}]
+      }
     }
   }
-  dict set cut_units $x $units
-  if {$count > $densest} {
-    set densest $count
-    set densest_x $x
+  return $length
+}
+
+foreach axis {x y} label {vertical horizontal} tracks_per_um [list $tsi::row_tracks $tsi::column_tracks] {
+  set low [lindex $core_box [expr {$axis eq "x" ? 0 : 1}]]
+  set high [lindex $core_box [expr {$axis eq "x" ? 2 : 3}]]
+  set densest ""
+  set densest_count 0
+  set fullest ""
+  set fullest_ratio 0.0
+  for {set position [expr {$low + 25.0}]} {$position < $high} {set position [expr {$position + 25.0}]} {
+    set count 0
+    set units [dict create]
+    foreach span $spans {
+      lassign $span unit x0 y0 x1 y1
+      if {($axis eq "x" && $x0 < $position && $position < $x1) || ($axis eq "y" && $y0 < $position && $position < $y1)} {
+        incr count
+        dict incr units $unit
+      }
+    }
+    set tracks [expr {[open_length $axis $position $core_box $macro_boxes] * $tracks_per_um}]
+    set entry [list $position $count $tracks $units]
+    if {$count > $densest_count} {
+      set densest_count $count
+      set densest $entry
+    }
+    if {$tracks > 0 && $count / $tracks > $fullest_ratio} {
+      set fullest_ratio [expr {$count / $tracks}]
+      set fullest $entry
+    }
   }
-}
-if {$densest_x eq ""} {
-  error "unit_stats: no net crosses the band"
-}
-puts [format "band %.1f to %.1f um, densest cut at x %.1f um: %d nets" $band_y0 $band_y1 $densest_x $densest]
-foreach {unit count} [dict get $cut_units $densest_x] {
-  puts [format "  %-14s %6d" $unit $count]
+  if {$densest eq ""} {
+    error "unit_stats: no net crosses a $label cut"
+  }
+  foreach {kind entry} [list "most nets" $densest "most nets per track" $fullest] {
+    lassign $entry position count tracks units
+    puts [format "%s cut with %s at %s %.1f um: %d nets, %.0f tracks (%.2f a track)" \
+      $label $kind $axis $position $count $tracks [expr {$tracks > 0 ? $count / $tracks : 0}]]
+    foreach unit [lsort [dict keys $units]] {
+      puts [format "  %-14s %6d" $unit [dict get $units $unit]]
+    }
+  }
 }

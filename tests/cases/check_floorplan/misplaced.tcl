@@ -2,7 +2,8 @@
 # fault alone. Every fault touches its own macro, pin or region, and the
 # capture and port registers are first set beside their pins, so that each
 # verdict fails for one reason. FAULT_INPUT names the placed database and
-# FAULT_OUTPUT the copy.
+# FAULT_OUTPUT the copy. With FAULT_OUTLINE set, FAULT_INPUT is the
+# floorplan instead, and the copy only gets a narrower core.
 set root [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]]
 source [file join $root flow geometry.tcl]
 
@@ -12,6 +13,18 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set halo [expr {round($tsi::halo * $micron)}]
+set row_height [expr {round($tsi::row_height * $micron)}]
+
+# core ratio
+# Twenty sites off the core's east edge take the ratio under 1.2 while the
+# utilization stays within its tolerance.
+if {[info exists ::env(FAULT_OUTLINE)]} {
+  set narrower [expr {round(20 * $tsi::site_width * $micron)}]
+  $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $narrower}] [$core yMax]]
+  puts [format "ratio fault: core %.2f um narrower" [expr {$narrower / double($micron)}]]
+  write_db $::env(FAULT_OUTPUT)
+  exit
+}
 
 proc macro {slot} {
   return [tsi::slot_instance [ord::get_db_block] $slot]
@@ -28,11 +41,9 @@ proc place_centre {inst x y} {
   $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
 }
 
-# A moved macro takes its halo along. Rows are cut back and cells moved out
-# of the new halo, so that only the fault's own verdict fails.
-proc clear_halo {inst} {
+# Rows are cut back to outside a box, in database units.
+proc cut_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
-  lassign [halo_box $inst] x0 y0 x1 y1
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
@@ -53,6 +64,14 @@ proc clear_halo {inst} {
       }
     }
   }
+}
+
+# A moved macro takes its halo along. Rows are cut back and cells moved out
+# of the new halo, so that only the fault's own verdicts fail.
+proc clear_halo {inst} {
+  set block [ord::get_db_block]
+  lassign [halo_box $inst] x0 y0 x1 y1
+  cut_rows $x0 $y0 $x1 $y1
   foreach cell [$block getInsts] {
     if {[[$cell getMaster] isBlock]} continue
     set box [$cell getBBox]
@@ -80,51 +99,58 @@ proc move_macro {inst dx dy} {
   clear_halo $inst
 }
 
-# macro order: the first two data macros of the south row swap places
-set west [macro d0]
-set east [macro d1]
-set west_place [$west getLocation]
-set east_place [$east getLocation]
-foreach inst [list $west $east] {
+# A macro turned on its own box keeps its halo.
+proc turn_macro {inst orientation} {
+  set box [$inst getBBox]
+  set place [list [$box xMin] [$box yMin]]
   $inst setPlacementStatus PLACED
-}
-$west setLocation {*}$east_place
-$east setLocation {*}$west_place
-foreach inst [list $west $east] {
+  $inst setOrient $orientation
+  $inst setLocation {*}$place
   $inst setPlacementStatus FIRM
 }
-puts "order fault: [$west getName] and [$east getName] swapped"
-
-# orientation: a north-row macro turned as the south row is, on its own box
-set turned [macro c2]
-set place [$turned getLocation]
-set orientation [tsi::orientation [$turned getMaster] south]
-$turned setPlacementStatus PLACED
-$turned setOrient $orientation
-$turned setLocation {*}$place
-$turned setPlacementStatus FIRM
-puts "orientation fault: [$turned getName] in $orientation"
-
-# channel: the south row's channel between S0 and C0 narrowed by 5 um
-move_macro [macro c0] -5.0 0.0
-puts "channel fault: [[macro c0] getName] 5 um west"
-
-# ECO reserve: the north row's east channel narrowed by 5 um
-move_macro [macro c3] 5.0 0.0
-puts "reserve fault: [[macro c3] getName] 5 um east"
-
-# die-facing edge 2 um off the halo
-move_macro [macro c1] 0.0 2.0
-puts "edge fault: [[macro c1] getName] 2 um north"
 
 # status
 [macro d3] setPlacementStatus PLACED
 puts "status fault: [[macro d3] getName] PLACED"
 
+# place: 2 um west, off the derived place but beside the die edge
+move_macro [macro d1] -2.0 0.0
+puts "place fault: [[macro d1] getName] 2 um west"
+
+# orientation: flipped about the x axis, which a stack allows, so the pin
+# sides still hold
+set turned [macro c2]
+set orientation [tsi::flipped [$turned getOrient]]
+turn_macro $turned $orientation
+puts "orientation fault: [$turned getName] in $orientation"
+
+# pin sides: a stack macro mirrored about the y axis puts csb1 on the die
+# side, and S1 flipped puts din0 on the die side
+foreach slot {d2 s1} orientation {MY MX} {
+  turn_macro [macro $slot] $orientation
+  puts "pin side fault: [[macro $slot] getName] in $orientation"
+}
+
+# gap height: C1 one row north narrows the east stack's gap 2
+move_macro [macro c1] 0.0 $tsi::row_height
+puts "gap fault: [[macro c1] getName] one row north"
+
+# gap rows: three rows cut in the west stack's gap 2
+set below [[[macro d1] getBBox] yMax]
+set stack_box [[macro d2] getBBox]
+cut_rows [$stack_box xMin] [expr {$below + $halo}] [$stack_box xMax] [expr {$below + $halo + 3 * $row_height}]
+puts "gap rows fault: three rows of the west stack's gap 2 cut"
+
+# strip height: S0 one row south
+move_macro [macro s0] 0.0 [expr {-$tsi::row_height}]
+puts "strip fault: [[macro s0] getName] one row south"
+
+# strip rows: the top row over S1 cut
+set strip_box [[macro s1] getBBox]
+cut_rows [$strip_box xMin] [expr {[$core yMax] - $row_height}] [$strip_box xMax] [$core yMax]
+puts "strip rows fault: the top row of the north strip cut"
+
 # pins
-# Each pin moves within the band or the south edge, clear of the others.
-lassign [tsi::band $block] band_y0 band_y1
-set die_x [expr {[$die xMax] / double($micron)}]
 proc pin_y {name} {
   global micron
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
@@ -139,23 +165,29 @@ proc lane_span {pattern} {
   set ys [lmap name [tsi::ports [ord::get_db_block] $pattern] { pin_y $name }]
   return [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
+set die_x [expr {[$die xMax] / double($micron)}]
+set die_y [expr {[$die yMax] / double($micron)}]
+set regions [tsi::regions $block]
 
-place_pin -pin_name {ig0_ts[0]} -layer met3 -location [list $die_x [expr {$band_y0 + 30.0}]] -pin_size {0.8 0.3} -force_to_die_boundary
-puts "ingress fault: ig0_ts\[0\] on the east edge"
+# Each pin moves clear of the others and beside rows, so that its port
+# register can stand within reach.
+set y [pin_y {ig0_ts[0]}]
+place_pin -pin_name {ig0_ts[0]} -layer met3 -location [list $die_x $y] -pin_size {0.8 0.3} -force_to_die_boundary
+puts [format "ingress fault: ig0_ts\[0\] on the east edge at %.2f um" $y]
 
-lassign [lane_span ig1_*] lane1_low lane1_high
-lassign [lane_span ig2_*] lane2_low
-set y [expr {($lane1_high + $lane2_low) / 2.0}]
+lassign [lindex [dict get $regions gaps west] 2] - south - north
+set y [expr {($south + $north) / 2.0}]
 place_pin -pin_name ig3_valid -layer met3 -location [list 0 $y] -pin_size {0.8 0.3} -force_to_die_boundary
-puts [format "lane order fault: ig3_valid at %.2f um, between lanes 1 and 2" $y]
+puts [format "ingress order fault: ig3_valid at %.2f um, in the gap between lanes 1 and 2" $y]
 
-place_pin -pin_name eg3_valid -layer met3 -location [list $die_x [expr {$band_y1 + 50.0}]] -pin_size {0.8 0.3} -force_to_die_boundary
-puts "egress fault: eg3_valid 50 um north of the band"
+lassign [lane_span eg2_*] - lane2_high
+set y [expr {$lane2_high + $tsi::lane_pin_pitch}]
+place_pin -pin_name eg3_valid -layer met3 -location [list $die_x $y] -pin_size {0.8 0.3} -force_to_die_boundary
+puts [format "egress fault: eg3_valid at %.2f um, above lane 2 in its gap" $y]
 
-lassign [lane_span eg0_*] lane0_low
-set y [expr {($band_y0 + $lane0_low) / 2.0}]
+set y [expr {[pin_y {eg1_data[0]}] + $tsi::lane_pin_pitch / 2.0}]
 place_pin -pin_name eg2_valid -layer met3 -location [list $die_x $y] -pin_size {0.8 0.3} -force_to_die_boundary
-puts [format "egress half fault: eg2_valid at %.2f um, south of lane 0" $y]
+puts [format "egress order fault: eg2_valid at %.2f um, among lane 1's pins" $y]
 
 # The south groups trade one pin each.
 set management_x [pin_x mrst_n]
@@ -163,6 +195,20 @@ set clock_x [pin_x scan_en]
 place_pin -pin_name scan_en -layer met2 -location [list [expr {$management_x + 0.69}] 0] -pin_size {0.3 0.8} -force_to_die_boundary
 place_pin -pin_name mrst_n -layer met2 -location [list [expr {$clock_x + 0.69}] 0] -pin_size {0.3 0.8} -force_to_die_boundary
 puts "south pin fault: scan_en and mrst_n swapped"
+
+# ECO reserve: a new port on the north edge in the north-east leg
+lassign [dict get $regions legs ne] x0 - x1 -
+set probe [odb::dbBTerm_create [odb::dbNet_create $block north_probe] north_probe]
+$probe setIoType INPUT
+place_pin -pin_name north_probe -layer met2 -location [list [expr {($x0 + $x1) / 2.0}] $die_y] -pin_size {0.3 0.8} -force_to_die_boundary
+puts "reserve fault: north_probe on the north edge"
+
+# routing layers: a new port on met5 on the west edge, beside D1
+set y [expr {([[[macro d1] getBBox] yMin] + [[[macro d1] getBBox] yMax]) / 2.0 / $micron}]
+set probe [odb::dbBTerm_create [odb::dbNet_create $block met5_probe] met5_probe]
+$probe setIoType INPUT
+place_pin -pin_name met5_probe -layer met5 -location [list 0 $y] -pin_size {1.6 1.6} -force_to_die_boundary
+puts "layer fault: met5_probe on met5"
 
 # points in halos
 set keepouts [lmap inst [tsi::srams $block] { halo_box $inst }]
@@ -203,14 +249,18 @@ proc input_loads {net} {
   return $found
 }
 
-# capture registers beside their pins, then one 200 um toward the band
-set captures {}
+# capture registers beside their pins, then one of S0's port 0 registers
+# 200 um north into the core
+# The dout pins lie on the macros' south and north edges.
+set captures 0
+set far ""
+set centre [macro s0]
 foreach macro [tsi::srams $block] {
   set box [$macro getBBox]
   foreach pin [$macro getITerms] {
-    if {![regexp {^dout[01]\[} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    if {![regexp {^dout([01])\[} [[$pin getMTerm] getName] -> port] || [$pin getNet] eq "NULL"} continue
     lassign [$pin getAvgXY] found x y
-    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $halo - 2 * $micron : [$box xMax] + $halo + 2 * $micron}]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $halo - 2 * $micron : [$box yMax] + $halo + 2 * $micron}]
     set flops {}
     foreach load [input_loads [$pin getNet]] {
       set inst [$load getInst]
@@ -234,15 +284,16 @@ foreach macro [tsi::srams $block] {
     }
     foreach flop $flops {
       place_centre $flop $x $y
-      lappend captures $flop
+      incr captures
+      if {$far eq "" && $macro eq $centre && $port == 0} {
+        set far $flop
+      }
     }
   }
 }
-set far [lindex $captures 0]
 set box [$far getBBox]
-set step [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? 200 : -200}]
-$far setLocation [$box xMin] [expr {[$box yMin] + $step * $micron}]
-puts "capture fault: [llength $captures] beside their pins, [$far getName] $step um along y"
+$far setLocation [$box xMin] [expr {[$box yMin] + 200 * $micron}]
+puts "capture fault: $captures beside their pins, [$far getName] 200 um north"
 
 # port registers beside their pins, then one 200 um away
 set ports {}
@@ -299,18 +350,38 @@ set box [$far getBBox]
 $far setLocation [expr {[$box xMin] + 200 * $micron}] [$box yMin]
 puts "port fault: [dict size $ports] ports with their registers beside the pin, [$far getName] 200 um east"
 
-# band filled to 65%
-# The channels hold too little logic to lift the band over its limit, so
-# unconnected buffers are added at random points in the band.
-lassign [tsi::band $block] band_y0 band_y1
-set y0 [expr {round($band_y0 * $micron)}]
-set y1 [expr {round($band_y1 * $micron)}]
+# halos: a row and a buffer in C0's west halo
+lassign [halo_box [macro c0]] x0 y0 x1 y1
+set middle [expr {($y0 + $y1) / 2}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $middle && [$box yMax] > $middle} {
+    set spacing [$row getSpacing]
+    set x [expr {[$box xMin] + (($x0 - [$box xMin]) / $spacing + 1) * $spacing}]
+    odb::dbRow_create $block halo_probe [$row getSite] $x [$box yMin] [$row getOrient] [$row getDirection] 10 $spacing
+    break
+  }
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1] halo_probe]
+place_centre $buffer [expr {$x0 + 5 * $micron}] [expr {$middle + 50 * $micron}]
+$buffer setPlacementStatus PLACED
+puts "halo fault: a row and a buffer in the west halo of [[macro c0] getName]"
+
+# core region filled to 65%
+# The core holds too little logic to pass its limit, so unconnected buffers
+# are added at random points in it, clear of its edges.
+lassign [dict get [tsi::regions $block] core] x0 y0 x1 y1
+set x0 [expr {round(($x0 + $tsi::halo) * $micron)}]
+set y0 [expr {round(($y0 + $tsi::halo) * $micron)}]
+set x1 [expr {round(($x1 - $tsi::halo) * $micron)}]
+set y1 [expr {round(($y1 - $tsi::halo) * $micron)}]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
   set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-  if {$height > 0} {
-    set row_area [expr {$row_area + double([$box dx]) * $height}]
+  if {$width > 0 && $height > 0} {
+    set row_area [expr {$row_area + double($width) * $height}]
   }
 }
 set cell_area 0.0
@@ -318,8 +389,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
   set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$y >= $y0 && $y < $y1} {
+  if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
     set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
   }
 }
@@ -327,13 +399,13 @@ set filler [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set added 0
 expr {srand(7)}
 while {$cell_area < 0.65 * $row_area} {
-  set inst [odb::dbInst_create $block $filler band_fill_[incr added]]
-  set x [expr {[$core xMin] + 100 * $micron + rand() * ([$core dx] - 200 * $micron)}]
+  set inst [odb::dbInst_create $block $filler core_fill_[incr added]]
+  set x [expr {$x0 + 10 * $micron + rand() * ($x1 - $x0 - 20 * $micron)}]
   set y [expr {$y0 + 10 * $micron + rand() * ($y1 - $y0 - 20 * $micron)}]
   place_centre $inst $x $y
   $inst setPlacementStatus PLACED
   set cell_area [expr {$cell_area + double([$filler getWidth]) * [$filler getHeight]}]
 }
-puts [format "band fault: %d buffers added, %.1f%% of the band's rows" $added [expr {100.0 * $cell_area / $row_area}]]
+puts [format "core fault: %d buffers added, %.1f%% of the core region's rows" $added [expr {100.0 * $cell_area / $row_area}]]
 
 write_db $::env(FAULT_OUTPUT)
