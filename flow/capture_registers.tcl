@@ -66,6 +66,7 @@ foreach macro [tsi::srams $block] {
         south { $inst setLocation $x [expr {[$box yMin] - $halo - $row}] }
         north { $inst setLocation $x [expr {[$box yMax] + $halo}] }
       }
+      lappend ::tsi_anchored $inst
       incr moved
     }
   }

@@ -539,6 +539,75 @@ namespace eval tsi {
     return [list [expr {$y0 + $halo}] [expr {$y1 - $halo}]]
   }
 
+  # gap of a point in um as a stack and an index, or "" in the core: a
+  # point west of the core region lies in the west stack's nearest gap
+  proc gap_at {regions x y} {
+    lassign [dict get $regions core] west_edge - east_edge -
+    if {$x <= $west_edge} {
+      set stack west
+    } elseif {$x >= $east_edge} {
+      set stack east
+    } else {
+      return ""
+    }
+    set nearest ""
+    set distance 1e9
+    set index 0
+    foreach box [dict get $regions gaps $stack] {
+      lassign $box - y0 - y1
+      set away [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+      if {$away < $distance} {
+        set distance $away
+        set nearest [list $stack $index]
+      }
+      incr index
+    }
+    return $nearest
+  }
+
+  # gap of an instance pin: a macro pin on the core-facing edge counts as
+  # core, one on the die-facing edge as its nearer gap, a standard cell's
+  # pin by the cell's centre
+  proc pin_gap {regions iterm} {
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        return ""
+      }
+      set x [expr {$x / double($micron)}]
+      lassign [dict get $regions core] west_edge - east_edge -
+      if {abs($x - $west_edge) < 2.0 || abs($x - $east_edge) < 2.0} {
+        return ""
+      }
+      return [gap_at $regions $x [expr {$y / double($micron)}]]
+    }
+    set box [$inst getBBox]
+    return [gap_at $regions [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  }
+
+  # lower-left corner in database units of a cell of the given width at
+  # the mouth of a gap, a micron outside the stack's halo in the core
+  # region or a leg, at height y in um or the gap's middle
+  proc gap_mouth {regions gap width {y ""}} {
+    variable halo
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    lassign $gap stack index
+    lassign [lindex [dict get $regions gaps $stack] $index] - y0 - y1
+    if {$y eq ""} {
+      set y [expr {($y0 + $y1) / 2.0}]
+    }
+    lassign [dict get $regions core] west_edge - east_edge -
+    if {$stack eq "west"} {
+      set x [expr {round(($west_edge + $halo + 1.0) * $micron)}]
+    } else {
+      set x [expr {round(($east_edge - $halo - 1.0) * $micron) - $width}]
+    }
+    return [list $x [expr {round($y * $micron)}]]
+  }
+
   # Centre heights in um of the met4 supply bars of each net in the
   # oriented macro, as x positions: unturned, the bars run north-south
   # along the macro's west and east edges, and the met5 straps cross them.

@@ -75,6 +75,31 @@ proc port_registers {bterm direction} {
   return $registers
 }
 
+# buffers between a port and its registers
+proc port_buffers {bterm direction} {
+  set buffers {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[buffer_output $inst] eq "NULL" || $inst in $buffers} continue
+      if {$direction eq "in" && [$iterm isInputSignal]} {
+        lappend buffers $inst
+        lappend nets [buffer_output $inst]
+      } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+        lappend buffers $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
 # Before detailed placement each register goes onto the free sites nearest
 # its pin and is made FIRM: legalization after timing repair had moved them
 # up to 45.7 um from their pins in the crowded edge rows.
@@ -144,6 +169,15 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
+  # The port's buffers follow its registers to the pin until legalization,
+  # so that the placer keeps them there.
+  if {!$legal} {
+    foreach inst [port_buffers $bterm $direction] {
+      lassign [beside [get_ports $name] $inst] x y
+      $inst setLocation $x $y
+      lappend ::tsi_anchored $inst
+    }
+  }
   foreach inst [port_registers $bterm $direction] {
     lassign [beside [get_ports $name] $inst] x y
     if {$legal} {
@@ -155,6 +189,7 @@ foreach bterm [$block getBTerms] {
         # left to detailed placement, and counted by the floorplan check
         puts "port registers: no free sites for [$inst getName] within 24 rows of $name"
         $inst setLocation $x $y
+        lappend ::tsi_anchored $inst
         incr moved
         continue
       }
@@ -167,6 +202,7 @@ foreach bterm [$block getBTerms] {
     if {$legal} {
       $inst setPlacementStatus FIRM
     }
+    lappend ::tsi_anchored $inst
     incr moved
   }
 }

@@ -20,10 +20,11 @@ foreach inst [tsi::srams $block] {
 }
 
 # gap blockages
-# The placer floods the gaps between a stack's macros with logic, and
-# global routing overflows at their mouths. A partial blockage leaves room
-# for the capture registers, address buffers and lane registers only. The
-# legs beside S0 and S1 are core, and stay open.
+# Logic that global placement puts in a gap wires it to other gaps straight
+# over the macros between them (route-17). Each gap is blocked through
+# global placement but for 1%, and its capture and lane registers are
+# locked there beforehand (flow/pre_global_place.tcl). The legs beside S0
+# and S1 are core, and stay open.
 set boxes {}
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]
@@ -38,7 +39,7 @@ foreach a $boxes {
     set x0 [expr {max($ax0, $bx0)}]
     set x1 [expr {min($ax1, $bx1)}]
     if {$by0 > $ay1 && $by0 - $ay1 < $limit && $x1 > $x0} {
-      create_blockage -region [list $x0 [expr {$ay1 + $tsi::halo}] $x1 [expr {$by0 - $tsi::halo}]] -max_density 30
+      create_blockage -region [list $x0 [expr {$ay1 + $tsi::halo}] $x1 [expr {$by0 - $tsi::halo}]] -max_density 1
     }
   }
 }
