@@ -21,8 +21,8 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/geometry.t
   flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/power_sources.tcl flow/edge_channels.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/pre_global_place.tcl flow/route_layers.tcl flow/post_global_place.tcl flow/halo_clear.tcl flow/port_registers.tcl flow/capture_registers.tcl \
-  flow/scan_stitch.tcl flow/gap_buffers.tcl flow/gap_clear.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl flow/geometry.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/geometry.tcl flow/gap_clear.tcl \
+  flow/scan_stitch.tcl flow/gap_buffers.tcl flow/synchronizers.tcl flow/pre_detail_place.tcl flow/geometry.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/geometry.tcl \
   flow/tsi_flow.sdc constraints/tsi_func.sdc
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/route_layers.tcl flow/clock_routing.tcl flow/post_global_route.tcl
 DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl

@@ -26,11 +26,11 @@ namespace eval tsi {
   variable column_tracks 2.39
 
   # Lane pins stand on met3 two tracks apart, two to a 2.72 um row, and
-  # each lane's pins enter through one gap of its stack (gaps are counted
-  # from the south die edge, 0 to 4). Lane k stands beside its own macro,
-  # in gap k or k + 1, so a stack's lanes take one of these sets of gaps.
+  # each lane's pins enter through one gap of its stack, given here by lane
+  # (gaps are counted from the south die edge, 0 to 4). Lane k stands beside
+  # its own macro; lanes 2 and 3 of the egress are at the north end.
   variable lane_pin_pitch 1.36
-  variable lane_choices {{0 1 2 3} {0 1 2 4} {0 1 3 4} {0 2 3 4} {1 2 3 4}}
+  variable lane_gaps {0 1 3 4}
   # A lane's first registers stand within this distance of their pins.
   variable lane_reach 30.0
 
@@ -255,9 +255,10 @@ namespace eval tsi {
     return $nets
   }
 
-  # lane whose pins enter through a gap, or -1
-  proc lane_in_gap {lanes gap} {
-    return [lsearch $lanes $gap]
+  # gap of a stack that holds a lane's pins, or -1
+  proc lane_in_gap {gap} {
+    variable lane_gaps
+    return [lsearch $lane_gaps $gap]
   }
 
   # Needs of a stack's five gaps, south to north, for the given
@@ -271,10 +272,7 @@ namespace eval tsi {
   # and its halos with its rows. A gap above a macro also loses the part of
   # a row that the macro's upper halo edge cuts off, since its lower halo
   # edge stands on a row boundary.
-  proc gap_needs {block stack orientations {lanes ""}} {
-    if {$lanes eq ""} {
-      set lanes [stack_lanes $block $stack]
-    }
+  proc gap_needs {block stack orientations} {
     variable west_stack
     variable east_stack
     variable row_tracks
@@ -300,7 +298,7 @@ namespace eval tsi {
       if {$gap < 4} {
         incr nets [dict get [lindex $edges $gap] south]
       }
-      set lane [lane_in_gap $lanes $gap]
+      set lane [lane_in_gap $gap]
       set rows [snap_up $row_room $row_height]
       if {$lane >= 0} {
         set pins [llength [ports $block ${prefix}${lane}_*]]
@@ -325,91 +323,40 @@ namespace eval tsi {
     return $sum
   }
 
-  # Arrangements of a stack: for each set of lane gaps and each choice of
-  # the base orientation or its flip about the x axis for every macro, the
-  # orientations south to north, the lane gaps, the gap needs and the flips.
-  proc arrangements {block stack} {
+  # Orientations of a stack's macros, south to north: each macro keeps the
+  # base orientation or is flipped about the x axis, whichever pairing of
+  # data edges in the gaps gives the least total gap height (ties: fewer
+  # flips, then the southern macros unflipped).
+  proc stack_orientations {block stack} {
     variable west_stack
     variable east_stack
-    variable lane_choices
-    set slots [set ${stack}_stack]
-    set base [stack_base [[slot_instance $block [lindex $slots 0]] getMaster] $stack]
-    set found {}
-    foreach lanes $lane_choices {
-      for {set code 0} {$code < 16} {incr code} {
-        set orientations {}
-        set flips 0
-        for {set index 0} {$index < 4} {incr index} {
-          if {($code >> $index) & 1} {
-            lappend orientations [flipped $base]
-            incr flips
-          } else {
-            lappend orientations $base
-          }
-        }
-        lappend found [list $orientations $lanes [gap_needs $block $stack $orientations $lanes] $flips]
-      }
-    }
-    return $found
-  }
-
-  # The arrangement of each stack. The least stack height over both stacks'
-  # arrangements sets the core height. Within it each stack takes the
-  # arrangement with the fewest nets in its two die-edge gaps, which reach
-  # the core only through a leg (route-18: the C macros beside them carried
-  # half the overflow), then the smaller of those two gaps' nets, then the
-  # fewer flips.
-  proc stack_choice {block stack} {
     variable found_orientations
     if {[dict exists $found_orientations $block $stack]} {
       return [dict get $found_orientations $block $stack]
     }
-    set all [dict create]
-    set least 0.0
-    foreach side {west east} {
-      dict set all $side [arrangements $block $side]
-      set lowest ""
-      foreach arrangement [dict get $all $side] {
-        set needed [lindex [layout $block $side [lindex $arrangement 2]] 1]
-        if {$lowest eq "" || $needed < $lowest} {
-          set lowest $needed
+    set slots [set ${stack}_stack]
+    set base [stack_base [[slot_instance $block [lindex $slots 0]] getMaster] $stack]
+    set best ""
+    for {set code 0} {$code < 16} {incr code} {
+      set orientations {}
+      set flips 0
+      for {set index 0} {$index < 4} {incr index} {
+        if {($code >> $index) & 1} {
+          lappend orientations [flipped $base]
+          incr flips
+        } else {
+          lappend orientations $base
         }
       }
-      set least [expr {max($least, $lowest)}]
-    }
-    set height [snap_up $least $::tsi::row_height]
-    foreach side {west east} {
-      set best ""
-      foreach arrangement [dict get $all $side] {
-        lassign $arrangement orientations lanes needs flips
-        if {[lindex [layout $block $side $needs] 1] > $height + 1e-6} continue
-        set south [lindex $needs 0 0]
-        set north [lindex $needs 4 0]
-        set key [list [expr {$south + $north}] [expr {max($south, $north)}] $flips]
-        if {$best eq "" || [key_less $key [lindex $best 0]]} {
-          set best [list $key $orientations $lanes]
-        }
+      set height [total_height [gap_needs $block $stack $orientations]]
+      set key [list [format %.3f $height] $flips]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] - 1e-6 ||
+          (abs([lindex $key 0] - [lindex $best 0]) < 1e-6 && $flips < [lindex $best 1])} {
+        set best [list {*}$key $orientations]
       }
-      dict set found_orientations $block $side [lrange $best 1 2]
     }
-    return [dict get $found_orientations $block $stack]
-  }
-
-  # lexical order of two lists of numbers
-  proc key_less {a b} {
-    foreach x $a y $b {
-      if {$x < $y} { return 1 }
-      if {$x > $y} { return 0 }
-    }
-    return 0
-  }
-
-  proc stack_orientations {block stack} {
-    return [lindex [stack_choice $block $stack] 0]
-  }
-
-  proc stack_lanes {block stack} {
-    return [lindex [stack_choice $block $stack] 1]
+    dict set found_orientations $block $stack [lindex $best 2]
+    return [lindex $best 2]
   }
 
   # Height in um of the strip between a centre macro and the die edge: the
@@ -435,13 +382,10 @@ namespace eval tsi {
   # needs less shares the spare out in whole rows among its gaps, the middle
   # gap first, so that every macro stays on the row grid.
   proc stack_layout {block stack {core_height ""}} {
-    return [layout $block $stack [gap_needs $block $stack [stack_orientations $block $stack]] $core_height]
-  }
-
-  proc layout {block stack needs {core_height ""}} {
     variable halo
     variable row_height
     set slots [set ::tsi::${stack}_stack]
+    set needs [gap_needs $block $stack [stack_orientations $block $stack]]
     set micron [$block getDbUnitsPerMicron]
     set extra {0 0 0 0 0}
     for {set pass 0} {$pass < 2} {incr pass} {

@@ -55,7 +55,6 @@ foreach stack {west east} {
   set orientations [tsi::stack_orientations $block $stack]
   set needs [tsi::gap_needs $block $stack $orientations]
   lappend figures "$stack stack orientations" $orientations
-  lappend figures "$stack lane gaps" [tsi::stack_lanes $block $stack]
   lappend figures "$stack gap nets" [lmap need $needs {lindex $need 0}]
   lappend figures "$stack gap rows um" [lmap need $needs {format %.2f [lindex $need 1]}]
   lappend figures "$stack gap heights um" [lmap need $needs {format %.2f [lindex $need 2]}]

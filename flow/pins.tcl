@@ -50,7 +50,7 @@ proc gap_rows {stack gap} {
 # north die edge.
 foreach stack {west east} prefix {ig eg} {
   for {set lane 0} {$lane < 4} {incr lane} {
-    set gap [lindex [tsi::stack_lanes $block $stack] $lane]
+    set gap [lindex $tsi::lane_gaps $lane]
     lassign [gap_rows $stack $gap] south north
     set names [tsi::ports $block ${prefix}${lane}_*]
     if {([llength $names] - 1) * $tsi::lane_pin_pitch > $north - $south} {

@@ -210,7 +210,6 @@ repair_design_helper
 repair_timing_helper
 
 # legalize the repair
-source [file join $::env(TSI_FLOW) gap_clear.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -523,14 +523,13 @@ verdict "capture registers" [expr {$captures > 0 && !$far}] \
 
 # lane pins
 # Each lane's pins stand on its stack's die edge, inside the rows of the
-# gap that the stack's arrangement gives the lane, and the lanes follow from south to
+# gap that lane_gaps gives the lane, and the lanes follow from south to
 # north.
 foreach kind {ig eg} stack {west east} label {ingress egress} {
-  set lanes [tsi::stack_lanes $block $stack]
   set wrong {}
   set spans {}
   foreach lane {0 1 2 3} {
-    set gap [lindex $lanes $lane]
+    set gap [lindex $tsi::lane_gaps $lane]
     lassign [dict get $gap_rows $stack $gap] - low - high
     set ys {}
     foreach name [tsi::ports $block ${kind}${lane}_*] {
@@ -543,7 +542,7 @@ foreach kind {ig eg} stack {west east} label {ingress egress} {
     lappend spans [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   }
   verdict "$label pins" [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "every lane on the $stack edge inside the rows of its gap ($lanes)"}]
+    [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "every lane on the $stack edge inside the rows of its gap ($tsi::lane_gaps)"}]
   set order {}
   set layout {}
   for {set lane 0} {$lane < 4} {incr lane} {
