@@ -279,7 +279,7 @@ demand. Each case is covered by a testbench run
      - The south pins enter in two groups through the two channels that
        hold a D port 0 edge, whose ``dout0`` is unused, and each channel's
        width counts its pins, its share of the south pins and one row of
-       capture registers (Specification, Channels).
+       capture registers (the band floorplan of release 1.2).
      - floorplan check (pin sides, channel widths against their derived
        widths); global route overflow of the band, runs congestion-05 and
        route-07
@@ -357,6 +357,53 @@ demand. Each case is covered by a testbench run
        Outline).
      - the floorplan check (utilization, channel widths against their
        derived widths); the grid check on the north row
+   * - R14 The lane registers do not fit in the stacks' gaps at release
+       1.2's height
+     - Egress lane 0 has 25 first registers within 30 um of pins two
+       tracks apart, two to a row, so 13 rows (35.4 um) beside the halo.
+       Its gap's share of 210.6 um by tracks is 39.7 um, 10 rows after the
+       halo, so five registers fail the floorplan check.
+     - high
+     - A gap takes the larger of its track height and its register-row
+       height, the east stack sets the core height and the 46% rule the
+       width, with the ratio at least 1.2 (Specification, Outline; Gaps and
+       strips).
+     - floorplan check (gap heights and rows against their derived values,
+       port registers within 30 um, ratio, utilization): route-16, core
+       2,300.00 x 1,912.16 um, ratio 1.203, 198 of 198 port registers
+       within 30 um, all 92 verdicts pass
+   * - R15 The longest full-cycle wires are still about 3.5 mm
+     - D0's ``dout1`` capture registers to lane 3's output registers 2.7
+       to 3.8 mm, C3's capture registers to D0's port 1 address 2.0 to
+       2.9 mm, S1's die-edge capture registers to lane 0 2.3 to 3.2 mm.
+     - medium
+     - The lengths are stated, and the classes are judged after the tree
+       against the band's least slacks (+1.50 ns D capture, +1.39 ns S
+       capture).
+     - ``make long-paths`` on route-16's database after the tree: D capture
+       to the egress registers +1.512 ns, S capture +1.929 ns, C capture to
+       the addresses +3.874 ns or more (runs route-16)
+   * - R16 The ECO's moved wires have no tracks in the lane 2 and 3 gaps
+     - In ``tsi_eco`` lane 3's frozen register gets a new wire about
+       700 um west along its own gap to the north-east leg while the base's
+       nets stay, and the macros and outline are frozen in the ECO.
+     - medium
+     - The 25 moved nets of lane 2 and of lane 3 are counted in the base's
+       demand of their gaps (Specification, Gaps and strips).
+     - floorplan check on the derived gap heights (east gaps 3 and 4 carry
+       167 and 132 nets in route-16); the ECO's global route on the ring
+       base is not yet run
+   * - R17 One met4 pitch cannot reach both legs on a side
+     - The legs on one side stand about 800 um apart, so a single pitch of
+       470 um leaves one leg's rows without a strap, and the
+       unconnected-supply check fails.
+     - low
+     - Each leg column gets its own met4 pair through both legs on its side
+       and the core, and the core's pairs between them stand at most 470 um
+       apart (Specification, Power grid).
+     - the grid hook's checks and the flow's unconnected-supply check in
+       CI (route-16: five pairs, 400.2 um apart at most); static IR drop
+       of the ring is not yet run
    * - T1 A change forced at a boundary is hidden from the strobe that
        should apply it
      - A change armed at one boundary is still armed at the next. Its
@@ -431,6 +478,16 @@ Found sound in the review of the band floorplan: the band's size (about
 445 um and 1.07 mm2 at a 1.3 ratio), the ECO's 7.0 ns outputs with the lane
 2 and 3 registers in the band, the 6.4 ns inputs and the strips along the
 die edges.
+
+Cases R14 to R17 come from one pass over the fourth revision, the ring
+floorplan, across ordinary operation, limits and mode changes, and
+budgets. It found sound the horizontal capacity of a gap (2.94 tracks per
+um), the stacks' track demand, the core and leg sizes and their density at
+46%, the farthest clock pin (about 2.1 mm from the root), the supply
+hookup of the unturned macros, the side of the port 1 control pins in R0
+and MY, the pins per gap and leg, the capture rows and the ECO's budgets.
+It did not check IR drop, skew, SRAM capture hold, scan, the S strips'
+height or logic behaviour.
 
 Cases R9 to R13 come from the review of the third revision, which rebuilds
 the pending table and the power grid for wiring. Cases T1 to T5 come from

@@ -618,7 +618,7 @@ The data flow crosses the core region once, from the ingress pins and the D
 stack at the west to the C stack and the egress pins at the east. The core
 region is not fenced. Its row of the table shows where the placer is
 expected to put the logic by its connections, and only the capture and port
-registers are placed by script (below).
+registers and the gap buffers are placed by script (below).
 
 The spaces between the macros and the core edges have their own names in
 this document.
@@ -790,31 +790,50 @@ Rows with taps fill the core and stop at the 10 um halo of every macro, so
 the vertical strips have no rows. Each macro and its halo is also a
 placement blockage, since global placement reads blockages rather than
 rows. Each of the ten gaps and the two S strips carries a partial blockage
-of 30% density during global placement, so that it keeps room for its
-capture registers, address buffers and lane registers but does not fill
-with the tables, whose wires would take the tracks that the macro pins
-need. The legs and the core region stay open. The partial blockages are
-removed after global placement, because legalization would take them as
-hard blockages.
+that leaves 1% of its area to global placement, and its capture and lane
+registers are locked in it beforehand (below). Logic that global placement
+puts in a gap is wired to other gaps straight over the macros between them,
+because the placer's wirelength does not see that the macros block met1 to
+met4 (runs route-17 and route-18). The legs and the core region stay open.
+The partial blockages are removed after global placement, because
+legalization would take them as hard blockages.
 
-After global placement every register that captures an SRAM read, directly
-or behind the one forwarding gate that feeds it alone, is moved with that
-gate beside its ``dout`` pin, just outside the halo. Each capture register
-must stand within 150 um of its pin, which keeps the pin's load under the
-27.56 fF limit of the macro's Liberty view (an estimate, since the view is
-typical only): 0.172 fF/um of met1 and 1.7 fF for the flip-flop's input.
-Every register that a data port drives, or that drives a data port, through
-buffers only, is moved to the core edge beside its pin, 2 um inside it.
+Every register that captures an SRAM read, directly or behind the one
+forwarding gate that feeds it alone, stands with that gate beside its
+``dout`` pin, just outside the halo. Each capture register must stand
+within 150 um of its pin, which keeps the pin's load under the 27.56 fF
+limit of the macro's Liberty view (an estimate, since the view is typical
+only): 0.172 fF/um of met1 and 1.7 fF for the flip-flop's input. Every
+register that a data port drives, or that drives a data port, through
+buffers only, stands at the core edge beside its pin, 2 um inside it.
 Clock, reset and scan ports are left out. The floorplan check holds the
 ingress, egress and frame-marker registers within 30 um of their pins.
-Detailed placement legalizes both kinds.
 
-The output registers of egress lanes 2 and 3 therefore stand at the east
-die edge in gaps 3 and 4 of the east stack in both revisions, and the
-ingress input registers at the west pins. The ECO revision moves lanes 2 and
-3 to the north edge with the clock tree frozen. Their new wires run west
-along those two gaps to the north-east leg and north through it to the
-pins, and their length is to be measured on the ring's routed database
+These registers, with their forwarding gates and any buffers between a port
+and its registers, are moved to their places before global placement and
+locked there (559 cells in run route-18). Moved only after global
+placement, they had left each lane's logic spread over several gaps, with
+its nets across the macros between them, because the placer had not seen
+where they would stand (run route-16). The lock is released after global
+placement, the registers are moved to their places again, and detailed
+placement legalizes both kinds.
+
+After global placement and the scan stitch, a net with pins in two or more
+gaps gets a buffer at the mouth of each gap whose sinks it reaches, other
+than its driver's gap and a gap that holds one of its output ports, and
+that buffer drives the sinks in its gap (155 buffers on 137 nets in run
+route-18). Clock and supply nets are left out. The mouth of a gap is its
+end on the core side of the stack, a micron outside the halo, at the gap's
+mid-height. Without the buffer the net's Steiner tree runs north-south over
+the macros between its gaps, and with it the trunk runs through the core
+region or a leg.
+
+The output registers of egress lanes 2 and 3 stand at the east die edge in
+gaps 3 and 4 of the east stack in both revisions, and the ingress input
+registers at the west pins. The ECO revision moves lanes 2 and 3 to the
+north edge with the clock tree frozen. Their new wires run west along those
+two gaps to the north-east leg and north through it to the pins, and their
+length is to be measured on the ring's routed database
 (Integration notes, ECO revision).
 
 Signals route on met1 to met4. The macros obstruct met1 to met4 over their
@@ -1352,7 +1371,7 @@ A rail is therefore tied at most 400.20 um apart, for which the bound gives
 outside the stack's pair. Such a dead end of length L drops as much as the
 middle of a span 2L long, and at 705 um the bound gives 53.7 mV, twice what
 is left for it. The bound takes the band's densest current along the whole
-rail. The gaps are held to 30% density in global placement and hold mainly
+rail. The gaps are blocked but for 1% in global placement and hold mainly
 capture, address and lane registers, and the dead end stays within 27.1 mV
 up to 1.28 uA/um, half that current. The IR analysis of the ring's routed
 database decides whether it does.

@@ -64,3 +64,7 @@ route-15,06da316,detailed route,,,,17787,47665,,release 1.2 base in signoff-09; 
 signoff-09,f77fdac,sign-off,-4.80,,-0.637,17787,19247,725827,release 1.2: flow from a clean checkout of 06da316 with --record; sign-off items again at f77fdac after the feed points were regenerated; tsi SIGNOFF OPEN 23 pass with record; IR 1.477% VDD 1.465% VSS; clk 5.183/1.613 ns at ss after routing; SRAM hold 64 of 64
 eco-07,f77fdac,eco,-4.81,,-0.636,,20520,726883,in signoff-09; 163 instances (0.24%); moved lanes +0.341 ns in the ECO's timing; tsi_eco SIGNOFF OPEN 24 pass with record
 signoff-10,f77fdac,sign-off,-4.80,,-0.637,17787,19247,725827,release 1.2 own make signoff from a clean checkout; same layout and verdicts as signoff-09; tsi SIGNOFF OPEN 23 pass and tsi_eco SIGNOFF OPEN 24 pass with record
+route-16,fa16ddd,global route,0.429,,0.040,7005,,,ring floorplan: core 2300.00 x 1912.16 um ratio 1.203 die 4444222 um2; placed wirelength 2846 mm (route-11 3208); overflow 17787 to 7005 with 91% vertical over the C stack; slack after the tree at placement parasitics; trunk rule held back
+route-17,fa16ddd + registers locked,global route,,,,8583,,,attempt 1: port and capture registers locked at their pins through global placement; logic drawn into the gaps; overflow 7005 to 8583
+route-18,76cecc7,global route,0.043,,0.031,3851,,,attempt 2: gaps blocked but for 1% through global placement and 155 buffers at the gaps' mouths; vertical overflow over the macros 5104 to 1762; release 1.3's flow
+route-19,3e5ae1b,global route,-0.006,,0.049,5175,,,attempt 3: arrangement for the fewest die-edge gap nets and bridging cells moved to the gaps' mouths; gap 2 overflows with capture outputs the gap demand does not count; reverted
