@@ -380,9 +380,10 @@ demand. Each case is covered by a testbench run
      - The lengths are stated, and the classes are judged after the tree
        against the band's least slacks (+1.50 ns D capture, +1.39 ns S
        capture).
-     - ``make long-paths`` on route-16's database after the tree: D capture
-       to the egress registers +1.512 ns, S capture +1.929 ns, C capture to
-       the addresses +3.874 ns or more (runs route-16)
+     - ``make long-paths`` on the database after the tree: D capture to the
+       egress registers +1.512 ns, S capture +1.929 ns, C capture to the
+       addresses +3.874 ns or more (route-16); on route-18, release 1.3's
+       flow, +0.043, +0.096 and +3.111 ns, all still at least 0
    * - R16 The ECO's moved wires have no tracks in the lane 2 and 3 gaps
      - In ``tsi_eco`` lane 3's frozen register gets a new wire about
        700 um west along its own gap to the north-east leg while the base's

@@ -71,6 +71,22 @@ macro, nets):
   die-edge gaps 0 and 4, which reach the core only through the south-east
   and north-east legs.
 
+Full-cycle wires after the tree (``make long-paths`` on this run's
+``4_cts.odb``), against route-16 and signoff-09::
+
+   class                               route-18   route-16   signoff-09
+   C capture to D port 1 address        +7.005     +5.440     +5.180
+   C capture to S port 1 address        +5.383     +5.845     +5.252
+   C capture to S port 0 address        +3.111     +3.874     +3.267
+   D capture to egress registers        +0.043     +1.512     +1.499
+   S capture to egress registers        +0.096     +1.929     +1.386
+   S port 0 read to its capture         +4.235     +4.176     +4.360
+
+Every class still meets timing, but the D and S captures to the egress
+registers lose about 1.4 and 1.8 ns against route-16: both end at
+``u_pipe/eg_data[27]``, a lane 3 output register in gap 4, whose paths
+now pass the gap's mouth buffer and the north-east leg.
+
 Run route-19 (attempt 3) moves such bridging cells to their gaps' mouths
 and chooses each stack's flips and lane gaps for the fewest nets in the
 die-edge gaps.
