@@ -173,6 +173,14 @@ foreach pin [concat [get_fanin -to $outputs -flat] [get_fanout -from $inputs -fl
     dict set free_nets [$net getName] 1
   }
 }
+# The moved inputs' own nets, from the pin to its buffer, stay held: hold
+# repair on the ring's base tried to buffer at the port itself and stopped
+# (RSZ-3009 on eg3_strobe).
+foreach port $inputs {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  dict unset free_nets [$net getName]
+}
+
 # every cell on a free net, so that the repair can buffer in front of it
 dict for {name value} $free_nets {
   foreach iterm [[$block findNet $name] getITerms] {

@@ -3,33 +3,21 @@ tsi,bench_channels_per_frame,4096
 tsi,bench_strobe_latency_cycles,6
 tsi,bench_sustained_end_ns,718417
 tsi,bench_sustained_start_ns,317700
-tsi,cell_area_um2,725827
-tsi,core_area_um2,4.39693e+06
-tsi,die_area_um2,4.44326e+06
+tsi,cell_area_um2,721640
+tsi,core_area_um2,4.39797e+06
+tsi,die_area_um2,4.44422e+06
 tsi,excepted_endpoints,5281
 tsi,exceptions,17
-tsi,hold_slack_ns,-0.636528
+tsi,hold_slack_ns,-1.76335
 tsi,max_delays_ns,52.86
 tsi,period_ns,12.86
-tsi,power_mw,135.303
-tsi,setup_slack_ns,-4.79569
+tsi,power_mw,130.52
+tsi,setup_slack_ns,-5.33881
 tsi,synth_cells,60162
 tsi,timed_endpoints,65422
-tsi,wire_length_um,4.67043e+06
+tsi,wire_length_um,4.13711e+06
 tsi_eco,bench_channels_per_frame,4096
 tsi_eco,bench_strobe_latency_cycles,6
 tsi_eco,bench_sustained_end_ns,718417
 tsi_eco,bench_sustained_start_ns,317700
-tsi_eco,cell_area_um2,726883
-tsi_eco,core_area_um2,4.39693e+06
-tsi_eco,die_area_um2,4.44326e+06
-tsi_eco,excepted_endpoints,5281
-tsi_eco,exceptions,17
-tsi_eco,hold_slack_ns,-0.636481
-tsi_eco,max_delays_ns,52.86
-tsi_eco,period_ns,12.86
-tsi_eco,power_mw,136.133
-tsi_eco,setup_slack_ns,-4.81457
 tsi_eco,synth_cells,60162
-tsi_eco,timed_endpoints,65422
-tsi_eco,wire_length_um,4.75685e+06
