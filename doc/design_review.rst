@@ -332,7 +332,9 @@ demand. Each case is covered by a testbench run
        the rule off the congested clock nets round by round (GRT-0273;
        grid-01 was stopped after two hours), so the flow holds the rule back
        on a congested route and overflow is read without it (route-11,
-       route-14)
+       route-14); in the ring the same held with 3,851 overflow, 28 of 406
+       nets in 18 rounds over 80 minutes before the run was stopped
+       (route-18r)
    * - R12 A management reset does not abort a command the core has taken
      - ``mrst_n`` falls while a register read waits up to a frame for the
        lookup, or a ``CONNECT`` waits on a full table; after release a new

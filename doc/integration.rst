@@ -227,7 +227,11 @@ pin. The output registers of lanes 2 and 3 are placed beside their east
 pins, at the east die edge in the two northern gaps of the east stack, in
 both revisions, and the ingress input registers at the west pins. The moved
 wires run west along those gaps to the north-east leg and north through it
-to the pins. Their length is to be measured on the ring's routed database.
+to the pins. In the ECO of release 1.3 (eco-08) the moved pins stand 256 to
+1,266 um from their registers by Manhattan distance, 773 um at the median,
+against about 0.7 to 0.9 mm in the band. After routing, the moved outputs
+miss their 7.0 ns budget by up to 1.23 ns (``eg3_valid``), in the ECO's own
+timing.
 
 The macros, the outline, the clock tree and all other pins are frozen, and
 at most 3% of instances are added, resized or moved. There is no RTL change.

@@ -127,3 +127,13 @@ placement parasitics: worst slack +0.43 ns.
 
 Not checked on this run: timing after global route, hold, the IR drop of
 the ring's grid, and detailed routing.
+
+route-16r: the same route with the trunk rule
+---------------------------------------------
+
+The global route of this run's ``4_cts.odb`` ran again with
+``TSI_CLOCK_RULE=1`` (the rule on 533 trunk and tap nets). Global route
+took the rule off 16 of them round by round (GRT-0273, the first
+``clknet_trunk_east_south_1``, ``clknet_trunk_east_south_2`` and
+``clknet_trunk_east_north_1``) and restarted its iterations each time; it
+was stopped after 45 minutes without a result. Review case R11 stays open.

@@ -90,3 +90,18 @@ now pass the gap's mouth buffer and the north-east leg.
 Run route-19 (attempt 3) moves such bridging cells to their gaps' mouths
 and chooses each stack's flips and lane gaps for the fewest nets in the
 die-edge gaps.
+
+route-18r: the same route with the trunk rule
+---------------------------------------------
+
+Review case R11 asks for the overflow to be judged with the clock trunk
+and taps on their routing rule. The global route of this run's
+``4_cts.odb`` ran again with ``TSI_CLOCK_RULE=1`` (4 threads), which puts
+the rule on 406 trunk and tap nets. Global route met overflow, took the
+rule off the congested clock nets a few at a time and started its
+iterations again each time (GRT-0273): 28 nets in 18 rounds over 80
+minutes, among them ``clknet_trunk_east_north_1``, ``clknet_gate_20`` and
+``clknet_trunk_east_north_2``. It was stopped without a result, as grid-01
+was on the band, so the overflow of release 1.3 is read without the rule
+and R11 stays open. The same run on route-16 (route-16r) took the rule off
+16 nets in 45 minutes and was stopped too.
