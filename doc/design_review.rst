@@ -394,8 +394,10 @@ demand. Each case is covered by a testbench run
      - The 25 moved nets of lane 2 and of lane 3 are counted in the base's
        demand of their gaps (Specification, Gaps and strips).
      - floorplan check on the derived gap heights (east gaps 3 and 4 carry
-       167 and 132 nets in route-16); the ECO's global route on the ring
-       base is not yet run
+       167 and 132 nets in route-16); open: the ECO on release 1.3's base
+       (eco-08) routes its moved wires along those gaps while the base's
+       route overflows there, and its moved outputs miss their budget by
+       up to 2.41 ns at ss
    * - R17 One met4 pitch cannot reach both legs on a side
      - The legs on one side stand about 800 um apart, so a single pitch of
        470 um leaves one leg's rows without a strap, and the

@@ -68,3 +68,5 @@ route-16,fa16ddd,global route,0.429,,0.040,7005,,,ring floorplan: core 2300.00 x
 route-17,fa16ddd + registers locked,global route,,,,8583,,,attempt 1: port and capture registers locked at their pins through global placement; logic drawn into the gaps; overflow 7005 to 8583
 route-18,76cecc7,global route,0.043,,0.031,3851,,,attempt 2: gaps blocked but for 1% through global placement and 155 buffers at the gaps' mouths; vertical overflow over the macros 5104 to 1762; release 1.3's flow
 route-19,3e5ae1b,global route,-0.006,,0.049,5175,,,attempt 3: arrangement for the fewest die-edge gap nets and bridging cells moved to the gaps' mouths; gap 2 overflows with capture outputs the gap demand does not count; reverted
+signoff-11,6dd4f2a,sign-off,-5.34,,-1.763,3851,8165,721640,release 1.3 (ring): flow from a clean checkout of 76cecc7 (route-18's) with --record; ECO fix and records at 6bf3b87 (second pass with --record); third pass at 6dd4f2a; tsi SIGNOFF OPEN 22 pass; IR 0.573% VDD 0.754% VSS; clk 5.376/2.679 ns at ss after routing; SRAM hold 62 of 64; detailed route 2 iterations 26658 in 919 s
+eco-08,6bf3b87,eco,-5.35,,-1.764,,9799,,in signoff-11; 190 instances (0.28%); moved pins in the north-east leg 256 to 1266 um from their registers; moved outputs -2.41 ns at ss against their 7.0 ns budget; tsi_eco SIGNOFF OPEN 23 pass
