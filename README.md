@@ -25,7 +25,12 @@ records were committed and `make signoff SIGNOFF_FLAGS=--record` ran again
 in that checkout at 6bf3b87, which rebuilt no flow stage and ran the ECO.
 `make signoff` then ran a third time at 6dd4f2a, which changes only
 signoff/pending, runs/signoff.csv and documents, and gave the verdicts below
-with `record` passing for both revisions (runs/signoff-11.rst).
+with `record` passing for both revisions (runs/signoff-11.rst). The ring is
+released rather than the band because on the same netlist its global route
+overflows by about a fifth of release 1.2's (3,851 against 17,787), and its
+detailed-route violations, DRC markers and SRAM-edge faults are about half;
+its timing and clock misses are larger than the band's (setup -5.34 ns
+against -4.80 ns, clk skew 2.68 ns against 1.61 ns), and both are listed.
 
 In the ring the macros stand unturned around a square logic region: D0 to D3
 stacked on the west edge beside the ingress pins, C0 to C3 on the east edge
@@ -295,6 +300,6 @@ Icarus Verilog and KLayout.
 | `make place-timing`, `picture`, `routed-picture` | slow-corner paths of the placed database, and the placement and routed pictures |
 
 `make ci` took 9 minutes from a clean clone of f97bd91 with an empty HOME
-(4 passed, 0 failed); the commit after it changes this file only. Build
+(4 passed, 0 failed); the commits after it change this file only. Build
 results go to `build/`. Figures in this file come from the runs named in
 `runs/`.
