@@ -81,11 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSI_FLOW)/post_cts.tcl
 export TSI_SDC_FILE = $(TSI_FLOW)/tsi_flow.sdc
 # routing
-# TSI_CONGESTED_ROUTE holds global route to what an overflowing route
-# allows, and is set to 0 once global route ends without overflow. At 0
-# global route stops on any overflow and the clock trunk and tap nets take
-# their routing rule and are routed first.
-export TSI_CONGESTED_ROUTE = 1
+# TSI_CONGESTED_ROUTE lets global route keep an overflowing result for
+# detailed route. At 0 global route, the hook's routes and the repair
+# stage's incremental route stop on any overflow.
+export TSI_CONGESTED_ROUTE = 0
 # TSI_MACRO_OVERFLOW is 1 while overflowing gcells lie over the macros. At
 # 0, on either route, antennas are repaired after global and detailed route,
 # detailed route runs until it converges, and the routed database is
@@ -110,9 +109,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TSI_FLOW)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export TSI_ANTENNA_ROUNDS = 5
-# The trunk and tap rule of flow/clock_routing.tcl is set before this route,
-# so that its overflow counts their width.
-export TSI_CLOCK_RULE ?= 1
+# TSI_CLOCK_RULE sets the trunk and tap rule of flow/clock_routing.tcl
+# before this route, so that its overflow counts their width, and routes
+# those nets first. It is held at 0 and review case R11 stays open. With the
+# rule global route takes it off congested clock nets a round at a time and
+# starts its iterations again (GRT-0273, 104 of 548 nets in eight rounds
+# over two hours in grid-01), and on route-24's placement, which routes
+# without overflow, the reroute after the first antenna diodes stopped on a
+# net that kept the rule (GRT-0183).
+export TSI_CLOCK_RULE ?= 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 ifeq ($(TSI_MACRO_OVERFLOW),1)
 # On a route that overflows over the macros the reroute after the diodes
@@ -121,13 +126,6 @@ ifeq ($(TSI_MACRO_OVERFLOW),1)
 export TSI_ANTENNA_ROUNDS = 0
 endif
 ifeq ($(TSI_CONGESTED_ROUTE),1)
-# While the route overflows, global route takes the trunk rule off the
-# congested clock nets a round at a time and starts its iterations again
-# (GRT-0273): in grid-01 it took it off 104 of the 548 nets in eight rounds
-# over two hours and was stopped. On such a route the rule is held back, and
-# review case R11 stays open.
-export TSI_CLOCK_RULE = 0
-# Global route keeps its congested result for detailed route (route-05).
 export GLOBAL_ROUTE_ARGS += -allow_congestion
 endif
 # Timing is repaired once, on the routed database.

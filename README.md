@@ -320,7 +320,8 @@ Open, each with its figure in `signoff/pending`:
 - The routing stages after global route (antenna repair with diodes,
   detailed route to convergence, the repair stage on the routed database)
   now run whenever no overflow lies over a macro (TSI_MACRO_OVERFLOW); the
-  trunk rule stays behind TSI_CONGESTED_ROUTE (R11). The repair stage and
+  trunk rule stays held back by TSI_CLOCK_RULE (R11), and global route
+  stops on any overflow (TSI_CONGESTED_ROUTE = 0). The repair stage and
   the stages after it have not finished on the fifth revision.
 - The ECO on the fifth revision: eco/eco.tcl now moves the 50 port
   registers of lanes 2 and 3 beside their new pins (eco-09). Tried on
