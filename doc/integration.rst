@@ -126,11 +126,11 @@ The framer and mapper trees are balanced against the insertion delay of
 register or macro clock pin. The figure to balance against is the one that
 ``make clock-report`` gives on the release database with its extracted
 parasitics, at the slow and fast corners. Both revisions have the same clock
-buffers, so one figure serves both. The release database (run signoff-05)
-gives 7.39 ns at ss and 2.53 ns at ff, with 4.21 ns of skew at ss, against
-3.53 ns and 0.66 ns before routing. They are over the 3.5 ns and 0.6 ns
-limits because that layout does not route cleanly (the profiles' clock-gate
-leaves detour through the overfull centre of that floorplan), so they serve
+buffers, so one figure serves both. The database of release 1.3 (run
+signoff-11) gives 5.376 ns at ss and 2.022 ns at ff, with 2.679 ns of skew
+at ss and 0.984 ns at ff. They are over the 3.5 ns and 0.6 ns limits because
+that layout does not route cleanly and its tree reaches the die-edge gaps of
+the east stack last (latest at ``u_c0/u_macro/clk0``), so they serve
 integration trials only.
 
 Port timing
@@ -323,26 +323,39 @@ The management block has these duties.
   Frames and pages).
 - After ``rst_n`` the lane modes, the tributary table and every connection
   are written again once ``cfg_in_ready`` rises.
-- After ``mrst_n`` any connection whose command was in flight is read back
-  with ``CM_READ``, because that command may have been executed.
+- After ``mrst_n`` a command that was in flight is sent again, since it may
+  have run and a ``CM_READ`` shows a change only once it is in the
+  connection memory. A ``CONNECT`` sent twice replaces its staged change or
+  applies the same entry again.
 
 Power
 -----
 
 The block's grid is fed at the ends of its met5 straps on the west and east
-edges, and is the same in both revisions. The horizontal met5 straps cross
-the whole die in pairs, a ``VDD`` and a ``VSS`` strap 3.4 um apart every
-27.2 um, and the pairs over the north row have their own offset, so each
-rail has a strap every 27.2 um, except one step of 13.6 to 40.8 um in the
-band where the two sets meet (14.28 um, and 70 straps of each rail, on the
-die of grid-01). In the LEF each strap, 1.6 um wide, is
-a shape of its rail's pin. The chip grid must connect to both ends of every strap. The feed points
+edges, and is the same in both revisions. One set of horizontal met5
+straps, 1.6 um wide, crosses the whole die, macros included. ``VDD`` and
+``VSS`` straps alternate 13.6 um apart, so each rail has a strap every
+27.2 um, 71 of ``VDD`` and 70 of ``VSS`` on the present floorplan (run
+grid-02). Vertical met4 straps 1.42 um wide stand in ``VDD`` and ``VSS``
+pairs, one pair in each stack column, one in the column of the west legs
+and one in that of the east legs, and one more in the core region between
+them, at most 470 um apart. They are tied to the
+met1 rails of the rows and to the met5 straps. Each SRAM's met4 supply bars
+are tied to the met5 straps of their net where these cross them. The block
+has no macro rings. In the LEF each met5 strap is a shape of its rail's pin.
+The chip grid must connect to both ends of every strap, 142 feed points on
+``VDD`` and 140 on ``VSS``. The feed points
 are listed for sign-off by ``make power-sources`` from the floorplan. The
-block's static IR drop limit of 3% per rail (48 mV at 1.60 V) is measured
-from those points, so the chip grid's own drop up to them is budgeted at the
-chip level. The IR analysis assumes 4 mW for each of the ten SRAMs, and the
-standard-cell power comes from the activity of the workload run, recorded
-in runs/. Signals use met1 to met4 and met5 carries power only.
+block's static IR drop limit of 3% per rail (54 mV at 1.80 V, the typical
+corner at which sign-off measures it) is measured from those points, so the
+chip grid's own drop up to them is budgeted at the chip level. The IR
+analysis assumes 4 mW for each of the ten SRAMs, and the standard-cell
+power comes from the activity of the workload run, recorded in runs/.
+Release 1.3, on the same grid and feed points, gives 0.573% (10.3 mV) on
+``VDD`` and 0.754% (13.6 mV) on ``VSS`` (run signoff-11). Its gaps and core
+width differ a little from the present floorplan's, and no IR analysis of
+the present floorplan has been run, since none of its layouts has been
+finished. Signals use met1 to met4 and met5 carries power only.
 
 Hand-off views
 --------------
@@ -416,6 +429,10 @@ register clock pin near the mean clock arrival (``-reference_pin``), which
 exists only in the netlist, so they serve flat timing with the revision's
 netlist and SPEF. With the Liberty model the top level applies its own budgets.
 
-The views of both revisions were built by ``make signoff`` from a clean
-checkout (run signoff-05, release 1.0). Their routing is not clean (runs/,
-route-06), so both sets serve integration trials only.
+The released views are those of release 1.3, built by ``make signoff`` in
+run signoff-11, the base's from a clean checkout and the ECO's (eco-08) on
+that base. Their routing is not clean. Global route overflows, detailed
+route was stopped after two iterations and antenna repair was not run, so
+sign-off reads 15,844 routing violations, 8,165 DRC markers and 713 nets
+over the antenna ratio in the base, and 16,703, 9,799 and 737 in the ECO.
+Both sets serve integration trials only.

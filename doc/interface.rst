@@ -209,7 +209,9 @@ Ingress
 
 A framer presents a byte with ``ig<k>_valid`` high for one cycle, at most once
 in any 8 cycles on each lane. The byte is stored unchanged in the data buffer.
-Robbed bits are not cleared from it.
+Robbed bits are not cleared from it. A timeslot presented more than once in
+a frame is stored each time, strobes get the last byte, and each is a
+signaling update.
 
 Signaling is taken from the byte stream of each tributary of type SF, ESF or
 CAS and kept for each source channel as a signaling byte.
@@ -286,8 +288,10 @@ CAS tributaries in any 9,720 cycles, as a fixed per-frame schedule does. For eve
 exactly one byte on ``eg<k>_data`` with ``eg<k>_valid`` high for one cycle.
 A strobe in cycle n gives its byte in cycle n+6 when no request of another
 lane is waiting or arrives in the same cycle. With several lanes strobing in one cycle, the lanes are served in
-round-robin order and the last byte is on its lane in cycle n+9. Bytes of one
-lane leave in the order of their strobes.
+round-robin order and the last byte is on its lane in cycle n+9. A request
+that arrives while others wait can be served first (youngest first, round
+robin among requests of one age). Each waits at most one cycle for each
+other lane. Bytes of one lane leave in the order of their strobes.
 
 The destination channel of a strobe is ``{k, eg<k>_ts}``. Its connection entry
 gives the byte.
@@ -359,10 +363,12 @@ destination apply in the order of their commands.
 
 The response to a ``CONNECT`` is sent once the change is in the table. The
 table is searched in one ``clk`` cycle and the change is written in the
-next, so the table adds 2 ``clk`` cycles to the response while an entry is
-free. A change that replaces a staged one adds the same, or 4 cycles when a
-boundary arms the staged change during the search. With no entry free, the
-change is written at most 2 cycles after an entry is freed.
+next, so while an entry is free a ``CONNECT`` is answered 2 ``clk`` cycles
+later than a ``TRIB`` read. A change that replaces a staged one is answered
+at the same time, or 4 cycles later than a ``TRIB`` read when a boundary
+arms the staged change during the search and an entry is free. With none
+free it waits for one as a new change does. With no entry free, the change
+is written at most 2 cycles after an entry is freed.
 
 A timeslot 16 strobe of a CAS destination uses the applied entries of
 timeslots m and m+16. It does not apply a change. A destination without a
@@ -437,7 +443,9 @@ its reset input is high, and its ports accept transfers from the next cycle.
        0x80FF into both halves of every connection word and clears every
        signaling byte in 512 cycles. Strobes are served during the sweep,
        with idle bytes. A command in flight is aborted in both directions,
-       and a response being sent is cut off. Profiles are not reset.
+       and a response being sent is cut off. Profiles are not reset. The
+       data buffer is not cleared and the page order restarts, so a channel
+       without a byte since the reset can give one stored before it.
    * - ``mrst_n``
      - Clears the receiver, the transmitter and the error counters. A command
        that the core has taken is executed whole and its response is
@@ -452,7 +460,8 @@ its reset input is high, and its ports accept transfers from the next cycle.
 ``cfg_in_ready`` is low while either domain is in reset and during the sweep.
 It falls with ``mrst_n`` and at most 3 ``mclk`` cycles after ``rst_n``, since
 ``rst_n`` reaches the management domain through a synchronizer. Bytes taken
-in those cycles belong to a packet that is discarded.
+in those cycles belong to a packet that is discarded without a response, and
+that may be counted as a length or CRC error.
 No command is executed in part or twice.
 
 Configuration stream
@@ -560,19 +569,21 @@ Profile numbers run from 0 to P-1, where P is the number of profiles built
 Profiles are not reset. Software writes every profile that a tributary with
 reinsertion uses before it connects a channel with bit [14] set.
 
-Register reads are answered in a fixed time, except reads of ``PROFILE`` and
-``COND``. Such a read shares the profile lookup of the egress and waits for a
-cycle in which the egress request at the lookup uses no profile data. That is
-a cycle with no request, or with one whose ``mfp`` is none of 5, 11, 17 and
-23 (the signaling frames of SF and ESF, counted for every tributary type) and
-which is not timeslot 16 of a CAS tributary with ``mfp`` 1 to 15. Because a
-frame has at most 4,096 strobes, at least 5,624 of its 9,720 cycles qualify,
-and the wait is at most 8,192 ``clk`` cycles (Specification, Profiles). The
-word is selected two ``clk`` cycles after the read takes the lookup. The
-first byte of the response is therefore offered within one frame (9,720
-``clk`` cycles) of the last byte of the packet, provided ``cfg_out_ready``
-has not held back an earlier response. With no egress traffic the response
-comes two ``clk`` cycles later than that of a ``TRIB`` read.
+Register reads are answered in a fixed time for each register (``ID`` and
+``STATE`` two ``clk`` cycles sooner than ``LANE_MODE`` and ``TRIB``), except
+reads of ``PROFILE`` and ``COND``. Such a read shares the profile lookup of
+the egress and waits for a cycle in which the egress request at the lookup
+uses no profile data. That is a cycle with no request, or with one whose
+``mfp`` is none of 5, 11, 17 and 23 (the signaling frames of SF and ESF,
+counted for every tributary type) and which is not timeslot 16 of a CAS
+tributary with ``mfp`` 1 to 15. Because a frame has at most 4,096 strobes, at
+least 5,624 of its 9,720 cycles qualify, and the wait is at most 8,192 ``clk``
+cycles (Specification, Profiles). The word is selected two ``clk`` cycles
+after the read takes the lookup. The first byte of the response is therefore
+offered within one frame (9,720 ``clk`` cycles) of the last byte of the
+packet, provided ``cfg_out_ready`` has not held back an earlier response. With
+no egress traffic the response comes two ``clk`` cycles later than that of a
+``TRIB`` read.
 
 A ``CM_READ`` also waits in the core, for a cycle in which no egress lane
 holds a request, because it reads the connection memory on the port that

@@ -492,7 +492,8 @@ flip-flops behind its own clock gate, which opens only in the cycle of a
 ``TRIB`` write to that entry, so the flip-flops take the write data without a
 hold multiplexer. The entries keep their asynchronous reset because every
 entry reads 0 after ``rst_n``. Tributary numbers 42 to 63, which the DS1
-timeslots 1,008 to 1,023 map to, read as type none and profile 0.
+timeslots 1,008 to 1,023 map to, read as type none and profile 0 in the
+lookups, and their ``TRIB`` addresses are out of range.
 
 No unit receives the whole table. The egress pipeline reads it through ports
 inside the table, and the type is returned as the lane mode honours it.
@@ -1208,9 +1209,9 @@ and margins, Power grid.
 
 Power enters at the ends of the met5 straps on the west and east edges, as
 the chip grid will feed it, and these points are the sources of the IR
-analysis. The limit is a static drop of 3% per rail (48 mV at 1.60 V) with
-4 mW per SRAM. The design is flat, so the whole 3% is the block's own,
-measured from those sources.
+analysis. The limit is a static drop of 3% per rail (54 mV at 1.80 V, the
+typical corner) with 4 mW per SRAM. The design is flat, so the whole 3% is
+the block's own, measured from those sources.
 
 Sizes and margins
 -----------------
@@ -1719,8 +1720,8 @@ middle of a span 2L long, and at 705 um the bound gives 53.7 mV, twice what
 is left for it. The bound takes the band's densest current along the whole
 rail. The gaps are blocked but for 1% in global placement and hold mainly
 capture, address and lane registers, and the dead end stays within 27.1 mV
-up to 1.28 uA/um, half that current. The IR analysis of the ring's routed
-database decides whether it does.
+up to 1.28 uA/um, half that current. The routed ring of release 1.3 stays
+within it (figures below).
 
 The strap width is the narrowest on which the grid generator fits a via4
 cut with met5's enclosure inside the crossing, 0.8 + 2 x 0.31 = 1.42 um.
@@ -1737,10 +1738,9 @@ each net joined) in the flow's checks, and for the vias on the supply bars
 in the power sources hook. On the floorplan of route-16 that hook found
 every one of the 40 supply bars with a via4 array at half or more of the
 straps of its net across the macro, and wrote 142 feed points on VDD and
-140 on VSS. Sign-off's own check reads the routed database. No IR analysis
-of the ring has been run, since no routed database of it exists yet. The
-band of release 1.2 gave 26.6 mV (1.477%) on VDD and 26.4 mV (1.465%) on
-VSS in sign-off (signoff-09).
+140 on VSS. Sign-off's own check reads the routed database. On the ring of
+release 1.3 it gave 10.3 mV (0.573%) on VDD and 13.6 mV (0.754%) on VSS
+(signoff-11). No IR analysis of the present floorplan has been run.
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~

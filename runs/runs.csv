@@ -82,3 +82,4 @@ eco-09,a8cdb8b,eco (global route),,,0.063,,,,on route-25 global route (ECO_DETAI
 route-25,06aae55,detailed route (stopped),-0.538,-2.112,,0,302,,route-24 flow from a clean checkout; detailed route at 14 threads gives the same counts as at 8 through iteration 14 (64683 to 302) and was stopped after 2 h 30 min; late iterations in the core column x 1200-1400 (met1 pin access under the east-west traffic); probe with met1 at 0.45 over the column overflows 2189 at global route
 route-26,ddcb476,detailed route,-0.905,,0.045,0,0,,placer routability cap 0.70 -> 0.80 (inflation 17.21% kept; before none); core region 63.8%; global route 0 overflow 4979.8 mm; detailed route converged 23 iterations 62877 -> 0 in 7191 s at 7 threads (signoff-12: 33 iterations 13215 s at 8); routed 3804.9 mm; before the repair stage: setup -0.905 ns ss func (90 endpoints) hold +0.045 ns ff; -routability_use_grt probe stopped on signal 8 in global placement
 route-27,b7163e8,repair stage (stopped),-0.905,,0.045,0,6808,,clean clone (b225470 pulled to b7163e8 in synthesis): repeats route-26 to the routed database (GRT 4979812 um 0 overflow; DRT the same 23 counts 62877 -> 0 in 8481 s at 14 threads); routed before repair: clk 3.059/0.686 ns insertion/skew at ss (slew 0.440) and 1.281/0.270 ns at ff; 48 SRAM capture checks pass (least +0.044 ns); repair stage DRT-1231 on net13618 then same-session retry stuck at 6808 violations (6198 shorts) for 60 iterations and stopped; probe with the net removed first converged 10421 -> 0; that probe after one repair round: setup -3.607 ns ss func (520 endpoints; clkbuf_1 wire buffer wire18161 at 7.93 ns slew) hold +0.048 ns ff; fill stopped on DPL-0033 padding check
+grid-02,3d19308,floorplan,,,,,,,power grid of the present ring floorplan for the integration notes: met5 71 VDD and 70 VSS straps 1.6 um wide at 27.2 um per rail and 13.6 um between rails; 142 and 140 feed points; met4 pairs in 4 columns and 1 in the core; no IR analysis
