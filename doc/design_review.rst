@@ -8,8 +8,9 @@ Cases 1 to 10 come from those passes. Cases 11 to 16 come from a second
 reading of the plan and held for it. Cases R1 to R4 come from one pass over
 the revision made after the first routed layout (route-04), in which the
 tables are read where they are stored and the outline follows the channels'
-demand. Each case is covered by a testbench run
-(``+test=NAME``), a flow run or a check in CI.
+demand. Each case is covered by a testbench run (``+test=NAME``), a flow
+run or a check in CI, except cases 13 and 14 and R22 to R33, whose mend is
+planned and not built.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +155,10 @@ demand. Each case is covered by a testbench run
        updates AB and CD twelve frames apart and holds a mixed code in
        between.
      - medium
-     - None yet. A full candidate code needs 4 bits for CAS and 4 bits plus
-       3 partial bits for ESF, and the byte has 3 bits beside state and
-       freeze with the S macros full. Open, listed under Specification,
-       Known limitations.
+     - Open. A candidate code and the status of the run need more bits
+       than the S macros hold. The mend is planned with a 16-bit word for
+       each channel in one S macro for each lane (Specification, Known
+       limitations, Planned mend) and waits for its outline (R22).
      - ``+test=debounce_glitch`` (``make signaling-cases``) drives both
        sequences and fails on them, a listed miss
    * - 14 Egress builds one robbed-bit code from two states
@@ -165,9 +166,10 @@ demand. Each case is covered by a testbench run
        frames 6 and 12, and the destination receives 01 for a whole
        multiframe, because A and B are read six frames apart.
      - medium
-     - None yet. Reading the code once needs up to 3 x 4,096 bits kept for
-       each destination. Open, listed under Specification, Known
-       limitations.
+     - Open. Reading the code once needs B, C, D and a valid bit kept for
+       each destination. The mend is planned with the same 16-bit word
+       (Specification, Known limitations, Planned mend) and waits for its
+       outline (R22).
      - ``+test=robbed_split`` (``make signaling-cases``) drives an SF
        change between the destination's A and B frames and fails on it, a
        listed miss
@@ -591,6 +593,123 @@ demand. Each case is covered by a testbench run
      - ``+test=pending``, ``+test=changes`` (the response time of every
        ``CONNECT``, with waits on a full table for a strobe and for a
        boundary)
+   * - R22 The added macros do not fit an outline at the 46% rule
+     - The mend needs a candidate code for each source channel and held
+       bits for each destination, 32,768 bits more. Thirteen macros (a
+       candidate pair and a hold macro) in a core of 5.32 mm2 at 1.3:1
+       leave at most twelve places, since every unturned macro spans one of
+       three vertical lines and at most four fit on a line. Twelve macros at
+       5.21 mm2 fit the ratio only with both S pairs in the centre column
+       and the logic in two legs about 247 um wide.
+     - high
+     - Open. The plan takes twelve macros (one S macro for each lane) and
+       the ring with a pair of S macros in each centre row, about 34%
+       utilization and a die of about 5.79 mm2 against the limit's 4.434
+       mm2 (Specification, Known limitations, Planned mend). The 46%
+       target and the die area are departed from, so the mend waits for
+       that outline to be chosen.
+     - the outline figures of the planned mend; no run
+   * - R23 Held bits outlive a lost alignment or a re-provisioning
+     - A destination's ``mfp`` 5 sets its held bits to one source's code.
+       Alignment is lost, a ``CONNECT`` applies at an ``mfp`` 31 strobe,
+       and alignment returns at ``mfp`` 8. At ``mfp`` 11, 17 and 23 the old
+       source's bits are sent. A tributary set to type none and back does
+       the same.
+     - high
+     - A strobe with ``mfp`` 0 or 31, or at ``mfp`` 5 with reinsertion off,
+       writes the valid bit clear.
+     - planned: ``+test=robbed_split`` with SF and ESF destinations and
+       alignment lost and regained; not yet written
+   * - R24 A robbed-bit request could need two reads of one S macro
+     - With the held bits invalid, a destination whose source is on its
+       own lane needs its held bits and its source's state from one macro
+       in one cycle, up to 1,008 requests a frame against the second-read
+       budget of 128.
+     - high
+     - At ``mfp`` 11, 17 and 23 only the held bits are read, and a clear
+       valid bit sends the destination profile's conditioning code.
+     - planned: ``+test=robbed_split`` with the source on the
+       destination's lane; not yet written
+   * - R25 Two read-modify-writes of one byte overlap
+     - The candidate and the held bits share a byte. An ingress update and
+       a hold update of one channel are read before either is written, so
+       the second write puts back the first's old bits, every multiframe
+       on a fixed schedule.
+     - high
+     - An update that reads a word whose earlier update is not yet written
+       takes that update's bytes, as the engines do now, and the plan
+       states it for both bytes.
+     - planned: ``+test=signaling`` with ingress and hold updates of one
+       channel in adjacent cycles; not yet written
+   * - R26 A repeated timeslot takes a code seen in one multiframe
+     - A TS16 byte presented twice in one multiframe with 0001, after a
+       complete 0000, is taken at the second copy. An SF A presented twice
+       makes the match flag true again.
+     - medium
+     - SF and ESF track the position expected next, and a repeat is
+       compared with its own earlier bit. CAS nibbles carry a multiframe
+       parity kept for each tributary by the ingress lane.
+     - planned: ``+test=debounce_glitch`` with repeated bytes in SF, ESF
+       and CAS; not yet written
+   * - R27 A missed byte gives a mixed code
+     - The ESF B byte of a channel is missing in two multiframes, and the
+       state takes 1011 from a source sending 1111 after 0000. A framer or
+       mapper that skips frames of a timeslot defeats any order rule.
+     - medium
+     - A bit out of order ends the run. The Interface requires every
+       timeslot of a signaling tributary in every frame, and the testbench
+       asserts it.
+     - planned: interface assertion and ``+test=debounce_glitch`` with a
+       missed unit; not yet written
+   * - R28 Type none keeps a stale run
+     - A tributary set to type none in the middle of a multiframe keeps its
+       run and match flag, and when it is set back to ESF after ``mfp`` 5
+       the old candidate is taken.
+     - medium
+     - A byte of a tributary that its type or the lane mode makes type none
+       freezes the channel, as ``mfp`` 31 does.
+     - planned: ``+test=signaling`` with type changes; not yet written
+   * - R29 Stale C and D after a change to SF
+     - An ESF source with 0011 is changed to SF sending 10, and the state
+       becomes 1011, which the SF table does not assign.
+     - medium
+     - SF updates keep C and D of state and candidate at zero.
+     - planned: ``+test=signaling`` with type changes; not yet written
+   * - R30 The queue overflows with timeslot 16 reads and hold updates
+     - Three egress lanes run 128 second reads on one S macro in 171
+       cycles while its own egress lane sends a hold update every 4 cycles
+       and configuration reads take their share: 53 to 55 entries against
+       52. Hold updates during the 512-cycle sweep would add 128.
+     - medium
+     - 56 entries, and hold updates in the sweep are discarded.
+     - planned: ``+test=contention`` with that order and the queue
+       assertion; not yet written
+   * - R31 The wider outline moves the clock pin's stage and the trunk
+     - In a core about 2,998 um wide the pin stage drives about 750 um each
+       way against 400, about 0.12 ns more at ss, and the quadrant feeds
+       cross a core region 1,592 um wide.
+     - medium
+     - The tree's stages, the clock pins (24 against 20) and the grid with
+       twelve SRAMs are derived again with the outline.
+     - open with R22
+   * - R32 The update bound no longer holds for robbed bits
+     - A source's state changes while an ESF destination sends held C and
+       D, and a scoreboard built on the 24-cycle bound fails.
+     - low
+     - The bound applies to reads of the state. A change reaches a
+       destination's robbed bits at its next ``mfp`` 5.
+     - planned: the model of the testbench; not yet written
+   * - R33 Sizes, reasons and interface text
+     - The first plan counted a candidate macro as half used, rejected a
+       nibble-packed candidate for a hazard that a mapping avoids, gave the
+       ratio bounds wrongly, and left the status codes, the ``SIG_READ``
+       content and the Interface sections to change unstated.
+     - low
+     - Corrected in the plan. ``SIG_READ`` returns the state and freeze in
+       the present byte format, and the Interface sections on the signaling
+       byte, the debounce table, freeze and reinsertion change with the
+       RTL.
+     - review of the planned mend
 
 Found sound in the first review: the memory maps, the throughput, the
 half-cycle paths at the slow corner, the full-cycle paths across the die,
@@ -601,6 +720,21 @@ Found sound in the review of the band floorplan: the band's size (about
 445 um and 1.07 mm2 at a 1.3 ratio), the ECO's 7.0 ns outputs with the lane
 2 and 3 registers in the band, the 6.4 ns inputs and the strips along the
 die edges.
+
+Cases R22 to R33 come from the review of the planned signaling mend
+(Specification, Known limitations), made before its RTL in three passes
+that had no part in the plan and read only the requirements and the plan:
+two on a first plan of thirteen macros (a candidate macro beside each S
+macro and one hold macro), one for function and one for budgets, and one on
+the present plan of twelve. They found sound the two faults' worked cases
+(the CAS sequence 0000, 0001, 0111, 0001, 0001 takes 0001 in its fourth
+multiframe and never 0111, and an ESF change from 0000 to 1111 is taken
+whole at frame 24), the return of alignment at each unit, the sweep, the
+16-bit word filling one macro for each lane with the TS16 pair in one word,
+the 15 status codes in 4 bits, the port 0 load of 75% at the highest rates,
+the second-read bound with four S macros and the area arithmetic. They did
+not check routing, timing after placement or IR drop, and no RTL of the
+mend exists.
 
 Cases R14 to R17 come from one pass over the fourth revision, the ring
 floorplan, across ordinary operation, limits and mode changes, and

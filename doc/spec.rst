@@ -1945,7 +1945,7 @@ Known limitations
 
 Two faults of the signaling path are known and not fixed, because the
 storage that would fix them has no room in the macros. Both are kept in the
-design review.
+design review, and their mend is planned below.
 
 The debounce rule compares each completed unit with the debounced state
 only. A code that differs twice in a row is taken even when the two codes
@@ -1963,3 +1963,100 @@ over 18 frames, so a change at the source between those reads gives a code
 that was never sent, for one multiframe. Reading and translating the code
 once at the first signaling frame and keeping the remaining bits for each
 destination needs up to 3 x 4,096 bits.
+
+Planned mend
+~~~~~~~~~~~~
+
+Both faults are mended by storing more for each channel: a candidate code
+beside the debounced state of each source channel, and the code held for
+each destination from its first signaling frame. That storage does not fit
+the ten macros, and no outline that holds the added macros meets both the
+starting-utilization target and the outline's ratio, so the mend waits for
+an outline decision (Design review, R22 to R33). The plan for it follows.
+
+Storage. Each channel number ``{lane, ts}`` gets a 16-bit signaling word,
+read and written as two bytes by its lane's update engine alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [3:0]
+     - debounced ABCD of the source channel (A is bit 3)
+   * - [7:4]
+     - debounce status of the source channel, one of 15 codes: frozen; or
+       ready (the candidate is a complete multiframe's code) or not, each
+       with the position expected next (none, B, C or D) and a match flag
+       (every bit so far equals the candidate's), or for CAS with the
+       parity of the multiframe of the last nibble
+   * - [11:8]
+     - candidate ABCD, the bits of the latest multiframe, position by
+       position
+   * - [15:12]
+     - held B, C and D of the destination channel, and a valid bit
+
+The words of 4,096 channels fill four sky130_sram_2kbyte_1rw1r_32x512_8
+macros, one for each lane (S0 to S3, against two now), so the block has
+twelve macros of one master. A word holds channels ``ts`` and ``ts+16`` of
+one lane (address ``{ts[9:5], ts[3:0]}``, half ``ts[4]``, as in C), so a CAS
+TS16 byte stays one read-modify-write. Each S macro has its own engine, fed
+by its ingress lane and by the hold updates of its egress lane, and an
+update that reads a word whose earlier update has not yet been written takes
+that update's bytes, as the engines do now. ``SIG_READ`` returns the state
+and the freeze bit decoded from the status, in the present byte format.
+
+Debounce. A multiframe is complete when every unit of it arrived in order
+from its first signaling frame (A of SF and ESF, the TS16 byte of CAS). When
+a multiframe completes with code v, the state becomes v if the multiframe
+before it was complete and carried v too, and otherwise only the candidate
+changes. A bit out of order ends the run. A unit repeated in its frame is
+compared with its own earlier bit, and a disagreeing repeat clears the match
+flag. CAS nibbles carry a multiframe parity that the ingress lane keeps for
+each tributary, so a repeated TS16 byte is not taken for a new multiframe.
+SF updates keep C and D at zero. A byte with ``mfp`` 31, or of a tributary
+that the lane mode or its type makes type none, freezes the channel and
+clears ready and the run, so two complete multiframes after alignment
+returns decide. After the initialization sweep every channel reads not
+ready. The rule relies on the framers presenting every timeslot of a
+signaling tributary in every frame, an interface rule that the testbench
+asserts.
+
+Egress hold. A destination tributary of type SF or ESF with reinsertion
+(entry bit [14]) sends the bits of one translated code in each multiframe.
+At its ``mfp`` 5 strobe the code is translated from the source's state as
+now, A is sent, and a hold update writes B, C and D with valid set. At
+``mfp`` 11, 17 and 23 only the held bits are read: a set valid bit gives the
+held bit, and a clear one the bit of the destination profile's conditioning
+code. A strobe with ``mfp`` 0 or 31, or at ``mfp`` 5 with bit [14] clear,
+writes valid clear. A request therefore reads each S macro at most once on
+port 1. A connection change or a state update reaches a destination's
+robbed bits at its next ``mfp`` 5, which replaces the update bound of
+Interface, Ingress for robbed bits. The mappers strobe every timeslot of a
+signaling tributary in every frame. A CAS destination sends each channel's
+nibble whole and needs no hold. Hold updates that fall in the sweep are
+discarded, as ingress updates are.
+
+Update queue. An engine takes at most one ingress update in any 8 cycles and
+one hold update in any 4, each a read-modify-write of two port 0 cycles.
+The deepest backlog comes while three egress lanes run TS16 second reads on
+the engine's macro (128 in 171 cycles, three port 0 cycles in four) and its
+own egress lane sends a hold update every 4 cycles: about 55 entries, so
+each queue has 56, and four queues replace two of 36 (about 3,000 more
+flip-flops).
+
+Outline. Twelve macros with halos block 3.683 mm2. At the 46% rule, with
+about 0.70 mm2 of cells after the mend, the core is about 5.21 mm2. From a
+ratio of about 1.42 such a core is lower than the 1,912.16 um that the east
+stack needs. Below it the ring's centre column is about 1,200 um wide, room
+for one macro in each row, so the added S macros stand in that column too:
+at a ratio of 1.30 each end holds an S pair one above the other, and the
+logic is left in two legs about 247 um wide and a core region about 146 um
+tall, the vertical band that the band floorplan showed to overflow. The
+ring holds the mend with each centre row a pair (S2 and S3 north, S0 and S1
+south) and a leg at each end: a core about 2,998 x 1,912 um (5.73 mm2,
+ratio 1.57), about 34% utilization and a die of about 5.79 mm2, against
+4.434 mm2 now. That outline moves the ``clk`` pin's stage and the trunk,
+which are derived again with it, as are the clock pins (24 against 20) and
+the grid with twelve SRAMs.

@@ -335,7 +335,14 @@ Open, each with its figure in `signoff/pending`:
   change the script stopped on the fifth revision's base, whose port nets
   carry antenna diodes.
 - The debounce and robbed-bit cases 13 and 14 of the Design review, listed
-  as before (`make signaling-cases`).
+  as before (`make signaling-cases`). Their mend is planned and reviewed
+  (Specification, Known limitations, Planned mend; Design review, R22 to
+  R33) but not built: a 16-bit signaling word for each channel needs one S
+  macro for each lane, twelve macros in all, and no outline at the 46%
+  utilization target holds them at a ratio near 1.3. The ring with a pair
+  of S macros in each centre row would be about 5.79 mm2 of die at 34%,
+  against the 4.434 mm2 limit, so the RTL stays as it is until an outline
+  is chosen.
 - The cell count is 1.6 times the estimate of about 38,000 at the smallest
   accepted number of profiles. The sign-off limit file plans 76,000 cells.
 - Mutants that survive the default draw (28 of 30 and 19 of 20 in control
