@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 63,
+    "seconds": 65,
     "plusargs": [
       "+test=workload",
       "+test=signaling",
@@ -67,7 +67,8 @@
       "+test=reset_transfer,mreset_abort",
       "+test=changes +seed=2",
       "+test=changes +seed=3",
-      "+test=pending,boundary_lanes,ts16_drain"
+      "+test=pending,boundary_lanes,ts16_drain",
+      "+test=debounce_glitch,robbed_split,held_bits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -117,10 +117,14 @@ module tsi (
   // signaling reads
   logic sig_rd_req;
   logic [11:0] sig_rd_chan;
-  logic [1:0] sig_rd_ack;
-  logic [15:0] sig_rd_data;
-  logic [1:0] s2_req;
-  logic [17:0] s2_addr;
+  logic [3:0] sig_rd_ack;
+  logic [31:0] sig_rd_data;
+  logic [3:0] s2_req;
+  logic [8:0] s2_addr;
+  logic [3:0] hold_valid;
+  logic [8:0] hold_addr;
+  logic hold_half;
+  logic [3:0] hold_value;
 
   // egress issue
   logic iss_valid;
@@ -142,9 +146,9 @@ module tsi (
   logic [127:0] d_p0_wdata;
   logic [3:0] upd_valid;
   logic [35:0] upd_addr;
-  logic [7:0] upd_sel;
-  logic [11:0] upd_op;
-  logic [31:0] upd_value;
+  logic [3:0] upd_half;
+  logic [7:0] upd_kind;
+  logic [35:0] upd_value;
 
   // memory ports
   logic [3:0] d_p1_en;
@@ -158,15 +162,15 @@ module tsi (
   logic [3:0] c_p1_en;
   logic [35:0] c_p1_addr;
   logic [127:0] c_p1_rdata;
-  logic [1:0] s_p0_en;
-  logic [1:0] s_p0_we;
-  logic [7:0] s_p0_mask;
-  logic [17:0] s_p0_addr;
-  logic [63:0] s_p0_wdata;
-  logic [63:0] s_p0_rdata;
-  logic [1:0] s_p1_en;
-  logic [17:0] s_p1_addr;
-  logic [63:0] s_p1_rdata;
+  logic [3:0] s_p0_en;
+  logic [3:0] s_p0_we;
+  logic [15:0] s_p0_mask;
+  logic [35:0] s_p0_addr;
+  logic [127:0] s_p0_wdata;
+  logic [127:0] s_p0_rdata;
+  logic [3:0] s_p1_en;
+  logic [35:0] s_p1_addr;
+  logic [127:0] s_p1_rdata;
 
   // configuration
   logic core_open;
@@ -247,9 +251,9 @@ module tsi (
     .d_wdata     (d_p0_wdata[31:0]),
     .upd_valid   (upd_valid[0]),
     .upd_addr    (upd_addr[8:0]),
-    .upd_sel     (upd_sel[1:0]),
-    .upd_op      (upd_op[2:0]),
-    .upd_value   (upd_value[7:0])
+    .upd_half    (upd_half[0]),
+    .upd_kind    (upd_kind[1:0]),
+    .upd_value   (upd_value[8:0])
   );
 
   tsi_ingress_lane #(
@@ -273,9 +277,9 @@ module tsi (
     .d_wdata     (d_p0_wdata[63:32]),
     .upd_valid   (upd_valid[1]),
     .upd_addr    (upd_addr[17:9]),
-    .upd_sel     (upd_sel[3:2]),
-    .upd_op      (upd_op[5:3]),
-    .upd_value   (upd_value[15:8])
+    .upd_half    (upd_half[1]),
+    .upd_kind    (upd_kind[3:2]),
+    .upd_value   (upd_value[17:9])
   );
 
   tsi_ingress_lane #(
@@ -299,9 +303,9 @@ module tsi (
     .d_wdata     (d_p0_wdata[95:64]),
     .upd_valid   (upd_valid[2]),
     .upd_addr    (upd_addr[26:18]),
-    .upd_sel     (upd_sel[5:4]),
-    .upd_op      (upd_op[8:6]),
-    .upd_value   (upd_value[23:16])
+    .upd_half    (upd_half[2]),
+    .upd_kind    (upd_kind[5:4]),
+    .upd_value   (upd_value[26:18])
   );
 
   tsi_ingress_lane #(
@@ -325,73 +329,131 @@ module tsi (
     .d_wdata     (d_p0_wdata[127:96]),
     .upd_valid   (upd_valid[3]),
     .upd_addr    (upd_addr[35:27]),
-    .upd_sel     (upd_sel[7:6]),
-    .upd_op      (upd_op[11:9]),
-    .upd_value   (upd_value[31:24])
+    .upd_half    (upd_half[3]),
+    .upd_kind    (upd_kind[7:6]),
+    .upd_value   (upd_value[35:27])
   );
 
-  // signaling update engines
+  // signaling update engines, one per lane
 
   tsi_sig_update #(
     .INDEX (0)
   ) u_sig0 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .init_busy      (init_busy),
-    .init_addr      (init_addr),
-    .even_upd_valid (upd_valid[0]),
-    .even_upd_addr  (upd_addr[8:0]),
-    .even_upd_sel   (upd_sel[1:0]),
-    .even_upd_op    (upd_op[2:0]),
-    .even_upd_value (upd_value[7:0]),
-    .odd_upd_valid  (upd_valid[1]),
-    .odd_upd_addr   (upd_addr[17:9]),
-    .odd_upd_sel    (upd_sel[3:2]),
-    .odd_upd_op     (upd_op[5:3]),
-    .odd_upd_value  (upd_value[15:8]),
-    .s2_req         (s2_req[0]),
-    .s2_addr        (s2_addr[8:0]),
-    .sig_rd_req     (sig_rd_req),
-    .sig_rd_chan    (sig_rd_chan),
-    .sig_rd_ack     (sig_rd_ack[0]),
-    .sig_rd_data    (sig_rd_data[7:0]),
-    .s_en           (s_p0_en[0]),
-    .s_we           (s_p0_we[0]),
-    .s_mask         (s_p0_mask[3:0]),
-    .s_addr         (s_p0_addr[8:0]),
-    .s_wdata        (s_p0_wdata[31:0]),
-    .s_rdata        (s_p0_rdata[31:0])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .init_busy   (init_busy),
+    .init_addr   (init_addr),
+    .upd_valid   (upd_valid[0]),
+    .upd_addr    (upd_addr[8:0]),
+    .upd_half    (upd_half[0]),
+    .upd_kind    (upd_kind[1:0]),
+    .upd_value   (upd_value[8:0]),
+    .hold_valid  (hold_valid[0]),
+    .hold_addr   (hold_addr),
+    .hold_half   (hold_half),
+    .hold_value  (hold_value),
+    .s2_req      (s2_req[0]),
+    .s2_addr     (s2_addr),
+    .sig_rd_req  (sig_rd_req),
+    .sig_rd_chan (sig_rd_chan),
+    .sig_rd_ack  (sig_rd_ack[0]),
+    .sig_rd_data (sig_rd_data[7:0]),
+    .s_en        (s_p0_en[0]),
+    .s_we        (s_p0_we[0]),
+    .s_mask      (s_p0_mask[3:0]),
+    .s_addr      (s_p0_addr[8:0]),
+    .s_wdata     (s_p0_wdata[31:0]),
+    .s_rdata     (s_p0_rdata[31:0])
   );
 
   tsi_sig_update #(
     .INDEX (1)
   ) u_sig1 (
-    .clk            (clk),
-    .rst_n          (rst_core_n),
-    .init_busy      (init_busy),
-    .init_addr      (init_addr),
-    .even_upd_valid (upd_valid[2]),
-    .even_upd_addr  (upd_addr[26:18]),
-    .even_upd_sel   (upd_sel[5:4]),
-    .even_upd_op    (upd_op[8:6]),
-    .even_upd_value (upd_value[23:16]),
-    .odd_upd_valid  (upd_valid[3]),
-    .odd_upd_addr   (upd_addr[35:27]),
-    .odd_upd_sel    (upd_sel[7:6]),
-    .odd_upd_op     (upd_op[11:9]),
-    .odd_upd_value  (upd_value[31:24]),
-    .s2_req         (s2_req[1]),
-    .s2_addr        (s2_addr[17:9]),
-    .sig_rd_req     (sig_rd_req),
-    .sig_rd_chan    (sig_rd_chan),
-    .sig_rd_ack     (sig_rd_ack[1]),
-    .sig_rd_data    (sig_rd_data[15:8]),
-    .s_en           (s_p0_en[1]),
-    .s_we           (s_p0_we[1]),
-    .s_mask         (s_p0_mask[7:4]),
-    .s_addr         (s_p0_addr[17:9]),
-    .s_wdata        (s_p0_wdata[63:32]),
-    .s_rdata        (s_p0_rdata[63:32])
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .init_busy   (init_busy),
+    .init_addr   (init_addr),
+    .upd_valid   (upd_valid[1]),
+    .upd_addr    (upd_addr[17:9]),
+    .upd_half    (upd_half[1]),
+    .upd_kind    (upd_kind[3:2]),
+    .upd_value   (upd_value[17:9]),
+    .hold_valid  (hold_valid[1]),
+    .hold_addr   (hold_addr),
+    .hold_half   (hold_half),
+    .hold_value  (hold_value),
+    .s2_req      (s2_req[1]),
+    .s2_addr     (s2_addr),
+    .sig_rd_req  (sig_rd_req),
+    .sig_rd_chan (sig_rd_chan),
+    .sig_rd_ack  (sig_rd_ack[1]),
+    .sig_rd_data (sig_rd_data[15:8]),
+    .s_en        (s_p0_en[1]),
+    .s_we        (s_p0_we[1]),
+    .s_mask      (s_p0_mask[7:4]),
+    .s_addr      (s_p0_addr[17:9]),
+    .s_wdata     (s_p0_wdata[63:32]),
+    .s_rdata     (s_p0_rdata[63:32])
+  );
+
+  tsi_sig_update #(
+    .INDEX (2)
+  ) u_sig2 (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .init_busy   (init_busy),
+    .init_addr   (init_addr),
+    .upd_valid   (upd_valid[2]),
+    .upd_addr    (upd_addr[26:18]),
+    .upd_half    (upd_half[2]),
+    .upd_kind    (upd_kind[5:4]),
+    .upd_value   (upd_value[26:18]),
+    .hold_valid  (hold_valid[2]),
+    .hold_addr   (hold_addr),
+    .hold_half   (hold_half),
+    .hold_value  (hold_value),
+    .s2_req      (s2_req[2]),
+    .s2_addr     (s2_addr),
+    .sig_rd_req  (sig_rd_req),
+    .sig_rd_chan (sig_rd_chan),
+    .sig_rd_ack  (sig_rd_ack[2]),
+    .sig_rd_data (sig_rd_data[23:16]),
+    .s_en        (s_p0_en[2]),
+    .s_we        (s_p0_we[2]),
+    .s_mask      (s_p0_mask[11:8]),
+    .s_addr      (s_p0_addr[26:18]),
+    .s_wdata     (s_p0_wdata[95:64]),
+    .s_rdata     (s_p0_rdata[95:64])
+  );
+
+  tsi_sig_update #(
+    .INDEX (3)
+  ) u_sig3 (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .init_busy   (init_busy),
+    .init_addr   (init_addr),
+    .upd_valid   (upd_valid[3]),
+    .upd_addr    (upd_addr[35:27]),
+    .upd_half    (upd_half[3]),
+    .upd_kind    (upd_kind[7:6]),
+    .upd_value   (upd_value[35:27]),
+    .hold_valid  (hold_valid[3]),
+    .hold_addr   (hold_addr),
+    .hold_half   (hold_half),
+    .hold_value  (hold_value),
+    .s2_req      (s2_req[3]),
+    .s2_addr     (s2_addr),
+    .sig_rd_req  (sig_rd_req),
+    .sig_rd_chan (sig_rd_chan),
+    .sig_rd_ack  (sig_rd_ack[3]),
+    .sig_rd_data (sig_rd_data[31:24]),
+    .s_en        (s_p0_en[3]),
+    .s_we        (s_p0_we[3]),
+    .s_mask      (s_p0_mask[15:12]),
+    .s_addr      (s_p0_addr[35:27]),
+    .s_wdata     (s_p0_wdata[127:96]),
+    .s_rdata     (s_p0_rdata[127:96])
   );
 
   // tributary table and translation profiles
@@ -549,6 +611,10 @@ module tsi (
     .s2_req        (s2_req),
     .s2_addr       (s2_addr),
     .s_p0_rdata    (s_p0_rdata),
+    .hold_valid    (hold_valid),
+    .hold_addr     (hold_addr),
+    .hold_half     (hold_half),
+    .hold_value    (hold_value),
     .lookup_free   (lookup_free),
     .lookup_tables (lookup_tables),
     .lookup_cond   (lookup_cond),
@@ -693,7 +759,7 @@ module tsi (
     .p1_rdata (c_p1_rdata[127:96])
   );
 
-  // signaling state, one macro per lane pair
+  // signaling words, one macro per lane
 
   tsi_sram #(
     .FORWARD (1)
@@ -723,6 +789,36 @@ module tsi (
     .p1_en    (s_p1_en[1]),
     .p1_addr  (s_p1_addr[17:9]),
     .p1_rdata (s_p1_rdata[63:32])
+  );
+
+  tsi_sram #(
+    .FORWARD (1)
+  ) u_s2 (
+    .clk      (clk),
+    .p0_en    (s_p0_en[2]),
+    .p0_we    (s_p0_we[2]),
+    .p0_mask  (s_p0_mask[11:8]),
+    .p0_addr  (s_p0_addr[26:18]),
+    .p0_wdata (s_p0_wdata[95:64]),
+    .p0_rdata (s_p0_rdata[95:64]),
+    .p1_en    (s_p1_en[2]),
+    .p1_addr  (s_p1_addr[26:18]),
+    .p1_rdata (s_p1_rdata[95:64])
+  );
+
+  tsi_sram #(
+    .FORWARD (1)
+  ) u_s3 (
+    .clk      (clk),
+    .p0_en    (s_p0_en[3]),
+    .p0_we    (s_p0_we[3]),
+    .p0_mask  (s_p0_mask[15:12]),
+    .p0_addr  (s_p0_addr[35:27]),
+    .p0_wdata (s_p0_wdata[127:96]),
+    .p0_rdata (s_p0_rdata[127:96]),
+    .p1_en    (s_p1_en[3]),
+    .p1_addr  (s_p1_addr[35:27]),
+    .p1_rdata (s_p1_rdata[127:96])
   );
 
   // configuration, management side

@@ -31,8 +31,8 @@ module tsi_cfg_core
   input  logic [6:0]  pending_count,
   output logic        sig_rd_req,
   output logic [11:0] sig_rd_chan,
-  input  logic [1:0]  sig_rd_ack,
-  input  logic [15:0] sig_rd_data,
+  input  logic [3:0]  sig_rd_ack,
+  input  logic [31:0] sig_rd_data,
   input  logic        init_busy,
   input  logic        idle_out
 );
@@ -64,8 +64,8 @@ module tsi_cfg_core
   assign state_value = {1'b0, pending_count, 6'd0, idle_out, init_busy};
 
   // signaling byte from the macro that holds the channel's lane
-  assign sig_ack = cmd_addr[11] ? sig_rd_ack[1] : sig_rd_ack[0];
-  assign sig_byte = cmd_addr[11] ? sig_rd_data[15:8] : sig_rd_data[7:0];
+  assign sig_ack = sig_rd_ack[cmd_addr[11:10]];
+  assign sig_byte = sig_rd_data[8*cmd_addr[11:10] +: 8];
 
   // bus strobes and memory requests
   always_ff @(posedge clk or negedge rst_n) begin

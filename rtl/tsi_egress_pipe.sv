@@ -23,12 +23,16 @@ module tsi_egress_pipe (
   output logic [3:0]    d_p1_en,
   output logic [35:0]   d_p1_addr,
   input  logic [127:0]  d_p1_rdata,
-  output logic [1:0]    s_p1_en,
-  output logic [17:0]   s_p1_addr,
-  input  logic [63:0]   s_p1_rdata,
-  output logic [1:0]    s2_req,
-  output logic [17:0]   s2_addr,
-  input  logic [63:0]   s_p0_rdata,
+  output logic [3:0]    s_p1_en,
+  output logic [35:0]   s_p1_addr,
+  input  logic [127:0]  s_p1_rdata,
+  output logic [3:0]    s2_req,
+  output logic [8:0]    s2_addr,
+  input  logic [127:0]  s_p0_rdata,
+  output logic [3:0]    hold_valid,
+  output logic [8:0]    hold_addr,
+  output logic          hold_half,
+  output logic [3:0]    hold_value,
   output logic          lookup_free,
   input  logic [191:0]  lookup_tables,
   input  logic [3:0]    lookup_cond,
@@ -168,6 +172,7 @@ module tsi_egress_pipe (
   // stage 1: destination tributary, CM read under way
   logic         s1_valid;
   logic [1:0]   s1_lane;
+  logic [8:0]   s1_addr;
   logic         s1_half;
   logic [4:0]   s1_mfp;
   logic         s1_page;
@@ -184,6 +189,7 @@ module tsi_egress_pipe (
 
   always_ff @(posedge clk) begin
     s1_lane <= iss_lane;
+    s1_addr <= {iss_ts[9:5], iss_ts[3:0]};
     s1_half <= iss_ts[4];
     s1_mfp <= iss_mfp;
     s1_page <= iss_page;
@@ -204,7 +210,9 @@ module tsi_egress_pipe (
   logic         need_d;
   logic         nibbles;
   logic         reinsert;
+  logic         translate;
   logic [1:0]   reinsert_bit;
+  logic         need_hold;
   logic [8:0]   s_addr [2];
   logic         s_shared_word;
   logic         s_second_port;
@@ -253,19 +261,21 @@ module tsi_egress_pipe (
       5'd23: reinsert_bit = 2'd0;
       default: reinsert_bit = 2'd3;
     endcase
+    translate = reinsert && !s1_ts16 && (s1_mfp == 5'd5);
   end
 
   always_comb begin
     need_d = s1_valid && !s1_idle && !s1_ts16 && !slot[0][15];
-    need_s[0] = s1_valid && !s1_idle && !slot[0][15] && slot[0][14] && (s1_ts16 ? nibbles : reinsert);
+    need_s[0] = s1_valid && !s1_idle && !slot[0][15] && slot[0][14] && (s1_ts16 ? nibbles : translate);
     need_s[1] = s1_valid && !s1_idle && s1_ts16 && nibbles && !slot[1][15] && slot[1][14];
+    need_hold = s1_valid && !s1_idle && !s1_ts16 && reinsert && (s1_mfp != 5'd5);
     for (int h = 0; h < 2; h++) begin
-      s_addr[h] = {slot[h][10], slot[h][9:5], slot[h][3:1]};
+      s_addr[h] = {slot[h][9:5], slot[h][3:0]};
       slot_trib[h] = trib_of(lane_e1[slot[h][11:10]], slot[h][9:0]);
       src_entry[8*h +: 8] = {slot[h][11:10], slot_trib[h]};
     end
-    s_shared_word = need_s[0] && (slot[0][11] == slot[1][11]) && (s_addr[0] == s_addr[1]);
-    s_second_port = need_s[0] && need_s[1] && (slot[0][11] == slot[1][11]) && (s_addr[0] != s_addr[1]);
+    s_shared_word = need_s[0] && (slot[0][11:10] == slot[1][11:10]) && (s_addr[0] == s_addr[1]);
+    s_second_port = need_s[0] && need_s[1] && (slot[0][11:10] == slot[1][11:10]) && (s_addr[0] != s_addr[1]);
   end
 
   // D port 1 of the source lane
@@ -276,23 +286,33 @@ module tsi_egress_pipe (
     end
   end
 
-  // Both timeslot 16 sources in one S macro but in different words: the second source
-  // is read on port 0 through tsi_sig_update.
+  // S port 1: the source at mfp 5, the destination's held bits at mfp 11, 17 and 23, or the
+  // two timeslot 16 sources. Both timeslot 16 sources in one S macro but in different words:
+  // the second source is read on port 0 through tsi_sig_update.
   always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      s_p1_en[m] = (need_s[0] && (slot[0][11] == 1'(m))) || (need_s[1] && (slot[1][11] == 1'(m)) && !s_shared_word && !s_second_port);
-      s_p1_addr[9*m +: 9] = (need_s[0] && (slot[0][11] == 1'(m))) ? s_addr[0] : s_addr[1];
-      s2_req[m] = s_second_port && (slot[1][11] == 1'(m));
-      s2_addr[9*m +: 9] = s_addr[1];
+    for (int m = 0; m < 4; m++) begin
+      s_p1_en[m] = (need_s[0] && (slot[0][11:10] == 2'(m))) || (need_hold && (s1_lane == 2'(m))) || (need_s[1] && (slot[1][11:10] == 2'(m)) && !s_shared_word && !s_second_port);
+      if (need_s[0] && (slot[0][11:10] == 2'(m)))
+        s_p1_addr[9*m +: 9] = s_addr[0];
+      else if (need_hold)
+        s_p1_addr[9*m +: 9] = s1_addr;
+      else
+        s_p1_addr[9*m +: 9] = s_addr[1];
+      s2_req[m] = s_second_port && (slot[1][11:10] == 2'(m));
     end
+    s2_addr = s_addr[1];
   end
 
   logic         s2_valid;
   logic [1:0]   s2_lane;
+  logic [8:0]   s2_dest_addr;
+  logic         s2_dest_half;
+  logic         s2_new_multiframe;
+  logic         s2_translate;
+  logic         s2_held;
   logic         s2_idle;
   logic         s2_ts16;
   logic [4:0]   s2_mfp;
-  logic         s2_reinsert;
   logic [1:0]   s2_reinsert_bit;
   logic [1:0]   s2_law;
   logic [7:0]   s2_idle_byte;
@@ -300,9 +320,9 @@ module tsi_egress_pipe (
   logic [1:0]   s2_d_byte;
   logic [1:0]   s2_entry_idle;
   logic [1:0]   s2_entry_sig;
-  logic [1:0]   s2_s_macro;
+  logic [1:0]   s2_s_macro [2];
   logic         s2_s1_port0;
-  logic [1:0]   s2_s_byte [2];
+  logic         s2_s_half [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -313,10 +333,14 @@ module tsi_egress_pipe (
 
   always_ff @(posedge clk) begin
     s2_lane <= s1_lane;
+    s2_dest_addr <= s1_addr;
+    s2_dest_half <= s1_half;
+    s2_new_multiframe <= multiframe_start;
+    s2_translate <= translate;
+    s2_held <= need_hold;
     s2_idle <= s1_idle;
     s2_ts16 <= s1_ts16;
     s2_mfp <= s1_mfp;
-    s2_reinsert <= reinsert;
     s2_reinsert_bit <= reinsert_bit;
     s2_law <= slot[0][13:12];
     s2_idle_byte <= slot[0][7:0];
@@ -326,8 +350,12 @@ module tsi_egress_pipe (
     for (int h = 0; h < 2; h++) begin
       s2_entry_idle[h] <= slot[h][15];
       s2_entry_sig[h] <= slot[h][14];
-      s2_s_macro[h] <= slot[h][11];
-      s2_s_byte[h] <= {slot[h][4], slot[h][0]};
+      s2_s_macro[h] <= slot[h][11:10];
+      s2_s_half[h] <= slot[h][4];
+    end
+    if (need_hold) begin
+      s2_s_macro[0] <= s1_lane;
+      s2_s_half[0] <= s1_half;
     end
   end
 
@@ -336,10 +364,14 @@ module tsi_egress_pipe (
   logic [1:0]   table_index [2];
   logic         s3_valid;
   logic [1:0]   s3_lane;
+  logic [8:0]   s3_dest_addr;
+  logic         s3_dest_half;
+  logic         s3_new_multiframe;
+  logic         s3_translate;
+  logic         s3_held;
   logic         s3_idle;
   logic         s3_ts16;
   logic [4:0]   s3_mfp;
-  logic         s3_reinsert;
   logic [1:0]   s3_reinsert_bit;
   logic [1:0]   s3_law;
   logic [7:0]   s3_idle_byte;
@@ -347,9 +379,9 @@ module tsi_egress_pipe (
   logic [1:0]   s3_d_byte;
   logic [1:0]   s3_entry_idle;
   logic [1:0]   s3_entry_sig;
-  logic [1:0]   s3_s_macro;
+  logic [1:0]   s3_s_macro [2];
   logic         s3_s1_port0;
-  logic [1:0]   s3_s_byte [2];
+  logic         s3_s_half [2];
   logic [1:0]   s3_src_none;
   logic [63:0]  s3_table [2];
   logic [3:0]   s3_cond;
@@ -370,10 +402,14 @@ module tsi_egress_pipe (
 
   always_ff @(posedge clk) begin
     s3_lane <= s2_lane;
+    s3_dest_addr <= s2_dest_addr;
+    s3_dest_half <= s2_dest_half;
+    s3_new_multiframe <= s2_new_multiframe;
+    s3_translate <= s2_translate;
+    s3_held <= s2_held;
     s3_idle <= s2_idle;
     s3_ts16 <= s2_ts16;
     s3_mfp <= s2_mfp;
-    s3_reinsert <= s2_reinsert;
     s3_reinsert_bit <= s2_reinsert_bit;
     s3_law <= s2_law;
     s3_idle_byte <= s2_idle_byte;
@@ -381,11 +417,11 @@ module tsi_egress_pipe (
     s3_d_byte <= s2_d_byte;
     s3_entry_idle <= s2_entry_idle;
     s3_entry_sig <= s2_entry_sig;
-    s3_s_macro <= s2_s_macro;
     s3_s1_port0 <= s2_s1_port0;
     s3_cond <= lookup_cond;
     for (int h = 0; h < 2; h++) begin
-      s3_s_byte[h] <= s2_s_byte[h];
+      s3_s_macro[h] <= s2_s_macro[h];
+      s3_s_half[h] <= s2_s_half[h];
       s3_src_none[h] <= (src_type[h] == TYPE_NONE);
       s3_table[h] <= lookup_tables[64*table_index[h] +: 64];
     end
@@ -395,6 +431,7 @@ module tsi_egress_pipe (
   logic [7:0]   source_byte;
   logic [7:0]   voice_byte;
   logic [31:0]  s_word [2];
+  logic [3:0]   held;
   logic [3:0]   abcd [2];
   logic [3:0]   code [2];
   logic [3:0]   nibble [2];
@@ -412,13 +449,20 @@ module tsi_egress_pipe (
     s_word[0] = s_p1_rdata[32*s3_s_macro[0] +: 32];
     s_word[1] = s3_s1_port0 ? s_p0_rdata[32*s3_s_macro[1] +: 32] : s_p1_rdata[32*s3_s_macro[1] +: 32];
     for (int h = 0; h < 2; h++) begin
-      abcd[h] = s_word[h][8*s3_s_byte[h] +: 4];
+      abcd[h] = s_word[h][16*s3_s_half[h] + tsi_pkg::SIG_STATE +: 4];
       code[h] = (s3_entry_idle[h] || s3_src_none[h]) ? s3_cond : s3_table[h][4*abcd[h] +: 4];
       nibble[h] = s3_entry_sig[h] ? code[h] : s3_cond;
     end
+    held = s_word[0][16*s3_s_half[0] + tsi_pkg::SIG_HOLD +: 4];
     out_byte = voice_byte;
-    if (s3_reinsert && s3_entry_sig[0])
-      out_byte[0] = code[0][s3_reinsert_bit];
+    if (s3_translate && s3_entry_sig[0])
+      out_byte[0] = code[0][3];
+    if (s3_held) begin
+      if (held[3])
+        out_byte[0] = held[s3_reinsert_bit];
+      else if (s3_entry_sig[0])
+        out_byte[0] = s3_cond[s3_reinsert_bit];
+    end
     if (s3_ts16) begin
       if (s3_mfp == 5'd0)
         out_byte = 8'h0B;
@@ -442,6 +486,33 @@ module tsi_egress_pipe (
         if (s3_valid && (s3_lane == 2'(k)))
           eg_data[8*k +: 8] <= out_byte;
       end
+    end
+  end
+
+  // hold update to the engine of the destination's lane
+  // The code translated at mfp 5 is held for the destination's later signaling frames, and
+  // a strobe at a multiframe start or without alignment clears it.
+  logic hold_send;
+  logic hold_code;
+
+  assign hold_send = s3_valid && (s3_new_multiframe || s3_translate);
+  assign hold_code = s3_translate && s3_entry_sig[0] && !s3_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        hold_valid[k] <= hold_send && (s3_lane == 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_send) begin
+      hold_addr <= s3_dest_addr;
+      hold_half <= s3_dest_half;
+      hold_value <= hold_code ? {1'b1, code[0][2:0]} : 4'b0000;
     end
   end
 

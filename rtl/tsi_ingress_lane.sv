@@ -19,20 +19,12 @@ module tsi_ingress_lane #(
   output logic [31:0]  d_wdata,
   output logic         upd_valid,
   output logic [8:0]   upd_addr,
-  output logic [1:0]   upd_sel,
-  output logic [2:0]   upd_op,
-  output logic [7:0]   upd_value
+  output logic         upd_half,
+  output logic [1:0]   upd_kind,
+  output logic [8:0]   upd_value
 );
 
   import tsi_pkg::*;
-
-  // signaling update operations, shared with tsi_sig_update
-  localparam logic [2:0] UPD_FREEZE = 3'd0;
-  localparam logic [2:0] UPD_PARTIAL = 3'd1;
-  localparam logic [2:0] UPD_AB = 3'd2;
-  localparam logic [2:0] UPD_AB_SF = 3'd3;
-  localparam logic [2:0] UPD_CD = 3'd4;
-  localparam logic [2:0] UPD_CAS = 3'd5;
 
   logic       byte_valid;
   logic [7:0] byte_data;
@@ -142,12 +134,15 @@ module tsi_ingress_lane #(
   end
 
   // signaling type, honoured only where the lane mode allows it
+  logic       trib_exists;
   logic [1:0] type_raw;
   logic [1:0] sig_type;
 
+  assign trib_exists = trib_index < 6'(TRIBS);
+
   always_comb begin
     type_raw = TYPE_NONE;
-    if (trib_index < 6'(TRIBS))
+    if (trib_exists)
       type_raw = trib_type[trib_index];
   end
 
@@ -155,18 +150,40 @@ module tsi_ingress_lane #(
     sig_type = TYPE_NONE;
     if (trib_e1 && type_raw == TYPE_CAS) begin
       sig_type = TYPE_CAS;
-    end else if (!trib_e1 && trib_index != 6'd63 && (type_raw == TYPE_SF || type_raw == TYPE_ESF)) begin
+    end else if (!trib_e1 && (type_raw == TYPE_SF || type_raw == TYPE_ESF)) begin
       sig_type = type_raw;
     end
   end
 
+  // multiframe parity of each CAS tributary
+  // A repeated alignment byte must not toggle the parity again, so the first timeslot 16
+  // byte with mfp 0 after one with another mfp toggles it.
+  logic        ts16_byte;
+  logic [31:0] cas_parity;
+  logic [31:0] cas_frame_zero;
+
+  assign ts16_byte = trib_valid && sig_type == TYPE_CAS && byte_ts[4:0] == 5'd16;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cas_parity <= '0;
+      cas_frame_zero <= '0;
+    end else if (ts16_byte) begin
+      cas_frame_zero[byte_ts[9:5]] <= byte_mfp == 5'd0;
+      if (byte_mfp == 5'd0 && !cas_frame_zero[byte_ts[9:5]])
+        cas_parity[byte_ts[9:5]] <= ~cas_parity[byte_ts[9:5]];
+    end
+  end
+
   // update decode
+  // A channel of a tributary without signaling is frozen at each multiframe start, so that
+  // a run it kept from an earlier type never completes later.
   logic       mfp_aligned;
+  logic       freeze;
   logic       next_valid;
   logic [8:0] next_addr;
-  logic [1:0] next_sel;
-  logic [2:0] next_op;
-  logic [7:0] next_value;
+  logic [1:0] next_kind;
+  logic [8:0] next_value;
 
   always_comb begin
     case (sig_type)
@@ -177,45 +194,49 @@ module tsi_ingress_lane #(
   end
 
   always_comb begin
+    if (sig_type == TYPE_NONE)
+      freeze = trib_exists && ((byte_mfp == 5'd0) || (byte_mfp == 5'd31));
+    else
+      freeze = !mfp_aligned;
+  end
+
+  always_comb begin
     next_valid = 1'b0;
-    next_addr = {LANE[0], byte_ts[9:5], byte_ts[3:1]};
-    next_sel = {byte_ts[4], byte_ts[0]};
-    next_op = UPD_FREEZE;
-    next_value = {7'd0, byte_data[0]};
-    if (sig_type != TYPE_NONE) begin
-      if (!mfp_aligned) begin
+    next_addr = {byte_ts[9:5], byte_ts[3:0]};
+    next_kind = UPD_FREEZE;
+    next_value = 9'd0;
+    if (freeze) begin
+      next_valid = 1'b1;
+    end else if (sig_type == TYPE_CAS) begin
+      if (byte_ts[4:0] == 5'd16 && byte_mfp != 5'd0) begin
         next_valid = 1'b1;
-      end else if (sig_type == TYPE_CAS) begin
-        if (byte_ts[4:0] == 5'd16 && byte_mfp != 5'd0) begin
-          next_valid = 1'b1;
-          next_addr = {LANE[0], byte_ts[9:5], byte_mfp[3:1]};
-          next_sel = {1'b0, byte_mfp[0]};
-          next_op = UPD_CAS;
-          next_value = byte_data;
-        end
-      end else begin
-        case (byte_mfp)
-          5'd5: begin
-            next_valid = 1'b1;
-            next_op = UPD_PARTIAL;
-          end
-          5'd11: begin
-            next_valid = 1'b1;
-            next_op = (sig_type == TYPE_SF) ? UPD_AB_SF : UPD_AB;
-          end
-          5'd17: begin
-            next_valid = 1'b1;
-            next_op = UPD_PARTIAL;
-          end
-          5'd23: begin
-            next_valid = 1'b1;
-            next_op = UPD_CD;
-          end
-          default: begin
-            next_valid = 1'b0;
-          end
-        endcase
+        next_addr = {byte_ts[9:5], byte_mfp[3:0]};
+        next_kind = UPD_NIBBLES;
+        next_value = {cas_parity[byte_ts[9:5]], byte_data};
       end
+    end else if (sig_type == TYPE_SF || sig_type == TYPE_ESF) begin
+      next_kind = UPD_BIT;
+      case (byte_mfp)
+        5'd5: begin
+          next_valid = 1'b1;
+          next_value = {5'd0, 1'b0, 2'd0, byte_data[0]};
+        end
+        5'd11: begin
+          next_valid = 1'b1;
+          next_value = {5'd0, sig_type == TYPE_SF, 2'd1, byte_data[0]};
+        end
+        5'd17: begin
+          next_valid = 1'b1;
+          next_value = {5'd0, 1'b0, 2'd2, byte_data[0]};
+        end
+        5'd23: begin
+          next_valid = 1'b1;
+          next_value = {5'd0, 1'b1, 2'd3, byte_data[0]};
+        end
+        default: begin
+          next_valid = 1'b0;
+        end
+      endcase
     end
   end
 
@@ -231,8 +252,8 @@ module tsi_ingress_lane #(
   always_ff @(posedge clk) begin
     if (trib_valid) begin
       upd_addr <= next_addr;
-      upd_sel <= next_sel;
-      upd_op <= next_op;
+      upd_half <= byte_ts[4];
+      upd_kind <= next_kind;
       upd_value <= next_value;
     end
   end

@@ -38,6 +38,29 @@ package tsi_pkg;
   // connection entry
   localparam logic [15:0] ENTRY_IDLE = 16'h80FF;
 
+  // signaling word of a channel, one half of an S macro word
+  typedef struct packed {
+    logic       hold_valid;
+    logic [2:0] hold_bcd;
+    logic [3:0] candidate;
+    logic [3:0] status;
+    logic [3:0] state;
+  } sig_word_t;
+
+  // field positions in sig_word_t, for selects from a macro word
+  localparam int SIG_STATE = 0;
+  localparam int SIG_STATUS = 4;
+  localparam int SIG_HOLD = 12;
+
+  // signaling update kinds, with the value of each
+  // bit: {last, position, bit}, position 0 to 3 for A to D
+  // nibbles: {parity, nibble of timeslot m, nibble of timeslot m+16}
+  // hold: {valid, B, C, D}
+  localparam logic [1:0] UPD_FREEZE = 2'd0;
+  localparam logic [1:0] UPD_BIT = 2'd1;
+  localparam logic [1:0] UPD_NIBBLES = 2'd2;
+  localparam logic [1:0] UPD_HOLD = 2'd3;
+
   // CRC-16 CCITT, polynomial 0x1021, no reflection
   localparam logic [15:0] CRC_INIT = 16'hFFFF;
   localparam logic [15:0] CRC_POLY = 16'h1021;

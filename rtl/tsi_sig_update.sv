@@ -1,21 +1,22 @@
-module tsi_sig_update #(
+module tsi_sig_update
+  import tsi_pkg::*;
+#(
   parameter int INDEX = 0,
-  parameter int DEPTH = 36
+  parameter int DEPTH = 56
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        init_busy,
   input  logic [8:0]  init_addr,
-  input  logic        even_upd_valid,
-  input  logic [8:0]  even_upd_addr,
-  input  logic [1:0]  even_upd_sel,
-  input  logic [2:0]  even_upd_op,
-  input  logic [7:0]  even_upd_value,
-  input  logic        odd_upd_valid,
-  input  logic [8:0]  odd_upd_addr,
-  input  logic [1:0]  odd_upd_sel,
-  input  logic [2:0]  odd_upd_op,
-  input  logic [7:0]  odd_upd_value,
+  input  logic        upd_valid,
+  input  logic [8:0]  upd_addr,
+  input  logic        upd_half,
+  input  logic [1:0]  upd_kind,
+  input  logic [8:0]  upd_value,
+  input  logic        hold_valid,
+  input  logic [8:0]  hold_addr,
+  input  logic        hold_half,
+  input  logic [3:0]  hold_value,
   input  logic        s2_req,
   input  logic [8:0]  s2_addr,
   input  logic        sig_rd_req,
@@ -29,14 +30,6 @@ module tsi_sig_update #(
   output logic [31:0] s_wdata,
   input  logic [31:0] s_rdata
 );
-
-  // signaling update operations, shared with tsi_ingress_lane
-  localparam logic [2:0] UPD_FREEZE = 3'd0;
-  localparam logic [2:0] UPD_PARTIAL = 3'd1;
-  localparam logic [2:0] UPD_AB = 3'd2;
-  localparam logic [2:0] UPD_AB_SF = 3'd3;
-  localparam logic [2:0] UPD_CD = 3'd4;
-  localparam logic [2:0] UPD_CAS = 3'd5;
 
   function automatic int bits_for(input int values);
     int width;
@@ -52,53 +45,69 @@ module tsi_sig_update #(
 
   typedef struct packed {
     logic [8:0] addr;
-    logic [1:0] sel;
-    logic [2:0] op;
-    logic [7:0] value;
+    logic       half;
+    logic [1:0] kind;
+    logic [8:0] value;
   } entry_t;
+
+  // debounce status
+  // A robbed-bit run is ready when the candidate is a complete multiframe's code, matches
+  // while every bit of the open multiframe equals the candidate's, and expects position A
+  // when no multiframe is open. A run that is not ready never matches, so the codes with
+  // match set and ready clear are free for freeze and the CAS parity.
+  typedef struct packed {
+    logic       ready;
+    logic       match;
+    logic [1:0] expected;
+  } run_t;
+
+  localparam logic [3:0] STATUS_IDLE = 4'b0000;
+  localparam logic [3:0] STATUS_COMPLETE = 4'b1000;
+  localparam logic [3:0] STATUS_FROZEN = 4'b0100;
+  localparam logic [2:0] STATUS_NIBBLE = 3'b011;
+  localparam logic [1:0] POSITION_A = 2'd0;
+  localparam logic [1:0] POSITION_B = 2'd1;
 
   // lane input registers
   // Updates taken during the init sweep are dropped, because the sweep owns
-  // every port 0 cycle and clears the words anyway.
-  logic   even_pending;
-  logic   odd_pending;
-  entry_t even_entry;
-  entry_t odd_entry;
+  // every port 0 cycle and clears the words anyway. Two strobes of one egress lane can
+  // issue in adjacent cycles, so hold updates go first and an ingress update waits for
+  // them, at most two cycles.
+  logic   hold_pending;
+  logic   ingress_pending;
+  entry_t hold_entry;
+  entry_t ingress_entry;
   logic   push;
-  logic   push_even;
   entry_t push_entry;
 
-  assign push_even = even_pending;
-  assign push = even_pending | odd_pending;
-  assign push_entry = push_even ? even_entry : odd_entry;
+  assign push = hold_pending | ingress_pending;
+  assign push_entry = hold_pending ? hold_entry : ingress_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      even_pending <= 1'b0;
-      odd_pending <= 1'b0;
+      hold_pending <= 1'b0;
+      ingress_pending <= 1'b0;
     end else begin
-      even_pending <= even_upd_valid & ~init_busy;
-      odd_pending <= (odd_upd_valid & ~init_busy) | (odd_pending & push_even);
+      hold_pending <= hold_valid & ~init_busy;
+      ingress_pending <= (upd_valid & ~init_busy) | (ingress_pending & hold_pending);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (even_upd_valid) begin
-      even_entry <= '{even_upd_addr, even_upd_sel, even_upd_op, even_upd_value};
+    if (hold_valid) begin
+      hold_entry <= '{hold_addr, hold_half, UPD_HOLD, {5'd0, hold_value}};
     end
-    if (odd_upd_valid) begin
-      odd_entry <= '{odd_upd_addr, odd_upd_sel, odd_upd_op, odd_upd_value};
+    if (upd_valid) begin
+      ingress_entry <= '{upd_addr, upd_half, upd_kind, upd_value};
     end
   end
 
-  odd_update_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(odd_upd_valid && odd_pending && push_even));
+  ingress_update_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(upd_valid && ingress_pending && hold_pending));
 
   // update queue
-  // Second reads can hold port 0 for at most 128 cycles in a row, since the
-  // mappers send at most 128 timeslot 16 strobes in any 9,720 cycles. In those
-  // cycles, and in the 3 that follow before the first read (one configuration
-  // read and two held writes), two lanes push at most 2 x 17 = 34 updates, and
-  // one more can be waiting from before. 36 entries leave one spare.
+  // The deepest backlog builds while three egress lanes run timeslot 16 second reads on
+  // this macro, three port 0 cycles in four for 171 cycles, and the lane's own hold
+  // updates arrive every 4 cycles besides its ingress updates. It stays below 56 entries.
   // The oldest entry waits in a register of its own, so the macro address and
   // the hazard compare start from flip-flops rather than the storage mux.
   entry_t                  queue [DEPTH-1];
@@ -198,7 +207,7 @@ module tsi_sig_update #(
   logic read_free;
   logic replay;
 
-  assign cfg_try = sig_rd_req & (sig_rd_chan[11] == INDEX[0]) & ~cfg_busy & ~init_busy;
+  assign cfg_try = sig_rd_req & (sig_rd_chan[11:10] == 2'(INDEX)) & ~cfg_busy & ~init_busy;
   assign cfg_issue = cfg_try & ~s2_req;
   assign write_issue = write_valid[0] & ~init_busy & ~s2_req & ~cfg_try;
   assign read_waiting = read_valid & read_lost;
@@ -218,7 +227,7 @@ module tsi_sig_update #(
     end else if (s2_req) begin
       s_addr = s2_addr;
     end else if (cfg_try) begin
-      s_addr = {sig_rd_chan[10], sig_rd_chan[9:5], sig_rd_chan[3:1]};
+      s_addr = {sig_rd_chan[9:5], sig_rd_chan[3:0]};
     end else if (write_valid[0]) begin
       s_we = 1'b1;
       s_addr = write_addr[0];
@@ -258,10 +267,9 @@ module tsi_sig_update #(
 
   // modify
   logic [31:0] base_word;
-  logic [7:0]  low_old;
-  logic [7:0]  high_old;
-  logic [7:0]  low_new;
-  logic [7:0]  high_new;
+  sig_word_t   word_old;
+  sig_word_t   word_new;
+  sig_word_t   nibble_new [2];
   logic [3:0]  modify_mask;
   logic [31:0] modify_data;
 
@@ -269,21 +277,29 @@ module tsi_sig_update #(
     assign base_word[8*b +: 8] = (modify_forward && last_mask[b]) ? last_data[8*b +: 8] : s_rdata[8*b +: 8];
   end
 
-  // byte {ts[4], ts[0]}: low is ts[4] = 0, high is ts[4] = 1
-  assign low_old = modify_entry.sel[0] ? base_word[15:8] : base_word[7:0];
-  assign high_old = modify_entry.sel[0] ? base_word[31:24] : base_word[23:16];
-  assign low_new = update_byte(low_old, modify_entry.op, modify_entry.value[0], modify_entry.value[7:4]);
-  assign high_new = update_byte(high_old, modify_entry.op, modify_entry.value[0], modify_entry.value[3:0]);
-  assign modify_data = {high_new, high_new, low_new, low_new};
+  // half ts[4], or both halves for a timeslot 16 byte
+  assign word_old = modify_entry.half ? base_word[31:16] : base_word[15:0];
+  assign word_new = update_word(word_old, modify_entry.kind, modify_entry.value[3:0]);
+  assign nibble_new[0] = take_nibble(base_word[15:0], modify_entry.value[7:4], modify_entry.value[8]);
+  assign nibble_new[1] = take_nibble(base_word[31:16], modify_entry.value[3:0], modify_entry.value[8]);
 
   always_comb begin
-    modify_mask = 4'b0000;
-    if (modify_entry.op == UPD_CAS) begin
-      modify_mask[{1'b0, modify_entry.sel[0]}] = 1'b1;
-      modify_mask[{1'b1, modify_entry.sel[0]}] = 1'b1;
-    end else begin
-      modify_mask[modify_entry.sel] = 1'b1;
-    end
+    modify_data = {word_new, word_new};
+    case (modify_entry.kind)
+      UPD_NIBBLES: begin
+        modify_mask = 4'b1111;
+        modify_data = {nibble_new[1], nibble_new[0]};
+      end
+      UPD_FREEZE: begin
+        modify_mask = modify_entry.half ? 4'b0100 : 4'b0001;
+      end
+      UPD_HOLD: begin
+        modify_mask = modify_entry.half ? 4'b1000 : 4'b0010;
+      end
+      default: begin
+        modify_mask = modify_entry.half ? 4'b1100 : 4'b0011;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -335,11 +351,13 @@ module tsi_sig_update #(
   write_buffer_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(modify_valid && write_valid[1] && !write_issue));
 
   // configuration read
-  logic cfg_read;
-  logic cfg_capture;
-  logic [1:0] cfg_byte;
+  logic       cfg_read;
+  logic       cfg_capture;
+  logic [3:0] cfg_state;
+  logic [3:0] cfg_status;
 
-  assign cfg_byte = {sig_rd_chan[4], sig_rd_chan[0]};
+  assign cfg_state = s_rdata[16*sig_rd_chan[4] + SIG_STATE +: 4];
+  assign cfg_status = s_rdata[16*sig_rd_chan[4] + SIG_STATUS +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,61 +371,111 @@ module tsi_sig_update #(
       cfg_read <= cfg_issue;
       cfg_capture <= cfg_read;
       sig_rd_ack <= cfg_capture;
-      sig_rd_data <= cfg_capture ? s_rdata[8*cfg_byte +: 8] : 8'h00;
+      sig_rd_data <= cfg_capture ? {3'b000, cfg_status == STATUS_FROZEN, cfg_state} : 8'h00;
     end
   end
 
   // debounce
-  function automatic logic [2:0] debounce2(input logic [1:0] state, input logic [1:0] value, input logic flag);
-    if (value == state) begin
-      return {state, 1'b0};
+  function automatic run_t run_of(input logic [3:0] status);
+    if (status[3] || !status[2]) begin
+      return run_t'(status);
     end
-    if (!flag) begin
-      return {state, 1'b1};
-    end
-    return {value, 1'b0};
+    return run_t'(STATUS_IDLE);
   endfunction
 
-  function automatic logic [4:0] debounce4(input logic [3:0] state, input logic [3:0] value, input logic flag);
-    if (value == state) begin
-      return {state, 1'b0};
+  // robbed bit: value is {last, position, bit}
+  function automatic sig_word_t take_bit(input sig_word_t old, input logic [3:0] value);
+    sig_word_t  word;
+    run_t       run;
+    logic [3:0] candidate;
+    logic       bit_value;
+    logic [1:0] position;
+    logic       last;
+    logic [1:0] index;
+    logic       agree;
+    logic       repeated;
+
+    word = old;
+    run = run_of(old.status);
+    candidate = old.candidate;
+    bit_value = value[0];
+    position = value[2:1];
+    last = value[3];
+    index = ~position;
+    agree = bit_value == candidate[index];
+    candidate[index] = bit_value;
+
+    // a copy of the bit taken last
+    if (run.expected == POSITION_A) begin
+      repeated = run.ready && last;
+    end else begin
+      repeated = position == run.expected - 2'd1;
     end
-    if (!flag) begin
-      return {state, 1'b1};
+
+    if (repeated) begin
+      word.candidate = candidate;
+      run.match = run.match && agree;
+    end else if (position == run.expected || position == POSITION_A) begin
+      if (position == POSITION_A) begin
+        run.ready = run.ready && (run.expected == POSITION_A);
+        run.match = run.ready;
+      end
+      run.match = run.match && agree;
+      if (last) begin
+        // SF compares and keeps C and D as zero
+        if (position == POSITION_B) begin
+          run.match = run.match && (candidate[1:0] == 2'b00);
+          candidate[1:0] = 2'b00;
+        end
+        if (run.match) begin
+          word.state = candidate;
+        end
+        run = run_t'(STATUS_COMPLETE);
+      end else begin
+        run.expected = position + 2'd1;
+      end
+      word.candidate = candidate;
+    end else begin
+      run = run_t'(STATUS_IDLE);
     end
-    return {value, 1'b0};
+
+    word.status = run;
+    return word;
   endfunction
 
-  // signaling byte: [7] CD flag, [6] AB or CAS flag, [5] partial, [4] freeze, [3:0] ABCD
-  function automatic logic [7:0] update_byte(input logic [7:0] old, input logic [2:0] op, input logic bit_value, input logic [3:0] nibble);
-    logic [2:0] pair;
-    logic [4:0] cas;
-    pair = 3'b000;
-    cas = 5'b00000;
-    case (op)
+  // CAS nibble: a copy in the same multiframe replaces the candidate and never the state
+  function automatic sig_word_t take_nibble(input sig_word_t old, input logic [3:0] nibble, input logic parity);
+    sig_word_t word;
+    logic      taken;
+
+    word = old;
+    taken = old.status[3:1] == STATUS_NIBBLE;
+    if (!taken || old.status[0] != parity) begin
+      if (taken && nibble == old.candidate) begin
+        word.state = nibble;
+      end
+      word.status = {STATUS_NIBBLE, parity};
+    end
+    word.candidate = nibble;
+    return word;
+  endfunction
+
+  function automatic sig_word_t update_word(input sig_word_t old, input logic [1:0] kind, input logic [3:0] value);
+    sig_word_t word;
+
+    word = old;
+    case (kind)
       UPD_FREEZE: begin
-        return {4'b0001, old[3:0]};
+        word.status = STATUS_FROZEN;
       end
-      UPD_PARTIAL: begin
-        return {old[7:6], bit_value, old[4:0]};
-      end
-      UPD_AB: begin
-        pair = debounce2(old[3:2], {old[5], bit_value}, old[6]);
-        return {old[7], pair[0], 2'b00, pair[2:1], old[1:0]};
-      end
-      UPD_AB_SF: begin
-        pair = debounce2(old[3:2], {old[5], bit_value}, old[6]);
-        return {1'b0, pair[0], 2'b00, pair[2:1], 2'b00};
-      end
-      UPD_CD: begin
-        pair = debounce2(old[1:0], {old[5], bit_value}, old[7]);
-        return {pair[0], old[6], 2'b00, old[3:2], pair[2:1]};
+      UPD_HOLD: begin
+        {word.hold_valid, word.hold_bcd} = value;
       end
       default: begin
-        cas = debounce4(old[3:0], nibble, old[6]);
-        return {old[7], cas[0], old[5], 1'b0, cas[4:1]};
+        word = take_bit(old, value);
       end
     endcase
+    return word;
   endfunction
 
 endmodule

@@ -10,7 +10,9 @@ ir_drop_pct = 3.0
 top_layer = "met4"
 top_supply_layer = "met5"
 
+# static IR drop at the corner of the targets, ss 1.60 V 100 C (3%, 48 mV)
 [power]
+corner = "ss_100C_1v60"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 
 # core clock, from the SONET reference
@@ -78,8 +80,9 @@ min = 4096
 figure = "bench_strobe_latency_cycles"
 max = 6
 
-# outline at the 46% starting utilization of the netlist frozen at release 1.0
-# (0.632 mm2 after scan replacement, core 4.44 mm2), with about 1% for row and site snapping
+# outline at the 46% starting utilization with the twelve macros of the signaling mend
+# (3.683 mm2 with halos) and its planned 0.70 mm2 of cells after scan replacement (core
+# 5.21 mm2), with about 2% for row and site snapping, as 4.53 mm2 was for release 1.0
 [[goal]]
 figure = "die_area_um2"
-max = 4530000
+max = 5310000

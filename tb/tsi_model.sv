@@ -25,6 +25,14 @@ package tsi_model;
   localparam int ARMED = 1;
   localparam int APPLIED = 2;
 
+  // what the last signaling bit of a channel did
+  localparam int ROLE_NONE = 0;
+  localparam int ROLE_RUN = 1;
+  localparam int ROLE_COMPLETE = 2;
+
+  // codes whose C and D are zero, the codes an SF tributary can carry
+  localparam logic [15:0] SF_CODES = 16'h1111;
+
   localparam int OUT_IDLE = 0;
   localparam int OUT_SWITCHED = 1;
   localparam int OUT_TS16_FIXED = 2;
@@ -73,7 +81,7 @@ package tsi_model;
     int kind;
     logic [7:0] base;
     bit base_known;
-    int reinsert_bit;
+    int position;
     int dst_type;
     int profile;
     logic [15:0] entry;
@@ -252,13 +260,39 @@ package tsi_model;
     logic [15:0] cm_previous [4096];
     longint cm_changed_at [4096];
     change_t changes[$];
-    logic [7:0] sig [4096];
-    bit partial_known [4096];
-    logic [7:0] sig_previous [4096];
-    bit partial_known_previous [4096];
-    longint sig_changed_at [4096];
-    logic [3:0] abcd_previous [4096];
-    longint abcd_changed_at [4096];
+
+    // Each source channel's debounced state is kept as the set of codes that the block may
+    // hold (one bit for each code), so that cases the Interface leaves open widen the set
+    // instead of failing.
+    logic [15:0] state_codes [4096];
+    bit frozen [4096];
+    bit freeze_unsure [4096];
+    logic [15:0] state_codes_previous [4096];
+    bit frozen_previous [4096];
+    bit freeze_unsure_previous [4096];
+    longint state_changed_at [4096];
+
+    // debounce of each source channel, by multiframes as the Interface counts them
+    longint frames;
+    bit ready [4096];
+    bit candidate_known [4096];
+    logic [3:0] candidate [4096];
+    bit run_on [4096];
+    int run_next [4096];
+    logic [3:0] run_bits [4096];
+    bit run_match [4096];
+    bit run_known [4096];
+    int last_position [4096];
+    int last_role [4096];
+    longint last_frame [4096];
+    int gaps_seen [4096];
+    longint ts16_frame [4][32];
+    int ts16_gaps [4][32];
+
+    // code held for each destination channel: bit 0 for none, bit 1 + v for code v
+    logic [16:0] hold [4096];
+    logic [16:0] hold_previous [4096];
+    longint hold_changed_at [4096];
 
     // A CONNECT in flight at a boundary may have been written on either side of it. The
     // table follows the later order, and the destination's entry of the earlier order is kept
@@ -282,6 +316,7 @@ package tsi_model;
 
     function new();
       now = 0;
+      frames = 0;
       second_read_at = '{-1000000, -1000000};
       complaint = "";
       core_up = 0;
@@ -318,11 +353,18 @@ package tsi_model;
 
     // When both sources of a timeslot 16 byte lie in one S macro but in different words, the
     // second is read on port 0, ahead of that macro's updates. Sources in different macros or
-    // in one word leave port 0 to the updates.
+    // in one word leave port 0 to the updates. The window is kept for a lane pair, and a
+    // second read counts if it would fall on one macro either with a macro for each lane pair
+    // (words of channels ts, ts+1, ts+16 and ts+17) or with a macro for each lane (words of
+    // channels ts and ts+16).
     function void note_second_read(input logic [15:0] upper, input logic [15:0] lower);
+      bit pair_macro;
+      bit lane_macro;
       if (upper[15] || !upper[14] || lower[15] || !lower[14])
         return;
-      if (upper[11] != lower[11] || {upper[10:5], upper[3:1]} == {lower[10:5], lower[3:1]})
+      pair_macro = upper[11] == lower[11] && {upper[10:5], upper[3:1]} != {lower[10:5], lower[3:1]};
+      lane_macro = upper[11:10] == lower[11:10] && {upper[9:5], upper[3:0]} != {lower[9:5], lower[3:0]};
+      if (!pair_macro && !lane_macro)
         return;
       count("ts16 second read");
       second_read_at[upper[11]] = now;
@@ -345,13 +387,32 @@ package tsi_model;
         cm[channel] = 16'h80FF;
         cm_previous[channel] = 16'h80FF;
         cm_changed_at[channel] = -1000000;
-        sig[channel] = 8'h00;
-        partial_known[channel] = 1;
-        sig_previous[channel] = 8'h00;
-        partial_known_previous[channel] = 1;
-        sig_changed_at[channel] = -1000000;
-        abcd_previous[channel] = 4'h0;
-        abcd_changed_at[channel] = -1000000;
+        state_codes[channel] = 16'h0001;
+        frozen[channel] = 0;
+        freeze_unsure[channel] = 0;
+        state_codes_previous[channel] = 16'h0001;
+        frozen_previous[channel] = 0;
+        freeze_unsure_previous[channel] = 0;
+        state_changed_at[channel] = -1000000;
+        ready[channel] = 0;
+        candidate_known[channel] = 1;
+        candidate[channel] = 4'h0;
+        run_on[channel] = 0;
+        run_next[channel] = 0;
+        run_bits[channel] = 4'h0;
+        run_match[channel] = 0;
+        run_known[channel] = 1;
+        last_position[channel] = -1;
+        last_role[channel] = ROLE_NONE;
+        last_frame[channel] = -1000000;
+        gaps_seen[channel] = 0;
+        hold[channel] = 17'h00001;
+        hold_previous[channel] = 17'h00001;
+        hold_changed_at[channel] = -1000000;
+      end
+      foreach (ts16_frame[k, t]) begin
+        ts16_frame[k][t] = -1000000;
+        ts16_gaps[k][t] = 0;
       end
     endfunction
 
@@ -433,6 +494,7 @@ package tsi_model;
     // frames
 
     function void marker(input bit mframe);
+      frames++;
       write_page = write_page ^ 1;
       if (idle_out && core_up) begin
         if (now > sweep_end + SWEEP_MARGIN) begin
@@ -449,54 +511,238 @@ package tsi_model;
 
     // ingress
 
-    function void set_sig(input int channel, input logic [7:0] value, input bit known);
-      if (value[3:0] != sig[channel][3:0]) begin
-        abcd_previous[channel] = sig[channel][3:0];
-        abcd_changed_at[channel] = now;
-      end
-      if (value != sig[channel] || known != partial_known[channel]) begin
-        sig_previous[channel] = sig[channel];
-        partial_known_previous[channel] = partial_known[channel];
-        sig_changed_at[channel] = now;
-      end
-      sig[channel] = value;
-      partial_known[channel] = known;
+    function void set_state(input int channel, input logic [15:0] codes, input bit freeze, input bit unsure);
+      if (codes == state_codes[channel] && freeze == frozen[channel] && unsure == freeze_unsure[channel])
+        return;
+      state_codes_previous[channel] = state_codes[channel];
+      frozen_previous[channel] = frozen[channel];
+      freeze_unsure_previous[channel] = freeze_unsure[channel];
+      state_changed_at[channel] = now;
+      state_codes[channel] = codes;
+      frozen[channel] = freeze;
+      freeze_unsure[channel] = unsure;
     endfunction
 
-    // unit 0 is AB, 1 is CD, 2 the CAS nibble
-    function void unit_done(input int channel, input int kind, input int unit, input logic [3:0] value);
-      logic [7:0] state;
-      logic [3:0] held;
-      logic [3:0] unit_mask;
-      bit flag;
-      state = sig[channel];
-      if (state[4])
+    function void take(input int channel, input logic [3:0] code);
+      if (state_codes[channel] != 16'(1) << code)
+        count("code taken");
+      set_state(channel, 16'(1) << code, frozen[channel], freeze_unsure[channel]);
+    endfunction
+
+    function void take_maybe(input int channel, input logic [15:0] codes);
+      if ((state_codes[channel] | codes) != state_codes[channel])
+        count("code may be taken");
+      set_state(channel, state_codes[channel] | codes, frozen[channel], freeze_unsure[channel]);
+    endfunction
+
+    // 0 after the sweep, 1 in it (the update is discarded), 2 near its end
+    function int sweep_phase();
+      if (!core_up || now < sweep_end - SWEEP_MARGIN)
+        return 1;
+      if (now <= sweep_end + SWEEP_MARGIN)
+        return 2;
+      return 0;
+    endfunction
+
+    // Near the end of the sweep the update may or may not be discarded. The tributary table is
+    // all none then, so only the freeze bit is in doubt. A DS1 timeslot beyond the tributaries
+    // belongs to none, and whether its byte freezes is left open too.
+    function void freeze_update(input int channel, input bit open);
+      int phase;
+      phase = sweep_phase();
+      if (phase == 1)
+        return;
+      if (phase == 2 || open) begin
+        if (!frozen[channel])
+          set_state(channel, state_codes[channel], 1'b0, 1'b1);
+        return;
+      end
+      count("freeze");
+      set_state(channel, state_codes[channel], 1'b1, 1'b0);
+      ready[channel] = 0;
+      candidate_known[channel] = 1;
+      run_on[channel] = 0;
+      run_known[channel] = 1;
+      last_position[channel] = -1;
+      last_role[channel] = ROLE_NONE;
+    endfunction
+
+    function void clear_freeze(input int channel);
+      if (frozen[channel])
         count("freeze cleared");
-      state[4] = 1'b0;
-      unit_mask = unit == 0 ? 4'b1100 : (unit == 1 ? 4'b0011 : 4'b1111);
-      held = state[3:0] & unit_mask;
-      flag = unit == 1 ? state[7] : state[6];
-      if ((value & unit_mask) == held) begin
-        flag = 0;
-      end else if (!flag) begin
-        count("unit flagged");
-        flag = 1;
-      end else begin
-        count("unit changed");
-        state[3:0] = (state[3:0] & ~unit_mask) | (value & unit_mask);
-        flag = 0;
-      end
-      if (unit == 1)
-        state[7] = flag;
-      else
-        state[6] = flag;
-      if (unit != 2)
-        state[5] = 1'b0;
+      if (frozen[channel] || freeze_unsure[channel])
+        set_state(channel, state_codes[channel], 1'b0, 1'b0);
+    endfunction
+
+    function void complete(input int channel, input int kind);
+      logic [3:0] code;
+      code = run_bits[channel];
+      if (kind == TYPE_SF)
+        code[1:0] = 2'b00;
+      count("multiframe complete");
+
+      // An SF run after an ESF candidate with C or D set matches on A and B only, and whether
+      // that takes the code is left open.
+      if (!candidate_known[channel])
+        take_maybe(channel, 16'(1) << code);
+      else if (ready[channel] && run_match[channel] && candidate[channel] == code)
+        take(channel, code);
+      else if (ready[channel] && run_match[channel])
+        take_maybe(channel, 16'(1) << code);
+      candidate[channel] = code;
+      candidate_known[channel] = 1;
+      ready[channel] = 1;
+      run_on[channel] = 0;
+      last_role[channel] = ROLE_COMPLETE;
+    endfunction
+
+    // The Interface gives the outcome only when every frame of the channel is presented. A
+    // bit that could belong to another multiframe than its position says leaves the run, and
+    // what the next completion does, open until the run is known again.
+    function void order_open(input int channel, input int kind, input int position);
+      count("signaling order open");
+      run_known[channel] = 0;
+      candidate_known[channel] = 0;
+      run_on[channel] = 0;
+      last_role[channel] = ROLE_NONE;
+      if (position == (kind == TYPE_SF ? 1 : 3))
+        take_maybe(channel, kind == TYPE_SF ? SF_CODES : 16'hFFFF);
+    endfunction
+
+    // position 0 is A, 1 B, 2 C and 3 D
+    function void signaling_bit(input int channel, input int kind, input int position, input logic value);
+      int last;
+      longint gap;
+      logic [15:0] zeroed;
+      last = kind == TYPE_SF ? 1 : 3;
+      gap = frames - last_frame[channel];
+
+      // SF keeps C and D at zero, in the state at the latest when it takes a code
       if (kind == TYPE_SF) begin
-        state[1:0] = 2'b00;
-        state[7] = 1'b0;
+        zeroed = 16'h0000;
+        for (int code = 0; code < 16; code++)
+          if (state_codes[channel][code])
+            zeroed[code & 12] = 1'b1;
+        if ((state_codes[channel] | zeroed) != state_codes[channel])
+          take_maybe(channel, zeroed);
       end
-      set_sig(channel, state, 1'b1);
+
+      if (frozen[channel] || freeze_unsure[channel]) begin
+        clear_freeze(channel);
+        run_known[channel] = 1;
+        run_on[channel] = 0;
+        last_role[channel] = ROLE_NONE;
+        if (position == 0) begin
+          run_on[channel] = 1;
+          run_next[channel] = 1;
+          run_bits[channel] = {value, 3'b000};
+          run_match[channel] = 0;
+          last_role[channel] = ROLE_RUN;
+        end
+        last_position[channel] = position;
+        last_frame[channel] = frames;
+        return;
+      end
+
+      // a byte presented again in its frame
+      if (position == last_position[channel] && gap == 0) begin
+        if (last_role[channel] == ROLE_RUN && run_bits[channel][3 - position] != value) begin
+          count("repeated bit replaced");
+          run_bits[channel][3 - position] = value;
+          run_match[channel] = 0;
+        end else if (last_role[channel] == ROLE_COMPLETE && candidate_known[channel] && candidate[channel][3 - position] != value) begin
+          count("repeated bit replaced");
+          candidate[channel][3 - position] = value;
+        end else begin
+          count("repeated bit");
+        end
+        return;
+      end
+
+      // a run is known again from an A that follows the last position of a multiframe, since
+      // every reading ends the run there
+      if (!run_known[channel]) begin
+        if (!(position == 0 && last_position[channel] == last && gap == 6)) begin
+          if (position == last)
+            take_maybe(channel, kind == TYPE_SF ? SF_CODES : 16'hFFFF);
+          last_position[channel] = position;
+          last_frame[channel] = frames;
+          return;
+        end
+        run_known[channel] = 1;
+      end
+
+      if (run_on[channel] && position == run_next[channel] && gap == 6) begin
+        run_bits[channel][3 - position] = value;
+        if (!ready[channel] || (candidate_known[channel] && candidate[channel][3 - position] != value))
+          run_match[channel] = 0;
+        last_role[channel] = ROLE_RUN;
+        if (position == last)
+          complete(channel, kind);
+        else
+          run_next[channel]++;
+      end else if (position == 0 && !run_on[channel]) begin
+        if (ready[channel] && gap != 6)
+          candidate_known[channel] = 0;
+        run_on[channel] = 1;
+        run_next[channel] = 1;
+        run_bits[channel] = {value, 3'b000};
+        run_match[channel] = ready[channel] && candidate_known[channel] && candidate[channel][3] == value;
+        last_role[channel] = ROLE_RUN;
+      end else if (position == 0 || (run_on[channel] && position == run_next[channel]) || (position == last_position[channel] && last_role[channel] != ROLE_NONE)) begin
+        order_open(channel, kind, position);
+      end else begin
+        // a position other than the one expected next
+        if (run_on[channel]) begin
+          count("run ended out of order");
+          run_on[channel] = 0;
+          ready[channel] = 0;
+        end else if (ready[channel] && gap == 6) begin
+          count("run ended out of order");
+          ready[channel] = 0;
+        end else if (ready[channel]) begin
+          candidate_known[channel] = 0;
+        end
+        last_role[channel] = ROLE_NONE;
+      end
+      last_position[channel] = position;
+      last_frame[channel] = frames;
+    endfunction
+
+    // A CAS nibble completes its multiframe. A copy in the same frame is a repeat. A nibble
+    // that does not follow the last one by exactly one multiframe, or after timeslot 16 of the
+    // tributary missed a frame, may be taken for either, so its take is left open.
+    function void nibble(input int channel, input logic [3:0] value);
+      int lane;
+      int t;
+      bit clean;
+      lane = channel / 1024;
+      t = (channel % 1024) / 32;
+      if (frozen[channel] || freeze_unsure[channel]) begin
+        clear_freeze(channel);
+        ready[channel] = 0;
+      end else if (frames == last_frame[channel]) begin
+        if (candidate_known[channel] && candidate[channel] != value) begin
+          count("repeated nibble replaced");
+          candidate[channel] = value;
+        end else begin
+          count("repeated nibble");
+        end
+        return;
+      end
+      count("multiframe complete");
+      clean = frames - last_frame[channel] == 16 && gaps_seen[channel] == ts16_gaps[lane][t];
+      if (ready[channel] && !clean)
+        count("signaling order open");
+      if (!candidate_known[channel] || (ready[channel] && !clean && candidate[channel] == value))
+        take_maybe(channel, 16'(1) << value);
+      else if (ready[channel] && candidate[channel] == value)
+        take(channel, value);
+      candidate[channel] = value;
+      candidate_known[channel] = 1;
+      ready[channel] = 1;
+      last_frame[channel] = frames;
+      gaps_seen[channel] = ts16_gaps[lane][t];
     endfunction
 
     function void ingress(input int lane, input int ts, input logic [7:0] data, input int mfp);
@@ -504,39 +750,59 @@ package tsi_model;
       int kind;
       int frame;
       int first;
-      logic [7:0] state;
+      int position;
+      int t;
       channel = lane * 1024 + ts;
       page[write_page][channel] = data;
       page_known[write_page][channel] = 1;
       kind = sig_type(channel);
-      if (kind == TYPE_NONE)
-        return;
-      frame = normal_mfp(kind, mfp);
-      state = sig[channel];
-      if (frame == 31) begin
-        count("freeze");
-        state[4] = 1'b1;
-        state[5] = 1'b0;
-        state[7:6] = 2'b00;
-        set_sig(channel, state, 1'b1);
+      if (kind == TYPE_NONE) begin
+        if (mfp == 0 || mfp == 31)
+          freeze_update(channel, !lane_e1[lane] && ts >= 1008);
         return;
       end
+      frame = normal_mfp(kind, mfp);
+      if (frame == 31) begin
+        freeze_update(channel, 1'b0);
+        return;
+      end
+
+      // a type other than none is written only after the sweep, so these updates are never
+      // discarded
       if (kind == TYPE_CAS) begin
-        if (ts % 32 == 16 && frame >= 1 && frame <= 15) begin
-          first = channel - 16;
-          unit_done(first + frame, kind, 2, data[7:4]);
-          unit_done(first + frame + 16, kind, 2, data[3:0]);
+        if (ts % 32 == 16) begin
+          t = ts / 32;
+          if (frames - ts16_frame[lane][t] > 1 && ts16_frame[lane][t] >= 0)
+            ts16_gaps[lane][t]++;
+          ts16_frame[lane][t] = frames;
+          if (frame >= 1 && frame <= 15) begin
+            first = channel - 16;
+            nibble(first + frame, data[7:4]);
+            nibble(first + frame + 16, data[3:0]);
+          end
         end
         return;
       end
-      if (frame == 5 || (frame == 17 && kind == TYPE_ESF)) begin
-        state[5] = data[0];
-        set_sig(channel, state, 1'b1);
-      end else if (frame == 11) begin
-        unit_done(channel, kind, 0, {state[5], data[0], 2'b00});
-      end else if (frame == 23 && kind == TYPE_ESF) begin
-        unit_done(channel, kind, 1, {2'b00, state[5], data[0]});
-      end
+      position = frame == 5 ? 0 : frame == 11 ? 1 : -1;
+      if (kind == TYPE_ESF && frame == 17)
+        position = 2;
+      if (kind == TYPE_ESF && frame == 23)
+        position = 3;
+      if (position >= 0)
+        signaling_bit(channel, kind, position, data[0]);
+    endfunction
+
+    // the state code of a channel whose state is known, for runs that build on it
+    function logic [3:0] state_code(input int channel);
+      for (int code = 0; code < 16; code++)
+        if (state_codes[channel][code])
+          return 4'(code);
+      return 4'h0;
+    endfunction
+
+    // whether the channel's next complete multiframe with this code changes its state
+    function bit takes_next(input int channel, input logic [3:0] code);
+      return ready[channel] && candidate_known[channel] && candidate[channel] == code && state_codes[channel] != 16'(1) << code;
     endfunction
 
     // connection changes
@@ -655,6 +921,14 @@ package tsi_model;
 
     // egress
 
+    function void hold_set(input int dest, input logic [16:0] value);
+      if (value == hold[dest])
+        return;
+      hold_previous[dest] = hold[dest];
+      hold_changed_at[dest] = now;
+      hold[dest] = value;
+    endfunction
+
     function void strobe(input int lane, input int ts, input int mfp, input bit contended, output strobe_t result);
       int dest;
       int kind;
@@ -668,7 +942,7 @@ package tsi_model;
       result.cycle = now;
       result.contended = contended;
       result.applied = 0;
-      result.reinsert_bit = -1;
+      result.position = -1;
       result.base = 8'hFF;
       result.base_known = 1;
       result.entry = 16'h0000;
@@ -691,7 +965,17 @@ package tsi_model;
             result.applied = 1;
           end
       end
+
+      // Whether the idle output keeps the held code up to date is left open, so its strobes
+      // only widen the set.
+      if (frame == 0 || frame == 31) begin
+        if (hold[dest] != 17'h00001)
+          count("held code cleared");
+        hold_set(dest, idle_out ? hold[dest] | 17'h00001 : 17'h00001);
+      end
       if (idle_out) begin
+        if (frame == 5 && (kind == TYPE_SF || kind == TYPE_ESF))
+          hold_set(dest, 17'h1FFFF);
         count("idle output strobe");
         result.kind = OUT_IDLE;
         return;
@@ -721,17 +1005,19 @@ package tsi_model;
         result.entry_other = other_entry;
         switched_base(other_entry, result.base_other, result.base_other_known);
       end
-      if (entry[14] && (kind == TYPE_SF || kind == TYPE_ESF)) begin
+      if (kind == TYPE_SF || kind == TYPE_ESF) begin
         if (frame == 5)
-          result.reinsert_bit = 3;
+          result.position = 0;
         else if (frame == 11)
-          result.reinsert_bit = 2;
+          result.position = 1;
         else if (frame == 17 && kind == TYPE_ESF)
-          result.reinsert_bit = 1;
+          result.position = 2;
         else if (frame == 23 && kind == TYPE_ESF)
-          result.reinsert_bit = 0;
-        if (result.reinsert_bit >= 0)
-          count("robbed bit reinserted");
+          result.position = 3;
+        if (result.position == 0 && (entry[14] || (result.other && result.entry_other[14])))
+          count("code translated at mfp 5");
+        if (result.position > 0)
+          count("robbed bit from the held code");
       end
     endfunction
 
@@ -752,27 +1038,26 @@ package tsi_model;
       int src_type;
       int table_number;
       int register_number;
-      logic [3:0] states[$];
+      logic [15:0] states;
       logic [15:0] value;
       int source;
       source = int'(entry[11:0]);
       src_type = entry[15] ? TYPE_NONE : sig_type(source);
       if (src_type == TYPE_NONE) begin
-        if (!profile_known[profile_number][36])
-          any = 1;
-        value = profile[profile_number][36] >> (4 * (dst_type - 1));
-        found.push_back(value[3:0]);
+        cond_code(dst_type, profile_number, found, any);
         return;
       end
-      states.push_back(sig[source][3:0]);
-      if (now - abcd_changed_at[source] <= window(source, abcd_changed_at[source]))
-        states.push_back(abcd_previous[source]);
+      states = state_codes[source];
+      if (now - state_changed_at[source] <= window(source, state_changed_at[source]))
+        states = states | state_codes_previous[source];
       table_number = 3 * (src_type - 1) + (dst_type - 1);
-      foreach (states[i]) begin
-        register_number = 4 * table_number + int'(states[i]) / 4;
+      for (int state = 0; state < 16; state++) begin
+        if (!states[state])
+          continue;
+        register_number = 4 * table_number + state / 4;
         if (!profile_known[profile_number][register_number])
           any = 1;
-        value = profile[profile_number][register_number] >> (4 * (int'(states[i]) % 4));
+        value = profile[profile_number][register_number] >> (4 * (state % 4));
         found.push_back(value[3:0]);
       end
     endfunction
@@ -785,10 +1070,39 @@ package tsi_model;
       found.push_back(value[3:0]);
     endfunction
 
+    // the held codes that a robbed-bit strobe may read
+    function logic [16:0] held(input int dest);
+      if (now - hold_changed_at[dest] <= window(dest, hold_changed_at[dest]))
+        return hold[dest] | hold_previous[dest];
+      return hold[dest];
+    endfunction
+
+    // the bit that one held option gives at a position, with the entry used when none is held
+    function void held_bits(input logic [16:0] options, input int position, input logic [15:0] entry, input logic [7:0] base,
+                            input int dst_type, input int profile_number, inout byte_queue values, inout bit any);
+      logic [3:0] found[$];
+      logic [3:0] code;
+      for (int option = 0; option < 17; option++) begin
+        if (!options[option])
+          continue;
+        if (option > 0) begin
+          code = 4'(option - 1);
+          values.push_back({base[7:1], code[3 - position]});
+        end else if (entry[14]) begin
+          found.delete();
+          cond_code(dst_type, profile_number, found, any);
+          values.push_back({base[7:1], found[0][3 - position]});
+        end else begin
+          values.push_back(base);
+        end
+      end
+    endfunction
+
     // every byte that the strobe may get, evaluated when the byte is on the lane
     function void expected(input strobe_t request, output byte_queue values, output bit any);
       logic [3:0] found[$];
       logic [3:0] found_low[$];
+      logic [16:0] options;
       any = 0;
       values.delete();
       if (request.kind == OUT_IDLE || request.kind == OUT_TS16_FIXED) begin
@@ -811,21 +1125,91 @@ package tsi_model;
       end
       if (!request.base_known || (request.other && !request.base_other_known))
         any = 1;
-      if (request.reinsert_bit < 0) begin
+      if (request.position < 0 || (request.position == 0 && !request.entry[14])) begin
         values.push_back(request.base);
-        if (request.other)
-          values.push_back(request.base_other);
-        return;
+      end else if (request.position == 0) begin
+        codes(request.entry, request.dst_type, request.profile, found, any);
+        foreach (found[i])
+          values.push_back({request.base[7:1], found[i][3]});
       end
-      codes(request.entry, request.dst_type, request.profile, found, any);
-      foreach (found[i])
-        values.push_back({request.base[7:1], found[i][request.reinsert_bit]});
       if (request.other) begin
         found.delete();
-        codes(request.entry_other, request.dst_type, request.profile, found, any);
-        foreach (found[i])
-          values.push_back({request.base_other[7:1], found[i][request.reinsert_bit]});
+        if (request.position < 0 || (request.position == 0 && !request.entry_other[14])) begin
+          values.push_back(request.base_other);
+        end else if (request.position == 0) begin
+          codes(request.entry_other, request.dst_type, request.profile, found, any);
+          foreach (found[i])
+            values.push_back({request.base_other[7:1], found[i][3]});
+        end
       end
+      if (request.position > 0) begin
+        options = held(1024 * request.lane + request.ts);
+        held_bits(options, request.position, request.entry, request.base, request.dst_type, request.profile, values, any);
+        if (request.other)
+          held_bits(options, request.position, request.entry_other, request.base_other, request.dst_type, request.profile, values, any);
+      end
+    endfunction
+
+    // The byte of an mfp 5 strobe shows A of the code that it translated, and that code's B,
+    // C and D are held. A later robbed bit narrows the held codes to those that give it.
+    function void egress_seen(input strobe_t request, input logic [7:0] data);
+      int dest;
+      logic [3:0] found[$];
+      logic [16:0] options;
+      logic [16:0] all;
+      logic [16:0] kept;
+      logic [15:0] entries [2];
+      byte_queue values;
+      bit any;
+      if (request.kind != OUT_SWITCHED || request.position < 0)
+        return;
+      dest = 1024 * request.lane + request.ts;
+      entries[0] = request.entry;
+      entries[1] = request.entry_other;
+      if (request.position == 0) begin
+        options = 17'h00000;
+        all = 17'h00000;
+        any = 0;
+        for (int e = 0; e < (request.other ? 2 : 1); e++) begin
+          if (!entries[e][14]) begin
+            options[0] = 1'b1;
+            all[0] = 1'b1;
+            continue;
+          end
+          found.delete();
+          codes(entries[e], request.dst_type, request.profile, found, any);
+          foreach (found[i]) begin
+            all[int'(found[i]) + 1] = 1'b1;
+            if (found[i][3] == data[0])
+              options[int'(found[i]) + 1] = 1'b1;
+          end
+        end
+        if (any)
+          options = options | 17'h1FFFE;
+        if (options == 17'h00000)
+          options = all;
+        if (options != 17'h00001)
+          count("code held");
+        hold_set(dest, options);
+        return;
+      end
+      kept = 17'h00000;
+      for (int option = 0; option < 17; option++) begin
+        if (!hold[dest][option])
+          continue;
+        values.delete();
+        any = 0;
+        held_bits(17'(1) << option, request.position, request.entry, request.base, request.dst_type, request.profile, values, any);
+        if (request.other)
+          held_bits(17'(1) << option, request.position, request.entry_other, request.base_other, request.dst_type, request.profile, values, any);
+        foreach (values[i])
+          if (values[i][0] == data[0])
+            any = 1;
+        if (any)
+          kept[option] = 1'b1;
+      end
+      if (kept != 17'h00000)
+        hold[dest] = kept;
     endfunction
 
     // configuration
@@ -978,6 +1362,13 @@ package tsi_model;
       end
     endfunction
 
+    // SIG_READ gives {3'b000, freeze, ABCD}
+    function void signaling_values(input logic [15:0] codes, input bit freeze, input bit unsure, inout read_queue found);
+      for (int code = 0; code < 16; code++)
+        if (codes[code])
+          found.push_back('{value: {11'd0, freeze, 4'(code)}, mask: unsure ? 16'hFFEF : 16'hFFFF});
+    endfunction
+
     // values that a read in flight may return, gathered once a cycle while it is outstanding
     function void read_values(input int opcode, input logic [15:0] argument, inout read_queue found);
       logic [15:0] value;
@@ -1007,9 +1398,9 @@ package tsi_model;
             found.push_back('{value: cm_previous[channel], mask: 16'hFFFF});
         end
         OP_SIG_READ: begin
-          found.push_back('{value: {8'h00, sig[channel]}, mask: partial_known[channel] ? 16'hFFFF : 16'hFFDF});
-          if (now - sig_changed_at[channel] <= window(channel, sig_changed_at[channel]))
-            found.push_back('{value: {8'h00, sig_previous[channel]}, mask: partial_known_previous[channel] ? 16'hFFFF : 16'hFFDF});
+          signaling_values(state_codes[channel], frozen[channel], freeze_unsure[channel], found);
+          if (now - state_changed_at[channel] <= window(channel, state_changed_at[channel]))
+            signaling_values(state_codes_previous[channel], frozen_previous[channel], freeze_unsure_previous[channel], found);
         end
         default: ;
       endcase

@@ -6,7 +6,6 @@ module tsi_tb;
   localparam int MODE_RANDOM = 0;
   localparam int MODE_PERIODIC = 1;
   localparam int MODE_SCHEDULE = 2;
-  localparam int ERROR_LIMIT = 20;
   localparam real RESET_NS = 340.0;
   localparam int FRAME_CYCLES = 9720;
 
@@ -27,6 +26,7 @@ module tsi_tb;
   real clk_period = 12.86;
   real mclk_period = 20.0;
   int watchdog_us = 1500;
+  int error_limit = 20;
 
   logic clk;
   logic mclk;
@@ -148,7 +148,7 @@ module tsi_tb;
   function void fail(input string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL %0d errors", errors);
       $finish;
     end
@@ -234,22 +234,59 @@ module tsi_tb;
   logic [3:0] script_first [4096];
   logic [3:0] script_second [4096];
 
-  // planned codes of the signaling case runs, index 0 sent before plan_base
+  // Planned codes of the signaling case runs, index 0 sent before plan_base, and the states
+  // that the Interface gives after each multiframe, one bit for each code allowed. The bench
+  // follows them as it sends each multiframe's last bit, independently of the model.
   logic [3:0] plan_codes [4096][$];
+  logic [15:0] plan_states [4096][$];
   int plan_base [4096];
-  bit watched [4096] = '{default: 0};
-  bit steady_code [4096][16] = '{default: 0};
+  bit watched [4096];
   bit watching = 0;
+  logic [15:0] direct_codes [4096];
+  logic [15:0] direct_codes_previous [4096];
+  bit direct_freeze [4096];
+  bit direct_freeze_previous [4096];
+  longint direct_changed_at [4096];
+  bit direct_confirmed [4096];
+  int direct_misses [4096];
   logic [3:0] line_bits [4096];
-  int line_start [4096] = '{default: -1000000};
-  bit missed [4096] = '{default: 0};
-  logic [3:0] missed_code [4096];
-  longint missed_first [4096];
-  longint missed_last [4096];
+  int line_start [4096];
+  logic [15:0] line_allowed [4096];
+  int line_checked [4096];
 
-  // single ingress bytes at a chosen cycle, one lane at a time
+  // the plan that a type change switches a channel to
+  logic [3:0] next_codes [4096][$];
+  logic [15:0] next_states [4096][$];
+
+  // line changes at the marker of a chosen frame
+  localparam int EVENT_LOST = 0;
+  localparam int EVENT_FORCE = 1;
+  localparam int EVENT_SKIP = 2;
+  localparam int EVENT_COPY = 3;
+  localparam int EVENT_EGRESS_LOST = 4;
+  localparam int EVENT_EGRESS_SKIP = 5;
+  localparam int EVENT_TRIB = 6;
+  localparam int EVENT_PLAN = 7;
+
+  // a copy of a byte comes this many cycles into its frame, after the lane's planned bytes
+  localparam int COPY_AT = 120;
+
+  typedef struct {
+    int frame;
+    int kind;
+    int lane;
+    int index;
+    int value;
+  } line_event_t;
+
+  line_event_t line_events [$];
+  int boundary_frames [$];
+
+  // single ingress bytes at a chosen cycle, one lane at a time, with the least significant
+  // bit forced when shot_bit is 0 or 1
   int shot_ts [4] = '{-1, -1, -1, -1};
   longint shot_at [4];
+  int shot_bit [4] = '{-1, -1, -1, -1};
 
   // a forced access in the first cycle after rst_n ends
   bit probe_core_first = 0;
@@ -270,6 +307,8 @@ module tsi_tb;
   typedef struct {
     int lane;
     int ts;
+    int mfp;
+    int frame;
     longint strobed;
     int latency;
     logic [7:0] data;
@@ -328,6 +367,8 @@ module tsi_tb;
     bit timed;
     bit replace;
     int table_used;
+    logic [15:0] direct_codes;
+    bit direct_freeze [2];
   endclass
 
   command outstanding [$];
@@ -409,8 +450,8 @@ module tsi_tb;
     return (frame_no + eg_phase[lane][t]) % line_length(line_type[lane][t]);
   endfunction
 
-  function automatic int multiframe_count(input int lane, input int t);
-    return (frame_no + ig_phase[lane][t]) / line_length(line_type[lane][t]);
+  function automatic int multiframe_count(input int lane, input int t, input int frame = -1);
+    return ((frame < 0 ? frame_no : frame) + ig_phase[lane][t]) / line_length(line_type[lane][t]);
   endfunction
 
   function automatic logic [3:0] planned_code(input int channel, input int count);
@@ -423,17 +464,17 @@ module tsi_tb;
     return plan_codes[channel][index];
   endfunction
 
-  function automatic logic [3:0] line_abcd(input int channel);
+  function automatic logic [3:0] line_abcd(input int channel, input int frame = -1);
     int lane;
     int t;
     int count;
     lane = channel / 1024;
     t = trib_of(lane, channel % 1024);
-    count = t < 0 ? 0 : multiframe_count(lane, t);
+    count = t < 0 ? 0 : multiframe_count(lane, t, frame);
     case (script[channel])
       1: return count < 2 ? script_first[channel] : script_second[channel];
       2: return count == 3 ? script_second[channel] : script_first[channel];
-      3: return 4'((channel * 7 + channel / 1024 * 5 + count * 5) ^ (count * count));
+      3: return 4'((channel * 7 + channel / 1024 * 5 + (count + channel % 2) / 2 * 5) ^ ((count + channel % 2) / 2 * ((count + channel % 2) / 2)));
       4: return (count == 2 || count >= 4) ? script_second[channel] : script_first[channel];
       5: return planned_code(channel, count);
       default: return script_first[channel];
@@ -547,12 +588,13 @@ module tsi_tb;
           next_marker = model.sweep_end + SWEEP_MARGIN + 3;
         end else if (drive) begin
           fr_frame = 1'b1;
-          fr_mframe = boundary_allowed();
+          fr_mframe = boundary_allowed() || planned_boundary(frame_no + 1);
           frame_start = next;
           next_marker = next + frame_length;
           frame_no++;
           scenario_frame();
           plan_frame();
+          frame_events();
         end
       end
 
@@ -591,8 +633,12 @@ module tsi_tb;
             ig_ts[k] = 10'(ts);
             ig_mfp[k] = 5'(mfp);
             ig_data[k] = ingress_byte(k, ts, mfp);
+            if (shot_bit[k] >= 0)
+              ig_data[k][0] = 1'(shot_bit[k]);
+            shot_bit[k] = -1;
             ig_last[k] = next;
-            end else if (ig_plan[k].size() > 0 && next - ig_last[k] >= 8 && !(probe_core_first && k == probe_channel / 1024)) begin
+            line_sent(k, ts, mfp, next);
+          end else if (ig_plan[k].size() > 0 && next - ig_last[k] >= 8 && !(probe_core_first && k == probe_channel / 1024)) begin
             if (ig_mode[k] == MODE_PERIODIC ? (next - ig_offset[k]) % ig_period[k] == 0 : below(256) < ig_prob[k]) begin
               ts = ig_plan[k].pop_front();
               mfp = ingress_mfp(k, ts);
@@ -601,6 +647,7 @@ module tsi_tb;
               ig_mfp[k] = 5'(mfp);
               ig_data[k] = ingress_byte(k, ts, mfp);
               ig_last[k] = next;
+              line_sent(k, ts, mfp, next);
             end
           end
           if (eg_shots[k].size() > 0 && eg_shots[k][0].at <= next) begin
@@ -750,9 +797,11 @@ module tsi_tb;
                 matched = 1;
             checked_bytes++;
             if (serve_log_on)
-              served.push_back('{lane: k, ts: item.request.ts, strobed: item.request.cycle, latency: latency, data: eg_data[k]});
+              served.push_back('{lane: k, ts: item.request.ts, mfp: item.request.mfp, frame: item.frame, strobed: item.request.cycle,
+                                 latency: latency, data: eg_data[k]});
             if (watching)
               check_line(item.request, item.frame, eg_data[k]);
+            model.egress_seen(item.request, eg_data[k]);
             if (!matched) begin
               fail($sformatf("lane %0d ts %0d mfp %0d strobed at %0d (kind %0d entry %h): byte %h, expected %p",
                              k, item.request.ts, item.request.mfp, item.request.cycle, item.request.kind,
@@ -799,6 +848,16 @@ module tsi_tb;
   function automatic void gather(command item);
     read_queue found;
     bit seen;
+    int channel;
+    channel = int'(item.first[11:0]);
+    if (watching && item.opcode == OP_SIG_READ && watched[channel]) begin
+      item.direct_codes = item.direct_codes | direct_codes[channel];
+      item.direct_freeze[direct_freeze[channel]] = 1;
+      if (cycle - direct_changed_at[channel] <= model.window(channel, direct_changed_at[channel])) begin
+        item.direct_codes = item.direct_codes | direct_codes_previous[channel];
+        item.direct_freeze[direct_freeze_previous[channel]] = 1;
+      end
+    end
     model.read_values(item.opcode, item.first, found);
     foreach (found[i]) begin
       seen = 0;
@@ -972,7 +1031,7 @@ module tsi_tb;
         else if (item.opcode == OP_REG_READ)
           model.settle(item.first, data);
         if (watching && item.opcode == OP_SIG_READ)
-          check_state(int'(item.first[11:0]), data[3:0]);
+          check_state(item, data);
       end
     endcase
   endfunction
@@ -1212,6 +1271,8 @@ module tsi_tb;
     command item;
     item = new();
     item.bytes = bytes;
+    item.direct_codes = 16'h0000;
+    item.direct_freeze = '{0, 0};
     requests.push_back(item);
     return item;
   endfunction
@@ -1469,7 +1530,21 @@ module tsi_tb;
       script[c] = 0;
       script_first[c] = 4'h0;
       script_second[c] = 4'h0;
+      watched[c] = 0;
+      plan_codes[c].delete();
+      plan_states[c].delete();
+      direct_codes[c] = 16'h0001;
+      direct_codes_previous[c] = 16'h0001;
+      direct_freeze[c] = 0;
+      direct_freeze_previous[c] = 0;
+      direct_changed_at[c] = -1000000;
+      direct_confirmed[c] = 0;
+      direct_misses[c] = 0;
+      line_start[c] = -1000000;
+      line_checked[c] = 0;
     end
+    line_events.delete();
+    boundary_frames.delete();
   endfunction
 
   function automatic void set_lane(input int lane, input bit e1);
@@ -1882,7 +1957,7 @@ module tsi_tb;
         ts = 24 * t + (t + k) % 24;
         ig_set[k].push_back(ts);
         script[1024 * k + ts] = 0;
-        script_first[1024 * k + ts] = ~model.sig[1024 * k + ts][3:0];
+        script_first[1024 * k + ts] = ~model.state_code(1024 * k + ts);
         channels.push_back(1024 * k + ts);
       end
       last.push_back(channels[channels.size() - 1]);
@@ -2612,8 +2687,9 @@ module tsi_tb;
 
   // SF tributaries of lane 1 in every multiframe phase keep the signaling queue busy, and
   // rst_n is asserted at a different delay after an update's byte each time. The sweep must
-  // leave the channels of the updates cut there at 0. Every line sends ABCD 0xF, so that each
-  // unit that completes after the sweep would be seen.
+  // leave the channels of the updates cut there at 0, with freeze set only by the type none
+  // bytes that follow it. Every line sends ABCD 0xF, but a trial is too short for two
+  // multiframes, so no cut update can carry a new state.
   task automatic queue_resets();
     int recent[$];
     int cut[$];
@@ -3219,15 +3295,18 @@ module tsi_tb;
     wait_frames(2);
   endtask
 
-  // sources of the mfp 3 burst whose change flag is set, so that the burst frame's update
-  // changes their ABCD
+  // sources of the mfp 3 burst whose nibble in the next frame completes a second multiframe
+  // with a new code, so that the burst frame's update changes their ABCD
   function automatic int split_flags();
     int count;
+    int channel;
     count = 0;
     for (int lane = 2; lane < 4; lane++)
       for (int t = 0; t < 3; t++)
-        for (int half = 0; half < 2; half++)
-          count += int'(model.sig[1024 * lane + 32 * t + 14 + 16 * half][6]);
+        for (int half = 0; half < 2; half++) begin
+          channel = 1024 * lane + 32 * t + 14 + 16 * half;
+          count += int'(model.takes_next(channel, line_abcd(channel, frame_no + 1)));
+        end
     return count;
   endfunction
 
@@ -4242,41 +4321,155 @@ module tsi_tb;
       $display("each lane's mfp 0 strobe served last and the next strobe compared in its apply cycle, on lanes 2 and 3 also with timeslot 16");
   endtask
 
-  // signaling cases that the debounce rule and the robbed-bit reads get wrong
+  // signaling cases, checked against the model and against the plan of each case
 
-  function automatic void set_plan(input int channel, input logic [3:0] codes[$]);
+  function automatic logic [15:0] one(input logic [3:0] code);
+    return 16'(1) << code;
+  endfunction
+
+  function automatic string code_list(input logic [15:0] codes);
+    string text;
+    text = "";
+    for (int code = 0; code < 16; code++)
+      if (codes[code])
+        text = {text, text == "" ? "" : " or ", $sformatf("%b", 4'(code))};
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic void direct_set(input int channel, input logic [15:0] codes, input bit freeze, input longint at);
+    if (codes == direct_codes[channel] && freeze == direct_freeze[channel])
+      return;
+    direct_codes_previous[channel] = direct_codes[channel];
+    direct_freeze_previous[channel] = direct_freeze[channel];
+    direct_changed_at[channel] = at;
+    direct_codes[channel] = codes;
+    direct_freeze[channel] = freeze;
+    direct_confirmed[channel] = 0;
+  endfunction
+
+  function automatic void set_plan(input int channel, input logic [3:0] codes[$], input logic [15:0] states[$]);
     script[channel] = 5;
     plan_codes[channel] = codes;
+    plan_states[channel] = states;
     plan_base[channel] = 1 << 30;
     watched[channel] = 1;
     watching = 1;
-    steady_code[channel][codes[0]] = 1;
-    steady_code[channel][codes[codes.size() - 1]] = 1;
-    for (int i = 0; i + 1 < codes.size(); i++)
-      if (codes[i] == codes[i + 1])
-        steady_code[channel][codes[i]] = 1;
+    direct_set(channel, states[0], direct_freeze[channel], cycle);
   endfunction
 
-  function automatic void start_plan(input int channel);
+  // the multiframe that begins in this frame is index 1 of the plan
+  function automatic void start_plan_at(input int channel, input int first_frame);
     int lane;
+    int t;
     lane = channel / 1024;
-    plan_base[channel] = multiframe_count(lane, trib_of(lane, channel % 1024)) + 1;
+    t = trib_of(lane, channel % 1024);
+    plan_base[channel] = (first_frame + ig_phase[lane][t]) / line_length(line_type[lane][t]);
   endfunction
 
-  function automatic void note_miss(input int channel, input logic [3:0] code, input string text);
-    if (!missed[channel]) begin
-      missed[channel] = 1;
-      missed_code[channel] = code;
-      missed_first[channel] = cycle;
-      fail(text);
+  function automatic int plan_frame_of(input int channel, input int index, input int mfp);
+    int lane;
+    int t;
+    lane = channel / 1024;
+    t = trib_of(lane, channel % 1024);
+    return (plan_base[channel] - 1 + index) * line_length(line_type[lane][t]) + mfp - ig_phase[lane][t];
+  endfunction
+
+  // SF codes that change every two multiframes, one multiframe later for an odd shift, and
+  // stay from multiframe 4 on
+  localparam logic [3:0] PAIR_CODES [3] = '{4'b0100, 4'b1000, 4'b1100};
+
+  function automatic void set_pair_plan(input int channel, input int shift);
+    logic [3:0] codes[$];
+    logic [15:0] states[$];
+    codes.push_back(4'b0000);
+    states.push_back(one(4'b0000));
+    for (int index = 1; index < 6; index++) begin
+      codes.push_back(PAIR_CODES[(index - 1 + shift) / 2 < 3 ? (index - 1 + shift) / 2 : 2]);
+      if (index == 5)
+        codes[index] = codes[4];
+      states.push_back(index >= 2 && codes[index] == codes[index - 1] ? one(codes[index]) : states[index - 1]);
     end
-    if (code == missed_code[channel])
-      missed_last[channel] = cycle;
+    set_plan(channel, codes, states);
   endfunction
 
-  function automatic void check_state(input int channel, input logic [3:0] code);
-    if (watched[channel] && !steady_code[channel][code])
-      note_miss(channel, code, $sformatf("channel %0d: SIG_READ gives ABCD %b, never sent in two consecutive multiframes", channel, code));
+  function automatic void direct_complete(input int channel, input int lane, input int t, input longint at);
+    int index;
+    index = multiframe_count(lane, t) - plan_base[channel] + 1;
+    if (index < 0)
+      index = 0;
+    if (index >= plan_states[channel].size())
+      index = plan_states[channel].size() - 1;
+    direct_set(channel, plan_states[channel][index], 1'b0, at);
+  endfunction
+
+  // what the Interface makes of a byte of a planned channel: mfp 31 (or 0 for type none)
+  // sets freeze, a signaling bit clears it, and the last bit of a multiframe gives the state
+  // that the plan lists for that multiframe
+  function automatic void line_sent(input int lane, input int ts, input int mfp, input longint at);
+    int t;
+    int kind;
+    int channel;
+    int first;
+    t = trib_of(lane, ts);
+    if (!watching || t < 0)
+      return;
+    kind = line_type[lane][t];
+    channel = 1024 * lane + ts;
+    if (kind == TYPE_CAS && ts % 32 == 16) begin
+      if (mfp >= 1 && mfp <= 15) begin
+        first = channel - 16 + mfp;
+        if (watched[first])
+          direct_complete(first, lane, t, at);
+        if (watched[first + 16])
+          direct_complete(first + 16, lane, t, at);
+      end
+      return;
+    end
+    if (!watched[channel])
+      return;
+    if (kind == TYPE_NONE) begin
+      if (mfp == 0 || mfp == 31)
+        direct_set(channel, direct_codes[channel], 1'b1, at);
+      return;
+    end
+    if (mfp >= line_length(kind)) begin
+      direct_set(channel, direct_codes[channel], 1'b1, at);
+      return;
+    end
+    if (kind == TYPE_CAS || !(mfp == 5 || mfp == 11 || (kind == TYPE_ESF && (mfp == 17 || mfp == 23))))
+      return;
+    if (mfp == (kind == TYPE_SF ? 11 : 23))
+      direct_complete(channel, lane, t, at);
+    else
+      direct_set(channel, direct_codes[channel], 1'b0, at);
+  endfunction
+
+  // one failure for each channel, the rest counted
+  function automatic void direct_miss(input int channel, input string text);
+    if (direct_misses[channel] == 0)
+      fail(text);
+    direct_misses[channel]++;
+  endfunction
+
+  function automatic void check_state(input command item, input logic [15:0] data);
+    int channel;
+    channel = int'(item.first[11:0]);
+    if (!watched[channel])
+      return;
+    if (!item.direct_codes[data[3:0]])
+      direct_miss(channel, $sformatf("channel %0d: SIG_READ gives ABCD %b, expected %s (Interface, Ingress: the state takes a code when a complete multiframe carries it and so did the one before)",
+                                     channel, data[3:0], code_list(item.direct_codes)));
+    else if (!item.direct_freeze[data[4]])
+      direct_miss(channel, $sformatf("channel %0d: SIG_READ gives freeze %b (Interface, Ingress: mfp 31, or mfp 0 or 31 of type none, sets freeze, and the next signaling bit or nibble clears it)",
+                                     channel, data[4]));
+    else if (item.sent_cycle - direct_changed_at[channel] > model.window(channel, direct_changed_at[channel]))
+      direct_confirmed[channel] = 1;
+  endfunction
+
+  function automatic logic [15:0] direct_now(input int channel);
+    if (cycle - direct_changed_at[channel] <= model.window(channel, direct_changed_at[channel]))
+      return direct_codes[channel] | direct_codes_previous[channel];
+    return direct_codes[channel];
   endfunction
 
   function automatic void check_nibble(input int dest, input logic [15:0] entry, input logic [3:0] code);
@@ -4284,56 +4477,162 @@ module tsi_tb;
     source = int'(entry[11:0]);
     if (entry[15] || !entry[14] || !watched[source])
       return;
-    if (!steady_code[source][code])
-      note_miss(dest, code, $sformatf("channel %0d: timeslot 16 carries ABCD %b of channel %0d, never sent in two consecutive multiframes",
-                                      dest, code, source));
+    line_checked[dest]++;
+    if (!direct_now(source)[code])
+      direct_miss(dest, $sformatf("channel %0d: timeslot 16 carries ABCD %b of channel %0d, expected %s (Interface, Egress: the translated code of the source's state)",
+                                  dest, code, source, code_list(direct_now(source))));
   endfunction
 
-  // the profiles are identities, so the line must show a code that the source sent steadily
+  // The profile is the identity in these runs, so the robbed bits of one multiframe must form
+  // one code that the source held when the mfp 5 strobe read it. A strobe with mfp 0 or 31,
+  // or one at mfp 5 that holds nothing, ends the multiframe.
   function automatic void check_line(input strobe_t request, input int frame, input logic [7:0] data);
     int dest;
     int source;
     int last;
+    int normal;
+    logic [15:0] allowed;
+    string text;
     dest = 1024 * request.lane + request.ts;
     if (request.kind == OUT_TS16) begin
       check_nibble(dest - 16 + request.mfp, request.entry, data[7:4]);
       check_nibble(dest + request.mfp, request.entry_low, data[3:0]);
       return;
     end
-    if (request.kind != OUT_SWITCHED || request.reinsert_bit < 0 || request.entry[15] || !request.entry[14])
+    if (request.kind != OUT_SWITCHED || (request.dst_type != TYPE_SF && request.dst_type != TYPE_ESF))
+      return;
+    normal = model.normal_mfp(request.dst_type, request.mfp);
+    if (normal == 0 || normal == 31)
+      line_start[dest] = -1000000;
+    if (request.position < 0)
       return;
     source = int'(request.entry[11:0]);
-    if (!watched[source])
-      return;
-    if (request.reinsert_bit == 3) begin
-      line_bits[dest] = 4'b0000;
+    if (request.position == 0) begin
+      line_start[dest] = -1000000;
+      if (request.entry[15] || !request.entry[14] || !watched[source] || request.other)
+        return;
+      allowed = 16'h0000;
+      for (int code = 0; code < 16; code++)
+        if (direct_now(source)[code])
+          allowed[request.dst_type == TYPE_SF ? code & 12 : code] = 1'b1;
+      line_allowed[dest] = allowed;
       line_start[dest] = frame;
-    end
-    if (frame - line_start[dest] != 6 * (3 - request.reinsert_bit))
+      line_bits[dest] = {data[0], 3'b000};
       return;
-    line_bits[dest][request.reinsert_bit] = data[0];
-    last = request.dst_type == TYPE_SF ? 2 : 0;
-    if (request.reinsert_bit == last && !steady_code[source][line_bits[dest]]) begin
+    end
+    if (frame - line_start[dest] != 6 * request.position)
+      return;
+    line_bits[dest][3 - request.position] = data[0];
+    last = request.dst_type == TYPE_SF ? 1 : 3;
+    if (request.position == last) begin
+      line_checked[dest]++;
       if (request.dst_type == TYPE_SF)
-        note_miss(dest, line_bits[dest], $sformatf("channel %0d: robbed bits of one multiframe give AB %b of channel %0d, never sent in two consecutive multiframes",
-                                                   dest, line_bits[dest][3:2], source));
+        text = $sformatf("AB %b", line_bits[dest][3:2]);
       else
-        note_miss(dest, line_bits[dest], $sformatf("channel %0d: robbed bits of one multiframe give ABCD %b of channel %0d, never sent in two consecutive multiframes",
-                                                   dest, line_bits[dest], source));
+        text = $sformatf("ABCD %b", line_bits[dest]);
+      if (!line_allowed[dest][line_bits[dest]])
+        direct_miss(dest, $sformatf("channel %0d: the robbed bits of one multiframe give %s from channel %0d, which held %s at the mfp 5 strobe (Interface, Egress: the code is translated once, at mfp 5, and B, C and D are held)",
+                                    dest, text, source, code_list(line_allowed[dest])));
     end
   endfunction
 
-  function automatic void report_misses();
+  // every planned channel must have been read after its last change settled
+  function automatic void report_cases(input int sources[$], input int dests[$]);
+    foreach (sources[i])
+      if (!direct_confirmed[sources[i]])
+        fail($sformatf("bench: channel %0d was not read after its state last changed", sources[i]));
+    foreach (dests[i]) begin
+      if (line_checked[dests[i]] == 0)
+        fail($sformatf("bench: no multiframe of channel %0d was checked", dests[i]));
+      else
+        $display("channel %0d: %0d multiframes checked", dests[i], line_checked[dests[i]]);
+    end
     for (int c = 0; c < 4096; c++)
-      if (missed[c])
-        $display("channel %0d: ABCD %b seen from cycle %0d to cycle %0d", c, missed_code[c], missed_first[c], missed_last[c]);
+      if (direct_misses[c] > 1)
+        $display("channel %0d: %0d mismatches in all", c, direct_misses[c]);
   endfunction
 
-  // profile 0 translates every code to itself
+  function automatic void add_event(input int frame, input int kind, input int lane, input int index, input int value);
+    line_events.push_back('{frame: frame, kind: kind, lane: lane, index: index, value: value});
+  endfunction
+
+  function automatic bit planned_boundary(input int frame);
+    foreach (boundary_frames[i]) begin
+      if (boundary_frames[i] == frame) begin
+        boundary_frames.delete(i);
+        if (connect_outstanding > 0)
+          fail($sformatf("bench: a CONNECT is in flight at the boundary planned for frame %0d", frame));
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A type change is written ahead of the commands that wait, since the lines change with it
+  // and the model follows once it is answered. The runs place it where no signaling frame
+  // comes before it can be answered.
+  function automatic void urgent_trib(input int lane, input int t, input int kind);
+    set_trib(lane, t, kind, 0);
+    requests.push_front(requests.pop_back());
+  endfunction
+
+  function automatic void frame_events();
+    int index;
+    int channel;
+    foreach (boundary_frames[i])
+      if (boundary_frames[i] < frame_no)
+        fail($sformatf("bench: the boundary planned for frame %0d was not made", boundary_frames[i]));
+    index = 0;
+    while (index < line_events.size()) begin
+      if (line_events[index].frame > frame_no) begin
+        index++;
+        continue;
+      end
+      if (line_events[index].frame < frame_no)
+        fail($sformatf("bench: the line change planned for frame %0d was not made", line_events[index].frame));
+      case (line_events[index].kind)
+        EVENT_LOST: ig_lost[line_events[index].lane][line_events[index].index] = line_events[index].value != 0;
+        EVENT_FORCE: ig_force[line_events[index].lane][line_events[index].index] = line_events[index].value;
+        EVENT_SKIP:
+          foreach (ig_plan[line_events[index].lane][i])
+            if (ig_plan[line_events[index].lane][i] == line_events[index].index) begin
+              ig_plan[line_events[index].lane].delete(i);
+              break;
+            end
+        EVENT_COPY: begin
+          shot_ts[line_events[index].lane] = line_events[index].index;
+          shot_at[line_events[index].lane] = frame_start + COPY_AT;
+          shot_bit[line_events[index].lane] = line_events[index].value;
+        end
+        EVENT_EGRESS_LOST: eg_lost[line_events[index].lane][line_events[index].index] = line_events[index].value != 0;
+        EVENT_EGRESS_SKIP:
+          foreach (eg_plan[line_events[index].lane][i])
+            if (eg_plan[line_events[index].lane][i] == line_events[index].index) begin
+              eg_plan[line_events[index].lane].delete(i);
+              break;
+            end
+        EVENT_TRIB: urgent_trib(line_events[index].lane, line_events[index].index, line_events[index].value);
+        EVENT_PLAN: begin
+          channel = line_events[index].index;
+          plan_codes[channel] = next_codes[channel];
+          plan_states[channel] = next_states[channel];
+          start_plan_at(channel, frame_no);
+          direct_set(channel, next_states[channel][0], direct_freeze[channel], frame_start);
+        end
+        default: ;
+      endcase
+      line_events.delete(index);
+    end
+  endfunction
+
+  // profile 0 translates every code to itself, with conditioning codes SF 0100, ESF 1010 and
+  // CAS 0101
+  localparam logic [15:0] COND_CODES = 16'h05A4;
+
   function automatic void identity_profile();
     for (int r = 0; r < 36; r++)
       reg_write(16'h1000 + 16'(r), {4'(4 * (r % 4) + 3), 4'(4 * (r % 4) + 2), 4'(4 * (r % 4) + 1), 4'(4 * (r % 4))});
-    reg_write(16'h1000 + 16'd36, 16'h0000);
+    reg_write(16'h1000 + 16'd36, COND_CODES);
   endfunction
 
   function automatic void periodic_modes();
@@ -4345,71 +4644,317 @@ module tsi_tb;
     end
   endfunction
 
+  // each change armed at one boundary and forced at the next
   task automatic connect_sources(input int dests[$], input int sources[$]);
     foreach (dests[i])
       connect(dests[i], {2'b01, 2'b00, 12'(sources[i])});
     wait_idle_config();
     boundaries_on = 1;
     wait_boundary();
+    wait_boundary();
     boundaries_on = 0;
+    wait_cycles(DRAIN_WINDOW);
   endtask
+
+  // Every ingress tributary starts a multiframe in the frame returned, three frames on, so
+  // that SF, ESF and CAS multiframes begin together there.
+  function automatic int align_ingress();
+    int start;
+    int phase;
+    start = frame_no + 3;
+    phase = (48 - start % 48) % 48;
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < 42; t++)
+        ig_phase[k][t] = phase;
+    return start;
+  endfunction
+
+  // the phase that gives a line this mfp in this frame
+  function automatic int phase_for(input int frame, input int mfp, input int length);
+    return ((mfp - frame) % length + length) % length;
+  endfunction
 
   task automatic poll_until(input int last_frame, input int sources[$]);
     while (frame_no < last_frame)
       read_channels(OP_SIG_READ, sources);
-    report_misses();
   endtask
 
-  // CAS channel 1025 gets 0001, 0111, 0001, 0001 after 0000, ESF channel 27 goes from 0000 to 1111,
-  // and lane 3 timeslot 16 carries the code of channel 1025
+  function automatic void expect_robbed(input int dest, input int frame, input logic value, input string rule);
+    bit found;
+    found = 0;
+    foreach (served[i]) begin
+      if (1024 * served[i].lane + served[i].ts != dest || served[i].frame != frame)
+        continue;
+      found = 1;
+      if (served[i].data[0] !== value)
+        fail($sformatf("channel %0d: robbed bit %b at mfp %0d in frame %0d, expected %b (%s)", dest, served[i].data[0], served[i].mfp, frame, value, rule));
+    end
+    if (!found)
+      fail($sformatf("bench: channel %0d was not strobed in frame %0d", dest, frame));
+  endfunction
+
+  // Ingress cases, each on its own tributary, all starting their multiframes in one frame.
+  // Lane 0 is DS1 with SF and ESF tributaries, and lane 1 E1 with CAS tributaries. Lanes 2 and
+  // 3 carry some of the sources to SF, ESF and timeslot 16 destinations.
   task automatic run_debounce_glitch();
+    int start;
+    int sources[$];
+    int dests[$];
+    sources = '{0, 27, 49, 74, 100, 125, 150, 175, 200, 225, 250, 1025, 1041, 1058, 1074, 1091, 1098};
+    dests = '{2048, 2049, 2050, 2048 + 24, 2048 + 25, 2048 + 48, 3072 + 1, 3072 + 17};
+    frame_length = 160;
+    boundaries_on = 0;
+    set_lane(1, 1);
+    set_lane(3, 1);
+    identity_profile();
+    for (int t = 0; t < 11; t++)
+      set_trib(0, t, (t == 0 || t == 3 || t == 7) ? TYPE_SF : TYPE_ESF, 0);
+    for (int t = 0; t < 3; t++)
+      set_trib(1, t, TYPE_CAS, 0);
+    set_trib(2, 0, TYPE_ESF, 0);
+    set_trib(2, 1, TYPE_SF, 0);
+    set_trib(2, 2, TYPE_ESF, 0);
+    set_trib(3, 0, TYPE_CAS, 0);
+    wait_idle_config();
+    connect_sources('{2048, 2049, 2050, 2048 + 24, 2048 + 25, 2048 + 48, 3072 + 1, 3072 + 17}, '{27, 49, 1025, 0, 1041, 100, 1025, 1041});
+
+    // SF 00, 01, 11, 01, 01: 01 is taken with the second 01, and 11 never
+    set_plan(0, '{4'b0000, 4'b0100, 4'b1100, 4'b0100, 4'b0100}, '{one(0), one(0), one(0), one(0), one(4'b0100)});
+    // ESF 0000 to 1111 from frame 6: taken whole at the second D
+    set_plan(27, '{4'b0000, 4'b1111}, '{one(0), one(0), one(4'b1111)});
+    // ESF 0000, 0001, 0111, 0001, 0001
+    set_plan(49, '{4'b0000, 4'b0001, 4'b0111, 4'b0001, 4'b0001}, '{one(0), one(0), one(0), one(0), one(4'b0001)});
+    // SF A sent as 0 and again as 1 in multiframe 2: the copy replaces it, so multiframe 2
+    // does not agree with multiframe 1 and 11 is taken in multiframe 3
+    set_plan(74, '{4'b0000, 4'b1100, 4'b0100, 4'b1100}, '{one(0), one(0), one(0), one(4'b1100)});
+    // ESF B not presented in multiframe 2, which is then not complete
+    set_plan(100, '{4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(0), one(4'b1111)});
+    // ESF B presented with mfp 17 in multiframe 2
+    set_plan(125, '{4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(0), one(4'b1111)});
+    // ESF alignment lost from mfp 13 of multiframe 1 to mfp 8 of multiframe 2, while the line
+    // changes to 1111: B of multiframe 2 clears freeze, and multiframes 3 and 4 decide
+    set_plan(150, '{4'b0000, 4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(0), one(4'b1111)});
+    // SF alignment lost from mfp 7 of multiframe 2 to mfp 8 of multiframe 3
+    set_plan(175, '{4'b0000, 4'b0000, 4'b0000, 4'b1100}, '{one(0), one(0), one(0), one(0), one(0), one(4'b1100)});
+    // ESF set to type none after A of multiframe 2 and back at mfp 7 of multiframe 3: the mfp 0
+    // byte in between freezes the channel, so the run of multiframe 2 is never completed
+    set_plan(200, '{4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(0), one(0), one(4'b1111)});
+    // ESF 0011 taken, then the tributary changed to SF sending 10
+    set_plan(225, '{4'b0000, 4'b0011}, '{one(0), one(0), one(4'b0011)});
+    next_codes[225] = '{4'b1000};
+    next_states[225] = '{one(4'b0011) | one(0), one(4'b0011) | one(0), one(4'b1000)};
+    // ESF D presented twice in multiframe 1, which is not a second multiframe
+    set_plan(250, '{4'b0000, 4'b1111, 4'b0000}, '{one(0)});
+    // CAS 0000, 0001, 0111, 0001, 0001 in the upper nibble and 0000 to 1111 in the lower
+    set_plan(1025, '{4'b0000, 4'b0001, 4'b0111, 4'b0001, 4'b0001}, '{one(0), one(0), one(0), one(0), one(4'b0001)});
+    set_plan(1041, '{4'b0000, 4'b1111}, '{one(0), one(0), one(4'b1111)});
+    // the timeslot 16 byte of mfp 2 presented twice in multiframe 2
+    set_plan(1058, '{4'b0000, 4'b0000, 4'b0001}, '{one(0), one(0), one(0), one(4'b0001)});
+    set_plan(1074, '{4'b0000, 4'b0011}, '{one(0), one(0), one(4'b0011)});
+    // CAS alignment lost from mfp 12 of multiframe 1 to mfp 8 of multiframe 2: the nibble of
+    // mfp 10 clears freeze in multiframe 2, that of mfp 3 only in multiframe 3
+    set_plan(1091, '{4'b0000, 4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(0), one(4'b1111)});
+    set_plan(1098, '{4'b0000, 4'b0000, 4'b1111}, '{one(0), one(0), one(0), one(4'b1111)});
+
+    periodic_modes();
+    ig_set[0] = '{74, 250, 0, 27, 49, 100, 125, 150, 175, 200, 225};
+    ig_set[1] = '{48, 16, 80, 67, 74};
+    eg_set[2] = '{0, 1, 2, 24, 25, 48};
+    eg_set[3] = '{16};
+    start = align_ingress();
+    eg_phase[2][0] = ig_phase[2][0] + 9;
+    eg_phase[2][1] = ig_phase[2][1] + 9;
+    eg_phase[2][2] = ig_phase[2][2] + 21;
+    foreach (sources[i])
+      start_plan_at(sources[i], start);
+    add_event(plan_frame_of(74, 2, 5), EVENT_COPY, 0, 74, 1);
+    add_event(plan_frame_of(250, 1, 23), EVENT_COPY, 0, 250, -1);
+    add_event(plan_frame_of(100, 2, 11), EVENT_SKIP, 0, 100, 0);
+    add_event(plan_frame_of(125, 2, 11), EVENT_FORCE, 0, 5, 17);
+    add_event(plan_frame_of(125, 2, 12), EVENT_FORCE, 0, 5, -1);
+    add_event(plan_frame_of(150, 1, 13), EVENT_LOST, 0, 6, 1);
+    add_event(plan_frame_of(150, 2, 8), EVENT_LOST, 0, 6, 0);
+    add_event(plan_frame_of(175, 2, 7), EVENT_LOST, 0, 7, 1);
+    add_event(plan_frame_of(175, 3, 8), EVENT_LOST, 0, 7, 0);
+    add_event(plan_frame_of(200, 2, 6), EVENT_TRIB, 0, 8, TYPE_NONE);
+    add_event(plan_frame_of(200, 3, 7), EVENT_TRIB, 0, 8, TYPE_ESF);
+    add_event(plan_frame_of(225, 3, 0), EVENT_TRIB, 0, 9, TYPE_SF);
+    add_event(plan_frame_of(225, 3, 0), EVENT_PLAN, 0, 225, 0);
+    add_event(plan_frame_of(1058, 2, 2), EVENT_COPY, 1, 48, -1);
+    add_event(plan_frame_of(1091, 1, 12), EVENT_LOST, 1, 2, 1);
+    add_event(plan_frame_of(1091, 2, 8), EVENT_LOST, 1, 2, 0);
+    traffic_on = 1;
+
+    poll_until(start + 6 * 24 + 4, sources);
+    report_cases(sources, dests);
+  endtask
+
+  // Sources change between the A frame of their destinations and a later robbed-bit frame:
+  // an SF source (lane 0 timeslot 2), an ESF source (timeslot 26), a CAS source (channel 1029)
+  // and an ESF source on the destinations' own lane (channel 2121), each taken in its
+  // multiframe 2. Every destination must send one code in each multiframe. Timeslots 96 to
+  // 111 of lane 0 are SF sources and destinations at once, each connected to the next one, and
+  // lane 0 strobes them every 9 cycles against ingress bytes every 8, so that the update of a
+  // channel's state and that of its held code come at every distance, adjacent cycles among
+  // them.
+  task automatic run_robbed_split();
+    int start;
+    int sources[$];
+    int dests[$];
+    int sets[$];
+    sources = '{2, 26, 1029, 2121};
+    dests = '{2048 + 5, 2048 + 25, 2048 + 50, 2048 + 99, 2048 + 124, 2048 + 149, 2048 + 174, 2048 + 199, 3072 + 1, 3072 + 5, 3072 + 17, 3072 + 21};
     frame_length = 200;
     boundaries_on = 0;
     set_lane(1, 1);
     set_lane(3, 1);
     identity_profile();
-    set_trib(1, 0, TYPE_CAS, 0);
-    set_trib(3, 0, TYPE_CAS, 0);
+    set_trib(0, 0, TYPE_SF, 0);
     set_trib(0, 1, TYPE_ESF, 0);
+    set_trib(0, 4, TYPE_SF, 0);
+    set_trib(1, 0, TYPE_CAS, 0);
+    set_trib(2, 0, TYPE_SF, 0);
+    set_trib(2, 1, TYPE_ESF, 0);
+    set_trib(2, 2, TYPE_ESF, 0);
+    set_trib(2, 3, TYPE_ESF, 0);
+    set_trib(2, 4, TYPE_SF, 0);
+    set_trib(2, 5, TYPE_SF, 0);
+    set_trib(2, 6, TYPE_ESF, 0);
+    set_trib(2, 7, TYPE_ESF, 0);
+    set_trib(2, 8, TYPE_ESF, 0);
+    set_trib(3, 0, TYPE_CAS, 0);
     wait_idle_config();
+    sets = '{2, 26, 26, 26, 1029, 2121, 1029, 2, 26, 2, 2121, 1029};
+    for (int i = 0; i < 16; i++) begin
+      dests.push_back(96 + i);
+      sources.push_back(96 + i);
+      sets.push_back(96 + (i + 1) % 16);
+    end
+    connect_sources('{2048 + 5, 2048 + 25, 2048 + 50, 2048 + 99, 2048 + 124, 2048 + 149, 2048 + 174, 2048 + 199,
+                      3072 + 1, 3072 + 17, 3072 + 5, 3072 + 21,
+                      96, 97, 98, 99, 100, 101, 102, 103, 104, 105, 106, 107, 108, 109, 110, 111}, sets);
 
-    set_plan(1024 + 1, '{4'b0000, 4'b0001, 4'b0111, 4'b0001, 4'b0001});
-    set_plan(27, '{4'b0000, 4'b1111});
+    set_plan(2, '{4'b0000, 4'b1100}, '{one(0), one(0), one(4'b1100)});
+    set_plan(26, '{4'b0000, 4'b1111}, '{one(0), one(0), one(4'b1111)});
+    set_plan(1029, '{4'b0000, 4'b1111}, '{one(0), one(0), one(4'b1111)});
+    set_plan(2121, '{4'b0000, 4'b1111}, '{one(0), one(0), one(4'b1111)});
+    for (int i = 0; i < 16; i++)
+      set_pair_plan(96 + i, i % 2);
+
     periodic_modes();
+    ig_set[0] = '{2, 26};
+    eg_set[2] = '{5, 25, 50, 99, 124, 149, 174, 199};
+    eg_set[3] = '{16};
+    for (int i = 0; i < 16; i++) begin
+      ig_set[0].push_back(96 + i);
+      eg_set[0].push_back(96 + i);
+    end
     ig_set[1] = '{16};
-    ig_set[0] = '{27};
-    eg_set[3] = '{1, 16};
-    traffic_on = 1;
-    connect_sources('{3072 + 1}, '{1024 + 1});
-    wait_frames(20);
+    ig_set[2] = '{73};
+    eg_period[0] = 9;
+    start = align_ingress();
+    foreach (sources[i])
+      start_plan_at(sources[i], start);
 
-    start_plan(1024 + 1);
-    start_plan(27);
-    poll_until(frame_no + 16 * 6, '{1024 + 1, 27});
+    // SF takes in frame start + 23, ESF in start + 47 and CAS in start + 21; SF destinations
+    // are then at mfp 8, ESF ones at mfp 8, 14 or 20
+    eg_phase[2][0] = phase_for(start + 23, 8, 12);
+    eg_phase[2][1] = phase_for(start + 47, 8, 24);
+    eg_phase[2][2] = phase_for(start + 47, 20, 24);
+    eg_phase[2][4] = phase_for(start + 47, 8, 12);
+    eg_phase[2][5] = phase_for(start + 21, 8, 12);
+    eg_phase[2][6] = phase_for(start + 47, 8, 24);
+    eg_phase[2][7] = phase_for(start + 21, 20, 24);
+    eg_phase[2][8] = phase_for(start + 23, 14, 24);
+    eg_phase[0][4] = ig_phase[0][4];
+    traffic_on = 1;
+
+    poll_until(start + 76, sources);
+    report_cases(sources, dests);
   endtask
 
-  // SF channel 2 goes from 00 to 11, and its AB update falls three frames after the A frame of
-  // SF channel 2053, which reinserts it
-  task automatic run_robbed_split();
-    frame_length = 200;
+  // Held codes of destinations with reinsertion, from SF sources X1 (lane 0 timeslot 50,
+  // 1000) and X2 (timeslot 74, 0100), against the conditioning codes SF 0100 and ESF 1010.
+  // ESF destination 2051: alignment lost at mfp 7 after its mfp 5 held X1, a change to X2
+  // applied at that mfp 31 strobe, alignment back at mfp 8. ESF destination 2076: its
+  // tributary set to type none at mfp 6 and back at mfp 12. SF destination 2101: reinsertion
+  // switched off and on again by changes forced at boundaries, with no mfp 0 strobe between
+  // the multiframes, so that only the mfp 5 strobe with bit [14] clear ends the held code.
+  task automatic run_held_bits();
+    int start;
+    int first [3];
+    int sources[$];
+    int dests[$];
+    string rule;
+    sources = '{50, 74};
+    dests = '{2048 + 3, 2048 + 28, 2048 + 53};
+    frame_length = 160;
     boundaries_on = 0;
+    serve_log_on = 1;
     identity_profile();
-    set_trib(0, 0, TYPE_SF, 0);
-    set_trib(2, 0, TYPE_SF, 0);
+    set_trib(0, 2, TYPE_SF, 0);
+    set_trib(0, 3, TYPE_SF, 0);
+    set_trib(2, 0, TYPE_ESF, 0);
+    set_trib(2, 1, TYPE_ESF, 0);
+    set_trib(2, 2, TYPE_SF, 0);
+    wait_idle_config();
+    connect_sources(dests, '{50, 50, 50});
+    connect(2048 + 3, {4'b0100, 12'd74});
     wait_idle_config();
 
-    ig_phase[0][0] = 0;
-    eg_phase[2][0] = 9;
-    set_plan(2, '{4'b0000, 4'b1100});
+    set_plan(50, '{4'b0000, 4'b1000}, '{one(0), one(0), one(4'b1000)});
+    set_plan(74, '{4'b0000, 4'b0100}, '{one(0), one(0), one(4'b0100)});
     periodic_modes();
-    ig_set[0] = '{2};
-    eg_set[2] = '{5};
-    traffic_on = 1;
-    connect_sources('{2048 + 5}, '{2});
-    wait_frames(14);
+    ig_set[0] = '{50, 74};
+    eg_set[2] = '{3, 28, 53};
+    start = align_ingress();
+    foreach (sources[i])
+      start_plan_at(sources[i], start);
 
-    start_plan(2);
-    poll_until(frame_no + 12 * 4, '{2});
+    // the sources hold their codes from frame start + 23
+    first[0] = start + 28;
+    first[1] = start + 30;
+    first[2] = start + 48;
+    eg_phase[2][0] = phase_for(first[0], 0, 24);
+    eg_phase[2][1] = phase_for(first[1], 0, 24);
+    eg_phase[2][2] = phase_for(first[2], 0, 12);
+    boundary_frames = '{first[0] + 6, first[2] + 11, first[2] + 14, first[2] + 18, first[2] + 20};
+    add_event(first[0] + 7, EVENT_EGRESS_LOST, 2, 0, 1);
+    add_event(first[0] + 8, EVENT_EGRESS_LOST, 2, 0, 0);
+    add_event(first[1] + 6, EVENT_TRIB, 2, 1, TYPE_NONE);
+    add_event(first[1] + 12, EVENT_TRIB, 2, 1, TYPE_ESF);
+    add_event(first[2] + 12, EVENT_EGRESS_SKIP, 2, 53, 0);
+    traffic_on = 1;
+
+    poll_until(first[2] + 2, sources);
+    connect(2048 + 53, {4'b0000, 12'd50});
+    wait_idle_config();
+    poll_until(first[2] + 15, sources);
+    wait_cycles(DRAIN_WINDOW);
+    connect(2048 + 53, {4'b0100, 12'd50});
+    wait_idle_config();
+    poll_until(first[2] + 38, sources);
+
+    rule = "Interface, Egress: mfp 31 clears the held code, and with none held bit [14] gives the conditioning code";
+    expect_robbed(2048 + 3, first[0] + 11, COND_CODES[6], rule);
+    expect_robbed(2048 + 3, first[0] + 17, COND_CODES[5], rule);
+    expect_robbed(2048 + 3, first[0] + 23, COND_CODES[4], rule);
+    rule = "Interface, Egress: the new source's code is translated at the next mfp 5 and held";
+    expect_robbed(2048 + 3, first[0] + 29, 1'b0, rule);
+    expect_robbed(2048 + 3, first[0] + 35, 1'b1, rule);
+    expect_robbed(2048 + 3, first[0] + 41, 1'b0, rule);
+    expect_robbed(2048 + 3, first[0] + 47, 1'b0, rule);
+    rule = "Interface, Egress: a type none destination is strobed with mfp 31, which clears the held code";
+    expect_robbed(2048 + 28, first[1] + 17, COND_CODES[5], rule);
+    expect_robbed(2048 + 28, first[1] + 23, COND_CODES[4], rule);
+    rule = "Interface, Egress: the held B is sent while a change to bit [14] clear waits";
+    expect_robbed(2048 + 53, first[2] + 11, 1'b0, rule);
+    rule = "Interface, Egress: mfp 5 with bit [14] clear clears the held code, and with none held bit [14] gives the conditioning code";
+    expect_robbed(2048 + 53, first[2] + 23, COND_CODES[2], rule);
+    rule = "Interface, Egress: the code is translated at mfp 5 and held";
+    expect_robbed(2048 + 53, first[2] + 29, 1'b1, rule);
+    expect_robbed(2048 + 53, first[2] + 35, 1'b0, rule);
+    report_cases(sources, dests);
   endtask
 
   // A timeslot 16 strobe of a CAS tributary reads the C word {ts[9:5], mfp[3:0]}, whose halves
@@ -4502,11 +5047,11 @@ module tsi_tb;
              TS16_FIRST - 6, TS16_LAST - 6);
   endtask
 
-  // A channel's freeze and its next completed unit arrive eight cycles apart, across a marker,
-  // while timeslot 16 strobes on all four lanes take port 0 of the channel's S macro for second
-  // reads in every cycle. Both updates then wait in the queue, and the completion is read from
-  // the macro before the freeze is written. It must still start from the frozen byte, so a
-  // nibble flagged once before the freeze is flagged again and not taken. Lane 1 uses S0 and
+  // A channel's freeze and its next nibble arrive eight cycles apart, across a marker, while
+  // timeslot 16 strobes on all four lanes take port 0 of the channel's S macro for second reads
+  // in every cycle. Both updates then wait in the queue, and the nibble's update may read the
+  // macro before the freeze is written. It must still start from the frozen channel, so a
+  // nibble sent once before the freeze and once after it is not taken. Lane 1 uses S0 and
   // lane 3 S1.
   task automatic run_update_order();
     int lane;
@@ -4545,7 +5090,7 @@ module tsi_tb;
       script_first[channel] = 4'hA;
       script_first[channel + 16] = 4'h5;
 
-      // the nibble flagged once
+      // the nibble sent once
       while (next_marker - cycle < 120 || cycle - frame_start < 40)
         @(posedge clk);
       ig_force[lane][5] = 3;
@@ -4658,7 +5203,7 @@ module tsi_tb;
     end
     wait_idle_config();
     traffic_on = 1;
-    wait_frames(26);
+    wait_frames(30);
     read_channels(OP_SIG_READ, channels);
   endtask
 
@@ -4717,10 +5262,10 @@ module tsi_tb;
   endtask
 
   // each run's process waits for run_start with run_now at its number
-  localparam string RUN_NAMES [19] = '{"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets",
+  localparam string RUN_NAMES [20] = '{"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets",
                                        "reset_transfer", "pending", "mreset_abort", "boundary_lanes", "debounce_glitch",
                                        "robbed_split", "ts16_drain", "update_order", "staged_replace", "scan_mode",
-                                       "trib_copies"};
+                                       "trib_copies", "held_bits"};
   int run_now = -1;
   event run_start;
   event run_end;
@@ -4937,6 +5482,16 @@ module tsi_tb;
     end
   end
 
+  initial begin : held_bits_process
+    forever begin
+      @(run_start);
+      if (run_now == 19) begin
+        run_held_bits();
+        -> run_end;
+      end
+    end
+  end
+
   initial begin
     string period_text;
     if (!$value$plusargs("test=%s", test))
@@ -4991,6 +5546,7 @@ module tsi_tb;
   // the limit holds for each run of a sequence
   initial begin
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("error_limit=%d", error_limit));
     wait (started_clocks);
     #(real'(watchdog_us) * real'(runs.size()) * 1000.0);
     $display("ERROR watchdog: the run did not finish in %0d us", watchdog_us);
