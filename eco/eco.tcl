@@ -113,7 +113,7 @@ global_route -start_incremental
 
 # pins of lanes 2 and 3 on the north edge
 # In lane order from the west, centred on the rows of the north-east leg
-# between S1's halo and the east stack's, whose tracks the base keeps free.
+# between S3's halo and the east stack's, whose tracks the base keeps free.
 # Every second met2 track holds a pin.
 set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($micron)}]

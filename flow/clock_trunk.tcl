@@ -219,10 +219,10 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their registers: $gates, [llength $::wide_gates] of them with a buffer, $gate_leaves leaf buffers"
 
 # buffers at the clock pins
-# clk enters at the middle of the south edge below S0 and mclk in the
-# south-east leg. Each pin drives a buffer just inside the core edge, out
-# of the macro halos. The clk pin's cell is an inverter, the first of the
-# tree.
+# clk enters at the middle of the south edge below the south pair and mclk
+# in the south-east leg. Each pin drives a buffer just inside the core edge,
+# out of the macro halos. The clk pin's cell is an inverter, the first of
+# the tree.
 set inset [expr {20 * $dbu}]
 foreach {port master} {clk clkinv_16 mclk clkbuf_16} {
   set port_net [$block findNet $port]
@@ -388,7 +388,7 @@ proc gate_taps {net entries limit span} {
 }
 
 # pin to the south legs and up to the core region
-# The trunk runs along the S0 strip to an inverter at the foot of each
+# The trunk runs along the south strip to an inverter at the foot of each
 # south leg, and up the leg to the hubs at the core region's south corner.
 set hub_y [expr {round(($::core_y0 + $tsi::halo + 10.0) * $dbu)}]
 set gates_all {}

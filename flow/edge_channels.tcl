@@ -17,8 +17,8 @@ if {$density eq ""} {
 
 # edge gaps and strips
 # The gaps between the stacks' outer macros and the core edge, and the
-# strips between S0 or S1 and the core edge, get the same partial blockage
-# as the gaps between macros. Left open in the band floorplan, such
+# strips between a centre pair and the core edge, get the same partial
+# blockage as the gaps between macros. Left open in the band floorplan, such
 # channels filled with the profile and pending tables, whose wires then
 # took the routing that every channel has to carry.
 set halo [expr {round($tsi::halo * $micron)}]
@@ -50,8 +50,9 @@ puts "edge channel blockages: $added at $density%"
 # A north leg takes its die-edge gap's nets and half of the north strip's
 # to the core region on most of its vertical tracks (the north-east leg
 # about 180 of 222), so the pending table's cells that global placement put
-# there sent their own nets over S1 and C3 (route-20). The north legs' rows
-# get a partial blockage through global placement, as the gaps do.
+# there sent their own nets over the north S macro and C3 (route-20). The
+# north legs' rows get a partial blockage through global placement, as the
+# gaps do.
 set regions [tsi::regions $block]
 foreach leg {nw ne} {
   lassign [dict get $regions legs $leg] x0 y0 x1 y1

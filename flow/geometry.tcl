@@ -13,10 +13,12 @@ namespace eval tsi {
   variable channel_limit 200.0
 
   # Ring floorplan: D0 to D3 stacked south to north along the west edge,
-  # C0 to C3 along the east edge, S0 at the south centre and S1 at the north
-  # centre, the logic in the core between them. The macros stand unturned.
+  # C0 to C3 along the east edge, S0 and S1 side by side at the south centre
+  # and S2 and S3 at the north centre, the logic in the core between them.
+  # The macros stand unturned. Each centre row lists its pair west to east.
   variable west_stack {d0 d1 d2 d3}
   variable east_stack {c0 c1 c2 c3}
+  variable centre_rows {south {s0 s1} north {s2 s3}}
 
   # Horizontal tracks per um after the layer adjustments of global route:
   # met1 (0.34 um pitch at 55%) and met3 (0.68 um at 90%). The gaps of the
@@ -40,10 +42,10 @@ namespace eval tsi {
   variable clock_branch_tracks 3
 
   # Nets with pins in both legs of a side, which run through its strip,
-  # counted on the placement of route-21. The 42 and 81 nets that route-18
-  # had over S0 and S1 ran between a leg and the core region, not between
-  # the legs.
-  variable strip_crossing {s0 31 s1 5}
+  # counted on the placement of route-21, when one S macro stood in each
+  # row. The 42 and 81 nets that route-18 had over the south and north S
+  # macros ran between a leg and the core region, not between the legs.
+  variable strip_crossing {south 31 north 5}
 
   # density in percent that global placement may fill in the north legs'
   # rows, whose vertical tracks the north gaps and strip nearly fill
@@ -112,14 +114,14 @@ namespace eval tsi {
         lappend found $inst
       }
     }
-    if {[llength $found] != 10} {
-      error "expected 10 instances of $sram, found [llength $found]"
+    if {[llength $found] != 12} {
+      error "expected 12 instances of $sram, found [llength $found]"
     }
     dict set found_srams $block $found
     return $found
   }
 
-  # slot name of a macro instance (d0 to d3, s0, s1, c0 to c3)
+  # slot name of a macro instance (d0 to d3, s0 to s3, c0 to c3)
   proc slot {name} {
     set found {}
     foreach part [split $name {/.}] {
@@ -238,15 +240,34 @@ namespace eval tsi {
     error "no unturned orientation puts csb1 of [$master getName] on the $core_side side"
   }
 
+  # row of a centre macro (south or north), and its place in the pair
+  proc centre_row {slot} {
+    variable centre_rows
+    dict for {row pair} $centre_rows {
+      if {$slot in $pair} {
+        return $row
+      }
+    }
+    error "$slot stands in no centre row"
+  }
+
   # A centre macro faces the core with its port 0 data edge (din0, dout0):
   # the S read that the egress registers and the C capture's addresses time
   # is on port 0 (S capture to egress, C capture to S port 0 address), and
   # its capture registers then stand in the core. The port 1 edge faces the
-  # die edge, with its capture registers in the strip's rows.
+  # die edge, with its capture registers in the strip's rows. The east
+  # macro of a pair is mirrored, so that both port 0 control edges (clk0,
+  # csb0, web0) face their legs and the port 1 control edges face each
+  # other across the halos between the pair.
   proc centre_orientation {master slot} {
-    set core_side [expr {$slot eq "s0" ? "north" : "south"}]
+    variable centre_rows
+    set row [centre_row $slot]
+    set core_side [expr {$row eq "south" ? "north" : "south"}]
     foreach orientation {R0 MX} {
       if {[oriented_side [pin_side [$master findMTerm {din0[0]}]] $orientation] eq $core_side} {
+        if {$slot eq [lindex [dict get $centre_rows $row] 1]} {
+          return [dict get {R0 MY MX R180} $orientation]
+        }
         return $orientation
       }
     }
@@ -416,27 +437,63 @@ namespace eval tsi {
     return [lindex $best 2]
   }
 
-  # Height in um of the strip between a centre macro and the die edge: the
+  # Height in um of the strip between a centre row and the die edge: the
   # larger of its nets at the horizontal tracks per um and its halo with a
   # capture row, the rows snapped to whole rows. Its nets are those of the
-  # die-facing data edge with the outputs of its capture registers, the
-  # nets between the two legs of its side, and its clock branch.
-  proc strip_height {block slot} {
+  # die-facing data edges of both macros with the outputs of their capture
+  # registers, the nets between the two legs of its side, and its clock
+  # branch.
+  proc strip_height {block row} {
     variable row_tracks
     variable row_room
     variable row_height
     variable halo
     variable strip_crossing
     variable clock_branch_tracks
-    set inst [slot_instance $block $slot]
-    set orientation [centre_orientation [$inst getMaster] $slot]
-    set die_side [expr {$slot eq "s0" ? "south" : "north"}]
-    # its short edges face the legs, so no pin is counted to the strip from them
-    set edge [edge_nets $inst $orientation none]
-    set nets [expr {[dict get $edge $die_side] + [dict get $edge reads_$die_side] + \
-      [dict get $strip_crossing $slot] + $clock_branch_tracks}]
+    variable centre_rows
+    set nets [expr {[dict get $strip_crossing $row] + $clock_branch_tracks}]
+    foreach slot [dict get $centre_rows $row] {
+      set inst [slot_instance $block $slot]
+      set orientation [centre_orientation [$inst getMaster] $slot]
+      # short edges face a leg or the other macro, so no pin is counted to
+      # the strip from them
+      set edge [edge_nets $inst $orientation none]
+      incr nets [expr {[dict get $edge $row] + [dict get $edge reads_$row]}]
+    }
     set rows [snap_up [expr {max($row_room, $nets / $row_tracks - $halo)}] $row_height]
     return [list $nets [expr {$rows + $halo}]]
+  }
+
+  # Width in um between halos that a leg needs: the larger of the pins that
+  # enter through it (the south groups, the ECO's lanes in the north-east
+  # leg) and half of its row's strip nets, which leave the strip through the
+  # two legs of the row, at the vertical tracks per um on the base's share.
+  proc leg_need {block} {
+    variable clock_group
+    variable management_group
+    variable south_pitch
+    variable eco_ports
+    variable eco_pin_pitch
+    variable column_tracks
+    variable track_share
+    set need [expr {max([llength [ports $block $clock_group]], [llength [ports $block $management_group]]) * $south_pitch}]
+    set need [expr {max($need, [llength [ports $block $eco_ports]] * $eco_pin_pitch)}]
+    foreach row {south north} {
+      set nets [lindex [strip_height $block $row] 0]
+      set need [expr {max($need, $nets / 2.0 / $track_share / $column_tracks)}]
+    }
+    return $need
+  }
+
+  # Least core width in um that holds the stacks, each centre pair with its
+  # halos, and a leg at each end of the pair.
+  proc pair_width {block} {
+    variable halo
+    variable site_width
+    set micron [$block getDbUnitsPerMicron]
+    set width [expr {[[[slot_instance $block s0] getMaster] getWidth] / double($micron)}]
+    set least [expr {4 * $width + 8 * $halo + 2 * [leg_need $block]}]
+    return [snap_up $least $site_width]
   }
 
   # Macro offsets of a stack from the core's south edge in um, south to
@@ -483,8 +540,9 @@ namespace eval tsi {
 
   # Macro places: a list of slot, x, y and orientation in um, from the core
   # box. Stacks stand a halo inside the west and east core edges, laid out
-  # by stack_layout. Centre macros are centred between the core's west and
-  # east edges, a strip inside the south and north core edges.
+  # by stack_layout. Each centre pair is centred between the core's west
+  # and east edges, its halos touching, a strip inside the south and north
+  # core edges.
   proc macro_places {block core_x0 core_y0 core_x1 core_y1} {
     variable halo
     variable site_width
@@ -508,18 +566,22 @@ namespace eval tsi {
         lappend places [list $slot [format %.3f $x] [format %.3f [expr {$core_y0 + $offset}]] $orientation]
       }
     }
-    foreach slot {s0 s1} {
-      set master [[slot_instance $block $slot] getMaster]
+    variable centre_rows
+    dict for {row pair} $centre_rows {
+      set master [[slot_instance $block [lindex $pair 0]] getMaster]
       set width [expr {[$master getWidth] / double($micron)}]
       set height [expr {[$master getHeight] / double($micron)}]
-      set x [snap_down [expr {($core_x0 + $core_x1 - $width) / 2.0}] $site_width]
-      set strip [lindex [strip_height $block $slot] 1]
-      if {$slot eq "s0"} {
+      set x [snap_down [expr {($core_x0 + $core_x1 - 2 * $width - 2 * $halo) / 2.0}] $site_width]
+      set strip [lindex [strip_height $block $row] 1]
+      if {$row eq "south"} {
         set y [expr {$core_y0 + $strip}]
       } else {
         set y [expr {$core_y1 - $strip - $height}]
       }
-      lappend places [list $slot [format %.3f $x] [format %.3f $y] [centre_orientation $master $slot]]
+      foreach slot $pair {
+        lappend places [list $slot [format %.3f $x] [format %.3f $y] [centre_orientation $master $slot]]
+        set x [snap_up [expr {$x + $width + 2 * $halo}] $site_width]
+      }
     }
     return $places
   }
@@ -543,10 +605,10 @@ namespace eval tsi {
 
   # Regions of the placed ring in um, each a box x0 y0 x1 y1 between macro
   # edges (halos included):
-  #   core: between the stacks and between S0 and S1
-  #   legs sw se nw ne: beside S0 and S1, between a stack and a centre macro
-  #   strips south north: between a centre macro and the core edge, as wide
-  #     as the macro
+  #   core: between the stacks and between the centre rows
+  #   legs sw se nw ne: beside the centre rows, between a stack and a pair
+  #   strips south north: between a centre row and the core edge, as wide
+  #     as the pair
   #   gaps west east: five each, south to north, as wide as the stack
   #   columns west east: between a stack and the core edge
   proc regions {block} {
@@ -558,8 +620,10 @@ namespace eval tsi {
     set cy0 [expr {[$core yMin] / double($micron)}]
     set cx1 [expr {[$core xMax] / double($micron)}]
     set cy1 [expr {[$core yMax] / double($micron)}]
-    lassign [macro_box $block s0] s0x0 s0y0 s0x1 s0y1
-    lassign [macro_box $block s1] s1x0 s1y0 s1x1 s1y1
+    lassign [macro_box $block s0] s0x0 s0y0 - s0y1
+    lassign [macro_box $block s1] - - s1x1 -
+    lassign [macro_box $block s2] s2x0 s2y0 - s2y1
+    lassign [macro_box $block s3] - - s3x1 -
     set wx0 1e9; set wx1 -1e9; set ex0 1e9; set ex1 -1e9
     foreach stack {west east} {
       set edges [list $cy0]
@@ -580,13 +644,13 @@ namespace eval tsi {
       dict set gap_spans $stack $gaps
     }
     set regions [dict create]
-    dict set regions core [list $wx1 $s0y1 $ex0 $s1y0]
+    dict set regions core [list $wx1 $s0y1 $ex0 $s2y0]
     dict set regions legs sw [list $wx1 $cy0 $s0x0 $s0y1]
-    dict set regions legs se [list $s0x1 $cy0 $ex0 $s0y1]
-    dict set regions legs nw [list $wx1 $s1y0 $s1x0 $cy1]
-    dict set regions legs ne [list $s1x1 $s1y0 $ex0 $cy1]
-    dict set regions strips south [list $s0x0 $cy0 $s0x1 $s0y0]
-    dict set regions strips north [list $s1x0 $s1y1 $s1x1 $cy1]
+    dict set regions legs se [list $s1x1 $cy0 $ex0 $s0y1]
+    dict set regions legs nw [list $wx1 $s2y0 $s2x0 $cy1]
+    dict set regions legs ne [list $s3x1 $s2y0 $ex0 $cy1]
+    dict set regions strips south [list $s0x0 $cy0 $s1x1 $s0y0]
+    dict set regions strips north [list $s2x0 $s2y1 $s3x1 $cy1]
     dict set regions gaps west [lmap span [dict get $gap_spans west] { list $wx0 [lindex $span 0] $wx1 [lindex $span 1] }]
     dict set regions gaps east [lmap span [dict get $gap_spans east] { list $ex0 [lindex $span 0] $ex1 [lindex $span 1] }]
     dict set regions columns west [list $cx0 $cy0 $wx0 $cy1]
@@ -595,7 +659,7 @@ namespace eval tsi {
   }
 
   # the core region's south and north edges in um, between the centre
-  # macros' halos
+  # rows' halos
   proc core_span {block} {
     variable halo
     lassign [dict get [regions $block] core] x0 y0 x1 y1

@@ -6,8 +6,8 @@ set core [$block getCoreArea]
 
 # macros
 # D0 to D3 stacked along the west edge, C0 to C3 along the east edge, S0
-# and S1 at the south and north centres, unturned, each in the orientation
-# that flow/geometry.tcl derives. They are placed exactly, since the gaps
+# and S1 side by side at the south centre and S2 and S3 at the north
+# centre, unturned, each in the orientation that flow/geometry.tcl derives. They are placed exactly, since the gaps
 # and strips are derived to the row, and the database is set directly.
 set places [tsi::macro_places $block [expr {[$core xMin] / double($micron)}] [expr {[$core yMin] / double($micron)}] \
   [expr {[$core xMax] / double($micron)}] [expr {[$core yMax] / double($micron)}]]

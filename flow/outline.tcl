@@ -41,14 +41,20 @@ foreach inst [tsi::srams $block] {
 set wanted [expr {($keepout + $scan_area / $tsi::target_utilization) / $core_height}]
 set core_width [expr {round($wanted / $tsi::site_width) * $tsi::site_width}]
 
-# The ratio never falls under its floor. Where the utilization target would
-# take it there, the width is the floor times the height, and the
-# utilization is what that width gives.
+# The ratio never falls under its floor, and the core holds both centre
+# pairs with a leg at each end. Where the utilization target would give
+# less, the width is the larger of the two, and the utilization is what
+# that width gives.
 set floor_width [expr {ceil($tsi::least_ratio * $core_height / $tsi::site_width - 1e-9) * $tsi::site_width}]
+set pair_width [tsi::pair_width $block]
 set width_from "utilization target"
 if {$core_width < $floor_width} {
   set core_width $floor_width
   set width_from "ratio floor"
+}
+if {$core_width < $pair_width} {
+  set core_width $pair_width
+  set width_from "centre pairs and their legs"
 }
 set free [expr {$core_width * $core_height - $keepout}]
 set utilization [expr {100.0 * $scan_area / $free}]
@@ -73,13 +79,15 @@ foreach stack {west east} {
 set centre_width [expr {[[[tsi::slot_instance $block s0] getMaster] getWidth] / double($micron)}]
 set centre_height [expr {[[[tsi::slot_instance $block s0] getMaster] getHeight] / double($micron)}]
 set stack_width [expr {[[[tsi::slot_instance $block d0] getMaster] getWidth] / double($micron)}]
-foreach slot {s0 s1} {
-  lassign [tsi::strip_height $block $slot] nets strip
-  lappend figures "$slot strip nets and height um" [list $nets [format %.2f $strip]]
+foreach row {south north} {
+  lassign [tsi::strip_height $block $row] nets strip
+  lappend figures "$row strip nets and height um" [list $nets [format %.2f $strip]]
 }
+lappend figures "leg need um" [format %.2f [tsi::leg_need $block]]
 set core_region_width [expr {$core_width - 2 * ($stack_width + 2 * $tsi::halo)}]
-set core_region_height [expr {$core_height - 2 * ([lindex [tsi::strip_height $block s0] 1] + $centre_height + $tsi::halo)}]
-set leg_width [expr {($core_region_width - $centre_width - 2 * $tsi::halo) / 2.0}]
+set core_region_height [expr {$core_height - [lindex [tsi::strip_height $block south] 1] - \
+  [lindex [tsi::strip_height $block north] 1] - 2 * ($centre_height + $tsi::halo)}]
+set leg_width [expr {($core_region_width - 2 * $centre_width - 4 * $tsi::halo) / 2.0}]
 
 set report [open [file join $::env(REPORTS_DIR) outline.txt] w]
 foreach {label value} [list \
@@ -91,6 +99,7 @@ foreach {label value} [list \
   {*}$figures \
   "core width um" [format %.2f $core_width] \
   "core width set by" $width_from \
+  "width at the utilization target um" [format %.2f $wanted] \
   "core height um" [format %.2f $core_height] \
   "core region width um" [format %.2f $core_region_width] \
   "core region height um" [format %.2f $core_region_height] \

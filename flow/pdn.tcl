@@ -45,8 +45,8 @@ proc pair_at {x} {
 
 # column pairs
 # Every column of rows gets its own pair at the centre of its rows: each
-# leg column (the legs beside S0 and S1 on one side, with the core between
-# them), and each stack column, whose pair runs through every gap of the
+# leg column (the legs beside the centre pairs on one side, with the core
+# between them), and each stack column, whose pair runs through every gap of the
 # stack between the macros' halos. One pitch cannot reach both leg columns
 # on a side, since they stand about 800 um apart.
 set regions [tsi::regions $block]
@@ -77,7 +77,8 @@ foreach {label west east} [list \
 # core pairs
 # Between the two leg pairs the core's pairs stand evenly at no more than
 # the pitch that the IR budget gives. The strips beside the die edge under
-# S0 and over S1 hold one of them, or get a pair of their own.
+# the south pair and over the north pair hold one of them, or get a pair of
+# their own.
 set west_leg [lindex [dict get $columns "west legs"] 0]
 set east_leg [lindex [dict get $columns "east legs"] 0]
 set steps [expr {int(ceil(($east_leg - $west_leg) / $tsi::core_pitch - 1e-9))}]

@@ -63,12 +63,13 @@ foreach stack {west east} prefix {ig eg} {
 
 # south pins
 # One group in each south leg, centred on the leg's rows between the west
-# or east stack's halo and S0's halo.
+# or east stack's halo and the south pair's halo.
 set west_stack_east [lindex [dict get $boxes d0] 2]
 set east_stack_west [lindex [dict get $boxes c0] 0]
-lassign [dict get $boxes s0] s0_x0 s0_y0 s0_x1 s0_y1
+lassign [dict get $boxes s0] s0_x0 - s0_x1 -
+lassign [dict get $boxes s1] s1_x0 - s1_x1 -
 set legs [list [list [expr {$west_stack_east + $tsi::halo}] [expr {$s0_x0 - $tsi::halo}]] \
-  [list [expr {$s0_x1 + $tsi::halo}] [expr {$east_stack_west - $tsi::halo}]]]
+  [list [expr {$s1_x1 + $tsi::halo}] [expr {$east_stack_west - $tsi::halo}]]]
 foreach leg $legs group [list $tsi::clock_group $tsi::management_group] label {south-west south-east} {
   lassign $leg west east
   set names [tsi::ports $block $group]
@@ -80,11 +81,12 @@ foreach leg $legs group [list $tsi::clock_group $tsi::management_group] label {s
 }
 
 # clock pin
-# clk stands at the middle of the south edge below S0, about 3.05 mm of
-# legal route from the farthest clock sinks at the north-east die edge,
-# against 3.44 mm from the south-west leg.
-place_group clk south [expr {($s0_x0 + $s0_x1) / 2.0}] $tsi::south_pitch
-puts [format "clock pin: clk on the south edge at %.2f um, below S0" [expr {($s0_x0 + $s0_x1) / 2.0}]]
+# clk stands at the middle of the south edge, below the halos between S0
+# and S1, the place nearest to the farthest clock sinks at the north-east
+# die edge.
+set clock_x [expr {($s0_x1 + $s1_x0) / 2.0}]
+place_group clk south $clock_x $tsi::south_pitch
+puts [format "clock pin: clk on the south edge at %.2f um, between S0 and S1" $clock_x]
 
 set missing {}
 foreach bterm [$block getBTerms] {

@@ -23,8 +23,8 @@ foreach inst [tsi::srams $block] {
 # Logic that global placement puts in a gap wires it to other gaps straight
 # over the macros between them (route-17). Each gap is blocked through
 # global placement but for 1%, and its capture and lane registers are
-# locked there beforehand (flow/pre_global_place.tcl). The legs beside S0
-# and S1 are core, and stay open.
+# locked there beforehand (flow/pre_global_place.tcl). The legs beside the
+# centre pairs are core, and stay open.
 set boxes {}
 foreach inst [tsi::srams $block] {
   set box [$inst getBBox]

@@ -135,7 +135,7 @@ set die [$block getDieArea]
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 
 # macro count
-# Every later step needs all ten macros in their slots, so a wrong count
+# Every later step needs all twelve macros in their slots, so a wrong count
 # ends the check.
 if {[catch {tsi::srams $block} srams]} {
   verdict "macro count" 0 $srams
@@ -169,7 +169,7 @@ foreach stack {west east} {
   set stack_orientations($stack) [tsi::stack_orientations $block $stack]
 }
 set boxes {}
-foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1}] {
+foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1 s2 s3}] {
   set inst [tsi::slot_instance $block $slot]
   set name [$inst getName]
   set box [$inst getBBox]
@@ -196,10 +196,12 @@ foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1}] {
 
   # pin sides as placed
   if {$stack eq "centre"} {
-    set core_side [expr {$slot eq "s0" ? "north" : "south"}]
-    set die_side [expr {$slot eq "s0" ? "south" : "north"}]
-    set rules [list {din0[0]} $core_side {dout1[0]} $die_side csb0 {west east} csb1 {west east}]
-    set wording "port 0 data wanted on the core side ($core_side), port 1 data on the die side ($die_side), control on the legs' sides"
+    set die_side [tsi::centre_row $slot]
+    set core_side [expr {$die_side eq "south" ? "north" : "south"}]
+    set leg_side [expr {[lsearch [dict get $tsi::centre_rows $die_side] $slot] == 0 ? "west" : "east"}]
+    set pair_side [expr {$leg_side eq "west" ? "east" : "west"}]
+    set rules [list {din0[0]} $core_side {dout1[0]} $die_side csb0 $leg_side csb1 $pair_side]
+    set wording "port 0 data wanted on the core side ($core_side), port 1 data on the die side ($die_side), port 0 control on the leg's side ($leg_side), port 1 control on the pair's side ($pair_side)"
   } else {
     set core_side [expr {$stack eq "west" ? "east" : "west"}]
     set rules [list csb1 $core_side csb0 $stack {din0[0]} {south north} {dout1[0]} {south north}]
@@ -270,21 +272,22 @@ foreach stack {west east} {
 }
 
 # strips
-# S0 and S1 stand off the south and north core edges by the strip height
+# The south and north pairs stand off the south and north core edges by
+# the strip height
 # that tsi::strip_height derives, and the strip keeps rows for a row of
 # capture registers beside the halo.
 set strip_rows {}
-foreach slot {s0 s1} strip {south north} {
+foreach strip {south north} {
   lassign [dict get $regions strips $strip] x0 y0 x1 y1
-  lassign [tsi::strip_height $block $slot] nets wanted
-  verdict "strip height $slot" [expr {$y1 - $y0 >= $wanted - 0.005}] \
+  lassign [tsi::strip_height $block $strip] nets wanted
+  verdict "strip height $strip" [expr {$y1 - $y0 >= $wanted - 0.005}] \
     [format "%.2f um from %.2f to %.2f, derived %.2f for %d nets" [expr {$y1 - $y0}] $y0 $y1 $wanted $nets]
   set low [expr {$strip eq "south" ? $y0 : $y0 + $tsi::halo}]
   set high [expr {$strip eq "south" ? $y1 - $tsi::halo : $y1}]
   dict set strip_rows $strip [list $x0 $low $x1 $high]
   set count [full_rows $x0 $low $x1 $high]
-  verdict "strip rows $slot" [expr {$count * $tsi::row_height >= $tsi::row_room - 0.005}] \
-    [format "%d rows (%.2f um) across the macro from %.2f to %.2f um, at least %.2f um" \
+  verdict "strip rows $strip" [expr {$count * $tsi::row_height >= $tsi::row_room - 0.005}] \
+    [format "%d rows (%.2f um) across the pair from %.2f to %.2f um, at least %.2f um" \
       $count [expr {$count * $tsi::row_height}] $low $high $tsi::row_room]
 }
 
@@ -587,13 +590,15 @@ foreach leg {sw se} group [list $tsi::clock_group $tsi::management_group] label 
       [format "%d pins on the south edge in the %s leg's rows from %.2f to %.2f um" [llength $names] $wording $west $east]}]
 }
 
-# clock pin below S0
-# clk stands on the south edge within 20 um of the middle of S0.
-lassign [tsi::macro_box $block s0] s0x0 - s0x1 -
-set middle [expr {($s0x0 + $s0x1) / 2.0}]
+# clock pin below the south pair
+# clk stands on the south edge within 20 um of the middle of the halos
+# between S0 and S1.
+lassign [tsi::macro_box $block s0] - - s0x1 -
+lassign [tsi::macro_box $block s1] s1x0 - - -
+set middle [expr {($s0x1 + $s1x0) / 2.0}]
 lassign [pin_place clk] x y
 verdict "clock pin" [expr {[edge_of clk] eq "south" && abs($x - $middle) <= 20.0}] \
-  [format "clk on the %s edge at %.2f um, S0's middle at %.2f um" [edge_of clk] $x $middle]
+  [format "clk on the %s edge at %.2f um, the south pair's middle at %.2f um" [edge_of clk] $x $middle]
 
 # port registers beside their pins
 # A register counts when only buffers stand between it and a data port.

@@ -5,7 +5,7 @@ read_db $::env(REGIONS_DB)
 set block [ord::get_db_block]
 set regions [tsi::regions $block]
 set out [open $::env(REGIONS_FILE) w]
-foreach slot {d0 d1 d2 d3 c0 c1 c2 c3 s0 s1} {
+foreach slot {d0 d1 d2 d3 c0 c1 c2 c3 s0 s1 s2 s3} {
   puts $out "macro $slot [tsi::macro_box $block $slot]"
 }
 puts $out "core core [dict get $regions core]"

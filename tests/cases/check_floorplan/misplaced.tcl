@@ -125,8 +125,8 @@ turn_macro $turned $orientation
 puts "orientation fault: [$turned getName] in $orientation"
 
 # pin sides: a stack macro mirrored about the y axis puts csb1 on the die
-# side, and S1 flipped puts din0 on the die side
-foreach slot {d2 s1} orientation {MY MX} {
+# side, and S1 in MY puts din0 on the die side and csb0 on the pair's side
+foreach slot {d2 s1} orientation {MY MY} {
   turn_macro [macro $slot] $orientation
   puts "pin side fault: [[macro $slot] getName] in $orientation"
 }
@@ -145,9 +145,10 @@ puts "gap rows fault: three rows of the west stack's gap 2 cut"
 move_macro [macro s0] 0.0 [expr {-$tsi::row_height}]
 puts "strip fault: [[macro s0] getName] one row south"
 
-# strip rows: the top row over S1 cut
-set strip_box [[macro s1] getBBox]
-cut_rows [$strip_box xMin] [expr {[$core yMax] - $row_height}] [$strip_box xMax] [$core yMax]
+# strip rows: the top row over the north pair cut
+set strip_west [[[macro s2] getBBox] xMin]
+set strip_east [[[macro s3] getBBox] xMax]
+cut_rows $strip_west [expr {[$core yMax] - $row_height}] $strip_east [$core yMax]
 puts "strip rows fault: the top row of the north strip cut"
 
 # pins
