@@ -451,6 +451,7 @@ namespace eval tsi {
     variable strip_crossing
     variable clock_branch_tracks
     variable centre_rows
+    variable track_share
     set nets [expr {[dict get $strip_crossing $row] + $clock_branch_tracks}]
     foreach slot [dict get $centre_rows $row] {
       set inst [slot_instance $block $slot]
@@ -460,7 +461,7 @@ namespace eval tsi {
       set edge [edge_nets $inst $orientation none]
       incr nets [expr {[dict get $edge $row] + [dict get $edge reads_$row]}]
     }
-    set rows [snap_up [expr {max($row_room, $nets / $row_tracks - $halo)}] $row_height]
+    set rows [snap_up [expr {max($row_room, $nets / $track_share / $row_tracks - $halo)}] $row_height]
     return [list $nets [expr {$rows + $halo}]]
   }
 
