@@ -71,7 +71,7 @@ namespace eval tsi {
   # from the IR budget, and two via cuts across each tie of a rail to a
   # strap
   variable met4_width 1.42
-  variable core_pitch 470.0
+  variable core_pitch 430.0
   variable tie_cuts 2
 
   # south pins, one group in each south leg beside S0: the reset, scan and
