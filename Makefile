@@ -252,6 +252,7 @@ check-floorplan-bad:
 	@grep '^PASS macro pins u_c0/u_macro:' $(CHECK_BAD)/misplaced.txt
 	@grep '^PASS gap height west 2:' $(CHECK_BAD)/misplaced.txt
 	@grep '^PASS strip height north:' $(CHECK_BAD)/misplaced.txt
+	@grep '^PASS leg width nw:' $(CHECK_BAD)/misplaced.txt
 	@grep '^FAIL ' $(CHECK_BAD)/met5_signals.txt | cut -d: -f1 | sed 's/^FAIL //' | \
 	  cat - $(CHECK_CASES)/misplaced.fails | sort -u > $(CHECK_BAD)/allowed.txt
 	@grep '^FAIL ' $(CHECK_BAD)/misplaced.txt | cut -d: -f1 | sed 's/^FAIL //' | sort -u | \

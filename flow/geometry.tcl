@@ -465,10 +465,13 @@ namespace eval tsi {
     return [list $nets [expr {$rows + $halo}]]
   }
 
-  # Width in um between halos that a leg needs: the larger of the pins that
-  # enter through it (the south groups, the ECO's lanes in the north-east
-  # leg) and half of its row's strip nets, which leave the strip through the
-  # two legs of the row, at the vertical tracks per um on the base's share.
+  # Width in um between halos that a leg needs. A leg takes to the core
+  # region the nets of its stack's die-edge gap, half of its row's strip
+  # nets, the nets on the leg side of the S macro beside it and the pins
+  # that enter through it. The north-east leg also keeps the ECO's reserve of
+  # lane 2, whose wires come from east gap 3. Its nets take the base's share
+  # of the vertical tracks, and the widest leg sets all four, since each pair
+  # stands centred.
   proc leg_need {block} {
     variable clock_group
     variable management_group
@@ -477,12 +480,31 @@ namespace eval tsi {
     variable eco_pin_pitch
     variable column_tracks
     variable track_share
-    set need [expr {max([llength [ports $block $clock_group]], [llength [ports $block $management_group]]) * $south_pitch}]
-    set need [expr {max($need, [llength [ports $block $eco_ports]] * $eco_pin_pitch)}]
-    foreach row {south north} {
-      set nets [lindex [strip_height $block $row] 0]
-      set need [expr {max($need, $nets / 2.0 / $track_share / $column_tracks)}]
+    set micron [$block getDbUnitsPerMicron]
+    set need [expr {[llength [ports $block $eco_ports]] * $eco_pin_pitch}]
+    foreach {leg stack gap row slot side pins} [list \
+        sw west 0 south s0 west [llength [ports $block $clock_group]] \
+        se east 0 south s1 east [llength [ports $block $management_group]] \
+        nw west 4 north s2 west 0 \
+        ne east 4 north s3 east [llength [ports $block eg2_*]]] {
+      set nets [lindex [gap_needs $block $stack [stack_orientations $block $stack]] $gap 0]
+      set nets [expr {$nets + [lindex [strip_height $block $row] 0] / 2.0 + $pins}]
+      set inst [slot_instance $block $slot]
+      set orientation [centre_orientation [$inst getMaster] $slot]
+      set found {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[oriented_side [pin_side [$iterm getMTerm]] $orientation] ne $side} continue
+        set source [source_net $net]
+        if {$source ni $found} { lappend found $source }
+      }
+      set nets [expr {$nets + [llength $found]}]
+      dict set leg_nets $leg $nets
+      set need [expr {max($need, $nets / $track_share / $column_tracks)}]
     }
+    variable found_leg_nets $leg_nets
     return $need
   }
 

@@ -84,6 +84,7 @@ foreach row {south north} {
   lappend figures "$row strip nets and height um" [list $nets [format %.2f $strip]]
 }
 lappend figures "leg need um" [format %.2f [tsi::leg_need $block]]
+lappend figures "leg nets sw se nw ne" [join [lmap {leg nets} $tsi::found_leg_nets {format %.0f $nets}]]
 set core_region_width [expr {$core_width - 2 * ($stack_width + 2 * $tsi::halo)}]
 set core_region_height [expr {$core_height - [lindex [tsi::strip_height $block south] 1] - \
   [lindex [tsi::strip_height $block north] 1] - 2 * ($centre_height + $tsi::halo)}]

@@ -291,6 +291,18 @@ foreach strip {south north} {
       $count [expr {$count * $tsi::row_height}] $low $high $tsi::row_room]
 }
 
+# legs
+# Each leg is at least as wide between its halos as tsi::leg_need derives
+# for the nets that it takes to the core region.
+set need [tsi::leg_need $block]
+foreach leg {sw se nw ne} {
+  lassign [dict get $regions legs $leg] x0 - x1 -
+  set width [expr {$x1 - $x0 - 2 * $tsi::halo}]
+  verdict "leg width $leg" [expr {$width >= $need - 0.005}] \
+    [format "%.2f um between halos from %.2f to %.2f, derived %.2f for the widest leg (%s nets here)" \
+      $width [expr {$x0 + $tsi::halo}] [expr {$x1 - $tsi::halo}] $need [format %.0f [dict get $tsi::found_leg_nets $leg]]]
+}
+
 # pins
 proc pin_place {name} {
   set bterm [[ord::get_db_block] findBTerm $name]

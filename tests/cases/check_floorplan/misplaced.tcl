@@ -151,6 +151,10 @@ set strip_east [[[macro s3] getBBox] xMax]
 cut_rows $strip_west [expr {[$core yMax] - $row_height}] $strip_east [$core yMax]
 puts "strip rows fault: the top row of the north strip cut"
 
+# leg width: S3 one site east narrows the north-east leg
+move_macro [macro s3] $tsi::site_width 0.0
+puts "leg fault: [[macro s3] getName] one site east"
+
 # pins
 proc pin_y {name} {
   global micron
