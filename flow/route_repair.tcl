@@ -241,3 +241,15 @@ for {set round 0} {$round < $::env(TSI_REPAIR_ROUNDS) && ($round == 0 || $worst 
   summary "after repair round $round"
   set worst [mode_timing 5_3_${round}_repair repaired_$round]
 }
+
+# padding of the tie cells
+# Antenna repair places its diodes after the round's legalization and
+# without the tie cells' padding, so the fill's placement check can stop on
+# a cell beside a conb_1 (DPL-0033 in route-27). Such cells are listed, and
+# the fill runs without the padding; the DRC check judges their spacing
+# (npc.2).
+if {[catch {check_placement -verbose} message]} {
+  puts "route repair: placement check with the tie cells' padding: $message"
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+}
