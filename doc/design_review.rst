@@ -9,8 +9,8 @@ reading of the plan and held for it. Cases R1 to R4 come from one pass over
 the revision made after the first routed layout (route-04), in which the
 tables are read where they are stored and the outline follows the channels'
 demand. Each case is covered by a testbench run (``+test=NAME``), a flow
-run or a check in CI, except cases 13 and 14 and R22 to R33, whose mend is
-planned and not built.
+run or a check in CI, except R30, which no run covers, and R31, which
+waits for the outline.
 
 .. list-table::
    :header-rows: 1
@@ -155,24 +155,25 @@ planned and not built.
        updates AB and CD twelve frames apart and holds a mixed code in
        between.
      - medium
-     - Open. A candidate code and the status of the run need more bits
-       than the S macros hold. The mend is planned with a 16-bit word for
-       each channel in one S macro for each lane (Specification, Known
-       limitations, Planned mend) and waits for its outline (R22).
-     - ``+test=debounce_glitch`` (``make signaling-cases``) drives both
-       sequences and fails on them, a listed miss
+     - Fixed. A 16-bit word for each channel in one S macro for each lane
+       holds a candidate code and the status of the run beside the state,
+       and a code is taken when two complete multiframes in a row carry it
+       (Specification, Memories; Interface, Ingress).
+     - ``+test=debounce_glitch`` in the regular bench run (the sequence on
+       CAS, ESF and SF channels, and an ESF change from 0000 to 1111 taken
+       whole)
    * - 14 Egress builds one robbed-bit code from two states
      - An SF source's AB changes from 00 to 11 between the destination's
        frames 6 and 12, and the destination receives 01 for a whole
        multiframe, because A and B are read six frames apart.
      - medium
-     - Open. Reading the code once needs B, C, D and a valid bit kept for
-       each destination. The mend is planned with the same 16-bit word
-       (Specification, Known limitations, Planned mend) and waits for its
-       outline (R22).
-     - ``+test=robbed_split`` (``make signaling-cases``) drives an SF
-       change between the destination's A and B frames and fails on it, a
-       listed miss
+     - Fixed. The code is translated once at the destination's ``mfp`` 5,
+       and its B, C and D are held with a valid bit in the destination's
+       signaling word for the rest of the multiframe (Specification, Egress
+       pipeline; Interface, Egress).
+     - ``+test=robbed_split`` in the regular bench run (SF, ESF and CAS
+       sources changing between a destination's A frame and its later
+       robbed-bit frames)
    * - 15 Management reset corrupts a command being sampled
      - ``mrst_n`` falls just before the ``clk`` edge at which the core
        samples the held command. The asynchronous reset has cleared some
@@ -602,13 +603,17 @@ planned and not built.
        5.21 mm2 fit the ratio only with both S pairs in the centre column
        and the logic in two legs about 247 um wide.
      - high
-     - Open. The plan takes twelve macros (one S macro for each lane) and
+     - Open. The design takes twelve macros (one S macro for each lane) and
        the ring with a pair of S macros in each centre row, about 34%
-       utilization and a die of about 5.79 mm2 against the limit's 4.434
-       mm2 (Specification, Known limitations, Planned mend). The 46%
-       target and the die area are departed from, so the mend waits for
-       that outline to be chosen.
-     - the outline figures of the planned mend; no run
+       utilization and a die of about 5.79 mm2 against the limit of
+       5,310,000 um2. The limit follows the 46% rule with twelve macros:
+       3.683 mm2 of macros with halos and 0.70 mm2 of cells give a core of
+       5.21 mm2, and about 2% is added for snapping (Specification,
+       Outline). The 46% target and the die area are departed from, and
+       both stand as listed misses.
+     - the floorplan check and the die-area limit on the twelve-macro
+       floorplan: 38.4% utilization and a die of 5,797,658 um2, listed
+       misses
    * - R23 Held bits outlive a lost alignment or a re-provisioning
      - A destination's ``mfp`` 5 sets its held bits to one source's code.
        Alignment is lost, a ``CONNECT`` applies at an ``mfp`` 31 strobe,
@@ -618,8 +623,10 @@ planned and not built.
      - high
      - A strobe with ``mfp`` 0 or 31, or at ``mfp`` 5 with reinsertion off,
        writes the valid bit clear.
-     - planned: ``+test=robbed_split`` with SF and ESF destinations and
-       alignment lost and regained; not yet written
+     - ``+test=held_bits`` in the regular bench run (an ESF destination
+       that loses alignment after its ``mfp`` 5 and gets a change at the
+       ``mfp`` 31 strobe, one set to type none and back, and an SF
+       destination whose reinsertion is switched off and on)
    * - R24 A robbed-bit request could need two reads of one S macro
      - With the held bits invalid, a destination whose source is on its
        own lane needs its held bits and its source's state from one macro
@@ -628,8 +635,8 @@ planned and not built.
      - high
      - At ``mfp`` 11, 17 and 23 only the held bits are read, and a clear
        valid bit sends the destination profile's conditioning code.
-     - planned: ``+test=robbed_split`` with the source on the
-       destination's lane; not yet written
+     - ``+test=robbed_split`` in the regular bench run (an ESF source on
+       its destinations' lane)
    * - R25 Two read-modify-writes of one byte overlap
      - The candidate and the held bits share a byte. An ingress update and
        a hold update of one channel are read before either is written, so
@@ -639,8 +646,10 @@ planned and not built.
      - An update that reads a word whose earlier update is not yet written
        takes that update's bytes, as the engines do now, and the plan
        states it for both bytes.
-     - planned: ``+test=signaling`` with ingress and hold updates of one
-       channel in adjacent cycles; not yet written
+     - ``+test=robbed_split`` in the regular bench run (16 timeslots that
+       are sources and destinations at once, strobed every 9 cycles against
+       bytes every 8, so that the ingress and hold updates of a word meet
+       at every distance, adjacent cycles among them)
    * - R26 A repeated timeslot takes a code seen in one multiframe
      - A TS16 byte presented twice in one multiframe with 0001, after a
        complete 0000, is taken at the second copy. An SF A presented twice
@@ -649,18 +658,21 @@ planned and not built.
      - SF and ESF track the position expected next, and a repeat is
        compared with its own earlier bit. CAS nibbles carry a multiframe
        parity kept for each tributary by the ingress lane.
-     - planned: ``+test=debounce_glitch`` with repeated bytes in SF, ESF
-       and CAS; not yet written
+     - ``+test=debounce_glitch`` in the regular bench run (an SF A sent
+       twice with different bits, an ESF D sent twice, a CAS timeslot 16
+       byte sent twice)
    * - R27 A missed byte gives a mixed code
      - The ESF B byte of a channel is missing in two multiframes, and the
        state takes 1011 from a source sending 1111 after 0000. A framer or
        mapper that skips frames of a timeslot defeats any order rule.
      - medium
-     - A bit out of order ends the run. The Interface requires every
-       timeslot of a signaling tributary in every frame, and the testbench
-       asserts it.
-     - planned: interface assertion and ``+test=debounce_glitch`` with a
-       missed unit; not yet written
+     - A bit out of order ends the run. The Interface gives the outcome for
+       any order of bytes, including a multiframe left with its last bit
+       only, which still mixes two codes (Specification, Known
+       limitations).
+     - ``+test=debounce_glitch`` in the regular bench run (an ESF B not
+       presented, and one presented with ``mfp`` 17); no run drives a
+       multiframe with its last bit only
    * - R28 Type none keeps a stale run
      - A tributary set to type none in the middle of a multiframe keeps its
        run and match flag, and when it is set back to ESF after ``mfp`` 5
@@ -668,13 +680,15 @@ planned and not built.
      - medium
      - A byte of a tributary that its type or the lane mode makes type none
        freezes the channel, as ``mfp`` 31 does.
-     - planned: ``+test=signaling`` with type changes; not yet written
+     - ``+test=debounce_glitch`` in the regular bench run (an ESF
+       tributary set to type none after A and back in the next multiframe)
    * - R29 Stale C and D after a change to SF
      - An ESF source with 0011 is changed to SF sending 10, and the state
        becomes 1011, which the SF table does not assign.
      - medium
      - SF updates keep C and D of state and candidate at zero.
-     - planned: ``+test=signaling`` with type changes; not yet written
+     - ``+test=debounce_glitch`` in the regular bench run (an ESF channel
+       with 0011 changed to SF sending 10)
    * - R30 The queue overflows with timeslot 16 reads and hold updates
      - Three egress lanes run 128 second reads on one S macro in 171
        cycles while its own egress lane sends a hold update every 4 cycles
@@ -682,8 +696,10 @@ planned and not built.
        52. Hold updates during the 512-cycle sweep would add 128.
      - medium
      - 56 entries, and hold updates in the sweep are discarded.
-     - planned: ``+test=contention`` with that order and the queue
-       assertion; not yet written
+     - none: no bench run drives three lanes' timeslot 16 reads on one S
+       macro while its own lane sends hold updates at the strobe limit, so
+       the 56 entries rest on the derivation (Specification, Signaling
+       update queue); the queue's overflow assertion is armed in every run
    * - R31 The wider outline moves the clock pin's stage and the trunk
      - In a core about 2,998 um wide the pin stage drives about 750 um each
        way against 400, about 0.12 ns more at ss, and the quadrant feeds
@@ -698,7 +714,8 @@ planned and not built.
      - low
      - The bound applies to reads of the state. A change reaches a
        destination's robbed bits at its next ``mfp`` 5.
-     - planned: the model of the testbench; not yet written
+     - ``+test=robbed_split`` and ``+test=held_bits`` in the regular bench
+       run, against the model's held codes
    * - R33 Sizes, reasons and interface text
      - The first plan counted a candidate macro as half used, rejected a
        nibble-packed candidate for a hazard that a mapping avoids, gave the
@@ -709,7 +726,9 @@ planned and not built.
        the present byte format, and the Interface sections on the signaling
        byte, the debounce table, freeze and reinsertion change with the
        RTL.
-     - review of the planned mend
+     - ``+test=debounce_glitch`` in the regular bench run (state and freeze
+       bit of ``SIG_READ`` for every case channel against its expected
+       codes; bits [7:5] are not checked)
 
 Found sound in the first review: the memory maps, the throughput, the
 half-cycle paths at the slow corner, the full-cycle paths across the die,
@@ -721,8 +740,8 @@ Found sound in the review of the band floorplan: the band's size (about
 2 and 3 registers in the band, the 6.4 ns inputs and the strips along the
 die edges.
 
-Cases R22 to R33 come from the review of the planned signaling mend
-(Specification, Known limitations), made before its RTL in three passes
+Cases R22 to R33 come from the review of the plan for the signaling mend,
+made before its RTL in three passes
 that had no part in the plan and read only the requirements and the plan:
 two on a first plan of thirteen macros (a candidate macro beside each S
 macro and one hold macro), one for function and one for budgets, and one on
@@ -733,8 +752,7 @@ whole at frame 24), the return of alignment at each unit, the sweep, the
 16-bit word filling one macro for each lane with the TS16 pair in one word,
 the 15 status codes in 4 bits, the port 0 load of 75% at the highest rates,
 the second-read bound with four S macros and the area arithmetic. They did
-not check routing, timing after placement or IR drop, and no RTL of the
-mend exists.
+not check routing, timing after placement or IR drop.
 
 Cases R14 to R17 come from one pass over the fourth revision, the ring
 floorplan, across ordinary operation, limits and mode changes, and

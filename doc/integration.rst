@@ -13,17 +13,17 @@ Specification.
 Pins
 ----
 
-The die of the ring floorplan is 2,311.04 x 1,923.04 um, with the core
-inset 5.52 um on the west and east edges and 5.44 um on the south and north
-edges. The data buffer macros stand in a stack along the west edge and the
-connection memory macros in a stack along the east edge, and each lane's
-pins enter through a gap of its stack, between two macros or between a
-macro and the core edge. S0 and S1 stand at the south and north centres,
-and the south pins enter through the two legs of core rows between S0 and
-the stacks. The
-positions below are those of the floorplan of the ring (run route-16). The
-views of releases 1.0 to 1.2 were built on earlier floorplans, three macro
-columns and then two macro rows, and their pins lie elsewhere.
+The die is 3,014.84 x 1,923.04 um, with the core inset 5.52 um on the west
+and east edges and 5.44 um on the south and north edges. The data buffer
+macros stand in a stack along the west edge and the connection memory
+macros in a stack along the east edge, and each lane's pins enter through a
+gap of its stack, between two macros or between a macro and the core edge.
+S0 and S1 stand side by side at the south centre and S2 and S3 at the north
+centre, and the south pins enter through the two legs of core rows between
+the south pair and the stacks. The positions below are those of the
+floorplan of run route-28 (Specification, Floorplan). The views of release
+1.3 and earlier were built on floorplans with ten macros, and their pins
+lie elsewhere.
 
 Pins on the west and east edges are on met3 (0.8 x 0.3 um), and pins on the
 south and north edges on met2 (0.3 x 0.8 um). Within a lane the pins run
@@ -61,28 +61,27 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
    * - north, ECO only
      - ``eg2_*``, ``eg3_*``, 50 pins
      - lane 2 then lane 3 from the west in one row, centred on the
-       north-east leg between S1 and the east stack, x = 1,532.03 to
-       1,577.11 um as the ECO script computes them on the floorplan of
-       route-16
+       north-east leg between S3 and the east stack, whose rows run from
+       x = 2,210.64 to 2,306.10 um, 45.08 um long
      - 0.92 um
    * - south
      - reset, scan and frame markers, 21 pins
      - centred on the south-west leg between the west stack and S0, from
        the west: ``rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``,
-       each bus from bit 0, x = 741.29 to 768.89 um
+       each bus from bit 0, x = 742.67 to 770.27 um
      - 1.38 um
    * - south
      - ``clk``
-     - alone at the middle of S0's south edge, x = 1,152.99 um
+     - alone between S0 and S1, x = 1,507.65 um
      -
    * - south
      - configuration, ``mclk`` and ``mrst_n``, 22 pins
-     - centred on the south-east leg between S0 and the east stack, from
+     - centred on the south-east leg between S1 and the east stack, from
        the west: ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
        ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
-       ``mclk``, ``mrst_n``, each bus from bit 0, x = 1,536.63 to
-       1,565.61 um
+       ``mclk``, ``mrst_n``, each bus from bit 0, x = 2,244.11 to
+       2,273.09 um
      - 1.38 um
 
 The base revision has no pins on the north edge. The ECO revision moves only
@@ -335,26 +334,22 @@ The block's grid is fed at the ends of its met5 straps on the west and east
 edges, and is the same in both revisions. One set of horizontal met5
 straps, 1.6 um wide, crosses the whole die, macros included. ``VDD`` and
 ``VSS`` straps alternate 13.6 um apart, so each rail has a strap every
-27.2 um, 71 of ``VDD`` and 70 of ``VSS`` on the present floorplan (run
-grid-02). Vertical met4 straps 1.42 um wide stand in ``VDD`` and ``VSS``
-pairs, one pair in each stack column, one in the column of the west legs
-and one in that of the east legs, and one more in the core region between
-them, at most 470 um apart. They are tied to the
-met1 rails of the rows and to the met5 straps. Each SRAM's met4 supply bars
-are tied to the met5 straps of their net where these cross them. The block
-has no macro rings. In the LEF each met5 strap is a shape of its rail's pin.
-The chip grid must connect to both ends of every strap, 142 feed points on
-``VDD`` and 140 on ``VSS``. The feed points
+27.2 um, 71 of ``VDD`` and 70 of ``VSS`` (run route-28). Vertical met4
+straps 1.42 um wide stand in ``VDD`` and ``VSS`` pairs, one pair in each
+stack column, one in the column of the west legs and one in that of the
+east legs, and three more in the core region between them, at most 430 um
+apart. They are tied to the met1 rails of the rows and to the met5 straps.
+Each SRAM's met4 supply bars are tied to the met5 straps of their net where
+these cross them. The block has no macro rings. In the LEF each met5 strap
+is a shape of its rail's pin. The chip grid must connect to both ends of
+every strap, 142 feed points on ``VDD`` and 140 on ``VSS``. The feed points
 are listed for sign-off by ``make power-sources`` from the floorplan. The
-block's static IR drop limit of 3% per rail (54 mV at 1.80 V, the typical
-corner at which sign-off measures it) is measured from those points, so the
-chip grid's own drop up to them is budgeted at the chip level. The IR
-analysis assumes 4 mW for each of the ten SRAMs, and the standard-cell
-power comes from the activity of the workload run, recorded in runs/.
-Release 1.3, on the same grid and feed points, gives 0.573% (10.3 mV) on
-``VDD`` and 0.754% (13.6 mV) on ``VSS`` (run signoff-11). Its gaps and core
-width differ a little from the present floorplan's, and no IR analysis of
-the present floorplan has been run, since none of its layouts has been
+block's static IR drop limit is 3% per rail at the slow corner (48 mV at
+1.60 V and 100 C), measured from those points, so the chip grid's own drop
+up to them is budgeted at the chip level. The IR analysis assumes 4 mW for
+each of the twelve SRAMs, and the standard-cell power comes from the
+activity of the workload run, recorded in runs/. No IR analysis of the
+present floorplan has been run, since none of its layouts has been
 finished. Signals use met1 to met4 and met5 carries power only.
 
 Hand-off views

@@ -214,7 +214,8 @@ a frame is stored each time, strobes get the last byte, and each is a
 signaling update.
 
 Signaling is taken from the byte stream of each tributary of type SF, ESF or
-CAS and kept for each source channel as a signaling byte.
+CAS, debounced, and kept for each source channel. ``SIG_READ`` returns the
+channel's signaling byte.
 
 .. list-table::
    :header-rows: 1
@@ -222,61 +223,115 @@ CAS and kept for each source channel as a signaling byte.
    * - bits
      - field
    * - [3:0]
-     - debounced ABCD (A is bit 3); SF uses A and B, with C and D zero
+     - debounced ABCD (A is bit 3); a code taken on an SF tributary has C
+       and D zero
    * - [4]
      - freeze
-   * - [5]
-     - partial: A (or C) from its frame until B (or D) arrives
-   * - [6]
-     - change flag of the AB unit, or of the CAS nibble
-   * - [7]
-     - change flag of the CD unit
+   * - [7:5]
+     - zero
 
-Signaling is debounced in units: AB and CD for SF and ESF, and the whole
-nibble for CAS. A unit is complete in the frame that carries its last bit.
+A tributary's signaling frames carry one code in each multiframe.
 
-- SF and ESF: the least significant bit of the channel's byte in a signaling
-  frame is that frame's bit. A and C are held in the partial bit.
+- SF (12 frames): A in ``mfp`` 5 and B in 11. ESF (24 frames): A in 5, B in
+  11, C in 17 and D in 23. The least significant bit of the channel's byte in
+  that frame is the bit.
 - CAS: the byte of timeslot 16 in frame ``mfp`` = m (1 to 15) carries ABCD of
   timeslot m in its upper nibble and of timeslot m+16 in its lower nibble.
   Frame 0 carries the multiframe alignment word and is not read.
 
-When a unit completes with value v, and the state of that unit is s:
+With every frame presented, the debounced state takes a code v in the frame
+that completes a multiframe with v (B of SF, D of ESF, the timeslot 16 byte of
+CAS) when the multiframe before it was complete and carried v too. Otherwise
+the state is held. A code carried in one multiframe only, or a mix of two
+multiframes, therefore never reaches the state, and all bits of a change are
+taken together. After ``rst_n`` the state is 0000 and no multiframe has
+completed, so the first complete multiframe can only be compared with the
+next.
+
+The exact rules follow. Each channel keeps a candidate, the code of its
+latest multiframe, in which every bit or nibble replaces its own position as
+it arrives. A run is a multiframe being received in order from A. The
+channel is ready when its candidate is the code of a completed run. A run
+matches while each of its bits equals the candidate's bit that it replaces,
+and only if it started on a ready channel. A robbed bit is handled by the
+first row that applies.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 40 46
 
-   * - condition
-     - new state
-     - new flag
-   * - v = s
-     - s
-     - 0
-   * - v differs, flag 0
-     - s
-     - 1
-   * - v differs, flag 1
-     - v
-     - 0
+   * - bit
+     - condition
+     - effect
+   * - copy
+     - its position is the one taken last: the position before the one that
+       the run expects, or B of SF or D of ESF on a ready channel with no
+       run open
+     - replaces the candidate's bit, and a differing bit ends the match. The
+       state is not changed, so a differing copy of the bit that completed a
+       run does not undo a code taken there.
+   * - A
+     - any other A
+     - starts a run. The run can match only if the channel was ready with no
+       run open, so an A in the middle of a run starts a run that does not
+       match.
+   * - next
+     - the position that the run expects
+     - extends the run. The last position (B of SF, D of ESF) completes it:
+       the state takes the candidate if the run matched, and the channel is
+       ready with no run open.
+   * - other
+     -
+     - ends the run, and the channel is not ready.
 
-A single-multiframe difference therefore never reaches the debounced state,
-and A and B always change together. A completed unit also clears the partial bit. An SF
-completion clears C, D and flag [7] as well, and a CAS completion leaves
-bits [5] and [7] unchanged.
+An SF completion sets C and D of the candidate to zero, and the run matches
+only if they were zero already.
 
-An update is seen by egress and by ``SIG_READ`` at most 24 cycles after its
-byte while no timeslot 16 run holds the signaling memory, and at most 256
-cycles after it in the worst case (Specification, Signaling update queue).
-Signaling updates that fall in the initialization sweep after ``rst_n`` are
-discarded.
+A CAS nibble carries its tributary's multiframe parity, a bit that the lane
+keeps for each CAS tributary. It is 0 after ``rst_n`` and toggles at the
+first timeslot 16 byte with ``mfp`` 0 that follows a timeslot 16 byte with
+another ``mfp``, so a repeated alignment byte does not toggle it again.
 
-If alignment returns in the frame of B (or D), the unit completes with A (or
-C) taken as 0, since the partial bit was cleared.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-A byte of a channel of a signaling tributary with ``mfp`` 31 sets the
-channel's freeze bit and clears its partial bit and both flags. While freeze is
-set the debounced state is held. The channel's next completed unit with a
-valid ``mfp`` clears freeze and is debounced from the cleared flags.
+   * - channel's last update
+     - effect of a nibble
+   * - a nibble with the other parity
+     - the state takes the nibble if it equals the candidate, and the nibble
+       becomes the candidate
+   * - a nibble with the same parity
+     - the nibble replaces the candidate, and the state is not changed
+   * - none since ``rst_n``, a freeze or a robbed bit
+     - the nibble becomes the candidate
+
+The rules take the bytes in the order in which they arrive, so they also
+give the outcome when a framer skips bytes of a channel. A missing robbed bit
+ends the run, with two exceptions. After a missing SF B the next A is a copy,
+and the run goes on from it. When only the last bit of a multiframe arrives
+(B of SF, D of ESF) on a ready channel, that bit is a copy, the candidate
+then mixes two multiframes, and the next complete multiframe is compared
+with that mix, so the state can take a code carried whole in one multiframe
+only. After a missing nibble or alignment byte the next nibble can have the
+parity of the last one, and the take then waits a multiframe more.
+
+A channel is frozen by its own byte with ``mfp`` 31 on a tributary of type
+SF, ESF or CAS, and by its byte with ``mfp`` 0 or 31 on a tributary of type
+none (or of a type that the lane mode does not honour). A frozen channel
+reads freeze 1, keeps its state and candidate, and is not ready. Its next
+robbed bit or nibble clears freeze and is handled by the rules above, so the
+second complete multiframe after it is the first that can change the state.
+Bytes of DS1 timeslots 1,008 to 1,023 make no signaling update.
+
+An update is seen by ``SIG_READ``, by a CAS timeslot 16 strobe and by an
+``mfp`` 5 strobe presented 24 cycles or more after its byte. The bound is 256
+cycles instead when, in the 9,720 cycles before the byte, a timeslot 16
+strobe of a CAS destination read two sources on the byte's lane that differ
+in ``ts[9:5]`` or ``ts[3:0]``, both through entries with bit [14] set
+(Specification, Signaling update queue). The robbed bits of a destination
+follow at its next ``mfp`` 5 (Egress). Signaling updates that fall in the
+initialization sweep after ``rst_n`` are discarded.
 
 Egress
 ------
@@ -317,10 +372,15 @@ The byte is formed in this order:
    previous frame, converted by the law field. The conversions are the code
    conversion tables of ITU-T G.711, Tables 3 and 4, on the characters as
    transmitted.
-2. Reinsertion, when bit [14] is set and the destination tributary is SF or
-   ESF, and ``mfp`` is one of its signaling frames: the least significant bit
-   is replaced by the bit of the translated code for that frame (A in 5, B in
-   11, C in 17, D in 23).
+2. Reinsertion, when the destination tributary is SF or ESF and ``mfp`` is
+   one of its signaling frames. The code sent in a multiframe is translated
+   once, at ``mfp`` 5. With bit [14] set, the least significant bit is
+   replaced by A of the translated code, and B, C and D of that code are held
+   for the destination. At ``mfp`` 11, 17 and 23 the least significant bit is
+   replaced by the held B, C or D, whatever bits [15:14] of the entry are by
+   then. Where the destination holds no code, it is replaced by that bit of
+   the destination profile's conditioning code for its type when bit [14] is
+   set, and not replaced when it is clear.
 3. Timeslot 16 of a CAS destination tributary is composed and not switched.
    With ``mfp`` 0 it is the alignment byte 0x0B. With ``mfp`` m from 1 to 15
    its upper nibble is the translated code of timeslot m of the same
@@ -330,9 +390,22 @@ The byte is formed in this order:
 
 The translated code for a destination channel is looked up in the destination
 tributary's profile, in the table for the pair of source type and destination
-type, at the source channel's debounced ABCD. The source type is the type of
+type, at the source channel's debounced ABCD as the ``mfp`` 5 strobe or the
+timeslot 16 strobe reads it. The source type is the type of
 the tributary of the source channel. An idle entry, or a source whose type is
 none, gives the profile's conditioning code for the destination type instead.
+
+A destination's held code is cleared by its strobe with ``mfp`` 0 or 31,
+whatever the destination's type, by its strobe with ``mfp`` 5 on an SF or ESF
+tributary when bit [14] is clear or the strobe falls in the idle output after
+``rst_n``, and by the initialization sweep. A code held or cleared by a strobe
+is used by the destination's strobes presented 24 cycles after it or later.
+The bound is 256 cycles when a timeslot 16 strobe has read two sources on the
+destination's lane in the 9,720 cycles before, as for ingress updates
+(Ingress). An earlier strobe of the destination, as when a mapper skips
+frames, may get the code held before. A destination without an ``mfp`` 5
+strobe in a multiframe keeps the code held before, or none after a strobe with
+``mfp`` 0.
 
 After ``rst_n`` every strobe gets the idle code 0xFF until the second
 ``fr_frame`` after the end of the initialization sweep. Strobes in that
@@ -401,6 +474,11 @@ Simultaneous requests
      - egress gets the state before or after the update; the order is free
    * - signaling update and the second signaling read of a timeslot 16 strobe
      - as above, for each of the two channels
+   * - held-code write of a destination and its robbed-bit strobe
+     - the strobe gets the held code before or after the write; the order is
+       free
+   * - signaling update and held-code write of one channel
+     - both take effect
    * - second ``CONNECT`` to a staged destination
      - the staged change is replaced
    * - second ``CONNECT`` to an armed or applied destination
@@ -440,8 +518,9 @@ its reset input is high, and its ports accept transfers from the next cycle.
      - Clears the pending table, lane modes and tributary table, and stops
        egress output. Ingress bytes, strobes and markers are ignored while it
        is low. After release the initialization sweep writes the idle entry
-       0x80FF into both halves of every connection word and clears every
-       signaling byte in 512 cycles. Strobes are served during the sweep,
+       0x80FF into both halves of every connection word and clears the
+       signaling of every channel (state, freeze, candidate and held code)
+       in 512 cycles. Strobes are served during the sweep,
        with idle bytes. A command in flight is aborted in both directions,
        and a response being sent is cut off. Profiles are not reset. The
        data buffer is not cleared and the page order restarts, so a channel

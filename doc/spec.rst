@@ -13,7 +13,7 @@ types and profiles are written over a CRC-checked byte stream on the 50 MHz
 management clock ``mclk``. What is seen at the ports and registers is
 specified in Interface, and this document does not repeat it.
 
-The kit is sky130hd with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros from
+The kit is sky130hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros from
 the sky130 SRAM macro library (512 words of 32 bits, one read-write port and
 one read port, byte write mask). The design is flat. The base revision is
 signed off as ``tsi`` and the ECO revision, built from the same RTL, as
@@ -32,12 +32,15 @@ Units
    * - ``tsi_ingress_lane`` x4
      - clk
      - input registers at the pins, data write on D port 0, robbed-bit
-       extraction (SF, ESF) or TS16 nibble capture (CAS), one-byte hold
-       register for the page swap
-   * - ``tsi_sig_update`` x2
+       extraction (SF, ESF) or TS16 nibble capture (CAS) with the
+       multiframe parity of each CAS tributary, freeze decode, one-byte
+       hold register for the page swap
+   * - ``tsi_sig_update`` x4
      - clk
-     - update queue and debounce read-modify-write on S port 0 for two
-       lanes, second egress read, configuration read of signaling
+     - update queue and read-modify-write on S port 0 for one S macro:
+       debounce of its ingress lane's updates and held codes of its egress
+       lane's destinations, second egress read, configuration read of
+       signaling
    * - ``tsi_egress_arb``
      - clk
      - one request register per lane, round-robin issue of one request a
@@ -45,7 +48,8 @@ Units
    * - ``tsi_egress_pipe``
      - clk
      - CM read, pending-entry bypass, data and signaling reads, bank mux,
-       law conversion, signaling translation and reinsertion, lane outputs
+       law conversion, signaling translation at ``mfp`` 5, held-code
+       updates and reinsertion, lane outputs
    * - ``tsi_cm_stage``
      - clk
      - pending table of 64 connection changes: ``CONNECT`` search, boundary
@@ -109,21 +113,71 @@ Memories
      - init sweep, drain (write only)
      - egress CM read, CM read-back
      - ``{ts[9:5], ts[3:0]}``, entry ``ts[4]``
-   * - S0, S1
-     - signaling of ingress lanes 0 and 1, 2 and 3
+   * - S0 to S3
+     - signaling words of lane k's channels
      - init sweep, second egress read, configuration read, update
-       read-modify-write
+       read-modify-write (ingress lane k and egress lane k)
      - egress signaling read
-     - ``{lane[0], ts[9:5], ts[3:1]}``, byte ``{ts[4], ts[0]}``
+     - ``{ts[9:5], ts[3:0]}``, half ``ts[4]``
 
 Each map fills its macro exactly. A D macro holds two pages of 1,024 bytes,
-a C macro 1,024 entries of 16 bits and an S macro 2,048 signaling bytes. The
-entry and signaling byte formats are those of Interface, Egress and Ingress.
+a C macro 1,024 entries of 16 bits and an S macro 1,024 signaling words of
+16 bits. The entry format is that of Interface, Egress. A channel's
+signaling word serves it both as a source, whose state ingress lane k
+debounces, and as a destination of egress lane k, whose held code it keeps.
+Only the update engine of macro k writes it.
 
-Entries ``ts`` and ``ts+16`` share a C word, so one read gives both channels
-whose signaling one E1 TS16 byte carries. For a TS16 strobe the C address is
-``{ts[9:5], mfp[3:0]}``. The same pairing in S makes a CAS TS16 byte one
-read-modify-write with a two-byte mask.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [3:0]
+     - state, the debounced ABCD (A is bit 3)
+   * - [7:4]
+     - status of the run (below)
+   * - [11:8]
+     - candidate ABCD
+   * - [14:12]
+     - held B, C and D of the destination
+   * - [15]
+     - held code valid
+
+For robbed bits the status is {ready, match, position expected next}, with
+A to D as 0 to 3. A run that is not ready never matches, so the codes with
+match set and ready clear are free for the freeze and the CAS parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - status
+     - meaning
+   * - 0000
+     - no run, not ready (after the sweep, after a bit out of order)
+   * - 0001 to 0011
+     - run not ready, B, C or D expected
+   * - 1000
+     - ready, no run open
+   * - 1001 to 1011
+     - run on a ready channel, not matching, B, C or D expected
+   * - 1101 to 1111
+     - run on a ready channel, matching, B, C or D expected
+   * - 0100
+     - frozen
+   * - 0110, 0111
+     - last update a CAS nibble, multiframe parity 0 or 1
+
+Codes 0101 and 1100 do not occur. A robbed bit reads 0100, 0110 and 0111 as
+0000. ``SIG_READ`` returns ``{000, freeze, state}``, where freeze is status
+0100.
+
+Entries ``ts`` and ``ts+16`` share a C word, and channels ``ts`` and
+``ts+16`` share an S word, so one read gives both channels whose signaling
+one E1 TS16 byte carries. For a TS16 strobe the C address, and the S address
+of the nibble update, is ``{ts[9:5], mfp[3:0]}``, so a CAS TS16 byte is one
+read-modify-write of an S word.
 
 A macro latches its address at a rising edge and drives the read data after
 the following falling edge. The data is captured, all 32 bits, by flip-flops
@@ -176,7 +230,8 @@ that ends the step.
      - D and S capture
    * - n+6
      - byte select and bank mux, law conversion, ABCD translation, robbed
-       bit or TS16 composition, registered in the pin registers
+       bit or TS16 composition, registered in the pin registers; hold
+       update registered for the engine of the request's lane
      -
 
 The byte is on the lane in cycle n+6. A request waits in its lane register
@@ -207,11 +262,31 @@ frequencies, section 3.5 and Tables 3 and 4. The ABCD translation selects
 one of the 16 entries of the pre-selected table by the source's debounced
 state.
 
-An idle entry reads neither D nor S. For a CAS TS16 strobe D is not read and
-the two source channels of entries m and m+16 are read from S. Each is read
-on port 1 of its macro, or, when both lie in one macro and in different
-words, the second is read on port 0 of that macro. The second read has
-priority over the update engine, which then yields that cycle.
+A request reads at most one word on S port 1 of each macro. At ``mfp`` 5 of
+an SF or ESF destination it reads the source's word, in the macro of the
+source's lane, for the translation. At ``mfp`` 11, 17 and 23 of such a
+destination it reads the destination's own word, in the macro of the
+request's lane, for the held code, and no source. For a CAS TS16 strobe D
+is not read and the two source channels of entries m and m+16 are read from
+S. Each is read on port 1 of its macro, or, when both lie in one macro and
+in different words, the second is read on port 0 of that macro. The second
+read has priority over the update engine, which then yields that cycle. An
+idle entry, or one with bit [14] clear, reads neither D nor S for its
+source, but the held-code read at ``mfp`` 11, 17 and 23 is made whatever the
+entry.
+
+A request sends a hold update to the engine of its own lane when it
+translates (``mfp`` 5 of an SF or ESF destination) and when its ``mfp``
+starts or lacks a multiframe for its destination type (0, and 12 or more for
+SF, 24 or more for ESF, 16 or more for CAS, 31 for type none). The update is
+registered at edge n+6 with the byte. It carries ``{1, B, C, D}`` of the
+translated code when the entry has bit [14] set and the request is not in
+the idle output, and 0000 otherwise. The engine takes it at edge n+7, ahead
+of an ingress update of the same cycle, and with its queue empty writes the
+destination's held code and candidate byte in cycle n+11, so that an S port
+1 read latched at edge n+12 or later gets it. The destination's next
+held-code read comes six frames later when the mapper strobes it in every
+frame.
 
 The read page is the complement of the write page at the edge that
 registers the strobe, so a strobe's page never depends on arbitration. The
@@ -230,13 +305,29 @@ byte in a signaling frame is extracted, and for CAS the TS16 byte of frames 1
 to 15 gives two nibbles. The frame positions are those of ITU-T G.704,
 Synchronous frame structures used at 1544, 6312, 2048, 8448 and 44 736 kbit/s
 hierarchical levels, section 3.1.3 (1544 kbit/s) and section 5.1.3
-(2048 kbit/s). Every such byte, and every byte of a signaling tributary with
-``mfp`` 31, becomes one update.
+(2048 kbit/s). Every such byte becomes one update, and so does every byte
+that freezes its channel (Interface, Ingress).
 
-The two lanes of an S macro feed one update engine. An update waits in the
-engine's queue, reads its S word on port 0, applies the debounce rule of
-Interface, Ingress, and writes the byte (two bytes for CAS) two cycles
-later. Port 0 is granted in this order:
+A byte registered at edge i+1 gets its tributary number at edge i+2, and its
+update, decoded with the type from the lane's copy of the types, at edge
+i+3. An update is a freeze or a robbed bit for the channel's own word, the
+bit with its position and a flag for the last position of the type, or the
+two nibbles of a TS16 byte with the tributary's multiframe parity for the
+word ``{ts[9:5], mfp[3:0]}``. The lane keeps the parity of each of its 32 E1
+tributaries, with a flag set when the last TS16 byte had ``mfp`` 0, and
+toggles it at a TS16 byte with ``mfp`` 0 whose flag is clear. Bytes of DS1
+timeslots 1,008 to 1,023 belong to no tributary and make no update.
+
+Each S macro has its own update engine, fed by its ingress lane and by the
+hold updates of its egress lane. The engine registers both at its inputs.
+Two requests of one egress lane can issue in adjacent cycles, so a hold
+update enters the queue first and an ingress update of the same cycle
+waits, at most two cycles. An update then waits in the queue, whose oldest
+entry stands in a register of its own, reads its S word on port 0, applies
+the rules of Interface, Ingress (or writes the held code), and writes its
+bytes three cycles after its read. With the queue empty, a byte registered
+at edge i+1 is read in cycle i+5 and written in cycle i+8, and an S port 1
+read latched at edge i+9 or later gets it. Port 0 is granted in this order:
 
 .. list-table::
    :header-rows: 1
@@ -255,13 +346,28 @@ later. Port 0 is granted in this order:
      - configuration read (``SIG_READ``)
      - one outstanding
    * - 4
-     - update read, then write of an update already read
-     - two port 0 cycles for each update
+     - write of an update already read
+     - one port 0 cycle for each update
+   * - 5
+     - read of the oldest update, or again of one whose read lost the port
+       to a second read
+     - one port 0 cycle for each update
 
-Updates from bytes that arrive while the sweep runs are discarded, because
-the sweep clears every signaling byte and queuing them would need the
-backlog derived under Sizes and margins. The data bytes are written as
-usual.
+A write carries only the bytes of its own update: a freeze the byte of the
+channel's state and status, a hold update the byte of the held code and
+the candidate, a robbed bit both bytes of the channel's half, and a nibble
+update the whole word. At most two updates are between their read and their
+write, because a read needs an empty write buffer. The oldest queued update
+is compared with both, and if either has its word, it takes that update's
+new bytes at its modify stage, so the updates of one word apply in queue
+order and a stale read never overwrites another update's byte. The
+``SIG_READ`` read is registered for the configuration core three cycles
+after it takes the port.
+
+Updates from bytes and hold updates from requests that arrive while the
+sweep runs are discarded, because the sweep clears every signaling word and
+queuing them would need a backlog beyond the one derived under Sizes and
+margins. The data bytes are written as usual.
 
 Connection changes
 ------------------
@@ -551,7 +657,7 @@ the minimum length under Sizes and margins.
 Clocking
 --------
 
-One tree on ``clk`` reaches every flip-flop of the core domain and the 20
+One tree on ``clk`` reaches every flip-flop of the core domain and the 24
 SRAM clock pins. Insertion delay is counted from the ``clk`` pin and is at
 most 3.5 ns, and skew is at most 0.6 ns, both over every register and macro
 clock pin at each corner and mode. Every pin of the tree meets the SDC's
@@ -902,13 +1008,15 @@ leaves (Integration, Scan). ``scan_mode`` is held low in the flow as in
 Floorplan
 ---------
 
-The ten macros stand unturned, 683.1 um wide and 416.54 um tall, in a ring
-around the logic. The data buffer macros form a stack along the west edge
-and the connection memory macros a stack along the east edge, each macro
-beside the pins of its own lane. S0 stands against the south edge and S1
-against the north edge, centred between the stacks. The logic fills the core
-region between the stacks and between S0 and S1, and four legs of core rows
-join it to the south and north edges beside S0 and S1.
+The twelve macros stand unturned, 683.1 um wide and 416.54 um tall, in a
+ring around the logic. The data buffer macros form a stack along the west
+edge and the connection memory macros a stack along the east edge, each
+macro beside the pins of its own lane. S0 and S1 stand side by side against
+the south edge and S2 and S3 against the north edge, each pair centred
+between the stacks with the halos of its two macros touching. The logic
+fills the core region between the stacks and between the two pairs, and four
+legs of core rows join it to the south and north edges at the ends of the
+pairs.
 
 .. list-table::
    :header-rows: 1
@@ -922,18 +1030,18 @@ join it to the south and north edges beside S0 and S1.
    * - east stack
      - C0 to C3 from south to north, each beside the pins of its egress
        lane, so that lanes 2 and 3 are at the north end
-   * - south centre
-     - S0, one strip above the south core edge
-   * - north centre
-     - S1, one strip below the north core edge
+   * - south pair
+     - S0 (west) and S1 (east), one strip above the south core edge
+   * - north pair
+     - S2 (west) and S3 (east), one strip below the north core edge
    * - core region
      - ingress logic, data-buffer writes and signaling capture toward the
-       west stack, signaling update beside S0 and S1, profiles and
-       tributary table near the centre, pending table, arbiter and egress
-       pipeline toward the east stack
+       west stack, the signaling update engines beside their S macros,
+       profiles and tributary table near the centre, pending table,
+       arbiter and egress pipeline toward the east stack
    * - legs
-     - core rows between a stack and S0 or S1, from the core region to the
-       south or north core edge
+     - core rows between a stack and the nearer end of a pair, from the
+       core region to the south or north core edge
 
 The data flow crosses the core region once, from the ingress pins and the D
 stack at the west to the C stack and the egress pins at the east. The core
@@ -957,7 +1065,7 @@ this document.
      - the nets of the data edges that face it, rows for capture registers,
        and in gaps 0, 1, 3 and 4 the pins and first registers of one lane
    * - S strip
-     - S0 or S1 and the south or north core edge
+     - an S macro and the south or north core edge
      - the nets of the macro's die-facing data edge and rows for their
        capture registers
    * - vertical strip
@@ -965,11 +1073,11 @@ this document.
      - the 10 um halo alone, without rows, with the port 0 control nets of
        the stack's macros
    * - leg
-     - a stack and S0 or S1, from the core region to the south or north
-       core edge
-     - core rows, the short-edge pins of S0 or S1, the south pins in the
-       south legs, and the moved pins of the ECO revision in the north-east
-       leg
+     - a stack and the nearer end of a pair, from the core region to the
+       south or north core edge
+     - core rows, the port 0 control pins of the S macro beside it, the
+       south pins in the south legs, and the moved pins of the ECO revision
+       in the north-east leg
 
 The orientations are found by query from the macro's LEF, and only the four
 that keep the macro unturned are used. In the LEF (R0) the port 0 data and
@@ -987,13 +1095,14 @@ total gap height, with ties going to fewer flips (Sizes and margins, Gaps
 and strips). The west stack has no flips. The east stack flips C2 and C3, so
 that the port 1 edges of C1 and C2 share the middle gap.
 
-S0 and S1 face the core region with their port 0 data edge (``din0``,
-``dout0``), which has 72 connected pins, and the die edge with their port 1
+Each S macro faces the core region with its port 0 data edge (``din0``,
+``dout0``), which has 72 connected pins, and the die edge with its port 1
 data edge, which has 19. The timed read of S port 0 then has its address
 and its capture registers in the core region (below), and the port 1
-capture registers stand in the strip's rows. S0 is therefore MX and S1 R0.
-Their short edges face the legs, with port 0's control on the west and port
-1's on the east.
+capture registers stand in the strip's rows. The east macro of each pair is
+the west macro mirrored about the y axis, so that the port 0 control edges
+face the legs and the two port 1 control edges face each other across the
+touching halos. S0 is therefore MX, S1 R180, S2 R0 and S3 MY.
 
 .. list-table::
    :header-rows: 1
@@ -1028,21 +1137,36 @@ Their short edges face the legs, with port 0's control on the west and port
      - port 1 data, strip
      - port 0 data, core region
      - port 0 control, leg
-     - port 1 control, leg
+     - port 1 control, S1
    * - S1
+     - R180
+     - port 1 data, strip
+     - port 0 data, core region
+     - port 1 control, S0
+     - port 0 control, leg
+   * - S2
      - R0
      - port 0 data, core region
      - port 1 data, strip
      - port 0 control, leg
-     - port 1 control, leg
+     - port 1 control, S3
+   * - S3
+     - MY
+     - port 0 data, core region
+     - port 1 data, strip
+     - port 1 control, S2
+     - port 0 control, leg
 
 Port 1 carries the timed egress reads, the C read latched at n+2 and the D
 and S reads at n+4 (Egress pipeline), whose addresses start in the core
 region. In a stack every port 1 control pin lies on the core-facing edge or
 near it. ``csb1`` and ``addr1[6:2]`` are on that edge, ``clk1`` and
 ``addr1[1:0]`` on the port 1 data edge within 91 um of it, and
-``addr1[8:7]`` on the port 0 data edge within 67 um of it. In S0 and S1 the
-same pins lie at the east end, beside the south-east or north-east leg.
+``addr1[8:7]`` on the port 0 data edge within 67 um of it. In an S macro
+the same pins lie at the end that faces the other macro of its pair. The
+20 um between the two macros' edges holds no rows, and their 12 port 1
+control nets enter it from the core region, where ``addr1[8:7]`` and
+``addr1[1:0]`` are reached directly.
 
 Port 0 keeps ``csb0``, ``clk0``, ``web0`` and ``addr0[8:2]`` on its control
 edge, within 185 um of the corner with the port 0 data edge, and
@@ -1053,11 +1177,11 @@ region. Port 0 carries the ingress writes, the update read-modify-writes,
 the drains, the initialization sweep and the configuration reads, none of
 which is on the strobe-to-byte path. It also carries one timed read, the
 second source of an E1 CAS timeslot 16 byte on S port 0, latched at n+4 and
-captured at n+5. Its address reaches S0 or S1 at the corner of the core
-region and the west leg, and its data is captured in the core region beside
-the port 0 data edge. That read is budgeted at the slow corner with OCV like
-the port 1 reads, and ``clk0`` of S0 and S1 is balanced with its ``dout0``
-capture registers.
+captured at n+5. Its address reaches an S macro at the corner of the core
+region and the leg beside the macro, and its data is captured in the core
+region beside the port 0 data edge. That read is budgeted at the slow corner
+with OCV like the port 1 reads, and ``clk0`` of every S macro is balanced
+with its ``dout0`` capture registers.
 
 The table lists every signal pin of the macro as ``make sram-pins`` reads it
 from the LEF. Offsets run along each LEF edge from its west or south end.
@@ -1110,7 +1234,7 @@ margins, Pins.
 Rows with taps fill the core and stop at the 10 um halo of every macro, so
 the vertical strips have no rows. Each macro and its halo is also a
 placement blockage, since global placement reads blockages rather than
-rows. Each of the ten gaps and the two S strips carries a partial blockage
+rows. Each of the ten gaps and the four S strips carries a partial blockage
 that leaves 1% of its area to global placement, and its capture and lane
 registers are locked in it beforehand (below). Logic that global placement
 puts in a gap is wired to other gaps straight over the macros between them,
@@ -1192,7 +1316,7 @@ column of rows holds a pair at the centre of its rows. The pair of a stack
 column runs through every gap of the stack between the macros' halos, and
 the pair of a leg column runs through both legs of its side and the core
 region between them. Between the two leg pairs the core region holds pairs
-at even steps of no more than 470 um, and each S strip holds one of them or
+at even steps of no more than 430 um, and each S strip holds one of them or
 gets a pair of its own. Every rail is tied to each strap of its net that
 crosses it by a via stack with two cuts on each of via, via2 and via3.
 
@@ -1209,8 +1333,8 @@ and margins, Power grid.
 
 Power enters at the ends of the met5 straps on the west and east edges, as
 the chip grid will feed it, and these points are the sources of the IR
-analysis. The limit is a static drop of 3% per rail (54 mV at 1.80 V, the
-typical corner) with 4 mW per SRAM. The design is flat, so the whole 3% is
+analysis. The limit is a static drop of 3% per rail at the slow corner
+(48 mV at 1.60 V, 100 C) with 4 mW per SRAM. The design is flat, so the whole 3% is
 the block's own, measured from those sources.
 
 Sizes and margins
@@ -1220,8 +1344,8 @@ Outline
 ~~~~~~~
 
 The macro is 683.1 x 416.54 um and stands unturned. With its 10 um halo it
-blocks 703.1 x 436.54 um, and the ten macros block A_macro = 3.0693 mm2. The
-core area follows from the starting utilization:
+blocks 703.1 x 436.54 um, and the twelve macros block A_macro = 3.6832 mm2.
+The starting utilization asks for a core of
 
    A_core = A_macro + A_std / 0.46
 
@@ -1239,23 +1363,27 @@ stack, the east one, sets the core height, a whole number of rows. The
 other stack shares its spare height out among its gaps in whole rows, the
 middle gap first, so that every macro stays on the row grid.
 
-The width is A_core divided by that height, rounded to the nearest 0.46 um
-site, so the utilization stays within about 0.1% of 46%. The west stack
-stands a halo inside the west core edge and the east stack a halo inside
-the east core edge, each snapped inward to the site grid. S0 and S1 are
-centred between the west and east core edges, snapped down to the site
-grid, with an S strip between each of them and its core edge. The core
-region and the legs are what the macros leave between their halos:
+The width is the largest of three: A_core divided by that height, 1.2 times
+the height, and the width that holds both stacks, a pair with its halos and
+a leg at each end of the pair:
+
+   W_pair = 4 x 703.1 um + 2 x W_leg
+
+where W_leg is the width that the busiest leg needs between its halos
+(Gaps and strips). Each figure is rounded up to the 0.46 um site. The west
+stack stands a halo inside the west core edge and the east stack a halo
+inside the east core edge, each snapped inward to the site grid. Each pair
+is centred between the stacks, snapped down to the site grid, with the
+halos of its two macros touching and an S strip between the pair and its
+core edge. The core region is what the macros leave between their halos:
 
    W_region = W_core - 2 x 703.1 um
 
-   H_region = H_core - 2 x (H_strip + 416.54 um + 10 um)
+   H_region = H_core - H_strip,south - H_strip,north - 2 x (416.54 um + 10 um)
 
-   W_leg = (W_region - 703.1 um) / 2
-
-The figures below are those of the floorplan of run route-23, on the
-netlist of the RTL frozen at commit ef4f4f6, from the flow's outline report
-and its macro placement.
+The figures below are those of the floorplan of run route-28, on the
+netlist of the RTL at commit 2e8415f, from the flow's outline report and
+its macro placement.
 
 .. list-table::
    :header-rows: 1
@@ -1264,15 +1392,15 @@ and its macro placement.
    * - figure
      - value
    * - synthesized cell area
-     - 522,939 um2
+     - 683,893 um2
    * - flip-flops with a scan twin
-     - 12,938
+     - 16,999
    * - growth at scan replacement
-     - 80,954 um2
+     - 106,360 um2
    * - A_std
-     - 603,893 um2
+     - 790,253 um2
    * - A_macro
-     - 3,069,313 um2
+     - 3,683,175 um2
    * - west stack, gaps and height
      - 232.40 um, 1,898.56 um (698 rows)
    * - east stack, gaps and height
@@ -1280,39 +1408,38 @@ and its macro placement.
    * - core height
      - 1,912.16 um, from the east stack
    * - core width
-     - 2,294.94 um (4,989 sites), 1.2 times the height, against about
-       2,291.6 um from A_core
+     - 3,003.80 um (6,530 sites), set by the pairs and their legs, against
+       2,824.62 um from A_core
    * - ratio
-     - 1.200
+     - 1.571
    * - utilization of the area free of macros and halos
-     - 45.8%
+     - 38.4%
    * - S strips
-     - 26.32 um each
-   * - core region
-     - 888.74 x 1,006.44 um between the macros, 0.894 mm2
+     - 42.64 um south, 31.76 um north
    * - legs
-     - 92.82 um wide, 452.86 um from the core edge to the core region
+     - 95.70 um between halos, 459.18 um (south) and 448.30 um (north)
+       from the core edge to the macros' inner edges
+   * - core region
+     - 1,597.60 x 984.68 um between the halos, 1.573 mm2
    * - core box
-     - (5.52, 5.44) to (2,300.46, 1,917.60) um
+     - (5.52, 5.44) to (3,009.32, 1,917.60) um
    * - die
-     - 2,305.98 x 1,923.04 um, 4.434 mm2
+     - 3,014.84 x 1,923.04 um, 5.798 mm2
 
-Here the 46% width would give a ratio of 1.199, so the width is 1.2 times
-the height, snapped up to the site, and the utilization is 45.8%, within
-0.2% of the target.
-
-The target outline is about 1.3:1, and the floorplan keeps the ratio at
-least 1.2. A ratio of 1.3 cannot be reached with the 46% rule, because the
-east stack's gaps set the height. At the same core area a ratio of 1.3
-gives a core 1,839.3 um tall, which leaves 173.1 um for the five gaps beside
-a stack's 1,666.16 um of macros, while the east stack's gaps need 245.86 um,
-and 224.09 um even without the lane rows. The lane registers could instead
-stand in the rows of a vertical strip widened to hold them, with their pins
-anywhere along the die edge. The gaps would still carry the lane nets, so
-the east stack would shrink only to 224.09 um of gaps and the core height
-by about 19 um. The ratio would then be about 1.23 at the same area, and at
-most about 1.25 with the widened strips' rows added to it. That arrangement
-is not used.
+The outline misses both targets. The utilization is 38.4% against 46%, and
+the die of 5.798 mm2 exceeds the 5.31 mm2 that the limits give for twelve
+macros. Two things set it. The netlist has 0.790 mm2 of cells after scan
+replacement where 0.70 mm2 were planned, and at 46% that alone asks for a
+core of 5.401 mm2 and a die of about 5.45 mm2. The pairs then set the width
+rather than the utilization. A pair takes 1,406.2 um of the width, and its
+legs carry the nets of the stacks' die-edge gaps, half of the strip and
+the S macros' control pins to the core region, 177 to 194 nets for which
+each leg needs 95.5 um. The ring with one S macro in each row reached 45.8%
+at a ratio of 1.2 (release 1.3) because the core region then took the
+width that the 46% rule gives. Two other arrangements would keep the width
+nearer the rule and have not been laid out: the pairs turned (416.54 um
+wide, 683.1 um tall), which leaves a core region about 420 um tall, and one
+S macro added to each stack, which makes the core about 2,390 um tall.
 
 Gaps and strips
 ~~~~~~~~~~~~~~~
@@ -1369,7 +1496,7 @@ edges carry these connected nets:
      - as above, with only the 16 ``dout1`` bits that have loads
      - 35
 
-The port 0 edge of S0 and S1 has 72 connected pins and faces the core
+The port 0 edge of each S macro has 72 connected pins and faces the core
 region, so it is not counted in any gap or strip.
 
 Every gap keeps rows beside its halos. A gap that holds a lane's pins holds
@@ -1513,18 +1640,20 @@ With its macros the east stack needs 1,912.16 um, 703 rows, and sets the
 core height. The west stack needs 1,898.56 um and shares its 13.60 um of
 spare, five rows, out among its gaps, the middle gap first.
 
-An S strip holds the nets of its macro's port 1 data edge, 19, and the
-outputs of its 16 capture registers. It also holds the nets between the two
-legs of its side (31 in the south and 5 in the north, counted on the
-placement of route-21), and its clock branch. The short edges of S0
-and S1 face the legs, so none of their control pins is counted to the
-strip. The strip's 16 capture registers stand within 150 um of their
-``dout1`` pins, and its nets reach the core region through the legs. A
-strip takes the larger of its nets at 2.94 tracks per um and its halo with
-16 um of capture rows, the rows snapped to whole rows. Both strips come out
-at 26.32 um, set by their rows (69 and 43 nets). Its height comes out
-of the core region's, so the strips' nets move logic into the core region,
-whose density the floorplan check holds.
+An S strip runs below or above both macros of a pair. It holds the nets of
+their port 1 data edges, 19 each, and the outputs of their 16 capture
+registers each. It also holds the nets between the two legs of its side (31
+in the south and 5 in the north, counted on the placement of route-21, when
+one S macro stood in each row) and its clock branch, 104 nets in the south
+and 78 in the north. The short edges of the macros face the legs or each
+other, so none of their control pins is counted to the strip. The capture
+registers stand within 150 um of their ``dout1`` pins, and the strip's nets
+reach the core region through the legs. A strip takes the larger of its
+nets on 85% of its tracks at 2.94 per um and its halo with 16 um of capture
+rows, the rows snapped to whole rows. The south strip comes out at
+42.64 um and the north strip at 31.76 um, both set by their tracks. Their
+height comes out of the core region's, so the strips' nets move logic into
+the core region, whose density the floorplan check holds.
 
 The vertical strip between a stack and the die edge is the macros' 10 um
 halo alone, 10.12 um wide after the snap of the macros to the site grid,
@@ -1532,15 +1661,48 @@ and has no rows. It carries the 10 port 0 control nets of each macro from
 the die-facing edge to the gap of its port 0 data edge on about 24
 north-south tracks, and at any cut it holds the nets of one macro only.
 
-The legs are core rows, about 95 um wide and 453 um from the core edge to
-the core region, each with about 227 north-south tracks. A west leg carries
-the 10 port 0 control nets of S0 or S1 and an east leg its 6 port 1 control
-nets (``csb1``, ``addr1[6:2]``). Both carry the nets of the S strip on
-their side and the pins that enter through them (Pins).
+The legs are core rows between a stack's halo and the halo at the end of a
+pair, and each takes its nets from the die edge to the core region on 2.39
+north-south tracks per um. A leg carries the nets of its stack's die-edge
+gap, half of the nets of its strip, the 10 port 0 control nets of the S
+macro beside it and the pins that enter through it (Pins). The north-east
+leg also keeps the ECO's reserve for the 25 moved wires of lane 2, which
+come from east gap 3. On 85% of the tracks these give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 12 12
+
+   * - leg
+     - nets
+     - total
+     - width, um
+   * - south-west
+     - west gap 0 94, south strip 52, S0 control 10, south pins 21
+     - 177
+     - 87.13
+   * - south-east
+     - east gap 0 95, south strip 52, S1 control 10, south pins 22
+     - 179
+     - 88.11
+   * - north-west
+     - west gap 4 94, north strip 39, S2 control 10
+     - 143
+     - 70.39
+   * - north-east
+     - east gap 4 120, north strip 39, S3 control 10, ECO reserve 25
+     - 194
+     - 95.50
+
+The pairs stand centred, so the north-east leg sets the width of all four,
+95.70 um after the snap to sites. The 20 um between the two macros of a
+pair holds no rows. The port 1 control nets of both macros (``csb1``,
+``addr1[6:2]``, 12 nets) enter it from the core region.
 
 The floorplan check holds each gap and each S strip to its derived height
-and rows. Global route overflow, read by layer and by region (core region,
-legs, gaps, strips and over the macros), is the check on their tracks.
+and rows, and each leg to the derived width. Global route overflow, read by
+layer and by region (core region, legs, gaps, strips and over the macros),
+is the check on their tracks.
 The gaps and the placer are planned with the adjustments above, while
 global route and the repair after routing use 0.30, 0.20, 0.05 and 0.05 on
 met1 to met4. At the planning figures global route ran short of east-west
@@ -1599,8 +1761,8 @@ gap above a macro start at the row boundary above the cut row.
      - 1,882.58 to 1,915.22
 
 The 44 south pins stand on met2 at 1.38 um, three met2 tracks, in two groups
-of 22 that take 28.98 um each. Each group is centred on the rows of a south
-leg, and the registers at its pins stand in the leg's rows.
+of 21 and 22 that take 27.60 and 28.98 um. Each group is centred on the rows
+of a south leg, and the registers at its pins stand in the leg's rows.
 
 .. list-table::
    :header-rows: 1
@@ -1612,47 +1774,47 @@ leg, and the registers at its pins stand in the leg's rows.
      - pins, x in um
    * - south-west
      - ``rst_n``, scan, ``fr_frame``, ``fr_mframe``
-     - 708.74 to 801.44
-     - 741.29 to 768.89
+     - 708.74 to 804.20
+     - 742.67 to 770.27
    * - south-east
      - configuration, ``mclk``, ``mrst_n``
-     - 1,504.54 to 1,597.24
-     - 1,536.63 to 1,565.61
-   * - none (below S0)
+     - 2,210.64 to 2,306.10
+     - 2,244.11 to 2,273.09
+   * - none (between S0 and S1)
      - ``clk``
      -
-     - 1,152.99
+     - 1,507.65
 
 The ECO revision puts the 50 pins of egress lanes 2 and 3 on the north edge
 in one row on met2 at 0.92 um, two met2 tracks, centred on the rows of the
-north-east leg (1,506.84 to 1,602.30 um). They take 45.08 um, from
-x = 1,532.03 to 1,577.11 um. The base revision places no pin on the north
-edge, so these tracks stay free, and the 25 moved wires of each lane are
-counted in gaps 3 and 4 of the east stack (Gaps and strips). The floorplan
-check holds the north-east leg wide enough for this row with a pitch to
+north-east leg (2,210.64 to 2,306.10 um). They take 45.08 um. The base
+revision places no pin on the north edge, so these tracks stay free, and
+the 25 moved wires of each lane are counted in gaps 3 and 4 of the east
+stack and in the north-east leg (Gaps and strips). The floorplan check holds the north-east leg wide enough for this row with a pitch to
 spare at each end, and the base revision's north edge free of pins.
 
 Power grid
 ~~~~~~~~~~
 
 The limit is a static drop of 3% of the supply on each rail, with 4 mW for
-each SRAM, which sign-off measures at the typical corner (54 mV at
-1.80 V). A third of it is kept as margin, so that the drop stays within the
-limit with the block's power half as large again as the workload run gives:
-the grid is sized for at most 2.0% (36 mV) on each rail at the present
-power. VDD and VSS have the same straps and ties, so one derivation serves
-both.
+each SRAM, at the slow corner (48 mV at 1.60 V and 100 C), where sign-off
+measures it. A third of it is kept as margin, so that the drop stays within
+the limit with the block's power half as large again as the workload run
+gives: the grid is sized for at most 2.0% (32 mV) on each rail at the
+present power. VDD and VSS have the same straps and ties, so one derivation
+serves both.
 
 A cell's current runs along its met1 rail to the nearest tie, up the via
 stack into a met4 strap, along the strap to a met5 strap and along that to
 the die edge. The met4 pitch sets only the first part, from the cell to the
 met5 strap. The rest was measured on the band's grid of signoff-08, whose
 ties stood 27.14 um apart, so that the first part there was under 0.5 mV:
-the worst band cell saw 8.9 mV on VSS and 8.5 mV on VDD. The ring keeps the
-met5 step of each rail, the strap widths and the ties, so that figure is
-taken for the ring as well. That leaves 27.1 mV for the path from a cell to
-its met5 strap. With ties P apart on a rail that carries a current i per
-um, the worst point lies midway between two ties, and its drop is
+the worst band cell saw 8.9 mV on VSS and 8.5 mV on VDD at 1.80 V. The ring
+keeps the met5 step of each rail, the strap widths and the ties, so that
+figure is taken for the ring as well, and at 1.60 V the same logic draws
+less current. That leaves 23.1 mV for the path from a cell to its met5
+strap. With ties P apart on a rail that carries a current i per um, the
+worst point lies midway between two ties, and its drop is
 
    dV = i x P x (r x P / 8 + R_t)
 
@@ -1678,9 +1840,10 @@ um, the worst point lies midway between two ties, and its drop is
        1.80 V, each rail feeding the two rows beside it, taken as if every
        rail carried it along its whole length
 
-A drop of 27.1 mV gives P = 474 um, and the core pitch is 470 um. On the
-floorplan of route-16 the leg pairs stand 798.56 um apart, so one core pair
-stands midway between them, and it runs through both S strips.
+A drop of 23.1 mV gives P = 430 um, and the core pitch is 430 um. On the
+floorplan of route-28 the leg pairs stand 1,502.36 um apart, so three core
+pairs stand between them at steps of about 376 um. The core pair in the
+middle runs through the 20 um between the macros of each pair.
 
 .. list-table::
    :header-rows: 1
@@ -1697,50 +1860,56 @@ stands midway between them, and it runs through both S strips.
    * - west legs
      - 755.32, 757.16
      - south-west leg, core region, north-west leg
-     - 398.36
+     - 374.44
    * - core
-     - 1,153.68, 1,155.52
+     - 1,129.76, 1,131.60
      - south strip, core region, north strip
-     - 400.20
+     - 375.36
+   * - core
+     - 1,505.12, 1,506.96
+     - between S0 and S1, core region, between S2 and S3
+     - 376.28
+   * - core
+     - 1,881.40, 1,883.24
+     - south strip, core region, north strip
+     - 376.28
    * - east legs
-     - 1,553.88, 1,555.72
+     - 2,257.68, 2,259.52
      - south-east leg, core region, north-east leg
      - 399.28
    * - east stack
-     - 1,953.16, 1,955.00
+     - 2,656.96, 2,658.80
      - the five gaps of the east stack
      -
 
 The rows of a gap or a strip run on at the same height through the legs or
 the core region, and the rows at the height of a gap cross the whole core.
-A rail is therefore tied at most 400.20 um apart, for which the bound gives
-20.5 mV. The rows of each gap end at the die-side core edge about 352 um
+A rail is therefore tied at most 399.28 um apart, for which the bound gives
+20.4 mV. The rows of each gap end at the die-side core edge about 351 um
 outside the stack's pair. Such a dead end of length L drops as much as the
-middle of a span 2L long, and at 705 um the bound gives 53.7 mV, twice what
-is left for it. The bound takes the band's densest current along the whole
-rail. The gaps are blocked but for 1% in global placement and hold mainly
-capture, address and lane registers, and the dead end stays within 27.1 mV
-up to 1.28 uA/um, half that current. The routed ring of release 1.3 stays
-within it (figures below).
+middle of a span 2L long, and at 701 um the bound gives 53.2 mV, more than
+twice what is left for it. The bound takes the band's densest current along
+the whole rail. The gaps are blocked but for 1% in global placement and
+hold mainly capture, address and lane registers, and the dead end stays
+within 23.1 mV up to 1.10 uA/um, less than half that current.
 
 The strap width is the narrowest on which the grid generator fits a via4
 cut with met5's enclosure inside the crossing, 0.8 + 2 x 0.31 = 1.42 um.
 Each strap is centred between two met4 tracks and takes two of them, and the
 two straps of a pair stand two tracks apart (0.42 um spacing), so a pair
 takes four met4 tracks. Each tie has two cuts across, so its met2 pads are
-0.73 um wide and take two met2 tracks under each strap. The five pairs take
-20 of the core's 2,500 met4 tracks, 0.8%. The stack pairs cross every gap
+0.73 um wide and take two met2 tracks under each strap. The seven pairs take
+28 of the core's 3,265 met4 tracks, 0.9%. The stack pairs cross every gap
 north-south, and the gap demand, which counts east-west tracks, does not
 count their ties.
 
 The grid is checked for connection (``check_power_grid``, every shape of
 each net joined) in the flow's checks, and for the vias on the supply bars
-in the power sources hook. On the floorplan of route-16 that hook found
-every one of the 40 supply bars with a via4 array at half or more of the
+in the power sources hook. On the floorplan of route-28 that hook found
+every one of the 48 supply bars with a via4 array at half or more of the
 straps of its net across the macro, and wrote 142 feed points on VDD and
-140 on VSS. Sign-off's own check reads the routed database. On the ring of
-release 1.3 it gave 10.3 mV (0.573%) on VDD and 13.6 mV (0.754%) on VSS
-(signoff-11). No IR analysis of the present floorplan has been run.
+140 on VSS. Sign-off's own check reads the routed database at the slow
+corner. No IR analysis of the present floorplan has been run.
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1755,33 +1924,60 @@ taken by users of higher priority. The bounds, for one S macro, are:
    * - source
      - bound
    * - ingress updates
-     - a framer presents at most one byte per lane in any 8 cycles, and every
-       byte can be an update (all tributaries in a signaling frame, or
-       ``mfp`` 31), so two lanes give at most 2 x ceil(L/8) updates in L
-       cycles, each costing two port 0 cycles (50% of the port)
+     - a framer presents at most one byte in any 8 cycles, and every byte
+       can be an update (all tributaries in a signaling frame, or at
+       ``mfp`` 31), so at most ceil(L/8) updates in L cycles
+   * - hold updates
+     - one for each request of the egress lane at ``mfp`` 5 or at a
+       multiframe start, which for a destination without alignment is every
+       request. A mapper strobes at most once in any 4 cycles, and two
+       requests of one lane can issue in adjacent cycles after a wait, so at
+       most ceil(L/4) + 1 in L cycles, and at most 1,024 in a frame
    * - second egress reads
-     - at most one a cycle, and at most 128 in any 9,720 cycles (one TS16
-       timeslot for each of the 4 x 32 E1 tributaries, each timeslot
-       strobed at most once in that window), all on one macro in the worst
-       case. Four mappers that strobe their 32 TS16 timeslots at the 4-cycle
-       minimum take port 0 for 128 consecutive cycles.
+     - at most one a cycle, and at most 128 in any 9,720 cycles, all on one
+       macro in the worst case. The arbiter issues one request a cycle in
+       round robin, so while the macro's own egress lane strobes at the
+       4-cycle limit the other three take at most three port 0 cycles in
+       four, 128 reads in 171 cycles. Four lanes of TS16 strobes take port
+       0 for 128 consecutive cycles, but the own lane then sends no hold
+       updates.
    * - configuration reads
-     - one outstanding, and a packet lasts at least 6 ``mclk`` cycles
-       (120 ns, 9.3 ``clk`` cycles), so at most one in any 9 cycles
+     - one outstanding. Between two commands the receiver takes at least 11
+       ``mclk`` cycles (the hand-over of a response, a five-byte packet and
+       the cycle that ends it, the judgment, and the request and its
+       synchronized acknowledge), 220 ns, so at most one read in any 17
+       cycles
    * - initialization sweep
      - 512 cycles, updates discarded
 
-The worst case is one run of 128 second reads, followed by a waiting
-configuration read and the write of the update whose read came just before
-the run. Port 0 is then closed to queued reads for 130 consecutive cycles.
-With the cycle before the run the window is 131 cycles, in which at most
-2 x ceil(131/8) = 34 updates arrive, and one more can be waiting from
-before, so the queue needs 35 entries and has 36. After the run the port
-serves one update every two cycles against one arrival every four, less one
-configuration cycle in nine, so the queue drains within about 200 cycles,
-long before another run can start. If updates were queued during the sweep,
-512 cycles of arrivals would add 2 x 512/8 = 128 entries, which is why they
-are discarded. A full queue that receives an update is an assertion failure.
+An update costs two port 0 cycles, its read and its write. With the queue
+empty the arrivals at the highest rates, 0.375 updates a cycle, take 75% of
+the port and configuration reads 6%, so outside a run of second reads the
+queue holds at most three updates, and an update is written within 12
+cycles of entering the engine. While a backlog is served the engine reads
+two updates in successive cycles and writes them three cycles later, so each
+costs 2.5 cycles, and the highest rates then take 94% of the port.
+
+The worst case is the run of 171 cycles in which port 0 is free one cycle in
+four. An update then needs two free cycles, one for its read and the next
+for its write, and each configuration read takes one. Up to 44 hold updates
+and 22 ingress updates arrive, 66 in all, and the engine serves at least
+(43 - 11) / 2 = 16 of them, so the queue grows by at most 50 and, with three
+from before, needs 53 entries. It has 56, a register for the oldest and 55
+behind it. A full queue that receives an update is an assertion failure.
+The update at the back then waits about 53 x 2.5 cycles, with the pipeline
+and the configuration reads about 150 cycles, within the 256 of Interface,
+Ingress.
+
+After the run the port serves the arrivals with less than 1% to spare while
+the egress lane strobes at the 4-cycle limit, so the backlog, and a wait of
+up to about 150 cycles, can last until the strobes slow down. A lane strobes
+each timeslot once a frame, so the limit holds for at most 2,048 strobes
+(8,192 cycles across two frames), after which the queue drains in a few
+hundred cycles. Within 9,720 cycles of the run the 24-cycle bound of
+Interface, Ingress holds again. If updates were queued during the sweep,
+512 cycles of arrivals would add 512/8 + 512/4 = 192 entries, which is why
+they are discarded.
 
 Reset length
 ~~~~~~~~~~~~
@@ -1943,120 +2139,14 @@ and after the clock tree is recorded in runs/.
 Known limitations
 -----------------
 
-Two faults of the signaling path are known and not fixed, because the
-storage that would fix them has no room in the macros. Both are kept in the
-design review, and their mend is planned below.
+The debounce counts a channel's multiframes by the order of its bits, not by
+frame numbers. A framer that skips a channel's bytes can leave a multiframe
+with only its last bit, which then counts as a copy, and the state can take
+a code carried whole in one multiframe only (Interface, Ingress).
 
-The debounce rule compares each completed unit with the debounced state
-only. A code that differs twice in a row is taken even when the two codes
-differ, so a sequence 0000, 0001, 0111, 0001, 0001 on a CAS channel takes
-0111 for two multiframes. An ESF change is taken in two units twelve frames
-apart, so for those frames the state mixes old AB with new CD or the
-reverse. A full candidate code needs 4 bits for CAS and 4 bits plus 3
-partial bits for ESF, against the 3 bits that the signaling byte has beside
-the state and freeze. That is up to 4 more bits for each of 4,096 channels,
-16,384 bits, the size of one more macro.
-
-Egress reads the signaling state once for each robbed-bit frame. An SF
-destination gets A and B six frames apart, and an ESF destination A to D
-over 18 frames, so a change at the source between those reads gives a code
-that was never sent, for one multiframe. Reading and translating the code
-once at the first signaling frame and keeping the remaining bits for each
-destination needs up to 3 x 4,096 bits.
-
-Planned mend
-~~~~~~~~~~~~
-
-Both faults are mended by storing more for each channel: a candidate code
-beside the debounced state of each source channel, and the code held for
-each destination from its first signaling frame. That storage does not fit
-the ten macros, and no outline that holds the added macros meets both the
-starting-utilization target and the outline's ratio, so the mend waits for
-an outline decision (Design review, R22 to R33). The plan for it follows.
-
-Storage. Each channel number ``{lane, ts}`` gets a 16-bit signaling word,
-read and written as two bytes by its lane's update engine alone.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - bits
-     - field
-   * - [3:0]
-     - debounced ABCD of the source channel (A is bit 3)
-   * - [7:4]
-     - debounce status of the source channel, one of 15 codes: frozen; or
-       ready (the candidate is a complete multiframe's code) or not, each
-       with the position expected next (none, B, C or D) and a match flag
-       (every bit so far equals the candidate's), or for CAS with the
-       parity of the multiframe of the last nibble
-   * - [11:8]
-     - candidate ABCD, the bits of the latest multiframe, position by
-       position
-   * - [15:12]
-     - held B, C and D of the destination channel, and a valid bit
-
-The words of 4,096 channels fill four sky130_sram_2kbyte_1rw1r_32x512_8
-macros, one for each lane (S0 to S3, against two now), so the block has
-twelve macros of one master. A word holds channels ``ts`` and ``ts+16`` of
-one lane (address ``{ts[9:5], ts[3:0]}``, half ``ts[4]``, as in C), so a CAS
-TS16 byte stays one read-modify-write. Each S macro has its own engine, fed
-by its ingress lane and by the hold updates of its egress lane, and an
-update that reads a word whose earlier update has not yet been written takes
-that update's bytes, as the engines do now. ``SIG_READ`` returns the state
-and the freeze bit decoded from the status, in the present byte format.
-
-Debounce. A multiframe is complete when every unit of it arrived in order
-from its first signaling frame (A of SF and ESF, the TS16 byte of CAS). When
-a multiframe completes with code v, the state becomes v if the multiframe
-before it was complete and carried v too, and otherwise only the candidate
-changes. A bit out of order ends the run. A unit repeated in its frame is
-compared with its own earlier bit, and a disagreeing repeat clears the match
-flag. CAS nibbles carry a multiframe parity that the ingress lane keeps for
-each tributary, so a repeated TS16 byte is not taken for a new multiframe.
-SF updates keep C and D at zero. A byte with ``mfp`` 31, or of a tributary
-that the lane mode or its type makes type none, freezes the channel and
-clears ready and the run, so two complete multiframes after alignment
-returns decide. After the initialization sweep every channel reads not
-ready. The rule relies on the framers presenting every timeslot of a
-signaling tributary in every frame, an interface rule that the testbench
-asserts.
-
-Egress hold. A destination tributary of type SF or ESF with reinsertion
-(entry bit [14]) sends the bits of one translated code in each multiframe.
-At its ``mfp`` 5 strobe the code is translated from the source's state as
-now, A is sent, and a hold update writes B, C and D with valid set. At
-``mfp`` 11, 17 and 23 only the held bits are read: a set valid bit gives the
-held bit, and a clear one the bit of the destination profile's conditioning
-code. A strobe with ``mfp`` 0 or 31, or at ``mfp`` 5 with bit [14] clear,
-writes valid clear. A request therefore reads each S macro at most once on
-port 1. A connection change or a state update reaches a destination's
-robbed bits at its next ``mfp`` 5, which replaces the update bound of
-Interface, Ingress for robbed bits. The mappers strobe every timeslot of a
-signaling tributary in every frame. A CAS destination sends each channel's
-nibble whole and needs no hold. Hold updates that fall in the sweep are
-discarded, as ingress updates are.
-
-Update queue. An engine takes at most one ingress update in any 8 cycles and
-one hold update in any 4, each a read-modify-write of two port 0 cycles.
-The deepest backlog comes while three egress lanes run TS16 second reads on
-the engine's macro (128 in 171 cycles, three port 0 cycles in four) and its
-own egress lane sends a hold update every 4 cycles: about 55 entries, so
-each queue has 56, and four queues replace two of 36 (about 3,000 more
-flip-flops).
-
-Outline. Twelve macros with halos block 3.683 mm2. At the 46% rule, with
-about 0.70 mm2 of cells after the mend, the core is about 5.21 mm2. From a
-ratio of about 1.42 such a core is lower than the 1,912.16 um that the east
-stack needs. Below it the ring's centre column is about 1,200 um wide, room
-for one macro in each row, so the added S macros stand in that column too:
-at a ratio of 1.30 each end holds an S pair one above the other, and the
-logic is left in two legs about 247 um wide and a core region about 146 um
-tall, the vertical band that the band floorplan showed to overflow. The
-ring holds the mend with each centre row a pair (S2 and S3 north, S0 and S1
-south) and a leg at each end: a core about 2,998 x 1,912 um (5.73 mm2,
-ratio 1.57), about 34% utilization and a die of about 5.79 mm2, against
-4.434 mm2 now. That outline moves the ``clk`` pin's stage and the trunk,
-which are derived again with it, as are the clock pins (24 against 20) and
-the grid with twelve SRAMs.
+A destination without multiframe alignment sends a hold update with every
+strobe, so at the strobe limit the hold updates of one egress lane take half
+of its S macro's port 0. After a run of second reads on that macro the
+queue then drains only when the strobes slow down, and the lane's signaling
+updates can wait up to about 150 cycles for most of a frame (Signaling
+update queue).
