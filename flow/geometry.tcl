@@ -509,13 +509,15 @@ namespace eval tsi {
   }
 
   # Least core width in um that holds the stacks, each centre pair with its
-  # halos, and a leg at each end of the pair.
+  # halos, and a leg at each end of the pair. Each leg gets two sites more,
+  # since the stacks and the pairs are snapped to the site grid after this
+  # (route-28's floorplan lost 0.24 um a leg without them).
   proc pair_width {block} {
     variable halo
     variable site_width
     set micron [$block getDbUnitsPerMicron]
     set width [expr {[[[slot_instance $block s0] getMaster] getWidth] / double($micron)}]
-    set least [expr {4 * $width + 8 * $halo + 2 * [leg_need $block]}]
+    set least [expr {4 * $width + 8 * $halo + 2 * ([leg_need $block] + 2 * $site_width)}]
     return [snap_up $least $site_width]
   }
 
