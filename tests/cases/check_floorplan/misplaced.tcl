@@ -16,10 +16,10 @@ set halo [expr {round($tsi::halo * $micron)}]
 set row_height [expr {round($tsi::row_height * $micron)}]
 
 # core ratio
-# Twenty sites off the core's east edge take the ratio under 1.2 while the
-# utilization stays within its tolerance.
+# The core's east edge is cut back to a ratio of 1.19.
 if {[info exists ::env(FAULT_OUTLINE)]} {
-  set narrower [expr {round(20 * $tsi::site_width * $micron)}]
+  set wanted [expr {round(1.19 * [$core dy] / ($tsi::site_width * $micron)) * round($tsi::site_width * $micron)}]
+  set narrower [expr {[$core dx] - $wanted}]
   $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $narrower}] [$core yMax]]
   puts [format "ratio fault: core %.2f um narrower" [expr {$narrower / double($micron)}]]
   write_db $::env(FAULT_OUTPUT)
