@@ -612,7 +612,7 @@ waits for the outline.
        Outline). The 46% target and the die area are departed from, and
        both stand as listed misses.
      - the floorplan check and the die-area limit on the twelve-macro
-       floorplan: 38.4% utilization and a die of 5,797,658 um2, listed
+       floorplan: 38.3% utilization and a die of 5,801,196 um2, listed
        misses
    * - R23 Held bits outlive a lost alignment or a re-provisioning
      - A destination's ``mfp`` 5 sets its held bits to one source's code.

@@ -13,7 +13,7 @@ Specification.
 Pins
 ----
 
-The die is 3,014.84 x 1,923.04 um, with the core inset 5.52 um on the west
+The die is 3,016.68 x 1,923.04 um, with the core inset 5.52 um on the west
 and east edges and 5.44 um on the south and north edges. The data buffer
 macros stand in a stack along the west edge and the connection memory
 macros in a stack along the east edge, and each lane's pins enter through a
@@ -62,26 +62,26 @@ only), ``ts[0]`` to ``ts[9]`` and ``valid``.
      - ``eg2_*``, ``eg3_*``, 50 pins
      - lane 2 then lane 3 from the west in one row, centred on the
        north-east leg between S3 and the east stack, whose rows run from
-       x = 2,210.64 to 2,306.10 um, 45.08 um long
+       x = 2,211.56 to 2,307.94 um, 45.08 um long
      - 0.92 um
    * - south
      - reset, scan and frame markers, 21 pins
      - centred on the south-west leg between the west stack and S0, from
        the west: ``rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``fr_frame``, ``fr_mframe``,
-       each bus from bit 0, x = 742.67 to 770.27 um
+       each bus from bit 0, x = 743.13 to 770.73 um
      - 1.38 um
    * - south
      - ``clk``
-     - alone between S0 and S1, x = 1,507.65 um
+     - alone between S0 and S1, x = 1,508.57 um
      -
    * - south
      - configuration, ``mclk`` and ``mrst_n``, 22 pins
      - centred on the south-east leg between S1 and the east stack, from
        the west: ``cfg_in_data[7:0]``, ``cfg_in_valid``, ``cfg_in_ready``,
        ``cfg_out_data[7:0]``, ``cfg_out_valid``, ``cfg_out_ready``,
-       ``mclk``, ``mrst_n``, each bus from bit 0, x = 2,244.11 to
-       2,273.09 um
+       ``mclk``, ``mrst_n``, each bus from bit 0, x = 2,245.49 to
+       2,274.47 um
      - 1.38 um
 
 The base revision has no pins on the north edge. The ECO revision moves only

@@ -1370,7 +1370,8 @@ a leg at each end of the pair:
    W_pair = 4 x 703.1 um + 2 x W_leg
 
 where W_leg is the width that the busiest leg needs between its halos
-(Gaps and strips). Each figure is rounded up to the 0.46 um site. The west
+(Gaps and strips) with two sites more, because the stacks and the pairs are
+then snapped to the site grid. Each figure is rounded up to the 0.46 um site. The west
 stack stands a halo inside the west core edge and the east stack a halo
 inside the east core edge, each snapped inward to the site grid. Each pair
 is centred between the stacks, snapped down to the site grid, with the
@@ -1408,26 +1409,26 @@ its macro placement.
    * - core height
      - 1,912.16 um, from the east stack
    * - core width
-     - 3,003.80 um (6,530 sites), set by the pairs and their legs, against
+     - 3,005.64 um (6,534 sites), set by the pairs and their legs, against
        2,824.62 um from A_core
    * - ratio
-     - 1.571
+     - 1.572
    * - utilization of the area free of macros and halos
-     - 38.4%
+     - 38.3%
    * - S strips
      - 42.64 um south, 31.76 um north
    * - legs
-     - 95.70 um between halos, 459.18 um (south) and 448.30 um (north)
+     - 96.38 um between halos, 459.18 um (south) and 448.30 um (north)
        from the core edge to the macros' inner edges
    * - core region
-     - 1,597.60 x 984.68 um between the halos, 1.573 mm2
+     - 1,599.44 x 984.68 um between the halos, 1.575 mm2
    * - core box
-     - (5.52, 5.44) to (3,009.32, 1,917.60) um
+     - (5.52, 5.44) to (3,011.16, 1,917.60) um
    * - die
-     - 3,014.84 x 1,923.04 um, 5.798 mm2
+     - 3,016.68 x 1,923.04 um, 5.801 mm2
 
-The outline misses both targets. The utilization is 38.4% against 46%, and
-the die of 5.798 mm2 exceeds the 5.31 mm2 that the limits give for twelve
+The outline misses both targets. The utilization is 38.3% against 46%, and
+the die of 5.801 mm2 exceeds the 5.31 mm2 that the limits give for twelve
 macros. Two things set it. The netlist has 0.790 mm2 of cells after scan
 replacement where 0.70 mm2 were planned, and at 46% that alone asks for a
 core of 5.401 mm2 and a die of about 5.45 mm2. The pairs then set the width
@@ -1695,7 +1696,7 @@ come from east gap 3. On 85% of the tracks these give:
      - 95.50
 
 The pairs stand centred, so the north-east leg sets the width of all four,
-95.70 um after the snap to sites. The 20 um between the two macros of a
+96.38 um after the margin of two sites and the snap to sites. The 20 um between the two macros of a
 pair holds no rows. The port 1 control nets of both macros (``csb1``,
 ``addr1[6:2]``, 12 nets) enter it from the core region.
 
@@ -1774,20 +1775,20 @@ of a south leg, and the registers at its pins stand in the leg's rows.
      - pins, x in um
    * - south-west
      - ``rst_n``, scan, ``fr_frame``, ``fr_mframe``
-     - 708.74 to 804.20
-     - 742.67 to 770.27
+     - 708.74 to 805.12
+     - 743.13 to 770.73
    * - south-east
      - configuration, ``mclk``, ``mrst_n``
-     - 2,210.64 to 2,306.10
-     - 2,244.11 to 2,273.09
+     - 2,211.56 to 2,307.94
+     - 2,245.49 to 2,274.47
    * - none (between S0 and S1)
      - ``clk``
      -
-     - 1,507.65
+     - 1,508.57
 
 The ECO revision puts the 50 pins of egress lanes 2 and 3 on the north edge
 in one row on met2 at 0.92 um, two met2 tracks, centred on the rows of the
-north-east leg (2,210.64 to 2,306.10 um). They take 45.08 um. The base
+north-east leg (2,211.56 to 2,307.94 um). They take 45.08 um. The base
 revision places no pin on the north edge, so these tracks stay free, and
 the 25 moved wires of each lane are counted in gaps 3 and 4 of the east
 stack and in the north-east leg (Gaps and strips). The floorplan check holds the north-east leg wide enough for this row with a pitch to
@@ -1856,36 +1857,36 @@ middle runs through the 20 um between the macros of each pair.
    * - west stack
      - 356.04, 357.88
      - the five gaps of the west stack
-     - 399.28
+     - 400.20
    * - west legs
-     - 755.32, 757.16
+     - 756.24, 758.08
      - south-west leg, core region, north-west leg
      - 374.44
    * - core
-     - 1,129.76, 1,131.60
+     - 1,130.68, 1,132.52
      - south strip, core region, north strip
-     - 375.36
-   * - core
-     - 1,505.12, 1,506.96
-     - between S0 and S1, core region, between S2 and S3
      - 376.28
    * - core
-     - 1,881.40, 1,883.24
+     - 1,506.96, 1,508.80
+     - between S0 and S1, core region, between S2 and S3
+     - 375.36
+   * - core
+     - 1,882.32, 1,884.16
      - south strip, core region, north strip
      - 376.28
    * - east legs
-     - 2,257.68, 2,259.52
+     - 2,258.60, 2,260.44
      - south-east leg, core region, north-east leg
-     - 399.28
+     - 400.20
    * - east stack
-     - 2,656.96, 2,658.80
+     - 2,658.80, 2,660.64
      - the five gaps of the east stack
      -
 
 The rows of a gap or a strip run on at the same height through the legs or
 the core region, and the rows at the height of a gap cross the whole core.
-A rail is therefore tied at most 399.28 um apart, for which the bound gives
-20.4 mV. The rows of each gap end at the die-side core edge about 351 um
+A rail is therefore tied at most 400.20 um apart, for which the bound gives
+20.5 mV. The rows of each gap end at the die-side core edge about 351 um
 outside the stack's pair. Such a dead end of length L drops as much as the
 middle of a span 2L long, and at 701 um the bound gives 53.2 mV, more than
 twice what is left for it. The bound takes the band's densest current along
@@ -1899,7 +1900,7 @@ Each strap is centred between two met4 tracks and takes two of them, and the
 two straps of a pair stand two tracks apart (0.42 um spacing), so a pair
 takes four met4 tracks. Each tie has two cuts across, so its met2 pads are
 0.73 um wide and take two met2 tracks under each strap. The seven pairs take
-28 of the core's 3,265 met4 tracks, 0.9%. The stack pairs cross every gap
+28 of the core's 3,267 met4 tracks, 0.9%. The stack pairs cross every gap
 north-south, and the gap demand, which counts east-west tracks, does not
 count their ties.
 
