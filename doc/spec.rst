@@ -672,15 +672,15 @@ Pin and topology
 In the ring the middle of every die edge is a macro, so every clock sink is
 reached around the macros. The farthest sinks are egress lane 3's registers
 and ``clk0`` of C3 at the north-east die edge. From the south-west leg they
-are about 3.44 mm of legal route away, and from the middle of the south
-edge below S0 about 3.05 mm. The
-``clk`` pin therefore stands at the middle of the south edge below S0
-(1,155.29 um on the ring floorplan), apart from the reset, scan and frame
-marker pins in the south-west leg.
+are about 3.9 mm away by Manhattan distance, and from the middle of the
+south edge about 3.2 mm. The ``clk`` pin therefore stands at the middle of
+the south edge, between S0 and S1 (1,508.57 um on the floorplan of
+route-28), apart from the reset, scan and frame marker pins in the
+south-west leg.
 
 The tree is built of inverters, placed by the hook from the regions of the
 floorplan (Floorplan), and every register is clocked through eight of them.
-The trunk runs along the S0 strip to the foot of each south leg, up the leg
+The trunk runs along the south strip to the foot of each south leg, up the leg
 to a hub at the core region's south corner, and from each hub to its
 stack and to the two quadrants of the core region on its side. In a stack
 the root stands at the mouth of the middle gap and drives an inverter at
@@ -699,7 +699,7 @@ included, although gap 0 is 460 um from the hub and gap 4 is 1,430 um away.
    * - 1
      - pin, clkinv_16
      - inside the south core edge at the ``clk`` pin
-     - the two leg inverters, about 400 um each way along the S0 strip
+     - the two leg inverters, about 750 um each way along the south strip
    * - 2
      - leg, clkinv_16
      - foot of each south leg, on the leg's centre line
