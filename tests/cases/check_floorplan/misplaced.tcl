@@ -145,15 +145,18 @@ puts "gap rows fault: three rows of the west stack's gap 2 cut"
 move_macro [macro s0] 0.0 [expr {-$tsi::row_height}]
 puts "strip fault: [[macro s0] getName] one row south"
 
-# strip rows: the top row over the north pair cut
+# strip rows: the top three rows over the north pair cut
 set strip_west [[[macro s2] getBBox] xMin]
 set strip_east [[[macro s3] getBBox] xMax]
-cut_rows $strip_west [expr {[$core yMax] - $row_height}] $strip_east [$core yMax]
-puts "strip rows fault: the top row of the north strip cut"
+cut_rows $strip_west [expr {[$core yMax] - 3 * $row_height}] $strip_east [$core yMax]
+puts "strip rows fault: the top three rows of the north strip cut"
 
-# leg width: S3 one site east narrows the north-east leg
-move_macro [macro s3] $tsi::site_width 0.0
-puts "leg fault: [[macro s3] getName] one site east"
+# leg width: S3 moved east until the north-east leg is a site short
+lassign [dict get [tsi::regions $block] legs ne] leg_x0 - leg_x1 -
+set spare [expr {$leg_x1 - $leg_x0 - 2 * $tsi::halo - [tsi::leg_need $block]}]
+set shift [expr {(floor($spare / $tsi::site_width) + 1) * $tsi::site_width}]
+move_macro [macro s3] $shift 0.0
+puts [format "leg fault: %s %.2f um east" [[macro s3] getName] $shift]
 
 # pins
 proc pin_y {name} {
