@@ -112,7 +112,7 @@ set measured {}
 foreach line [split $output \n] {
   if {[regexp {^(PASS|FAIL) ((utilization|ratio):.*)$} $line -> word rest]} {
     set name [lindex [split $rest :] 0]
-    verdict $name [expr {$word eq "PASS"}] [string trim [join [lrange [split $rest :] 1 end] :]]
+    verdict $name [expr {$word eq "PASS"}] [string trim [join [lrange [split $rest :] 1 end] :]] $name
     lappend measured $name
   }
 }
