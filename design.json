@@ -57,7 +57,7 @@
     "seconds": 65,
     "plusargs": [
       "+test=workload",
-      "+test=signaling",
+      "+test=signaling,debounce_glitch,robbed_split,held_bits",
       "+test=changes,staged_replace",
       "+test=contention,update_order",
       "+test=burst",
@@ -67,8 +67,7 @@
       "+test=reset_transfer,mreset_abort",
       "+test=changes +seed=2",
       "+test=changes +seed=3",
-      "+test=pending,boundary_lanes,ts16_drain",
-      "+test=debounce_glitch,robbed_split,held_bits"
+      "+test=pending,boundary_lanes,ts16_drain"
     ]
   },
   "spec": "doc/spec.rst",
