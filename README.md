@@ -82,7 +82,7 @@ runs/ has each run's record.
 | starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan | same outline | signoff-11 (route-16) |
 | outline | about 1.3:1, wider east-west; die under 5,310,000 um2 with twelve macros (4,530,000 um2 for release 1.3's ten) | core 2,300.00 x 1,912.16 um, 1.20:1 (the east stack's gaps set the height), die 4,444,222 um2 (2,342.78 x 1,876.80 um, 1.25:1, 4,443,259 um2) | same | signoff-11 |
 | routing on met1 to met4 | no overflow before detailed route | 3,851 at global route after the tree, met2 at 63.3%, clock trunk rule held back; detailed route stopped after two iterations with 26,658 violations (46,913 after the first, 15 minutes); sign-off reads 15,844 rule violations, 8,862 of them shorts (17,787 and met2 at 82.9%; 47,665; 28,717 and 9,875) | 16,703 rule violations, the base's route and the ECO's (29,014) | signoff-11 (base as route-18) |
-| core region density | at most 60% placed | 61.1% after detailed placement, 60.3% after global placement (listed) | same placement | `make check-floorplan`, signoff-11 |
+| core region density | at most 60% placed | 61.1% after detailed placement, 60.3% after global placement (route-28, twelve macros: 53.3%, passes) | same placement | `make check-floorplan`, signoff-11 |
 | static IR drop | 3% per rail at ss (48 mV); release 1.3 was measured at tt (54 mV) | 0.573% (10.3 mV) on VDD and 0.754% (13.6 mV) on VSS from the met5 strap ends, 142 and 140 points (1.477% and 1.465%) | 0.573% and 0.754% | signoff-11 |
 | power on the sustained workload | (no target) | 130.5 mW at tt, SRAMs at 4 mW each (135.3 mW) | 131.2 mW at tt | signoff-11 |
 | cells | about 38,000 | 60,162 after synthesis (57,262 logic cells), 67,208 placed (67,227) | same netlist | signoff-11 |
@@ -142,9 +142,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   `tsi_eco`: global route overflows by 16,690 on the pair ring (route-28,
   `tsi:routing`), and the clock tree's taps stand at about 4.2 ns at
   placement against the 3.5 ns limit (`clock_insertion`) (Layout of the
-  present design). The rows of `signoff/pending`
-  that name signoff-11 or eco-08 are release 1.3's misses; no check has
-  measured them on the present design yet.
+  present design). The rows of `signoff/pending` that name signoff-11 or
+  eco-08 are release 1.3's misses; no check has measured them on the
+  present design yet.
 - The die-area goal (`tsi:goals:die_area_um2`, `tsi_eco:goals:die_area_um2`):
   5,801,196 um2 against 5,310,000 um2. At 46% the mended netlist's
   0.790 mm2 of cells alone gives a die of about 5.45 mm2, and the pairs with
@@ -155,8 +155,9 @@ Open, each with its figure in `signoff/pending` where a check measures it:
 - Review case R11: the trunk rule stays held back (`TSI_CLOCK_RULE = 0`),
   since global route took it off trunk nets (GRT-0273) and a reroute with it
   stopped on GRT-0183.
-- The port registers of the lanes: after detailed placement only 45 of 198
-  stood within 30 um of their pins in route-27, because a gap row's taps
+- The port registers of the lanes (`port_registers`): after detailed
+  placement only 41 of 198 stand within 30 um of their pins in route-28
+  (45 in route-27), because a gap row's taps
   leave room for one register of a row within the limit, and the
   Specification's rows assume two.
 - The model's bound on signaling updates (24 cycles, or 256 for 256 cycles
