@@ -545,14 +545,13 @@ package tsi_model;
     endfunction
 
     // Near the end of the sweep the update may or may not be discarded. The tributary table is
-    // all none then, so only the freeze bit is in doubt. A DS1 timeslot beyond the tributaries
-    // belongs to none, and whether its byte freezes is left open too.
-    function void freeze_update(input int channel, input bit open);
+    // all none then, so only the freeze bit is in doubt.
+    function void freeze_update(input int channel);
       int phase;
       phase = sweep_phase();
       if (phase == 1)
         return;
-      if (phase == 2 || open) begin
+      if (phase == 2) begin
         if (!frozen[channel])
           set_state(channel, state_codes[channel], 1'b0, 1'b1);
         return;
@@ -755,15 +754,20 @@ package tsi_model;
       channel = lane * 1024 + ts;
       page[write_page][channel] = data;
       page_known[write_page][channel] = 1;
+
+      // DS1 timeslots 1,008 to 1,023 belong to no tributary and make no signaling update
+      if (!lane_e1[lane] && ts >= 1008)
+        return;
+
       kind = sig_type(channel);
       if (kind == TYPE_NONE) begin
         if (mfp == 0 || mfp == 31)
-          freeze_update(channel, !lane_e1[lane] && ts >= 1008);
+          freeze_update(channel);
         return;
       end
       frame = normal_mfp(kind, mfp);
       if (frame == 31) begin
-        freeze_update(channel, 1'b0);
+        freeze_update(channel);
         return;
       end
 

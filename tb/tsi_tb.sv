@@ -234,6 +234,9 @@ module tsi_tb;
   logic [3:0] script_first [4096];
   logic [3:0] script_second [4096];
 
+  // mfp that a framer gives DS1 timeslots 1,008 to 1,023, which belong to no tributary
+  int spare_mfp;
+
   // Planned codes of the signaling case runs, index 0 sent before plan_base, and the states
   // that the Interface gives after each multiframe, one bit for each code allowed. The bench
   // follows them as it sends each multiframe's last bit, independently of the model.
@@ -431,7 +434,7 @@ module tsi_tb;
     int t;
     t = trib_of(lane, ts);
     if (t < 0)
-      return 31;
+      return spare_mfp;
     if (ig_lost[lane][t])
       return 31;
     if (ig_force[lane][t] >= 0)
@@ -1494,6 +1497,7 @@ module tsi_tb;
     measured_frame = -1;
     watching = 0;
     lookup_case = 0;
+    spare_mfp = 31;
     probe_core_first = 0;
     probe_channel = -1;
     serve_log_on = 0;
@@ -1629,6 +1633,8 @@ module tsi_tb;
     end
     if (test == "profiles" && lookup_case)
       lookup_case_frame();
+    if (test == "held_bits")
+      spare_mfp = frame_no % 2 == 0 ? 0 : 31;
   endfunction
 
   // Lane 1 strobes timeslot 16 of up to 18 CAS tributaries in every sixth frame only. At 240
@@ -1814,7 +1820,7 @@ module tsi_tb;
       end
   endfunction
 
-  // lanes 0 and 2 are DS1 and lanes 1 and 3 E1, so that each S macro serves both kinds
+  // lanes 0 and 2 are DS1 and lanes 1 and 3 E1
   task automatic run_signaling();
     int sources[$];
     int dests[$];
@@ -4880,14 +4886,18 @@ module tsi_tb;
   // tributary set to type none at mfp 6 and back at mfp 12. SF destination 2101: reinsertion
   // switched off and on again by changes forced at boundaries, with no mfp 0 strobe between
   // the multiframes, so that only the mfp 5 strobe with bit [14] clear ends the held code.
+  // Timeslots beyond the tributaries of lanes 0 and 2 come with mfp 0 and 31 in turn, and
+  // must never read freeze.
   task automatic run_held_bits();
     int start;
     int first [3];
     int sources[$];
     int dests[$];
+    int spares[$];
     string rule;
     sources = '{50, 74};
     dests = '{2048 + 3, 2048 + 28, 2048 + 53};
+    spares = '{1008, 1015, 1023, 2048 + 1008, 2048 + 1016, 2048 + 1023};
     frame_length = 160;
     boundaries_on = 0;
     serve_log_on = 1;
@@ -4906,6 +4916,8 @@ module tsi_tb;
     set_plan(74, '{4'b0000, 4'b0100}, '{one(0), one(0), one(4'b0100)});
     periodic_modes();
     ig_set[0] = '{50, 74};
+    foreach (spares[i])
+      ig_set[spares[i] / 1024].push_back(spares[i] % 1024);
     eg_set[2] = '{3, 28, 53};
     start = align_ingress();
     foreach (sources[i])
@@ -4934,6 +4946,7 @@ module tsi_tb;
     connect(2048 + 53, {4'b0100, 12'd50});
     wait_idle_config();
     poll_until(first[2] + 38, sources);
+    read_channels(OP_SIG_READ, spares);
 
     rule = "Interface, Egress: mfp 31 clears the held code, and with none held bit [14] gives the conditioning code";
     expect_robbed(2048 + 3, first[0] + 11, COND_CODES[6], rule);
@@ -5051,8 +5064,9 @@ module tsi_tb;
   // timeslot 16 strobes on all four lanes take port 0 of the channel's S macro for second reads
   // in every cycle. Both updates then wait in the queue, and the nibble's update may read the
   // macro before the freeze is written. It must still start from the frozen channel, so a
-  // nibble sent once before the freeze and once after it is not taken. Lane 1 uses S0 and
-  // lane 3 S1.
+  // nibble sent once before the freeze and once after it is not taken. A read that lost the
+  // port is repeated, so a freeze sent after the strobes must show. Each lane takes a trial on
+  // its own S macro.
   task automatic run_update_order();
     int lane;
     int channel;
@@ -5068,24 +5082,26 @@ module tsi_tb;
     end
     wait_idle_config();
 
-    // with mfp 1 the sources are timeslots 40 and 42 of lane 0, two words of S0, and with mfp 2
-    // the same timeslots of lane 2 in S1
-    for (int k = 0; k < 4; k++)
-      for (int t = 0; t < 4; t++)
-        for (int i = 0; i < 4; i++)
-          connect(1024 * k + 32 * t + 1 + i % 2 + 16 * (i / 2), {4'b0100, 12'(2048 * (i % 2) + 40 + 2 * (i / 2))});
-    wait_idle_config();
-    boundaries_on = 1;
-    wait_boundary();
-    wait_boundary();
-    boundaries_on = 0;
-    wait_cycles(DRAIN_WINDOW);
+    // with mfp 1 + L the sources are timeslots 40 and 42 of lane L, two words of its S macro,
+    // in two batches that each fill the pending table
+    for (int batch = 0; batch < 2; batch++) begin
+      for (lane = 2 * batch; lane < 2 * batch + 2; lane++)
+        for (int k = 0; k < 4; k++)
+          for (int t = 0; t < 4; t++)
+            for (int half = 0; half < 2; half++)
+              connect(1024 * k + 32 * t + 1 + lane + 16 * half, {4'b0100, 12'(1024 * lane + 40 + 2 * half)});
+      wait_idle_config();
+      boundaries_on = 1;
+      wait_boundary();
+      wait_boundary();
+      boundaries_on = 0;
+      wait_cycles(DRAIN_WINDOW);
+    end
     wait_output_live();
     traffic_on = 1;
 
-    for (int trial = 0; trial < 2; trial++) begin
-      lane = 1 + 2 * trial;
-      mfp = 1 + trial;
+    for (lane = 0; lane < 4; lane++) begin
+      mfp = 1 + lane;
       channel = 1024 * lane + 32 * 5 + 3;
       script_first[channel] = 4'hA;
       script_first[channel + 16] = 4'h5;
@@ -5113,8 +5129,15 @@ module tsi_tb;
       shot_ts[lane] = 32 * 5 + 16;
       shot_at[lane] = start + 8;
       wait_cycles(80);
-      ig_force[lane][5] = -1;
       read_channels(OP_SIG_READ, '{channel, channel + 16});
+
+      // a freeze after the strobes, read once the long window has passed
+      ig_force[lane][5] = 31;
+      shot_ts[lane] = 32 * 5 + 3;
+      shot_at[lane] = cycle + 4;
+      wait_cycles(SIGNALING_WINDOW_TS16 + 8);
+      ig_force[lane][5] = -1;
+      read_channels(OP_SIG_READ, '{channel});
     end
   endtask
 
