@@ -134,7 +134,11 @@ Closed:
 - Global route, the hook's routes and the repair stage's route stop on any
   overflow (`TSI_CONGESTED_ROUTE = 0`); the clock trunk rule has its own
   switch (`TSI_CLOCK_RULE`).
-- CI_STATUS
+- CI: `.ci/run` passed from a clean clone of cb983d5 with an empty HOME
+  (4 passed, 0 failed) in 38 minutes, over the 20-minute aim, since global
+  placement of the twelve-macro design takes about 24 minutes. The bench
+  passes 16 of 16 items; coverage is 100% of lines and 99.69% of branches
+  (647 of 649); mutants 28 of 30 and 19 of 20 in control logic.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
@@ -170,16 +174,15 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   routes.
 - The cell count, about 78,000 placed, is twice the estimate of about
   38,000.
-- Mutants that survive the default draw (28 of 30 and 19 of 20 in control
-  logic at fb99844, before the mend; not drawn again on the mended RTL
-  outside CI). The `mframe_q` reset and the `acknowledge_seen` term of the
-  crossing change nothing at the ports (shown by proof and by the clock
-  ratio); the CRC shift constant changes only `cfg_out_data` while
-  `cfg_out_valid` is low, which the Interface leaves free; the clear of a
-  group's forced flag on a write of a free entry (survivor 111) is not seen
-  at the ports by reasoning, and no test catches it.
-- The bench check takes 65 s (design.json declares it), over the 40 s
-  guideline, mostly in compiling.
+- Mutants that survive the draw on the mended RTL (28 of 30 caught, and 19
+  of 20 in control logic, in CI on cb983d5; three survivors of the draw on
+  the mended RTL got tests). The `mframe_q`
+  reset and the `acknowledge_seen` term of the crossing change nothing at
+  the ports (shown by proof and by the clock ratio). The CRC shift constant
+  changes only `cfg_out_data` while `cfg_out_valid` is low, which the
+  Interface leaves free.
+- The bench check takes about 61 s of runs (design.json declares 65 s),
+  over the 40 s guideline.
 
 ## RTL freeze
 
@@ -294,7 +297,7 @@ demand script) was removed when the ring's gaps came to be derived from
 every net along them (c45a4ce); that derivation is in the Specification
 and `make check-floorplan` holds the placed gaps to it.
 
-`make ci` took 12 minutes from a clean clone of fb99844 with an empty HOME
+`make ci` took 38 minutes from a clean clone of cb983d5 with an empty HOME
 (4 passed, 0 failed). Build
 results go to `build/`. Figures in this file come from the runs named in
 `runs/`.
