@@ -1441,6 +1441,9 @@ width that the 46% rule gives. Two other arrangements would keep the width
 nearer the rule and have not been laid out: the pairs turned (416.54 um
 wide, 683.1 um tall), which leaves a core region about 420 um tall, and one
 S macro added to each stack, which makes the core about 2,390 um tall.
+On this floorplan global route ends with 16,690 overflow, most of it nets
+of the core region spilled over the pairs (run route-28), so the
+arrangement does not route as it stands.
 
 Gaps and strips
 ~~~~~~~~~~~~~~~
