@@ -248,13 +248,31 @@ taken together. After ``rst_n`` the state is 0000 and no multiframe has
 completed, so the first complete multiframe can only be compared with the
 next.
 
-The exact rules follow. Each channel keeps a candidate, the code of its
-latest multiframe, in which every bit or nibble replaces its own position as
-it arrives. A run is a multiframe being received in order from A. The
-channel is ready when its candidate is the code of a completed run. A run
-matches while each of its bits equals the candidate's bit that it replaces,
-and only if it started on a ready channel. A robbed bit is handled by the
-first row that applies.
+The exact rules follow. Every robbed bit and every CAS nibble carries its
+tributary's multiframe parity, a bit that the lane keeps for each tributary.
+It is 0 after ``rst_n``.
+
+- SF and ESF: the parity toggles at a byte of the tributary in the first half
+  of its multiframe (SF ``mfp`` 0 to 5, ESF 0 to 11) when the tributary's
+  previous byte was in the second half (SF 6 to 11, ESF 12 to 23). Every byte
+  of the tributary that arrives while its type is SF or ESF counts, in a
+  signaling frame or not, and a byte with ``mfp`` 31 is in neither half. A
+  robbed bit carries the parity as its own byte leaves it. Because halves are
+  compared, a deleted frame 0 (a controlled slip) still toggles the parity.
+- CAS: the parity toggles at the first timeslot 16 byte with ``mfp`` 0 that
+  follows a timeslot 16 byte with another ``mfp``, so a repeated alignment
+  byte does not toggle it again.
+
+Each channel keeps a candidate, the code of its latest multiframe, in which
+every bit or nibble replaces its own position as it arrives. A run is a
+multiframe being received in order from A, and an SF run keeps the parity of
+its A. The channel is ready when its candidate is the code of a completed
+run. A ready channel with no run open keeps the parity of the bit that
+completed the run, the recorded parity. A run matches while each of its bits
+equals the candidate's bit that it replaces, and only if its A came on a
+ready channel with no run open and with a parity other than the recorded
+one. A robbed bit at position P with parity q is handled by the first row
+that applies.
 
 .. list-table::
    :header-rows: 1
@@ -264,22 +282,25 @@ first row that applies.
      - condition
      - effect
    * - copy
-     - its position is the one taken last: the position before the one that
-       the run expects, or B of SF or D of ESF on a ready channel with no
-       run open
-     - replaces the candidate's bit, and a differing bit ends the match. The
-       state is not changed, so a differing copy of the bit that completed a
-       run does not undo a code taken there.
+     - either a run is open, P is the position before the one that the
+       run expects and, for SF, q is the run's parity, or the channel is
+       ready with no run open, P is the last position (B of SF, D of ESF)
+       and q is the recorded parity
+     - replaces the candidate's bit, and a differing bit ends the match of
+       an open run. Nothing else is changed, so a differing copy of the bit
+       that completed a run does not undo a code taken there.
    * - A
      - any other A
-     - starts a run. The run can match only if the channel was ready with no
-       run open, so an A in the middle of a run starts a run that does not
-       match.
+     - starts a run, for SF with parity q. The run can match only if the
+       channel was ready with no run open and q differs from the recorded
+       parity, so an A in the middle of a run, or one with the parity of the
+       completed run, starts a run that does not match.
    * - next
-     - the position that the run expects
-     - extends the run. The last position (B of SF, D of ESF) completes it:
-       the state takes the candidate if the run matched, and the channel is
-       ready with no run open.
+     - P is the position that the run expects, and for SF q is the run's
+       parity
+     - extends the run. The last position completes it: the state takes the
+       candidate if the run matched, and the channel is ready with no run
+       open and recorded parity q.
    * - other
      -
      - ends the run, and the channel is not ready.
@@ -287,10 +308,7 @@ first row that applies.
 An SF completion sets C and D of the candidate to zero, and the run matches
 only if they were zero already.
 
-A CAS nibble carries its tributary's multiframe parity, a bit that the lane
-keeps for each CAS tributary. It is 0 after ``rst_n`` and toggles at the
-first timeslot 16 byte with ``mfp`` 0 that follows a timeslot 16 byte with
-another ``mfp``, so a repeated alignment byte does not toggle it again.
+The effect of a CAS nibble depends on the channel's last update.
 
 .. list-table::
    :header-rows: 1
@@ -306,15 +324,50 @@ another ``mfp``, so a repeated alignment byte does not toggle it again.
    * - none since ``rst_n``, a freeze or a robbed bit
      - the nibble becomes the candidate
 
-The rules take the bytes in the order in which they arrive, so they also
-give the outcome when a framer skips bytes of a channel. A missing robbed bit
-ends the run, with two exceptions. After a missing SF B the next A is a copy,
-and the run goes on from it. When only the last bit of a multiframe arrives
-(B of SF, D of ESF) on a ready channel, that bit is a copy, the candidate
-then mixes two multiframes, and the next complete multiframe is compared
-with that mix, so the state can take a code carried whole in one multiframe
-only. After a missing nibble or alignment byte the next nibble can have the
-parity of the last one, and the take then waits a multiframe more.
+The rules take the bytes in the order in which they arrive, so they also give
+the outcome when a framer skips bytes of a channel. A gap is a stretch of a
+channel's signaling bytes that are missing between two that arrive, and its
+length is counted in the order A, B, A for SF and A, B, C, D, A for ESF. A gap
+after a bit that leaves the channel neither ready nor in a run is harmless,
+because no run is open to extend and the next run cannot match. After any
+other bit, the bit after a gap falls in the other row or starts a run that
+cannot match, so the multiframe that lacks the bits is neither compared nor
+taken as the candidate of a take, except for the gap lengths below. One parity
+bit cannot tell a multiframe from the one two later, and an ESF run keeps no
+parity, so these gaps pass unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - bit before the gap
+     - handled as no gap
+     - next bit handled as a copy
+   * - SF A or B
+     - 4, 8, 12 and so on
+     - 3, 7, 11 and so on
+   * - ESF A, B or C
+     - 4, 8, 12 and so on
+     - 3, 7, 11 and so on
+   * - ESF D
+     - 8, 16, 24 and so on
+     - 7, 15, 23 and so on
+
+After such a gap a take can compare two multiframes that are not
+successive, and a run or the candidate can mix the bits of two multiframes,
+so the state can take a code carried whole in one complete multiframe only.
+Examples are an SF channel that skips all of one multiframe and the A of the
+next (a gap of 3 after B, so that the next B is a copy and the candidate
+mixes two multiframes), and an ESF channel that skips B, C and D after an A
+(the next A is a copy, and the multiframe that it starts is compared with
+the last complete one before the gap). The parity counts a tributary's
+multiframes exactly while the tributary presents a byte in each half of
+every multiframe. For a gap across a stretch in which the tributary presents
+no byte for a whole half multiframe, the parity can be one multiframe off,
+and the gaps that pass unseen after an SF bit are then those of 1, 2, 5, 6
+and so on, and after an ESF D those of 3, 4, 11, 12 and so on. After a missing
+nibble or alignment byte the next nibble can have the parity of the last
+one, and the take then waits a multiframe more.
 
 A channel is frozen by its own byte with ``mfp`` 31 on a tributary of type
 SF, ESF or CAS, and by its byte with ``mfp`` 0 or 31 on a tributary of type

@@ -33,8 +33,8 @@ Units
      - clk
      - input registers at the pins, data write on D port 0, robbed-bit
        extraction (SF, ESF) or TS16 nibble capture (CAS) with the
-       multiframe parity of each CAS tributary, freeze decode, one-byte
-       hold register for the page swap
+       multiframe parity of each tributary, freeze decode, one-byte hold
+       register for the page swap
    * - ``tsi_sig_update`` x4
      - clk
      - update queue and read-modify-write on S port 0 for one S macro:
@@ -145,8 +145,11 @@ Only the update engine of macro k writes it.
      - held code valid
 
 For robbed bits the status is {ready, match, position expected next}, with
-A to D as 0 to 3. A run that is not ready never matches, so the codes with
-match set and ready clear are free for the freeze and the CAS parity.
+A to D as 0 to 3. A ready channel with no run open has no match to keep, so
+that bit holds its recorded parity. An SF run only ever expects B, so its
+position field gives the run's parity instead, 01 for 0 and 10 for 1. A run
+that is not ready never matches, so the codes with match set and ready clear
+are free for the freeze and the CAS parity.
 
 .. list-table::
    :header-rows: 1
@@ -157,21 +160,23 @@ match set and ready clear are free for the freeze and the CAS parity.
    * - 0000
      - no run, not ready (after the sweep, after a bit out of order)
    * - 0001 to 0011
-     - run not ready, B, C or D expected
-   * - 1000
-     - ready, no run open
+     - run not ready, ESF B, C or D expected, SF B expected with run parity
+       0 (0001) or 1 (0010)
+   * - 1000, 1100
+     - ready, no run open, recorded parity 0 or 1
    * - 1001 to 1011
-     - run on a ready channel, not matching, B, C or D expected
+     - run on a ready channel, not matching, position field as above
    * - 1101 to 1111
-     - run on a ready channel, matching, B, C or D expected
+     - run on a ready channel, matching, position field as above
    * - 0100
      - frozen
    * - 0110, 0111
      - last update a CAS nibble, multiframe parity 0 or 1
 
-Codes 0101 and 1100 do not occur. A robbed bit reads 0100, 0110 and 0111 as
-0000. ``SIG_READ`` returns ``{000, freeze, state}``, where freeze is status
-0100.
+Code 0101 does not occur. A robbed bit reads 0100, 0110 and 0111 as 0000,
+and it reads the position field by its own type. An SF bit therefore reads
+11, which only an ESF run leaves, as B expected with run parity 1.
+``SIG_READ`` returns ``{000, freeze, state}``, where freeze is status 0100.
 
 Entries ``ts`` and ``ts+16`` share a C word, and channels ``ts`` and
 ``ts+16`` share an S word, so one read gives both channels whose signaling
@@ -310,13 +315,23 @@ that freezes its channel (Interface, Ingress).
 
 A byte registered at edge i+1 gets its tributary number at edge i+2, and its
 update, decoded with the type from the lane's copy of the types, at edge
-i+3. An update is a freeze or a robbed bit for the channel's own word, the
-bit with its position and a flag for the last position of the type, or the
-two nibbles of a TS16 byte with the tributary's multiframe parity for the
-word ``{ts[9:5], mfp[3:0]}``. The lane keeps the parity of each of its 32 E1
-tributaries, with a flag set when the last TS16 byte had ``mfp`` 0, and
-toggles it at a TS16 byte with ``mfp`` 0 whose flag is clear. Bytes of DS1
-timeslots 1,008 to 1,023 belong to no tributary and make no update.
+i+3. An update is a freeze or a robbed bit for the channel's own word, or
+the two nibbles of a TS16 byte with the tributary's multiframe parity for
+the word ``{ts[9:5], mfp[3:0]}``. A robbed bit carries its value, its
+position, a flag for SF, a flag for the last position of the type and the
+tributary's multiframe parity. Bytes of DS1 timeslots 1,008 to 1,023 belong
+to no tributary and make no update.
+
+The lane keeps the parity of each of its 32 E1 tributaries, with a flag set
+when the last TS16 byte had ``mfp`` 0, and toggles it at a TS16 byte with
+``mfp`` 0 whose flag is clear. It keeps the parity of each of its 42 DS1
+tributaries likewise, with a flag set when the tributary's last byte of type
+SF or ESF was in the second half of its multiframe, and toggles it at such a
+byte in the first half whose flag is set. The bit of the byte that toggles
+the parity carries the new value. The DS1 store is written in the cycle
+after its read, to keep the type lookup off its write enables, and bytes on
+a lane are at least 8 cycles apart, so a byte never meets the write of the
+one before.
 
 Each S macro has its own update engine, fed by its ingress lane and by the
 hold updates of its egress lane. The engine registers both at its inputs.
@@ -2143,10 +2158,15 @@ and after the clock tree is recorded in runs/.
 Known limitations
 -----------------
 
-The debounce counts a channel's multiframes by the order of its bits, not by
-frame numbers. A framer that skips a channel's bytes can leave a multiframe
-with only its last bit, which then counts as a copy, and the state can take
-a code carried whole in one multiframe only (Interface, Ingress).
+The debounce tells a channel's multiframes apart by one parity bit, which
+cannot tell a multiframe from the one two later, and an ESF run keeps no
+parity at all. A framer that skips three or more successive signaling bytes
+of one channel can therefore have a multiframe compared across the gap, or
+mixed with another in a run or the candidate, and the state can then
+take a code carried whole in one complete multiframe only. The parity itself
+can be one multiframe off where a tributary presents no byte for a whole
+half multiframe, and a gap of one or two SF bytes across that place can then
+pass too. Interface, Ingress lists the gap lengths that pass.
 
 A destination without multiframe alignment sends a hold update with every
 strobe, so at the strobe limit the hold updates of one egress lane take half

@@ -175,6 +175,66 @@ module tsi_ingress_lane #(
     end
   end
 
+  // multiframe parity of each SF or ESF tributary
+  // Halves rather than mfp 0 decide, so that a deleted frame 0 (a controlled slip) still
+  // toggles the parity. The bit of the byte that toggles it carries the new value. The
+  // store is written a cycle after its read, to keep the type lookup off the write enables,
+  // and the next byte comes 8 cycles later at the earliest.
+  logic             robbed_byte;
+  logic             first_half;
+  logic             second_half;
+  logic             bit_parity;
+  logic             store_write;
+  logic [5:0]       store_index;
+  logic             store_parity;
+  logic             store_second_half;
+  logic [TRIBS-1:0] robbed_parity;
+  logic [TRIBS-1:0] robbed_second_half;
+
+  assign robbed_byte = trib_valid && (sig_type == TYPE_SF || sig_type == TYPE_ESF);
+
+  always_comb begin
+    if (sig_type == TYPE_SF) begin
+      first_half = byte_mfp < 5'd6;
+      second_half = byte_mfp >= 5'd6 && byte_mfp < 5'd12;
+    end else begin
+      first_half = byte_mfp < 5'd12;
+      second_half = byte_mfp >= 5'd12 && byte_mfp < 5'd24;
+    end
+  end
+
+  assign bit_parity = robbed_parity[trib_index] ^ (first_half && robbed_second_half[trib_index]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+    end else begin
+      store_write <= robbed_byte;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trib_valid) begin
+      store_index <= trib_index;
+      store_parity <= bit_parity;
+      store_second_half <= second_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      robbed_parity <= '0;
+      robbed_second_half <= '0;
+    end else begin
+      for (int t = 0; t < TRIBS; t++) begin
+        if (store_write && (store_index == 6'(t))) begin
+          robbed_parity[t] <= store_parity;
+          robbed_second_half[t] <= store_second_half;
+        end
+      end
+    end
+  end
+
   // update decode
   // A channel of a tributary without signaling is frozen at each multiframe start, so that
   // a run it kept from an earlier type never completes later.
@@ -219,19 +279,19 @@ module tsi_ingress_lane #(
       case (byte_mfp)
         5'd5: begin
           next_valid = 1'b1;
-          next_value = {5'd0, 1'b0, 2'd0, byte_data[0]};
+          next_value = {3'd0, bit_parity, sig_type == TYPE_SF, 1'b0, 2'd0, byte_data[0]};
         end
         5'd11: begin
           next_valid = 1'b1;
-          next_value = {5'd0, sig_type == TYPE_SF, 2'd1, byte_data[0]};
+          next_value = {3'd0, bit_parity, sig_type == TYPE_SF, sig_type == TYPE_SF, 2'd1, byte_data[0]};
         end
         5'd17: begin
           next_valid = 1'b1;
-          next_value = {5'd0, 1'b0, 2'd2, byte_data[0]};
+          next_value = {3'd0, bit_parity, 1'b0, 1'b0, 2'd2, byte_data[0]};
         end
         5'd23: begin
           next_valid = 1'b1;
-          next_value = {5'd0, 1'b1, 2'd3, byte_data[0]};
+          next_value = {3'd0, bit_parity, 1'b0, 1'b1, 2'd3, byte_data[0]};
         end
         default: begin
           next_valid = 1'b0;

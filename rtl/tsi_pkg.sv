@@ -53,7 +53,7 @@ package tsi_pkg;
   localparam int SIG_HOLD = 12;
 
   // signaling update kinds, with the value of each
-  // bit: {last, position, bit}, position 0 to 3 for A to D
+  // bit: {parity, SF, last, position, bit}, position 0 to 3 for A to D
   // nibbles: {parity, nibble of timeslot m, nibble of timeslot m+16}
   // hold: {valid, B, C, D}
   localparam logic [1:0] UPD_FREEZE = 2'd0;

@@ -54,7 +54,9 @@ module tsi_sig_update
   // A robbed-bit run is ready when the candidate is a complete multiframe's code, matches
   // while every bit of the open multiframe equals the candidate's, and expects position A
   // when no multiframe is open. A run that is not ready never matches, so the codes with
-  // match set and ready clear are free for freeze and the CAS parity.
+  // match set and ready clear are free for freeze and the CAS parity. With no multiframe
+  // open the match bit keeps the parity of the completed one, and an SF run, which only
+  // expects B, keeps its own parity in the position field as 01 or 10.
   typedef struct packed {
     logic       ready;
     logic       match;
@@ -279,7 +281,7 @@ module tsi_sig_update
 
   // half ts[4], or both halves for a timeslot 16 byte
   assign word_old = modify_entry.half ? base_word[31:16] : base_word[15:0];
-  assign word_new = update_word(word_old, modify_entry.kind, modify_entry.value[3:0]);
+  assign word_new = update_word(word_old, modify_entry.kind, modify_entry.value[5:0]);
   assign nibble_new[0] = take_nibble(base_word[15:0], modify_entry.value[7:4], modify_entry.value[8]);
   assign nibble_new[1] = take_nibble(base_word[31:16], modify_entry.value[3:0], modify_entry.value[8]);
 
@@ -383,16 +385,23 @@ module tsi_sig_update
     return run_t'(STATUS_IDLE);
   endfunction
 
-  // robbed bit: value is {last, position, bit}
-  function automatic sig_word_t take_bit(input sig_word_t old, input logic [3:0] value);
+  // robbed bit: value is {parity, SF, last, position, bit}
+  function automatic sig_word_t take_bit(input sig_word_t old, input logic [5:0] value);
     sig_word_t  word;
     run_t       run;
     logic [3:0] candidate;
     logic       bit_value;
     logic [1:0] position;
     logic       last;
+    logic       sf;
+    logic       parity;
     logic [1:0] index;
     logic       agree;
+    logic       open;
+    logic [1:0] expected;
+    logic       kept_parity;
+    logic       same_parity;
+    logic       in_step;
     logic       repeated;
 
     word = old;
@@ -401,24 +410,39 @@ module tsi_sig_update
     bit_value = value[0];
     position = value[2:1];
     last = value[3];
+    sf = value[4];
+    parity = value[5];
     index = ~position;
     agree = bit_value == candidate[index];
     candidate[index] = bit_value;
 
+    // position expected and parity kept
+    open = run.expected != POSITION_A;
+    expected = run.expected;
+    kept_parity = run.match;
+    if (sf && open) begin
+      expected = POSITION_B;
+      kept_parity = run.expected[1];
+    end
+    same_parity = parity == kept_parity;
+    in_step = !sf || same_parity;
+
     // a copy of the bit taken last
-    if (run.expected == POSITION_A) begin
-      repeated = run.ready && last;
+    if (open) begin
+      repeated = position == expected - 2'd1 && in_step;
     end else begin
-      repeated = position == run.expected - 2'd1;
+      repeated = run.ready && last && same_parity;
     end
 
     if (repeated) begin
       word.candidate = candidate;
-      run.match = run.match && agree;
-    end else if (position == run.expected || position == POSITION_A) begin
+      if (open) begin
+        run.match = run.match && agree;
+      end
+    end else if ((position == expected && in_step) || position == POSITION_A) begin
       if (position == POSITION_A) begin
-        run.ready = run.ready && (run.expected == POSITION_A);
-        run.match = run.ready;
+        run.ready = run.ready && !open;
+        run.match = run.ready && !same_parity;
       end
       run.match = run.match && agree;
       if (last) begin
@@ -431,6 +455,9 @@ module tsi_sig_update
           word.state = candidate;
         end
         run = run_t'(STATUS_COMPLETE);
+        run.match = parity;
+      end else if (sf) begin
+        run.expected = {parity, !parity};
       end else begin
         run.expected = position + 2'd1;
       end
@@ -460,7 +487,7 @@ module tsi_sig_update
     return word;
   endfunction
 
-  function automatic sig_word_t update_word(input sig_word_t old, input logic [1:0] kind, input logic [3:0] value);
+  function automatic sig_word_t update_word(input sig_word_t old, input logic [1:0] kind, input logic [5:0] value);
     sig_word_t word;
 
     word = old;
@@ -469,7 +496,7 @@ module tsi_sig_update
         word.status = STATUS_FROZEN;
       end
       UPD_HOLD: begin
-        {word.hold_valid, word.hold_bcd} = value;
+        {word.hold_valid, word.hold_bcd} = value[3:0];
       end
       default: begin
         word = take_bit(old, value);
