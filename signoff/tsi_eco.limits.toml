@@ -87,8 +87,8 @@ figure = "bench_strobe_latency_cycles"
 max = 6
 
 # outline at the 46% starting utilization with the twelve macros of the signaling mend
-# (3.683 mm2 with halos) and its planned 0.70 mm2 of cells after scan replacement (core
-# 5.21 mm2), with about 2% for row and site snapping, as 4.53 mm2 was for release 1.0
+# (3.683 mm2 with halos) and the mended netlist's 0.790 mm2 of cells after scan replacement
+# (core 5.401 mm2), with about 2% for row and site snapping, as 4.53 mm2 was for release 1.0
 [[goal]]
 figure = "die_area_um2"
-max = 5310000
+max = 5510000
