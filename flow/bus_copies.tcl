@@ -31,7 +31,7 @@ proc bus_driver {net {depth 0}} {
 }
 
 set copies 0
-foreach slot $tsi::east_stack {
+foreach slot [lsearch -all -inline $tsi::east_stack c*] {
   set macro [tsi::slot_instance $block $slot]
   set gap ""
   set registers {}

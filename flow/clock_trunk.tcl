@@ -158,7 +158,7 @@ proc area_of {x y} {
       return [list $side 0]
     }
     if {$y > $::north_band} {
-      return [list $side 4]
+      return [list $side [llength [set tsi::${side}_stack]]]
     }
     return [expr {$y < $::middle_y ? "s" : "n"}][string index $side 0]
   }
@@ -454,27 +454,30 @@ foreach side {west east} leg {sw se} {
 }
 
 # stacks
-# A stack root at the middle gap's mouth drives an inverter at the mouths
-# of gaps 1, 2 and 3, and each of those drives the mouth inverters of its
-# gaps, so that all five gaps of a stack are reached at the same depth. A
-# mouth inverter drives taps along its gap's rows. The rows along the south
-# and north core edges beyond the legs get a mouth of their own at the leg.
+# A stack root at the mouth of its middle macro, the S macro between gaps 2
+# and 3, drives an inverter beside gap 1, one at the root and one beside
+# gap 4, and each of those drives the mouth inverters of two gaps, so that
+# all six gaps of a stack are reached at the same depth. A mouth inverter
+# drives taps along its gap's rows. The rows along the south and north core
+# edges beyond the legs get a mouth of their own at the leg.
 set outward [expr {3 * $dbu}]
 set north_y [expr {round(($::north_band + 5.0) * $dbu)}]
 foreach side {west east} {
   lassign [dict get $hubs $side] hub_net hub_x hub_y
+  set last [llength [set tsi::${side}_stack]]
   set mouths {}
-  for {set gap 0} {$gap < 5} {incr gap} {
+  for {set gap 0} {$gap <= $last} {incr gap} {
     lassign [tsi::gap_mouth $::regions [list $side $gap] 0] x y
     lappend mouths [list [expr {$side eq "west" ? $x + $outward : $x - $outward}] $y]
   }
-  lassign [lindex $mouths 2] root_x root_y
+  set root_x [lindex $mouths 2 0]
+  set root_y [expr {round(([lindex $mouths 2 1] + [lindex $mouths 3 1]) / 2.0)}]
   set root_net [clock_buffer stack_$side clkinv_16 $hub_net $root_x $root_y]
   set quarters {}
-  foreach quarter {1 2 3} {
-    lappend quarters [clock_buffer quarter_${side}_$quarter clkinv_16 $root_net {*}[lindex $mouths $quarter]]
+  foreach quarter {1 2 3} place [list [lindex $mouths 1] [list $root_x $root_y] [lindex $mouths 4]] {
+    lappend quarters [clock_buffer quarter_${side}_$quarter clkinv_16 $root_net {*}$place]
   }
-  foreach gap {0 1 2 3 4} quarter {0 0 1 2 2} {
+  foreach gap {0 1 2 3 4 5} quarter {0 0 1 1 2 2} {
     set quarter_net [lindex $quarters $quarter]
     set registers [sinks_of [list $side $gap] registers]
     # rows of the stack's gap, and rows of the core edge beyond it

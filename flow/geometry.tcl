@@ -12,13 +12,14 @@ namespace eval tsi {
   # the core edge is a gap or a strip, which gets a partial blockage
   variable channel_limit 200.0
 
-  # Ring floorplan: D0 to D3 stacked south to north along the west edge,
-  # C0 to C3 along the east edge, S0 and S1 side by side at the south centre
-  # and S2 and S3 at the north centre, the logic in the core between them.
-  # The macros stand unturned. Each centre row lists its pair west to east.
-  variable west_stack {d0 d1 d2 d3}
-  variable east_stack {c0 c1 c2 c3}
-  variable centre_rows {south {s0 s1} north {s2 s3}}
+  # Ring floorplan: D0, D1, S1, D2 and D3 stacked south to north along the
+  # west edge, C0, C1, S2, C2 and C3 along the east edge, S0 at the south
+  # centre and S3 at the north centre, the logic in the core between them.
+  # The macros stand unturned. Each centre row lists its macros west to
+  # east.
+  variable west_stack {d0 d1 s1 d2 d3}
+  variable east_stack {c0 c1 s2 c2 c3}
+  variable centre_rows {south {s0} north {s3}}
 
   # Horizontal tracks per um after the layer adjustments of global route:
   # met1 (0.34 um pitch at 55%) and met3 (0.68 um at 90%). The gaps of the
@@ -30,10 +31,10 @@ namespace eval tsi {
 
   # Lane pins stand on met3 two tracks apart, two to a 2.72 um row, and
   # each lane's pins enter through one gap of its stack, given here by lane
-  # (gaps are counted from the south die edge, 0 to 4). Lane k stands beside
+  # (gaps are counted from the south die edge, 0 to 5). Lane k stands beside
   # its own macro; lanes 2 and 3 of the egress are at the north end.
   variable lane_pin_pitch 1.36
-  variable lane_gaps {0 1 3 4}
+  variable lane_gaps {0 1 4 5}
   # A lane's first registers stand within this distance of their pins.
   variable lane_reach 30.0
 
@@ -42,7 +43,7 @@ namespace eval tsi {
   variable clock_branch_tracks 3
 
   # Nets with pins in both legs of a side, which run through its strip,
-  # counted on the placement of route-21, when one S macro stood in each
+  # counted on the placement of route-21, with one S macro in each centre
   # row. The 42 and 81 nets that route-18 had over the south and north S
   # macros ran between a leg and the core region, not between the legs.
   variable strip_crossing {south 31 north 5}
@@ -240,11 +241,11 @@ namespace eval tsi {
     error "no unturned orientation puts csb1 of [$master getName] on the $core_side side"
   }
 
-  # row of a centre macro (south or north), and its place in the pair
+  # row of a centre macro (south or north)
   proc centre_row {slot} {
     variable centre_rows
-    dict for {row pair} $centre_rows {
-      if {$slot in $pair} {
+    dict for {row slots} $centre_rows {
+      if {$slot in $slots} {
         return $row
       }
     }
@@ -255,10 +256,10 @@ namespace eval tsi {
   # the S read that the egress registers and the C capture's addresses time
   # is on port 0 (S capture to egress, C capture to S port 0 address), and
   # its capture registers then stand in the core. The port 1 edge faces the
-  # die edge, with its capture registers in the strip's rows. The east
-  # macro of a pair is mirrored, so that both port 0 control edges (clk0,
-  # csb0, web0) face their legs and the port 1 control edges face each
-  # other across the halos between the pair.
+  # die edge, with its capture registers in the strip's rows. A second
+  # macro in a row would be mirrored, so that both port 0 control edges
+  # (clk0, csb0, web0) face their legs. With one macro in a row, port 0
+  # control faces the west leg and port 1 control the east leg.
   proc centre_orientation {master slot} {
     variable centre_rows
     set row [centre_row $slot]
@@ -331,7 +332,7 @@ namespace eval tsi {
     return [lsearch $lane_gaps $gap]
   }
 
-  # Needs of a stack's five gaps, south to north, for the given
+  # Needs of a stack's gaps, south to north, for the given
   # orientations of its macros: for each gap its nets, the rows it needs
   # beside its halos in um, and its height between macro edges (or between
   # a macro edge and the core edge) in um. A gap's nets are every net that
@@ -363,15 +364,16 @@ namespace eval tsi {
     set prefix [expr {$stack eq "west" ? "ig" : "eg"}]
     set tall [expr {[[[slot_instance $block [lindex $slots 0]] getMaster] getHeight] / double([$block getDbUnitsPerMicron]) + 2 * $halo}]
     set cut [expr {[snap_up $tall $row_height] - $tall}]
+    set last [llength $slots]
     set needs {}
-    for {set gap 0} {$gap < 5} {incr gap} {
+    for {set gap 0} {$gap <= $last} {incr gap} {
       set nets $clock_branch_tracks
       set reserve 0
       if {$gap > 0} {
         set edge [lindex $edges [expr {$gap - 1}]]
         incr nets [expr {[dict get $edge north] + [dict get $edge reads_north]}]
       }
-      if {$gap < 4} {
+      if {$gap < $last} {
         set edge [lindex $edges $gap]
         incr nets [expr {[dict get $edge south] + [dict get $edge reads_south]}]
       }
@@ -385,7 +387,7 @@ namespace eval tsi {
         }
         set rows [expr {ceil($pins / 2.0) * $row_height}]
       }
-      set halos [expr {$gap == 0 || $gap == 4 ? 1 : 2}]
+      set halos [expr {$gap == 0 || $gap == $last ? 1 : 2}]
       set room [expr {$halos * $halo + $rows + ($gap > 0 ? $cut : 0)}]
       set tracks [expr {($nets / $track_share + $reserve) / $row_tracks}]
       lappend needs [list [expr {$nets + $reserve}] $rows [expr {max($tracks, $room)}]]
@@ -414,11 +416,12 @@ namespace eval tsi {
     }
     set slots [set ${stack}_stack]
     set base [stack_base [[slot_instance $block [lindex $slots 0]] getMaster] $stack]
+    set count [llength $slots]
     set best ""
-    for {set code 0} {$code < 16} {incr code} {
+    for {set code 0} {$code < (1 << $count)} {incr code} {
       set orientations {}
       set flips 0
-      for {set index 0} {$index < 4} {incr index} {
+      for {set index 0} {$index < $count} {incr index} {
         if {($code >> $index) & 1} {
           lappend orientations [flipped $base]
           incr flips
@@ -469,9 +472,9 @@ namespace eval tsi {
   # region the nets of its stack's die-edge gap, half of its row's strip
   # nets, the nets on the leg side of the S macro beside it and the pins
   # that enter through it. The north-east leg also keeps the ECO's reserve of
-  # lane 2, whose wires come from east gap 3. Its nets take the base's share
-  # of the vertical tracks, and the widest leg sets all four, since each pair
-  # stands centred.
+  # lane 2, whose wires come from east gap 4. Its nets take the base's share
+  # of the vertical tracks, and the widest leg sets all four, since each
+  # centre row stands centred.
   proc leg_need {block} {
     variable clock_group
     variable management_group
@@ -481,12 +484,21 @@ namespace eval tsi {
     variable column_tracks
     variable track_share
     set micron [$block getDbUnitsPerMicron]
+    variable west_stack
+    variable east_stack
+    variable centre_rows
     set need [expr {[llength [ports $block $eco_ports]] * $eco_pin_pitch}]
+    set top [llength $west_stack]
+    if {[llength $east_stack] != $top} {
+      error "the stacks hold [llength $west_stack] and [llength $east_stack] macros"
+    }
+    set south [dict get $centre_rows south]
+    set north [dict get $centre_rows north]
     foreach {leg stack gap row slot side pins} [list \
-        sw west 0 south s0 west [llength [ports $block $clock_group]] \
-        se east 0 south s1 east [llength [ports $block $management_group]] \
-        nw west 4 north s2 west 0 \
-        ne east 4 north s3 east [llength [ports $block eg2_*]]] {
+        sw west 0 south [lindex $south 0] west [llength [ports $block $clock_group]] \
+        se east 0 south [lindex $south end] east [llength [ports $block $management_group]] \
+        nw west $top north [lindex $north 0] west 0 \
+        ne east $top north [lindex $north end] east [llength [ports $block eg2_*]]] {
       set nets [lindex [gap_needs $block $stack [stack_orientations $block $stack]] $gap 0]
       set nets [expr {$nets + [lindex [strip_height $block $row] 0] / 2.0 + $pins}]
       set inst [slot_instance $block $slot]
@@ -508,16 +520,21 @@ namespace eval tsi {
     return $need
   }
 
-  # Least core width in um that holds the stacks, each centre pair with its
-  # halos, and a leg at each end of the pair. Each leg gets two sites more,
-  # since the stacks and the pairs are snapped to the site grid after this
-  # (route-28's floorplan lost 0.24 um a leg without them).
-  proc pair_width {block} {
+  # Least core width in um that holds the stacks, the wider centre row with
+  # its halos, and a leg at each end of the row. Each leg gets two sites
+  # more, since the stacks and the rows are snapped to the site grid after
+  # this (route-28's floorplan lost 0.24 um a leg without them).
+  proc row_width {block} {
     variable halo
     variable site_width
+    variable centre_rows
     set micron [$block getDbUnitsPerMicron]
-    set width [expr {[[[slot_instance $block s0] getMaster] getWidth] / double($micron)}]
-    set least [expr {4 * $width + 8 * $halo + 2 * ([leg_need $block] + 2 * $site_width)}]
+    set width [expr {[[[slot_instance $block d0] getMaster] getWidth] / double($micron)}]
+    set across 0
+    dict for {row slots} $centre_rows {
+      set across [expr {max($across, [llength $slots])}]
+    }
+    set least [expr {(2 + $across) * ($width + 2 * $halo) + 2 * ([leg_need $block] + 2 * $site_width)}]
     return [snap_up $least $site_width]
   }
 
@@ -525,32 +542,43 @@ namespace eval tsi {
   # north, and the height that the stack needs. Each macro's lower halo edge
   # is snapped up to a row boundary. Given the core height, a stack that
   # needs less shares the spare out in whole rows among its gaps, the middle
-  # gap first, so that every macro stays on the row grid.
+  # gaps first, so that every macro stays on the row grid.
   proc stack_layout {block stack {core_height ""}} {
     variable halo
     variable row_height
     set slots [set ::tsi::${stack}_stack]
     set needs [gap_needs $block $stack [stack_orientations $block $stack]]
     set micron [$block getDbUnitsPerMicron]
-    set extra {0 0 0 0 0}
+    set last [llength $slots]
+    set extra [lrepeat [expr {$last + 1}] 0]
+    set order [lsort -command [list middle_first [expr {$last / 2.0}]] [lsearch -all $needs *]]
     for {set pass 0} {$pass < 2} {incr pass} {
       set y 0.0
       set offsets {}
-      foreach slot $slots need [lrange $needs 0 3] more [lrange $extra 0 3] {
+      foreach slot $slots need [lrange $needs 0 end-1] more [lrange $extra 0 end-1] {
         set y [expr {$y + [lindex $need 2]}]
         set y [expr {[snap_up [expr {$y - $halo}] $row_height] + $halo + $more * $row_height}]
         lappend offsets $y
         set y [expr {$y + [[[slot_instance $block $slot] getMaster] getHeight] / double($micron)}]
       }
-      set needed [expr {$y + [lindex $needs 4 2]}]
+      set needed [expr {$y + [lindex $needs end 2]}]
       if {$core_height eq "" || $pass == 1} break
       set rows [expr {int(floor(($core_height - $needed) / $row_height + 1e-9))}]
-      foreach gap {2 1 3 0 4} {
-        set share [expr {$rows / 5 + ([lsearch {2 1 3 0 4} $gap] < $rows % 5 ? 1 : 0)}]
+      foreach gap $order {
+        set share [expr {$rows / ($last + 1) + ([lsearch $order $gap] < $rows % ($last + 1) ? 1 : 0)}]
         lset extra $gap $share
       }
     }
     return [list $offsets $needed]
+  }
+
+  # gaps by their distance from the middle of the stack, the southern first
+  proc middle_first {middle first second} {
+    set order [expr {abs($first - $middle) - abs($second - $middle)}]
+    if {abs($order) > 1e-9} {
+      return [expr {$order < 0 ? -1 : 1}]
+    }
+    return [expr {$first - $second}]
   }
 
   # Core height in um: the taller stack's layout, snapped to whole rows.
@@ -565,9 +593,9 @@ namespace eval tsi {
 
   # Macro places: a list of slot, x, y and orientation in um, from the core
   # box. Stacks stand a halo inside the west and east core edges, laid out
-  # by stack_layout. Each centre pair is centred between the core's west
-  # and east edges, its halos touching, a strip inside the south and north
-  # core edges.
+  # by stack_layout. Each centre row is centred between the core's west
+  # and east edges, the halos of its macros touching, a strip inside the
+  # south and north core edges.
   proc macro_places {block core_x0 core_y0 core_x1 core_y1} {
     variable halo
     variable site_width
@@ -592,18 +620,19 @@ namespace eval tsi {
       }
     }
     variable centre_rows
-    dict for {row pair} $centre_rows {
-      set master [[slot_instance $block [lindex $pair 0]] getMaster]
+    dict for {row slots} $centre_rows {
+      set master [[slot_instance $block [lindex $slots 0]] getMaster]
       set width [expr {[$master getWidth] / double($micron)}]
       set height [expr {[$master getHeight] / double($micron)}]
-      set x [snap_down [expr {($core_x0 + $core_x1 - 2 * $width - 2 * $halo) / 2.0}] $site_width]
+      set across [llength $slots]
+      set x [snap_down [expr {($core_x0 + $core_x1 - $across * $width - ($across - 1) * 2 * $halo) / 2.0}] $site_width]
       set strip [lindex [strip_height $block $row] 1]
       if {$row eq "south"} {
         set y [expr {$core_y0 + $strip}]
       } else {
         set y [expr {$core_y1 - $strip - $height}]
       }
-      foreach slot $pair {
+      foreach slot $slots {
         lappend places [list $slot [format %.3f $x] [format %.3f $y] [centre_orientation $master $slot]]
         set x [snap_up [expr {$x + $width + 2 * $halo}] $site_width]
       }
@@ -631,24 +660,28 @@ namespace eval tsi {
   # Regions of the placed ring in um, each a box x0 y0 x1 y1 between macro
   # edges (halos included):
   #   core: between the stacks and between the centre rows
-  #   legs sw se nw ne: beside the centre rows, between a stack and a pair
+  #   legs sw se nw ne: beside the centre rows, between a stack and a row
   #   strips south north: between a centre row and the core edge, as wide
-  #     as the pair
-  #   gaps west east: five each, south to north, as wide as the stack
+  #     as the row
+  #   gaps west east: one more than the stack's macros, south to north, as
+  #     wide as the stack
   #   columns west east: between a stack and the core edge
   proc regions {block} {
     variable west_stack
     variable east_stack
+    variable centre_rows
     set core [$block getCoreArea]
     set micron [$block getDbUnitsPerMicron]
     set cx0 [expr {[$core xMin] / double($micron)}]
     set cy0 [expr {[$core yMin] / double($micron)}]
     set cx1 [expr {[$core xMax] / double($micron)}]
     set cy1 [expr {[$core yMax] / double($micron)}]
-    lassign [macro_box $block s0] s0x0 s0y0 - s0y1
-    lassign [macro_box $block s1] - - s1x1 -
-    lassign [macro_box $block s2] s2x0 s2y0 - s2y1
-    lassign [macro_box $block s3] - - s3x1 -
+    set south [dict get $centre_rows south]
+    set north [dict get $centre_rows north]
+    lassign [macro_box $block [lindex $south 0]] s0x0 s0y0 - s0y1
+    lassign [macro_box $block [lindex $south end]] - - s1x1 -
+    lassign [macro_box $block [lindex $north 0]] s2x0 s2y0 - s2y1
+    lassign [macro_box $block [lindex $north end]] - - s3x1 -
     set wx0 1e9; set wx1 -1e9; set ex0 1e9; set ex1 -1e9
     foreach stack {west east} {
       set edges [list $cy0]

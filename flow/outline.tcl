@@ -26,10 +26,10 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {$cell_area + $scan_growth}]
 
-# height from the east stack
-# Each stack's five gaps take the larger of their track demand and their
-# rows (flow/geometry.tcl), and the taller stack with its four macros sets
-# the core height.
+# height from the taller stack
+# Each gap of a stack takes the larger of its track demand and its rows
+# (flow/geometry.tcl), and the taller stack with its five macros sets the
+# core height.
 set core_height [tsi::core_height $block]
 
 # width from the utilization target
@@ -41,20 +41,16 @@ foreach inst [tsi::srams $block] {
 set wanted [expr {($keepout + $scan_area / $tsi::target_utilization) / $core_height}]
 set core_width [expr {round($wanted / $tsi::site_width) * $tsi::site_width}]
 
-# The ratio never falls under its floor, and the core holds both centre
-# pairs with a leg at each end. Where the utilization target would give
-# less, the width is the larger of the two, and the utilization is what
-# that width gives.
-set floor_width [expr {ceil($tsi::least_ratio * $core_height / $tsi::site_width - 1e-9) * $tsi::site_width}]
-set pair_width [tsi::pair_width $block]
+# The core holds both stacks and the centre rows with a leg at each end.
+# Where the utilization target would give less, the width is that of the
+# rows, and the utilization is what that width gives. The ratio is what
+# the height and width give: with five macros to a stack it falls under
+# its target before the utilization would.
+set row_width [tsi::row_width $block]
 set width_from "utilization target"
-if {$core_width < $floor_width} {
-  set core_width $floor_width
-  set width_from "ratio floor"
-}
-if {$core_width < $pair_width} {
-  set core_width $pair_width
-  set width_from "centre pairs and their legs"
+if {$core_width < $row_width} {
+  set core_width $row_width
+  set width_from "stacks, centre rows and legs"
 }
 set free [expr {$core_width * $core_height - $keepout}]
 set utilization [expr {100.0 * $scan_area / $free}]
@@ -88,7 +84,8 @@ lappend figures "leg nets sw se nw ne" [join [lmap {leg nets} $tsi::found_leg_ne
 set core_region_width [expr {$core_width - 2 * ($stack_width + 2 * $tsi::halo)}]
 set core_region_height [expr {$core_height - [lindex [tsi::strip_height $block south] 1] - \
   [lindex [tsi::strip_height $block north] 1] - 2 * ($centre_height + $tsi::halo)}]
-set leg_width [expr {($core_region_width - 2 * $centre_width - 4 * $tsi::halo) / 2.0}]
+set across [llength [dict get $tsi::centre_rows south]]
+set leg_width [expr {($core_region_width - $across * ($centre_width + 2 * $tsi::halo)) / 2.0}]
 
 set report [open [file join $::env(REPORTS_DIR) outline.txt] w]
 foreach {label value} [list \

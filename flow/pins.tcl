@@ -39,7 +39,7 @@ proc gap_rows {stack gap} {
   upvar boxes boxes core_y0 core_y0 core_y1 core_y1
   set slots [set ::tsi::${stack}_stack]
   set south [expr {$gap == 0 ? $core_y0 : [lindex [dict get $boxes [lindex $slots [expr {$gap - 1}]]] 3] + $tsi::halo}]
-  set north [expr {$gap == 4 ? $core_y1 : [lindex [dict get $boxes [lindex $slots $gap]] 1] - $tsi::halo}]
+  set north [expr {$gap == [llength $slots] ? $core_y1 : [lindex [dict get $boxes [lindex $slots $gap]] 1] - $tsi::halo}]
   return [list $south $north]
 }
 
@@ -63,13 +63,14 @@ foreach stack {west east} prefix {ig eg} {
 
 # south pins
 # One group in each south leg, centred on the leg's rows between the west
-# or east stack's halo and the south pair's halo.
+# or east stack's halo and the south row's halo.
 set west_stack_east [lindex [dict get $boxes d0] 2]
 set east_stack_west [lindex [dict get $boxes c0] 0]
-lassign [dict get $boxes s0] s0_x0 - s0_x1 -
-lassign [dict get $boxes s1] s1_x0 - s1_x1 -
-set legs [list [list [expr {$west_stack_east + $tsi::halo}] [expr {$s0_x0 - $tsi::halo}]] \
-  [list [expr {$s1_x1 + $tsi::halo}] [expr {$east_stack_west - $tsi::halo}]]]
+set south_row [dict get $tsi::centre_rows south]
+set south_x0 [lindex [dict get $boxes [lindex $south_row 0]] 0]
+set south_x1 [lindex [dict get $boxes [lindex $south_row end]] 2]
+set legs [list [list [expr {$west_stack_east + $tsi::halo}] [expr {$south_x0 - $tsi::halo}]] \
+  [list [expr {$south_x1 + $tsi::halo}] [expr {$east_stack_west - $tsi::halo}]]]
 foreach leg $legs group [list $tsi::clock_group $tsi::management_group] label {south-west south-east} {
   lassign $leg west east
   set names [tsi::ports $block $group]
@@ -81,12 +82,11 @@ foreach leg $legs group [list $tsi::clock_group $tsi::management_group] label {s
 }
 
 # clock pin
-# clk stands at the middle of the south edge, below the halos between S0
-# and S1, the place nearest to the farthest clock sinks at the north-east
-# die edge.
-set clock_x [expr {($s0_x1 + $s1_x0) / 2.0}]
+# clk stands at the middle of the south edge, below S0, the place nearest
+# to the farthest clock sinks at the north-east die edge.
+set clock_x [expr {($south_x0 + $south_x1) / 2.0}]
 place_group clk south $clock_x $tsi::south_pitch
-puts [format "clock pin: clk on the south edge at %.2f um, between S0 and S1" $clock_x]
+puts [format "clock pin: clk on the south edge at %.2f um, below the south row" $clock_x]
 
 set missing {}
 foreach bterm [$block getBTerms] {

@@ -169,7 +169,7 @@ foreach stack {west east} {
   set stack_orientations($stack) [tsi::stack_orientations $block $stack]
 }
 set boxes {}
-foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1 s2 s3}] {
+foreach slot [concat $tsi::west_stack $tsi::east_stack {*}[dict values $tsi::centre_rows]] {
   set inst [tsi::slot_instance $block $slot]
   set name [$inst getName]
   set box [$inst getBBox]
@@ -199,9 +199,9 @@ foreach slot [concat $tsi::west_stack $tsi::east_stack {s0 s1 s2 s3}] {
     set die_side [tsi::centre_row $slot]
     set core_side [expr {$die_side eq "south" ? "north" : "south"}]
     set leg_side [expr {[lsearch [dict get $tsi::centre_rows $die_side] $slot] == 0 ? "west" : "east"}]
-    set pair_side [expr {$leg_side eq "west" ? "east" : "west"}]
-    set rules [list {din0[0]} $core_side {dout1[0]} $die_side csb0 $leg_side csb1 $pair_side]
-    set wording "port 0 data wanted on the core side ($core_side), port 1 data on the die side ($die_side), port 0 control on the leg's side ($leg_side), port 1 control on the pair's side ($pair_side)"
+    set other_side [expr {$leg_side eq "west" ? "east" : "west"}]
+    set rules [list {din0[0]} $core_side {dout1[0]} $die_side csb0 $leg_side csb1 $other_side]
+    set wording "port 0 data wanted on the core side ($core_side), port 1 data on the die side ($die_side), port 0 control on the $leg_side side, port 1 control on the $other_side side"
   } else {
     set core_side [expr {$stack eq "west" ? "east" : "west"}]
     set rules [list csb1 $core_side csb0 $stack {din0[0]} {south north} {dout1[0]} {south north}]
@@ -246,7 +246,7 @@ proc full_rows {x0 y0 x1 y1} {
 }
 
 # gaps
-# A stack's five gaps, south to north, lie between its macro boxes and the
+# A stack's gaps, south to north, lie between its macro boxes and the
 # core's south and north edges. Each is held to the height that
 # tsi::gap_needs derives for the stack's derived orientations, and its rows
 # between the halos (a halo and the core edge in the outer gaps) to the
@@ -255,14 +255,15 @@ set regions [tsi::regions $block]
 set gap_rows {}
 foreach stack {west east} {
   set needs [tsi::gap_needs $block $stack $stack_orientations($stack)]
-  foreach gap {0 1 2 3 4} need $needs span [dict get $regions gaps $stack] {
+  set last [llength [set tsi::${stack}_stack]]
+  foreach gap [lsearch -all $needs *] need $needs span [dict get $regions gaps $stack] {
     lassign $span x0 south x1 north
     lassign $need nets rows height
     verdict "gap height $stack $gap" [expr {$north - $south >= $height - 0.005}] \
       [format "%.2f um from %.2f to %.2f, derived %.2f for %d nets and %.2f um of rows" \
         [expr {$north - $south}] $south $north $height $nets $rows]
     set low [expr {$gap == 0 ? $south : $south + $tsi::halo}]
-    set high [expr {$gap == 4 ? $north : $north - $tsi::halo}]
+    set high [expr {$gap == $last ? $north : $north - $tsi::halo}]
     dict set gap_rows $stack $gap [list $x0 $low $x1 $high]
     set count [full_rows $x0 $low $x1 $high]
     verdict "gap rows $stack $gap" [expr {$count * $tsi::row_height >= $rows - 0.005}] \
@@ -272,7 +273,7 @@ foreach stack {west east} {
 }
 
 # strips
-# The south and north pairs stand off the south and north core edges by
+# The south and north centre rows stand off the south and north core edges by
 # the strip height
 # that tsi::strip_height derives, and the strip keeps rows for a row of
 # capture registers beside the halo.
@@ -287,7 +288,7 @@ foreach strip {south north} {
   dict set strip_rows $strip [list $x0 $low $x1 $high]
   set count [full_rows $x0 $low $x1 $high]
   verdict "strip rows $strip" [expr {$count * $tsi::row_height >= $tsi::row_room - 0.005}] \
-    [format "%d rows (%.2f um) across the pair from %.2f to %.2f um, at least %.2f um" \
+    [format "%d rows (%.2f um) across the row from %.2f to %.2f um, at least %.2f um" \
       $count [expr {$count * $tsi::row_height}] $low $high $tsi::row_room]
 }
 
@@ -602,15 +603,16 @@ foreach leg {sw se} group [list $tsi::clock_group $tsi::management_group] label 
       [format "%d pins on the south edge in the %s leg's rows from %.2f to %.2f um" [llength $names] $wording $west $east]}]
 }
 
-# clock pin below the south pair
-# clk stands on the south edge within 20 um of the middle of the halos
-# between S0 and S1.
-lassign [tsi::macro_box $block s0] - - s0x1 -
-lassign [tsi::macro_box $block s1] s1x0 - - -
-set middle [expr {($s0x1 + $s1x0) / 2.0}]
+# clock pin below the south row
+# clk stands on the south edge within 20 um of the middle of the south
+# centre row.
+set south_row [dict get $tsi::centre_rows south]
+lassign [tsi::macro_box $block [lindex $south_row 0]] row_x0 - - -
+lassign [tsi::macro_box $block [lindex $south_row end]] - - row_x1 -
+set middle [expr {($row_x0 + $row_x1) / 2.0}]
 lassign [pin_place clk] x y
 verdict "clock pin" [expr {[edge_of clk] eq "south" && abs($x - $middle) <= 20.0}] \
-  [format "clk on the %s edge at %.2f um, the south pair's middle at %.2f um" [edge_of clk] $x $middle]
+  [format "clk on the %s edge at %.2f um, the south row's middle at %.2f um" [edge_of clk] $x $middle]
 
 # port registers beside their pins
 # A register counts when only buffers stand between it and a data port.

@@ -37,8 +37,8 @@ def read_regions(path):
         box = [float(v) for v in fields[2:6]]
         regions.append(("over macros" if kind == "macro" else kind, name, box))
     kinds = collections.Counter(kind for kind, _, _ in regions)
-    if kinds["over macros"] != 12 or kinds["core"] != 1 or kinds["legs"] != 4 or kinds["gaps"] != 10:
-        sys.exit(f"overflow_regions: {path} must hold twelve macros, the core, four legs and ten gaps")
+    if kinds["over macros"] != 12 or kinds["core"] != 1 or kinds["legs"] != 4 or kinds["gaps"] != 12:
+        sys.exit(f"overflow_regions: {path} must hold twelve macros, the core, four legs and twelve gaps")
     return regions
 
 

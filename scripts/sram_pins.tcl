@@ -20,8 +20,7 @@ set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set slots {}
 foreach {label orientation} [list \
   "west stack" [tsi::stack_base $master west] "east stack" [tsi::stack_base $master east] \
-  S0 [tsi::centre_orientation $master s0] S1 [tsi::centre_orientation $master s1] \
-  S2 [tsi::centre_orientation $master s2] S3 [tsi::centre_orientation $master s3]] {
+  S0 [tsi::centre_orientation $master s0] S3 [tsi::centre_orientation $master s3]] {
   set faces {}
   foreach side {south north east west} {
     set placed [tsi::oriented_side $side $orientation]
@@ -29,10 +28,9 @@ foreach {label orientation} [list \
       "*stack south" - "*stack north" { set face gap }
       "west stack east" - "east stack west" { set face core }
       "*stack *" { set face "vertical strip" }
-      "S[01] north" - "S[23] south" { set face core }
-      "S[01] south" - "S[23] north" { set face strip }
-      "S[02] west" - "S[13] east" { set face leg }
-      default { set face pair }
+      "S0 north" - "S3 south" { set face core }
+      "S0 south" - "S3 north" { set face strip }
+      default { set face leg }
     }
     dict set faces $side $face
   }

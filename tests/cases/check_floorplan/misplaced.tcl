@@ -16,10 +16,10 @@ set halo [expr {round($tsi::halo * $micron)}]
 set row_height [expr {round($tsi::row_height * $micron)}]
 
 # core ratio
-# The core's east edge is cut back to a ratio of 1.19.
+# The core's east edge is cut back by twenty sites, which leaves the
+# utilization within its tolerance.
 if {[info exists ::env(FAULT_OUTLINE)]} {
-  set wanted [expr {round(1.19 * [$core dy] / ($tsi::site_width * $micron)) * round($tsi::site_width * $micron)}]
-  set narrower [expr {[$core dx] - $wanted}]
+  set narrower [expr {20 * round($tsi::site_width * $micron)}]
   $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $narrower}] [$core yMax]]
   puts [format "ratio fault: core %.2f um narrower" [expr {$narrower / double($micron)}]]
   write_db $::env(FAULT_OUTPUT)
@@ -125,31 +125,44 @@ turn_macro $turned $orientation
 puts "orientation fault: [$turned getName] in $orientation"
 
 # pin sides: a stack macro mirrored about the y axis puts csb1 on the die
-# side, and S1 in MY puts din0 on the die side and csb0 on the pair's side
-foreach slot {d2 s1} orientation {MY MY} {
+# side, D2 among the data buffers and S1 among the macros of the west
+# stack, and S3 mirrored the same way puts csb0 on the east leg's side
+foreach slot {d2 s1} {
+  set orientation [dict get {R0 MY MY R0 MX R180 R180 MX} [[macro $slot] getOrient]]
   turn_macro [macro $slot] $orientation
   puts "pin side fault: [[macro $slot] getName] in $orientation"
 }
+set orientation [dict get {R0 MY MY R0 MX R180 R180 MX} [[macro s3] getOrient]]
+turn_macro [macro s3] $orientation
+puts "pin side fault: [[macro s3] getName] in $orientation"
+
 
 # gap height: C1 one row north narrows the east stack's gap 2
 move_macro [macro c1] 0.0 $tsi::row_height
 puts "gap fault: [[macro c1] getName] one row north"
 
-# gap rows: three rows cut in the west stack's gap 2
+# gap rows: the west stack's gap 2, between D1 and S1, cut to one row
+# fewer than its capture row needs
 set below [[[macro d1] getBBox] yMax]
+set above [[[macro s1] getBBox] yMin]
 set stack_box [[macro d2] getBBox]
-cut_rows [$stack_box xMin] [expr {$below + $halo}] [$stack_box xMax] [expr {$below + $halo + 3 * $row_height}]
-puts "gap rows fault: three rows of the west stack's gap 2 cut"
+set kept [expr {int(ceil($tsi::row_room / $tsi::row_height - 1e-9)) - 1}]
+set rows [expr {($above - $below - 2 * $halo) / $row_height}]
+cut_rows [$stack_box xMin] [expr {$below + $halo}] [$stack_box xMax] [expr {$below + $halo + ($rows - $kept) * $row_height}]
+puts "gap rows fault: the west stack's gap 2 cut to $kept rows"
 
 # strip height: S0 one row south
 move_macro [macro s0] 0.0 [expr {-$tsi::row_height}]
 puts "strip fault: [[macro s0] getName] one row south"
 
-# strip rows: the top three rows over the north pair cut
-set strip_west [[[macro s2] getBBox] xMin]
+# strip rows: the top rows over S3 cut to one row fewer than a capture row
+# needs
+set strip_west [[[macro s3] getBBox] xMin]
 set strip_east [[[macro s3] getBBox] xMax]
-cut_rows $strip_west [expr {[$core yMax] - 3 * $row_height}] $strip_east [$core yMax]
-puts "strip rows fault: the top three rows of the north strip cut"
+set strip_rows [expr {([$core yMax] - [[[macro s3] getBBox] yMax] - $halo) / $row_height}]
+set kept [expr {int(ceil($tsi::row_room / $tsi::row_height - 1e-9)) - 1}]
+cut_rows $strip_west [expr {[$core yMax] - ($strip_rows - $kept) * $row_height}] $strip_east [$core yMax]
+puts "strip rows fault: the north strip cut to $kept rows"
 
 # leg width: S3 moved east until the north-east leg is a site short
 lassign [dict get [tsi::regions $block] legs ne] leg_x0 - leg_x1 -
