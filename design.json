@@ -57,7 +57,7 @@
     "seconds": 65,
     "plusargs": [
       "+test=workload",
-      "+test=signaling,debounce_glitch,robbed_split,held_bits",
+      "+test=signaling,debounce_glitch,robbed_split,held_bits,skipped_bit",
       "+test=changes,staged_replace",
       "+test=contention,update_order",
       "+test=burst",

@@ -25,14 +25,6 @@ package tsi_model;
   localparam int ARMED = 1;
   localparam int APPLIED = 2;
 
-  // what the last signaling bit of a channel did
-  localparam int ROLE_NONE = 0;
-  localparam int ROLE_RUN = 1;
-  localparam int ROLE_COMPLETE = 2;
-
-  // codes whose C and D are zero, the codes an SF tributary can carry
-  localparam logic [15:0] SF_CODES = 16'h1111;
-
   localparam int OUT_IDLE = 0;
   localparam int OUT_SWITCHED = 1;
   localparam int OUT_TS16_FIXED = 2;
@@ -272,20 +264,28 @@ package tsi_model;
     bit freeze_unsure_previous [4096];
     longint state_changed_at [4096];
 
-    // debounce of each source channel, by multiframes as the Interface counts them
+    // debounce of each source channel, with ready for the CAS rules
     longint frames;
     bit ready [4096];
     bit candidate_known [4096];
     logic [3:0] candidate [4096];
-    bit run_on [4096];
-    int run_next [4096];
-    logic [3:0] run_bits [4096];
-    bit run_match [4096];
-    bit run_known [4096];
-    int last_position [4096];
-    int last_role [4096];
     longint last_frame [4096];
     int gaps_seen [4096];
+
+    // Robbed-bit rules, with the run's position field kept as the S word status holds it
+    // (Specification), since a bit of the other type reads that field by its own type.
+    bit robbed_ready [4096];
+    bit recorded_parity [4096];
+    bit run_on [4096];
+    int run_field [4096];
+    bit run_match [4096];
+
+    // multiframe parity of each DS1 tributary, and whether its last byte of type SF or ESF was
+    // in the second half of its multiframe
+    bit trib_parity [4][42];
+    bit trib_second_half [4][42];
+
+    // last frame with a timeslot 16 byte of each CAS tributary, and its gaps
     longint ts16_frame [4][32];
     int ts16_gaps [4][32];
 
@@ -397,13 +397,11 @@ package tsi_model;
         ready[channel] = 0;
         candidate_known[channel] = 1;
         candidate[channel] = 4'h0;
+        robbed_ready[channel] = 0;
+        recorded_parity[channel] = 0;
         run_on[channel] = 0;
-        run_next[channel] = 0;
-        run_bits[channel] = 4'h0;
+        run_field[channel] = 0;
         run_match[channel] = 0;
-        run_known[channel] = 1;
-        last_position[channel] = -1;
-        last_role[channel] = ROLE_NONE;
         last_frame[channel] = -1000000;
         gaps_seen[channel] = 0;
         hold[channel] = 17'h00001;
@@ -413,6 +411,10 @@ package tsi_model;
       foreach (ts16_frame[k, t]) begin
         ts16_frame[k][t] = -1000000;
         ts16_gaps[k][t] = 0;
+      end
+      foreach (trib_parity[k, t]) begin
+        trib_parity[k][t] = 0;
+        trib_second_half[k][t] = 0;
       end
     endfunction
 
@@ -560,10 +562,8 @@ package tsi_model;
       set_state(channel, state_codes[channel], 1'b1, 1'b0);
       ready[channel] = 0;
       candidate_known[channel] = 1;
+      robbed_ready[channel] = 0;
       run_on[channel] = 0;
-      run_known[channel] = 1;
-      last_position[channel] = -1;
-      last_role[channel] = ROLE_NONE;
     endfunction
 
     function void clear_freeze(input int channel);
@@ -573,48 +573,46 @@ package tsi_model;
         set_state(channel, state_codes[channel], 1'b0, 1'b0);
     endfunction
 
-    function void complete(input int channel, input int kind);
-      logic [3:0] code;
-      code = run_bits[channel];
-      if (kind == TYPE_SF)
-        code[1:0] = 2'b00;
+    // the last position of a run; SF keeps C and D of the candidate at zero
+    function void complete(input int channel, input int kind, input bit parity);
       count("multiframe complete");
-
-      // An SF run after an ESF candidate with C or D set matches on A and B only, and whether
-      // that takes the code is left open.
-      if (!candidate_known[channel])
-        take_maybe(channel, 16'(1) << code);
-      else if (ready[channel] && run_match[channel] && candidate[channel] == code)
-        take(channel, code);
-      else if (ready[channel] && run_match[channel])
-        take_maybe(channel, 16'(1) << code);
-      candidate[channel] = code;
-      candidate_known[channel] = 1;
-      ready[channel] = 1;
+      if (kind == TYPE_SF) begin
+        if (candidate[channel][1:0] != 2'b00)
+          run_match[channel] = 0;
+        candidate[channel][1:0] = 2'b00;
+      end
+      if (run_match[channel])
+        take(channel, candidate[channel]);
       run_on[channel] = 0;
-      last_role[channel] = ROLE_COMPLETE;
+      robbed_ready[channel] = 1;
+      recorded_parity[channel] = parity;
     endfunction
 
-    // The Interface gives the outcome only when every frame of the channel is presented. A
-    // bit that could belong to another multiframe than its position says leaves the run, and
-    // what the next completion does, open until the run is known again.
-    function void order_open(input int channel, input int kind, input int position);
-      count("signaling order open");
-      run_known[channel] = 0;
-      candidate_known[channel] = 0;
-      run_on[channel] = 0;
-      last_role[channel] = ROLE_NONE;
-      if (position == (kind == TYPE_SF ? 1 : 3))
-        take_maybe(channel, kind == TYPE_SF ? SF_CODES : 16'hFFFF);
+    // Halves rather than mfp 0 are compared, so a byte with mfp 31 is in neither half and a
+    // deleted frame 0 still toggles the parity.
+    function void count_half(input int lane, input int t, input int kind, input int mfp);
+      int length;
+      bit first;
+      length = multiframe_length(kind);
+      if (mfp >= length) begin
+        trib_second_half[lane][t] = 0;
+        return;
+      end
+      first = mfp < length / 2;
+      if (first && trib_second_half[lane][t]) begin
+        trib_parity[lane][t] = !trib_parity[lane][t];
+        count("multiframe parity toggled");
+      end
+      trib_second_half[lane][t] = !first;
     endfunction
 
-    // position 0 is A, 1 B, 2 C and 3 D
-    function void signaling_bit(input int channel, input int kind, input int position, input logic value);
+    // position 0 is A, 1 B, 2 C and 3 D; rows copy, A, next and other of Interface, Ingress
+    function void signaling_bit(input int channel, input int kind, input int position, input logic value, input bit parity);
       int last;
-      longint gap;
+      int expected;
+      bit run_parity;
       logic [15:0] zeroed;
       last = kind == TYPE_SF ? 1 : 3;
-      gap = frames - last_frame[channel];
 
       // SF keeps C and D at zero, in the state at the latest when it takes a code
       if (kind == TYPE_SF) begin
@@ -626,86 +624,57 @@ package tsi_model;
           take_maybe(channel, zeroed);
       end
 
-      if (frozen[channel] || freeze_unsure[channel]) begin
+      if (frozen[channel] || freeze_unsure[channel])
         clear_freeze(channel);
-        run_known[channel] = 1;
-        run_on[channel] = 0;
-        last_role[channel] = ROLE_NONE;
-        if (position == 0) begin
-          run_on[channel] = 1;
-          run_next[channel] = 1;
-          run_bits[channel] = {value, 3'b000};
-          run_match[channel] = 0;
-          last_role[channel] = ROLE_RUN;
-        end
-        last_position[channel] = position;
-        last_frame[channel] = frames;
-        return;
-      end
+      ready[channel] = 0;
 
-      // a byte presented again in its frame
-      if (position == last_position[channel] && gap == 0) begin
-        if (last_role[channel] == ROLE_RUN && run_bits[channel][3 - position] != value) begin
-          count("repeated bit replaced");
-          run_bits[channel][3 - position] = value;
-          run_match[channel] = 0;
-        end else if (last_role[channel] == ROLE_COMPLETE && candidate_known[channel] && candidate[channel][3 - position] != value) begin
-          count("repeated bit replaced");
+      // an SF bit reads field 01 as B expected with run parity 0, and 10 or 11 with parity 1
+      expected = kind == TYPE_SF ? 1 : run_field[channel];
+      run_parity = run_field[channel] != 1;
+
+      // copy
+      if ((run_on[channel] && position == expected - 1 && (kind == TYPE_ESF || parity == run_parity))
+          || (!run_on[channel] && robbed_ready[channel] && position == last && parity == recorded_parity[channel])) begin
+        if (candidate[channel][3 - position] != value) begin
+          count("copy replaced");
           candidate[channel][3 - position] = value;
+          run_match[channel] = 0;
         end else begin
-          count("repeated bit");
+          count("copy");
         end
         return;
       end
 
-      // a run is known again from an A that follows the last position of a multiframe, since
-      // every reading ends the run there
-      if (!run_known[channel]) begin
-        if (!(position == 0 && last_position[channel] == last && gap == 6)) begin
-          if (position == last)
-            take_maybe(channel, kind == TYPE_SF ? SF_CODES : 16'hFFFF);
-          last_position[channel] = position;
-          last_frame[channel] = frames;
-          return;
-        end
-        run_known[channel] = 1;
+      // A
+      if (position == 0) begin
+        if (run_on[channel] || (robbed_ready[channel] && parity == recorded_parity[channel]))
+          count("run started unmatched");
+        run_match[channel] = !run_on[channel] && robbed_ready[channel] && parity != recorded_parity[channel]
+                             && candidate[channel][3] == value;
+        candidate[channel][3] = value;
+        run_on[channel] = 1;
+        run_field[channel] = kind == TYPE_SF && parity ? 2 : 1;
+        robbed_ready[channel] = 0;
+        return;
       end
 
-      if (run_on[channel] && position == run_next[channel] && gap == 6) begin
-        run_bits[channel][3 - position] = value;
-        if (!ready[channel] || (candidate_known[channel] && candidate[channel][3 - position] != value))
+      // next
+      if (run_on[channel] && position == expected && (kind == TYPE_ESF || parity == run_parity)) begin
+        if (candidate[channel][3 - position] != value)
           run_match[channel] = 0;
-        last_role[channel] = ROLE_RUN;
+        candidate[channel][3 - position] = value;
         if (position == last)
-          complete(channel, kind);
+          complete(channel, kind, parity);
         else
-          run_next[channel]++;
-      end else if (position == 0 && !run_on[channel]) begin
-        if (ready[channel] && gap != 6)
-          candidate_known[channel] = 0;
-        run_on[channel] = 1;
-        run_next[channel] = 1;
-        run_bits[channel] = {value, 3'b000};
-        run_match[channel] = ready[channel] && candidate_known[channel] && candidate[channel][3] == value;
-        last_role[channel] = ROLE_RUN;
-      end else if (position == 0 || (run_on[channel] && position == run_next[channel]) || (position == last_position[channel] && last_role[channel] != ROLE_NONE)) begin
-        order_open(channel, kind, position);
-      end else begin
-        // a position other than the one expected next
-        if (run_on[channel]) begin
-          count("run ended out of order");
-          run_on[channel] = 0;
-          ready[channel] = 0;
-        end else if (ready[channel] && gap == 6) begin
-          count("run ended out of order");
-          ready[channel] = 0;
-        end else if (ready[channel]) begin
-          candidate_known[channel] = 0;
-        end
-        last_role[channel] = ROLE_NONE;
+          run_field[channel]++;
+        return;
       end
-      last_position[channel] = position;
-      last_frame[channel] = frames;
+
+      // other
+      if (run_on[channel] || robbed_ready[channel])
+        count("run ended out of order");
+      run_on[channel] = 0;
+      robbed_ready[channel] = 0;
     endfunction
 
     // A CAS nibble completes its multiframe. A copy in the same frame is a repeat. A nibble
@@ -717,6 +686,8 @@ package tsi_model;
       bit clean;
       lane = channel / 1024;
       t = (channel % 1024) / 32;
+      robbed_ready[channel] = 0;
+      run_on[channel] = 0;
       if (frozen[channel] || freeze_unsure[channel]) begin
         clear_freeze(channel);
         ready[channel] = 0;
@@ -760,6 +731,8 @@ package tsi_model;
         return;
 
       kind = sig_type(channel);
+      if (kind == TYPE_SF || kind == TYPE_ESF)
+        count_half(lane, ts / 24, kind, mfp);
       if (kind == TYPE_NONE) begin
         if (mfp == 0 || mfp == 31)
           freeze_update(channel);
@@ -793,7 +766,7 @@ package tsi_model;
       if (kind == TYPE_ESF && frame == 23)
         position = 3;
       if (position >= 0)
-        signaling_bit(channel, kind, position, data[0]);
+        signaling_bit(channel, kind, position, data[0], trib_parity[lane][ts / 24]);
     endfunction
 
     // the state code of a channel whose state is known, for runs that build on it

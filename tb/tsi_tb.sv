@@ -3243,11 +3243,11 @@ module tsi_tb;
       wait_boundary();
     end
 
-    // Strobes with mfp 3 read entries 3 and 19, whose sources lie in different macros, so no
-    // second read holds S1. The lower nibble comes from a channel that the timeslot 16 byte of
-    // tributary 0, 1 or 2 of lane 2 or 3 updates early in that frame (ingress mfp 14). The
-    // later strobes of the burst, and a SIG_READ sent during it, must see those updates after
-    // the short window.
+    // Strobes with mfp 3 read entries 3 and 19, whose sources lie on lane 0 or 1 and on lane 2
+    // or 3, so in the S macros of different lanes, and make no second read. The lower nibble
+    // comes from a channel that the timeslot 16 byte of tributary 0, 1 or 2 of lane 2 or 3
+    // updates early in that frame (ingress mfp 14). The later strobes of the burst, and a
+    // SIG_READ sent during it, must see those updates after the short window.
     for (int k = 0; k < 4; k++) begin
       for (int t = 0; t < 32; t++) begin
         source = 1024 * below(2) + 32 * below(32) + 1 + below(15);
@@ -4970,6 +4970,138 @@ module tsi_tb;
     report_cases(sources, dests);
   endtask
 
+  // robbed-bit codes that a destination sent, one for each multiframe whose mfp 5 strobe came
+  // before frame until_frame and whose later signaling strobes were all served
+  function automatic int sent_code_count(input int dest, input int positions, input logic [3:0] code, input int until_frame);
+    int count;
+    int found;
+    logic [3:0] bits;
+    count = 0;
+    foreach (served[i]) begin
+      if (1024 * served[i].lane + served[i].ts != dest || served[i].mfp != 5 || served[i].frame >= until_frame)
+        continue;
+      bits = {served[i].data[0], 3'b000};
+      found = 1;
+      for (int p = 1; p < positions; p++)
+        foreach (served[j])
+          if (1024 * served[j].lane + served[j].ts == dest && served[j].frame == served[i].frame + 6 * p) begin
+            bits[3 - p] = served[j].data[0];
+            found++;
+          end
+      if (found == positions && bits == code)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Skipped signaling bytes on lane 0, one case on each tributary, all multiframes starting in
+  // one frame, and the first byte of every source at mfp 0 of multiframe 1 of its plan:
+  //   0   SF 00, 11 without A, 01: the B of 11 has the other parity, so 01 is never taken
+  //   24  ESF 0000, 1111 with D alone, 0001, 0001: the mix 0001 is taken only with the second
+  //   48  SF 00, 01, 01 without B, 01, 01: the A after the missing B starts a run that cannot
+  //       match, so 01 is taken one multiframe later than a copy would take it
+  //   72  SF 00, 11 with B presented twice, 11: the repeat is a copy, so 11 is taken on time
+  //   96  SF 00, 11, 11 with B repeated as 0 after the take, 10, 10: the state keeps 11, and the
+  //       candidate 10 lets the next 10 be taken
+  //   120 SF 00, 01, 00 without B, 11 without A, 11, 11: A 0 and B 1 never form a run
+  //   144 SF 00, 01, 11 not presented, 11 without A, 01: a gap of three after B passes unseen,
+  //       so the B of 11 is a copy and 01 is taken from two multiframes that are not successive
+  // Lane 2 sends each source's code on a destination of the same type with reinsertion.
+  task automatic run_skipped_bit();
+    int start;
+    int sources[$];
+    int dests[$];
+    int fours;
+    int mixes;
+    int last_frame;
+    command items[$];
+    sources = '{0, 24, 48, 72, 96, 120, 144};
+    dests = '{2048 + 1, 2048 + 25, 2048 + 49, 2048 + 73, 2048 + 97, 2048 + 121, 2048 + 145};
+    frame_length = 160;
+    boundaries_on = 0;
+    serve_log_on = 1;
+    identity_profile();
+    for (int t = 0; t < 7; t++) begin
+      set_trib(0, t, t == 1 ? TYPE_ESF : TYPE_SF, 0);
+      set_trib(2, t, t == 1 ? TYPE_ESF : TYPE_SF, 0);
+    end
+    wait_idle_config();
+    connect_sources(dests, sources);
+
+    set_plan(0, '{4'b0000, 4'b0000, 4'b1100, 4'b0100, 4'b1100, 4'b1100},
+             '{one(0), one(0), one(0), one(0), one(0), one(4'b1100)});
+    set_plan(24, '{4'b0000, 4'b0000, 4'b1111, 4'b0001, 4'b0001},
+             '{one(0), one(0), one(0), one(0), one(4'b0001)});
+    set_plan(48, '{4'b0000, 4'b0000, 4'b0100, 4'b0100, 4'b0100, 4'b0100},
+             '{one(0), one(0), one(0), one(0), one(0), one(4'b0100)});
+    set_plan(72, '{4'b0000, 4'b0000, 4'b1100, 4'b1100},
+             '{one(0), one(0), one(0), one(4'b1100)});
+    set_plan(96, '{4'b0000, 4'b0000, 4'b1100, 4'b1100, 4'b1000},
+             '{one(0), one(0), one(0), one(4'b1100), one(4'b1000)});
+    set_plan(120, '{4'b0000, 4'b0000, 4'b0100, 4'b0000, 4'b1100, 4'b1100},
+             '{one(0), one(0), one(0), one(0), one(0), one(0), one(4'b1100)});
+    set_plan(144, '{4'b0000, 4'b0000, 4'b0100, 4'b1100, 4'b1100, 4'b0100},
+             '{one(0), one(0), one(0), one(0), one(0), one(4'b0100)});
+
+    // every source reads 0x00 after the sweep
+    read_channels(OP_SIG_READ, sources);
+
+    periodic_modes();
+    eg_set[2] = '{1, 25, 49, 73, 97, 121, 145};
+    start = align_ingress();
+    for (int t = 0; t < 7; t++)
+      eg_phase[2][t] = ig_phase[0][t] + 9;
+
+    // channel 24's destination translates in multiframe 4, after the mix but before the take
+    eg_phase[2][1] = phase_for(start + 74, 5, 24);
+
+    foreach (sources[i])
+      start_plan_at(sources[i], start);
+    add_event(plan_frame_of(0, 2, 5), EVENT_SKIP, 0, 0, 0);
+    add_event(plan_frame_of(24, 2, 5), EVENT_SKIP, 0, 24, 0);
+    add_event(plan_frame_of(24, 2, 11), EVENT_SKIP, 0, 24, 0);
+    add_event(plan_frame_of(24, 2, 17), EVENT_SKIP, 0, 24, 0);
+    add_event(plan_frame_of(48, 3, 11), EVENT_SKIP, 0, 48, 0);
+    add_event(plan_frame_of(72, 2, 11), EVENT_COPY, 0, 72, -1);
+    add_event(plan_frame_of(96, 3, 11), EVENT_COPY, 0, 96, 0);
+    add_event(plan_frame_of(120, 3, 11), EVENT_SKIP, 0, 120, 0);
+    add_event(plan_frame_of(120, 4, 5), EVENT_SKIP, 0, 120, 0);
+    add_event(plan_frame_of(144, 3, 5), EVENT_SKIP, 0, 144, 0);
+    add_event(plan_frame_of(144, 3, 11), EVENT_SKIP, 0, 144, 0);
+    add_event(plan_frame_of(144, 4, 5), EVENT_SKIP, 0, 144, 0);
+    traffic_on = 1;
+
+    // lane 0 stays silent until the frame in which multiframe 1 starts
+    while (frame_no < start - 1)
+      @(posedge clk);
+    ig_set[0] = sources;
+
+    // SIG_READ of channel 0 must never give AB 01
+    fours = 0;
+    last_frame = plan_frame_of(24, 4, 23) + 4;
+    while (frame_no < last_frame) begin
+      items.delete();
+      foreach (sources[i])
+        items.push_back(post(payload2(OP_SIG_READ, 16'(sources[i]))));
+      foreach (items[i])
+        await(items[i], 2);
+      if (items[0].done && items[0].data == 16'h0004)
+        fours++;
+    end
+    if (fours > 0)
+      fail($sformatf("channel 0: %0d SIG_READs gave 0x04, a code that only one complete multiframe carried (Interface, Ingress)", fours));
+
+    // nor may the destinations send a mix that the state should not have taken
+    mixes = sent_code_count(2048 + 1, 2, 4'b0100, last_frame);
+    if (mixes > 0)
+      fail($sformatf("channel %0d: %0d multiframes sent AB 01 from channel 0 (Interface, Ingress and Egress)", 2048 + 1, mixes));
+    mixes = sent_code_count(2048 + 25, 4, 4'b0001, plan_frame_of(24, 4, 23));
+    if (mixes > 0)
+      fail($sformatf("channel %0d: %0d multiframes sent ABCD 0001 from channel 24 before its second complete multiframe (Interface, Ingress and Egress)",
+                     2048 + 25, mixes));
+    report_cases(sources, dests);
+  endtask
+
   // A timeslot 16 strobe of a CAS tributary reads the C word {ts[9:5], mfp[3:0]}, whose halves
   // are the entries of timeslots m and m+16. The change of one half, or of both halves, is
   // forced at a boundary and drained, and the strobe comes one cycle later in each trial, so
@@ -5285,10 +5417,10 @@ module tsi_tb;
   endtask
 
   // each run's process waits for run_start with run_now at its number
-  localparam string RUN_NAMES [20] = '{"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets",
+  localparam string RUN_NAMES [21] = '{"workload", "signaling", "changes", "contention", "burst", "profiles", "config", "resets",
                                        "reset_transfer", "pending", "mreset_abort", "boundary_lanes", "debounce_glitch",
                                        "robbed_split", "ts16_drain", "update_order", "staged_replace", "scan_mode",
-                                       "trib_copies", "held_bits"};
+                                       "trib_copies", "held_bits", "skipped_bit"};
   int run_now = -1;
   event run_start;
   event run_end;
@@ -5510,6 +5642,16 @@ module tsi_tb;
       @(run_start);
       if (run_now == 19) begin
         run_held_bits();
+        -> run_end;
+      end
+    end
+  end
+
+  initial begin : skipped_bit_process
+    forever begin
+      @(run_start);
+      if (run_now == 20) begin
+        run_skipped_bit();
         -> run_end;
       end
     end
