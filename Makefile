@@ -25,7 +25,7 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/pre_global_place.tcl flow/route_l
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/geometry.tcl flow/gap_clear.tcl \
   flow/tsi_flow.sdc constraints/tsi_func.sdc
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/route_layers.tcl flow/clock_routing.tcl flow/post_global_route.tcl
-DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl
+DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl flow/clock_guides.tcl flow/route_layers.tcl
 REPAIR_INPUTS = $(RESULTS)/5_2_route.odb flow/route_repair.tcl flow/route_layers.tcl flow/extract.tcl flow/wire_patches.tcl \
   flow/route_timing.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc constraints/tsi_shift.sdc
 FINISH_INPUTS = $(RESULTS)/5_route.odb

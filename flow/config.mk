@@ -128,8 +128,12 @@ endif
 ifeq ($(TSI_CONGESTED_ROUTE),1)
 export GLOBAL_ROUTE_ARGS += -allow_congestion
 endif
-# Timing is repaired once, on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired on the global route's
+# parasitics as well, so that the repair on the routed database changes few
+# cells. Repaired there alone, route-31 changed 803 cells after detailed
+# route (setup -1.638 ns at ss), and the route of their 1,770 nets had not
+# converged after five iterations and 55 minutes.
+export SKIP_INCREMENTAL_REPAIR = 0
 # detailed routing
 # The layers come from the database, which global route set to met1 to met4.
 # The hook routes the clock trunk and tap nets alone ahead of the signals and
@@ -137,6 +141,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # -droute_end_iter the router stops once an iteration ends without a
 # violation, or after its own limit of 64 iterations.
 export PRE_DETAIL_ROUTE_TCL = $(TSI_FLOW)/pre_detail_route.tcl
+# A clock net whose guides are longer by more than this (um) than those of a
+# route of the clock nets alone takes the latter (flow/pre_detail_route.tcl).
+export TSI_CLOCK_DETOUR = 100
 # Detailed route and the repair stage's reroute run on 14 threads, the
 # stages before them on NUM_CORES, so that their results stay those of
 # the runs recorded at 8. Both hooks set the count.

@@ -28,18 +28,82 @@ if {[info commands stock_detailed_route] eq ""} {
   set ::detailed_route_calls 0
 }
 
+# clock guides from a route of the clock nets alone
+# Global route takes the clock nets through the same full legs as the
+# signals and sends some of them round a stack: in route-32 the net from
+# the east quarter inverter at gap 1 to the mouth of gap 0 had 2,214 um of
+# guides, where a route of the clock nets alone gives it 662 um (and
+# route-31's routed clock missed insertion and skew from such a net). So
+# a copy of the database is routed with its clock nets alone, in a process
+# of its own, and a clock net whose guides are longer here by more than
+# TSI_CLOCK_DETOUR um takes that route's guides. Those nets are then
+# routed alone ahead of the signals, below, and the signals route round
+# them.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set micron [$block getDbUnitsPerMicron]
+set clock_file $::env(RESULTS_DIR)/5_2_clock_guides.txt
+exec env CLOCK_GUIDES_DB=$::env(RESULTS_DIR)/5_1_grt.odb CLOCK_GUIDES_FILE=$clock_file \
+  openroad -no_splash -no_init -threads 1 -exit [file join $::env(TSI_FLOW) clock_guides.tcl] \
+  > $::env(LOG_DIR)/5_2_clock_guides.log 2>@1
+set clock_guides [dict create]
+set file [open $clock_file]
+while {[gets $file line] >= 0} {
+  dict lappend clock_guides [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+if {[dict size $clock_guides] == 0} {
+  error "no clock guides in $clock_file"
+}
+
+set rerouted {}
+dict for {name records} $clock_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "clock guides: no net $name"
+  }
+  set length 0
+  foreach record $records {
+    lassign $record layer via x0 y0 x1 y1
+    set length [expr {$length + max($x1 - $x0, $y1 - $y0)}]
+  }
+  set before [guide_length $net]
+  if {$before - $length <= $::env(TSI_CLOCK_DETOUR) * $micron} {
+    continue
+  }
+  $net clearGuides
+  foreach record $records {
+    lassign $record layer via x0 y0 x1 y1 jumper terminal
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $terminal
+  }
+  lappend rerouted $net
+  puts [format "clock guides: %s %.0f um, alone %.0f um" $name [expr {$before / double($micron)}] [expr {$length / double($micron)}]]
+}
+puts "clock guides: [dict size $clock_guides] clock nets routed alone, [llength $rerouted] take those guides"
+
 # clock trunk ahead of the signals
-# The nets on the clock_trunk rule (flow/clock_routing.tcl) are routed
-# alone first. The router takes only nets that have guides, so the guides
+# The clock nets that took guides above and the nets on the clock_trunk
+# rule (flow/clock_routing.tcl) are routed alone first. The router takes only nets that have guides, so the guides
 # of every other net are set aside for that route and put back after it.
 # The full route that follows keeps these wires through its first three
 # iterations, which only add the missing nets, and later iterations rip
 # up a clock trunk only after everything else.
-set block [ord::get_db_block]
-set trunk_nets {}
+set trunk_nets $rerouted
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && $net ni $trunk_nets} {
     lappend trunk_nets $net
   }
 }
