@@ -31,9 +31,9 @@ if {[info commands stock_detailed_route] eq ""} {
 # clock guides from a route of the clock nets alone
 # Global route takes the clock nets through the same full legs as the
 # signals and sends some of them round a stack: in route-32 the net from
-# the east quarter inverter at gap 1 to the mouth of gap 0 had 2,214 um of
-# guides, where a route of the clock nets alone gives it 662 um (and
-# route-31's routed clock missed insertion and skew from such a net). So
+# the east quarter inverter at gap 1 to the mouth of gap 0 ran about 2.2 mm
+# for 515 um of pins' box, round C0 along the east core edge, and route-31's
+# routed clock missed insertion and skew from such a net. So
 # a copy of the database is routed with its clock nets alone, in a process
 # of its own, and a clock net whose guides are longer here by more than
 # TSI_CLOCK_DETOUR um takes that route's guides. Those nets are then
