@@ -1007,17 +1007,25 @@ mouths (0 to about 510 um), so the port registers are expected within about
 Routing
 ~~~~~~~
 
-The trunk and tap nets, from the pin to the leaves, have a routing rule of
-double width and double spacing on met3 and met4 (flow/clock_routing.tcl),
-set before the global route after the tree (TSI_CLOCK_RULE), and detailed
-route routes these nets alone before any signal net. While the route
-overflows, the router takes the rule off the congested clock nets a round
-at a time (GRT-0273), so the overflow of such a route is read with the rule
-held back (runs grid-01, route-05, route-18r). The stack roots' nets span
-about 1,410 um along the stacks, and no other net of the tree spans more
-than about 1,000 um. A net that the router moves to met1 or met2 or detours
-around congestion adds tens of picoseconds to its stage, but a stack root's
-net at twice its length would reach the slew limit (Insertion delay).
+The clock nets are routed at the default width and spacing. A rule of
+double width and double spacing on met3 and met4 for the trunk and tap
+nets exists (flow/clock_routing.tcl, TSI_CLOCK_RULE) but is not set,
+because global route takes it off congested clock nets a round at a time
+(GRT-0273) and did not finish in reasonable time with it (runs grid-01,
+route-05, route-18r).
+
+Global route gives the clock nets no precedence, so a clock net that
+crosses a full leg can be sent round a stack. Ahead of detailed route a
+copy of the database is routed with its clock nets alone
+(flow/clock_guides.tcl), and every clock net whose own guides are longer
+by more than 100 um (TSI_CLOCK_DETOUR) takes that route's guides. Detailed
+route then routes those nets alone, before any signal net, and the signals
+are routed round them. The stack roots' nets span about 1,410 um along the
+stacks, and no other net of the tree spans more than about 1,000 um. A net
+detoured around congestion adds tens of picoseconds to its stage for each
+100 um, and a stack root's net at twice its length would reach the slew
+limit (Insertion delay).
+
 ``make clock-report`` judges the tree after it is built, at placement
 parasitics, and again on the routed database.
 
