@@ -28,7 +28,7 @@ ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/route_layers.
 DETAIL_INPUTS = $(RESULTS)/5_1_grt.odb flow/pre_detail_route.tcl flow/clock_guides.tcl flow/route_layers.tcl
 REPAIR_INPUTS = $(RESULTS)/5_2_route.odb flow/route_repair.tcl flow/route_layers.tcl flow/extract.tcl flow/wire_patches.tcl \
   flow/route_timing.tcl flow/tsi_flow.sdc constraints/tsi_func.sdc constraints/tsi_shift.sdc
-FINISH_INPUTS = $(RESULTS)/5_route.odb
+FINISH_INPUTS = $(RESULTS)/5_route.odb flow/clock_eco.tcl flow/route_layers.tcl
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_LEGAL ?= 0

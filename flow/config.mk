@@ -166,7 +166,14 @@ endif
 # routed database ahead of the fill, only the changed nets are routed again,
 # and the stage saves its own database (flow/route_repair.tcl).
 export PRE_FILLCELL_TCL = $(TSI_FLOW)/route_repair.tcl
-export TSI_ROUTE_REPAIR = 1
+# Held at 0: the stage's route of the changed nets does not converge in
+# reasonable time. In route-31 1,770 nets went from 53,709 to 14,344
+# violations in five iterations and 55 minutes, and in route-32, after the
+# repair at global route, 884 nets from 24,892 to about 14,000 in two
+# iterations, mostly met1 and met2 shorts with nets that kept their wires.
+# The fill follows detailed route directly, and the routed database keeps
+# the misses that the repair would take (runs/route-32.rst).
+export TSI_ROUTE_REPAIR = 0
 ifeq ($(TSI_MACRO_OVERFLOW),1)
 # On a route with violations left the stage's incremental detailed route
 # works through every violation of the base, a full pass (route-05).
@@ -182,4 +189,12 @@ export TSI_REPAIR_ANTENNA_ROUNDS = 3
 # could only estimate).
 export TSI_REPAIR_ROUNDS = 2
 # finishing
+# Clock balance on the routed database ahead of the final report
+# (flow/clock_eco.tcl). The three registers of clknet_leaf_29 (u_d3's port 1
+# capture bits 8 to 10) arrive 30 ps ahead of every other clk sink at ss
+# after routing and set the skew at 0.605 ns against 0.6 (route-32), so
+# their leaf inverter takes a clkinv_4.
+export PRE_FINAL_REPORT_TCL = $(TSI_FLOW)/clock_eco.tcl
+export TSI_CLOCK_RESIZE = clkbuf_leaf_29 sky130_fd_sc_hd__clkinv_4
+export TSI_FILL_CELLS = $(FILL_CELLS)
 # end of settings
