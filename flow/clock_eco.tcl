@@ -29,9 +29,13 @@ foreach {name cell} $::env(TSI_CLOCK_RESIZE) {
     error "clock balance: $name ($old) and $cell must both be clock inverters"
   }
   if {$old ne $cell} {
+    # the tree's cells are held with dont_touch, and stay held
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {![$inst swapMaster $master]} {
       error "clock balance: $name cannot take $cell"
     }
+    $inst setDoNotTouch $held
     puts "clock balance: $name from $old to $cell"
   }
   foreach iterm [$inst getITerms] {
