@@ -87,3 +87,4 @@ route-28,4b0d4cc,global route (stopped on overflow),-0.016,-0.023,0.050,16690,,7
 route-29,56fd78a,global placement and route probe,,,,0,,790253,five macros to a stack on route-28's netlist (RTL 2e8415f): core 2281.14 x 2390.88 um ratio 0.954 44.6% die 5505266 um2; GP HPWL 3676 mm (route-28 4938); check-floorplan 107 passed 2 failed (ratio 0.954; core region 60.8%); legalized GRT probe at adjustments 0.30 0.20 0.05 0.05 without the tree: 0 overflow 43.9% 6267 mm
 route-30,56fd78a,resizing (stopped),,,,,,809471,clean clone of 56fd78a (RTL 37fd877 with the parity mend): cell area after scan 809471 um2 util 45.7% same core and die as route-29; stopped by the end of the session during resizing after global placement; no figures
 route-31,8b75a45,repair stage (stopped),-1.638,,-0.542,0,0,,five-macro stacks on the mended netlist (RTL 37fd877) from a clean clone of 8b1b39c with two flow fixes (d6c8fd7 tree hook; 8b75a45 S0 north edge on a gcell line after 45 and 71 overflow at its dout0 pins): core 2281.14 x 2390.88 um 45.7% die 5505266 um2; tree taps 2.731-3.032 ns clock-report 3.306/0.563 ns ss; GRT 0 overflow 48.9% 6956 mm; DRT 15 iterations 83057 -> 0 in 1 h 7 min at 14 threads 5393 mm; routed before repair setup -1.638 ns ss func (418) hold -0.289 ss -0.542 ff; 3458 slew misses; repair round 1 reroute of 1770 nets 53709 -> 14344 violations in 5 iterations and stopped with the session
+route-32,9828078,final database and sign-off,-0.829,-33.30,0.031,0,0,,five-macro stacks on the mended netlist (RTL 37fd877) in a fresh build: repair at global route (setup -1.226 -> +0.014 ns; 397 hold buffers); 8235 diodes 610 jumpers 15 antenna nets left; GRT 0 overflow 48.87% 6956 mm; 29 clock nets on the guides of a clock-only global route (clknet_quarter_east_1 2227 -> 662 um); DRT 17 iterations 82670 -> 0 in 6402 s at 14 threads 5396.6 mm; routed func ss setup -0.829 ns (208) hold +0.269 ff hold +0.031; 2239 slew 1 cap; routed clock 3.240 ns insertion 0.605 ns skew 0.455 ns slew at ss; repair stage reroute of 884 nets 24892 -> ~14000 stopped and held back; clock balance ECO clkbuf_leaf_29 to clkinv_4 before the final report
