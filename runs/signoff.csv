@@ -3,19 +3,19 @@ tsi,bench_channels_per_frame,4096
 tsi,bench_strobe_latency_cycles,6
 tsi,bench_sustained_end_ns,718417
 tsi,bench_sustained_start_ns,317700
-tsi,cell_area_um2,721640
-tsi,core_area_um2,4.39797e+06
-tsi,die_area_um2,4.44422e+06
-tsi,excepted_endpoints,5281
+tsi,cell_area_um2,1.00186e+06
+tsi,core_area_um2,5.45393e+06
+tsi,die_area_um2,5.50527e+06
+tsi,excepted_endpoints,6761
 tsi,exceptions,17
-tsi,hold_slack_ns,-1.76335
+tsi,hold_slack_ns,0.014563
 tsi,max_delays_ns,52.86
 tsi,period_ns,12.86
-tsi,power_mw,130.52
-tsi,setup_slack_ns,-5.33881
-tsi,synth_cells,60162
-tsi,timed_endpoints,65422
-tsi,wire_length_um,4.13711e+06
+tsi,power_mw,158.927
+tsi,setup_slack_ns,-1.32231
+tsi,synth_cells,74483
+tsi,timed_endpoints,91297
+tsi,wire_length_um,5.39665e+06
 tsi_eco,bench_channels_per_frame,4096
 tsi_eco,bench_strobe_latency_cycles,6
 tsi_eco,bench_sustained_end_ns,718417

@@ -19,17 +19,17 @@ channel has a 16-bit signaling word with a debounce candidate, a run status
 and the held B, C and D of its destination, in one S macro for each ingress
 lane, so the design has twelve macros, and robbed bits carry their
 tributary's multiframe parity (RTL at 37fd877; Specification, Memories;
-Interface, Ingress and Egress). Its layout is route-31, from a clean
-checkout of 8b1b39c with two flow fixes (d6c8fd7, 8b75a45), which reaches
-global route without overflow and detailed route without violations, and
-stopped in its repair stage (Layout of the present design). Its routed
-clock misses insertion and skew from one detoured clock net. The fill, the
-ECO revision and `make signoff` have not run on it.
+Interface, Ingress and Egress). Its layout is route-32, in a fresh build of
+the checkout at 9828078: global route without overflow, detailed route
+without violations, the clock nets on the guides of their own route, and
+one leaf inverter resized for skew ahead of the final report (Layout of the
+present design). The repair on the routed database is held back, because
+its route of the changed nets does not converge, so the final database
+keeps setup and slew misses at ss. `make signoff` ran on that database for
+`tsi` and `tsi_eco` (run signoff-12, runs/signoff-12.rst).
 
 Release 1.3 (commit 6dd4f2a, ten macros, without the mend) is the last
-finished layout. Its `make signoff` from a clean checkout (run signoff-11)
-gives `SIGNOFF OPEN` for `tsi` and `tsi_eco`, with every miss listed; the
-table under Targets and results is its own.
+release; its `make signoff` is run signoff-11.
 
 The twelve macros stand five to a stack with an S macro at each stack's
 middle: D0, D1, S1, D2 and D3 on the west edge beside the ingress pins, C0,
@@ -49,9 +49,8 @@ against about 1.3:1, is a listed miss: the stacks' gaps set the height
 The picture, made by `make picture` from route-31's detailed placement,
 shows the twelve macros as blue blocks, the standard cells (flip-flops red,
 other cells green) in the core region and the legs, and the capture and
-lane registers in the gaps and strips. doc/tsi_routed.png is release 1.3's
-routed GDS (signoff-11), with ten macros; no routed picture of the present
-design exists yet.
+lane registers in the gaps and strips. Placement is the same in route-32.
+doc/tsi_routed.png is route-32's routed GDS, made by `make routed-picture`.
 
 ## Targets and results
 
@@ -91,21 +90,23 @@ runs/ has each run's record.
 
 ## Layout of the present design
 
-Run route-31 is the flow from a clean checkout of 8b1b39c, brought to
-8b75a45 for two flow fixes, with every earlier stage kept by content
-(runs/route-31.rst).
+Run route-32 is the flow in a fresh build of the checkout, from synthesis
+to GDS, with the flow brought from aeba65d to 9828078 on the way and every
+earlier stage kept by content (runs/route-32.rst). Its floorplan and
+placement are route-31's.
 
 | stage | result |
 |---|---|
 | floorplan | core 2,281.14 x 2,390.88 um, ratio 0.954, 45.7% of the free area, die 5,505,266 um2; south strip raised to 33.42 um so that S0's pin edge stands on a global route cell line |
-| placement | `make check-floorplan`: 107 verdicts pass on the global placement and 106 on the detailed placement, with the listed misses (ratio 0.954; core region 61.9% and 63.1% against 60%; 49 of 198 port registers within 30 um after legalization) |
-| clock tree | taps balanced at 2.731 to 3.032 ns at ss at placement; `make clock-report` 3.306 ns insertion and 0.563 ns skew at ss, 1.433 and 0.283 ns at ff; setup -0.003 ns and hold +0.028 ns at placement parasitics after its repair |
-| global route | 0 overflow, 48.9% of the resources, 6,956 mm; setup -2.13 ns, 622 slew and 298 hold misses at global route parasitics, left to the repair stage |
-| detailed route | converged to 0 violations in 15 iterations, 1 h 7 min at 14 threads, 5,393 mm; before repair setup -1.638 ns (418 endpoints, egress data registers) and hold -0.289 ns at ss, hold -0.542 ns at ff, 3,458 slew misses |
-| routed clock | `make clock-report` before repair: clk 4.004 ns insertion, 1.396 ns skew and 1.231 ns slew at ss, from one clock net that global route sent about 3 mm round the west stack (`clknet_branch_sw_2`, 444 um of half-perimeter) |
-| repair | first round: 315 resized cells and 184 buffers for slew, setup -0.098 ns and hold +0.050 ns on the repair's estimate; its route of the 1,770 changed nets went from 53,709 to 14,344 violations in five iterations and stopped with the session |
-| finish | not run |
-| ECO, sign-off | not run |
+| placement | `make check-floorplan` (route-31): 107 verdicts pass on the global placement and 106 on the detailed placement, with the listed misses (ratio 0.954; core region 61.9% and 63.1% against 60%; 49 of 198 port registers within 30 um after legalization) |
+| clock tree | `make clock-report` at placement parasitics: 3.306 ns insertion and 0.563 ns skew at ss, 1.433 and 0.283 ns at ff; setup -0.003 ns and hold +0.028 ns after its repair |
+| global route | repair on its own parasitics (setup -1.226 to +0.014 ns, 192 buffers for slew, 397 for hold); 0 overflow, 48.9% of the resources, 6,956 mm; 8,235 diodes and 610 jumpers, 15 nets left over the antenna rule |
+| clock nets | 29 clock nets that global route sent round the stacks take the guides of a route of the clock nets alone and are routed first (`clknet_quarter_east_1` 2,227 um of guides to 662 um) |
+| detailed route | 17 iterations to 0 violations, 1 h 47 min at 14 threads, 5,397 mm |
+| routed timing | setup -0.829 ns at ss (208 endpoints), hold +0.269 ns at ss and +0.031 ns at ff; 2,239 slew and 1 capacitance misses (worst `u_d3/u_macro/web0`, 7.53 ns) |
+| routed clock | 3.240 ns insertion, 0.605 ns skew and 0.455 ns slew at ss (route-31: 4.004, 1.396 and 1.231 ns); the three registers of one light leaf set the early end, so its inverter takes a clkinv_4 ahead of the final report |
+| repair | held back: its route of 884 changed nets went from 24,892 to about 14,000 violations in two iterations, as route-31's did |
+| finish, ECO, sign-off | run signoff-12 |
 
 ## Closed and open
 
