@@ -758,9 +758,10 @@ run or a check in CI, except R30, which no run covers.
        about 0.64 ns against 0.6. The largest term is a read port's clock
        pin about 0.3 ns after its capture registers.
      - high
-     - Open until the routed tree is measured. If it misses, a delay cell
-       between each ``dout`` pin and its capture register would let the
-       read ports be clocked from the capture leaf.
+     - Measured on route-32: 0.605 ns at ss on the routed database, set
+       by one leaf of three registers 30 ps ahead of every other sink, and
+       0.573 ns after the clock balance ECO gave that leaf a clkinv_4
+       (signoff-12, hand-off SPEF). Closed.
      - the sign-off clock report on the routed database; ``make
        sram-hold``
    * - R36 The core region is over its density budget
@@ -779,8 +780,10 @@ run or a check in CI, except R30, which no run covers.
        18 write-data and select nets of S0's read forwarding, 90 nets that
        need 36.0 um against 34.22 um (33.42 um as built).
      - medium
-     - None yet. The strip's tracks are judged by global route by region.
-     - global route overflow in the strips (route-31: none)
+     - None. The strip's tracks are judged by global route by region, and
+       route-31 and route-32 route it without overflow and detailed route
+       converges (route-32). Closed.
+     - global route overflow in the strips (route-31, route-32: none)
    * - R38 The ECO's moved port registers have no planned clock
      - With the tree frozen, the leaf inverters of egress lanes 2 and 3
        stay at the east die edge, so their clock nets grow to about
@@ -804,8 +807,9 @@ run or a check in CI, except R30, which no run covers.
        strap's tie pads, and two of the ECO's north pins stand on the tie
        tracks of the east leg's strap pair.
      - low
-     - None yet. Detailed route's pin access and DRC show whether the pins
-       can be reached.
+     - None needed: route-32's detailed route reaches every pin with no
+       violation and signoff-12 reads no DRC marker in the base. The ECO's
+       north pins are judged by its own sign-off.
      - detailed route (pin access) and sign-off DRC
 
 Cases R34 to R40 come from one pass over the floorplan of five macros to a

@@ -57,36 +57,37 @@ doc/tsi_routed.png is route-32's routed GDS, made by `make routed-picture`.
 Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
-is the sign-off timing itself. Every figure comes from release 1.3's
-`make signoff` (run signoff-11, base as route-18, ECO eco-08; flow from a
-clean checkout of 76cecc7, sign-off items again at the commits that
-runs/signoff-11.rst names) unless the run column names another; release
-1.2's figure (signoff-09, f77fdac) follows in brackets where it differs.
-runs/ has each run's record.
+is the sign-off timing itself. The `tsi` column comes from `make signoff`
+at 9828078 (run signoff-12, layout route-32), unless the run column names
+another. The `tsi_eco` column gives what of the ECO revision ran in
+signoff-12 (runs/signoff-12.rst); release 1.3's ECO revision (signoff-11,
+eco-08, ten macros) is in runs/signoff-11.rst.
 
 | target | specification | `tsi` | `tsi_eco` | run |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 23 checks pass, `ir`, `rebuilt` and `record` among them; open: routing, antenna, drc, lvs, slack, clocks, electrical, each listed (release 1.2: `SIGNOFF OPEN`, the same seven open) | `SIGNOFF OPEN`: 24 checks pass, `frozen` 7 of 7, `equiv`, `rtl`, `ir` and `record` among them; open: the same seven, each listed | signoff-11 |
-| core period 12.86 ns, setup | slack at least 0 at ss | -5.34 ns at ss, 850 of 30,213 endpoints (`u_arb/req_ts[0][7]` to `u_c0/u_macro/addr1[3]` on detoured wires); +2.28 ns at tt, +3.47 ns at ff; shift +0.67 ns at ss (-4.80, +2.99, +3.91 ns) | -5.35 ns at ss on the base's path; the moved lanes' outputs miss their 7.0 ns budget by up to 2.41 ns at ss (`u_pipe/eg_valid[3]` to `eg3_valid`, 2 of 54 outputs; -1.23 ns in the ECO's own timing after its repair) (release 1.2: met, +0.341 ns) | signoff-11 |
-| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | -1.763 ns at ss, -0.860 ns at ff (egress lane 0 inputs to their port registers, whose clock arrives at 5.14 ns against a mean of 2.99 ns at ss); no repair after routing (-0.637, -0.364 ns) | -1.764 ns at ss, -0.860 ns at ff (the base's paths); recovery in shift -1.02 ns (`rst_n` to `u_pipe/eg_data[30]`) | signoff-11 |
-| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-11 |
-| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-11 |
-| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-11 |
-| insertion delay | at most 3.5 ns at each corner | clk 5.376 ns at ss after routing (latest `u_c0/u_macro/clk0` at the die edge), 2.022 ns at ff; mclk 1.477 ns at ss (5.183, 2.019 ns; mclk 3.862 ns) | the base's tree (`frozen`) | `make clock-report` on the hand-off SPEF, signoff-11 |
-| skew | at most 0.6 ns at each corner | clk 2.679 ns at ss, 0.984 ns at ff; mclk 0.078 ns at ss (1.613, 0.624 ns; mclk 1.643 ns) | the base's tree | `make clock-report`, signoff-11 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 2.366 ns at ss on 23 pins (the trunk to the south-east on a detoured wire), 1.036 ns at ff on 1; clock pins 165.27 ps at tt against 150 (2.314 ns at ss; 180.63 ps) | 2.367 ns at ss on 23 pins (the base's tree); clock pins 165.98 ps at tt | `make clock-report`, signoff-11 |
-| port skew | 0.5 ns on clk, 0.6 ns on mclk | 2.153 ns at ss on clk (64 of 222 port registers, egress lane 0 late), 0.892 ns at ff; mclk passes (0.604 ns on clk, 1.076 ns on mclk) | the base's tree | signoff-11 |
-| SRAM capture hold | margin at least 0 at each corner | 62 of 64 port checks pass at both corners and modes; S0 port 0 -0.179 ns at ss and -0.119 ns at ff (all 64) | the base's S0 port 0 miss, -0.179 ns at ss, on its hand-off SPEF | `make sram-hold`, signoff-11 |
-| longest full-cycle wires | slack at least 0 at ss with OCV at placement | +0.043 ns (D capture to the egress registers) to +7.01 ns; S capture to the egress registers +0.096 ns; the S port 0 address +3.11 ns (+1.39 to +5.25 ns) | same placement | `make long-paths` on route-18's database after the tree |
-| ECO size | at most 3% of the base's instances added, resized or moved | | 190 instances, 0.28% against the limit of 2,016 (163, 0.24%) | `make eco-count`, signoff-11 |
-| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7; `equiv` and `rtl` pass | signoff-11 |
-| starting utilization | 46% of the area free of macros and halos | 46.0% at the floorplan | same outline | signoff-11 (route-16) |
-| outline | about 1.3:1, wider east-west; die under 5,510,000 um2 with twelve macros (4,530,000 um2 for release 1.3's ten) | core 2,300.00 x 1,912.16 um, 1.20:1 (the east stack's gaps set the height), die 4,444,222 um2 (2,342.78 x 1,876.80 um, 1.25:1, 4,443,259 um2) | same | signoff-11 |
-| routing on met1 to met4 | no overflow before detailed route | 3,851 at global route after the tree, met2 at 63.3%, clock trunk rule held back; detailed route stopped after two iterations with 26,658 violations (46,913 after the first, 15 minutes); sign-off reads 15,844 rule violations, 8,862 of them shorts (17,787 and met2 at 82.9%; 47,665; 28,717 and 9,875) | 16,703 rule violations, the base's route and the ECO's (29,014) | signoff-11 (base as route-18) |
-| core region density | at most 60% placed | 61.1% after detailed placement, 60.3% after global placement (route-31, twelve macros: 61.9% and 63.1%, listed) | same placement | `make check-floorplan`, signoff-11 |
-| static IR drop | 3% per rail at ss (48 mV); release 1.3 was measured at tt (54 mV) | 0.573% (10.3 mV) on VDD and 0.754% (13.6 mV) on VSS from the met5 strap ends, 142 and 140 points (1.477% and 1.465%) | 0.573% and 0.754% | signoff-11 |
-| power on the sustained workload | (no target) | 130.5 mW at tt, SRAMs at 4 mW each (135.3 mW) | 131.2 mW at tt | signoff-11 |
-| cells | about 38,000 | 60,162 after synthesis (57,262 logic cells), 67,208 placed (67,227) | same netlist | signoff-11 |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` as run: 23 checks pass, `ir`, `equiv` and `rebuilt` among them; routing, DRC, LVS and clocks failed only on stale pending rows (0 violations, 0 markers, 0 faults; the rows are removed since); open: antenna, slack, electrical, each listed | see the ECO revision below | signoff-12 |
+| core period 12.86 ns, setup | slack at least 0 at ss | -1.322 ns at ss, 273 of 42,438 endpoints (`u_s2/p0_rdata[1]` to `u_pipe/eg_data[3]`); +3.13 ns at tt, +4.03 ns at ff; shift +3.32 ns at ss | | signoff-12 |
+| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | +0.277 ns at ss, +0.015 ns at tt, +0.042 ns at ff, both modes | | signoff-12 |
+| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-12 |
+| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-12 |
+| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-12 |
+| insertion delay | at most 3.5 ns at each corner | clk 3.336 ns at ss (latest `u_c3/u_macro/clk1`), 1.359 ns at ff; mclk 1.436 ns at ss | the base's tree | `make clock-report` on the hand-off SPEF, signoff-12 |
+| skew | at most 0.6 ns at each corner | clk 0.573 ns at ss, 0.266 ns at ff; mclk 0.055 ns at ss | the base's tree | `make clock-report`, signoff-12 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 0.493 ns at ss, 0.245 ns at ff; clock pins 131.56 ps at tt against 150 | the base's tree | `make clock-report`, signoff-12 |
+| port skew | 0.5 ns on clk, 0.6 ns on mclk | 0.194 ns at ss on clk (0 of 223 port registers over), 0.034 ns on mclk | | signoff-12 |
+| SRAM capture hold | margin at least 0 at each corner | 64 of 64 port checks pass at both corners and modes, least +0.030 ns (C0 port 1 at ff) | | `make sram-hold`, signoff-12 |
+| ECO size | at most 3% of the base's instances added, resized or moved | | | `make eco-count` |
+| ECO frozen items | clock tree, macros, outline, other pins, logic | | | |
+| starting utilization | 46% of the area free of macros and halos | 45.7% at the floorplan | same outline | route-31 |
+| outline | about 1.3:1, wider east-west; die under 5,510,000 um2 with twelve macros | core 2,281.14 x 2,390.88 um, 0.954:1 (the stacks' gaps set the height, listed), die 2,292.18 x 2,401.76 um, 5,505,266 um2 | same | signoff-12 |
+| routing on met1 to met4 | no overflow before detailed route | 0 overflow at global route (48.9%); detailed route 0 violations; sign-off reads 0 rule violations, 0 shorts, 0 opens | | route-32, signoff-12 |
+| DRC and LVS | clean | 0 DRC markers (236 KLayout rules), LVS 0 faults | | signoff-12 |
+| antennas | no net over the ratio | 120 nets, worst `c_p0_wdata[13]` on met2 at 618.71 against 400 | | signoff-12 |
+| slew, capacitance | within Liberty's and the SDC's limits | 2,584 pins over the slew limit at ss (worst `u_d3/u_macro/web0`, 7.496 ns), 1 over capacitance | | signoff-12 |
+| core region density | at most 60% placed | 63.1% after detailed placement, 61.9% after global placement (listed) | same placement | `make check-floorplan`, signoff-12 |
+| static IR drop | 3% per rail at ss (48 mV) | 0.490% (7.85 mV) on VDD and 0.463% (7.40 mV) on VSS at ss_100C_1v60, from the met5 strap ends (176 points a net) | | signoff-12 |
+| power on the sustained workload | (no target) | 158.9 mW at ss, SRAMs at 4 mW each | | signoff-12 |
+| cells | about 38,000 | 74,483 after synthesis (70,598 logic cells), 93,294 placed with diodes and fill | same netlist | signoff-12 |
 
 ## Layout of the present design
 
@@ -128,27 +129,38 @@ Closed:
   their gaps, south pins in the south legs, `clk` below the middle of S0,
   the ECO's reserve in the north-east leg), held by the floorplan check,
   which is shown failing on a bad copy for each verdict.
-- Global route of the present design without overflow, and its detailed
-  route to 0 violations in 15 iterations (route-31).
+- The layout of the present design to a final database and GDS (route-32):
+  global route without overflow after a repair on its own parasitics, the
+  clock nets on the guides of a route of the clock nets alone, detailed
+  route to 0 violations, and one leaf inverter resized by the clock balance
+  ECO. Its sign-off (signoff-12) reads 0 routing violations, 0 DRC
+  markers and 0 LVS faults, passes equivalence, hold at every corner, port
+  skew and clock pin slew, and `make clock-report` (3.336 ns insertion and
+  0.573 ns skew at ss), `make sram-hold` (64 of 64), the scan shift and
+  four-state runs.
+- Static IR drop at ss: 0.490% on VDD and 0.463% on VSS at ss_100C_1v60
+  against 3% (signoff-12).
 - The power grid of met5 straps across the macros' supply bars and met4
   pairs in each stack and leg column and in the core, sized for the IR
   limit at ss (Specification, Sizes and margins), and its 176 feed points a
   net in signoff/tsi.sources.toml.
-- CI: `.ci/run` passed on the landing of 8b1b39c (42 minutes, over the
-  20-minute aim, since global placement of the twelve-macro design takes
-  about 16 minutes). The bench passes 16 of 16 items.
+- CI: `.ci/run` passed on the landings of 8b1b39c and aeba65d (42 and 24
+  minutes, against the 20-minute aim). The bench passes 16 of 16 items.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- The layout of the present design and its `make signoff`, for `tsi` and
-  `tsi_eco` (Layout of the present design). The rows of `signoff/pending`
-  that name signoff-11 or eco-08 are release 1.3's misses, and no check has
-  measured them on the present design yet, static IR drop at ss among them,
-  since release 1.3's figures are at tt.
-- The routed clock (`clock_insertion`, `clock_skew`, `clock_slew`): one
-  clock net detoured by global route sets 4.004 ns of insertion and
-  1.396 ns of skew at ss; the clock nets need to be routed ahead of the
-  signal nets, or the legs need tracks kept for them (runs/route-31.rst).
+- Setup at ss (`tsi:slack`): -1.322 ns, 273 endpoints, the S2 port 0
+  capture and the other egress paths into `u_pipe/eg_data`; slew and
+  capacitance (`tsi:electrical`): 2,584 and 1 pins at ss, led by the D
+  macros' port 0 write enables at the die edge; antennas (`tsi:antenna`):
+  120 nets. The repair on the routed database, which would take these, is
+  held back (`TSI_ROUTE_REPAIR = 0`): its route of the changed nets does
+  not converge (route-27, route-31, route-32), with thousands of met1 and
+  met2 shorts against nets that kept their wires.
+- The ECO revision of the present design (`tsi_eco`): in signoff-12 its
+  script moved the lanes and routed their nets, and its post-route repair's
+  route met the same slow convergence (runs/signoff-12.rst). The rows of
+  `signoff/pending` that name eco-08 are release 1.3's ECO.
 - The outline's ratio (`ratio`): 0.954 against about 1.3:1 (at least 1.2
   in the floorplan check), since the stacks' gaps set the height and a 1.2
   ratio at that height would take a die of about 6.92 mm2 (R34).
@@ -158,9 +170,8 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   tributary's multiframe parity back (3 or 4 signaling bytes modulo 4, 7 or
   8 modulo 8 after an ESF D) or a half multiframe without bytes still lets
   two multiframes mix (Specification, Known limitations; R27).
-- Review cases R35, R37, R38 and R40 of the pass over the stacks wait for
-  the routed tree, the routed strips, the ECO's frozen tree and the pins'
-  access on the present layout.
+- Review case R38 of the pass over the stacks waits for the ECO's
+  sign-off on the present layout.
 - Review case R11: the trunk rule stays held back (`TSI_CLOCK_RULE = 0`),
   since global route took it off trunk nets (GRT-0273) and a reroute with it
   stopped on GRT-0183.
@@ -285,7 +296,7 @@ Icarus Verilog and KLayout.
 | `make signoff` | the base flow to GDS; then, side by side, the base's hand-off views, `signoff run signoff/tsi.toml` into `build/signoff/tsi` and the project's checks (scan shift, four-state run, clock report and SRAM capture hold with the hand-off SPEF, floorplan check), and the ECO revision with its sign-off run, 3% count, scan shift, clock report, SRAM capture hold and hand-off views; one PASS or FAIL line each; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, netlists with and without supplies, SDC of both modes, and Liberty and SPEF at ss, tt and ff into `build/handoff/` |
 | `make bench` | lock, design and every bench run |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `route`, `finish` | the flow stages; each reruns when the content of its inputs or of its settings section changes; `route` is the repair on the routed database in up to two rounds (flow/route_repair.tcl) and the fill |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `route`, `finish` | the flow stages; each reruns when the content of its inputs or of its settings section changes; `route` is the repair on the routed database (flow/route_repair.tcl, held back by `TSI_ROUTE_REPAIR = 0`) and the fill; `finish` runs the clock balance ECO (flow/clock_eco.tcl) ahead of the final report |
 | `make overflow-map [OVERFLOW_DB=...]` | global route overflow by region of the ring (over the macros, core region, legs, gaps, strips, columns) from the congestion report |
 | `make unit-stats [UNIT_DB=...]` | cells, flip-flops and wirelength by unit, and the densest vertical and horizontal cuts with their tracks |
 | `make long-paths [LONG_PATHS_DB=...]` | the longest full-cycle wire classes at the slow corner with OCV, after the tree |
