@@ -131,9 +131,10 @@ at ss and 0.984 ns at ff. They are over the 3.5 ns and 0.6 ns limits because
 that layout does not route cleanly and its tree reaches the die-edge gaps of
 the east stack last (latest at ``u_c0/u_macro/clk0``), so they serve
 integration trials only. On the present floorplan ``make clock-report``
-on route-31's tree at placement parasitics gives 3.306 ns at ss and
-1.433 ns at ff, with 0.563 ns and 0.283 ns of skew. The tree has not yet
-been measured on a routed database.
+on the final database of route-32 with its hand-off SPEF (run
+signoff-12) gives 3.336 ns at ss and 1.359 ns at ff, with 0.573 ns and
+0.266 ns of skew. These are the figures to balance against for the present
+design; the release database above is of the ten-macro ring.
 
 Port timing
 -----------
@@ -351,9 +352,9 @@ per rail at the slow corner (48 mV at 1.60 V and 100 C), measured from those
 points, so the chip grid's own drop up to them is budgeted at the chip
 level. The IR analysis assumes 4 mW for each of the twelve SRAMs, and the
 standard-cell power comes from the activity of the workload run, recorded in
-runs/. No IR analysis of the present floorplan has been run, since none of
-its layouts has been finished. Signals use met1 to met4 and met5 carries
-power only.
+runs/. On the final database of route-32 (run signoff-12) sign-off reads
+0.490% (7.85 mV) on VDD and 0.463% (7.40 mV) on VSS at ss. Signals use met1
+to met4 and met5 carries power only.
 
 Hand-off views
 --------------

@@ -937,7 +937,11 @@ early. ``make clock-report`` on route-31's tree at placement parasitics
 gives an insertion delay of 3.306 ns at ss, latest at ``clk1`` of C3, and
 1.433 ns at ff, with at most 0.466 ns of clock-path slew at ss (on the
 west hub's net). That leaves 0.194 ns of the 3.5 ns limit for the routed
-wires. The tree has not yet been measured on a routed database.
+wires. On route-32's final database with its hand-off SPEF the tree reads
+3.336 ns at ss and 1.359 ns at ff, with 0.573 ns and 0.266 ns of skew, after
+the routed clock nets were held to the route of the clock nets alone
+(Routing below) and one light leaf took a weaker inverter (run
+signoff-12).
 
 Balance
 ~~~~~~~
@@ -2001,8 +2005,8 @@ in the power sources hook. On the floorplan of route-31 that hook found
 every one of the 48 supply bars with a via4 array at half or more of the
 straps of its net across the macro, and wrote 176 feed points on each of
 VDD and VSS, the two ends of 88 met5 straps of each net. Sign-off's own
-check reads the routed database at the slow corner. No IR analysis of the
-present floorplan has been run.
+check reads the routed database at the slow corner: 0.490% on VDD and
+0.463% on VSS on route-32's final database (run signoff-12).
 
 Signaling update queue
 ~~~~~~~~~~~~~~~~~~~~~~
