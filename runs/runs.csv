@@ -88,3 +88,5 @@ route-29,56fd78a,global placement and route probe,,,,0,,790253,five macros to a 
 route-30,56fd78a,resizing (stopped),,,,,,809471,clean clone of 56fd78a (RTL 37fd877 with the parity mend): cell area after scan 809471 um2 util 45.7% same core and die as route-29; stopped by the end of the session during resizing after global placement; no figures
 route-31,8b75a45,repair stage (stopped),-1.638,,-0.542,0,0,,five-macro stacks on the mended netlist (RTL 37fd877) from a clean clone of 8b1b39c with two flow fixes (d6c8fd7 tree hook; 8b75a45 S0 north edge on a gcell line after 45 and 71 overflow at its dout0 pins): core 2281.14 x 2390.88 um 45.7% die 5505266 um2; tree taps 2.731-3.032 ns clock-report 3.306/0.563 ns ss; GRT 0 overflow 48.9% 6956 mm; DRT 15 iterations 83057 -> 0 in 1 h 7 min at 14 threads 5393 mm; routed before repair setup -1.638 ns ss func (418) hold -0.289 ss -0.542 ff; 3458 slew misses; repair round 1 reroute of 1770 nets 53709 -> 14344 violations in 5 iterations and stopped with the session
 route-32,9828078,final database and sign-off,-0.829,-33.30,0.031,0,0,,five-macro stacks on the mended netlist (RTL 37fd877) in a fresh build: repair at global route (setup -1.226 -> +0.014 ns; 397 hold buffers); 8235 diodes 610 jumpers 15 antenna nets left; GRT 0 overflow 48.87% 6956 mm; 29 clock nets on the guides of a clock-only global route (clknet_quarter_east_1 2227 -> 662 um); DRT 17 iterations 82670 -> 0 in 6402 s at 14 threads 5396.6 mm; routed func ss setup -0.829 ns (208) hold +0.269 ff hold +0.031; 2239 slew 1 cap; routed clock 3.240 ns insertion 0.605 ns skew 0.455 ns slew at ss; repair stage reroute of 884 nets 24892 -> ~14000 stopped and held back; clock balance ECO clkbuf_leaf_29 to clkinv_4 before the final report
+signoff-12,9828078,sign-off,-1.322,-101.3,0.015,0,0,1001863,route-32 final database with --record: tsi SIGNOFF FAIL as run (23 pass; routing drc lvs clocks failed only on stale pending rows with 0 violations 0 markers 0 faults; open antenna 120 nets slack -1.322 ns ss 273 endpoints electrical 2584 slew 1 cap); hold +0.277 ss +0.015 tt +0.042 ff; IR 0.490% VDD 0.463% VSS at ss; clock-report 3.336/0.573 ns ss 1.359/0.266 ff; sram-hold 64 of 64; floorplan 106 pass 3 listed; scan-sim xcheck pass
+eco-10,9828078,eco (stopped),,,,,,,in signoff-12 on route-32: 50 pins and their port registers moved north; 313 nets routed (6 iterations to 0); moved lanes -2.185 ns setup and -1.141 ns hold at ss on extraction; post-route repair rerouted 314 nets from 6635 violations and was stopped with the session before its sign-off

@@ -89,5 +89,13 @@ moved their 50 port registers beside them, legalized 250 instances and
 routed 313 nets (detailed route 5,261, 808, 762, 103, 10 and 0
 violations). On its extraction the moved lanes read -2.185 ns of setup
 (``eg2_data[7]``) and -1.141 ns of hold. Its post-route repair then changed
-cells again and routed 314 nets, and that route started at 6,635
-violations.
+cells again and routed 314 nets. That route went 6,635, 1,147 and down to
+42 violations after about 25 minutes, and stood at 42 for two iterations
+when the run was stopped with the session, before the ECO's fill, final
+database, GDS and sign-off. ``tsi_eco`` has no sign-off on the present
+design; the rows of signoff/pending that name eco-08 are release 1.3's.
+
+Not run in this record: the ECO revision's finishing, ``make
+eco-signoff-run``, ``make eco-count``, its scan shift, clock report and SRAM
+capture hold, and its hand-off views; a second ``signoff run`` of the base
+with the updated pending list.
