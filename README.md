@@ -25,8 +25,10 @@ without violations, the clock nets on the guides of their own route, and
 one leaf inverter resized for skew ahead of the final report (Layout of the
 present design). The repair on the routed database is held back, because
 its route of the changed nets does not converge, so the final database
-keeps setup and slew misses at ss. `make signoff` ran on that database for
-`tsi` and `tsi_eco` (run signoff-12, runs/signoff-12.rst).
+keeps setup and slew misses at ss. `make signoff` ran on that database
+(run signoff-12, runs/signoff-12.rst): the base passes routing, DRC, LVS,
+clocks, IR drop at ss and hold, and the ECO revision stopped in its
+post-route repair before its sign-off.
 
 Release 1.3 (commit 6dd4f2a, ten macros, without the mend) is the last
 release; its `make signoff` is run signoff-11.
@@ -65,7 +67,7 @@ eco-08, ten macros) is in runs/signoff-11.rst.
 
 | target | specification | `tsi` | `tsi_eco` | run |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` as run: 23 checks pass, `ir`, `equiv` and `rebuilt` among them; routing, DRC, LVS and clocks failed only on stale pending rows (0 violations, 0 markers, 0 faults; the rows are removed since); open: antenna, slack, electrical, each listed | see the ECO revision below | signoff-12 |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` as run: 23 checks pass, `ir`, `equiv` and `rebuilt` among them; routing, DRC, LVS and clocks failed only on stale pending rows (0 violations, 0 markers, 0 faults; the rows are removed since); open: antenna, slack, electrical, each listed | not run: the ECO stopped in its post-route repair | signoff-12 |
 | core period 12.86 ns, setup | slack at least 0 at ss | -1.322 ns at ss, 273 of 42,438 endpoints (`u_s2/p0_rdata[1]` to `u_pipe/eg_data[3]`); +3.13 ns at tt, +4.03 ns at ff; shift +3.32 ns at ss | | signoff-12 |
 | hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | +0.277 ns at ss, +0.015 ns at tt, +0.042 ns at ff, both modes | | signoff-12 |
 | port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-12 |
@@ -158,9 +160,12 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   not converge (route-27, route-31, route-32), with thousands of met1 and
   met2 shorts against nets that kept their wires.
 - The ECO revision of the present design (`tsi_eco`): in signoff-12 its
-  script moved the lanes and routed their nets, and its post-route repair's
-  route met the same slow convergence (runs/signoff-12.rst). The rows of
-  `signoff/pending` that name eco-08 are release 1.3's ECO.
+  script moved the lanes and their port registers north and routed their
+  nets to 0 violations (moved lanes -2.185 ns setup and -1.141 ns hold at
+  ss before its repair), and its post-route repair's route had reached 42
+  violations when the run stopped with the session, before the ECO's fill,
+  GDS and sign-off (runs/signoff-12.rst). The rows of `signoff/pending`
+  that name eco-08 are release 1.3's ECO.
 - The outline's ratio (`ratio`): 0.954 against about 1.3:1 (at least 1.2
   in the floorplan check), since the stacks' gaps set the height and a 1.2
   ratio at that height would take a die of about 6.92 mm2 (R34).
