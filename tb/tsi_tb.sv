@@ -3022,6 +3022,12 @@ module tsi_tb;
       wait_frames(1);
   endtask
 
+  // one destination in each DS1 tributary; the three DS1 lanes take different groups of
+  // eight of a tributary, so that every group of every tributary is strobed on one of them
+  function automatic int profile_dest(input int lane, input int t);
+    return 24 * t + 8 * ((t + (lane == 3 ? 1 : lane)) % 3) + t % 8;
+  endfunction
+
   // every register of every profile written and read back, then a destination with
   // reinsertion in every DS1 tributary, each tributary on its own profile
   task automatic run_profiles();
@@ -3067,7 +3073,7 @@ module tsi_tb;
           sources.push_back(1024 * k + 24 + ts);
         end
         for (int t = 0; t < 42; t++)
-          eg_set[k].push_back(24 * t + 12 + t % 12);
+          eg_set[k].push_back(profile_dest(k, t));
       end
     end
     shuffle_plans = 1;
@@ -3148,7 +3154,7 @@ module tsi_tb;
           eg_phase[k][t] = ((5 - lookup_first_frame) % 6 + 6) % 6 + 6 * below(4);
           if (line_type[k][t] == TYPE_SF || line_type[k][t] == TYPE_ESF) begin
             eg_offsets[k].push_back(8 + 4 * eg_set[k].size() + k);
-            eg_set[k].push_back(24 * t + 12 + t % 12);
+            eg_set[k].push_back(profile_dest(k, t));
           end
         end
       end
