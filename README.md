@@ -146,8 +146,12 @@ Closed:
   pairs in each stack and leg column and in the core, sized for the IR
   limit at ss (Specification, Sizes and margins), and its 176 feed points a
   net in signoff/tsi.sources.toml.
-- CI: `.ci/run` passed on the landings of 8b1b39c and aeba65d (42 and 24
-  minutes, against the 20-minute aim). The bench passes 16 of 16 items.
+- CI: `.ci/run` passed on the landings of 8b1b39c, aeba65d and 78251fc
+  (42, 24 and 35 minutes, against the 20-minute aim). The bench passes 16
+  of 16 items. The profiles run strobes one destination with reinsertion
+  in every group of eight timeslots of every DS1 tributary, across lanes
+  0, 2 and 3, so that the arbiter's tributary decode is checked at every
+  group.
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
@@ -195,15 +199,22 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   routes.
 - The cell count, about 78,000 placed, is twice the estimate of about
   38,000.
-- Mutants that survive the draw on the mended RTL (28 of 30 caught, and 19
-  of 20 in control logic, in CI on cb983d5; three survivors of the draw on
-  the mended RTL got tests). The `mframe_q`
-  reset and the `acknowledge_seen` term of the crossing change nothing at
-  the ports (shown by proof and by the clock ratio). The CRC shift constant
-  changes only `cfg_out_data` while `cfg_out_valid` is low, which the
-  Interface leaves free.
-- The bench check takes about 61 s of runs (design.json declares 65 s),
-  over the 40 s guideline.
+- Mutants that survive the draw (26 of 30 caught, and 17 of 20 in control
+  logic, in `make ci-function` at a659dbe, the same draw and survivors as
+  at 78251fc). The `mframe_q` reset and the `acknowledge_seen` term of the
+  crossing change nothing at the ports (shown by proof and by the clock
+  ratio). The CRC shift constant changes only `cfg_out_data` while
+  `cfg_out_valid` is low, which the Interface leaves free. Bit 3 of the
+  tributary index 63 that `trib_of` gives a spare DS1 timeslot (55 in
+  place of 63) should change nothing at the ports, since every use of the
+  index in the ingress lane treats all values from 42 up alike. This rests
+  on a reading of the RTL, not on a proof. Three survivors in lane 0's
+  store of the robbed-bit parity (the `store_index == t` compare inverted,
+  its bit 3 inverted, or the store condition stuck at 1) pass every bench
+  run and have no test yet.
+- The bench check takes 66 to 88 s of runs (`make bench` and `make
+  ci-function` at 78251fc and a659dbe; design.json declares 65 s), over
+  the 40 s guideline.
 
 ## RTL freeze
 
