@@ -9,7 +9,7 @@ ECO_BUILD := build/eco
 ECO_RESULTS := $(ECO_BUILD)/results/sky130hd/tsi/eco
 ECO_REPORTS := $(ECO_BUILD)/reports/sky130hd/tsi/eco
 ECO_LOGS := $(ECO_BUILD)/logs/sky130hd/tsi/eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 # empty: detailed route runs to the end; a number stops it after that
 # iteration; none keeps the global route of the changed nets, only to try
 # the script on a base whose route has violations

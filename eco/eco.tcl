@@ -158,12 +158,13 @@ foreach name $moved_ports {
 }
 step "[llength $moved_ports] pins and their buffers moved north"
 
-# port registers beside their pins
-# The registers that a moved port reaches through buffers alone follow it,
-# as every port register stands beside its pin. Their clock leaves stay
-# as they are, so each leaf net reaches its moved registers over a long
-# wire: at global-route parasitics lane 2's registers are clocked about
-# 0.31 ns later than before and see up to 0.52 ns of clock slew.
+# port registers
+# The registers that a moved port reaches through buffers alone stay in
+# the east gaps beside their clock leaves, so that the frozen tree keeps
+# every leaf wire. Moved beside the new pins (eco-10), they hung on leaf
+# wires up to about 1.2 mm long, and after detailed route the moved lanes
+# missed setup by 2.185 ns and hold by 1.141 ns at ss with the tree held.
+# The repair below buffers the port nets to the north pins instead.
 proc buffer_output {inst} {
   if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]} {
     return NULL
@@ -206,25 +207,18 @@ proc port_registers {bterm} {
   return $registers
 }
 
-set moved_registers {}
+set lane_registers {}
 foreach name $moved_ports {
-  set bterm [$block findBTerm $name]
-  set pin [$bterm getBBox]
-  foreach register [port_registers $bterm] {
-    if {$register in $moved_registers} continue
-    if {[$register getPlacementStatus] eq "FIRM"} {
-      $register setPlacementStatus PLACED
+  foreach register [port_registers [$block findBTerm $name]] {
+    if {$register ni $lane_registers} {
+      lappend lane_registers $register
     }
-    set width [[$register getMaster] getWidth]
-    set height [[$register getMaster] getHeight]
-    $register setLocation [expr {([$pin xMin] + [$pin xMax] - $width) / 2}] [expr {$core_top - 2 * $micron - $height}]
-    lappend moved_registers $register
   }
 }
-if {[llength $moved_registers] != [llength $moved_ports]} {
-  error "[llength $moved_registers] port registers found for [llength $moved_ports] moved ports"
+if {[llength $lane_registers] != [llength $moved_ports]} {
+  error "[llength $lane_registers] port registers found for [llength $moved_ports] moved ports"
 }
-step "[llength $moved_registers] port registers moved beside their pins"
+step "[llength $lane_registers] port registers stay on their clock leaves"
 
 # what the repair may change
 # Only the nets of the lane 2 and 3 paths, from the port to the first
@@ -270,18 +264,6 @@ foreach port $inputs {
   dict unset free_nets [$net getName]
 }
 
-# The moved registers' data, enable, scan and output nets now span the
-# distance from the east gaps, so they are free as well.
-foreach register $moved_registers {
-  dict set free_insts [$register getName] 1
-  foreach term {D DE SCD Q} {
-    set iterm [$register findITerm $term]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set free_nets [[$iterm getNet] getName] 1
-    }
-  }
-}
-
 # every cell on a free net, so that the repair can buffer in front of it
 dict for {name value} $free_nets {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -307,10 +289,10 @@ estimate_parasitics -placement
 repair_design
 report_lanes moved
 
-# The moved registers' data paths start in the east gaps, and those
-# checks are not among the lanes' port paths, so setup is repaired
-# whatever report_lanes shows. Pin swaps, cloning and buffer removal are
-# left out because they reconnect cells on held nets (ODB-0372).
+# Setup is repaired whatever report_lanes shows, since the output
+# registers' Q nets also feed the egress logic in the east gaps. Pin
+# swaps, cloning and buffer removal are left out because they reconnect
+# cells on held nets (ODB-0372).
 set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
 repair_timing -setup {*}$setup_moves
 repair_timing -hold -hold_margin 0.05 -skip_last_gasp
@@ -460,19 +442,14 @@ report_lanes routed
 # where the delay sits on the worst moved paths
 report_checks -path_delay max -to $outputs -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay max -from $inputs -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
-set moved_data {}
-foreach register $moved_registers {
-  lappend moved_data [get_pins [$register getName]/D]
-}
-report_checks -path_delay max -to $moved_data -corner slow -format end -group_path_count 5
 set latest 0
 set slowest 0
-foreach register $moved_registers {
+foreach register $lane_registers {
   set clock [get_pins [$register getName]/CLK]
   set latest [expr {max($latest, [get_property $clock arrival_max_rise])}]
   set slowest [expr {max($slowest, [get_property $clock slew_max_rise])}]
 }
-puts [format "moved registers: latest clock arrival %.3f ns, clock slew %.3f ns at ss, mean arrival %.3f ns" \
+puts [format "port registers of lanes 2 and 3: latest clock arrival %.3f ns, clock slew %.3f ns at ss, mean arrival %.3f ns" \
   $latest $slowest [mean_clock_arrival clk slow]]
 
 # post-route repair
