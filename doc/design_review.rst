@@ -791,9 +791,12 @@ run or a check in CI, except R30, which no run covers.
        and 5 need 60.52 um and 47.72 um against 59.46 um and 46.74 um
        placed when those nets are counted.
      - medium
-     - None yet. The ECO revision's sign-off measures port skew, clock slew
-       and the moved ports' budgets on the frozen tree.
+     - The port registers of lanes 2 and 3 stay on their clock leaves in the
+       east gaps, so no leaf wire changes, and the ECO buffers their port
+       nets to the north pins. The ECO revision's sign-off measures port
+       skew, clock slew and the moved ports' budgets on the frozen tree.
      - the ECO revision's sign-off (clocks, slack); global route of the ECO
+       (eco-11)
    * - R39 A capture register 150 um from its pin can overload the pin
      - On met3 a 150 um net loads a ``dout`` pin with about 33.95 fF
        against the macro's 27.56 fF limit, so the 150 um rule holds only to

@@ -232,22 +232,18 @@ The clock tree is frozen with its insertion delay and skew, so 1.96 ns must
 cover the output register's clock to output delay and the route to the new
 pin. In the base revision the port registers of lanes 2 and 3 are placed
 beside their east pins, at the east die edge in the two northern gaps of
-the east stack, and the ingress input registers at the west pins. In the
-ECO of release 1.3 (eco-08) those registers stayed, 256 to 1,266 um from
-the moved pins by Manhattan distance (773 um at the median), and after
-routing the moved outputs missed their 7.0 ns budget by up to 1.23 ns
-(``eg3_valid``) in the ECO's own timing.
+the east stack, and the ingress input registers at the west pins.
 
-The ECO now moves the 50 port registers of lanes 2 and 3 beside their new
-pins in the north-east leg, with their port buffers. The long wires, west
-along the two gaps and north through the leg, then carry the registers'
-data, enable and scan nets, which have the whole cycle. The registers stay
-on their clock leaves, so they are clocked later than before. At
-global-route parasitics on the fifth revision (eco-09) the moved outputs
-meet 7.0 ns by 2.893 ns and the strobe, timeslot and multiframe inputs
-meet 5.1 ns by 4.322 ns at ss, and the moved registers are clocked up to
-0.46 ns after the mean arrival, against the 0.5 ns port skew. The moved
-wires' routed lengths have not been measured on the fifth revision.
+The ECO moves the 50 pins of lanes 2 and 3 and their port buffers to the
+north-east leg and leaves the lanes' port registers on their clock leaves
+in the east gaps, so that every leaf wire of the frozen tree stays as it
+is. The repair then buffers the port nets from those registers to the
+north pins, 256 to 1,266 um away. A register moved beside its north pin
+would hang on a leaf wire up to about 1.2 mm long and be clocked later
+than the port budgets' mean arrival, which the held tree cannot repair.
+On the global route of the present design (eco-11), the moved outputs
+meet 7.0 ns by 2.166 ns and the moved paths' hold is +0.605 ns at ss at
+global-route parasitics.
 
 The macros, the outline, the clock tree and all other pins are frozen, and
 at most 3% of instances are added, resized or moved. There is no RTL change.

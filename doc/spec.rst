@@ -1345,10 +1345,9 @@ region or a leg.
 The output registers of egress lanes 2 and 3 stand at the east die edge in
 gaps 4 and 5 of the east stack in both revisions, and the ingress input
 registers at the west pins. The ECO revision moves lanes 2 and 3 to the
-north edge with the clock tree frozen, and their port registers with them,
-beside the new pins in the north-east leg. The registers' data, enable and
-scan nets then run west along those two gaps to the north-east leg and
-north through it, and their length is to be measured on the routed database
+north edge with the clock tree frozen. Their port registers stay on their
+clock leaves in the east gaps, and their port nets, buffered, run west
+along those two gaps to the north-east leg and north through it
 (Integration notes, ECO revision).
 
 Signals route on met1 to met4. The macros obstruct met1 to met4 over their

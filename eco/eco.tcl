@@ -161,10 +161,10 @@ step "[llength $moved_ports] pins and their buffers moved north"
 # port registers
 # The registers that a moved port reaches through buffers alone stay in
 # the east gaps beside their clock leaves, so that the frozen tree keeps
-# every leaf wire. Moved beside the new pins (eco-10), they hung on leaf
-# wires up to about 1.2 mm long, and after detailed route the moved lanes
-# missed setup by 2.185 ns and hold by 1.141 ns at ss with the tree held.
-# The repair below buffers the port nets to the north pins instead.
+# every leaf wire. Moved beside the north pins, they would hang on leaf
+# wires up to about 1.2 mm long and be clocked too late for the port
+# budgets, which the held tree cannot repair. The repair below buffers
+# the port nets to the north pins instead.
 proc buffer_output {inst} {
   if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]} {
     return NULL
