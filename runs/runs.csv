@@ -90,3 +90,6 @@ route-31,8b75a45,repair stage (stopped),-1.638,,-0.542,0,0,,five-macro stacks on
 route-32,9828078,final database and sign-off,-0.829,-33.30,0.031,0,0,,five-macro stacks on the mended netlist (RTL 37fd877) in a fresh build: repair at global route (setup -1.226 -> +0.014 ns; 397 hold buffers); 8235 diodes 610 jumpers 15 antenna nets left; GRT 0 overflow 48.87% 6956 mm; 29 clock nets on the guides of a clock-only global route (clknet_quarter_east_1 2227 -> 662 um); DRT 17 iterations 82670 -> 0 in 6402 s at 14 threads 5396.6 mm; routed func ss setup -0.829 ns (208) hold +0.269 ff hold +0.031; 2239 slew 1 cap; routed clock 3.240 ns insertion 0.605 ns skew 0.455 ns slew at ss; repair stage reroute of 884 nets 24892 -> ~14000 stopped and held back; clock balance ECO clkbuf_leaf_29 to clkinv_4 before the final report
 signoff-12,9828078,sign-off,-1.322,-101.3,0.015,0,0,1001863,route-32 final database with --record: tsi SIGNOFF FAIL as run (23 pass; routing drc lvs clocks failed only on stale pending rows with 0 violations 0 markers 0 faults; open antenna 120 nets slack -1.322 ns ss 273 endpoints electrical 2584 slew 1 cap); hold +0.277 ss +0.015 tt +0.042 ff; IR 0.490% VDD 0.463% VSS at ss; clock-report 3.336/0.573 ns ss 1.359/0.266 ff; sram-hold 64 of 64; floorplan 106 pass 3 listed; scan-sim xcheck pass
 eco-10,9828078,eco (stopped),,,,,,,in signoff-12 on route-32: 50 pins and their port registers moved north; 313 nets routed (6 iterations to 0); moved lanes -2.185 ns setup and -1.141 ns hold at ss on extraction; post-route repair rerouted 314 nets from 6635 violations and was stopped with the session before its sign-off
+route-33,103f82e,final database,-0.829,-33.30,0.031,0,0,,route-32 rebuilt in a fresh build (RTL 37fd877 flow 9828078) at 8 threads and 14 for detailed route: the same tree repair (-0.003/+0.028 ns) diode rounds (4794 1829 719 532 361) detailed route counts (82670 to 0 in 17 iterations; 7106 s) and vias (759567); finish report -0.8294 ns -33.30 ns as route-32
+eco-11,063532d,eco,-1.322,-101.5,0.042,,0,1002929,in signoff-13 on route-33 at 8 threads: 50 pins and their port buffers moved north with the port registers left on their clock leaves; 152 nets routed (961 to 0 in 5 iterations) then 2 (12 to 0); moved lanes +2.659 ns setup and +0.752 ns hold at ss in the ECO's own timing; 130 instances (0.14%); global route probe on route-33's global route +2.166 ns and +0.605 ns at global-route parasitics
+signoff-13,063532d,sign-off,-1.322,-101.3,0.015,0,0,1001863,make signoff from a clean checkout on route-33 with --record: tsi SIGNOFF OPEN 27 pass (open antenna 120 nets slack -1.322 ns ss 273 endpoints electrical 2584 slew 1 cap); tsi_eco SIGNOFF OPEN 28 pass with frozen and equiv (open antenna 139 slack -1.322 electrical 2605 and 1); eco-count 130 (0.14%); clock-report sram-hold scan-sim xcheck floorplan pass for the base

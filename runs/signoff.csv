@@ -20,16 +20,16 @@ tsi_eco,bench_channels_per_frame,4096
 tsi_eco,bench_strobe_latency_cycles,6
 tsi_eco,bench_sustained_end_ns,718417
 tsi_eco,bench_sustained_start_ns,317700
-tsi_eco,cell_area_um2,723246
-tsi_eco,core_area_um2,4.39797e+06
-tsi_eco,die_area_um2,4.44422e+06
-tsi_eco,excepted_endpoints,5281
+tsi_eco,cell_area_um2,1.00293e+06
+tsi_eco,core_area_um2,5.45393e+06
+tsi_eco,die_area_um2,5.50527e+06
+tsi_eco,excepted_endpoints,6761
 tsi_eco,exceptions,17
-tsi_eco,hold_slack_ns,-1.76375
+tsi_eco,hold_slack_ns,0.042029
 tsi_eco,max_delays_ns,52.86
 tsi_eco,period_ns,12.86
-tsi_eco,power_mw,131.23
-tsi_eco,setup_slack_ns,-5.34547
-tsi_eco,synth_cells,60162
-tsi_eco,timed_endpoints,65422
-tsi_eco,wire_length_um,4.22321e+06
+tsi_eco,power_mw,159.353
+tsi_eco,setup_slack_ns,-1.32232
+tsi_eco,synth_cells,74483
+tsi_eco,timed_endpoints,91297
+tsi_eco,wire_length_um,5.43187e+06

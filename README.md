@@ -19,16 +19,18 @@ channel has a 16-bit signaling word with a debounce candidate, a run status
 and the held B, C and D of its destination, in one S macro for each ingress
 lane, so the design has twelve macros, and robbed bits carry their
 tributary's multiframe parity (RTL at 37fd877; Specification, Memories;
-Interface, Ingress and Egress). Its layout is route-32, in a fresh build of
-the checkout at 9828078: global route without overflow, detailed route
-without violations, the clock nets on the guides of their own route, and
-one leaf inverter resized for skew ahead of the final report (Layout of the
-present design). The repair on the routed database is held back, because
-its route of the changed nets does not converge, so the final database
-keeps setup and slew misses at ss. `make signoff` ran on that database
-(run signoff-12, runs/signoff-12.rst): the base passes routing, DRC, LVS,
-clocks, IR drop at ss and hold, and the ECO revision stopped in its
-post-route repair before its sign-off.
+Interface, Ingress and Egress). Its layout is route-32, built again in a
+fresh build as route-33 with the same figures: global route without
+overflow, detailed route without violations, the clock nets on the guides
+of their own route, and one leaf inverter resized for skew ahead of the
+final report (Layout of the present design). `make signoff` from a clean
+checkout of 063532d (run signoff-13, runs/signoff-13.rst) gives
+`SIGNOFF OPEN` for both revisions: `tsi` passes 27 checks and `tsi_eco` 28,
+among them routing, DRC, LVS, equivalence, clocks, hold, IR drop and, for
+the ECO, its frozen items, and both keep the same three listed misses of
+the base's final database (setup and slew at ss, antennas). The repair on
+the routed database that would take them is held back, because its route
+of the changed nets does not converge.
 
 Release 1.3 (commit 6dd4f2a, ten macros, without the mend) is the last
 release; its `make signoff` is run signoff-11.
@@ -59,44 +61,44 @@ doc/tsi_routed.png is route-32's routed GDS, made by `make routed-picture`.
 Slow corner ss_100C_1v60 and fast corner ff_n40C_1v95, 5% derates, 0.4 ns
 setup and 0.05 ns hold uncertainty. The SRAM has a typical-only view, so
 every path through it is an estimate. The design is flat, so its flat timing
-is the sign-off timing itself. The `tsi` column comes from `make signoff`
-at 9828078 (run signoff-12, layout route-32), unless the run column names
-another. The `tsi_eco` column gives what of the ECO revision ran in
-signoff-12 (runs/signoff-12.rst); release 1.3's ECO revision (signoff-11,
-eco-08, ten macros) is in runs/signoff-11.rst.
+is the sign-off timing itself. Both columns come from `make signoff` from a
+clean checkout of 063532d (run signoff-13, layout route-33 and its ECO
+eco-11), unless the run column names another.
 
 | target | specification | `tsi` | `tsi_eco` | run |
 |---|---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` as run: 23 checks pass, `ir`, `equiv` and `rebuilt` among them; routing, DRC, LVS and clocks failed only on stale pending rows (0 violations, 0 markers, 0 faults; the rows are removed since); open: antenna, slack, electrical, each listed | not run: the ECO stopped in its post-route repair | signoff-12 |
-| core period 12.86 ns, setup | slack at least 0 at ss | -1.322 ns at ss, 273 of 42,438 endpoints (`u_s2/p0_rdata[1]` to `u_pipe/eg_data[3]`); +3.13 ns at tt, +4.03 ns at ff; shift +3.32 ns at ss | | signoff-12 |
-| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | +0.277 ns at ss, +0.015 ns at tt, +0.042 ns at ff, both modes | | signoff-12 |
-| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC | signoff-12 |
-| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-12 |
-| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-12 |
-| insertion delay | at most 3.5 ns at each corner | clk 3.336 ns at ss (latest `u_c3/u_macro/clk1`), 1.359 ns at ff; mclk 1.436 ns at ss | the base's tree | `make clock-report` on the hand-off SPEF, signoff-12 |
-| skew | at most 0.6 ns at each corner | clk 0.573 ns at ss, 0.266 ns at ff; mclk 0.055 ns at ss | the base's tree | `make clock-report`, signoff-12 |
-| clock-path slew (SDC 0.75 ns) | every tree pin | 0.493 ns at ss, 0.245 ns at ff; clock pins 131.56 ps at tt against 150 | the base's tree | `make clock-report`, signoff-12 |
-| port skew | 0.5 ns on clk, 0.6 ns on mclk | 0.194 ns at ss on clk (0 of 223 port registers over), 0.034 ns on mclk | | signoff-12 |
-| SRAM capture hold | margin at least 0 at each corner | 64 of 64 port checks pass at both corners and modes, least +0.030 ns (C0 port 1 at ff) | | `make sram-hold`, signoff-12 |
-| ECO size | at most 3% of the base's instances added, resized or moved | | | `make eco-count` |
-| ECO frozen items | clock tree, macros, outline, other pins, logic | | | |
+| sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, `ir`, `equiv` and `rebuilt` among them; open and listed: antenna, slack, electrical | `SIGNOFF OPEN`: 28 checks pass, `frozen` and `equiv` among them; open and listed: antenna, slack, electrical | signoff-13 |
+| core period 12.86 ns, setup | slack at least 0 at ss | -1.322 ns at ss, 273 of 42,438 endpoints (`u_s2/p0_rdata[1]` to `u_pipe/eg_data[3]`); +3.13 ns at tt, +4.03 ns at ff; shift +0.519 ns at ss | -1.322 ns at ss, the base's 273 endpoints; +3.13 ns at tt, +4.03 ns at ff; shift +0.470 ns at ss | signoff-13 |
+| hold, 0.05 ns uncertainty | slack at least 0 at ss and ff | +0.277 ns at ss, +0.015 ns at tt, +0.042 ns at ff, both modes | +0.277 ns at ss, +0.111 ns at tt, +0.042 ns at ff, both modes | signoff-13 |
+| port budgets | `tsi`: 5.1 ns lanes and markers, 9.0 ns configuration; `tsi_eco`: 6.4 ns ingress, 7.0 ns egress out | in the SDC; `sdc` and `constrained` pass | in the SDC; `sdc` and `constrained` pass; the moved lanes meet theirs by at least 2.659 ns (`eg2_data[7]`) in the ECO's own timing at ss | signoff-13, eco-11 |
+| channels per frame | 4,096 | 4,096 | 4,096 | bench `+test=workload`, signoff-13 |
+| strobe to byte, no contention | at most 6 cycles | 6 | 6 | bench `+test=workload`, signoff-13 |
+| insertion delay | at most 3.5 ns at each corner | clk 3.336 ns at ss (latest `u_c3/u_macro/clk1`), 1.359 ns at ff; mclk 1.436 ns at ss | clk 3.350 ns at ss (latest `u_c3/u_macro/clk1`), 1.363 ns at ff; mclk 1.436 ns at ss | `make clock-report` on the hand-off SPEF, signoff-13 |
+| skew | at most 0.6 ns at each corner | clk 0.573 ns at ss, 0.266 ns at ff; mclk 0.055 ns at ss | clk 0.587 ns at ss, 0.269 ns at ff; mclk 0.055 ns at ss | `make clock-report`, signoff-13 |
+| clock-path slew (SDC 0.75 ns) | every tree pin | 0.493 ns at ss, 0.245 ns at ff; clock pins 131.56 ps at tt against 150 | 0.493 ns at ss, 0.245 ns at ff; clock pins 131.56 ps at tt | `make clock-report`, signoff-13 |
+| port skew | 0.5 ns on clk, 0.6 ns on mclk | 0.194 ns at ss on clk (0 of 223 port registers over), 0.034 ns on mclk | 0.194 ns at ss on clk (0 of 223 over), 0.034 ns on mclk | signoff-13 |
+| SRAM capture hold | margin at least 0 at each corner | 64 of 64 port checks pass at both corners and modes, least +0.030 ns (C0 port 1 at ff) | 64 of 64 pass, least +0.030 ns (C0 port 1 at ff) | `make sram-hold`, signoff-13 |
+| ECO size | at most 3% of the base's instances added, resized or moved | | 130 of the base's instances (0.14%, limit 2,799) | `make eco-count`, signoff-13 |
+| ECO frozen items | clock tree, macros, outline, other pins, logic | | `frozen` passes 7 of 7 (ports, logic, clock tree, pins, pin order, outline); equivalence with the frozen netlist passes (17,371 registers, 708 macro inputs) | signoff-13 |
 | starting utilization | 46% of the area free of macros and halos | 45.7% at the floorplan | same outline | route-31 |
-| outline | about 1.3:1, wider east-west; die under 5,510,000 um2 with twelve macros | core 2,281.14 x 2,390.88 um, 0.954:1 (the stacks' gaps set the height, listed), die 2,292.18 x 2,401.76 um, 5,505,266 um2 | same | signoff-12 |
-| routing on met1 to met4 | no overflow before detailed route | 0 overflow at global route (48.9%); detailed route 0 violations; sign-off reads 0 rule violations, 0 shorts, 0 opens | | route-32, signoff-12 |
-| DRC and LVS | clean | 0 DRC markers (236 KLayout rules), LVS 0 faults | | signoff-12 |
-| antennas | no net over the ratio | 120 nets, worst `c_p0_wdata[13]` on met2 at 618.71 against 400 | | signoff-12 |
-| slew, capacitance | within Liberty's and the SDC's limits | 2,584 pins over the slew limit at ss (worst `u_d3/u_macro/web0`, 7.496 ns), 1 over capacitance | | signoff-12 |
-| core region density | at most 60% placed | 63.1% after detailed placement, 61.9% after global placement (listed) | same placement | `make check-floorplan`, signoff-12 |
-| static IR drop | 3% per rail at ss (48 mV) | 0.490% (7.85 mV) on VDD and 0.463% (7.40 mV) on VSS at ss_100C_1v60, from the met5 strap ends (176 points a net) | | signoff-12 |
-| power on the sustained workload | (no target) | 158.9 mW at ss, SRAMs at 4 mW each | | signoff-12 |
-| cells | about 38,000 | 74,483 after synthesis (70,598 logic cells), 93,294 placed with diodes and fill | same netlist | signoff-12 |
+| outline | about 1.3:1, wider east-west; die under 5,510,000 um2 with twelve macros | core 2,281.14 x 2,390.88 um, 0.954:1 (the stacks' gaps set the height, listed), die 2,292.18 x 2,401.76 um, 5,505,266 um2 | same | signoff-13 |
+| routing on met1 to met4 | no overflow before detailed route | 0 overflow at global route (48.9%); detailed route 0 violations; sign-off reads 0 rule violations, 0 shorts, 0 opens | the ECO's routes of 152 and 2 nets to 0 violations; sign-off reads 0 rule violations, 0 shorts, 0 opens of 86,060 nets | route-33, eco-11, signoff-13 |
+| DRC and LVS | clean | 0 DRC markers (236 KLayout rules), LVS 0 faults | 0 DRC markers, LVS 0 faults | signoff-13 |
+| antennas | no net over the ratio | 120 nets, worst `c_p0_wdata[13]` on met2 at 618.71 against 400 | 139 nets: 119 of the base's and the nets of 19 added buffers and one gap buffer | signoff-13 |
+| slew, capacitance | within Liberty's and the SDC's limits | 2,584 pins over the slew limit at ss (worst `u_d3/u_macro/web0`, 7.496 ns), 1 over capacitance | 2,605 pins over the slew limit at ss, 24 of them not over in the base (by 1 to 66 ps), 1 over capacitance | signoff-13 |
+| core region density | at most 60% placed | 63.1% after detailed placement, 61.9% after global placement (listed) | same placement | `make check-floorplan`, signoff-13 |
+| static IR drop | 3% per rail at ss (48 mV) | 0.490% (7.85 mV) on VDD and 0.463% (7.40 mV) on VSS at ss_100C_1v60, from the met5 strap ends (176 points a net) | 0.475% (7.61 mV) on VDD and 0.463% on VSS | signoff-13 |
+| power on the sustained workload | (no target) | 158.9 mW at ss, SRAMs at 4 mW each | 159.4 mW at ss | signoff-13 |
+| cells | about 38,000 | 74,483 after synthesis (70,598 logic cells), 93,294 placed with diodes and fill | the same netlist, 93,342 placed | signoff-13 |
 
 ## Layout of the present design
 
 Run route-32 is the flow in a fresh build of the checkout, from synthesis
 to GDS, with the flow brought from aeba65d to 9828078 on the way and every
 earlier stage kept by content (runs/route-32.rst). Its floorplan and
-placement are route-31's.
+placement are route-31's. Run route-33 built it again in a fresh build of
+103f82e, with the same figures at every stage (runs/route-33.rst), and
+that database is the one signed off in signoff-13.
 
 | stage | result |
 |---|---|
@@ -109,7 +111,7 @@ placement are route-31's.
 | routed timing | setup -0.829 ns at ss (208 endpoints), hold +0.269 ns at ss and +0.031 ns at ff; 2,239 slew and 1 capacitance misses (worst `u_d3/u_macro/web0`, 7.53 ns) |
 | routed clock | 3.240 ns insertion, 0.605 ns skew and 0.455 ns slew at ss (route-31: 4.004, 1.396 and 1.231 ns); the three registers of one light leaf set the early end, so its inverter takes a clkinv_4 ahead of the final report |
 | repair | held back: its route of 884 changed nets went from 24,892 to about 14,000 violations in two iterations, as route-31's did |
-| finish, ECO, sign-off | run signoff-12 |
+| finish, ECO, sign-off | route-33, then the ECO eco-11 and the sign-off signoff-13 |
 
 ## Closed and open
 
@@ -131,17 +133,26 @@ Closed:
   their gaps, south pins in the south legs, `clk` below the middle of S0,
   the ECO's reserve in the north-east leg), held by the floorplan check,
   which is shown failing on a bad copy for each verdict.
-- The layout of the present design to a final database and GDS (route-32):
-  global route without overflow after a repair on its own parasitics, the
-  clock nets on the guides of a route of the clock nets alone, detailed
-  route to 0 violations, and one leaf inverter resized by the clock balance
-  ECO. Its sign-off (signoff-12) reads 0 routing violations, 0 DRC
-  markers and 0 LVS faults, passes equivalence, hold at every corner, port
-  skew and clock pin slew, and `make clock-report` (3.336 ns insertion and
-  0.573 ns skew at ss), `make sram-hold` (64 of 64), the scan shift and
-  four-state runs.
+- The layout of the present design to a final database and GDS (route-32,
+  rebuilt as route-33): global route without overflow after a repair on its
+  own parasitics, the clock nets on the guides of a route of the clock nets
+  alone, detailed route to 0 violations, and one leaf inverter resized by
+  the clock balance ECO. `make signoff` from a clean checkout of 063532d
+  (signoff-13) gives `SIGNOFF OPEN` with every failing check listed: it
+  reads 0 routing violations, 0 DRC markers and 0 LVS faults, passes
+  equivalence, hold at every corner, port skew and clock pin slew, and
+  `make clock-report` (3.336 ns insertion and 0.573 ns skew at ss),
+  `make sram-hold` (64 of 64), the scan shift and four-state runs pass.
+- The ECO revision on that database (eco-11): the 50 pins of lanes 2 and 3
+  and their port buffers move to the north-east leg, the port registers
+  stay on their clock leaves, and the repair buffers the port nets north;
+  its routes of 152 and 2 nets reach 0 violations. Its sign-off
+  (signoff-13) gives `SIGNOFF OPEN` with the base's three misses: it passes
+  the frozen items, equivalence with the frozen netlist, routing, DRC,
+  LVS, clocks, hold and IR drop, and `make eco-count` (130 instances,
+  0.14%), its scan shift, clock report and SRAM capture hold pass.
 - Static IR drop at ss: 0.490% on VDD and 0.463% on VSS at ss_100C_1v60
-  against 3% (signoff-12).
+  against 3% (signoff-13).
 - The power grid of met5 straps across the macros' supply bars and met4
   pairs in each stack and leg column and in the core, sized for the IR
   limit at ss (Specification, Sizes and margins), and its 176 feed points a
@@ -155,21 +166,22 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where a check measures it:
 
-- Setup at ss (`tsi:slack`): -1.322 ns, 273 endpoints, the S2 port 0
-  capture and the other egress paths into `u_pipe/eg_data`; slew and
-  capacitance (`tsi:electrical`): 2,584 and 1 pins at ss, led by the D
-  macros' port 0 write enables at the die edge; antennas (`tsi:antenna`):
-  120 nets. The repair on the routed database, which would take these, is
-  held back (`TSI_ROUTE_REPAIR = 0`): its route of the changed nets does
-  not converge (route-27, route-31, route-32), with thousands of met1 and
+- Setup at ss (`tsi:slack`, `tsi_eco:slack`): -1.322 ns, 273 endpoints,
+  the S2 port 0 capture and the other egress paths into `u_pipe/eg_data`;
+  slew and capacitance (`tsi:electrical`, `tsi_eco:electrical`): 2,584 and
+  1 pins at ss in the base and 2,605 and 1 in the ECO, led by the D macros'
+  port 0 write enables at the die edge; antennas (`tsi:antenna`,
+  `tsi_eco:antenna`): 120 nets in the base and 139 in the ECO, which
+  repairs no antenna. The 24 ECO slew misses that the base does not have
+  (1 to 66 ps over) were not traced. The repair on the routed database,
+  which would take these, is held back (`TSI_ROUTE_REPAIR = 0`): its route
+  of the changed nets does not converge (route-27, route-31, route-32), with thousands of met1 and
   met2 shorts against nets that kept their wires.
-- The ECO revision of the present design (`tsi_eco`): in signoff-12 its
-  script moved the lanes and their port registers north and routed their
-  nets to 0 violations (moved lanes -2.185 ns setup and -1.141 ns hold at
-  ss before its repair), and its post-route repair's route had reached 42
-  violations when the run stopped with the session, before the ECO's fill,
-  GDS and sign-off (runs/signoff-12.rst). The rows of `signoff/pending`
-  that name eco-08 are release 1.3's ECO.
+- The finishing of the ECO revision runs the base's clock balance script
+  again (flow/clock_eco.tcl through the flow's final report), which finds
+  the leaf inverter already resized but routes its two clock nets again
+  (0 violations). The frozen check passes on it; the script does not yet
+  skip that route when no cell changes.
 - The outline's ratio (`ratio`): 0.954 against about 1.3:1 (at least 1.2
   in the floorplan check), since the stacks' gaps set the height and a 1.2
   ratio at that height would take a die of about 6.92 mm2 (R34).
@@ -179,8 +191,6 @@ Open, each with its figure in `signoff/pending` where a check measures it:
   tributary's multiframe parity back (3 or 4 signaling bytes modulo 4, 7 or
   8 modulo 8 after an ESF D) or a half multiframe without bytes still lets
   two multiframes mix (Specification, Known limitations; R27).
-- Review case R38 of the pass over the stacks waits for the ECO's
-  sign-off on the present layout.
 - Review case R11: the trunk rule stays held back (`TSI_CLOCK_RULE = 0`),
   since global route took it off trunk nets (GRT-0273) and a reroute with it
   stopped on GRT-0183.
