@@ -241,9 +241,10 @@ is. The repair then buffers the port nets from those registers to the
 north pins, 256 to 1,266 um away. A register moved beside its north pin
 would hang on a leaf wire up to about 1.2 mm long and be clocked later
 than the port budgets' mean arrival, which the held tree cannot repair.
-On the global route of the present design (eco-11), the moved outputs
-meet 7.0 ns by 2.166 ns and the moved paths' hold is +0.605 ns at ss at
-global-route parasitics.
+On the present design (eco-11, signoff-13) the moved lanes meet their
+budgets by at least 2.659 ns (``eg2_data[7]``) and their hold by 0.752 ns
+at ss on the ECO's extraction, and the lanes' port registers stay within
+0.2 ns of the mean clock arrival.
 
 The macros, the outline, the clock tree and all other pins are frozen, and
 at most 3% of instances are added, resized or moved. There is no RTL change.
